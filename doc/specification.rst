@@ -1,0 +1,423 @@
+BUSHTIT-VMC specification
+=========================
+
+BUSHTIT-VMC takes triangles from the geometry stage and sends one copy of each to every view named in its 16-bit view
+mask. A copy passes through one vertex lane (lens-matched w, inside tests, reciprocal, viewport transform, snap) and a
+setup stage that builds exact integer edge equations, culls, and packs a 256-bit record for the rasterizer of its view.
+Copies that cross the near plane or the guard band leave unmodified on a separate clip port. The block is one flat hard
+macro, ``bushtit_vmc``, in ASAP7, closed at 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV.
+
+What is visible at the ports and registers is given in the interface document (doc/interface.rst). This document fixes
+the function of every unit, the arithmetic bit for bit, the internal boundaries between units, and the sizes and margins
+that follow from the targets.
+
+Number formats
+--------------
+
+FP32 is IEEE 754 binary32. Every FP32 input of every operation below is read with denormals taken as zero of the same
+sign, and every result whose magnitude after rounding is below 2^-126 is returned as +0. Rounding is to nearest, ties to
+even, unless a step says otherwise. A NaN result is always the quiet NaN 0x7FC00000. Infinities follow IEEE 754 unless a
+step says otherwise. A result that rounds above the largest finite value is infinity of its sign.
+
+Fixed-point screen coordinates are 24-bit two's complement with 8 fraction bits (16.8), so one unit is 1/256 pixel.
+
+Primitive and view-state layout
+-------------------------------
+
+``in_prim`` holds vertex k (k = 0, 1, 2) at bits [128k+127:128k]. Inside a vertex, x is [31:0], y [63:32], z [95:64] and
+w [127:96]. The view mask is [399:384] (bit v selects view v) and the attribute handle [415:400].
+
+A view-state word is 256 bits, addressed by {version[1:0], view[3:0]}, and is written as eight 32-bit words:
+
+==== ======== ==============================================
+word bits     field
+==== ======== ==============================================
+0    31:0     A, lens-matching coefficient on x (FP32)
+1    63:32    B, lens-matching coefficient on y (FP32)
+2    95:64    scale x, sx (FP32)
+3    127:96   scale y, sy (FP32)
+4    159:128  offset x, ox (FP32)
+5    191:160  offset y, oy (FP32)
+6    207:192  scissor xmin (16 bits, pixels)
+6    223:208  scissor ymin
+7    239:224  scissor xmax
+7    255:240  scissor ymax
+==== ======== ==============================================
+
+Vertex lane
+-----------
+
+The lane takes one vertex per cycle (per two cycles with ``MUL_SHARE`` = 2) and never stalls. For each vertex it
+computes, in this order:
+
+1. ``w' = fdp(w, A, x, B, y)``
+2. the six inside tests on x, y, z and w'
+3. ``r = recip(w')``
+4. ``nx = fmul(x, r)`` and ``ny = fmul(y, r)``
+5. ``X = fixvp(nx, sx, ox)`` and ``Y = fixvp(ny, sy, oy)``, the snapped 16.8 coordinates
+
+Dot product
+~~~~~~~~~~~
+
+``fdp(w, A, x, B, y)`` is the exact real value of w + A*x + B*y, rounded once to FP32. There is no intermediate rounding
+of either product or of the partial sum.
+
+- A NaN operand, a product of zero and infinity, or a sum of infinities of opposite signs gives NaN.
+- Otherwise an infinite product or an infinite w gives infinity of its sign.
+- An exact zero sum gives +0.
+
+Implementation note: the three terms can be aligned to the largest exponent in a window of at least 160 bits, with the
+bits below it kept as a sticky bit. That gives the exact rounding unless the two larger terms cancel exactly while the
+third lies wholly below the window; in that case the result is the third term rounded alone, which the RTL computes in
+parallel.
+
+Multiply
+~~~~~~~~
+
+``fmul(a, b)`` is the IEEE product rounded to FP32 under the rules above (denormal inputs as zero, tiny results +0,
+NaN for a NaN operand or zero times infinity).
+
+Reciprocal
+~~~~~~~~~~
+
+``recip(v)`` is defined by this algorithm. Let v = (-1)^s * 1.f * 2^(e-127) with biased exponent e and 23-bit fraction f.
+
+Special values:
+
+============================== ===========================
+input                          result
+============================== ===========================
+NaN                            0x7FC00000
++0 or -0 (denormals included)  infinity with the sign of v
+infinity                       zero with the sign of v
+e >= 253 (abs(v) >= 2^126)     zero with the sign of v
+============================== ===========================
+
+Otherwise, with i = f[22:16] (7 bits), t = f[15:0] (16 bits) and K = 128 + i:
+
+- The seed table has 128 entries of two constants, computed with integer arithmetic:
+  ``C0[i] = floor((2^28 / K + 1) / 2)``, which is round(2^27 / K), 21 bits;
+  ``C1[i] = floor((2^35 / (K*(K+1)) + 1) / 2)``, which is round(2^34 / (K*(K+1))), 20 bits.
+  The table is the chord of 1/m over the segment [K/128, (K+1)/128).
+- Seed: ``Y0 = C0[i] - ((t * C1[i]) >> 23)``, an unsigned value with 20 fraction bits (u1.20).
+- Mantissa: ``M = {1, f}``, 24 bits, u1.23.
+- Newton-Raphson step, all values unsigned:
+  ``P = (M * Y0) >> 13`` (u2.30, the low 13 bits of the 44-bit product are dropped);
+  ``E = 2^31 - P`` (u2.30, 2.0 - P);
+  ``Y1 = Y0 * E`` (53 bits, u3.50).
+- Normalize: if ``Y1 >= 2^50`` the significand is ``Y1[50:27]`` and the biased result exponent is 254 - e; otherwise the
+  significand is ``Y1[49:26]`` and the biased exponent is 253 - e. The significand is truncated, not rounded. The sign
+  is s.
+
+For every normal v with abs(v) < 2^126 the result r satisfies abs(r - 1/v) < 1 ulp(r), with ulp(r) the weight of the last
+significand bit of r. The testbench checks this bound on the model over random and boundary inputs.
+
+Viewport and snap
+~~~~~~~~~~~~~~~~~
+
+``fixvp(n, s, o)`` gives the 16.8 coordinate:
+
+1. If n, s or o is NaN, or n*s is zero times infinity, the result is 0.
+2. Let p be the exact product n*s (denormal inputs as zero). Clamp p and o each to [-2^20, +2^20]; an infinity clamps to
+   the bound of its sign.
+3. Round the exact sum p + o to a multiple of 2^-8, ties to even, giving an integer count q of 1/256 pixel.
+4. Saturate q to [-2^23, 2^23 - 1]. X is q as 24-bit two's complement.
+
+Implementation note: the clamped terms fit a fixed-point frame from 2^21 down to 2^-60. Where one term has bits below
+that frame, replacing them by a single half-LSB of the frame keeps the rounding exact; when both terms have such bits
+both lie below 2^-12 and the result is 0.
+
+Inside tests and the clip decision
+----------------------------------
+
+For each vertex the lane evaluates six inside tests, bit j set when the test passes. Comparisons are exact comparisons of
+FP32 values (after denormals are flushed); any comparison with a NaN is false.
+
+=== ================= =====================================
+bit test              meaning
+=== ================= =====================================
+0   w' > 0            in front of the eye
+1   x <= 2w'          right guard band
+2   -x <= 2w'         left guard band
+3   y <= 2w'          top guard band
+4   -y <= 2w'         bottom guard band
+5   z >= 0            near plane (-0 passes)
+=== ================= =====================================
+
+2w' is exact: it is w' with the exponent raised by one, and infinity for the largest finite w'.
+
+Per copy, with the codes of its three vertices:
+
+- If every vertex passes every test, the copy goes on to setup.
+- Otherwise, if some test fails on all three vertices, the copy lies wholly outside that plane. It is dropped (trivial
+  reject) and its raster credit is returned.
+- Otherwise the copy leaves on the clip port with x, y, z and w' of its three vertices, its view, version and handle, and
+  its raster credit is returned.
+
+A killed vertex (all zeros) has w' = +0 and fails test 0.
+
+Setup
+-----
+
+Setup takes the snapped vertices (Xk, Yk) of an all-inside copy, with its scissor, view, version and handle.
+
+- Edges, exact 25-bit two's complement: ``A0 = Y0 - Y1``, ``B0 = X1 - X0``, ``A1 = Y1 - Y2``, ``B1 = X2 - X1``.
+- Doubled signed area, exact 50-bit two's complement: ``D = A0*B1 - A1*B0``.
+- Culls, in this order of precedence, each returning the raster credit:
+
+  - zero area: D = 0;
+  - back face: D < 0 and bit v of the CULL_BACK register is set;
+  - scissor: the box below is empty.
+
+- Front-facing is D > 0.
+- Bounding box in whole pixels. With ``floor(c) = c >>> 8`` (arithmetic shift), and each scissor bound first limited to
+  16383: ``xmin = max(sc_xmin, floor(min Xk))``, ``xmax = min(sc_xmax, floor(max Xk))``, and y alike. The box is empty
+  when xmin > xmax or ymin > ymax. In a record all four values lie in [0, 16383] and fill 14 bits.
+- The area field is D converted to FP32, rounded to nearest even (D is an integer, so the conversion is exact below
+  2^24).
+
+Raster record
+~~~~~~~~~~~~~
+
+========== ========= =====================================
+bits       field     value
+========== ========= =====================================
+23:0       x0        X0, 16.8
+47:24      y0        Y0, 16.8
+72:48      a0        A0
+97:73      b0        B0
+122:98     a1        A1
+147:123    b1        B1
+179:148    area      D as FP32
+193:180    xmin      pixels
+207:194    ymin
+221:208    xmax
+235:222    ymax
+251:236    handle    attribute handle
+252        front     D > 0
+254:253    version   view-state version of the copy
+255        reserved  0
+========== ========= =====================================
+
+A2 = -(A0 + A1) and B2 = -(B0 + B1), and vertices 1 and 2 follow exactly from vertex 0 and the edges. No depth plane is
+sent. Depth and attributes are formed downstream from the handle, view and version.
+
+Store, per-view FIFOs and scheduling
+------------------------------------
+
+Store
+~~~~~
+
+The store is a circular buffer of 256 entries. Three 256x128 macros hold vertex 0, 1 and 2 of each entry, and one 256x32
+macro holds the view mask [15:0] and handle [31:16]. An entry is allocated in order at intake and retired in order. The
+tail entry retires when every view in its mask has popped it and its last store read is done. The tail's mask is read
+once from the macro and held in flops, because that macro has no spare access slot at full rate.
+
+Intake accepts a primitive (``in_ready`` high) only when the store has a free entry, every view in its mask has room in
+its FIFO for one more entry, and the core is out of reset. A primitive with an empty mask is accepted and dropped without
+taking an entry.
+
+Per-view FIFOs
+~~~~~~~~~~~~~~
+
+One 256x32 macro holds sixteen FIFOs of sixteen entries, at address {view, slot}. An entry is the store index [7:0] and
+the state version [9:8]. Each view's head entry is held in flops beside the scheduler, so an issue does not wait for a
+macro read. FIFO order is primitive order, so each view's copies leave in primitive order.
+
+Every macro has one port and its read data is valid only in the cycle after the read, when it is captured. A fixed slot
+plan gives each vertex macro one read per copy (vertex k in cycle k of the copy) and leaves the other slots for intake
+writes and FIFO pushes.
+
+Scheduler and credits
+~~~~~~~~~~~~~~~~~~~~~
+
+- A view is eligible when its FIFO is not empty and it holds at least one raster credit. The scheduler picks among
+  eligible views by round robin, starting after the last view issued, at most one copy every ``3*MUL_SHARE`` cycles.
+- A credit is taken at issue. A copy that is culled, trivially rejected or sent to the clip port returns its credit
+  inside the block. A pulse on ``rast_credit[v]`` returns one credit of view v.
+- Each view has 16 credits in a 5-bit counter, reset to 16. In one cycle a counter can take one issue, one outside return
+  and two inside returns. A count that would pass 16 stays at 16 and sets the view's sticky bit in CREDIT_ERROR.
+- The scheduler issues only while the clip buffer's occupancy plus the copies still undecided is below its depth.
+
+Clip buffer
+~~~~~~~~~~~
+
+The clip buffer holds whole copies (three vertices of x, y, z, w', plus view, version and handle) in order. Its depth is
+the number of copies undecided at full rate plus two (see Sizes and margins), so full rate holds while one clipped copy
+waits for ``clip_ready``. The lane never stalls.
+
+View state and registers
+------------------------
+
+The view-state macro (64x256) is addressed by {version, view}. Each copy reads its word once, at issue. Writes come over
+AHB-Lite on ``fab_clk`` and are committed on ``core_clk`` (see the interface document for the register map and the rules).
+
+- Each AHB transfer crosses to the core as a held address and data word under a four-phase request and acknowledge, each
+  through a two-flop synchronizer.
+- The core keeps a 256-bit staging word tagged with its {version, view} and a mask of the words written. A write to a
+  word of another entry starts the staging afresh. The write of word 7 commits the entry to the macro only when the other
+  seven words of the same entry are staged; otherwise it gets ERROR and changes nothing.
+- A primitive takes the current version at intake, and all its copies use it. Per-version counts rise by the number of
+  copies at the intake handshake and fall by one as each copy's view-state read completes. A view-state write to the
+  current version, or to a version whose count is not zero, gets ERROR and changes nothing.
+
+Register map
+~~~~~~~~~~~~
+
+All transfers are 32-bit words (``ahb_hsize`` = 2, address aligned). Any other size, an unaligned address, or an address
+not listed gets ERROR. IDLE and BUSY transfers get a zero-wait OKAY.
+
+=============== ============== ====== ====================================================================
+address         name           access meaning
+=============== ============== ====== ====================================================================
+0x000 - 0x7FF   VSTATE         W      view-state word: haddr[10:9] version, [8:5] view, [4:2] word; reads 0
+0x800           CURRENT_VERSION RW    [1:0] version given to primitives at intake
+0x804           CULL_BACK      RW     [15:0] bit v culls back faces of view v
+0x808           STATUS         R      [3:0] bit n set while VERSION_COUNT n is not zero
+0x80C           CREDIT_ERROR   R/W1C  [15:0] sticky credit overflow of view v; writing 1 clears
+0x810 - 0x81C   VERSION_COUNT  R      [12:0] copies of version n queued or in flight, n = (haddr - 0x810) / 4
+=============== ============== ====== ====================================================================
+
+A VSTATE write to the current version or to a version whose count is not zero gets ERROR and changes nothing. A write of
+words 0 to 6 of an entry other than the staged one restarts the staging with that entry. A write of word 7 commits the
+entry when words 0 to 6 of that same entry are staged, clears the staging mask and gets OKAY; otherwise it gets ERROR and
+changes nothing. Writes to read-only registers get ERROR.
+
+Resets
+------
+
+Each clock domain has its own reset synchronizer (asynchronous assert, synchronous release, two flops). These flops are
+the only ones without scan. All other flops that need a reset use a synchronous reset from the synchronizer; datapath
+flops have none. A flop with a reset is never behind a clock gate that the reset can hold shut: valids, counters and
+pointers sit on the free clock, or the reset is ORed into their gate's enable.
+
+``in_ready``, ``rast_valid`` and ``clip_valid`` are their flops ANDed with the core synchronizer's output, which asserts
+at once, so no port completes a transfer on an edge while ``core_rst_n`` is low.
+
+Core reset alone empties the store, FIFOs, lane and clip buffer, sets every credit counter to 16, clears the staging word
+and the version counts, and keeps the view-state macro, CURRENT_VERSION and CULL_BACK are reset to 0. Credit pulses are
+ignored while the core is in reset. The rasterizers' queues must be reset with ``core_rst_n``.
+
+Fabric reset alone returns the bridge to idle. A transfer already seen by the core may complete in the core. The first
+transfer after the reset waits until the acknowledge of the earlier one has fallen.
+
+Minimum reset widths: ``core_rst_n`` and ``fab_rst_n`` must each stay low for at least 8 cycles of ``fab_clk`` (20 ns)
+and 8 cycles of ``core_clk``. Within that time the bridge sees the core reset through its own synchronizer, answers the
+pending transfer with ERROR and withdraws its request, and the core sees the request fall before it leaves reset.
+
+Unit boundaries
+---------------
+
+These are the internal interfaces between units, fixed so that units can be written apart. All run on ``core_clk``
+except ``vmc_ahb``. ``rst_n`` is the synchronized core reset, used synchronously. ``test_en`` is ``scan_en``, the clock
+gates' test enable.
+
+Copy tag
+~~~~~~~~
+
+A copy carries a 22-bit tag: view [3:0], version [5:4], handle [21:6].
+
+``vmc_lane``
+~~~~~~~~~~~~
+
+Instantiates ``vmc_fdp``, ``vmc_clipcode``, ``vmc_recip``, ``vmc_viewport`` and ``vmc_snap``.
+
+============== ==== ====== =======================================================
+port           dir  width  meaning
+============== ==== ====== =======================================================
+in_valid       in   1      a vertex enters
+in_vertex      in   2      its number in the copy (0, 1, 2)
+in_data        in   128    x, y, z, w
+in_state       in   256    view-state word, valid with vertex 0 only
+in_tag         in   22     copy tag, valid with vertex 0 only
+code_valid     out  1      a vertex leaves the inside tests, LANE_CODE_LAT after entry
+code_vertex    out  2
+code_inside    out  6      the six tests, bit set when passed
+code_data      out  128    x, y, z, w' of the vertex
+code_tag       out  22     valid with vertex 0
+out_valid      out  1      a vertex leaves the lane, LANE_DEPTH after entry
+out_vertex     out  2
+out_x, out_y   out  24     snapped X and Y
+out_inside     out  6
+out_tag        out  22     valid with vertex 0
+out_scissor    out  64     view-state bits [255:192], valid with vertex 0
+============== ==== ====== =======================================================
+
+Vertices of one copy enter at consecutive vertex slots (every cycle, or every second cycle with ``MUL_SHARE`` = 2), and
+copies at least ``3*MUL_SHARE`` cycles apart. The view-state fields are held once per copy in the lane, not per vertex.
+
+``vmc_setup``
+~~~~~~~~~~~~~
+
+Inputs are the lane's ``out_*`` signals and ``cull_back[15:0]``. Outputs, ``SETUP_LAT`` cycles after the third vertex:
+``rec_valid``, ``rec_view[3:0]``, ``rec_data[255:0]``; and ``cull_valid``, ``cull_view[3:0]`` for a copy culled in setup.
+A copy that is not all-inside is dropped in setup without a cull pulse, since its credit was returned at the clip
+decision.
+
+``vmc_clip_out``
+~~~~~~~~~~~~~~~~
+
+Inputs are the lane's ``code_*`` signals and ``clip_ready``. Outputs: the clip port, ``decided`` (a pulse for every copy
+as its third vertex's codes arrive), ``ret_valid``/``ret_view[3:0]`` (credit returned on a trivial reject or a clipped
+copy) and ``occupancy`` (copies held in the buffer).
+
+``vmc_rast_out``
+~~~~~~~~~~~~~~~~
+
+Registers ``rec_*`` into ``rast_valid``, ``rast_view`` and ``rast_record`` at the east edge, and captures ``rast_credit``
+into reset flops there, giving ``credit_return[15:0]`` to the scheduler one cycle later.
+
+``vmc_vstate``
+~~~~~~~~~~~~~~
+
+Wraps the view-state macro. Read port: ``rd_en``, ``rd_addr[5:0]``, ``rd_data[255:0]`` valid in the cycle after
+``rd_en``. Write port: ``wr_req``, ``wr_addr[5:0]``, ``wr_data[255:0]`` held until ``wr_ack``, a one-cycle pulse in the
+cycle the macro is written. A write takes only a cycle with no read.
+
+``vmc_regs`` and ``vmc_ahb``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``vmc_ahb`` is the AHB-Lite slave on ``fab_clk``. ``vmc_regs`` keeps the registers and staging word on ``core_clk``. To
+the rest of the core, ``vmc_regs`` gives ``cur_version[1:0]`` and ``cull_back[15:0]`` and the view-state write port, and
+takes ``ver_inc_valid``, ``ver_inc_version[1:0]``, ``ver_inc_count[4:0]`` (copies of the primitive accepted, 1 to 16),
+``ver_dec_valid``, ``ver_dec_version[1:0]`` and ``credit_err_set[15:0]``.
+
+Package
+~~~~~~~
+
+``vmc_pkg`` holds ``MUL_SHARE`` (1 or 2) and the depths that follow from it: ``COPY_CYCLES``, ``LANE_CODE_LAT``,
+``LANE_DEPTH``, ``SETUP_LAT`` and ``CLIP_DEPTH``.
+
+Sizes and margins
+-----------------
+
+Latency
+~~~~~~~
+
+The bound is 40 cycles from the intake handshake to the first raster record, with the pipe empty.
+
+================================================ ================= =================
+step                                             ``MUL_SHARE`` = 1 ``MUL_SHARE`` = 2
+================================================ ================= =================
+intake register, store write and FIFO push       2                 2
+issue from the held head entry, store read       2                 2
+first vertex into the lane                       1                 1
+other two vertices                               2                 4
+lane (dot product, reciprocal, viewport, snap)   18                20
+setup after the third vertex                     7                 8
+output register                                  1                 1
+total                                            33                38
+================================================ ================= =================
+
+Clip buffer depth
+~~~~~~~~~~~~~~~~~
+
+A copy is undecided from issue until its third vertex's codes leave the lane: 2 + 1 + 2 + LANE_CODE_LAT cycles, 11 with
+``MUL_SHARE`` = 1. At one copy every three cycles that is four copies, so the depth is six.
+
+Credits
+~~~~~~~
+
+A credit is away from issue to the rasterizer's return: about 31 cycles to the record and a few more for the round trip
+across the cluster, about 36 in all. At one copy per three cycles one view needs 12 credits in flight; it has 16, the
+depth of its rasterizer's queue.
