@@ -1,0 +1,16 @@
+// Clock gate over the library's integrated gating cell.
+module vmc_icg (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
