@@ -15,9 +15,11 @@ Number formats
 --------------
 
 FP32 is IEEE 754 binary32. Every FP32 input of every operation below is read with denormals taken as zero of the same
-sign, and every result whose magnitude after rounding is below 2^-126 is returned as +0. Rounding is to nearest, ties to
-even, unless a step says otherwise. A NaN result is always the quiet NaN 0x7FC00000. Infinities follow IEEE 754 unless a
-step says otherwise. A result that rounds above the largest finite value is infinity of its sign.
+sign. Rounding is to nearest, ties to even, unless a step says otherwise. Tininess is judged after rounding to 24 bits
+with an unbounded exponent: a result whose rounded magnitude is below 2^-126 is returned as +0, so an exact result in
+[2^-126 - 2^-150, 2^-126 - 2^-151) gives +0. Every zero result of ``fmul`` and ``fdp`` is +0, including products of a
+negative zero. A NaN result is always the quiet NaN 0x7FC00000. Infinities follow IEEE 754 unless a step says otherwise.
+A result that rounds above the largest finite value is infinity of its sign.
 
 Fixed-point screen coordinates are 24-bit two's complement with 8 fraction bits (16.8), so one unit is 1/256 pixel.
 
@@ -67,9 +69,10 @@ of either product or of the partial sum.
 - An exact zero sum gives +0.
 
 Implementation note: the three terms can be aligned to the largest exponent in a window of at least 160 bits, with the
-bits below it kept as a sticky bit. That gives the exact rounding unless the two larger terms cancel exactly while the
-third lies wholly below the window; in that case the result is the third term rounded alone, which the RTL computes in
-parallel.
+bits below it kept as a sticky bit. That gives the exact rounding unless the two larger terms cancel exactly. In that
+case the result is the third term rounded alone, which the RTL computes in parallel, whether the third term lies wholly
+or only partly below the window (w = 0xFA760EBE, A = 0x3F800000, x = 0x7A760EBE, B = 0x4403B671, y = 0xA678BFE9 gives
+0xAAFFF6F5, where the window and sticky bit alone give 0xAAC00000).
 
 Multiply
 ~~~~~~~~
@@ -109,8 +112,11 @@ Otherwise, with i = f[22:16] (7 bits), t = f[15:0] (16 bits) and K = 128 + i:
   significand is ``Y1[49:26]`` and the biased exponent is 253 - e. The significand is truncated, not rounded. The sign
   is s.
 
-For every normal v with abs(v) < 2^126 the result r satisfies abs(r - 1/v) < 1 ulp(r), with ulp(r) the weight of the last
-significand bit of r. The testbench checks this bound on the model over random and boundary inputs.
+For every normal v with abs(v) < 2^126 the result r satisfies abs(r - 1/v) < (1 + 2^-7) ulp(r), with ulp(r) the weight
+of the last significand bit of r. Over all 2^23 significands the error lies between -1.0039 and +0.0145 ulp. It passes
+1 ulp below 1/v for 272 significands in 77 of the 128 segments, because the seed's chord error and the truncation of the
+result add up (v = 0x3F808000 gives r = 0x3F7F00FE, -258/257 ulp). The testbench checks the bound on the model over
+random and boundary inputs.
 
 Viewport and snap
 ~~~~~~~~~~~~~~~~~
@@ -144,7 +150,12 @@ bit test              meaning
 5   z >= 0            near plane (-0 passes)
 === ================= =====================================
 
-2w' is exact: it is w' with the exponent raised by one, and infinity for the largest finite w'.
+2w' is exact: it is w' with the exponent raised by one, and infinity for every w' of biased exponent 254.
+
+The clip port carries x, y and z as the raw input bits (denormals and NaN payloads pass unchanged) and w' as the dot
+product's result. A killed vertex has w' = +0 when A and B are finite, and NaN otherwise; it fails test 0 either way. A
+vertex with w' = +infinity can pass all six tests. It then snaps to the rounded offsets (ox, oy), or to 0 where x or y
+is infinite, since infinity times zero is NaN.
 
 Per copy, with the codes of its three vertices:
 
@@ -170,8 +181,8 @@ Setup takes the snapped vertices (Xk, Yk) of an all-inside copy, with its scisso
   - scissor: the box below is empty.
 
 - Front-facing is D > 0.
-- Bounding box in whole pixels. With ``floor(c) = c >>> 8`` (arithmetic shift), and each scissor bound first limited to
-  16383: ``xmin = max(sc_xmin, floor(min Xk))``, ``xmax = min(sc_xmax, floor(max Xk))``, and y alike. The box is empty
+- Bounding box in whole pixels. With ``floor(c) = c >>> 8`` (arithmetic shift), and each scissor bound read as an
+  unsigned 16-bit value and first limited to 16383: ``xmin = max(sc_xmin, floor(min Xk))``, ``xmax = min(sc_xmax, floor(max Xk))``, and y alike. The box is empty
   when xmin > xmax or ymin > ymax. In a record all four values lie in [0, 16383] and fill 14 bits.
 - The area field is D converted to FP32, rounded to nearest even (D is an integer, so the conversion is exact below
   2^24).
