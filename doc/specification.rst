@@ -68,11 +68,17 @@ of either product or of the partial sum.
 - Otherwise an infinite product or an infinite w gives infinity of its sign.
 - An exact zero sum gives +0.
 
-Implementation note: the three terms can be aligned to the largest exponent in a window of at least 160 bits, with the
-bits below it kept as a sticky bit. That gives the exact rounding unless the two larger terms cancel exactly. In that
-case the result is the third term rounded alone, which the RTL computes in parallel, whether the third term lies wholly
-or only partly below the window (w = 0xFA760EBE, A = 0x3F800000, x = 0x7A760EBE, B = 0x4403B671, y = 0xA678BFE9 gives
-0xAAFFF6F5, where the window and sticky bit alone give 0xAAC00000).
+Implementation note: a window with one sticky bit per term is not enough. It fails when the two smaller terms both
+reach below the window and nearly cancel (w = 0x98EB477C, A = 0xD1800100, x = 0x518A4000, B = 0xB0910E52,
+y = 0xA7CF9D5B gives 0xE38A4115, where the window gives 0xE38A4114), and when the two larger terms cancel exactly
+(w = 0xFA760EBE, A = 0x3F800000, x = 0x7A760EBE, B = 0x4403B671, y = 0xA678BFE9 gives 0xAAFFF6F5, not 0xAAC00000). The
+RTL uses a 103-bit window. When the second-largest term lies more than 49 places below the largest, the two smaller
+terms are shifted up together, so that at most one term can lose bits. An exact cancellation of the two larger terms is
+detected, and the third term is then rounded alone.
+
+With ``MUL_SHARE`` = 2, A*x and B*y go through one multiplier on alternate cycles. Each product needs its own alignment,
+so the first product's carry-save pair is held in registers until the second arrives, rather than added into the second
+product's tree.
 
 Multiply
 ~~~~~~~~
@@ -95,6 +101,9 @@ NaN                            0x7FC00000
 infinity                       zero with the sign of v
 e >= 253 (abs(v) >= 2^126)     zero with the sign of v
 ============================== ===========================
+
+These signed zeros and infinities are exceptions to the +0 rule above. They are not visible at the ports, since a
+product with a zero operand is +0.
 
 Otherwise, with i = f[22:16] (7 bits), t = f[15:0] (16 bits) and K = 128 + i:
 
