@@ -1,0 +1,13 @@
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+
+set_thread_count $thread_count

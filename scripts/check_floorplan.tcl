@@ -1,0 +1,540 @@
+if {![info exists ::env(CHECK_DEF)]} {
+    puts "check_floorplan: set CHECK_DEF to the DEF, and CHECK_STAGE to floorplan or place"
+    exit 2
+}
+set def_file $::env(CHECK_DEF)
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "floorplan"}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# TARGETS
+set target_utilization 54.0
+set utilization_tolerance 1.0
+set target_aspect 1.5
+set macro_order {fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram7_256x32 fakeram7_256x32 fakeram7_64x256}
+set least_halo 1.0
+set pin_track_layer M4
+set hold_buffers_per_input 5
+set hold_buffer_cell BUFx2_ASAP7_75t_L
+set pin_sides {in_* left rast_* right clip_* bottom ahb_* top core_clk top fab_clk top
+               core_rst_n top fab_rst_n top scan_* top}
+set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+set mesh_layers {M8 M9}
+set supply_pin_layer M9
+set bridge_cells {u_ahb.* u_regs.*}
+set bridge_share 90.0
+set narrow_strap 0.2
+set stack_piece 2.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_reach 30.0
+set chain_count 8
+set separate_clock fab_clk
+set not_last {*.stage1*}
+
+# LAYOUT
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro [lsort -unique $macro_order] {
+    read_lef $platform_dir/lef/$macro.lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set failures 0
+
+proc um {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+
+proc verdict {item ok text} {
+    global failures
+    puts [format "%-5s %-14s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $text]
+    if {!$ok} {
+        incr failures
+    }
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend cells $inst
+    }
+}
+set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+
+# UTILIZATION
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getName] eq $tap_cell} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+foreach inst $macros {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+set text [format "%.2f%% (cells %.0f, macros %.0f over core %.0f um2; taps add %.2f points)" $utilization \
+    $cell_area $macro_area $core_area [expr {100 * $tap_area / $core_area}]]
+if {$stage eq "floorplan"} {
+    verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] $text
+} else {
+    puts "INFO  utilization   $text"
+}
+
+set aspect [expr {double([$core dx]) / [$core dy]}]
+verdict outline [expr {abs($aspect - $target_aspect) <= 0.02}] [format "core %.3f x %.3f um, width over height %.3f, die %.3f x %.3f um" \
+    [um [$core dx]] [um [$core dy]] $aspect [um [$die dx]] [um [$die dy]]]
+
+# MACROS
+set masters [lmap inst $macros {[$inst getMaster] getName}]
+verdict macro-order [expr {$masters eq $macro_order}] "west to east: $masters"
+
+set grid [$tech getManufacturingGrid]
+set pin_tracks [dict create]
+foreach y [[$block findTrackGrid [$tech findLayer $pin_track_layer]] getGridY] {
+    dict set pin_tracks $y 1
+}
+set tops {}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    verdict macro-orient [expr {$orient in {R0 MY}}] "$name [expr {$orient eq "MY" ? "FN" : $orient eq "R0" ? "N" : $orient}]"
+    verdict macro-grid [expr {$x % $grid == 0 && $y % $grid == 0}] [format "%s at %.3f %.3f" $name [um $x] [um $y]]
+    lappend tops [$box yMax]
+
+    set east 0
+    set other 0
+    set off_track 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin xMax] == [$box xMax]} {
+            incr east
+        } else {
+            incr other
+        }
+        if {![dict exists $pin_tracks [expr {([$pin yMin] + [$pin yMax]) / 2}]]} {
+            incr off_track
+        }
+    }
+    verdict macro-pins [expr {$other == 0 && $east > 0 && $off_track == 0}] \
+        "$name: $east signal pins on the east edge, $other elsewhere, $off_track off the $pin_track_layer tracks"
+
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+        verdict macro-halo 0 "$name has no halo"
+    } else {
+        set least [um [tcl::mathfunc::min [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]]
+        verdict macro-halo [expr {$least >= $least_halo}] [format "%s halo %.2f um" $name $least]
+    }
+}
+set north [expr {[$core yMax] - [tcl::mathfunc::min {*}$tops]}]
+set spread [expr {[tcl::mathfunc::max {*}$tops] - [tcl::mathfunc::min {*}$tops]}]
+verdict macro-row [expr {[um $north] < 0.27 && [um $spread] < 0.27}] \
+    [format "macro tops at most %.3f um below the north core edge, %.3f um apart" [um $north] [um $spread]]
+
+# KEEP-OUTS
+# No row and no cell may lie in a macro or its halo, and the rows east of each macro must hold its hold buffers.
+proc keepout {inst} {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+        return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+}
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+set zones [lmap inst $macros {keepout $inst}]
+
+set bad_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach zone $zones {
+        if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $zone]} {
+            incr bad_rows
+        }
+    }
+}
+verdict keepout-rows [expr {$bad_rows == 0}] "$bad_rows rows inside a macro halo"
+
+set bad_cells {}
+foreach inst $cells {
+    if {![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach zone $zones {
+        if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $zone]} {
+            lappend bad_cells [$inst getName]
+        }
+    }
+}
+verdict keepout-cells [expr {![llength $bad_cells]}] "[llength $bad_cells] cells inside a macro halo [lrange $bad_cells 0 4]"
+
+set buffer [[ord::get_db] findMaster $hold_buffer_cell]
+set buffer_area [expr {[um [$buffer getWidth]] * [um [$buffer getHeight]]}]
+for {set k 0} {$k < [llength $macros]} {incr k} {
+    set inst [lindex $macros $k]
+    set box [$inst getBBox]
+    set east [expr {$k + 1 < [llength $macros] ? [[[lindex $macros $k+1] getBBox] xMin] : [$core xMax]}]
+    set inputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND CLOCK} && ![string match -nocase *clk* [$mterm getName]]} {
+            incr inputs
+        }
+    }
+    set room 0.0
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        set x0 [expr {max([$rbox xMin], [$box xMax])}]
+        set x1 [expr {min([$rbox xMax], $east)}]
+        if {$x1 > $x0 && [$rbox yMin] >= [$box yMin] && [$rbox yMax] <= [$box yMax]} {
+            set room [expr {$room + [um [expr {$x1 - $x0}]] * [um [$rbox dy]]}]
+        }
+    }
+    set need [expr {$hold_buffers_per_input * $inputs * $buffer_area}]
+    verdict hold-room [expr {$room >= $need}] [format "%s: %.0f um2 of rows beside its pins for %d inputs, %.0f um2 of buffers" \
+        [$inst getName] $room $inputs $need]
+}
+
+# PINS
+set wrong {}
+set counts [dict create left 0 right 0 bottom 0 top 0]
+set bad_layers {}
+set row_east [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
+set row_bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+set beside_macros {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$supply ? $layer ne $supply_pin_layer : $layer ni $signal_layers} {
+                lappend bad_layers "$name:$layer"
+            }
+        }
+    }
+    if {$supply} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set side ""
+    if {[$box xMin] <= [$die xMin]} { set side left }
+    if {[$box xMax] >= [$die xMax]} { set side right }
+    if {[$box yMin] <= [$die yMin]} { set side bottom }
+    if {[$box yMax] >= [$die yMax]} { set side top }
+    set expected ""
+    foreach {pattern edge} $pin_sides {
+        if {[string match $pattern $name]} {
+            set expected $edge
+            break
+        }
+    }
+    if {$side eq "" || $side ne $expected} {
+        lappend wrong "$name on [expr {$side eq "" ? "no edge" : $side}], not $expected"
+    } else {
+        dict incr counts $side
+    }
+    if {($side eq "top" && [$box xMin] < $row_east) || ($side eq "left" && [$box yMax] > $row_bottom)} {
+        lappend beside_macros $name
+    }
+}
+verdict pin-sides [expr {![llength $wrong]}] "[dict get $counts left] west, [dict get $counts right] east, [dict get $counts bottom] south, [dict get $counts top] north [lrange $wrong 0 4]"
+verdict pin-macros [expr {![llength $beside_macros]}] "[llength $beside_macros] pins beside the macro row [lrange $beside_macros 0 4]"
+verdict pin-layers [expr {![llength $bad_layers]}] "signal pins on $signal_layers, supply pins on $supply_pin_layer [lrange $bad_layers 0 4]"
+
+# ROUTING LAYERS
+# Below the mesh only rails, narrow vertical straps and the short pieces of via stacks may carry supply.
+set bad_supply {}
+set mesh 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                continue
+            }
+            set layer [[$sbox getTechLayer] getName]
+            set dx [um [$sbox getDX]]
+            set dy [um [$sbox getDY]]
+            if {$layer in $mesh_layers} {
+                incr mesh
+            } elseif {$layer in {M1 M2}} {
+                if {$dx < $dy && $dy > $stack_piece} {
+                    lappend bad_supply "$layer [format %.3fx%.3f $dx $dy]"
+                }
+            } elseif {max($dx, $dy) > $stack_piece && ($dx > $dy || $dx > $narrow_strap)} {
+                lappend bad_supply "$layer [format %.3fx%.3f $dx $dy]"
+            }
+        }
+    }
+}
+verdict supply-layers [expr {$mesh > 0 && ![llength $bad_supply]}] "$mesh mesh shapes on $mesh_layers, [llength $bad_supply] wide or horizontal shapes below [lrange $bad_supply 0 4]"
+
+# Signal wires are read from the DEF text, since odb gives no plain list of a wire's layers.
+set high_signal [dict create]
+set in_nets 0
+set def [open $def_file]
+while {[gets $def line] >= 0} {
+    if {[string match "NETS *" $line]} {
+        set in_nets 1
+    } elseif {[string match "END NETS*" $line]} {
+        break
+    } elseif {$in_nets} {
+        foreach {all layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) +(\S+)} $line] {
+            if {$layer ni $signal_layers} {
+                dict incr high_signal $layer
+            }
+        }
+    }
+}
+close $def
+verdict signal-layers [expr {![dict size $high_signal]}] "signal wires only on $signal_layers [dict get $high_signal]"
+
+# BRIDGE
+# The AHB bridge and the registers sit east of the view-state macro, under the AHB pins.
+if {$stage ne "floorplan"} {
+    set east_of [[[lindex $macros end] getBBox] xMax]
+    set count 0
+    set east 0
+    foreach inst $cells {
+        foreach pattern $bridge_cells {
+            if {[string match $pattern [$inst getName]]} {
+                incr count
+                if {[lindex [$inst getLocation] 0] >= $east_of} {
+                    incr east
+                }
+            }
+        }
+    }
+    set share [expr {$count ? 100.0 * $east / $count : 0.0}]
+    verdict bridge [expr {$share >= $bridge_share}] [format "%.1f%% of %d bridge and register cells east of the view-state macro" $share $count]
+}
+
+# TAPS
+set taps [dict create]
+foreach inst $cells {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+        set box [$inst getBBox]
+        dict lappend taps [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+set far 0
+set reach [expr {round($tap_reach * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set xs {}
+    if {[dict exists $taps [$box yMin]]} {
+        set xs [lsort -integer [lmap x [dict get $taps [$box yMin]] {expr {$x >= [$box xMin] && $x <= [$box xMax] ? $x : [continue]}}]]
+    }
+    if {![llength $xs]} {
+        incr far
+        continue
+    }
+    set edges [concat [$box xMin] $xs [$box xMax]]
+    set gap [expr {max([lindex $xs 0] - [$box xMin], [$box xMax] - [lindex $xs end])}]
+    for {set k 1} {$k < [llength $xs]} {incr k} {
+        set gap [expr {max($gap, ([lindex $xs $k] - [lindex $xs $k-1]) / 2)}]
+    }
+    if {$gap > $reach} {
+        incr far
+    }
+}
+verdict taps [expr {$far == 0}] "$far of [llength [$block getRows]] rows have a site farther than $tap_reach um from a tap in the row"
+
+# SCAN CHAINS
+# Chains are traced from scan_in[k] through SI pins to scan_out[k], and each flop's clock back through
+# repeaters and clock gates to its port.
+proc clock_root {iterm} {
+    for {set hops 0} {$hops < 64} {incr hops} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal] || [[$pin getMTerm] getIoType] eq "OUTPUT"} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set next [$driver findITerm CLK]
+        if {$next eq "NULL"} {
+            set next [$driver findITerm A]
+        }
+        if {$next eq "NULL"} {
+            return ""
+        }
+        set iterm $next
+    }
+    return ""
+}
+
+# The next SI pin or scan output behind a flop's output, through repeaters that repair may have added.
+proc next_in_chain {net} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+        set further {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return [list [$iterm getInst] ""]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[string match "scan_out*" [$bterm getName]]} {
+                    return [list "" [$bterm getName]]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+                set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+                if {[$iterm isInputSignal] && [llength $inputs] == 1 && [llength $outputs] == 1
+                    && [$inst findITerm SI] eq "NULL" && [[lindex $outputs 0] getNet] ne "NULL"} {
+                    lappend further [[lindex $outputs 0] getNet]
+                }
+            }
+        }
+        set nets $further
+    }
+    return {"" ""}
+}
+
+set scan_flops {}
+foreach inst $cells {
+    if {[$inst findITerm SI] ne "NULL"} {
+        lappend scan_flops $inst
+    }
+}
+if {$stage eq "floorplan" && ![llength $scan_flops]} {
+    puts "INFO  scan-chains    no scan flops yet"
+} else {
+    set seen [dict create]
+    set domains_of_chain {}
+    set problems {}
+    set lengths {}
+    for {set k 0} {$k < $chain_count} {incr k} {
+        set port [$block findBTerm "scan_in\[$k\]"]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            lappend problems "scan_in\[$k\] drives nothing"
+            lappend lengths 0
+            continue
+        }
+        set net [$port getNet]
+        set chain {}
+        while 1 {
+            lassign [next_in_chain $net] next out_port
+            if {$next eq ""} {
+                if {$out_port eq ""} {
+                    lappend problems "chain $k stops after [llength $chain] flops"
+                }
+                break
+            }
+            if {[dict exists $seen $next]} {
+                lappend problems "chain $k meets [$next getName] twice"
+                break
+            }
+            dict set seen $next $k
+            lappend chain $next
+            set net [[$next findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                lappend problems "chain $k: [$next getName] drives nothing"
+                break
+            }
+        }
+        if {$out_port ne "" && $out_port ne "scan_out\[$k\]"} {
+            lappend problems "chain $k ends on $out_port"
+        }
+        if {[llength $chain]} {
+            set end [[lindex $chain end] getName]
+            foreach pattern $not_last {
+                if {[string match $pattern $end]} {
+                    lappend problems "chain $k ends on synchronizer stage $end"
+                }
+            }
+        }
+        set domains [lsort -unique [lmap inst $chain {clock_root [$inst findITerm CLK]}]]
+        lappend domains_of_chain $domains
+        lappend lengths [llength $chain]
+        if {[llength $domains] > 1} {
+            lappend problems "chain $k mixes $domains"
+        }
+    }
+    set missing [expr {[llength $scan_flops] - [dict size $seen]}]
+    set separate_chains 0
+    for {set k 0} {$k < [llength $domains_of_chain]} {incr k} {
+        if {$separate_clock in [lindex $domains_of_chain $k]} {
+            incr separate_chains
+        }
+    }
+    verdict scan-chains [expr {![llength $problems] && $missing == 0}] \
+        "lengths $lengths, [llength $scan_flops] scan flops, $missing off every chain [lrange $problems 0 4]"
+    verdict scan-domains [expr {$separate_chains == 1}] "domains by chain: [lmap d $domains_of_chain {expr {$d eq "" ? "-" : $d}}]"
+
+    set enable_pins 0
+    foreach inst $cells {
+        if {[$inst findITerm SE] ne "NULL"} {
+            incr enable_pins
+        }
+    }
+    set reached 0
+    set repeaters 0
+    set widest 0
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $nets]} {
+        set further {}
+        foreach net $nets {
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            set widest [expr {max($widest, [llength $loads])}]
+            foreach iterm $loads {
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SE"} {
+                    incr reached
+                } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+                    incr repeaters
+                    lappend further [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $further
+    }
+    verdict scan-enable [expr {$reached == $enable_pins && $repeaters > 0}] \
+        "scan_en reaches $reached of $enable_pins SE pins through $repeaters buffers, largest fanout $widest"
+}
+
+puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed"}]
+exit [expr {$failures ? 1 : 0}]
