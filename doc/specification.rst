@@ -233,9 +233,7 @@ macro holds the view mask [15:0] and handle [31:16]. An entry is allocated in or
 tail entry retires when every view in its mask has popped it and its last store read is done. The tail's mask is read
 once from the macro and held in flops, because that macro has no spare access slot at full rate.
 
-Intake accepts a primitive (``in_ready`` high) only when the store has a free entry, every view in its mask has room in
-its FIFO for one more entry, and the core is out of reset. A primitive with an empty mask is accepted and dropped without
-taking an entry.
+A primitive with an empty mask is accepted and dropped without taking an entry.
 
 Per-view FIFOs
 ~~~~~~~~~~~~~~
@@ -245,8 +243,22 @@ the state version [9:8]. Each view's head entry is held in flops beside the sche
 macro read. FIFO order is primitive order, so each view's copies leave in primitive order.
 
 Every macro has one port and its read data is valid only in the cycle after the read, when it is captured. A fixed slot
-plan gives each vertex macro one read per copy (vertex k in cycle k of the copy) and leaves the other slots for intake
-writes and FIFO pushes.
+plan counts frame cycles from the issue register:
+
+================== =============================================================================================
+macro              slots
+================== =============================================================================================
+vertex macro k     copy read in vertex slot k (cycle ``k*MUL_SHARE`` of the copy); intake writes vertex k in any
+                   other cycle
+mask/handle macro  handle read in cycle 0; otherwise the intake write, then the tail-mask read (all three slots
+                   are used at full rate)
+FIFO macro         head refill read only in the cycle of a pop; a push to an empty view goes straight into its
+                   head flops; other pushes wait until the store writes are done and skip pop cycles
+view-state macro   copy read in cycle 0; committed AHB writes take the other cycles
+================== =============================================================================================
+
+The intake holds two primitives. A primitive waits there until the store has a free entry and each FIFO of its mask has
+room, and ``in_ready`` falls only when both intake entries are full.
 
 Scheduler and credits
 ~~~~~~~~~~~~~~~~~~~~~
@@ -281,27 +293,8 @@ AHB-Lite on ``fab_clk`` and are committed on ``core_clk`` (see the interface doc
   copies at the intake handshake and fall by one as each copy's view-state read completes. A view-state write to the
   current version, or to a version whose count is not zero, gets ERROR and changes nothing.
 
-Register map
-~~~~~~~~~~~~
-
-All transfers are 32-bit words (``ahb_hsize`` = 2, address aligned). Any other size, an unaligned address, or an address
-not listed gets ERROR. IDLE and BUSY transfers get a zero-wait OKAY.
-
-=============== ============== ====== ====================================================================
-address         name           access meaning
-=============== ============== ====== ====================================================================
-0x000 - 0x7FF   VSTATE         W      view-state word: haddr[10:9] version, [8:5] view, [4:2] word; reads 0
-0x800           CURRENT_VERSION RW    [1:0] version given to primitives at intake
-0x804           CULL_BACK      RW     [15:0] bit v culls back faces of view v
-0x808           STATUS         R      [3:0] bit n set while VERSION_COUNT n is not zero
-0x80C           CREDIT_ERROR   R/W1C  [15:0] sticky credit overflow of view v; writing 1 clears
-0x810 - 0x81C   VERSION_COUNT  R      [12:0] copies of version n queued or in flight, n = (haddr - 0x810) / 4
-=============== ============== ====== ====================================================================
-
-A VSTATE write to the current version or to a version whose count is not zero gets ERROR and changes nothing. A write of
-words 0 to 6 of an entry other than the staged one restarts the staging with that entry. A write of word 7 commits the
-entry when words 0 to 6 of that same entry are staged, clears the staging mask and gets OKAY; otherwise it gets ERROR and
-changes nothing. Writes to read-only registers get ERROR.
+The register map, the staging and error rules and the AHB-Lite behaviour, including what happens at either reset, are
+given in the interface document.
 
 Resets
 ------

@@ -112,8 +112,10 @@ module vmc_ahb (
       {busy, error, request} <= state_next;
   end
 
-  assign ahb_hreadyout = !busy;
-  assign ahb_hresp     = error;
+  // AHB-Lite wants HREADYOUT high and an OKAY response while the slave is in reset. The synchronizer output
+  // asserts at once, so the outputs follow the fabric reset from its first edge.
+  assign ahb_hreadyout = !busy || !rst_n;
+  assign ahb_hresp     = error && rst_n;
   assign bridge_req    = request;
 
   // HELD REQUEST WORDS
