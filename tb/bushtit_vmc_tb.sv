@@ -1,0 +1,2131 @@
+// Self-checking top-level testbench of the viewport multicast unit.
+module bushtit_vmc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import vmc_pkg::*;
+  import vmc_model_pkg::*;
+  import vmc_tb_stim_pkg::*;
+
+  // DESIGN PORTS
+  logic         core_clk = 1'b0;
+  logic         fab_clk = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         fab_rst_n = 1'b1;
+  logic         in_valid = 1'b0;
+  logic         in_ready;
+  logic [415:0] in_prim = '0;
+  logic         rast_valid;
+  logic [3:0]   rast_view;
+  logic [255:0] rast_record;
+  logic [15:0]  rast_credit = '0;
+  logic         clip_valid;
+  logic         clip_ready = 1'b1;
+  logic [3:0]   clip_view;
+  logic [1:0]   clip_version;
+  logic [15:0]  clip_handle;
+  logic [383:0] clip_vertex;
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  logic         other_slave_stall = 1'b0;   // another slave's wait state on the shared HREADY
+
+  assign ahb_hready = other_slave_stall ? 1'b0 : ahb_hreadyout;
+
+  bushtit_vmc dut (
+    .core_clk      (core_clk),
+    .fab_clk       (fab_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_rst_n     (fab_rst_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_prim       (in_prim),
+    .rast_valid    (rast_valid),
+    .rast_view     (rast_view),
+    .rast_record   (rast_record),
+    .rast_credit   (rast_credit),
+    .clip_valid    (clip_valid),
+    .clip_ready    (clip_ready),
+    .clip_view     (clip_view),
+    .clip_version  (clip_version),
+    .clip_handle   (clip_handle),
+    .clip_vertex   (clip_vertex),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // CLOCKS
+  // The fabric clock is offset so that none of its edges meets a core edge.
+  realtime core_period = 1.0;
+  localparam realtime FAB_PERIOD = 2.5;
+  localparam realtime FAB_PHASE  = 0.37;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) core_period = period_ns;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(FAB_PHASE);
+    forever #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
+  end
+
+  // REGISTER MAP
+  localparam logic [11:0] CURRENT_VERSION = 12'h800;
+  localparam logic [11:0] CULL_BACK       = 12'h804;
+  localparam logic [11:0] STATUS          = 12'h808;
+  localparam logic [11:0] CREDIT_ERROR    = 12'h80C;
+  localparam logic [11:0] VERSION_COUNT   = 12'h810;
+
+  function automatic logic [11:0] vstate_address(input logic [1:0] version, input logic [3:0] view, input int word);
+    return {1'b0, version, view, 3'(word), 2'b00};
+  endfunction
+
+  // RESULTS
+  int      errors = 0;
+  string   test_name = "";
+  realtime watchdog_ns = 100000.0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL %t %s", $realtime, message);
+  endfunction
+
+  function automatic string record_text(input logic [255:0] r);
+    string edges;
+    string rest;
+    edges = $sformatf("x0 %06h y0 %06h a0 %07h b0 %07h a1 %07h b1 %07h", r[23:0], r[47:24], r[72:48], r[97:73],
+                      r[122:98], r[147:123]);
+    rest = $sformatf(" area %08h box %0d %0d %0d %0d handle %04h front %b version %0d reserved %b", r[179:148],
+                     r[193:180], r[207:194], r[221:208], r[235:222], r[251:236], r[252], r[254:253], r[255]);
+    return {edges, rest};
+  endfunction
+
+  // BENCH STATE
+  longint       cycle = 0;
+  logic         core_reset_seen = 1'b0;
+  logic         fab_reset_seen = 1'b0;
+
+  // view state, version and culls as the design should hold them
+  logic [255:0] state_model [4][VIEWS];
+  logic         state_written [4][VIEWS];
+  logic [1:0]   version_model = 2'd0;
+  logic [15:0]  cull_back_model = '0;
+  logic [15:0]  credit_error_model = '0;
+
+  // staging word of the view-state writes
+  logic         stage_valid = 1'b0;
+  logic [5:0]   stage_tag = '0;
+  logic [6:0]   stage_mask = '0;
+  logic [255:0] stage_data = '0;
+
+  // expected outputs in per-view order
+  logic [255:0] expect_record [VIEWS][$];
+  int           expect_record_serial [VIEWS][$];
+  logic [383:0] expect_clip_vertex [VIEWS][$];
+  logic [17:0]  expect_clip_tag [VIEWS][$];
+  int           expect_clip_serial [VIEWS][$];
+
+  // counts
+  int           serial = 0;
+  int           prims_accepted = 0;
+  int           records_seen = 0;
+  int           clips_seen = 0;
+  int           records_by_view [VIEWS];
+  int           clips_by_view [VIEWS];
+  int           outcome_count [VIEWS][4];
+  int           version_copies [4];
+  int           version_seen [4];
+  int           records_by_version [4];
+  int           clips_by_version [4];
+  longint       record_cycles [$];
+  longint       clip_cycles [$];
+  longint       handshake_cycles [$];
+  logic         keep_cycles = 1'b0;
+  longint       first_handshake_cycle = -1;
+  longint       first_record_cycle = -1;
+
+  // intake driver
+  logic [415:0] intake_queue [$];
+  int           intake_intent [$];
+  int           presented_intent = ANY;
+  int           intake_spacing = 1;
+  int           intake_wait = 0;
+  logic         intake_hold = 1'b0;
+  logic         intake_noise = 1'b0;
+  logic         intake_flush = 1'b0;
+  int           next_handle = 1;
+
+  // rasterizer model
+  logic [15:0]  raster_hold = '0;
+  int           raster_delay = 4;
+  int           raster_jitter = 0;
+  longint       credit_due [VIEWS][$];
+  int           raster_occupancy [VIEWS];
+  logic [15:0]  raster_release_one = '0;
+  logic [15:0]  extra_credit = '0;
+
+  // clip port
+  logic         clip_ready_random = 1'b0;
+  int           clip_ready_percent = 100;
+  int           clip_ready_period = 0;      // clip_ready high one cycle in this many, when not 0
+  int           clip_ready_phase = 0;
+  logic         clip_pending = 1'b0;
+  logic [405:0] clip_pending_payload = '0;
+
+  // round-robin check
+  logic         rr_check = 1'b0;
+  logic [15:0]  rr_set = '1;
+  int           rr_last = -1;
+
+  initial begin
+    for (int v = 0; v < VIEWS; v++) begin
+      records_by_view[v] = 0;
+      clips_by_view[v] = 0;
+      raster_occupancy[v] = 0;
+      for (int n = 0; n < 4; n++) outcome_count[v][n] = 0;
+      for (int n = 0; n < 4; n++) state_model[n][v] = 'x;
+      for (int n = 0; n < 4; n++) state_written[n][v] = 1'b0;
+    end
+    for (int n = 0; n < 4; n++) begin
+      version_copies[n] = 0;
+      version_seen[n] = 0;
+      records_by_version[n] = 0;
+      clips_by_version[n] = 0;
+    end
+  end
+
+  // EXPECTATIONS
+  function automatic void expect_copies(input logic [415:0] prim, input int intent);
+    logic [1:0]   outcome;
+    logic [255:0] record;
+    logic [383:0] vertices;
+    for (int v = 0; v < VIEWS; v++) begin
+      if (prim[384+v]) begin
+        if (!state_written[version_model][v])
+          fail($sformatf("bench: view %0d of version %0d used before it was programmed", v, version_model));
+        outcome = model_copy(prim, state_model[version_model][v], 4'(v), version_model, cull_back_model[v], record,
+                             vertices);
+        outcome_count[v][outcome]++;
+        version_copies[version_model]++;
+        if (intent != ANY && int'(outcome) != intent)
+          fail($sformatf("stimulus: handle %04h view %0d has outcome %0d in the model, %0d intended", prim[415:400], v,
+                         outcome, intent));
+        case (outcome)
+          2'd0: begin
+            expect_record[v].push_back(record);
+            expect_record_serial[v].push_back(serial);
+          end
+          2'd1: begin
+            expect_clip_vertex[v].push_back(vertices);
+            expect_clip_tag[v].push_back({version_model, prim[415:400]});
+            expect_clip_serial[v].push_back(serial);
+          end
+          default: ;
+        endcase
+      end
+    end
+    serial++;
+  endfunction
+
+  function automatic void flush_expectations();
+    for (int v = 0; v < VIEWS; v++) begin
+      expect_record[v].delete();
+      expect_record_serial[v].delete();
+      expect_clip_vertex[v].delete();
+      expect_clip_tag[v].delete();
+      expect_clip_serial[v].delete();
+    end
+    for (int n = 0; n < 4; n++) begin
+      version_copies[n] = 0;
+      version_seen[n] = 0;
+    end
+  endfunction
+
+  function automatic int expectations_left();
+    int total;
+    total = 0;
+    for (int v = 0; v < VIEWS; v++) total += expect_record[v].size() + expect_clip_vertex[v].size();
+    return total;
+  endfunction
+
+  // CORE-SIDE CHECKS, RASTERIZER MODEL AND INTAKE DRIVER
+  always @(posedge core_clk) begin
+    logic        handshake;
+    logic        presenting;
+    logic [15:0] pulses;
+    int          view;
+    int          number;
+    logic [255:0] expected;
+    cycle++;
+    handshake = 1'b0;
+
+    if (core_rst_n !== 1'b1) begin
+      // no transfer while the core is in reset
+      if (core_reset_seen && (in_ready !== 1'b0 || rast_valid !== 1'b0 || clip_valid !== 1'b0))
+        fail($sformatf("port active while core_rst_n is low: in_ready %b rast_valid %b clip_valid %b", in_ready,
+                       rast_valid, clip_valid));
+      core_reset_seen = 1'b1;
+      flush_expectations();
+      for (int v = 0; v < VIEWS; v++) begin
+        credit_due[v].delete();
+        raster_occupancy[v] = 0;
+      end
+      clip_pending = 1'b0;
+      stage_valid = 1'b0;
+      version_model = 2'd0;
+      cull_back_model = '0;
+      credit_error_model = '0;
+      rast_credit <= extra_credit;
+      extra_credit = '0;
+      raster_release_one = '0;
+    end else if (core_reset_seen) begin
+      if ($isunknown({in_ready, rast_valid, clip_valid}))
+        fail($sformatf("unknown control output: in_ready %b rast_valid %b clip_valid %b", in_ready, rast_valid,
+                       clip_valid));
+
+      // intake
+      if (in_valid && in_ready === 1'b1) begin
+        handshake = 1'b1;
+        if ($isunknown(in_prim)) fail("bench: unknown primitive presented");
+        expect_copies(in_prim, presented_intent);
+        prims_accepted++;
+        if (first_handshake_cycle < 0) first_handshake_cycle = cycle;
+        if (keep_cycles) handshake_cycles.push_back(cycle);
+      end
+
+      // raster records
+      if (rast_valid === 1'b1) begin
+        view = int'(rast_view);
+        if ($isunknown(rast_view)) begin
+          fail("unknown rast_view with rast_valid");
+        end else if (expect_record[view].size() == 0) begin
+          fail($sformatf("unexpected record on view %0d: %s", view, record_text(rast_record)));
+        end else begin
+          expected = expect_record[view].pop_front();
+          number = expect_record_serial[view].pop_front();
+          if (rast_record !== expected)
+            fail($sformatf("record of primitive %0d on view %0d\n    expected %s\n    observed %s", number, view,
+                           record_text(expected), record_text(rast_record)));
+          version_seen[expected[254:253]]++;
+          records_by_version[expected[254:253]]++;
+        end
+        if (!$isunknown(rast_view)) begin
+          records_by_view[view]++;
+          raster_occupancy[view]++;
+          if (raster_occupancy[view] > CREDITS)
+            fail($sformatf("view %0d sent a record to a full rasterizer queue (%0d held)", view,
+                           raster_occupancy[view]));
+          credit_due[view].push_back(cycle + raster_delay + random_int(0, raster_jitter));
+          if (credit_due[view].size() > 1 && credit_due[view][$] < credit_due[view][$-1])
+            credit_due[view][$] = credit_due[view][$-1];
+        end
+        records_seen++;
+        if (first_record_cycle < 0) first_record_cycle = cycle;
+        if (keep_cycles) record_cycles.push_back(cycle);
+        if (rr_check) begin
+          if (rr_last >= 0) begin
+            int next_view;
+            next_view = -1;
+            for (int k = 1; k <= VIEWS; k++) begin
+              if (rr_set[(rr_last + k) % VIEWS]) begin
+                next_view = (rr_last + k) % VIEWS;
+                break;
+              end
+            end
+            if (view != next_view)
+              fail($sformatf("round robin: view %0d issued after view %0d, view %0d expected", view, rr_last,
+                             next_view));
+          end
+          rr_last = view;
+        end
+      end
+
+      // clip port, which holds an offered copy until it is taken
+      if (clip_pending && (clip_valid !== 1'b1 ||
+                           {clip_view, clip_version, clip_handle, clip_vertex} !== clip_pending_payload))
+        fail("clip port withdrew or changed an offered copy before clip_ready");
+      clip_pending = (clip_valid === 1'b1) && !clip_ready;
+      clip_pending_payload = {clip_view, clip_version, clip_handle, clip_vertex};
+      if (clip_valid === 1'b1 && clip_ready) begin
+        view = int'(clip_view);
+        if ($isunknown(clip_view)) begin
+          fail("unknown clip_view with clip_valid");
+        end else if (expect_clip_vertex[view].size() == 0) begin
+          fail($sformatf("unexpected clip transfer on view %0d, handle %04h", view, clip_handle));
+        end else begin
+          logic [383:0] vertices;
+          logic [17:0]  tag;
+          vertices = expect_clip_vertex[view].pop_front();
+          tag = expect_clip_tag[view].pop_front();
+          number = expect_clip_serial[view].pop_front();
+          if ({clip_version, clip_handle} !== tag || clip_vertex !== vertices)
+            fail({$sformatf("clip transfer of primitive %0d on view %0d\n", number, view),
+                  $sformatf("    expected version %0d handle %04h vertices %096h\n", tag[17:16], tag[15:0], vertices),
+                  $sformatf("    observed version %0d handle %04h vertices %096h", clip_version, clip_handle,
+                            clip_vertex)});
+          version_seen[tag[17:16]]++;
+          clips_by_version[tag[17:16]]++;
+          clips_by_view[view]++;
+        end
+        clips_seen++;
+        if (keep_cycles) clip_cycles.push_back(cycle);
+      end
+
+      // credits back from the rasterizers
+      pulses = extra_credit;
+      extra_credit = '0;
+      for (int v = 0; v < VIEWS; v++) begin
+        if (credit_due[v].size() > 0 && (raster_release_one[v] || (!raster_hold[v] && credit_due[v][0] <= cycle)))
+        begin
+          void'(credit_due[v].pop_front());
+          raster_occupancy[v]--;
+          pulses[v] = 1'b1;
+        end
+      end
+      raster_release_one = '0;
+      rast_credit <= pulses;
+    end
+
+    // intake driver
+    if (intake_flush) begin
+      intake_queue.delete();
+      intake_intent.delete();
+      in_valid <= 1'b0;
+      intake_wait = 0;
+      intake_flush = 1'b0;
+    end else begin
+      presenting = in_valid && !handshake;
+      if (handshake) intake_wait = intake_spacing - 1;
+      if (!presenting) begin
+        if (intake_wait == 0 && intake_queue.size() > 0 && !intake_hold) begin
+          in_valid <= 1'b1;
+          in_prim <= intake_queue.pop_front();
+          presented_intent = intake_intent.pop_front();
+        end else begin
+          if (intake_wait > 0) intake_wait--;
+          in_valid <= 1'b0;
+          if (intake_noise) in_prim <= {13{32'($urandom)}};
+        end
+      end
+    end
+
+    if (clip_ready_random) clip_ready <= random_int(0, 99) < clip_ready_percent;
+    else if (clip_ready_period > 0) clip_ready <= (cycle % clip_ready_period) == clip_ready_phase;
+  end
+
+  // Every valid must fall at once when core_rst_n is asserted, whatever the phase.
+  always @(negedge core_rst_n) begin
+    #0.01;
+    if (core_reset_seen && (in_ready !== 1'b0 || rast_valid !== 1'b0 || clip_valid !== 1'b0))
+      fail($sformatf("port still active 10 ps after core_rst_n fell: in_ready %b rast_valid %b clip_valid %b",
+                     in_ready, rast_valid, clip_valid));
+  end
+
+  // AHB RESPONSE CHECKS
+  logic ahb_error_first = 1'b0;
+
+  always @(posedge fab_clk) begin
+    if (fab_rst_n !== 1'b1) begin
+      if (fab_reset_seen && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail($sformatf("AHB response during a fabric reset: hreadyout %b hresp %b, an idle OKAY expected",
+                       ahb_hreadyout, ahb_hresp));
+      fab_reset_seen = 1'b1;
+      ahb_error_first = 1'b0;
+    end else if (fab_reset_seen) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp}))
+        fail($sformatf("unknown AHB response: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      if (ahb_error_first && !(ahb_hresp && ahb_hreadyout))
+        fail("AHB ERROR response without its second cycle");
+      if (!ahb_error_first && ahb_hresp && ahb_hreadyout)
+        fail("AHB ERROR response without its first, waited cycle");
+      ahb_error_first = ahb_hresp && !ahb_hreadyout;
+    end
+  end
+
+  // WAITING
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic fab_cycles(input int count);
+    repeat (count) @(negedge fab_clk);
+  endtask
+
+  task automatic send(input logic [415:0] prim, input int intent);
+    intake_queue.push_back(prim);
+    intake_intent.push_back(intent);
+  endtask
+
+  function automatic logic [15:0] take_handle();
+    next_handle = (next_handle + 1) % 65536;
+    return 16'(next_handle);
+  endfunction
+
+  task automatic wait_intake_idle(input int limit);
+    int count;
+    count = 0;
+    while ((intake_queue.size() > 0 || in_valid) && count < limit) begin
+      @(negedge core_clk);
+      count++;
+    end
+    if (intake_queue.size() > 0 || in_valid)
+      fail($sformatf("intake stalled: %0d primitives not accepted after %0d cycles", intake_queue.size() + 1, limit));
+  endtask
+
+  task automatic wait_view_records(input int view, input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (records_by_view[view] < count && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (records_by_view[view] < count)
+      fail($sformatf("view %0d: %0d records after %0d cycles, %0d expected", view, records_by_view[view], limit,
+                     count));
+  endtask
+
+  task automatic pause_intake();
+    intake_hold = 1'b1;
+    wait_intake_idle_presented(20000);
+  endtask
+
+  task automatic wait_intake_idle_presented(input int limit);
+    int count;
+    count = 0;
+    while (in_valid && count < limit) begin
+      @(negedge core_clk);
+      count++;
+    end
+    if (in_valid) fail("intake stalled with a primitive presented");
+  endtask
+
+  task automatic resume_intake();
+    intake_hold = 1'b0;
+  endtask
+
+  // AHB MASTER
+  // One process drives the bus, so that the many callers share a single copy of the transfer.
+  // Transfers are single, with an idle cycle between them, and a fabric reset ends one at once.
+  // Write data outside its data phase, and the address and direction of idle cycles, are random.
+  logic        ahb_request = 1'b0;
+  logic        ahb_request_write = 1'b0;
+  logic        ahb_request_immediate = 1'b0;
+  logic [11:0] ahb_request_address = '0;
+  logic [31:0] ahb_request_wdata = '0;
+  logic [2:0]  ahb_request_size = 3'd2;
+  logic [1:0]  ahb_request_trans = 2'b10;
+  logic [31:0] ahb_result_rdata = '0;
+  logic        ahb_result_error = 1'b0;
+  logic        ahb_result_aborted = 1'b0;
+
+  // A nonblocking assignment in an initial block runs as a blocking one under Verilator, so the
+  // bus is driven from an always process.
+  always begin
+    int waits;
+    wait (ahb_request === 1'b1);
+    ahb_result_aborted = 1'b0;
+    ahb_result_error = 1'b0;
+    ahb_result_rdata = '0;
+    if (!ahb_request_immediate) @(posedge fab_clk);
+    ahb_hsel   <= 1'b1;
+    ahb_haddr  <= ahb_request_address;
+    ahb_htrans <= ahb_request_trans;
+    ahb_hwrite <= ahb_request_write;
+    ahb_hsize  <= ahb_request_size;
+
+    // address phase
+    waits = 0;
+    do begin
+      @(posedge fab_clk);
+      waits++;
+    end while (ahb_hready !== 1'b1 && fab_rst_n === 1'b1 && waits < 2000);
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_haddr  <= 12'($urandom);
+    ahb_hwrite <= 1'($urandom);
+    if (fab_rst_n !== 1'b1) begin
+      ahb_hwdata <= 32'($urandom);
+      ahb_result_aborted = 1'b1;
+    end else if (waits >= 2000) begin
+      fail($sformatf("AHB address phase at %03h never accepted", ahb_request_address));
+    end else if (!ahb_request_trans[1]) begin
+      // IDLE and BUSY take no wait state and answer OKAY
+      ahb_hwdata <= 32'h0000_5A5A;
+      @(posedge fab_clk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("%s transfer answered hreadyout %b hresp %b, a zero-wait OKAY expected",
+                       ahb_request_trans == 2'b00 ? "IDLE" : "BUSY", ahb_hreadyout, ahb_hresp));
+    end else begin
+      ahb_hwdata <= ahb_request_wdata;
+
+      // data phase
+      waits = 0;
+      do begin
+        @(posedge fab_clk);
+        waits++;
+      end while (ahb_hreadyout !== 1'b1 && fab_rst_n === 1'b1 && waits < 2000);
+      if (fab_rst_n !== 1'b1) begin
+        ahb_hwdata <= 32'($urandom);
+        ahb_result_aborted = 1'b1;
+      end else if (waits >= 2000) begin
+        fail($sformatf("AHB transfer at %03h never completed", ahb_request_address));
+      end else begin
+        ahb_result_error = ahb_hresp;
+        ahb_result_rdata = ahb_hrdata;
+        ahb_hwdata <= 32'($urandom);
+        if ($isunknown(ahb_hresp))
+          fail($sformatf("AHB transfer at %03h ended with an unknown response", ahb_request_address));
+      end
+    end
+    ahb_request = 1'b0;
+  end
+
+  task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, input logic immediate, output logic [31:0] rdata,
+                              output logic error, output logic aborted);
+    ahb_request_write = write;
+    ahb_request_address = address;
+    ahb_request_wdata = wdata;
+    ahb_request_size = size;
+    ahb_request_immediate = immediate;
+    ahb_request_trans = 2'b10;
+    ahb_request = 1'b1;
+    wait (ahb_request === 1'b0);
+    rdata = ahb_result_rdata;
+    error = ahb_result_error;
+    aborted = ahb_result_aborted;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, input logic expect_error,
+                           input string what);
+    logic [31:0] rdata;
+    logic        error;
+    logic        aborted;
+    ahb_transfer(1'b1, address, data, 3'd2, 1'b0, rdata, error, aborted);
+    if (error !== expect_error)
+      fail($sformatf("%s: write of %08h to %03h answered %s, %s expected", what, data, address,
+                     error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic ahb_read_check(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] rdata;
+    logic        error;
+    logic        aborted;
+    ahb_transfer(1'b0, address, '0, 3'd2, 1'b0, rdata, error, aborted);
+    if (error !== 1'b0) fail($sformatf("%s: read of %03h answered ERROR", what, address));
+    else if (rdata !== expected)
+      fail($sformatf("%s: read of %03h gave %08h, %08h expected", what, address, rdata, expected));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] rdata);
+    logic error;
+    logic aborted;
+    ahb_transfer(1'b0, address, '0, 3'd2, 1'b0, rdata, error, aborted);
+    if (error !== 1'b0) fail($sformatf("read of %03h answered ERROR", address));
+  endtask
+
+  task automatic ahb_expect_error(input logic write, input logic [11:0] address, input logic [2:0] size,
+                                  input string what);
+    logic [31:0] rdata;
+    logic        error;
+    logic        aborted;
+    ahb_transfer(write, address, 32'hFFFF_FFFF, size, 1'b0, rdata, error, aborted);
+    if (error !== 1'b1)
+      fail($sformatf("%s: %s of %03h with size %0d answered OKAY, ERROR expected", what, write ? "write" : "read",
+                     address, size));
+  endtask
+
+  task automatic ahb_idle_transfer(input logic [1:0] trans);
+    ahb_request_write = 1'b1;
+    ahb_request_address = CULL_BACK;
+    ahb_request_size = 3'd2;
+    ahb_request_immediate = 1'b0;
+    ahb_request_trans = trans;
+    ahb_request = 1'b1;
+    wait (ahb_request === 1'b0);
+  endtask
+
+  // REGISTERS
+  task automatic set_version(input logic [1:0] version);
+    pause_intake();
+    ahb_write(CURRENT_VERSION, {30'h0, version}, 1'b0, "CURRENT_VERSION");
+    version_model = version;
+    resume_intake();
+  endtask
+
+  // The cull flags are read in setup, so the caller must have drained copies whose facing matters.
+  task automatic set_cull_back(input logic [15:0] mask);
+    ahb_write(CULL_BACK, {16'h0, mask}, 1'b0, "CULL_BACK");
+    cull_back_model = mask;
+  endtask
+
+  // One view-state word, with the response predicted from the staging rules. The caller states
+  // whether the version still has copies queued or in flight.
+  task automatic vstate_write_now(input logic [1:0] version, input logic [3:0] view, input int word,
+                              input logic [31:0] data, input logic busy, input string what);
+    logic expect_error;
+    if (version == version_model || busy) expect_error = 1'b1;
+    else if (word < 7) expect_error = 1'b0;
+    else expect_error = !(stage_valid && stage_tag == {version, view} && stage_mask == 7'h7F);
+    ahb_write(vstate_address(version, view, word), data, expect_error,
+              $sformatf("%s, view state (%0d, %0d) word %0d", what, version, view, word));
+    if (!expect_error) begin
+      if (word < 7) begin
+        if (!stage_valid || stage_tag != {version, view}) begin
+          stage_valid = 1'b1;
+          stage_tag = {version, view};
+          stage_mask = '0;
+        end
+        stage_mask[word] = 1'b1;
+        stage_data[32*word +: 32] = data;
+      end else begin
+        state_model[version][view] = {data, stage_data[223:0]};
+        state_written[version][view] = 1'b1;
+        stage_mask = '0;
+      end
+    end
+  endtask
+
+
+  // A screen view for every view, with lens coefficients within 0.1.
+  task automatic program_screens(input logic [1:0] version);
+    for (int v = 0; v < VIEWS; v++)
+      program_entry(version, 4'(v), screen_state(random_real(-0.1, 0.1), random_real(-0.1, 0.1)));
+  endtask
+
+  task automatic check_registers(input string what);
+    ahb_read_check(CURRENT_VERSION, {30'h0, version_model}, what);
+    ahb_read_check(CULL_BACK, {16'h0, cull_back_model}, what);
+    check_credit_error(what);
+  endtask
+
+  task automatic check_credit_error(input string what);
+    logic [31:0] value;
+    ahb_read(CREDIT_ERROR, value);
+    if (value !== {16'h0, credit_error_model})
+      fail($sformatf("%s: CREDIT_ERROR reads %08h, %04h expected", what, value, credit_error_model));
+  endtask
+
+  task automatic check_counts_zero(input string what);
+    ahb_read_check(STATUS, 32'h0, what);
+    for (int n = 0; n < 4; n++) ahb_read_check(VERSION_COUNT + 12'(4 * n), 32'h0, what);
+  endtask
+
+  // DRAINING
+  // Waits for every expected output, then for every queued copy to read its view state, then for
+  // the lane and setup to empty.
+  task automatic drain_now(input string what);
+    int          waited;
+    logic [31:0] status;
+    wait_intake_idle(40000);
+    waited = 0;
+    while (expectations_left() > 0 && waited < 40000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (expectations_left() > 0) begin
+      fail($sformatf("%s: %0d outputs missing", what, expectations_left()));
+      for (int v = 0; v < VIEWS; v++)
+        if (expect_record[v].size() > 0 || expect_clip_vertex[v].size() > 0)
+          $display("    view %0d: %0d records and %0d clip transfers missing, %0d held by the rasterizer", v,
+                   expect_record[v].size(), expect_clip_vertex[v].size(), raster_occupancy[v]);
+      flush_expectations();
+    end
+    for (int poll = 0; poll < 200; poll++) begin
+      ahb_read(STATUS, status);
+      if (status == 32'h0) break;
+    end
+    if (status != 32'h0) fail($sformatf("%s: STATUS stays %08h with nothing queued", what, status));
+    core_cycles(LANE_DEPTH + SETUP_LAT + 24);
+    for (int n = 0; n < 4; n++) begin
+      version_copies[n] = 0;
+      version_seen[n] = 0;
+    end
+  endtask
+
+  // Holds every credit of the views, sends 17 visible copies to each and expects exactly 16 records.
+  task automatic credit_audit_now(input logic [15:0] views, input string what);
+    int base [VIEWS];
+    drain_now({what, ", before the credit audit"});
+    for (int v = 0; v < VIEWS; v++) base[v] = records_by_view[v];
+    raster_hold = views;
+    for (int i = 0; i < CREDITS + 1; i++) send(visible_triangle(1'b1, views, take_handle()), RECORD);
+    for (int v = 0; v < VIEWS; v++)
+      if (views[v]) wait_view_records(v, base[v] + CREDITS, 4000);
+    core_cycles(200);
+    for (int v = 0; v < VIEWS; v++)
+      if (views[v] && records_by_view[v] != base[v] + CREDITS)
+        fail($sformatf("%s: view %0d sent %0d records on %0d credits", what, v, records_by_view[v] - base[v],
+                       CREDITS));
+    raster_hold = '0;
+    drain_now({what, ", after the credit audit"});
+  endtask
+
+  // SHARED OPERATIONS
+  // The long helpers run in one process and the tests call them through short requests. This
+  // keeps a single copy of each in the compiled bench.
+  typedef enum {OP_NONE, OP_DRAIN, OP_AUDIT, OP_VSTATE, OP_PROGRAM} operation_t;
+
+  operation_t   operation = OP_NONE;
+  string        operation_text = "";
+  logic [1:0]   operation_version = '0;
+  logic [3:0]   operation_view = '0;
+  int           operation_word = 0;
+  logic [31:0]  operation_data = '0;
+  logic         operation_flag = 1'b0;
+  logic [255:0] operation_state = '0;
+  logic [15:0]  operation_views = '0;
+
+  initial begin
+    forever begin
+      wait (operation != OP_NONE);
+      case (operation)
+        OP_DRAIN: drain_now(operation_text);
+        OP_AUDIT: credit_audit_now(operation_views, operation_text);
+        OP_VSTATE: vstate_write_now(operation_version, operation_view, operation_word, operation_data, operation_flag,
+                                    operation_text);
+        OP_PROGRAM:
+          for (int word = 0; word < 8; word++)
+            vstate_write_now(operation_version, operation_view, word, operation_state[32*word +: 32], 1'b0, "program");
+        default: ;
+      endcase
+      operation = OP_NONE;
+    end
+  end
+
+  task automatic run_operation(input operation_t code);
+    operation = code;
+    wait (operation == OP_NONE);
+  endtask
+
+  task automatic drain(input string what);
+    operation_text = what;
+    run_operation(OP_DRAIN);
+  endtask
+
+  task automatic credit_audit(input logic [15:0] views, input string what);
+    operation_views = views;
+    operation_text = what;
+    run_operation(OP_AUDIT);
+  endtask
+
+  task automatic vstate_write(input logic [1:0] version, input logic [3:0] view, input int word,
+                              input logic [31:0] data, input logic busy, input string what);
+    operation_version = version;
+    operation_view = view;
+    operation_word = word;
+    operation_data = data;
+    operation_flag = busy;
+    operation_text = what;
+    run_operation(OP_VSTATE);
+  endtask
+
+  task automatic program_entry(input logic [1:0] version, input logic [3:0] view, input logic [255:0] state);
+    operation_version = version;
+    operation_view = view;
+    operation_state = state;
+    run_operation(OP_PROGRAM);
+  endtask
+
+  // RESETS
+  task automatic power_on();
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    #0.1;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    #40.0;
+    @(negedge fab_clk);
+    #0.3;
+    fab_rst_n = 1'b1;
+    @(negedge core_clk);
+    #(0.2 * core_period);
+    core_rst_n = 1'b1;
+    core_cycles(10);
+    if (in_ready !== 1'b1) fail("in_ready low 10 cycles after reset with the design empty");
+  endtask
+
+  // Asserts core_rst_n at a fraction of a core cycle after a rising edge and releases it at another.
+  task automatic core_reset(input real assert_phase, input real release_phase, input realtime width);
+    @(posedge core_clk);
+    #(assert_phase * core_period);
+    core_rst_n = 1'b0;
+    #(width);
+    @(posedge core_clk);
+    #(release_phase * core_period);
+    core_rst_n = 1'b1;
+  endtask
+
+  // RATES
+  function automatic real span_rate(input longint first, input longint last, input int count);
+    return real'(last - first) / real'(count);
+  endfunction
+
+  task automatic check_rate(input string name, input real rate);
+    $display("RATE %s %.3f", name, rate);
+    if (rate > real'(COPY_CYCLES) + 0.005)
+      fail($sformatf("%s: %.3f cycles a copy, %0d expected", name, rate, COPY_CYCLES));
+  endtask
+
+  // TESTS
+  // Sixteen views at full load, for throughput, latency and power.
+  task automatic test_workload();
+    int   first;
+    int   count;
+    real  cycles_per_copy;
+    power_on();
+    program_screens(2'd1);
+    set_version(2'd1);
+    raster_delay = 4;
+    first_handshake_cycle = -1;
+    first_record_cycle = -1;
+    record_cycles.delete();
+    keep_cycles = 1'b1;
+    for (int i = 0; i < 160; i++) send(visible_triangle(1'b1, 16'hFFFF, take_handle()), RECORD);
+    drain("workload");
+    keep_cycles = 1'b0;
+
+    first = 25 * VIEWS;
+    count = 100 * VIEWS;
+    if (record_cycles.size() < first + count + 1) begin
+      fail($sformatf("workload: %0d records, %0d expected", record_cycles.size(), 160 * VIEWS));
+      cycles_per_copy = 0.0;
+    end else begin
+      cycles_per_copy = span_rate(record_cycles[first], record_cycles[first + count], count);
+    end
+    $display("FIGURE latency_cycles %0d", first_record_cycle - first_handshake_cycle);
+    $display("FIGURE cycles_per_copy %.4f", cycles_per_copy);
+    $display("FIGURE multiplier_share %0d", MUL_SHARE);
+    if (first_record_cycle - first_handshake_cycle > 40)
+      fail($sformatf("latency %0d cycles, 40 at most", first_record_cycle - first_handshake_cycle));
+    if (cycles_per_copy / MUL_SHARE > 3.0 + 0.0005)
+      fail($sformatf("%.4f cycles a copy with MUL_SHARE %0d, 3.0 a share at most", cycles_per_copy, MUL_SHARE));
+    check_credit_error("workload");
+  endtask
+
+  // One view, one primitive every 12 cycles.
+  task automatic test_partial();
+    int  count;
+    real spacing;
+    power_on();
+    program_entry(2'd1, 4'd5, screen_state(0.05, -0.03));
+    set_version(2'd1);
+    raster_delay = 4;
+    intake_spacing = 12;
+    handshake_cycles.delete();
+    keep_cycles = 1'b1;
+    for (int i = 0; i < 300; i++) send(visible_triangle(random_int(0, 3) != 0, 16'h0020, take_handle()), RECORD);
+    drain("partial");
+    keep_cycles = 1'b0;
+    count = handshake_cycles.size() - 1;
+    spacing = span_rate(handshake_cycles[0], handshake_cycles[count], count);
+    $display("RATE partial_spacing %.3f", spacing);
+    if (spacing != 12.0) fail($sformatf("partial load ran at one primitive every %.3f cycles, 12 expected", spacing));
+    if (records_by_view[5] != 300) fail($sformatf("partial load: %0d records, 300 expected", records_by_view[5]));
+  endtask
+
+  // Reset, then clocks alone. No output may move.
+  task automatic test_idle();
+    logic [710:0] snapshot;
+    power_on();
+    core_cycles(50);
+    snapshot = {in_ready, rast_valid, rast_view, rast_record, clip_valid, clip_view, clip_version, clip_handle,
+                clip_vertex, ahb_hreadyout, ahb_hresp, ahb_hrdata, scan_out};
+    if (in_ready !== 1'b1 || rast_valid !== 1'b0 || clip_valid !== 1'b0 || ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("idle outputs: in_ready %b rast_valid %b clip_valid %b hreadyout %b hresp %b", in_ready,
+                     rast_valid, clip_valid, ahb_hreadyout, ahb_hresp));
+    for (int i = 0; i < 3000; i++) begin
+      @(negedge core_clk);
+      if ({in_ready, rast_valid, rast_view, rast_record, clip_valid, clip_view, clip_version, clip_handle, clip_vertex,
+           ahb_hreadyout, ahb_hresp, ahb_hrdata, scan_out} !== snapshot) begin
+        fail($sformatf("an output moved in cycle %0d of the idle run", i));
+        break;
+      end
+    end
+  endtask
+
+  // Round robin, starvation, saturation, W1C and returns that meet an issue.
+  task automatic test_credits();
+    int base;
+    int other_base;
+    int released;
+    power_on();
+    program_screens(2'd1);
+    set_version(2'd1);
+    raster_delay = 4;
+
+    // round robin over sixteen backlogged views
+    for (int i = 0; i < 30; i++) send(visible_triangle(1'b1, 16'hFFFF, take_handle()), RECORD);
+    wait (records_seen >= 4 * VIEWS);
+    @(negedge core_clk);
+    rr_set = 16'hFFFF;
+    rr_last = -1;
+    rr_check = 1'b1;
+    wait (records_seen >= 27 * VIEWS);
+    @(negedge core_clk);
+    rr_check = 1'b0;
+    drain("round robin");
+
+    // views 3 and 9 starve, the other fourteen go on at full rate
+    raster_hold = 16'h0208;
+    base = records_by_view[3];
+    other_base = records_by_view[9];
+    for (int i = 0; i < 20; i++) send(visible_triangle(1'b1, 16'hFFFF, take_handle()), RECORD);
+    wait_view_records(3, base + CREDITS, 4000);
+    wait_view_records(9, other_base + CREDITS, 4000);
+    wait_intake_idle(4000);
+    base = records_by_view[3];
+    for (int i = 0; i < 40; i++) send(visible_triangle(1'b1, 16'hFDF7, take_handle()), RECORD);
+    core_cycles(300);
+    rr_set = 16'hFDF7;
+    rr_last = -1;
+    rr_check = 1'b1;
+    record_cycles.delete();
+    keep_cycles = 1'b1;
+    core_cycles(800);
+    rr_check = 1'b0;
+    keep_cycles = 1'b0;
+    check_rate("starved_neighbours", span_rate(record_cycles[0], record_cycles[$], record_cycles.size() - 1));
+    if (records_by_view[3] != base || raster_occupancy[9] != CREDITS)
+      fail($sformatf("starved views sent records without credit: view 3 %0d, view 9 %0d held",
+                     records_by_view[3] - base, raster_occupancy[9]));
+
+    // more than half the store passes the copies still queued for views 3 and 9
+    for (int i = 0; i < 200; i++) begin
+      int view;
+      view = random_int(0, 13);
+      view = view + (view >= 3) + (view >= 8);
+      send(visible_triangle(1'b1, 16'(1 << view), take_handle()), RECORD);
+    end
+    wait_intake_idle(8000);
+    raster_hold[3] = 1'b0;
+    core_cycles(100);
+    raster_hold[9] = 1'b0;
+    drain("starvation");
+
+    // A primitive queued for starved view 3 holds the tail of the store. Younger primitives of other
+    // views, with a few empty masks among them, fill the rest of it and the two intake entries.
+    raster_hold[3] = 1'b1;
+    base = records_by_view[3];
+    for (int i = 0; i < CREDITS + 1; i++) send(visible_triangle(1'b1, 16'h0008, take_handle()), RECORD);
+    wait_view_records(3, base + CREDITS, 3000);
+    wait_intake_idle(1000);
+    base = prims_accepted;
+    other_base = records_seen;
+    for (int i = 0; i < STORE_DEPTH + 20; i++) begin
+      int view;
+      if (i % 10 == 5 && i < 60) send(visible_triangle(1'b1, 16'h0000, take_handle()), ANY);
+      view = random_int(4, 15);
+      send(visible_triangle(1'b1, 16'(1 << view), take_handle()), RECORD);
+    end
+    core_cycles(4000);
+    if (prims_accepted - base != STORE_DEPTH - 1 + 6 + 2 || records_seen - other_base != STORE_DEPTH - 1)
+      fail($sformatf("store full behind one entry: %0d primitives taken and %0d records, %0d and %0d expected",
+                     prims_accepted - base, records_seen - other_base, STORE_DEPTH - 1 + 6 + 2, STORE_DEPTH - 1));
+    raster_hold[3] = 1'b0;
+    drain("store full");
+
+    // saturation at 16 with the sticky error bit, and write-one-to-clear
+    extra_credit[6] = 1'b1;
+    core_cycles(10);
+    credit_error_model[6] = 1'b1;
+    check_credit_error("one credit above 16");
+    extra_credit[0] = 1'b1;
+    extra_credit[15] = 1'b1;
+    core_cycles(1);
+    extra_credit[6] = 1'b1;
+    core_cycles(1);
+    extra_credit[6] = 1'b1;
+    core_cycles(10);
+    credit_error_model[0] = 1'b1;
+    credit_error_model[15] = 1'b1;
+    check_credit_error("credits above 16 on three views");
+    ahb_write(CREDIT_ERROR, 32'h0000_0040, 1'b0, "CREDIT_ERROR clear");
+    credit_error_model[6] = 1'b0;
+    check_credit_error("CREDIT_ERROR after clearing bit 6");
+    ahb_write(CREDIT_ERROR, 32'h0000_0000, 1'b0, "CREDIT_ERROR write of zero");
+    check_credit_error("CREDIT_ERROR after writing zero");
+    ahb_write(CREDIT_ERROR, 32'hFFFF_FFFF, 1'b0, "CREDIT_ERROR clear all");
+    credit_error_model = '0;
+    check_credit_error("CREDIT_ERROR after clearing all");
+    credit_audit(16'h8041, "saturated views");
+
+    // returns spaced 1 to 8 cycles apart on a view with no credit, one of them in the cycle of an issue
+    raster_hold[11] = 1'b1;
+    base = records_by_view[11];
+    for (int i = 0; i < CREDITS; i++) send(visible_triangle(1'b1, 16'h0800, take_handle()), RECORD);
+    wait_view_records(11, base + CREDITS, 2000);
+    for (int i = 0; i < CREDITS; i++) send(visible_triangle(1'b1, 16'h0800, take_handle()), RECORD);
+    wait_intake_idle(2000);
+    core_cycles(50);
+    released = 0;
+    for (int spacing = 1; spacing <= 8; spacing++) begin
+      raster_release_one[11] = 1'b1;
+      core_cycles(spacing);
+      raster_release_one[11] = 1'b1;
+      core_cycles(60);
+      released += 2;
+      if (records_by_view[11] != base + CREDITS + released)
+        fail($sformatf("view 11 returns %0d cycles apart: %0d records for %0d credits returned", spacing,
+                       records_by_view[11] - base - CREDITS, released));
+    end
+
+    // returns on several views in one cycle, with issues under way
+    raster_hold = 16'h0F0F;
+    for (int i = 0; i < 40; i++) send(visible_triangle(1'b1, 16'h0F0F, take_handle()), RECORD);
+    for (int i = 0; i < 300; i++) begin
+      @(negedge core_clk);
+      if (random_int(0, 2) == 0) raster_release_one = 16'($urandom) & 16'h0F0F;
+    end
+    raster_hold = '0;
+    drain("returns meeting issues");
+    credit_audit(16'hFFFF, "credits");
+    check_credit_error("credits");
+  endtask
+
+  // Clip backpressure.
+  task automatic test_clip();
+    int  base;
+    power_on();
+    program_screens(2'd1);
+    set_version(2'd1);
+    raster_delay = 4;
+
+    // one clipped copy waits, the other fifteen views keep full rate
+    clip_ready = 1'b0;
+    send(clipped_triangle(PLANE_NEAR, 16'h0001, take_handle()), CLIPPED);
+    wait (clip_valid === 1'b1);
+    for (int i = 0; i < 100; i++) send(visible_triangle(1'b1, 16'hFFFE, take_handle()), RECORD);
+    core_cycles(300);
+    record_cycles.delete();
+    keep_cycles = 1'b1;
+    core_cycles(900);
+    keep_cycles = 1'b0;
+    check_rate("one_clip_waiting", span_rate(record_cycles[0], record_cycles[$], record_cycles.size() - 1));
+    if (clips_seen != 0) fail("clip transfer with clip_ready low");
+    @(negedge core_clk);
+    clip_ready = 1'b1;
+    drain("one clipped copy waiting");
+
+    // the clip buffer fills and stops issue, and nothing is lost once clip_ready rises
+    clip_ready = 1'b0;
+    for (int i = 0; i < 40; i++) begin
+      if (i % 2 == 0) send(clipped_triangle(random_int(0, 5), 16'hFFFF, take_handle()), CLIPPED);
+      else send(visible_triangle(1'b1, 16'hFFFF, take_handle()), RECORD);
+    end
+    core_cycles(600);
+    base = records_seen;
+    core_cycles(200);
+    if (records_seen != base) fail("records still leave with the clip buffer full and clip_ready low");
+    @(negedge core_clk);
+    clip_ready = 1'b1;
+    drain("clip buffer full");
+
+    // clip_ready high one cycle in N at every phase, against clipped copies at full rate
+    for (int period = 2; period <= 7; period++) begin
+      for (int phase = 0; phase < period; phase++) begin
+        clip_ready_phase = phase;
+        clip_ready_period = period;
+        for (int i = 0; i < 8; i++) begin
+          send(clipped_triangle(random_int(0, 5), 16'h0004, take_handle()), CLIPPED);
+          if (i % 4 == 0) send(visible_triangle(1'b1, 16'h0008, take_handle()), RECORD);
+        end
+        drain("periodic clip_ready");
+      end
+    end
+    clip_ready_period = 0;
+
+    // clip_ready at random, mixed traffic on random views
+    clip_ready_random = 1'b1;
+    for (int percent = 20; percent <= 80; percent += 30) begin
+      clip_ready_percent = percent;
+      for (int i = 0; i < 100; i++) begin
+        logic [15:0] mask;
+        mask = 16'($urandom) | 16'(1 << random_int(0, 15));
+        case (random_int(0, 3))
+          0: send(visible_triangle(1'b1, mask, take_handle()), RECORD);
+          1: send(visible_triangle(1'b0, mask, take_handle()), RECORD);
+          2: send(clipped_triangle(random_int(0, 5), mask, take_handle()), CLIPPED);
+          default: send(rejected_triangle(random_int(0, 5), mask, take_handle()), REJECTED);
+        endcase
+      end
+      drain("random clip_ready");
+    end
+    clip_ready_random = 1'b0;
+    @(negedge core_clk);
+    clip_ready = 1'b1;
+    credit_audit(16'hFFFF, "clip");
+  endtask
+
+  // A small triangle over the scissor window [800, 1000] x [400, 600] of a 1920x1080 view.
+  function automatic logic [415:0] window_triangle(input logic [15:0] mask, input logic [15:0] handle);
+    logic [415:0] prim;
+    real          cx;
+    real          cy;
+    cx = random_real(-0.12, 0.0);
+    cy = random_real(-0.2, 0.05);
+    prim = triangle(vertex(cx - 0.04, cy - 0.04, 0.5, 1.0), vertex(cx + 0.04, cy - 0.03, 0.5, 1.0),
+                    vertex(cx, cy + 0.05, 0.5, 1.0), mask, handle);
+    return prim;
+  endfunction
+
+  // Culls, trivial rejects, the clip decision and empty masks.
+  task automatic test_culls();
+    logic [127:0] point;
+    int           base [VIEWS];
+    power_on();
+    program_entry(2'd1, 4'd0, screen_state(0.0, 0.0));
+    program_entry(2'd1, 4'd1, view_state(0.0, 0.0, 960.0, 540.0, 960.0, 540.0, 16'd800, 16'd400, 16'd1000, 16'd600));
+    program_entry(2'd1, 4'd2, screen_state(0.05, -0.05));
+    program_entry(2'd1, 4'd3, view_state(0.0, 0.0, 960.0, 540.0, 960.0, 540.0, 16'd1000, 16'd0, 16'd999, 16'd1079));
+    program_entry(2'd1, 4'd4, view_state(0.02, 0.0, 16000.0, 9000.0, 16000.0, 9000.0, 16'h4E20, 16'hC064,
+                                         16'h8005, 16'h9ABC));
+    for (int v = 5; v < VIEWS; v++)
+      program_entry(2'd1, 4'(v), screen_state(random_real(-0.1, 0.1), random_real(-0.1, 0.1)));
+    set_version(2'd1);
+    raster_delay = 4;
+
+    // zero area: one point, and three points on a line
+    point = vertex(0.125, -0.25, 0.5, 1.0);
+    send(triangle(point, point, point, 16'h0001, take_handle()), CULLED);
+    send(triangle(vertex(0.0, 0.0, 0.5, 1.0), vertex(0.25, 0.25, 0.5, 1.0), vertex(0.5, 0.5, 0.5, 1.0), 16'h0001,
+                  take_handle()), CULLED);
+    send(triangle(vertex(-0.5, 0.25, 0.1, 1.0), vertex(0.5, 0.25, 0.2, 1.0), vertex(0.0, 0.25, 0.9, 1.0), 16'h0001,
+                  take_handle()), CULLED);
+
+    // back faces with the flag of the view set and clear
+    drain("zero area");
+    set_cull_back(16'h5555);
+    for (int i = 0; i < 20; i++) send(visible_triangle(1'b0, 16'hFFE4, take_handle()), ANY);
+    for (int i = 0; i < 10; i++) send(visible_triangle(1'b1, 16'hFFE4, take_handle()), RECORD);
+    drain("back faces");
+    for (int v = 5; v < VIEWS; v++)
+      if (outcome_count[v][v % 2 == 0 ? CULLED : RECORD] < 20)
+        fail($sformatf("view %0d: back faces were not %s", v, v % 2 == 0 ? "culled" : "kept"));
+    set_cull_back(16'h0000);
+
+    // scissor: outside the window, over it, an empty box and bounds above 16383
+    for (int i = 0; i < 6; i++)
+      send(triangle(vertex(0.3, 0.3, 0.5, 1.0), vertex(0.6, 0.35, 0.5, 1.0), vertex(0.4, 0.7, 0.5, 1.0), 16'h0002,
+                    take_handle()), CULLED);
+    for (int i = 0; i < 10; i++) send(window_triangle(16'h0002, take_handle()), RECORD);
+    for (int i = 0; i < 10; i++) send(visible_triangle(1'b1, 16'h0008, take_handle()), CULLED);
+    for (int i = 0; i < 20; i++) send(visible_triangle(1'b1, 16'h0010, take_handle()), ANY);
+    // every bound of view 4 lies above 16383, so its box is the pixel (16383, 16383)
+    send(triangle(vertex(-0.1, 0.7, 0.5, 1.0), vertex(0.15, 0.7, 0.5, 1.0), vertex(0.02, 0.95, 0.5, 1.0), 16'h0010,
+                  take_handle()), RECORD);
+    send(triangle(vertex(-0.1, 0.0, 0.5, 1.0), vertex(0.1, 0.0, 0.5, 1.0), vertex(0.0, 0.5, 0.5, 1.0), 16'h0010,
+                  take_handle()), CULLED);
+
+    // trivial rejects on each plane, and the x/w' of 30, 35 and 40 in a 1920-pixel view
+    for (int plane = 0; plane < 6; plane++)
+      for (int i = 0; i < 4; i++) send(rejected_triangle(plane, 16'hFFE5, take_handle()), REJECTED);
+    send(triangle(vertex(30.0, 0.1, 0.5, 1.0), vertex(35.0, 0.3, 0.5, 1.0), vertex(40.0, 0.2, 0.5, 1.0), 16'h0001,
+                  take_handle()), REJECTED);
+    send(triangle(vertex(0.1, 0.1, -0.5, 1.0), vertex(0.3, 0.1, -0.25, 1.0), vertex(0.2, 0.4, -1.0, 1.0), 16'h0001,
+                  take_handle()), REJECTED);
+
+    // straddling each plane, and outside on different planes
+    for (int plane = 0; plane < 6; plane++)
+      for (int i = 0; i < 4; i++) send(clipped_triangle(plane, 16'hFFE5, take_handle()), CLIPPED);
+    send(triangle(vertex(30.0, 0.1, 0.5, 1.0), vertex(0.5, 0.3, 0.5, 1.0), vertex(40.0, 0.2, 0.5, 1.0), 16'h0001,
+                  take_handle()), CLIPPED);
+    send(triangle(vertex(0.1, 0.1, -0.5, 1.0), vertex(0.3, 0.1, 0.25, 1.0), vertex(0.2, 0.4, 0.5, 1.0), 16'h0001,
+                  take_handle()), CLIPPED);
+    send(triangle(outside_vertex(PLANE_RIGHT, 2.0), outside_vertex(PLANE_LEFT, 2.0), outside_vertex(PLANE_NEAR, 2.0),
+                  16'hFFE5, take_handle()), CLIPPED);
+    send(triangle(outside_vertex(PLANE_TOP, 2.0), outside_vertex(PLANE_BOTTOM, 2.0), outside_vertex(PLANE_EYE, 2.0),
+                  16'hFFE5, take_handle()), CLIPPED);
+    drain("culls and rejects");
+
+    // Culled, rejected and clipped copies give back exactly their own credit. They come between
+    // visible copies, so that a credit lost or returned twice changes the count of records.
+    set_cull_back(16'h0004);
+    for (int v = 0; v < VIEWS; v++) base[v] = records_by_view[v];
+    raster_hold = '1;
+    for (int i = 0; i < CREDITS / 2; i++) begin
+      send(visible_triangle(1'b1, 16'hFFE5, take_handle()), RECORD);
+      send(window_triangle(16'h0002, take_handle()), RECORD);
+    end
+    for (int i = 0; i < 20; i++) begin
+      send(triangle(point, point, point, 16'h0001, take_handle()), CULLED);
+      send(triangle(vertex(0.3, 0.3, 0.5, 1.0), vertex(0.6, 0.35, 0.5, 1.0), vertex(0.4, 0.7, 0.5, 1.0), 16'h0002,
+                    take_handle()), CULLED);
+      send(visible_triangle(1'b0, 16'h0004, take_handle()), CULLED);
+      for (int plane = 0; plane < 6; plane++)
+        send(rejected_triangle(plane, 16'(1 << (5 + plane)), take_handle()), REJECTED);
+      for (int plane = 0; plane < 3; plane++)
+        send(clipped_triangle(2 * plane + 1, 16'(1 << (11 + plane)), take_handle()), CLIPPED);
+    end
+    for (int i = 0; i < CREDITS / 2 + 1; i++) begin
+      send(visible_triangle(1'b1, 16'hFFE5, take_handle()), RECORD);
+      send(window_triangle(16'h0002, take_handle()), RECORD);
+    end
+    for (int v = 0; v < VIEWS; v++)
+      if (v != 3 && v != 4) wait_view_records(v, base[v] + CREDITS, 6000);
+    core_cycles(200);
+    for (int v = 0; v < VIEWS; v++)
+      if (v != 3 && v != 4 && records_by_view[v] != base[v] + CREDITS)
+        fail($sformatf("view %0d: %0d records after 20 copies that were culled, rejected or clipped, %0d expected", v,
+                       records_by_view[v] - base[v], CREDITS));
+    raster_hold = '0;
+    drain("credits of culled copies");
+    set_cull_back(16'h0000);
+
+    // an empty mask, then more primitives than the store holds
+    send(triangle(point, point, point, 16'h0000, take_handle()), ANY);
+    base[0] = records_seen;
+    for (int i = 0; i < 300; i++) begin
+      int view;
+      view = random_int(5, 15);
+      if (i % 50 == 25) send(visible_triangle(1'b1, 16'h0000, take_handle()), ANY);
+      send(visible_triangle(1'b1, 16'(1 << view), take_handle()), RECORD);
+    end
+    drain("empty masks");
+    if (records_seen - base[0] != 300) fail($sformatf("empty masks: %0d records of 300", records_seen - base[0]));
+    credit_audit(16'hFFE5, "culls");
+  endtask
+
+  // The reciprocal's bound, on the model, over random and boundary inputs.
+  task automatic check_recip_bound();
+    logic [31:0] v;
+    logic [31:0] r;
+    real         exact;
+    real         ulp;
+    int          misses;
+    misses = 0;
+    for (int i = 0; i < 6000 + 128 * 6; i++) begin
+      if (i < 128 * 6) begin
+        case (i % 6)
+          0: v = {1'b0, 8'd127, 7'(i / 6), 16'h0000};
+          1: v = {1'b1, 8'd127, 7'(i / 6), 16'hFFFF};
+          2: v = {1'b0, 8'd1, 7'(i / 6), 16'h0000};
+          3: v = {1'b1, 8'd252, 7'(i / 6), 16'hFFFF};
+          4: v = {1'b0, 8'd252, 7'(i / 6), 16'h8000};
+          default: v = {1'b0, 8'd1, 7'(i / 6), 16'(16'h7FFF + i)};
+        endcase
+      end else begin
+        v = {1'($urandom), 8'(random_int(1, 252)), 23'($urandom)};
+      end
+      r = model_recip(v);
+      exact = 1.0 / fp_real({1'b0, v[30:0]});
+      ulp = fp_real({1'b0, r[30:23], 23'h1}) - fp_real({1'b0, r[30:23], 23'h0});
+      if (!model_recip_within_bound(v, r) || r[31] != v[31] || (fp_real({1'b0, r[30:0]}) - exact > ulp * 0.0146) ||
+          (exact - fp_real({1'b0, r[30:0]}) > ulp * 1.0040)) begin
+        misses++;
+        if (misses <= 5) fail($sformatf("reciprocal of %08h is %08h, outside the stated bound", v, r));
+      end
+    end
+    if (model_recip(FP_QNAN) != FP_QNAN || model_recip(FP_NEG_ZERO) != FP_NEG_INF ||
+        model_recip(FP_DENORMAL) != FP_INF || model_recip(FP_NEG_INF) != FP_NEG_ZERO ||
+        model_recip(32'h7E80_0000) != FP_ZERO)
+      fail("reciprocal of a special value differs from the table");
+    $display("RECIP %0d inputs checked, %0d outside the bound", 6000 + 128 * 6, misses);
+  endtask
+
+  // FP special values in every vertex slot, then random encodings.
+  task automatic test_fpspecial();
+    logic [127:0] specials [$];
+    logic [415:0] prim;
+    check_recip_bound();
+    power_on();
+    program_entry(2'd1, 4'd0, screen_state(0.0, 0.0));
+    program_entry(2'd1, 4'd1, screen_state(0.25, 0.0));
+    program_entry(2'd1, 4'd2, screen_state(-0.3, 0.2));
+    program_entry(2'd1, 4'd3, screen_state(0.0, 0.5));
+
+    // viewports whose product or offset passes the clamp at 2^20 pixels, and offsets far above
+    // and below the product
+    program_entry(2'd1, 4'd4, view_state(0.0, 0.0, 4.0e6, 3.0e6, 0.0, 0.0, 16'd0, 16'd0, 16'd16383, 16'd16383));
+    program_entry(2'd1, 4'd5, view_state(0.0, 0.0, 960.0, 540.0, 3.0e6, -3.0e6, 16'd0, 16'd0, 16'd16383, 16'd16383));
+    program_entry(2'd1, 4'd6, {16'd16383, 16'd16383, 16'd0, 16'd0, fp32(540.0), fp32(960.0), FP_NEG_INF, FP_INF,
+                               FP_ZERO, FP_ZERO});
+    program_entry(2'd1, 4'd7, view_state(0.0, 0.0, 3.0e6, 540.0, -1048000.0, 540.0, 16'd0, 16'd0, 16'd16383,
+                                         16'd16383));
+    program_entry(2'd1, 4'd8, view_state(0.01, 0.0, 1.0e5, 3.0e3, 1.0e-9, 1.0e-4, 16'd0, 16'd0, 16'd16383,
+                                         16'd16383));
+    program_entry(2'd1, 4'd9, view_state(0.0, 0.02, 1.0e-2, 1.0e6, 3.0, 1.0e4, 16'd0, 16'd0, 16'd16383, 16'd16383));
+    program_entry(2'd1, 4'd10, view_state(0.0, 0.0, 2.0e6, 540.0, 3.0e6, 540.0, 16'd0, 16'd0, 16'd16383, 16'd16383));
+    program_entry(2'd1, 4'd11, view_state(0.0, 0.0, 960.0, 3.0e6, 960.0, -1048000.0, 16'd0, 16'd0, 16'd16383,
+                                          16'd16383));
+    for (int v = 12; v < VIEWS; v++)
+      program_entry(2'd1, 4'(v), screen_state(random_real(-0.1, 0.1), random_real(-0.1, 0.1)));
+    set_version(2'd1);
+    for (int i = 0; i < 60; i++) send(visible_triangle(random_int(0, 1) == 1, 16'h0FF0, take_handle()), ANY);
+
+    // A clamped product plus an offset near the opposite bound lands inside the 16.8 range, next
+    // to a vertex whose product is not clamped (views 7, 10 and 11).
+    for (int i = 0; i < 12; i++) begin
+      real low;
+      real high;
+      real far;
+      low = random_real(0.33, 0.345);
+      high = random_real(0.36, 0.95);
+      far = random_real(0.6, 0.95);
+      send(triangle(vertex(low, -0.2, 0.5, 1.0), vertex(high, 0.1, 0.5, 1.0), vertex(far, 0.3, 0.5, 1.0), 16'h0080,
+                    take_handle()), ANY);
+      send(triangle(vertex(-0.2, low, 0.5, 1.0), vertex(0.1, high, 0.5, 1.0), vertex(0.3, far, 0.5, 1.0), 16'h0800,
+                    take_handle()), ANY);
+      send(triangle(vertex(-0.52 - low / 100.0, -0.2, 0.5, 1.0), vertex(-0.516, 0.1, 0.5, 1.0),
+                    vertex(-far, 0.3, 0.5, 1.0), 16'h0400, take_handle()), ANY);
+    end
+    drain("viewport clamps");
+    if (outcome_count[7][RECORD] < 6 || outcome_count[10][RECORD] < 6 || outcome_count[11][RECORD] < 6)
+      fail("too few records across the viewport clamp");
+    set_cull_back(16'h0000);
+    raster_delay = 4;
+
+    specials.push_back(vertex_bits(FP_ZERO, FP_ZERO, FP_ZERO, FP_ZERO));
+    specials.push_back(vertex_bits(FP_ZERO, FP_ZERO, fp32(0.5), FP_DENORMAL));
+    specials.push_back(vertex_bits(fp32(0.1), fp32(-0.1), fp32(0.5), FP_DENORMAL));
+    specials.push_back(vertex_bits(fp32(0.1), fp32(0.2), fp32(0.5), 32'h807F_FFFF));
+    specials.push_back(vertex_bits(FP_ZERO, FP_ZERO, fp32(0.5), FP_NEG_ZERO));
+    specials.push_back(vertex_bits(fp32(-0.5), FP_NEG_ZERO, fp32(0.5), FP_NEG_ZERO));
+    specials.push_back(vertex_bits(fp32(-2.0), FP_ZERO, fp32(0.5), fp32(0.5)));
+    specials.push_back(vertex_bits(fp32(2.0), fp32(-1.0), fp32(0.5), fp32(-0.5)));
+    specials.push_back(vertex_bits(FP_QNAN, fp32(0.1), fp32(0.5), FP_ONE));
+    specials.push_back(vertex_bits(32'h7F80_0001, fp32(0.1), fp32(0.5), FP_ONE));
+    specials.push_back(vertex_bits(32'hFFC0_0001, fp32(0.1), fp32(0.5), FP_ONE));
+    specials.push_back(vertex_bits(fp32(0.1), FP_QNAN, fp32(0.5), FP_ONE));
+    specials.push_back(vertex_bits(fp32(0.1), fp32(0.1), FP_QNAN, FP_ONE));
+    specials.push_back(vertex_bits(fp32(0.1), fp32(0.1), fp32(0.5), FP_QNAN));
+    specials.push_back(vertex_bits(FP_INF, fp32(0.1), fp32(0.5), FP_ONE));
+    specials.push_back(vertex_bits(FP_NEG_INF, fp32(0.1), fp32(0.5), FP_ONE));
+    specials.push_back(vertex_bits(fp32(0.1), FP_INF, fp32(0.5), FP_ONE));
+    specials.push_back(vertex_bits(fp32(0.1), fp32(0.1), fp32(0.5), FP_INF));
+    specials.push_back(vertex_bits(fp32(0.1), fp32(0.1), fp32(0.5), FP_NEG_INF));
+    specials.push_back(vertex_bits(fp32(0.1), fp32(0.1), FP_INF, FP_ONE));
+    specials.push_back(vertex_bits(fp32(0.1), fp32(0.1), FP_NEG_INF, FP_ONE));
+    specials.push_back(vertex_bits(fp32(0.1), fp32(0.1), FP_NEG_ZERO, FP_ONE));
+    specials.push_back(vertex_bits(fp32(0.1), fp32(0.1), 32'h8000_0010, FP_ONE));
+    specials.push_back(vertex_bits(fp32(1.0e38), fp32(1.0e38), fp32(0.5), fp32(3.0e38)));
+    specials.push_back(vertex_bits(fp32(3.0e38), fp32(-3.0e38), FP_ONE, FP_MAX));
+    specials.push_back(vertex_bits(FP_MAX, FP_ZERO, FP_ZERO, FP_MAX));
+    specials.push_back(vertex_bits(fp32(0.5), fp32(0.5), fp32(0.5), fp32(1.0e38)));
+    specials.push_back(vertex_bits(fp32(1.0e-37), fp32(-1.0e-37), fp32(0.5), FP_MIN_NORM));
+    specials.push_back(vertex_bits(FP_MIN_NORM, FP_MIN_NORM, FP_MIN_NORM, FP_MIN_NORM));
+    specials.push_back(vertex_bits(FP_DENORMAL, 32'h8000_0100, fp32(0.5), FP_ONE));
+    specials.push_back(vertex_bits(fp32(2.0), fp32(-2.0), fp32(0.5), FP_ONE));
+    specials.push_back(vertex_bits(32'h4000_0001, fp32(0.25), fp32(0.5), FP_ONE));
+    specials.push_back(vertex_bits(fp32(1.0e20), fp32(1.0e20), fp32(0.5), fp32(1.0e20)));
+    specials.push_back(vertex_bits(fp32(1.0e-20), fp32(-1.0e-20), fp32(0.5), fp32(1.0e-20)));
+
+    // each special value in each vertex slot, then in all three
+    foreach (specials[s]) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        prim = visible_triangle(1'b1, 16'h00FF, take_handle());
+        for (int k = 0; k < 3; k++) if (slot == k || slot == 3) prim[128*k +: 128] = specials[s];
+        send(prim, ANY);
+      end
+    end
+
+    // the named cases, checked against their expected outcome in view 0 (A = B = 0)
+    send(triangle(specials[0], vertex(0.1, 0.1, 0.5, 1.0), vertex(0.3, 0.2, 0.5, 1.0), 16'h0001, take_handle()),
+         CLIPPED);
+    send(triangle(specials[0], specials[0], specials[0], 16'h0001, take_handle()), REJECTED);
+    send(triangle(vertex(0.1, 0.1, 0.5, 1.0), specials[1], vertex(0.3, 0.2, 0.5, 1.0), 16'h0001, take_handle()),
+         CLIPPED);
+    send(triangle(vertex(0.1, 0.1, 0.5, 1.0), vertex(0.3, 0.2, 0.5, 1.0), specials[4], 16'h0001, take_handle()),
+         CLIPPED);
+    send(triangle(specials[8], vertex(0.1, 0.1, 0.5, 1.0), vertex(0.3, 0.2, 0.5, 1.0), 16'h0001, take_handle()),
+         CLIPPED);
+    send(triangle(vertex(0.1, 0.1, 0.5, 1.0), specials[14], vertex(0.3, 0.2, 0.5, 1.0), 16'h0001, take_handle()),
+         CLIPPED);
+    drain("special values");
+
+    // random encodings in every field, with wild view states in version 2
+    for (int v = 0; v < 8; v++)
+      program_entry(2'd2, 4'(v), {16'($urandom), 16'($urandom), 16'($urandom % 2048), 16'($urandom % 2048),
+                                  random_fp32(), random_fp32(), random_fp32(), random_fp32(), random_fp32(),
+                                  random_fp32()});
+    for (int v = 8; v < VIEWS; v++)
+      program_entry(2'd2, 4'(v), view_state(random_real(-0.5, 0.5), random_real(-0.5, 0.5), random_real(1.0, 9000.0),
+                                            random_real(1.0, 9000.0), random_real(-9000.0, 9000.0),
+                                            random_real(-9000.0, 9000.0), 16'($urandom % 4096), 16'($urandom % 4096),
+                                            16'($urandom), 16'($urandom)));
+    set_version(2'd2);
+    set_cull_back(16'($urandom));
+    clip_ready_random = 1'b1;
+    clip_ready_percent = 60;
+    for (int i = 0; i < 400; i++) begin
+      prim = visible_triangle(random_int(0, 1) == 1, 16'($urandom) | 16'h0100, take_handle());
+      case (random_int(0, 2))
+        0: for (int k = 0; k < 12; k++) prim[32*k +: 32] = random_fp32();
+        1: prim[32*random_int(0, 11) +: 32] = random_fp32();
+        default: for (int k = 0; k < 12; k++) if (random_int(0, 3) == 0) prim[32*k +: 32] = random_fp32();
+      endcase
+      send(prim, ANY);
+    end
+    drain("random encodings");
+    clip_ready_random = 1'b0;
+    @(negedge core_clk);
+    clip_ready = 1'b1;
+    $display("OUTCOMES records %0d clips %0d", records_seen, clips_seen);
+  endtask
+
+  // Register map, bus errors and the staging rules of the view-state writes.
+  task automatic test_ahb();
+    logic [255:0] old_state [VIEWS];
+    logic [255:0] state;
+    int           base;
+    power_on();
+
+    // values after reset
+    check_registers("after reset");
+    check_counts_zero("after reset");
+    ahb_read_check(vstate_address(2'd1, 4'd3, 2), 32'h0, "view-state read");
+    ahb_read_check(12'h7FC, 32'h0, "view-state read");
+
+    // IDLE and BUSY
+    ahb_idle_transfer(2'b00);
+    ahb_idle_transfer(2'b01);
+    ahb_read_check(CULL_BACK, 32'h0, "CULL_BACK after IDLE and BUSY transfers");
+
+    // another slave's transfers and wait states
+    @(negedge fab_clk);
+    ahb_hsel   = 1'b0;
+    ahb_haddr  = CULL_BACK;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hwdata = 32'h0000_FFFF;
+    for (int i = 0; i < 12; i++) begin
+      @(negedge fab_clk);
+      other_slave_stall = random_int(0, 1) == 1;
+    end
+    ahb_htrans = 2'b00;
+    other_slave_stall = 1'b0;
+    ahb_read_check(CULL_BACK, 32'h0, "CULL_BACK after another slave's writes");
+
+    // bad addresses and sizes
+    for (int i = 0; i < 6; i++) begin
+      logic [11:0] address;
+      address = (i == 0) ? 12'h820 : (i == 1) ? 12'h824 : (i == 2) ? 12'h83C : (i == 3) ? 12'h900 :
+                (i == 4) ? 12'hA04 : 12'hFFC;
+      ahb_expect_error(1'b1, address, 3'd2, "unmapped address");
+      ahb_expect_error(1'b0, address, 3'd2, "unmapped address");
+    end
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] address;
+      address = (i == 0) ? 12'h801 : (i == 1) ? 12'h806 : (i == 2) ? 12'h80F : 12'h002;
+      ahb_expect_error(1'b1, address, 3'd2, "unaligned address");
+      ahb_expect_error(1'b0, address, 3'd2, "unaligned address");
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      ahb_expect_error(1'b1, CULL_BACK, 3'(size), "wrong size");
+      ahb_expect_error(1'b0, CURRENT_VERSION, 3'(size), "wrong size");
+      ahb_expect_error(1'b1, vstate_address(2'd1, 4'd0, 0), 3'(size), "wrong size");
+    end
+    ahb_expect_error(1'b1, STATUS, 3'd2, "write to STATUS");
+    for (int n = 0; n < 4; n++) ahb_expect_error(1'b1, VERSION_COUNT + 12'(4 * n), 3'd2, "write to VERSION_COUNT");
+    check_registers("after bus errors");
+    check_counts_zero("after bus errors");
+
+    // read and write registers
+    set_cull_back(16'hA5C3);
+    ahb_read_check(CULL_BACK, 32'h0000_A5C3, "CULL_BACK");
+    ahb_write(CULL_BACK, 32'hFFFF_FFFF, 1'b0, "CULL_BACK");
+    cull_back_model = 16'hFFFF;
+    ahb_read_check(CULL_BACK, 32'h0000_FFFF, "CULL_BACK upper bits");
+    set_cull_back(16'h0000);
+    for (int n = 3; n >= 0; n--) begin
+      ahb_write(CURRENT_VERSION, 32'hFFFF_FFFC | 32'(n), 1'b0, "CURRENT_VERSION");
+      ahb_read_check(CURRENT_VERSION, 32'(n), "CURRENT_VERSION");
+    end
+    ahb_write(CREDIT_ERROR, 32'hFFFF_FFFF, 1'b0, "CREDIT_ERROR");
+    check_registers("register writes");
+
+    // full entries of version 1 and 2
+    for (int v = 0; v < VIEWS; v++) begin
+      old_state[v] = screen_state(random_real(-0.1, 0.1), random_real(-0.1, 0.1));
+      program_entry(2'd1, 4'(v), old_state[v]);
+      program_entry(2'd2, 4'(v), old_state[v] ^ {16'h0, 16'h0, 16'h0, 16'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+                                                  32'h0000_0001});
+    end
+
+    // words 6 and 7 of (1, 3) after all of (1, 15): ERROR, old entry kept
+    program_entry(2'd1, 4'd15, screen_state(0.09, 0.09));
+    vstate_write(2'd1, 4'd3, 6, 32'h0010_0010, 1'b0, "partial entry");
+    vstate_write(2'd1, 4'd3, 7, 32'h0020_0020, 1'b0, "partial entry");
+
+    // field by field across views: every word 7 gets ERROR
+    for (int word = 0; word < 8; word++)
+      for (int v = 0; v < 4; v++)
+        vstate_write(2'd2, 4'(v), word, 32'h3E80_0000 + 32'(v), 1'b0, "field by field");
+
+    // word 7 first, then a word 7 of another entry between the staging and the commit
+    state = screen_state(-0.07, 0.04);
+    vstate_write(2'd2, 4'd5, 7, state[255:224], 1'b0, "word 7 first");
+    for (int word = 0; word < 7; word++) vstate_write(2'd2, 4'd5, word, state[32*word +: 32], 1'b0, "word 7 first");
+    vstate_write(2'd2, 4'd6, 7, state[255:224], 1'b0, "word 7 of another entry");
+    vstate_write(2'd2, 4'd5, 7, state[255:224], 1'b0, "word 7 first");
+    vstate_write(2'd2, 4'd5, 7, state[255:224], 1'b0, "word 7 again after the commit");
+
+    // words in reverse order, one of them twice
+    state = screen_state(0.03, -0.08);
+    for (int word = 6; word >= 0; word--) vstate_write(2'd2, 4'd7, word, state[32*word +: 32] ^ 32'h1, 1'b0, "reverse");
+    vstate_write(2'd2, 4'd7, 0, state[31:0], 1'b0, "reverse");
+    vstate_write(2'd2, 4'd7, 7, state[255:224], 1'b0, "reverse");
+
+    // the current version refuses writes and keeps the staging word of another entry
+    state = screen_state(0.01, 0.02);
+    for (int word = 0; word < 7; word++) vstate_write(2'd3, 4'd1, word, state[32*word +: 32], 1'b0, "staging");
+    vstate_write(2'd0, 4'd1, 0, 32'h1234_5678, 1'b0, "current version");
+    vstate_write(2'd0, 4'd1, 7, 32'h1234_5678, 1'b0, "current version");
+    vstate_write(2'd3, 4'd1, 7, state[255:224], 1'b0, "commit after refused writes");
+
+    // records from the old entries
+    set_version(2'd1);
+    raster_delay = 4;
+    for (int i = 0; i < 10; i++) send(visible_triangle(1'b1, 16'hFFFF, take_handle()), RECORD);
+    drain("version 1 after partial writes");
+    set_version(2'd2);
+    for (int i = 0; i < 10; i++) send(visible_triangle(1'b1, 16'h00FF, take_handle()), RECORD);
+    drain("version 2 after field-by-field writes");
+    set_version(2'd3);
+    for (int i = 0; i < 4; i++) send(visible_triangle(1'b1, 16'h0002, take_handle()), RECORD);
+    drain("version 3");
+
+    // A primitive of version 1 waits in the intake behind a full FIFO of view 5. It keeps its
+    // state through a switch to version 2 and a rewrite of (1, 5).
+    set_version(2'd1);
+    raster_hold[5] = 1'b1;
+    base = records_by_view[5];
+    for (int i = 0; i < CREDITS; i++) send(visible_triangle(1'b1, 16'h0020, take_handle()), RECORD);
+    wait_view_records(5, base + CREDITS, 3000);
+    for (int i = 0; i < FIFO_DEPTH + 1; i++) send(visible_triangle(1'b1, 16'h0020, take_handle()), RECORD);
+    wait_intake_idle(1000);
+    core_cycles(20);
+    set_version(2'd2);
+    state = screen_state(-0.09, -0.09);
+    for (int word = 0; word < 8; word++) vstate_write(2'd1, 4'd5, word, state[32*word +: 32], 1'b1, "busy version");
+    ahb_read_check(STATUS, 32'h0000_0002, "STATUS with copies of version 1 queued");
+    ahb_read_check(VERSION_COUNT + 12'd4, 32'(FIFO_DEPTH + 1), "VERSION_COUNT of version 1 with copies queued");
+    ahb_read_check(VERSION_COUNT + 12'd8, 32'd0, "VERSION_COUNT of version 2");
+    raster_hold[5] = 1'b0;
+    drain("busy version");
+    program_entry(2'd1, 4'd5, state);
+    check_counts_zero("after the busy version");
+    check_registers("end of the AHB run");
+  endtask
+
+  // Core and fabric resets alone, in traffic, at several phases.
+  task automatic test_reset();
+    logic [15:0] old_cull_back;
+    logic [31:0] value;
+    logic        error;
+    logic        aborted;
+    int          base;
+    real         phases [5];
+    phases = '{0.1, 0.3, 0.5, 0.7, 0.9};
+    power_on();
+    program_screens(2'd1);
+    set_version(2'd1);
+    program_screens(2'd0);
+    raster_delay = 4;
+
+    for (int round = 0; round < 5; round++) begin
+      // full load with clipped copies and a slow clip port on even rounds, one view every 12 cycles
+      // on odd ones
+      intake_spacing = (round % 2 == 0) ? 1 : 12;
+      clip_ready_random = round % 2 == 0;
+      clip_ready_percent = 30;
+      base = records_seen;
+      for (int i = 0; i < 60; i++) begin
+        if (round % 2 == 0)
+          send((i % 3 == 0) ? clipped_triangle(random_int(0, 5), 16'hFFFF, take_handle())
+                            : visible_triangle(1'b1, 16'hFFFF, take_handle()), ANY);
+        else
+          send(visible_triangle(1'b1, 16'h0010, take_handle()), RECORD);
+      end
+      wait (records_seen > base + 40);
+      core_cycles(random_int(0, 5));
+
+      // a register read that arrives while the core is in reset gets ERROR
+      fork
+        begin
+          logic [31:0] rdata;
+          logic        rerror;
+          logic        raborted;
+          #(3.0 + round);
+          ahb_transfer(1'b0, CULL_BACK, '0, 3'd2, 1'b0, rdata, rerror, raborted);
+          if (rerror !== 1'b1) fail("register read during a core reset answered OKAY, ERROR expected");
+        end
+        core_reset(phases[round], phases[(round + 2) % 5], 24.0);
+        begin
+          #12.0;
+          intake_flush = 1'b1;
+        end
+      join
+      stage_valid = 1'b0;
+
+      // no record or clip transfer for 200 cycles after the release
+      clip_ready_random = 1'b0;
+      clip_ready = 1'b1;
+      base = records_seen + clips_seen;
+      core_cycles(200);
+      if (records_seen + clips_seen != base)
+        fail($sformatf("round %0d: %0d outputs in the 200 cycles after a core reset", round,
+                       records_seen + clips_seen - base));
+      intake_spacing = 1;
+      check_registers("after a core reset");
+      check_counts_zero("after a core reset");
+      set_version(2'd1);
+    end
+    credit_audit(16'hFFFF, "after core resets");
+
+    // credits across a reset with records held by the rasterizer, and accesses right after it
+    raster_hold = 16'h0090;
+    for (int i = 0; i < 10; i++) send(visible_triangle(1'b1, 16'h0090, take_handle()), RECORD);
+    for (int i = 0; i < 20; i++) send(visible_triangle(1'b1, 16'h0F00, take_handle()), RECORD);
+    wait_view_records(4, records_by_view[4] + 10, 2000);
+    core_cycles(10);
+    @(posedge core_clk);
+    #(0.4 * core_period);
+    core_rst_n = 1'b0;
+    intake_flush = 1'b1;
+    raster_hold = '0;
+
+    // View 8 pulses on every edge in reset and on the first edge after it, all to be ignored. At
+    // the release, view 4 pulses, an AHB write starts and a primitive is already offered.
+    fork
+      while (core_rst_n !== 1'b1) begin
+        @(negedge core_clk);
+        if (core_rst_n !== 1'b1) extra_credit[8] = 1'b1;
+      end
+      begin
+        core_cycles(24);
+        send(visible_triangle(1'b1, 16'h0004, take_handle()), RECORD);
+        core_cycles(4);
+        @(posedge core_clk);
+        #(0.4 * core_period);
+        core_rst_n = 1'b1;
+        rast_credit[4] = 1'b1;
+        fork
+          begin
+            ahb_transfer(1'b1, CULL_BACK, 32'h0000_1234, 3'd2, 1'b1, value, error, aborted);
+            if (!error) fail("write in the first fab_clk cycle after a core reset answered OKAY, ERROR expected");
+            ahb_write(CULL_BACK, 32'h0000_0013, 1'b0, "CULL_BACK once the bridge sees the core out of reset");
+            cull_back_model = 16'h0013;
+          end
+          begin
+            wait (in_ready === 1'b1);
+            @(negedge core_clk);
+            extra_credit[7] = 1'b1;
+          end
+        join
+      end
+    join
+    credit_error_model[7] = 1'b1;
+    core_cycles(20);
+    check_registers("after a core reset with records held");
+    set_version(2'd1);
+    credit_audit(16'h0090, "credits across a core reset");
+    ahb_write(CREDIT_ERROR, 32'h0000_FFFF, 1'b0, "CREDIT_ERROR");
+    credit_error_model = '0;
+
+    // staging word cleared by a core reset
+    staging_across_reset();
+
+    // fabric reset in the middle of a transfer, with core traffic running
+    set_cull_back(16'h0000);
+    for (int i = 0; i < 80; i++) send(visible_triangle(1'b1, 16'($urandom) | 16'h1, take_handle()), RECORD);
+    core_cycles(100);
+    fork
+      ahb_transfer(1'b1, CULL_BACK, 32'h0000_00F0, 3'd2, 1'b0, value, error, aborted);
+      begin
+        fab_cycles(2);
+        #0.9;
+        fab_rst_n = 1'b0;
+      end
+    join
+    if (!aborted) $display("NOTE write under the fabric reset completed before it");
+    #24.0;
+    @(posedge fab_clk);
+    #0.6;
+    fab_rst_n = 1'b1;
+
+    // The master keeps IDLE until the third fab_clk edge after the release, as a master under a
+    // two-stage reset synchronizer does, so its first address phase is taken on that edge.
+    repeat (2) @(posedge fab_clk);
+    ahb_transfer(1'b1, CULL_BACK, 32'h0000_0F00, 3'd2, 1'b1, value, error, aborted);
+    if (error || aborted) fail("first write after a fabric reset was not completed with OKAY");
+    cull_back_model = 16'h0F00;
+    ahb_read_check(CULL_BACK, 32'h0000_0F00, "CULL_BACK written first after a fabric reset");
+
+    // fabric reset while idle, then a read at the first edge it may be taken
+    #3.1;
+    fab_rst_n = 1'b0;
+    #22.0;
+    @(posedge fab_clk);
+    #1.7;
+    fab_rst_n = 1'b1;
+    repeat (2) @(posedge fab_clk);
+    ahb_transfer(1'b0, CURRENT_VERSION, '0, 3'd2, 1'b1, value, error, aborted);
+    if (error || aborted || value !== {30'h0, version_model})
+      fail($sformatf("first read after a fabric reset gave %08h, error %b", value, error));
+    // A fabric reset at each point of a register write and of a view-state commit. Either may
+    // have taken effect, so the register is written again and the entry is programmed again.
+    for (int delay = 0; delay < 8; delay++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        logic [255:0] state;
+        state = screen_state(0.01 * delay, -0.01 * kind);
+        if (kind == 1)
+          for (int word = 0; word < 7; word++)
+            vstate_write(2'd3, 4'd15, word, state[32*word +: 32], 1'b0, "staging before a fabric reset");
+        old_cull_back = cull_back_model;
+        fork
+          if (kind == 0) ahb_transfer(1'b1, CULL_BACK, 32'h0100 + 32'(delay), 3'd2, 1'b0, value, error, aborted);
+          else ahb_transfer(1'b1, vstate_address(2'd3, 4'd15, 7), state[255:224], 3'd2, 1'b0, value, error, aborted);
+          begin
+            @(posedge fab_clk);
+            repeat (delay) @(posedge fab_clk);
+            #0.8;
+            fab_rst_n = 1'b0;
+          end
+        join
+        #24.0;
+        @(posedge fab_clk);
+        #0.6;
+        fab_rst_n = 1'b1;
+        repeat (2) @(posedge fab_clk);
+        stage_valid = 1'b0;
+        ahb_read(CULL_BACK, value);
+        if (value !== {16'h0, old_cull_back} && !(kind == 0 && value === 32'h0100 + 32'(delay)))
+          fail($sformatf("CULL_BACK reads %08h after a fabric reset in a transfer", value));
+        set_cull_back(16'h0200 + 16'(delay));
+        ahb_read_check(CULL_BACK, 32'h0200 + 32'(delay), "CULL_BACK after a fabric reset in a transfer");
+      end
+    end
+    state_written[3][15] = 1'b0;
+    program_entry(2'd3, 4'd15, screen_state(0.02, 0.02));
+
+    drain("fabric resets");
+    set_cull_back(16'h0000);
+    program_entry(2'd2, 4'd0, screen_state(0.0, 0.0));
+    credit_audit(16'hFFFF, "after fabric resets");
+    check_registers("end of the reset run");
+  endtask
+
+  // Staging (2, 4) up to word 6, then a core reset: word 7 alone must not commit.
+  task automatic staging_across_reset();
+    logic [255:0] state;
+    drain("before the staging reset");
+    state = screen_state(0.06, 0.06);
+    for (int word = 0; word < 7; word++) vstate_write(2'd2, 4'd4, word, state[32*word +: 32], 1'b0, "staging");
+    core_reset(0.5, 0.5, 24.0);
+    core_cycles(10);
+    vstate_write(2'd2, 4'd4, 7, state[255:224], 1'b0, "word 7 after a core reset");
+    set_version(2'd1);
+  endtask
+
+  // Version switches in the stream with different A.
+  task automatic test_version();
+    real a [4];
+    a = '{0.35, 0.25, 0.30, 0.20};
+    power_on();
+    for (int n = 1; n < 4; n++)
+      for (int v = 0; v < VIEWS; v++) program_entry(2'(n), 4'(v), screen_state(a[n], 0.05));
+    set_version(2'd1);
+    for (int v = 0; v < VIEWS; v++) program_entry(2'd0, 4'(v), screen_state(a[0], -0.05));
+    set_cull_back(16'h00FF);
+    raster_delay = 6;
+    raster_jitter = 20;
+    clip_ready_random = 1'b1;
+    clip_ready_percent = 70;
+    for (int step = 0; step < 8; step++) begin
+      logic [1:0] next_version;
+      logic [1:0] old_version;
+      for (int i = 0; i < 50; i++) begin
+        logic [15:0] mask;
+        mask = (random_int(0, 3) == 0) ? 16'hFFFF : 16'($urandom) | 16'(1 << random_int(0, 15));
+        case (random_int(0, 9))
+          0, 1: send(clipped_triangle(random_int(0, 5), mask, take_handle()), ANY);
+          2: send(rejected_triangle(random_int(0, 5), mask, take_handle()), ANY);
+          default: send(visible_triangle(random_int(0, 2) != 0, mask, take_handle()), ANY);
+        endcase
+      end
+      core_cycles(random_int(50, 400));
+      old_version = version_model;
+      next_version = version_model + 2'd1;
+      set_version(next_version);
+
+      // once the old version has drained, give it another A
+      if (step >= 2) begin
+        logic [31:0] status;
+        for (int poll = 0; poll < 400; poll++) begin
+          ahb_read(STATUS, status);
+          if (!status[old_version]) break;
+        end
+        a[old_version] = a[old_version] + 0.01;
+        for (int v = 0; v < 4; v++)
+          program_entry(old_version, 4'(random_int(0, 15)), screen_state(a[old_version], 0.02));
+      end
+    end
+    drain("version switches");
+    clip_ready_random = 1'b0;
+    @(negedge core_clk);
+    clip_ready = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      $display("VERSION %0d records %0d clip transfers %0d", n, records_by_version[n], clips_by_version[n]);
+      if (records_by_version[n] == 0 || clips_by_version[n] == 0)
+        fail($sformatf("version %0d never seen in both records and clip transfers", n));
+    end
+    check_counts_zero("after version switches");
+  endtask
+
+  // One view sustained: visible, back-facing and culled, clipped.
+  task automatic test_rates();
+    power_on();
+    program_entry(2'd1, 4'd7, screen_state(0.05, 0.02));
+    set_version(2'd1);
+    set_cull_back(16'h0080);
+    raster_delay = 4;
+
+    keep_cycles = 1'b1;
+    record_cycles.delete();
+    for (int i = 0; i < 400; i++) send(visible_triangle(1'b1, 16'h0080, take_handle()), RECORD);
+    drain("one view, visible");
+    check_rate("one_view_visible", span_rate(record_cycles[50], record_cycles[350], 300));
+
+    handshake_cycles.delete();
+    for (int i = 0; i < 400; i++) send(visible_triangle(1'b0, 16'h0080, take_handle()), CULLED);
+    drain("one view, back faces");
+    check_rate("one_view_backface", span_rate(handshake_cycles[50], handshake_cycles[350], 300));
+
+    clip_cycles.delete();
+    for (int i = 0; i < 400; i++) send(clipped_triangle(random_int(0, 5), 16'h0080, take_handle()), CLIPPED);
+    drain("one view, clipped");
+    check_rate("one_view_clipped", span_rate(clip_cycles[50], clip_cycles[350], 300));
+    keep_cycles = 1'b0;
+  endtask
+
+  // Random traffic, credits, backpressure, version switches and register reads.
+  task automatic test_random();
+    logic [31:0] value;
+    int          seen_before;
+    power_on();
+    program_screens(2'd1);
+    program_screens(2'd2);
+    program_entry(2'd2, 4'd9, view_state(0.0, 0.0, 960.0, 540.0, 960.0, 540.0, 16'd800, 16'd400, 16'd1000, 16'd600));
+    set_version(2'd1);
+    set_cull_back(16'($urandom));
+    intake_noise = 1'b1;
+    clip_ready_random = 1'b1;
+    for (int epoch = 0; epoch < 6; epoch++) begin
+      raster_delay = random_int(1, 12);
+      raster_jitter = random_int(0, 30);
+      clip_ready_percent = random_int(20, 100);
+      intake_spacing = random_int(1, 4);
+      raster_hold = 16'($urandom) & 16'($urandom);
+      for (int i = 0; i < 120; i++) begin
+        logic [15:0]  mask;
+        logic [415:0] prim;
+        case (random_int(0, 9))
+          0: mask = 16'h0000;
+          1, 2, 3: mask = 16'(1 << random_int(0, 15));
+          4: mask = 16'hFFFF;
+          default: mask = 16'($urandom);
+        endcase
+        case (random_int(0, 19))
+          0, 1, 2, 3: prim = clipped_triangle(random_int(0, 5), mask, take_handle());
+          4, 5: prim = rejected_triangle(random_int(0, 5), mask, take_handle());
+          6: prim = triangle(vertex(0.0, 0.0, 0.5, 1.0), vertex(0.25, 0.25, 0.5, 1.0), vertex(0.5, 0.5, 0.5, 1.0),
+                             mask, take_handle());
+          7: begin
+            prim = visible_triangle(1'b1, mask, take_handle());
+            prim[32*random_int(0, 11) +: 32] = random_fp32();
+          end
+          default: prim = visible_triangle(random_int(0, 1) == 1, mask, take_handle());
+        endcase
+        send(prim, ANY);
+      end
+      for (int k = 0; k < 6; k++) begin
+        core_cycles(random_int(20, 200));
+        raster_hold = raster_hold & 16'($urandom);
+        ahb_read(CREDIT_ERROR, value);
+        if (value !== 32'h0) fail($sformatf("CREDIT_ERROR %08h in random traffic", value));
+        seen_before = version_seen[version_model];
+        ahb_read(VERSION_COUNT + 12'(4 * version_model), value);
+        if (value > 32'(version_copies[version_model] - seen_before))
+          fail($sformatf("VERSION_COUNT %0d above the %0d copies not yet out", value,
+                         version_copies[version_model] - seen_before));
+      end
+      raster_hold = '0;
+      if (epoch % 2 == 1) begin
+        set_version(version_model == 2'd1 ? 2'd2 : 2'd1);
+      end else begin
+        drain("random epoch");
+        set_cull_back(16'($urandom));
+      end
+    end
+    drain("random");
+    clip_ready_random = 1'b0;
+    intake_noise = 1'b0;
+    intake_spacing = 1;
+    @(negedge core_clk);
+    clip_ready = 1'b1;
+    credit_audit(16'hFDFF, "random");
+    check_registers("end of the random run");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: test %s still running", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // RUN
+  // Each test is a process of its own, which keeps every compiled function of the bench small.
+  int   test_index = -1;
+  int   seed = 1;
+  logic seed_given = 1'b0;
+  logic test_done = 1'b0;
+
+  initial begin
+    wait (test_index == 0);
+    if (seed_given) void'($urandom(seed));
+    test_workload();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 1);
+    if (seed_given) void'($urandom(seed));
+    test_partial();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 2);
+    if (seed_given) void'($urandom(seed));
+    test_idle();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 3);
+    if (seed_given) void'($urandom(seed));
+    test_credits();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 4);
+    if (seed_given) void'($urandom(seed));
+    test_clip();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 5);
+    if (seed_given) void'($urandom(seed));
+    test_culls();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 6);
+    if (seed_given) void'($urandom(seed));
+    test_fpspecial();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 7);
+    if (seed_given) void'($urandom(seed));
+    test_ahb();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 8);
+    if (seed_given) void'($urandom(seed));
+    test_reset();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 9);
+    if (seed_given) void'($urandom(seed));
+    test_version();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 10);
+    if (seed_given) void'($urandom(seed));
+    test_rates();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 11);
+    if (seed_given) void'($urandom(seed));
+    test_random();
+    test_done = 1'b1;
+  end
+
+  // The seed is applied in the test's own process, since each process draws its own numbers.
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed_given = $value$plusargs("seed=%d", seed);
+    $display("TEST %s", test_name);
+    case (test_name)
+      "workload":  begin watchdog_ns = 60000.0; test_index = 0; end
+      "partial":   begin watchdog_ns = 30000.0; test_index = 1; end
+      "idle":      begin watchdog_ns = 20000.0; test_index = 2; end
+      "credits":   begin watchdog_ns = 80000.0; test_index = 3; end
+      "clip":      begin watchdog_ns = 80000.0; test_index = 4; end
+      "culls":     begin watchdog_ns = 80000.0; test_index = 5; end
+      "fpspecial": begin watchdog_ns = 80000.0; test_index = 6; end
+      "ahb":       begin watchdog_ns = 80000.0; test_index = 7; end
+      "reset":     begin watchdog_ns = 120000.0; test_index = 8; end
+      "version":   begin watchdog_ns = 120000.0; test_index = 9; end
+      "rates":     begin watchdog_ns = 40000.0; test_index = 10; end
+      "random":    begin watchdog_ns = 120000.0; test_index = 11; end
+      default: begin
+        fail($sformatf("no test named %s", test_name));
+        test_done = 1'b1;
+      end
+    endcase
+    wait (test_done);
+    $display("SUMMARY test %s: %0d primitives, %0d records, %0d clip transfers, %0d errors, %0d cycles", test_name,
+             prims_accepted, records_seen, clips_seen, errors, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
