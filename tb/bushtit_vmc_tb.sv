@@ -1372,7 +1372,11 @@ module bushtit_vmc_tb;
     program_entry(2'd1, 4'd10, view_state(0.0, 0.0, 2.0e6, 540.0, 3.0e6, 540.0, 16'd0, 16'd0, 16'd16383, 16'd16383));
     program_entry(2'd1, 4'd11, view_state(0.0, 0.0, 960.0, 3.0e6, 960.0, -1048000.0, 16'd0, 16'd0, 16'd16383,
                                           16'd16383));
-    for (int v = 12; v < VIEWS; v++)
+    program_entry(2'd1, 4'd12, view_state(0.0, 0.0, 3.0e38, 540.0, -1048000.0, 540.0, 16'd0, 16'd0, 16'd16383,
+                                          16'd16383));
+    program_entry(2'd1, 4'd13, view_state(0.0, 0.0, 960.0, -3.0e38, 960.0, 1048000.0, 16'd0, 16'd0, 16'd16383,
+                                          16'd16383));
+    for (int v = 14; v < VIEWS; v++)
       program_entry(2'd1, 4'(v), screen_state(random_real(-0.1, 0.1), random_real(-0.1, 0.1)));
     set_version(2'd1);
     for (int i = 0; i < 60; i++) send(visible_triangle(random_int(0, 1) == 1, 16'h0FF0, take_handle()), ANY);
@@ -1392,9 +1396,16 @@ module bushtit_vmc_tb;
                     take_handle()), ANY);
       send(triangle(vertex(-0.52 - low / 100.0, -0.2, 0.5, 1.0), vertex(-0.516, 0.1, 0.5, 1.0),
                     vertex(-far, 0.3, 0.5, 1.0), 16'h0400, take_handle()), ANY);
+
+      // products beyond the largest FP32 value, between the screen edge and the guard band
+      send(triangle(vertex(1.0 + far, -0.2, 0.5, 1.0), vertex(1.0 + high, 0.3, 0.5, 1.0), vertex(0.0, 0.1, 0.5, 1.0),
+                    16'h1000, take_handle()), ANY);
+      send(triangle(vertex(-0.2, 1.0 + far, 0.5, 1.0), vertex(0.3, 1.0 + high, 0.5, 1.0), vertex(0.1, 0.0, 0.5, 1.0),
+                    16'h2000, take_handle()), ANY);
     end
     drain("viewport clamps");
-    if (outcome_count[7][RECORD] < 6 || outcome_count[10][RECORD] < 6 || outcome_count[11][RECORD] < 6)
+    if (outcome_count[7][RECORD] < 6 || outcome_count[10][RECORD] < 6 || outcome_count[11][RECORD] < 6 ||
+        outcome_count[12][RECORD] < 6 || outcome_count[13][RECORD] < 6)
       fail("too few records across the viewport clamp");
     set_cull_back(16'h0000);
     raster_delay = 4;
