@@ -1,0 +1,101 @@
+# ARGUMENTS
+set top bushtit_vmc
+set stages ""
+set placed 0
+set rtl {}
+for {set i 0} {$i < [llength $argv]} {incr i} {
+    set word [lindex $argv $i]
+    switch -- $word {
+        -netlist { set netlist [lindex $argv [incr i]] }
+        -work    { set work [lindex $argv [incr i]] }
+        -stages  { set stages [lindex $argv [incr i]] }
+        -top     { set top [lindex $argv [incr i]] }
+        -placed  { set placed 1 }
+        default  { lappend rtl $word }
+    }
+}
+if {![info exists netlist] || ![info exists work]} {
+    puts stderr "equiv_job.tcl: -netlist and -work are required"
+    exit 2
+}
+if {![llength $rtl]} {
+    set packages [lsearch -all -inline -not [lsort [glob rtl/*_pkg.sv]] rtl/vmc_pkg.sv]
+    set rtl [concat rtl/vmc_pkg.sv $packages [lsearch -all -inline -not [lsort [glob rtl/*.sv]] *_pkg.sv]]
+}
+
+# eqcheck refuses a path through a symbolic link (build is one) and inputs in its own folder.
+file mkdir $work
+set work [exec realpath $work]
+file delete -force $work/in
+file mkdir $work/in
+
+source [file join [file dirname [info script]] libs.tcl]
+
+# REFERENCE
+set ref_command [list gatesyn ref --top $top --threads 4 -o $work/in/ref.v --findings $work/in/findings.txt]
+foreach lib $liberty_files {
+    lappend ref_command --lib $lib
+}
+if {$placed} {
+    lappend ref_command --remove-port scan_out
+}
+exec {*}$ref_command {*}$rtl >@ stdout 2>@ stderr
+
+# NETLIST
+# After stitching, scan_out is driven by the chains, which the RTL does not have. The copy turns the port into
+# an internal wire, so that only functional outputs are compared.
+set source [open $netlist]
+set text [read $source]
+close $source
+if {$placed} {
+    set end [string first ";" $text]
+    set header [string range $text 0 $end]
+    regsub {,\s*\mscan_out\s*\)} $header {)} header
+    regsub {\s*\mscan_out\s*,} $header {} header
+    set text $header[string range $text $end+1 end]
+    regsub {\moutput(\s*\[7:0\])?\s*scan_out\s*;} $text {wire\1 scan_out;} text
+}
+set copy [open $work/in/$top.v w]
+puts -nonewline $copy $text
+close $copy
+
+if {$stages ne ""} {
+    file copy $stages $work/in/stages
+}
+
+# JOB
+set job [open $work/job.yaml w]
+puts $job "input_paths:"
+puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+puts $job "  - \['in/$top.v', 'in/ref.v.boxes'\]"
+puts $job "verilog_design1_top: '$top'"
+puts $job "verilog_design2_top: '$top'"
+puts $job "liberty_files: \['[join $liberty_files {', '}]'\]"
+puts $job "mode: replace"
+puts $job "golden_x: free"
+puts $job "coarse_cells: true"
+puts $job "clock: \['core_clk', 'fab_clk'\]"
+# Both resets are held for 8 cycles, the shortest reset the block is specified for. Without them the
+# netlist may start in states that the RTL cannot reach.
+puts $job "reset: {core_rst_n: 0, fab_rst_n: 0}"
+puts $job "reset_cycles: 8"
+# The guard against glitches and crossings does not take two clocks. Crossings are left to the sign-off check.
+puts $job "control_rule: off"
+if {$placed} {
+    puts $job "constants: {scan_en: 0}"
+    set physical {}
+    foreach vt {L SL} {
+        foreach cell {TAPCELL TAPCELL_WITH_FILLER FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10} {
+            lappend physical ${cell}_ASAP7_75t_$vt
+        }
+    }
+    puts $job "ignored_cells: \['[join $physical {', '}]'\]"
+}
+if {$stages ne ""} {
+    puts $job "hints: \['in/stages'\]"
+}
+puts $job "threads: 4"
+puts $job "budget_wall_s: 3600"
+puts $job "report_json: report.json"
+puts $job "log_file: eqcheck.log"
+close $job

@@ -1,0 +1,44 @@
+# SYNTHESIS
+SYNTH         := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_TOP     ?= bushtit_vmc
+SYNTH_DIR     ?= build/syn
+SYNTH_SDC     ?= constraints/bushtit_vmc_func.sdc
+# Packages first, vmc_pkg ahead of those that import it.
+SYNTH_RTL     ?= rtl/vmc_pkg.sv $(filter-out rtl/vmc_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
+                 $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_NETLIST  = $(SYNTH_DIR)/$(SYNTH_TOP).v
+
+# The run record turns a failed SDC command into a failed run. Such a run still writes the netlist, which is
+# removed so that make does not take it as up to date.
+SYNTH_CMD = $(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json $(SYNTH_SCRIPT) \
+            $(SYNTH_TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_RTL)
+SYNTH_RUN = mkdir -p $(SYNTH_DIR) && \
+            { $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || \
+              { rm -f $(SYNTH_NETLIST); tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }; }
+
+# EQUIVALENCE
+# The job folder is resolved past the build link, since the checker refuses paths through one.
+EQUIV            := eqcheck
+EQUIV_JOB        := tclsh tools/equiv_job.tcl
+EQUIV_SYNTH_DIR  ?= $(SYNTH_DIR)/eq
+EQUIV_PLACED_DIR ?= build/flow/eq
+EQUIV_PLACED_NETLIST ?= build/flow/3_place.v
+
+# $(call equiv_run,NETLIST,JOB_DIR,OPTIONS) writes the job, runs it and stops with the verdict unless it passes.
+equiv_run = $(EQUIV_JOB) $(3) -netlist $(1) -stages $(SYNTH_DIR)/stages -work $(2) $(SYNTH_RTL) && \
+            { (cd "$$(realpath $(2))" && $(EQUIV) --config job.yaml > run.log 2>&1) || \
+              { tail -n 5 $(2)/run.log; exit 1; }; }
+EQUIV_SYNTH_RUN  = $(call equiv_run,$(SYNTH_NETLIST),$(EQUIV_SYNTH_DIR))
+EQUIV_PLACED_RUN = $(call equiv_run,$(EQUIV_PLACED_NETLIST),$(EQUIV_PLACED_DIR),-placed)
+
+# PLACE AND ROUTE
+# laypnr takes OpenROAD's command line and Tcl.
+PNR       := laypnr
+PNR_FLAGS := -no_init -no_splash -threads 4 -exit
+PNR_RUN    = $(PNR) $(PNR_FLAGS)
+
+# SIMULATION
+SIM       := poppy
+SIM_SEED  ?= 1
+SIM_RUN    = $(SIM) sim --threads 4 --seed $(SIM_SEED)
