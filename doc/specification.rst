@@ -401,6 +401,63 @@ Package
 ``vmc_pkg`` holds ``MUL_SHARE`` (1 or 2) and the depths that follow from it: ``COPY_CYCLES``, ``LANE_CODE_LAT``,
 ``LANE_DEPTH``, ``SETUP_LAT`` and ``CLIP_DEPTH``.
 
+Clocks, scan and power
+----------------------
+
+Clocks
+~~~~~~
+
+``core_clk`` (1.0 GHz) enters at the north edge and drives one tree. The SRAM clock pins are taken off the net before
+the tree is built and hung on the register tree afterwards, about 20 ps ahead of the registers' mean arrival, because
+the tree builder would otherwise give them a separate tree clocked far earlier than the flops. ``fab_clk`` (400 MHz)
+drives a small tree in the bridge. The only paths between the domains are the bridge's synchronizers and held words.
+They are bounded by ``set_max_delay`` of one core period, without clock latency, and have no hold check.
+
+Pipeline and datapath flops sit behind ``vmc_icg`` gates enabled from registered stage valids. About 144 gates cover
+98% of the flops in synthesis. Valids, counters and pointers sit on the free clock, so no reset is held off by a gate.
+
+Port budgets are counted from the mean clock arrival at the registers, so the constraints are read again after the
+tree is built. With 650 ps outside each way, the raster port leaves about 320 ps inside the block after uncertainty
+and derate, so ``rast_*`` outputs and the credit capture flops are placed against the east edge and only a flop stands
+between port and logic.
+
+Scan
+~~~~
+
+Every flop but the six reset-synchronizer flops is replaced by a scan flop after the floorplan (the library's scan flops
+have no asynchronous reset). Eight chains are stitched by location after the first global placement. The fabric-domain
+flops form chain 7 on their own, so no chain mixes domains, and no chain ends on a synchronizer's first stage. The
+library's scan flop has only an inverted output, so each chain inverts at every flop. ``scan_en`` reaches the scan
+flops through a buffer tree and is the test enable of every clock gate. In the ``shift`` mode both clocks run at
+100 MHz with ``scan_en`` held at 1.
+
+Power
+~~~~~
+
+There is one supply pair. Cell rails are on M1 and M2. Narrow vertical M5 straps tie the rails to a mesh of 1.6 um
+straps at a 10.8 um pitch on M8 and M9, and the M9 straps are the block's supply pins. Over the macros the M5 straps
+run at a 4.32 um pitch to reach the macros' M4 pins. Signals stay on M2 to M7. Static drop is limited to 3% per rail at
+SS, with 3 mW assumed for each 256x128 and 64x256 macro and 1.5 mW for each 256x32.
+
+Standard cells are LVT. SLVT is allowed where timing needs it, up to 28% of cells.
+
+Floorplan
+~~~~~~~~~
+
+The outline is a rectangle 1.5 times as wide as tall, sized so that standard cells and macros fill 54% of the core at
+the floorplan. With the synthesized netlist (6,930 um2 of cells with ``MUL_SHARE`` = 2) and 6,472 um2 of macros,
+the core is 192.8 x 128.5 um and the die 194.9 x 130.7 um.
+
+- North: all six macros in one row against the north edge, west to east in the order of the data flow: the three
+  vertex macros, the mask/handle and FIFO macros, then the view-state macro. Each is mirrored (FN) so that its pins face
+  east into a channel of 5.4 to 7.6 um, which takes its pin escapes and the hold buffers of its inputs. No column holds
+  two macros, so the row takes 84 um of the core's height. Soft blockages keep the placer out of the channels.
+- The bridge and registers sit east of the view-state macro, under the AHB pins.
+- West: the intake registers against the intake pins. The lane runs west to east under the macro row, and setup and
+  the raster output flops sit against the east edge. The clip buffer is placed above the clip pins on the south edge.
+- Pins: intake on the west edge, raster port on the east, clip port on the south, and AHB-Lite, clocks, resets and scan
+  on the north, all on M4 to M7.
+
 Sizes and margins
 -----------------
 
