@@ -67,6 +67,76 @@ $(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/place.hash
 
 $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place.rpt: $(FLOW_DIR)/3_place.odb
 
+# CLOCK TREE
+LAYOUT_COMMON := tools/tools.mk flow/settings.tcl flow/read_corners.tcl flow/timing_report.tcl
+CTS_INPUTS := $(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/cts.tcl
+$(eval $(call stamp,cts,$(CTS_INPUTS)))
+
+.PHONY: cts route eco final gds signoff
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts.hash
+	$(call pnr,flow/cts.tcl,4_cts)
+
+# ROUTING
+ROUTE_INPUTS := $(FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/route.tcl $(PNR_ROUTE_CHECKS)
+$(eval $(call stamp,route,$(ROUTE_INPUTS)))
+
+route: $(FLOW_DIR)/5_route.odb
+
+$(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/route.hash
+	$(call pnr,flow/route.tcl,5_route)
+
+$(FLOW_DIR)/5_route.def $(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb
+
+# ECO
+ECO_INPUTS := $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(FUNC_SDC) $(LAYOUT_COMMON) flow/eco.tcl \
+              $(PNR_ROUTE_CHECKS)
+$(eval $(call stamp,eco,$(ECO_INPUTS)))
+
+eco: $(FLOW_DIR)/6_eco.odb
+
+$(FLOW_DIR)/6_eco.odb: $(STAMP_DIR)/eco.hash
+	$(call pnr,flow/eco.tcl,6_eco)
+
+# FINAL DATABASE, PARASITICS AND TIMING BY MODE
+FINAL_INPUTS := $(FLOW_DIR)/6_eco.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/final.tcl
+$(eval $(call stamp,final,$(FINAL_INPUTS)))
+MODES := func shift
+
+final: $(FLOW_DIR)/final.odb $(MODES:%=$(FLOW_DIR)/final_%.rpt) $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+
+$(FLOW_DIR)/final.odb: $(STAMP_DIR)/final.hash
+	$(call pnr,flow/final.tcl,final)
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/final_%.rpt: $(FLOW_DIR)/final.odb constraints/bushtit_vmc_%.sdc $(LAYOUT_COMMON) flow/final_timing.tcl
+	@mkdir -p $(LOG_DIR)
+	rm -f $@
+	MODE=$* $(PNR_RUN) flow/final_timing.tcl > $(LOG_DIR)/final_$*.log 2>&1 || { tail -n 40 $(LOG_DIR)/final_$*.log; exit 1; }
+
+# GDS
+# The standard cells come from the kit's GDS. The SRAMs have none there and stay empty cells, black boxes at sign-off.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_CELLS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+             $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+            asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_256x32.lef fakeram7_64x256.lef)
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	@mkdir -p $(LOG_DIR)
+	$(GDS_PYTHON) flow/gds.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --empty 'fakeram.*' --out $@ > $(LOG_DIR)/final_gds.log 2>&1 || \
+	    { tail -n 20 $(LOG_DIR)/final_gds.log; exit 1; }
+
+# SIGN-OFF
+signoff: final
+	signoff run signoff/bushtit_vmc.toml
+
 # CHECKS
 check: check-floorplan check-place
 
@@ -92,3 +162,128 @@ equiv-place: $(FLOW_DIR)/3_place.v
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/2_* $(FLOW_DIR)/3_* $(FLOW_DIR)/scan_chains.txt $(STAMP_DIR) $(LOG_DIR)
+	rm -rf $(FLOW_DIR)/4_* $(FLOW_DIR)/5_* $(FLOW_DIR)/6_* $(FLOW_DIR)/final*
+
+# PLACEMENT CHECKS FOR CI
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
+check-place-ci: $(FLOW_DIR)/3_place.def
+	CHECK_DEF=$< CHECK_SDC=$(FUNC_SDC) $(OPENROAD) -no_splash -exit scripts/check_place_ci.tcl
+
+# The same check on a constraint file with one line that matches nothing must fail.
+check-place-ci-fails: $(FLOW_DIR)/3_place.def
+	@mkdir -p build/selftest
+	cat $(FUNC_SDC) tests/cases/unmatched_constraint.sdc > build/selftest/unmatched.sdc
+	! CHECK_DEF=$< CHECK_SDC=build/selftest/unmatched.sdc $(OPENROAD) -no_splash -exit scripts/check_place_ci.tcl
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
+
+# OWN CHECKS
+# Targets that the sign-off command does not judge. Each check prints a few lines and keeps them in
+# build/own/CHECK/result.txt. The layout checks read the final database once it exists, the earlier stages
+# before that, and say which one they read.
+OWN_DIR := build/own
+OWN_PYTHON ?= python3
+OWN_CHECKS := scan reset-x power gating isolation clock-tree
+
+OWN_STAGE ?= $(if $(wildcard $(FLOW_DIR)/final.def),final,3_place)
+OWN_NETLIST ?= $(FLOW_DIR)/$(OWN_STAGE).v
+OWN_DEF ?= $(FLOW_DIR)/$(OWN_STAGE).def
+OWN_SPEF ?= $(if $(filter final,$(OWN_STAGE)),$(FLOW_DIR)/final.spef)
+OWN_TREE_STAGE ?= $(if $(wildcard $(FLOW_DIR)/final.def),final,4_cts)
+OWN_TREE_DEF ?= $(FLOW_DIR)/$(OWN_TREE_STAGE).def
+OWN_TREE_SPEF ?= $(if $(filter final,$(OWN_TREE_STAGE)),$(FLOW_DIR)/final.spef)
+OWN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+OWN_CELLS := $(OWN_DIR)/cells/asap7_cells.v
+
+# Assumed, not characterized: mW for each instance of a macro.
+OWN_MACRO_MW := fakeram_256x128=3.0 fakeram7_64x256=3.0 fakeram7_256x32=1.5
+
+OWN_ENV = SIM_CMD='$(SIM_RUN)' SIM_NETLIST_FLAGS='$(SIM_NETLIST_FLAGS)' SIM_TOP_FLAGS='$(SIM_TOP_FLAGS)' \
+          SIM_SAIF_FLAGS='$(SIM_SAIF_FLAGS)' SIM_VCD_FLAGS='$(SIM_VCD_FLAGS)' OPENROAD='$(OPENROAD)'
+OWN_POWER_ARGS = --cells $(OWN_CELLS) $(addprefix --macro-mw ,$(OWN_MACRO_MW)) --netlist $(OWN_NETLIST) \
+                 --def $(OWN_DEF) $(if $(OWN_SPEF),--spef $(OWN_SPEF))
+
+.PHONY: own-checks own-checks-fail $(addprefix own-,$(OWN_CHECKS)) $(addsuffix -fail,$(addprefix own-,$(OWN_CHECKS)))
+
+# Every check runs, and the target fails at the end if any of them failed.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+own-checks-fail:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory own-$$check-fail || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "checks that did not fail as expected:$$failed"; exit 1; fi; \
+	echo "every check failed on its bad input"
+
+$(OWN_CELLS): scripts/cell_models.py
+	$(OWN_PYTHON) scripts/cell_models.py --out $@
+
+own-scan: $(OWN_CELLS)
+	$(OWN_ENV) $(OWN_PYTHON) scripts/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --cells $(OWN_CELLS) \
+	    --work $(OWN_DIR)/scan
+
+own-reset-x:
+	$(OWN_ENV) $(OWN_PYTHON) scripts/reset_x.py --work $(OWN_DIR)/reset_x
+
+own-power: $(OWN_CELLS)
+	$(OWN_ENV) $(OWN_PYTHON) scripts/power_runs.py $(OWN_POWER_ARGS) --limit partial=0.40 --limit idle=0.15 \
+	    --work $(OWN_DIR)/power
+
+own-gating:
+	$(OWN_ENV) $(OWN_PYTHON) scripts/gating_vt.py --def $(OWN_DEF) --min-gated 0.90 --max-slvt 0.28 \
+	    --work $(OWN_DIR)/gating
+
+own-isolation:
+	$(OWN_ENV) $(OWN_PYTHON) scripts/mul_idle.py --work $(OWN_DIR)/isolation
+
+own-clock-tree:
+	$(OWN_ENV) $(OWN_PYTHON) scripts/clock_tree.py --def $(OWN_TREE_DEF) $(if $(OWN_TREE_SPEF),--spef $(OWN_TREE_SPEF)) \
+	    --work $(OWN_DIR)/clock_tree
+
+# BAD INPUTS
+# Each check must fail on a copy of its input that holds a known fault, and for that fault.
+OWN_CASES := $(OWN_DIR)/cases
+
+own-scan-fail: $(OWN_CELLS)
+	@mkdir -p $(OWN_CASES)
+	$(OWN_PYTHON) tests/cases/scan_rewire.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) \
+	    --out $(OWN_CASES)/scan_rewired.v
+	$(OWN_ENV) scripts/expect_fail.sh "FAIL chain 3" $(OWN_PYTHON) scripts/scan_shift.py \
+	    --netlist $(OWN_CASES)/scan_rewired.v --chains $(OWN_CHAINS) --cells $(OWN_CELLS) --work $(OWN_CASES)/scan
+	$(OWN_ENV) scripts/expect_fail.sh "chain list missing" $(OWN_PYTHON) scripts/scan_shift.py \
+	    --netlist $(OWN_NETLIST) --chains $(OWN_CASES)/no_such_chains.txt --cells $(OWN_CELLS) \
+	    --work $(OWN_CASES)/scan_missing
+
+own-reset-x-fail:
+	$(OWN_ENV) scripts/expect_fail.sh "FAIL in_ready unknown" $(OWN_PYTHON) scripts/reset_x.py \
+	    --patch tests/cases/intake_no_reset.patch --work $(OWN_CASES)/reset_x
+
+# The idle run is given the workload's stimulus.
+own-power-fail: $(OWN_CELLS)
+	$(OWN_ENV) scripts/expect_fail.sh "FAIL idle standard-cell power" $(OWN_PYTHON) scripts/power_runs.py \
+	    $(OWN_POWER_ARGS) --run workload=+test=workload --run idle=+test=workload --limit idle=0.15 \
+	    --work $(OWN_CASES)/power
+
+own-gating-fail:
+	@mkdir -p $(OWN_CASES)
+	sed -f tests/cases/slvt_swap.sed $(OWN_DEF) > $(OWN_CASES)/slvt_swap.def
+	$(OWN_ENV) scripts/expect_fail.sh "FAIL SLVT cells" $(OWN_PYTHON) scripts/gating_vt.py \
+	    --def $(OWN_CASES)/slvt_swap.def --work $(OWN_CASES)/slvt_swap
+	sed -f tests/cases/gate_outputs_open.sed $(OWN_DEF) > $(OWN_CASES)/gate_outputs_open.def
+	$(OWN_ENV) scripts/expect_fail.sh "FAIL flops behind clock gates" $(OWN_PYTHON) scripts/gating_vt.py \
+	    --def $(OWN_CASES)/gate_outputs_open.def --work $(OWN_CASES)/gate_outputs_open
+
+own-isolation-fail:
+	$(OWN_ENV) scripts/expect_fail.sh "FAIL u_lane.g_shared_path.u_viewport.u_mul_cr" $(OWN_PYTHON) \
+	    scripts/mul_idle.py --patch tests/cases/viewport_free_operand.patch --work $(OWN_CASES)/isolation
+
+own-clock-tree-fail:
+	@mkdir -p $(OWN_CASES)
+	sed -f tests/cases/macro_clock_open.sed $(OWN_TREE_DEF) > $(OWN_CASES)/macro_clock_open.def
+	$(OWN_ENV) scripts/expect_fail.sh "u_macro/clk has clocks" $(OWN_PYTHON) scripts/clock_tree.py \
+	    --def $(OWN_CASES)/macro_clock_open.def $(if $(OWN_TREE_SPEF),--spef $(OWN_TREE_SPEF)) --corner slow \
+	    --work $(OWN_CASES)/clock_tree

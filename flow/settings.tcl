@@ -109,3 +109,54 @@ set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constrai
 set place_density 0.62
 set channel_blockage 1         ;# soft blockages keep the global placer out of the macro channels
 set supply_activity 0.1        ;# toggles per cycle on every net, for the drop estimate
+
+# CORNERS
+# Fast corner: FF, 0.77 V, 0 C. The SRAMs have one view, read into both corners under the SDC's 10% derate.
+set corners {slow fast}
+set fast_libs [list $lib_dir/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib]
+foreach vt {LVT SLVT} {
+    lappend fast_libs \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
+}
+foreach macro $macro_masters {
+    lappend fast_libs $lib_dir/$macro.lib
+}
+
+# CLOCK TREE
+set port_buffer_cell BUFx4_ASAP7_75t_L
+# The platform's clock wire estimate is 51 ohm/um, far over the 19 of M5 that the trunks take.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set scan_enable_free 1          ;# times shift paths in the functional SDC, so that hold repair covers them
+set setup_margin 10             ;# ps, at clock tree and global route
+set hold_margin 5
+
+# SRAM CLOCKS
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_lead 20          ;# ps ahead of the registers' mean arrival
+set sram_clock_candidates 6     ;# tree nets tried for each macro
+set sram_clock_reserve 30       ;# ps that the first buffer takes, at least
+set sram_clock_delay 0.8        ;# ps per um along a chain, at the slow corner
+set sram_clock_span 40          ;# um of wire that one buffer of the chain drives, at most
+
+# ROUTING
+set global_route_adjustment 0.25
+set route_setup_limit -20       ;# ps at global route below which detailed routing is not started
+# Each flavor has its own filler, since implants must not change under a cell.
+set fill_cells {}
+foreach flavor {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
+
+# ECO
+set eco_setup_margin 5
+set eco_hold_margin 3
+
+# FINAL
+set mode_sdc [dict create func constraints/bushtit_vmc_func.sdc shift constraints/bushtit_vmc_shift.sdc]

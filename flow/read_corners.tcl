@@ -1,0 +1,17 @@
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+
+define_corners {*}$corners
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+
+set_thread_count $thread_count
