@@ -1,0 +1,37 @@
+#!/bin/bash
+set -u
+
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== $name: FAILED"
+    fi
+}
+
+# FUNCTION
+step function signoff run signoff/bushtit_vmc.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+
+# FLOW THROUGH PLACEMENT
+step place make place
+step placement-checks make check-place-ci
+step placement-checks-fail-on-bad-input make check-place-ci-fails
+step floorplan-checks make check
+step equivalence make equiv-place
+step early signoff run signoff/bushtit_vmc.toml --early build/flow/3_place.def -j 8 --out build/signoff/ci-early
+
+if [ -n "$failures" ]; then
+    echo "failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
