@@ -1,5 +1,3 @@
-"""Streams a routed DEF to GDS and merges the layouts of its cells."""
-
 import argparse
 import re
 import sys
@@ -8,7 +6,7 @@ import klayout.db as db
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Streams a routed DEF to GDS with the layouts of its cells.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech", required=True, help="KLayout technology file, for the layer map and units")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells and macros")

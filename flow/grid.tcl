@@ -17,7 +17,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
-add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch $upper_cut_pitch -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 # MACRO GRID
@@ -27,6 +27,6 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
 add_pdn_stripe -grid macros -layer $strap_layer -width $strap_width -spacing $strap_spacing \
     -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
 add_pdn_connect -grid macros -layers [list M4 $strap_layer]
-add_pdn_connect -grid macros -layers [list $strap_layer M8] -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid macros -layers [list $strap_layer M8] -cut_pitch $upper_cut_pitch -max_rows 5
 
 pdngen

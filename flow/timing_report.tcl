@@ -1,4 +1,4 @@
-# Writes the worst setup and hold slack and the setup TNS of each corner, and the clock figures, to a stage's report.
+# Slack, TNS and failing ends by corner, cell counts, clocks and worst paths, into a stage's report.
 proc stage_report {file title} {
     global corners
     set out [open $file w]
