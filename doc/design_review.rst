@@ -21,84 +21,84 @@ the test or run that covers it. A row whose test does not exist yet says so.
      - high
      - Staging word tagged with {version, view} and a mask of written words. A word of another entry restarts it, and
        word 7 commits only with the other seven staged, else ERROR and no change.
-     - not yet written
+     - Bench run ``ahb``: all of (1, 15), then words 6 and 7 of (1, 3) get ERROR on word 7; field-by-field writes across views 0 to 3 get ERROR on every word 7; word 7 first gets ERROR; records keep the old entries.
    * - R2
      - Stage valids behind gates enabled by the previous stage's valid. A core reset with an empty stage ahead never
        clocks the next stage, whose valid stays set, and phantom records leave after release with no credit.
      - high
      - A flop with a reset is never behind a gate that the reset can hold shut: free clock, or the reset ORed into the
        enable.
-     - not yet written
+     - Bench run ``reset``: five core resets in traffic, at full load with clipped copies and at one view every 12 cycles; no record or clip transfer for 200 cycles after each release. Sign-off gatesim runs every test from random starts.
    * - R3
      - A column of an 84 um vertex macro over a 42 um 256x32 macro needs 126 um plus halos. The core at 54% and 1.5:1 is
        126 to 131 um tall, and smaller for a smaller netlist.
      - high
      - All six macros in one row on the north edge, no column holding two.
-     - not yet run
+     - Floorplan stage and ``scripts/check_floorplan.tcl`` (macro row on the north edge, orientation, halos); sign-off placement and macros checks.
    * - R4
      - With ``MUL_SHARE`` = 2 and every paired multiply adding a cycle, the latency is 41 cycles against 40.
      - medium
      - Latency derived for both settings (33 and 38), codes beside the reciprocal's first stage, head FIFO entries in
        flops. Sharing is allowed only if its measured latency is within 40.
-     - not yet written
+     - Bench run ``workload``: ``FIGURE latency_cycles`` must be at most 40; 38 measured with ``MUL_SHARE`` = 2 and 33 with 1.
    * - R5
      - A triangle wholly right of the guard band has no crossing vertex, reaches setup, overflows 16.8 and wraps into a
        full-view triangle.
      - medium
      - Inside tests with a trivial reject on a common failing test. The clip port takes only copies with an outside vertex
        and no common failing test.
-     - not yet written
+     - Bench run ``culls``: wholly outside right (x/w' of 30, 35, 40), wholly behind the near plane and every other plane give nothing at either port and return their credit; straddling copies go to the clip port.
    * - R6
      - A killed vertex (0, 0, 0, 0) gives w' = 0, passes outside tests written as "outside" compares, and sends a NaN
        triangle to the rasterizer. NaN compares are false as well.
      - medium
      - Codes written as inside tests, so zero, negative and NaN w' fail. Results for zero, infinity and NaN specified.
-     - not yet written
+     - Bench run ``fpspecial``: 34 special vertices (killed vertex, denormal w, w' = -0, NaN in each field, infinite x with A = 0 and A != 0) in each slot, checked bit for bit against the model.
    * - R7
      - Records carry no state version, so downstream cannot tell frames apart across a version switch.
      - medium
      - Version in the record (bits 254:253) and on ``clip_version``.
-     - not yet written
+     - Bench run ``version``: eight version switches mid-stream with different A; the version is checked in every record and clip transfer.
    * - R8
      - A credit is away about 36 cycles, so 8 credits give 4.5 cycles a copy on one view. A clip buffer sized only for
        nothing clipped loses issue slots while a clipped copy waits.
      - medium
      - 16 credits per view in 5-bit counters. Clip buffer depth is the undecided copies at full rate plus two.
-     - not yet written
+     - Bench run ``rates``: one view with all copies visible, all back-facing and all clipped must each run at one copy per ``3*MUL_SHARE`` cycles.
    * - R9
      - A rasterizer holding D records across a core reset returns D more credits after it, and the counter overruns or
        wraps.
      - medium
      - The rasterizers' queues are reset with ``core_rst_n``. Credit capture flops are reset, and counters saturate at 16
        with a sticky error bit readable over AHB.
-     - not yet written
+     - Bench run ``reset``: records held by the rasterizer model across a core reset, pulses ignored in reset and in the release cycle, a pulse at full count sets CREDIT_ERROR; occupancy above 16 fails any run.
    * - R10
      - Port valids from synchronously reset flops still complete a handshake on the first edge after ``core_rst_n``
        falls.
      - medium
      - ``in_ready``, ``rast_valid`` and ``clip_valid`` are ANDed with the reset synchronizer's output, which asserts at
        once.
-     - not yet written
+     - Bench run ``reset``: reset asserted at five points in a cycle; ``in_ready``, ``rast_valid`` and ``clip_valid`` must be low 10 ps after the fall and on every edge in reset.
    * - R11
      - A primitive with an empty mask takes a store entry that no copy reads, so the tail never retires.
      - medium
      - An empty mask is accepted and dropped without taking an entry.
-     - not yet written
+     - Bench runs ``culls`` and ``credits``: an empty mask then 300 single-view primitives give exactly 300 records.
    * - R12
      - A primitive waiting in the intake register holds version 1 but is not counted, so a rewrite of (1, 5) after a
        switch to version 2 gets OKAY and the primitive's copy reads the new state.
      - medium
      - Version counts rise at the intake handshake and fall as each copy's view-state read completes.
-     - not yet written
+     - Bench run ``ahb``: a version-1 primitive waits in the intake, software switches to version 2, every rewrite of (1, 5) gets ERROR, and the record comes from the old state.
    * - R13
      - Power and IR drop judged at the typical corner, where leakage is several times lower than at SS.
      - medium
      - Power and drop are judged at SS, the targets' corner, in the sign-off configuration and in the project's power
        runs.
-     - not yet run
+     - ``[power] corner = "SS"`` in the locked limits; sign-off's power and drop checks report the SS corner.
    * - R14
      - A size ceiling of 100,000 cells lets synthesis reach 150,000, three times the plan.
      - medium
      - No change. The ceiling is twice the estimate because synthesis settings alone move the count by about half. The
        first synthesis's own count is compared with the plan, and ``MUL_SHARE`` is set from it.
-     - not yet run
+     - Run record "First synthesis and the choice of MUL_SHARE": 54,851 placed cells with ``MUL_SHARE`` = 1 and 46,310 with 2.
