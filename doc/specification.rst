@@ -233,7 +233,8 @@ macro holds the view mask [15:0] and handle [31:16]. An entry is allocated in or
 tail entry retires when every view in its mask has popped it and its last store read is done. The tail's mask is read
 once from the macro and held in flops, because that macro has no spare access slot at full rate.
 
-A primitive with an empty mask is accepted and dropped without taking an entry.
+A primitive with an empty mask is accepted and dropped without taking an entry. While the store and the FIFOs have
+room, the intake takes at least one primitive every two cycles, whether or not copies are being issued.
 
 Per-view FIFOs
 ~~~~~~~~~~~~~~

@@ -40,8 +40,13 @@ module bushtit_vmc_tb;
   logic [7:0]   scan_out;
 
   logic         other_slave_stall = 1'b0;   // another slave's wait state on the shared HREADY
+  logic [31:0]  bus_hwdata;                 // HWDATA as the slave sees it
 
   assign ahb_hready = other_slave_stall ? 1'b0 : ahb_hreadyout;
+
+  // The master's write data clears as soon as the fabric reset asserts, as in a master on the same
+  // HRESETn, so a word the bridge loads after that point differs from the one written.
+  assign bus_hwdata = fab_rst_n ? ahb_hwdata : 32'h0;
 
   bushtit_vmc dut (
     .core_clk      (core_clk),
@@ -66,7 +71,7 @@ module bushtit_vmc_tb;
     .ahb_htrans    (ahb_htrans),
     .ahb_hwrite    (ahb_hwrite),
     .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hwdata    (bus_hwdata),
     .ahb_hready    (ahb_hready),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
@@ -92,6 +97,10 @@ module bushtit_vmc_tb;
     #(FAB_PHASE);
     forever #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
   end
+
+  realtime core_edge_time = 0.0;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
 
   // REGISTER MAP
   localparam logic [11:0] CURRENT_VERSION = 12'h800;
@@ -473,6 +482,12 @@ module bushtit_vmc_tb;
 
   task automatic fab_cycles(input int count);
     repeat (count) @(negedge fab_clk);
+  endtask
+
+  // Waits for a rising fab_clk edge in the first or the second half of a core cycle.
+  task automatic fab_edge_in_half(input int half);
+    do @(posedge fab_clk);
+    while (int'($realtime - core_edge_time > 0.5 * core_period) != half);
   endtask
 
   task automatic send(input logic [415:0] prim, input int intent);
@@ -1799,16 +1814,21 @@ module bushtit_vmc_tb;
     ahb_transfer(1'b0, CURRENT_VERSION, '0, 3'd2, 1'b1, value, error, aborted);
     if (error || aborted || value !== {30'h0, version_model})
       fail($sformatf("first read after a fabric reset gave %08h, error %b", value, error));
-    // A fabric reset at each point of a register write and of a view-state commit. Either may
-    // have taken effect, so the register is written again and the entry is programmed again.
+    // A fabric reset at each point of a register write and of a view-state commit, started in either
+    // half of a core cycle, because the core takes a request before the next fab_clk edge in one half and
+    // after it in the other. Either may have taken effect, so the register is written again and the
+    // entry is programmed again.
     for (int delay = 0; delay < 8; delay++) begin
-      for (int kind = 0; kind < 2; kind++) begin
+      for (int step = 0; step < 4; step++) begin
         logic [255:0] state;
+        int           kind;
+        kind = step % 2;
         state = screen_state(0.01 * delay, -0.01 * kind);
         if (kind == 1)
           for (int word = 0; word < 7; word++)
             vstate_write(2'd3, 4'd15, word, state[32*word +: 32], 1'b0, "staging before a fabric reset");
         old_cull_back = cull_back_model;
+        fab_edge_in_half(step / 2);
         fork
           if (kind == 0) ahb_transfer(1'b1, CULL_BACK, 32'h0100 + 32'(delay), 3'd2, 1'b0, value, error, aborted);
           else ahb_transfer(1'b1, vstate_address(2'd3, 4'd15, 7), state[255:224], 3'd2, 1'b0, value, error, aborted);
@@ -1909,8 +1929,10 @@ module bushtit_vmc_tb;
     check_counts_zero("after version switches");
   endtask
 
-  // One view sustained: visible, back-facing and culled, clipped.
+  // One view sustained: visible, back-facing and culled, clipped. Then the intake with the view stalled.
   task automatic test_rates();
+    int  base;
+    real rate;
     power_on();
     program_entry(2'd1, 4'd7, screen_state(0.05, 0.02));
     set_version(2'd1);
@@ -1932,6 +1954,27 @@ module bushtit_vmc_tb;
     for (int i = 0; i < 400; i++) send(clipped_triangle(random_int(0, 5), 16'h0080, take_handle()), CLIPPED);
     drain("one view, clipped");
     check_rate("one_view_clipped", span_rate(clip_cycles[50], clip_cycles[350], 300));
+
+    // Intake behind a view without credit. With no copy issued the macros are free in every cycle, so
+    // each primitive needs one cycle for its store write and one for its push into the FIFO macro.
+    raster_hold[7] = 1'b1;
+    base = records_by_view[7];
+    for (int i = 0; i < CREDITS; i++) send(visible_triangle(1'b1, 16'h0080, take_handle()), RECORD);
+    wait_view_records(7, base + CREDITS, 2000);
+    core_cycles(50);
+    handshake_cycles.delete();
+    for (int i = 0; i < FIFO_DEPTH; i++) send(visible_triangle(1'b1, 16'h0080, take_handle()), RECORD);
+    wait_intake_idle(200);
+    if (handshake_cycles.size() != FIFO_DEPTH) begin
+      fail($sformatf("intake behind a stalled view: %0d primitives taken, %0d expected", handshake_cycles.size(),
+                     FIFO_DEPTH));
+    end else begin
+      rate = span_rate(handshake_cycles[0], handshake_cycles[$], FIFO_DEPTH - 1);
+      $display("RATE intake_stalled_view %.3f", rate);
+      if (rate > 2.0) fail($sformatf("intake behind a stalled view: %.3f cycles a primitive, 2.0 expected", rate));
+    end
+    raster_hold[7] = 1'b0;
+    drain("intake behind a stalled view");
     keep_cycles = 1'b0;
   endtask
 
