@@ -42,3 +42,13 @@ PNR_RUN    = $(PNR) $(PNR_FLAGS)
 SIM       := poppy
 SIM_SEED  ?= 1
 SIM_RUN    = $(SIM) sim --threads 4 --seed $(SIM_SEED)
+
+# Netlists run without cell delays. The other options are templates that the checks in scripts/ fill in:
+# {top} is the top module, {file} an output file, {scope} an instance path and {from} a time in ticks of 1 ps.
+SIM_NETLIST_FLAGS := -nospecify
+SIM_TOP_FLAGS     := --top {top}
+SIM_SAIF_FLAGS    := --activity {file} --activity-scope {scope} --activity-from {from}
+SIM_VCD_FLAGS     := -vcd {file}
+
+# Checks of the router's own, sourced by flow/route.tcl and flow/eco.tcl after detailed routing.
+export PNR_ROUTE_CHECKS := tools/route_checks.tcl
