@@ -1,12 +1,28 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the locked
-uncertainty, from the stage's own report. Hold is at the slow corner until the clock tree exists.
+Each row is one run of the flow. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the locked
+uncertainty. Hold is at the slow corner before the clock tree and at the fast corner (FF) after it. Rows marked
+sign-off take their figures from the sign-off command's report, the others from the flow's own.
 
 ======== ============== ============ ========== ========== ========= ========== ========= ================= ==========================
 run      commit         stage        WNS (ps)   TNS (ps)   hold (ps) overflow   DRC       cell area (um2)   record
 ======== ============== ============ ========== ========== ========= ========== ========= ================= ==========================
 share1   4982b9b        placement    +73.2      0          -8.4      n/a        n/a       8,101 (synthesis) 01_mul_share.rst
 share2   4982b9b        placement    +72.0      0          -7.9      n/a        n/a       6,902 (synthesis) 01_mul_share.rst
+full1    22b0cd9        sign-off     +89.9      0          +5.8      0          195       9,076             02_first_full_pass.rst
+full2    d29201b        sign-off     +89.7      0          +5.0      0          0         9,074             03_sign_off_pass.rst
 ======== ============== ============ ========== ========== ========= ========== ========= ================= ==========================
+
+Surviving mutants
+-----------------
+
+Two of the 30 mutants drawn over all modules survive the testbench in run full2. Neither can change a port.
+
+- The viewport's overflow flag stuck at 0. Only a copy whose three vertices pass all six inside tests makes a record,
+  and for such a vertex the exponent of x/w' is at most 129, far below the 254 where the flag is set. A side-by-side
+  simulation of both viewports over 300,000 inside vertices gave no difference.
+- The clip buffer's head selection inverted. The mutated register flips in every cycle without a first vertex, but it
+  is read only when a vertex arrives, two and four cycles after the first with ``MUL_SHARE`` = 2, where its value is
+  right. Both buffers side by side over two million cycles of random ``clip_ready`` gave no difference at any output.
+  With ``MUL_SHARE`` = 1 the mutant would change the port, so this holds only for the current setting.
