@@ -20,7 +20,7 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/bushtit_vmc.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+step function signoff run signoff/bushtit_vmc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 # FLOW THROUGH PLACEMENT
 step place make place

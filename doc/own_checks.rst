@@ -1,0 +1,163 @@
+Project checks
+==============
+
+BUSHTIT-VMC has targets that the sign-off command does not measure: scan chains that shift, control outputs that are
+known after reset, standard-cell power at idle and at partial load against full load, clock gating, the SLVT share,
+operand isolation in front of the multipliers, and utilization, clock skew and insertion delay taken over every clock
+sink.
+We check these with short scripts in ``scripts/``, run by make. Each check prints a few lines that a run record can
+quote, keeps them in ``build/own/CHECK/result.txt``, and ends with ``PASS`` or ``FAIL``.
+
+======================= ================================================ ========================= ==================
+make target             target                                           limit                     reads
+======================= ================================================ ========================= ==================
+``own-scan``            every chain shifts                               no mismatch               netlist, chain list
+``own-reset-x``         control outputs known after reset                no unknown sample         RTL
+``own-power``           standard-cell power against full load            idle 15%, partial 40%     netlist, DEF, SPEF
+``own-gating``          flops behind clock gates, SLVT share             at least 90%, at most 28% DEF
+``own-isolation``       no multiplier input moves in the idle run        no bit change             RTL
+``own-clock-tree``      utilization, skew and insertion delay            every sink clocked        DEF, SPEF
+======================= ================================================ ========================= ==================
+
+``make own-checks`` runs all six, and fails at the end if any failed. ``make own-checks-fail`` runs each on a bad
+input and passes only if each fails, for the fault that its input holds.
+
+A check that can't run fails: a missing or empty input, an unparsed line, a missing result in a tool's output, a
+non-zero exit code, a crash or a time-out.
+
+Inputs
+------
+
+The layout checks read the final database (``build/flow/final.v``, ``final.def`` and ``final.spef``) once it exists.
+Before that they read the placed netlist and DEF, with wires estimated from placement, and ``own-clock-tree`` reads
+the clock tree stage. Each check prints the files that it read, with the first ten digits of their SHA-256, so that
+a run record ties its figures to one database. The checks read ``build/flow`` as they go, so they must not run while
+the flow rewrites it. ``OWN_STAGE`` (and ``OWN_TREE_STAGE``) force a stage, and ``OWN_NETLIST``, ``OWN_DEF``,
+``OWN_SPEF`` and ``OWN_CHAINS`` name files directly.
+
+Netlists are simulated with the kit's cell models, which the kit ships for RVT only. ``scripts/cell_models.py``
+writes them under the LVT and SLVT names into ``build/own/cells``. Macros use our models in ``tb/models``. The
+simulator's command and options are make variables in ``tools/tools.mk``.
+
+Scan shift
+----------
+
+``scripts/scan_shift_tb.sv`` holds ``scan_en`` at 1 and shifts a random pattern into all eight chains at once, as
+many bits as the chain is long and then 256 more. Those 256 must come out exactly a chain's length later. Every SDFH
+flop drives QN, so a chain of odd length inverts. The chain lengths come from ``build/flow/scan_chains.txt``, which
+the flow writes.
+
+- Chain 7 holds the ``fab_clk`` flops. The two clocks run at 10 and 14 ns, so a flop of the wrong domain in a chain
+  drops or repeats a bit.
+- The check also counts the scan flops of the netlist, which must all be on some chain.
+- The simulation has no delays. Shift timing is left to the shift mode's timing at sign-off, and capture is not
+  tested.
+
+Control outputs after reset
+---------------------------
+
+``scripts/reset_x_tb.sv`` starts the RTL from an unknown state in a four-state simulation. Both resets are asserted
+before the first clock edge, held for 20 core cycles and released, fabric first. Control inputs are at their idle
+levels and data inputs are unknown. From two cycles after the reset is asserted to 300 cycles after its release,
+``in_ready``, ``rast_valid``, ``clip_valid``, ``ahb_hreadyout``, ``ahb_hresp`` and each ``scan_out`` bit must be known
+at every falling core edge.
+
+- The run covers one reset of both domains together, on the RTL. A reset of one domain while the other runs, and the
+  netlist, are not covered.
+
+Power
+-----
+
+The testbench runs ``+test=workload`` (full load), ``+test=partial`` (one view, one primitive every 12 cycles) and
+``+test=idle`` on the netlist, at the specified 1.0 ns core period. Each run must pass. The simulator writes the
+activity of each net of the netlist from 100 ns on, past the power-on reset. The check writes each net's activity
+again for every pin on the net, and OpenROAD reads it with ``read_saif`` and reports power at SS (0.63 V, 100 C) with
+the extracted parasitics. At least 95% of pins must carry activity.
+
+Standard-cell power is the total without the macros. The limits are on that share:
+
+- idle at most 15% of full load;
+- partial load at most 40% of full load.
+
+Macro power is assumed, 3 mW for each 256x128 and 64x256 macro and 1.5 mW for each 256x32 macro, 15 mW in all. The
+totals that include it are printed as estimates.
+
+- Each figure is the average over the whole run after 100 ns, so it includes the view-state writes at the start of
+  the run and the drain at its end.
+- The simulation has no delays, so glitches are not counted. Time spent unknown counts as neither level.
+
+Clock gating and Vt
+-------------------
+
+``scripts/gating_vt.tcl`` traces the clock pin of every flop back through buffers and inverters. A flop is behind a
+clock gate when the trace meets the output of an ICG cell, and at least 90% of flops must be. Flops that are not
+are counted by unit and by what the trace met. Of the standard cells, without taps, fillers and decaps, at most 28% may
+be SLVT.
+
+- The trace is structural. It does not show that a gate's enable ever falls.
+
+Operand isolation
+-----------------
+
+Yosys elaborates the RTL with its hierarchy, which gives every instance of ``vmc_mul`` that the parameters generate
+(seven with ``MUL_SHARE`` = 2). The testbench's ``+test=idle`` runs on the RTL with a waveform, and no bit of any
+multiplier input (``en``, ``a``, ``b``, ``addend_sum``, ``addend_carry``) may change after the core reset
+synchronizer's output rises.
+
+- Bits that are unknown throughout the idle run are counted as held. About a third of the input bits are, since
+  datapath flops have no reset.
+- The netlist is not checked. Isolation that synthesis moves or removes would not be seen here.
+
+Clock tree
+----------
+
+``scripts/clock_tree.tcl`` reads the layout at one corner a session, slow (SS) and then fast (FF), with the clocks
+propagated and the derates removed, so that the figures are nominal delays. The sinks are every register clock pin
+of a flop or a macro. Clock gates are part of the tree and are not sinks. For each clock and corner the check prints
+the number of sinks, the insertion delay from the clock port (least, mean and greatest), the skew between the
+earliest and the latest sink, and the range of the macros' clock pins and of the flops alone. The SRAM clocks are
+led ahead of the registers by design, so the skew over all sinks includes that lead.
+
+Utilization is the area of the standard cells (taps included, fillers and decaps not) and the macros over the core
+area.
+
+These figures have no limit of their own. The check fails when a sink has no clock or more than one, or no arrival.
+
+Bad inputs
+----------
+
+``make own-checks-fail`` makes each bad input from the current files, in ``build/own/cases``, and expects its check
+to fail for the fault that it holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - check
+     - bad input
+     - expected failure
+   * - ``own-scan``
+     - ``tests/cases/scan_rewire.py``: the first flop of chain 3 takes the scan input of chain 2's first flop
+     - chain 3 mismatches
+   * - ``own-scan``
+     - a chain list that does not exist
+     - the chain list is missing
+   * - ``own-reset-x``
+     - ``tests/cases/intake_no_reset.patch``: the valids of the intake queue lose their reset
+     - ``in_ready`` unknown
+   * - ``own-power``
+     - the idle run given the workload's stimulus
+     - idle at 100% of full load
+   * - ``own-gating``
+     - ``tests/cases/slvt_swap.sed``: every logic cell swapped to SLVT
+     - SLVT share
+   * - ``own-gating``
+     - ``tests/cases/gate_outputs_open.sed``: every clock gate's output off its net
+     - share of flops behind gates
+   * - ``own-isolation``
+     - ``tests/cases/viewport_free_operand.patch``: the hidden bit of an operand of ``u_mul_cr`` taken from a
+       free-running flop
+     - input changes of ``u_mul_cr``
+   * - ``own-clock-tree``
+     - ``tests/cases/macro_clock_open.sed``: the first SRAM's clock pin off its net
+     - a macro clock pin with no clock

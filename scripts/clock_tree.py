@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import statistics
+
+from own_common import CheckFailed, described, main, openroad, run
+
+parser = argparse.ArgumentParser(description="utilization, and clock skew and insertion delay over all sinks")
+parser.add_argument("--def", dest="layout", required=True)
+parser.add_argument("--spef", default="", help="extracted parasitics; without them they are estimated from placement")
+parser.add_argument("--work", default="build/own/clock_tree")
+parser.add_argument("--corner", action="append", choices=["slow", "fast"], help="default both")
+parser.add_argument("--timeout", type=int, default=1200)
+args = parser.parse_args()
+
+CLOCKS = ["core_clk", "fab_clk"]
+CORNERS = args.corner or ["slow", "fast"]
+
+
+def measure(corner):
+    env = dict(os.environ, OWN_DEF=args.layout, OWN_SPEF=args.spef, OWN_CORNER=corner)
+    log = f"{args.work}/{corner}.log"
+    code, text = run(openroad() + ["scripts/clock_tree.tcl"], log, args.timeout, env=env)
+    if code != 0 or "RESULT done 1" not in text:
+        raise CheckFailed(f"{corner} corner did not finish (exit code {code}), see {log}")
+    results = dict(re.findall(r"^RESULT (\w+) (\S+)$", text, re.M))
+    sources = dict(re.findall(r"^RESULT source (\w+) (\S+)$", text, re.M))
+    sinks = re.findall(r"^SINK (\S+) (\w+) (\S*) (\S+)$", text, re.M)
+    return results, sources, sinks
+
+
+def body(report):
+    parasitics = described(args.spef, "parasitics") if args.spef else "estimated from placement"
+    layout = described(args.layout, "layout")
+    report.line(f"layout {layout}, parasitics {parasitics}")
+
+    for corner in CORNERS:
+        results, sources, sinks = measure(corner)
+
+        # UTILIZATION
+        if corner == CORNERS[0]:
+            core, cells, macros = (float(results[key]) for key in ("core_area", "cell_area", "macro_area"))
+            if core <= 0:
+                raise CheckFailed("core area is zero")
+            report.line(f"utilization {100 * (cells + macros) / core:.1f}%: standard cells {cells:.0f} um2 and "
+                        f"macros {macros:.0f} um2 over a core of {core:.0f} um2")
+
+        # SKEW AND INSERTION
+        by_clock = {clock: [] for clock in CLOCKS}
+        for pin, kind, clocks, arrival in sinks:
+            names = [name for name in clocks.split(",") if name]
+            if len(names) != 1 or names[0] not in by_clock:
+                report.fail(f"{corner}: sink {pin} has clocks '{clocks}'")
+                continue
+            try:
+                value = float(arrival)
+            except ValueError:
+                report.fail(f"{corner}: sink {pin} has no clock arrival ({arrival})")
+                continue
+            if abs(value) > 1e6:
+                report.fail(f"{corner}: sink {pin} has no clock arrival ({arrival})")
+                continue
+            by_clock[names[0]].append((value - float(sources[names[0]]), kind, pin))
+        for clock in CLOCKS:
+            entries = by_clock[clock]
+            macros = [entry for entry in entries if entry[1] == "macro"]
+            if not entries:
+                report.fail(f"{corner} {clock}: no sinks")
+                continue
+            delays = [entry[0] for entry in entries]
+            low, high = min(entries), max(entries)
+            line = (f"{corner:4} {clock:8} {len(entries):5} sinks ({len(macros)} macros): insertion "
+                    f"{min(delays):.1f} to {max(delays):.1f} ps, mean {statistics.mean(delays):.1f}, "
+                    f"skew {max(delays) - min(delays):.1f} ps")
+            report.line(line)
+            report.line(f"     earliest {low[2]} ({low[0]:.1f} ps), latest {high[2]} ({high[0]:.1f} ps)")
+            if macros:
+                macro_delays = [entry[0] for entry in macros]
+                flop_delays = [entry[0] for entry in entries if entry[1] == "flop"]
+                report.line(f"     macro clock pins {min(macro_delays):.1f} to {max(macro_delays):.1f} ps; flops alone "
+                            f"{min(flop_delays):.1f} to {max(flop_delays):.1f} ps, skew "
+                            f"{max(flop_delays) - min(flop_delays):.1f} ps")
+
+
+main("clock tree", args.work, body)

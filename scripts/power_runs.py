@@ -1,0 +1,205 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import json
+import os
+import re
+
+from own_common import CheckFailed, described, design, macro_models, main, need_file, openroad, run, simulator
+
+parser = argparse.ArgumentParser(description="standard-cell power of the idle and partial runs against full load")
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--def", dest="layout", required=True)
+parser.add_argument("--spef", default="", help="extracted parasitics; without them they are estimated from placement")
+parser.add_argument("--cells", required=True)
+parser.add_argument("--work", default="build/own/power")
+parser.add_argument("--run", action="append", default=[], metavar="NAME=PLUSARGS",
+                    help="a bench run; default workload, partial and idle")
+parser.add_argument("--limit", action="append", default=[], metavar="NAME=SHARE",
+                    help="largest share of the workload's standard-cell power; default partial=0.40 idle=0.15")
+parser.add_argument("--macro-mw", action="append", default=[], metavar="MASTER=MW",
+                    help="assumed power of each instance of a macro")
+parser.add_argument("--from-ns", type=float, default=100.0, help="activity is counted from here, past power-on reset")
+parser.add_argument("--min-annotated", type=float, default=0.95)
+parser.add_argument("--timeout", type=int, default=1800)
+args = parser.parse_args()
+
+BENCH_SCOPE = "bushtit_vmc_tb.dut"
+
+
+def pairs(items, default):
+    # Pairs given on the command line replace the defaults as a whole.
+    result = {} if items else dict(default)
+    for item in items:
+        name, _, value = item.partition("=")
+        if not value:
+            raise CheckFailed(f"expected NAME=VALUE, got {item}")
+        result[name] = value
+    return result
+
+
+# NETLIST CONNECTIVITY
+def unescape(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        return name[1:]
+    return name.replace("\\", "")
+
+
+def saif_name(name):
+    # The power tool's reader takes brackets escaped and every other character as it is.
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def read_netlist(path):
+    text = open(need_file(path, "netlist")).read()
+    body = text[text.index(");") + 2:]
+    pins = collections.defaultdict(list)
+    aliases = {}
+    masters = {}
+    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    connection = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
+    for match in re.finditer(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", body, re.M):
+        aliases[unescape(match.group(1))] = unescape(match.group(2))
+    for match in instance.finditer(body):
+        master, name = match.group(1), unescape(match.group(2))
+        if master in ("input", "output", "inout", "wire", "assign", "module", "endmodule"):
+            continue
+        masters[name] = master
+        for pin, net in connection.findall(match.group(3)):
+            if net:
+                pins[unescape(net)].append((name, pin))
+    if not masters:
+        raise CheckFailed(f"no instances read from {path}")
+    return pins, aliases, masters
+
+
+# ACTIVITY BY PIN
+# The simulator writes one entry for each net of the netlist's top. The power tool annotates pins, so each net's
+# entry is written again for every pin on the net.
+def pin_activity(saif_in, saif_out, pins, aliases):
+    text = open(need_file(saif_in, "activity")).read()
+    timescale = re.search(r"\(TIMESCALE\s+(\d+)\s*(\w+)\)", text)
+    duration = re.search(r"\(DURATION\s+(\d+)\)", text)
+    if not timescale or not duration:
+        raise CheckFailed(f"no time scale or duration in {saif_in}")
+    top = text.find("(INSTANCE dut")
+    if top < 0:
+        raise CheckFailed(f"no instance dut in {saif_in}")
+    nets = {}
+    for match in re.finditer(r"^\((\S+) ((?:\((?:T0|T1|TX|TC|IG) \d+\)\s*)+)\)$", text[top:], re.M):
+        nets[unescape(match.group(1))] = match.group(2).strip()
+    for alias, target in aliases.items():
+        if alias not in nets and target in nets:
+            nets[alias] = nets[target]
+
+    by_instance = collections.defaultdict(list)
+    for net, states in nets.items():
+        for instance, pin in pins.get(net, []):
+            by_instance[instance].append((pin, states))
+    with open(saif_out, "w") as out:
+        out.write("(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DESIGN )\n(DIVIDER / )\n")
+        out.write(f"(TIMESCALE {timescale.group(1)} {timescale.group(2)})\n(DURATION {duration.group(1)})\n")
+        out.write("(INSTANCE bushtit_vmc_tb\n(INSTANCE dut\n(NET\n")
+        for net, states in nets.items():
+            out.write(f"({saif_name(net)} {states})\n")
+        out.write(")\n")
+        for instance, entries in by_instance.items():
+            out.write(f"(INSTANCE {saif_name(instance)}\n(NET\n")
+            for pin, states in entries:
+                out.write(f"({pin} {states})\n")
+            out.write(")\n)\n")
+        out.write(")\n)\n)\n")
+    return int(duration.group(1)), f"{timescale.group(1)} {timescale.group(2)}"
+
+
+def body(report):
+    runs = pairs(args.run, {"workload": "+test=workload", "partial": "+test=partial", "idle": "+test=idle"})
+    limits = {name: float(value) for name, value in pairs(args.limit, {"partial": "0.40", "idle": "0.15"}).items()}
+    assumed = {name: float(value) for name, value in pairs(args.macro_mw, {}).items()}
+    if "workload" not in runs:
+        raise CheckFailed("no workload run to compare with")
+    for name in limits:
+        if name not in runs:
+            raise CheckFailed(f"a limit is given for {name}, which is not a run")
+
+    parasitics = described(args.spef, "parasitics") if args.spef else "estimated from placement"
+    netlist = described(args.netlist, "netlist")
+    layout = described(args.layout, "layout")
+    report.line(f"netlist {netlist}, layout {layout}, parasitics {parasitics}")
+    pins, aliases, masters = read_netlist(args.netlist)
+    macro_count = collections.Counter(master for master in masters.values() if master in design()["macros"])
+    for master in macro_count:
+        if master not in assumed:
+            raise CheckFailed(f"no assumed power for macro {master}")
+    macro_mw = sum(assumed[master] * count for master, count in macro_count.items())
+
+    period = design()["clocks"][0]["period_ns"]
+    packages = [path for path in design()["files"] if path.endswith("_pkg.sv")]
+    files = [need_file(args.cells, "cell models")] + macro_models() + [args.netlist] + packages
+    files += design()["bench"]["files"]
+
+    power = {}
+    for name, plusargs in runs.items():
+        # GATE-LEVEL RUN
+        saif = os.path.abspath(f"{args.work}/{name}.saif")
+        if os.path.exists(saif):
+            os.remove(saif)
+        activity = {"file": saif, "scope": BENCH_SCOPE, "from": str(round(args.from_ns * 1000))}
+        log = f"{args.work}/{name}_sim.log"
+        command = simulator("bushtit_vmc_tb", files, plusargs.split() + [f"+period_ns={period}"], netlist=True,
+                            saif=activity)
+        code, text = run(command, log, args.timeout)
+        if code != 0 or "BENCH PASS" not in text:
+            raise CheckFailed(f"run {name} ({plusargs}) did not pass on the netlist (exit code {code}), see {log}")
+        cycles = re.search(r"SUMMARY test \S+: .*?(\d+) cycles", text)
+
+        # PIN ACTIVITY
+        pin_saif = f"{args.work}/{name}_pins.saif"
+        duration, timescale = pin_activity(saif, pin_saif, pins, aliases)
+        if timescale != "1 ps":
+            raise CheckFailed(f"activity of {name} is in units of {timescale}, 1 ps expected")
+
+        # POWER
+        json_file = os.path.abspath(f"{args.work}/{name}_power.json")
+        if os.path.exists(json_file):
+            os.remove(json_file)
+        env = dict(os.environ, OWN_DEF=args.layout, OWN_SPEF=args.spef, OWN_SAIF=pin_saif,
+                   OWN_SCOPE=BENCH_SCOPE.replace(".", "/"), OWN_JSON=json_file)
+        log = f"{args.work}/{name}_power.log"
+        code, text = run(openroad() + ["scripts/power_report.tcl"], log, args.timeout, env=env)
+        if code != 0 or "RESULT done 1" not in text:
+            raise CheckFailed(f"power of {name} did not finish (exit code {code}), see {log}")
+        annotated = re.search(r"Annotated (\d+) pin activities", text)
+        total_pins = re.search(r"^RESULT pins (\d+)$", text, re.M)
+        if not annotated or not total_pins:
+            raise CheckFailed(f"no annotation count in {log}")
+        share = int(annotated.group(1)) / int(total_pins.group(1))
+        groups = json.load(open(need_file(json_file, "power report")))
+        cell_mw = 1000 * (groups["Total"]["total"] - groups["Macro"]["total"])
+        power[name] = cell_mw
+        report.line(f"{name:8} {plusargs:16} {duration / 1e3:8.0f} ns "
+                    f"({cycles.group(1) if cycles else '?'} cycles): standard cells {cell_mw:7.3f} mW "
+                    f"(sequential {1000 * groups['Sequential']['total']:.3f}, combinational "
+                    f"{1000 * groups['Combinational']['total']:.3f}, clock {1000 * groups['Clock']['total']:.3f}, "
+                    f"leakage {1000 * (groups['Total']['leakage'] - groups['Macro']['leakage']):.3f}); "
+                    f"{100 * share:.1f}% of pins annotated")
+        if share < args.min_annotated:
+            report.fail(f"{name}: activity on {100 * share:.1f}% of pins, {100 * args.min_annotated:.0f}% needed")
+
+    # RATIOS
+    for name, cell_mw in power.items():
+        report.line(f"{name:8} with macros at their assumed {macro_mw:.1f} mW: {cell_mw + macro_mw:.3f} mW "
+                    f"(estimate)")
+    full = power["workload"]
+    if full <= 0:
+        raise CheckFailed("workload power is zero")
+    for name, limit in limits.items():
+        line = f"{name} standard-cell power {100 * power[name] / full:.1f}% of full load, limit {100 * limit:.0f}%"
+        if power[name] / full > limit:
+            report.fail(line)
+        else:
+            report.line(line)
+
+
+main("power", args.work, body)
