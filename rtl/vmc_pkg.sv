@@ -2,7 +2,7 @@
 package vmc_pkg;
 
   // MULTIPLIER SHARING
-  localparam int MUL_SHARE = 2;          // 1 planned, 2 accepted; 2 comes nearest the planned cell count
+  localparam int MUL_SHARE = 1;          // 1 planned, 2 accepted
 
   // RATES
   localparam int VERTEX_CYCLES = MUL_SHARE;

@@ -5,7 +5,7 @@ import json
 import os
 import re
 
-from own_common import CheckFailed, described, design, macro_models, main, need_file, openroad, run, simulator
+from own_common import CheckFailed, cell_models_of_rtl, described, design, macro_models, main, need_file, openroad, run, simulator
 
 parser = argparse.ArgumentParser(description="standard-cell power of the idle and partial runs against full load")
 parser.add_argument("--netlist", required=True)
@@ -138,6 +138,7 @@ def body(report):
     packages = [path for path in design()["files"] if path.endswith("_pkg.sv")]
     files = [need_file(args.cells, "cell models")] + macro_models() + [args.netlist] + packages
     files += design()["bench"]["files"]
+    rtl_sources = cell_models_of_rtl() + macro_models() + design()["files"] + design()["bench"]["files"]
 
     power = {}
     for name, plusargs in runs.items():
@@ -145,7 +146,16 @@ def body(report):
         saif = os.path.abspath(f"{args.work}/{name}.saif")
         if os.path.exists(saif):
             os.remove(saif)
-        activity = {"file": saif, "scope": BENCH_SCOPE, "from": str(round(args.from_ns * 1000))}
+        # The bench prints where its steady load starts. The RTL run, cycle for cycle the netlist's, finds it,
+        # so that programming and power-on stay out of the average.
+        log = f"{args.work}/{name}_window.log"
+        command = simulator("bushtit_vmc_tb", rtl_sources, plusargs.split() + [f"+period_ns={period}"])
+        code, text = run(command, log, args.timeout)
+        window = re.findall(r"^FIGURE window_from_ns (\d+)$", text, re.M)
+        if code != 0 or "BENCH PASS" not in text or len(window) != 1:
+            raise CheckFailed(f"run {name} ({plusargs}) gave no steady window on the RTL, see {log}")
+        from_ns = max(args.from_ns, float(window[0]))
+        activity = {"file": saif, "scope": BENCH_SCOPE, "from": str(round(from_ns * 1000))}
         log = f"{args.work}/{name}_sim.log"
         command = simulator("bushtit_vmc_tb", files, plusargs.split() + [f"+period_ns={period}"], netlist=True,
                             saif=activity)
@@ -178,7 +188,7 @@ def body(report):
         groups = json.load(open(need_file(json_file, "power report")))
         cell_mw = 1000 * (groups["Total"]["total"] - groups["Macro"]["total"])
         power[name] = cell_mw
-        report.line(f"{name:8} {plusargs:16} {duration / 1e3:8.0f} ns "
+        report.line(f"{name:8} {plusargs:16} {duration / 1e3:8.0f} ns from {from_ns:.0f} ns "
                     f"({cycles.group(1) if cycles else '?'} cycles): standard cells {cell_mw:7.3f} mW "
                     f"(sequential {1000 * groups['Sequential']['total']:.3f}, combinational "
                     f"{1000 * groups['Combinational']['total']:.3f}, clock {1000 * groups['Clock']['total']:.3f}, "

@@ -27,6 +27,11 @@ name = "fakeram7_256x32"
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
+# POWER
+# Sustained load only: the workload run prints where it starts, after the view state is programmed.
+[power]
+from_ns = "window_from_ns"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -932,6 +932,9 @@ module bushtit_vmc_tb;
     end else begin
       cycles_per_copy = span_rate(record_cycles[first], record_cycles[first + count], count);
     end
+    // Sustained load starts with the record counted first; power is averaged from there.
+    if (record_cycles.size() > first)
+      $display("FIGURE window_from_ns %0d", int'((record_cycles[first] - 1) * core_period));
     $display("FIGURE latency_cycles %0d", first_record_cycle - first_handshake_cycle);
     $display("FIGURE cycles_per_copy %.4f", cycles_per_copy);
     $display("FIGURE multiplier_share %0d", MUL_SHARE);
@@ -959,6 +962,8 @@ module bushtit_vmc_tb;
     count = handshake_cycles.size() - 1;
     spacing = span_rate(handshake_cycles[0], handshake_cycles[count], count);
     $display("RATE partial_spacing %.3f", spacing);
+    if (count > 10)
+      $display("FIGURE window_from_ns %0d", int'((handshake_cycles[10] - 1) * core_period));
     if (spacing != 12.0) fail($sformatf("partial load ran at one primitive every %.3f cycles, 12 expected", spacing));
     if (records_by_view[5] != 300) fail($sformatf("partial load: %0d records, 300 expected", records_by_view[5]));
   endtask
@@ -968,6 +973,7 @@ module bushtit_vmc_tb;
     logic [710:0] snapshot;
     power_on();
     core_cycles(50);
+    $display("FIGURE window_from_ns %0d", int'($realtime));
     snapshot = {in_ready, rast_valid, rast_view, rast_record, clip_valid, clip_view, clip_version, clip_handle,
                 clip_vertex, ahb_hreadyout, ahb_hresp, ahb_hrdata, scan_out};
     if (in_ready !== 1'b1 || rast_valid !== 1'b0 || clip_valid !== 1'b0 || ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
