@@ -414,7 +414,7 @@ the tree builder would otherwise give them a separate tree clocked far earlier t
 drives a small tree in the bridge. The only paths between the domains are the bridge's synchronizers and held words.
 They are bounded by ``set_max_delay`` of one core period, without clock latency, and have no hold check.
 
-Pipeline and datapath flops sit behind ``vmc_icg`` gates enabled from registered stage valids. About 144 gates cover
+Pipeline and datapath flops sit behind ``vmc_icg`` gates enabled from registered stage valids. About 146 gates cover
 98% of the flops in synthesis. Valids, counters and pointers sit on the free clock, so no reset is held off by a gate.
 
 Port budgets are counted from the mean clock arrival at the registers, so the constraints are read again after the
@@ -446,8 +446,8 @@ Floorplan
 ~~~~~~~~~
 
 The outline is a rectangle 1.5 times as wide as tall, sized so that standard cells and macros fill 54% of the core at
-the floorplan. With the synthesized netlist (6,930 um2 of cells with ``MUL_SHARE`` = 2) and 6,472 um2 of macros,
-the core is 192.8 x 128.5 um and the die 194.9 x 130.7 um.
+the floorplan. With the synthesized netlist (8,101 um2 of cells with ``MUL_SHARE`` = 1) and 6,472 um2 of macros,
+the core is 201.3 x 134.2 um and the die 203.5 x 136.4 um (27,744 um2).
 
 - North: all six macros in one row against the north edge, west to east in the order of the data flow: the three
   vertex macros, the mask/handle and FIFO macros, then the view-state macro. Each is mirrored (FN) so that its pins face
