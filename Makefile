@@ -136,6 +136,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 # SIGN-OFF
 signoff: final
 	signoff run signoff/bushtit_vmc.toml
+	$(MAKE) own-checks
 
 # CHECKS
 check: check-floorplan check-place

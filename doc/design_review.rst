@@ -101,4 +101,6 @@ the test or run that covers it. A row whose test does not exist yet says so.
      - medium
      - No change. The ceiling is twice the estimate because synthesis settings alone move the count by about half. The
        first synthesis's own count is compared with the plan, and ``MUL_SHARE`` is set from it.
-     - Run record "First synthesis and the choice of MUL_SHARE": 54,851 placed cells with ``MUL_SHARE`` = 1 and 46,310 with 2.
+     - Run record "First synthesis and the choice of MUL_SHARE": 54,851 placed cells with ``MUL_SHARE`` = 1 and 46,310
+       with 2. Run record "Power ratios and the return to MUL_SHARE = 1": sharing cannot meet the partial-load power
+       ratio, so the planned value stands, at 66,937 placed cells after hold repair.

@@ -12,12 +12,15 @@ share1   4982b9b        placement    +73.2      0          -8.4      n/a        
 share2   4982b9b        placement    +72.0      0          -7.9      n/a        n/a       6,902 (synthesis) 01_mul_share.rst
 full1    22b0cd9        sign-off     +89.9      0          +5.8      0          195       9,076             02_first_full_pass.rst
 full2    d29201b        sign-off     +89.7      0          +5.0      0          0         9,074             03_sign_off_pass.rst
+full3    d457d9e        sign-off     +58.1      0          +7.2      0          0         10,253            05_share1_sign_off.rst
 ======== ============== ============ ========== ========== ========= ========== ========= ================= ==========================
 
 Surviving mutants
 -----------------
 
-Two of the 30 mutants drawn over all modules survive the testbench in run full2. Neither can change a port.
+Two of the 30 mutants drawn over all modules survived the testbench in run full2, with ``MUL_SHARE`` = 2. Neither
+can change a port at that setting. Run full3, with ``MUL_SHARE`` = 1, drew another set: all 30 were caught, and one of
+the 20 in control logic survived (the empty-mask test of the intake stuck at 0).
 
 - The viewport's overflow flag stuck at 0. Only a copy whose three vertices pass all six inside tests makes a record,
   and for such a vertex the exponent of x/w' is at most 129, far below the 254 where the flag is set. A side-by-side

@@ -5,45 +5,51 @@ triangles from the geometry stage, keeps them in a 256-entry store, and sends on
 16-bit mask. Each copy passes through one FP32 vertex lane (lens-matched w, inside tests, reciprocal, viewport transform,
 snap to 16.8) and an exact integer setup stage, and leaves as a 256-bit record for the rasterizer of its view. Copies
 that cross the near plane or the guard band leave whole on a clip port. The block is one flat ASAP7 hard macro,
-`bushtit_vmc`, at 1.0 GHz, with six SRAM macros, built with `MUL_SHARE` = 2 (two-way multiplier sharing).
+`bushtit_vmc`, at 1.0 GHz, with six SRAM macros and no multiplier sharing (`MUL_SHARE` = 1).
 
 ![routed layout](runs/img/final.png)
 
 ## Targets and results
 
-The sign-off command's whole run on the routed layout ended `SIGNOFF PASS` (run `full2` in runs/README.rst, built
-from the inputs of commit d29201b). The project's own checks of the remaining targets are listed under Open. SRAM
-timing and power rest on typical-only views and assumed macro power, so those figures are estimates.
+The sign-off command's whole run on the routed layout ended `SIGNOFF PASS` (run full3 in runs/README.rst, built from
+commit d457d9e), and the project's own checks (`make own-checks`) passed on the same layout. SRAM timing and power
+rest on typical-only views and assumed macro power, so those figures are estimates.
 
-| target | required | measured | run |
+| target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | +89.7 ps slack (func) | full2 |
-| fabric clock | 400 MHz, asynchronous | met, crossings bounded to 1 ns | full2 |
-| hold at FF and SS, 8 ps uncertainty | no negative slack | +5.0 ps (FF) | full2 |
-| scan shift mode at 100 MHz | met | +808 ps setup, +5.0 ps hold | full2 |
-| port budgets: intake 450, clip 500, raster 650, AHB 1000 ps | met from the mean clock arrival | met, port registers within 14 ps of the mean | full2 |
-| latency, intake to first record, pipe empty | at most 40 cycles | 38 | full2, bench |
-| throughput with credit | 3 cycles a copy per share | 6.0 cycles at `MUL_SHARE` = 2 | full2, bench |
-| outline | 1.5:1, 54% at floorplan | 192.78 x 128.52 um core, 54.1% | floorplan log |
-| size | about 50,000 placed cells | 59,538 placed (45,291 synthesized) | full2 |
-| layers | signals M1 to M7, power M8 and M9 | met | full2 routing |
-| static IR drop | at most 3% per rail | 1.40% (estimate) | full2 |
-| DRC and LVS | no error class beyond a stock block's | 0 markers in 56 of 280 windows | full2 |
-| coverage | 90% of lines and branches | 99.5% and 98.4% | full2 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | full2 |
-| SLVT share | at most 28% of cells | 5.0% at synthesis | synthesis |
-| flops behind clock gates | at least 90% | open | |
-| idle and partial power | at most 15% and 40% of full load | open | |
-| multiplier inputs while idle | no toggle | open | |
-| full scan in eight chains | shift simulation passes | open | |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +58.1 ps slack | sign-off, full3 |
+| fabric clock | 400 MHz, asynchronous | met, crossings bounded to 1 ns | sign-off, full3 |
+| hold at SS and FF, 8 ps uncertainty | no negative slack | +7.2 ps (FF), +22.8 ps (SS) | sign-off, full3 |
+| scan shift mode at 100 MHz | met | +804.6 ps setup, +7.2 ps hold | sign-off, full3 |
+| port budgets: intake 450, clip 500, raster 650, AHB 1000 ps each way | met from the mean clock arrival | met, port registers within 12.8 ps of the mean | sign-off, full3 |
+| full scan in eight chains | every chain shifts | 8 chains pass, chain 7 on `fab_clk` | own scan check |
+| latency, intake to first record, pipe empty | at most 40 cycles | 33 | sign-off bench, full3 |
+| throughput with credit | one copy per 3 cycles | 3.0 | sign-off bench, full3 |
+| outline | 1.5:1, 54% at floorplan | 201.3 x 134.2 um core, 53.9% | floorplan, full3 |
+| pin edges, macro row, layers | as planned | met | floorplan check, sign-off routing |
+| static IR drop | at most 3% per rail | 1.48% (estimate) | sign-off, full3 |
+| SLVT share | at most 28% of cells | 1.7% | own gating check |
+| flops behind clock gates | at least 90% | 98.0% | own gating check |
+| idle standard-cell power | at most 15% of full load | 10.2% (2.26 of 22.23 mW) | own power check |
+| partial-load standard-cell power | at most 40% of full load | 35.4% (7.88 of 22.23 mW) | own power check |
+| multiplier inputs in the idle run | no toggle | none | own isolation check |
+| DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows | sign-off, full3 |
+| coverage | 90% of lines and branches | 99.5% and 98.3% | sign-off, full3 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off, full3 |
+| size | about 50,000 placed cells | 66,937 placed, 53,281 synthesized | sign-off, full3 |
 
 ## Status
 
-Closed: every check of the sign-off command on the routed layout.
+Closed: every check of the sign-off command and every project check, on the layout of commit d457d9e. RTL is frozen
+from that commit. The die, from the 54% outline, is 203.5 x 136.4 um (27,744 um2).
 
-Open: the project's own checks of clock gating, power ratios, operand isolation, scan shift and the four-state reset
-simulation are being brought in (see `signoff/pending`). The size stands 19% over the planned 50,000 cells, mostly from
-hold buffers (about 11,500). Two mutants survive and are argued to change no port (runs/README.rst).
+Open:
+
+- The size stands 34% over the planned 50,000 placed cells. Of the 66,937 cells, 10,898 are hold buffers (intake inputs
+  with a minimum input delay of 0, SRAM inputs and scan shift paths). Two-way multiplier sharing gave 59,538 but cannot
+  meet the partial-load power target (run record "Power ratios and the return to MUL_SHARE = 1").
+- One control mutant of the last run survives (the intake's empty-mask test stuck at 0).
+- SRAM timing and power rest on the kit's typical-only views and on assumed macro power.
 
 ## Layout of the repository
 
@@ -54,16 +60,16 @@ hold buffers (about 11,500). Two mutants survive and are argued to change no por
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and stream-out scripts |
 | `tools/` | the make include, synthesis script and notes on which tool runs each step |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and the CI steps |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, own checks |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Building and testing
 
-The flow needs the sign-off command `signoff`, OpenROAD, KLayout, and the tools named in `tools/README.rst`.
+The flow needs the sign-off command `signoff`, OpenROAD, KLayout and the tools named in `tools/README.rst`.
 `build/` is a link to a folder outside the checkout (for example under `/var/cache`), made by hand.
 
     make ci          # the test command: function checks, flow through placement, equivalence, early sign-off
-    make final       # synthesis to routed GDS
-    make signoff     # the whole sign-off run on the routed layout
+    make final       # synthesis to routed GDS, about 10 minutes on 4 threads
+    make signoff     # the whole sign-off run on the routed layout, then the project's own checks
