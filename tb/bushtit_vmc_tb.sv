@@ -1070,6 +1070,37 @@ module bushtit_vmc_tb;
     raster_hold[3] = 1'b0;
     drain("store full");
 
+    // empty masks into an idle intake while the store is full
+    raster_hold[3] = 1'b1;
+    base = records_by_view[3];
+    for (int i = 0; i < CREDITS + 1; i++) send(visible_triangle(1'b1, 16'h0008, take_handle()), RECORD);
+    wait_view_records(3, base + CREDITS, 3000);
+    wait_intake_idle(1000);
+    other_base = records_seen;
+    for (int i = 0; i < STORE_DEPTH - 1; i++) begin
+      int view;
+      view = random_int(4, 15);
+      send(visible_triangle(1'b1, 16'(1 << view), take_handle()), RECORD);
+    end
+    wait_intake_idle(3000);
+    for (int waited = 0; waited < 3000 && records_seen - other_base < STORE_DEPTH - 1; waited++) core_cycles(1);
+    core_cycles(20);
+    base = prims_accepted;
+    for (int i = 0; i < 8; i++) send(visible_triangle(1'b1, 16'h0000, take_handle()), ANY);
+    core_cycles(12);
+    if (prims_accepted - base != 8)
+      fail($sformatf("store full: %0d of 8 empty-mask primitives taken in 12 cycles, all expected",
+                     prims_accepted - base));
+
+    // A visible primitive behind them waits for an entry, which shows the store was full.
+    other_base = records_seen;
+    send(visible_triangle(1'b1, 16'h0010, take_handle()), RECORD);
+    core_cycles(200);
+    if (records_seen != other_base)
+      fail($sformatf("store full: %0d records from a primitive with no free entry", records_seen - other_base));
+    raster_hold[3] = 1'b0;
+    drain("empty masks with the store full");
+
     // saturation at 16 with the sticky error bit, and write-one-to-clear
     extra_credit[6] = 1'b1;
     core_cycles(10);
