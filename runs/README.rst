@@ -20,7 +20,9 @@ Surviving mutants
 
 Two of the 30 mutants drawn over all modules survived the testbench in run full2, with ``MUL_SHARE`` = 2. Neither
 can change a port at that setting. Run full3, with ``MUL_SHARE`` = 1, drew another set: all 30 were caught, and one of
-the 20 in control logic survived (the empty-mask test of the intake stuck at 0).
+the 20 in control logic survived (the empty-mask test of the intake stuck at 0). It acts only when an empty-mask
+primitive reaches an idle intake while the store is full, and the ``credits`` run now sends one there. The function
+checks at the next commit caught all 30 and all 20.
 
 - The viewport's overflow flag stuck at 0. Only a copy whose three vertices pass all six inside tests makes a record,
   and for such a vertex the exponent of x/w' is at most 129, far below the 254 where the flag is set. A side-by-side

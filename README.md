@@ -35,20 +35,20 @@ rest on typical-only views and assumed macro power, so those figures are estimat
 | multiplier inputs in the idle run | no toggle | none | own isolation check |
 | DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows | sign-off, full3 |
 | coverage | 90% of lines and branches | 99.5% and 98.3% | sign-off, full3 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off, full3 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off function checks at the last commit |
 | size | about 50,000 placed cells | 66,937 placed, 53,281 synthesized | sign-off, full3 |
 
 ## Status
 
-Closed: every check of the sign-off command and every project check, on the layout of commit d457d9e. RTL is frozen
-from that commit. The die, from the 54% outline, is 203.5 x 136.4 um (27,744 um2).
+Closed: every check of the sign-off command and every project check, on the layout of commit d457d9e. A later
+testbench change (one more check in the ``credits`` run) was run again through the function checks and gate-level
+simulation. RTL is frozen from d457d9e. The die, from the 54% outline, is 203.5 x 136.4 um (27,744 um2).
 
 Open:
 
 - The size stands 34% over the planned 50,000 placed cells. Of the 66,937 cells, 10,898 are hold buffers (intake inputs
   with a minimum input delay of 0, SRAM inputs and scan shift paths). Two-way multiplier sharing gave 59,538 but cannot
   meet the partial-load power target (run record "Power ratios and the return to MUL_SHARE = 1").
-- One control mutant of the last run survives (the intake's empty-mask test stuck at 0).
 - SRAM timing and power rest on the kit's typical-only views and on assumed macro power.
 
 ## Layout of the repository
