@@ -48,8 +48,8 @@ Intake port
 A primitive is transferred on a rising edge of ``core_clk`` where ``in_valid`` and ``in_ready`` are both high.
 ``in_prim`` must be stable while ``in_valid`` is high and not yet taken. ``in_ready`` does not depend on ``in_valid``.
 
-The intake holds two primitives. ``in_ready`` is low while the core is in reset and while both intake entries are
-full. A primitive waits in the intake until the store has a free entry and every FIFO of its mask has room for one more
+The intake holds two primitives. ``in_ready`` is low while the core is in reset (see Resets) and while both intake
+entries are full. A primitive waits in the intake until the store has a free entry and every FIFO of its mask has room for one more
 entry (sixteen queued per view), so up to two primitives beyond the sixteen queued for a view can be taken while that
 view is stalled. A primitive with an empty mask is taken and dropped. It produces nothing and changes no count.
 
@@ -68,7 +68,7 @@ Records of one view leave in the order their primitives were taken. Records of d
 set by a round robin over the views that have work and credit.
 
 A credit returned when the view already holds 16 is dropped and sets the view's bit in CREDIT_ERROR. Pulses while
-``core_rst_n`` is low, and in the cycle it is released, are ignored. The rasterizers' queues must be reset together with
+the core is in reset (see Resets) are ignored. The rasterizers' queues must be reset together with
 ``core_rst_n``, so that no credit of a record sent before the reset comes back after it.
 
 Clip port
@@ -144,7 +144,7 @@ address         name              access reset   fields
 0x804           CULL_BACK         RW     0       [15:0] bit v culls back faces of view v
 0x808           STATUS            R      0       [3:0] bit n set while VERSION_COUNT n is not zero
 0x80C           CREDIT_ERROR      R/W1C  0       [15:0] credit overflow of view v, sticky, cleared by a 1
-0x810 - 0x81C   VERSION_COUNT     R      0       [12:0] copies of version n queued or in flight,
+0x810 - 0x81C   VERSION_COUNT     R      0       [12:0] copies of version n taken and not yet culled or sent,
                                                  n = (haddr - 0x810) / 4
 =============== ================= ====== ======= =============================================================
 
@@ -161,6 +161,8 @@ Each of these gets ERROR and changes nothing:
 - a write to STATUS or VERSION_COUNT
 - a VSTATE write to the current version, or to a version whose count is not zero
 - a VSTATE write of word 7 unless words 0 to 6 of the same entry are staged
+- a VSTATE write of word 7 when a scissor bound of the entry is above 16383: xmin or ymin in the staged word 6, or
+  xmax or ymax in the word 7 written (bits [15:14] or [31:30] of either word not zero)
 - any transfer while the core is in reset (see Resets)
 
 Programming the view state
@@ -181,11 +183,18 @@ A version is busy while it is current or while its count is not zero. Before rew
 waits until its STATUS bit is clear. Words staged for a version that becomes busy stay staged, but word 7 gets
 ERROR until the version is free again.
 
+A clear STATUS bit means that no copy of the version is left in the block: each has been culled, rejected, or sent
+on the raster or clip port. Records and clipped copies of that version may still be queued in the rasterizers and the
+clipper, which form depth and attributes from the version. Software must also wait until those units are done with
+the version before it changes any state of it that they use. The block itself gives no signal for that.
+
 Version counts
 ~~~~~~~~~~~~~~
 
 A primitive takes CURRENT_VERSION at its intake handshake, and the count of that version rises by the number of
-its copies (1 to 16). It falls by one as each copy reads its view-state word. The counts are 13 bits wide and
+its copies (1 to 16). It falls by one as each copy leaves the block: when it is trivially rejected, culled in setup,
+or transferred on the raster port or the clip port. A copy that waits in the clip buffer with ``clip_ready`` low is
+still counted. The count moves two ``core_clk`` cycles after the event. The counts are 13 bits wide and
 never wrap in use (at most 256 store entries of 16 copies, plus the intake register).
 
 Requests that meet
@@ -206,25 +215,33 @@ commit against a copy's read        the read goes first and the commit waits for
 Resets
 ------
 
-Each clock domain has its own reset synchronizer, so the bridge leaves a reset on the second rising edge of its
-clock after the reset port rises. It also sees ``core_rst_n`` through a synchronizer of its own on ``fab_clk``,
-which asserts at once.
+Each clock domain has its own reset synchronizer and, behind it, a second two-flop synchronizer of ordinary flops, so
+that a domain enters and leaves reset only on its own clock edges (see the specification, Resets). Counting rising
+edges of the domain's clock after the reset port changes:
+
+- the domain enters reset on the second edge after the port falls, or the third when the fall comes within a flop's
+  setup window before the first edge. Its ports and logic take part in transfers as usual on the edges before;
+- the domain leaves reset on the fourth edge after the port rises, or the fifth when the rise comes within a flop's
+  setup window. Its ports can complete a transfer from the next edge on.
+
+The bridge also sees ``core_rst_n`` through a synchronizer of its own on ``fab_clk`` followed by two ordinary flops,
+with the same edge counts.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-- ``in_ready``, ``rast_valid`` and ``clip_valid`` go low at the falling edge of ``core_rst_n``, so no transfer completes
-  on any edge while it is low. They can rise again from the second rising edge of ``core_clk`` after ``core_rst_n``
-  rises, when the core's synchronizer releases.
+- ``in_ready``, ``rast_valid`` and ``clip_valid`` are low from the edge on which the core enters reset until the edge
+  on which it leaves it, so no transfer completes while the core is in reset. A transfer on an earlier edge completes
+  and is then lost with the rest of the core's state.
 - The store, FIFOs, lane and clip buffer are emptied, and every view gets 16 credits. Credit pulses are ignored while the
   core is in reset. The rasterizers' queues must be reset together with ``core_rst_n``, so that no credit of a record
   sent before the reset comes back after it.
 - CURRENT_VERSION, CULL_BACK, CREDIT_ERROR and the version counts return to 0, and the staging is emptied.
 - The view-state macro keeps its contents.
 - A transfer waiting for the core gets ERROR, and the bridge withdraws its request.
-- Transfers get ERROR until the bridge sees the core out of reset. An address phase taken on the first or second
-  rising edge of ``fab_clk`` after ``core_rst_n`` rises gets ERROR, one on the third may, and from the fourth edge
-  on transfers are carried as usual.
+- Transfers get ERROR until the bridge sees the core out of reset. An address phase taken up to the third rising edge
+  of ``fab_clk`` after ``core_rst_n`` rises gets ERROR, one on the fourth may, and from the fifth edge on transfers
+  are carried as usual.
 
 A write can take effect in the core and still get ERROR, when the core answered it just before the reset
 and the bridge saw the reset first. A view-state commit is then in the macro, and a register write is undone by
@@ -233,21 +250,31 @@ the reset itself. After a core reset, software should write again the entries it
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-- The bridge returns to idle at once and drives ``ahb_hreadyout`` high and ``ahb_hresp`` low.
-- A transfer that the core has already taken completes in the core, and its effect stays. No response is given for
-  it.
+- While the bridge is in reset it drives ``ahb_hreadyout`` low and ``ahb_hresp`` low (OKAY wait states) and takes no
+  address phase. A master in a data phase with the block therefore waits, and so does one that presents an address
+  phase to the block while another slave drives ``ahb_hready`` high.
+- The bridge owes a response to a data phase that was in progress when it entered reset (a transfer waiting for the
+  core, or the first cycle of an ERROR), and to one whose address phase the bus completed while it was in reset. On
+  the edge on which it leaves reset, it starts a two-cycle ERROR response for that data phase, and then returns to
+  idle. If ``ahb_hready`` is high in the first of those cycles, the block is not the slave of the data phase on the bus;
+  the bridge then takes an address phase offered in that cycle as usual, and otherwise goes idle.
+- A transfer that the core has already taken completes in the core, and its effect stays, although the bus sees ERROR
+  for it. Software rewrites such an entry from word 0 after a fabric reset.
 - The first transfer after the reset waits until the acknowledge of that earlier transfer has fallen, so it never
   takes the earlier answer.
-- The bridge takes an address phase from the third rising edge of ``fab_clk`` after ``fab_rst_n`` rises (the fourth
-  when the release falls in the setup window of the first edge). An address phase on an earlier edge is not
-  served, so the master must keep ``ahb_htrans`` IDLE until then. A master whose reset is released by a synchronizer
-  of two or more stages on ``fab_clk`` does so.
+- While ``core_rst_n`` is low as well, the bridge takes the reset as one of the whole bus, as at power-up, and owes no
+  response: the master must then be reset too, or hold no transfer to the block. This also fixes the bridge's state
+  after power-up.
+
+AHB-Lite asks a slave to drive HREADYOUT high during reset, which assumes that the slave and its master are reset
+together. Here the fabric reset can come alone, so ``ahb_hreadyout`` is low in reset instead. An interconnect must not
+select the block for the data phase of the transfers that follow its own reset; the usual default slave does this.
 
 Minimum reset widths
 ~~~~~~~~~~~~~~~~~~~~
 
 Both ``core_rst_n`` and ``fab_rst_n`` must stay low for at least 8 cycles of ``fab_clk`` (20 ns) and 8 cycles of
-``core_clk``. The bridge needs far less. We count from the falling edge of the reset, with 2.5 ns per ``fab_clk``
+``core_clk``. The bridge needs far less. The counts run from the falling edge of the reset, with 2.5 ns per ``fab_clk``
 cycle, 1 ns per ``core_clk`` cycle, 1 ns for the longest path between the domains, and one extra cycle wherever a
 synchronizer may miss a changing input.
 
@@ -256,11 +283,11 @@ For a core reset, the request must be low at the core's request synchronizer bef
 ================================================================================== =========
 step                                                                               time (ns)
 ================================================================================== =========
-the bridge registers the core reset, at most two fab_clk edges                     5.0
+the bridge sees the core reset, at most three fab_clk edges                         7.5
 the bridge drops its request on the next edge                                      2.5
 the request reaches the core's synchronizer                                        1.0
 one core_clk cycle, so that the core's first sample after the release has settled  1.0
-total, against 20 ns                                                               9.5
+total, against 20 ns                                                               12.0
 ================================================================================== =========
 
 For a fabric reset, the acknowledge of any transfer that the core took before the reset must be low for good
@@ -269,13 +296,13 @@ before the bridge leaves reset and samples it for its first new request:
 ================================================================================== =========
 step                                                                               time (ns)
 ================================================================================== =========
-the bridge drops its request on the first fab_clk edge                             2.5
+the bridge enters reset and drops its request, at most three fab_clk edges        7.5
 the request reaches the core's synchronizer                                        1.0
 the core sees it low, at most three core_clk edges                                 3.0
 the core drops its acknowledge on the next edge, or never raises it                1.0
-total, against 20 ns                                                               7.5
+total, against 20 ns                                                               12.5
 ================================================================================== =========
 
-A core reset of 8 cycles of ``core_clk`` alone (8 ns) would be too short for the first case, so the 20 ns bound
+A core reset of 8 cycles of ``core_clk`` alone (8 ns) would be too short for both cases, so the 20 ns bound
 is the one that applies. The core finishes a transfer whose request was withdrawn without raising its acknowledge,
 so the second case does not depend on how long a commit waits for the macro.

@@ -40,11 +40,14 @@ word bits     field
 3    127:96   scale y, sy (FP32)
 4    159:128  offset x, ox (FP32)
 5    191:160  offset y, oy (FP32)
-6    207:192  scissor xmin (16 bits, pixels)
+6    207:192  scissor xmin (16 bits, pixels, at most 16383)
 6    223:208  scissor ymin
 7    239:224  scissor xmax
 7    255:240  scissor ymax
 ==== ======== ==============================================
+
+Every scissor bound must lie in [0, 16383], so that a bounding box fits the record's 14-bit fields. A commit of an entry
+with a larger bound gets ERROR and leaves the macro as it was (see the interface document, ERROR responses).
 
 Vertex lane
 -----------
@@ -190,9 +193,11 @@ Setup takes the snapped vertices (Xk, Yk) of an all-inside copy, with its scisso
   - scissor: the box below is empty.
 
 - Front-facing is D > 0.
-- Bounding box in whole pixels. With ``floor(c) = c >>> 8`` (arithmetic shift), and each scissor bound read as an
-  unsigned 16-bit value and first limited to 16383: ``xmin = max(sc_xmin, floor(min Xk))``, ``xmax = min(sc_xmax, floor(max Xk))``, and y alike. The box is empty
-  when xmin > xmax or ymin > ymax. In a record all four values lie in [0, 16383] and fill 14 bits.
+- Bounding box in whole pixels. With ``floor(c) = c >>> 8`` (arithmetic shift), and each scissor bound taken from bits
+  [13:0] of its field (a committed entry has none above 16383): ``xmin = max(sc_xmin, floor(min Xk))``,
+  ``xmax = min(sc_xmax, floor(max Xk))``, and y alike. The box is empty when xmin > xmax or ymin > ymax. In a record all
+  four values lie in [0, 16383] and fill 14 bits. An entry that was never committed since power-up holds unknown bits,
+  and copies must not use it.
 - The area field is D converted to FP32, rounded to nearest even (D is an integer, so the conversion is exact below
   2^24).
 
@@ -291,8 +296,11 @@ AHB-Lite on ``fab_clk`` and are committed on ``core_clk`` (see the interface doc
   word of another entry starts the staging afresh. The write of word 7 commits the entry to the macro only when the other
   seven words of the same entry are staged; otherwise it gets ERROR and changes nothing.
 - A primitive takes the current version at intake, and all its copies use it. Per-version counts rise by the number of
-  copies at the intake handshake and fall by one as each copy's view-state read completes. A view-state write to the
-  current version, or to a version whose count is not zero, gets ERROR and changes nothing.
+  copies at the intake handshake and fall by one as each copy leaves the block: when it is trivially rejected at the
+  clip decision, culled in setup, or transferred on the raster or clip port. A copy's version goes with it to either
+  port, so a count of zero means that no copy of that version is anywhere in the block. Up to four copies can leave in
+  one cycle (a reject, a cull, a raster transfer and a clip transfer), and each count takes them all. A view-state write
+  to the current version, or to a version whose count is not zero, gets ERROR and changes nothing.
 
 The register map, the staging and error rules and the AHB-Lite behaviour, including what happens at either reset, are
 given in the interface document.
@@ -301,19 +309,29 @@ Resets
 ------
 
 Each clock domain has its own reset synchronizer (asynchronous assert, synchronous release, two flops). These flops are
-the only ones without scan. All other flops that need a reset use a synchronous reset from the synchronizer; datapath
-flops have none. A flop with a reset is never behind a clock gate that the reset can hold shut: valids, counters and
-pointers sit on the free clock, or the reset is ORed into their gate's enable.
+the only ones without scan. The synchronizer's output falls at any time in a cycle, so it goes through a two-flop
+synchronizer of ordinary flops on the same clock, and only that result, the domain's reset, is used: by port gates,
+synchronous resets and clock-gate enables alike. A domain therefore enters reset on a clock edge, the second or third
+rising edge after its reset port falls, and leaves it on the fourth or fifth after the port rises. No signal that
+changes between edges reaches a port or a flop's D pin.
 
-``in_ready``, ``rast_valid`` and ``clip_valid`` are their flops ANDed with the core synchronizer's output, which asserts
-at once, so no port completes a transfer on an edge while ``core_rst_n`` is low.
+All other flops that need a reset use a synchronous reset from the domain's reset; datapath flops have none. A flop
+with a reset is never behind a clock gate that the reset can hold shut: valids, counters and pointers sit on the free
+clock, or the reset is ORed into their gate's enable.
+
+``in_ready``, ``rast_valid`` and ``clip_valid`` are their flops ANDed with the core domain's reset, so the ports and the
+logic behind them enter reset on the same edge. A transfer on an earlier edge completes as usual and is then lost with
+the rest of the core's state; none completes while the core is in reset.
 
 Core reset alone empties the store, FIFOs, lane and clip buffer, sets every credit counter to 16, clears the staging word
-and the version counts, and keeps the view-state macro, CURRENT_VERSION and CULL_BACK are reset to 0. Credit pulses are
+and the version counts, and sets CURRENT_VERSION and CULL_BACK to 0. The view-state macro keeps its contents. Credit pulses are
 ignored while the core is in reset. The rasterizers' queues must be reset with ``core_rst_n``.
 
-Fabric reset alone returns the bridge to idle. A transfer already seen by the core may complete in the core. The first
-transfer after the reset waits until the acknowledge of the earlier one has fallen.
+Fabric reset alone holds ``ahb_hreadyout`` low, so the bus takes no transfer to completion while the bridge is in
+reset. A data phase that the reset interrupted, or that began while the bridge was in reset, is answered with ERROR
+when the bridge leaves reset. A transfer already seen by the core may still complete in the core. The first transfer
+after the reset waits until the acknowledge of the earlier one has fallen. With both resets low together, as at
+power-up, the bridge owes no response.
 
 Minimum reset widths: ``core_rst_n`` and ``fab_rst_n`` must each stay low for at least 8 cycles of ``fab_clk`` (20 ns)
 and 8 cycles of ``core_clk``. Within that time the bridge sees the core reset through its own synchronizer, answers the
@@ -323,7 +341,7 @@ Unit boundaries
 ---------------
 
 These are the internal interfaces between units, fixed so that units can be written apart. All run on ``core_clk``
-except ``vmc_ahb``. ``rst_n`` is the synchronized core reset, used synchronously. ``test_en`` is ``scan_en``, the clock
+except ``vmc_ahb``. ``rst_n`` is the core domain's reset (see Resets), used synchronously. ``test_en`` is ``scan_en``, the clock
 gates' test enable.
 
 Copy tag
@@ -364,7 +382,7 @@ copies at least ``3*MUL_SHARE`` cycles apart. The view-state fields are held onc
 ~~~~~~~~~~~~~
 
 Inputs are the lane's ``out_*`` signals and ``cull_back[15:0]``. Outputs, ``SETUP_LAT`` cycles after the third vertex:
-``rec_valid``, ``rec_view[3:0]``, ``rec_data[255:0]``; and ``cull_valid``, ``cull_view[3:0]`` for a copy culled in setup.
+``rec_valid``, ``rec_view[3:0]``, ``rec_data[255:0]``; and ``cull_valid``, ``cull_view[3:0]`` and ``cull_version[1:0]`` for a copy culled in setup.
 A copy that is not all-inside is dropped in setup without a cull pulse, since its credit was returned at the clip
 decision.
 
@@ -373,7 +391,8 @@ decision.
 
 Inputs are the lane's ``code_*`` signals and ``clip_ready``. Outputs: the clip port, ``decided`` (a pulse for every copy
 as its third vertex's codes arrive), ``ret_valid``/``ret_view[3:0]`` (credit returned on a trivial reject or a clipped
-copy) and ``occupancy`` (copies held in the buffer).
+copy), ``occupancy`` (copies held in the buffer), and two registered pulses for the version counts: ``rej_valid`` and
+``rej_version[1:0]`` for a trivial reject, ``sent_valid`` and ``sent_version[1:0]`` for a clip-port transfer.
 
 ``vmc_rast_out``
 ~~~~~~~~~~~~~~~~
@@ -394,7 +413,9 @@ cycle the macro is written. A write takes only a cycle with no read.
 ``vmc_ahb`` is the AHB-Lite slave on ``fab_clk``. ``vmc_regs`` keeps the registers and staging word on ``core_clk``. To
 the rest of the core, ``vmc_regs`` gives ``cur_version[1:0]`` and ``cull_back[15:0]`` and the view-state write port, and
 takes ``ver_inc_valid``, ``ver_inc_version[1:0]``, ``ver_inc_count[4:0]`` (copies of the primitive accepted, 1 to 16),
-``ver_dec_valid``, ``ver_dec_version[1:0]`` and ``credit_err_set[15:0]``.
+``ver_dec_valid[3:0]``, ``ver_dec_version[7:0]`` (version of copy i in bits [2i+1:2i]) and ``credit_err_set[15:0]``.
+The four decrements are a trivial reject from ``vmc_clip_out``, a cull from ``vmc_setup``, the raster port's
+``rast_valid`` and a clip-port transfer, each with its copy's version.
 
 Package
 ~~~~~~~
