@@ -45,11 +45,18 @@ module bushtit_vmc
 );
 
   // RESETS
-  logic rst_n;
+  // Each synchronizer output falls at any time in the cycle, so a second synchronizer puts the domain's reset on a
+  // clock edge. Port gates, synchronous resets and clock-gate enables all take the retimed reset.
+  logic core_rst_sync_n;
   logic fab_rst_sync_n;
+  logic rst_n;
+  logic fab_rst_retimed_n;
 
-  vmc_rst_sync u_core_rst_sync (.clk(core_clk), .rst_in_n(core_rst_n), .rst_out_n(rst_n));
+  vmc_rst_sync u_core_rst_sync (.clk(core_clk), .rst_in_n(core_rst_n), .rst_out_n(core_rst_sync_n));
   vmc_rst_sync u_fab_rst_sync  (.clk(fab_clk),  .rst_in_n(fab_rst_n),  .rst_out_n(fab_rst_sync_n));
+
+  vmc_sync u_core_rst_retime (.clk(core_clk), .d(core_rst_sync_n), .q(rst_n));
+  vmc_sync u_fab_rst_retime  (.clk(fab_clk),  .d(fab_rst_sync_n),  .q(fab_rst_retimed_n));
 
   // Chains are stitched after placement, so the outputs are tied off here.
   assign scan_out = '0;
@@ -167,8 +174,6 @@ module bushtit_vmc
   logic                            vs_rd_en;
   logic [5:0]                      vs_rd_addr;
   logic [255:0]                    vs_rd_data;
-  logic                            ver_dec_valid;
-  logic [1:0]                      ver_dec_version;
   logic                            lane_valid;
   logic [1:0]                      lane_vertex;
   logic [127:0]                    lane_data;
@@ -194,8 +199,6 @@ module bushtit_vmc
     .vs_rd_en        (vs_rd_en),
     .vs_rd_addr      (vs_rd_addr),
     .vs_rd_data      (vs_rd_data),
-    .ver_dec_valid   (ver_dec_valid),
-    .ver_dec_version (ver_dec_version),
     .rd_vertex_en    (rd_vertex_en),
     .rd_handle_en    (rd_handle_en),
     .rd_index        (rd_index),
@@ -252,27 +255,34 @@ module bushtit_vmc
   logic             rec_valid;
   logic [3:0]       rec_view;
   logic [255:0]     rec_data;
+  logic [1:0]       cull_version;
 
   vmc_setup u_setup (
-    .clk         (core_clk),
-    .rst_n       (rst_n),
-    .test_en     (scan_en),
-    .out_valid   (out_valid),
-    .out_vertex  (out_vertex),
-    .out_x       (out_x),
-    .out_y       (out_y),
-    .out_inside  (out_inside),
-    .out_tag     (out_tag),
-    .out_scissor (out_scissor),
-    .cull_back   (cull_back),
-    .rec_valid   (rec_valid),
-    .rec_view    (rec_view),
-    .rec_data    (rec_data),
-    .cull_valid  (cull_valid),
-    .cull_view   (cull_view)
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .test_en      (scan_en),
+    .out_valid    (out_valid),
+    .out_vertex   (out_vertex),
+    .out_x        (out_x),
+    .out_y        (out_y),
+    .out_inside   (out_inside),
+    .out_tag      (out_tag),
+    .out_scissor  (out_scissor),
+    .cull_back    (cull_back),
+    .rec_valid    (rec_valid),
+    .rec_view     (rec_view),
+    .rec_data     (rec_data),
+    .cull_valid   (cull_valid),
+    .cull_view    (cull_view),
+    .cull_version (cull_version)
   );
 
   // CLIP PORT
+  logic       rej_valid;
+  logic [1:0] rej_version;
+  logic       sent_valid;
+  logic [1:0] sent_version;
+
   vmc_clip_out u_clip_out (
     .clk          (core_clk),
     .rst_n        (rst_n),
@@ -291,7 +301,11 @@ module bushtit_vmc
     .decided      (decided),
     .ret_valid    (ret_valid),
     .ret_view     (ret_view),
-    .occupancy    (clip_occupancy)
+    .occupancy    (clip_occupancy),
+    .rej_valid    (rej_valid),
+    .rej_version  (rej_version),
+    .sent_valid   (sent_valid),
+    .sent_version (sent_version)
   );
 
   // RASTER PORT
@@ -327,6 +341,9 @@ module bushtit_vmc
   );
 
   // REGISTERS
+  // A version count falls as each copy leaves: rejected, culled, sent to a rasterizer or taken by the clipper.
+  logic [3:0]  ver_dec_valid;
+  logic [7:0]  ver_dec_version;
   logic        bridge_req;
   logic [9:0]  bridge_addr;
   logic        bridge_write;
@@ -334,6 +351,9 @@ module bushtit_vmc
   logic        bridge_ack;
   logic [31:0] bridge_rdata;
   logic        bridge_error;
+
+  assign ver_dec_valid   = {sent_valid, rast_valid, cull_valid, rej_valid};
+  assign ver_dec_version = {sent_version, rast_record[254:253], cull_version, rej_version};
 
   vmc_regs u_regs (
     .clk             (core_clk),
@@ -363,7 +383,7 @@ module bushtit_vmc
   // AHB-LITE BRIDGE
   vmc_ahb u_ahb (
     .fab_clk       (fab_clk),
-    .rst_n         (fab_rst_sync_n),
+    .rst_n         (fab_rst_retimed_n),
     .core_rst_n    (core_rst_n),
     .test_en       (scan_en),
     .ahb_hsel      (ahb_hsel),

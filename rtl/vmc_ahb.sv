@@ -1,7 +1,7 @@
 // AHB-Lite slave that carries each register transfer to the core clock domain.
 module vmc_ahb (
   input  logic        fab_clk,
-  input  logic        rst_n,            // fabric reset, synchronized to fab_clk
+  input  logic        rst_n,            // fabric domain reset, changes on fab_clk edges
   input  logic        core_rst_n,       // core reset port, asynchronous
   input  logic        test_en,
 
@@ -28,6 +28,7 @@ module vmc_ahb (
 );
 
   // CORE RESET ON THE FABRIC CLOCK
+  // Retimed like the domain resets, because the synchronizer output falls at any time in the cycle.
   logic core_rst_fab_n;
   logic core_ready;
 
@@ -37,10 +38,11 @@ module vmc_ahb (
     .rst_out_n (core_rst_fab_n)
   );
 
-  // The synchronizer output falls at any time in the cycle. It is registered once more so that the
-  // state flops never see that edge directly and cannot split on it.
-  always_ff @(posedge fab_clk)
-    core_ready <= core_rst_fab_n;
+  vmc_sync u_core_rst_retime (
+    .clk (fab_clk),
+    .d   (core_rst_fab_n),
+    .q   (core_ready)
+  );
 
   // ACKNOWLEDGE SYNCHRONIZER
   logic ack_seen;
@@ -65,13 +67,17 @@ module vmc_ahb (
   logic [2:0] state;
   logic [2:0] state_next;
   logic       accept;
+  logic       offered;
   logic       format_ok;
   logic       launch;
   logic       complete;
 
   assign state = {busy, error, request};
 
-  assign accept    = rst_n && !busy && ahb_hsel && ahb_htrans[1] && ahb_hready;
+  // An address phase is taken in IDLE and in either ERROR cycle. In the first ERROR cycle HREADY is high only when
+  // the block is not the slave of the data phase, which happens after a reset that owed a response to nobody.
+  assign offered   = ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign accept    = rst_n && (!busy || error) && offered;
   assign format_ok = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'd0;
 
   // A new request waits until the acknowledge of the last one has fallen. After a fabric reset
@@ -88,6 +94,12 @@ module vmc_ahb (
         else
           state_next = IDLE;
       end
+      ERROR1: begin
+        if (accept)
+          state_next = format_ok ? START : ERROR1;
+        else
+          state_next = ahb_hready ? IDLE : ERROR2;
+      end
       START: begin
         if (!core_ready)
           state_next = ERROR1;
@@ -100,21 +112,26 @@ module vmc_ahb (
         else if (ack_seen)
           state_next = bridge_error ? ERROR1 : IDLE;
       end
-      ERROR1: state_next = ERROR2;
       default: state_next = IDLE;
     endcase
   end
 
+  // FABRIC RESET
+  // HREADYOUT is held low in reset, because the master is not reset with the bridge. A data phase left open by the
+  // reset, or opened during it by the bus, gets ERROR after the release. With the core in reset too the whole bus
+  // is taken as reset and nothing is owed, which also gives the state a known value at power-up.
+  logic owed;
+
+  assign owed = core_ready && (state != IDLE || offered);
+
   always_ff @(posedge fab_clk) begin
     if (!rst_n)
-      {busy, error, request} <= IDLE;
+      {busy, error, request} <= owed ? ERROR1 : IDLE;
     else
       {busy, error, request} <= state_next;
   end
 
-  // AHB-Lite wants HREADYOUT high and an OKAY response while the slave is in reset. The synchronizer output
-  // asserts at once, so the outputs follow the fabric reset from its first edge.
-  assign ahb_hreadyout = !busy || !rst_n;
+  assign ahb_hreadyout = !busy && rst_n;
   assign ahb_hresp     = error && rst_n;
   assign bridge_req    = request;
 

@@ -25,7 +25,13 @@ module vmc_clip_out
   output logic                               decided,
   output logic                               ret_valid,
   output logic [3:0]                         ret_view,
-  output logic [$clog2(CLIP_DEPTH+1)-1:0]    occupancy
+  output logic [$clog2(CLIP_DEPTH+1)-1:0]    occupancy,
+
+  // VERSION COUNTS
+  output logic                               rej_valid,
+  output logic [1:0]                         rej_version,
+  output logic                               sent_valid,
+  output logic [1:0]                         sent_version
 );
 
   localparam int OCC_W = $clog2(CLIP_DEPTH + 1);
@@ -38,6 +44,7 @@ module vmc_clip_out
   logic [5:0] inside0_q;
   logic [5:0] inside1_q;
   logic [3:0] view_q;
+  logic [1:0] version_q;
 
   assign take0 = code_valid && code_vertex == 2'd0;
   assign take1 = code_valid && code_vertex == 2'd1;
@@ -49,6 +56,7 @@ module vmc_clip_out
     if (take0) begin
       inside0_q <= code_inside;
       view_q    <= code_tag[3:0];
+      version_q <= code_tag[5:4];
     end
     if (take1) inside1_q <= code_inside;
   end
@@ -185,20 +193,50 @@ module vmc_clip_out
   // RETURNS TO THE SCHEDULER
   // decided pulses in the cycle the third vertex arrives, while occupancy counts a clipped copy from the next cycle.
   logic       ret_valid_q;
+  logic       rej_valid_q;
   logic       ret_clk;
   logic [3:0] ret_view_q;
+  logic [1:0] rej_version_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) ret_valid_q <= 1'b0;
-    else        ret_valid_q <= third && !all_inside;
+    if (!rst_n) begin
+      ret_valid_q <= 1'b0;
+      rej_valid_q <= 1'b0;
+    end else begin
+      ret_valid_q <= third && !all_inside;
+      rej_valid_q <= third && !all_inside && reject;
+    end
   end
 
   vmc_icg u_ret_gate (.clk(clk), .en(third), .test_en(test_en), .gclk(ret_clk));
 
-  always_ff @(posedge ret_clk) ret_view_q <= view_q;
+  always_ff @(posedge ret_clk) begin
+    ret_view_q    <= view_q;
+    rej_version_q <= version_q;
+  end
 
-  assign decided   = third;
-  assign ret_valid = ret_valid_q;
-  assign ret_view  = ret_view_q;
+  assign decided     = third;
+  assign ret_valid   = ret_valid_q;
+  assign ret_view    = ret_view_q;
+  assign rej_valid   = rej_valid_q;
+  assign rej_version = rej_version_q;
+
+  // TRANSFERS
+  // Registered here, beside the clip pins, so that clip_ready reaches only local flops.
+  logic       sent_valid_q;
+  logic       sent_clk;
+  logic [1:0] sent_version_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) sent_valid_q <= 1'b0;
+    else        sent_valid_q <= pop;
+  end
+
+  vmc_icg u_sent_gate (.clk(clk), .en(pop), .test_en(test_en), .gclk(sent_clk));
+
+  always_ff @(posedge sent_clk) sent_version_q <= clip_version;
+
+  assign sent_valid   = sent_valid_q;
+  assign sent_version = sent_version_q;
 
 endmodule

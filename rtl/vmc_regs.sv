@@ -27,8 +27,8 @@ module vmc_regs (
   input  logic         ver_inc_valid,
   input  logic [1:0]   ver_inc_version,
   input  logic [4:0]   ver_inc_count,
-  input  logic         ver_dec_valid,
-  input  logic [1:0]   ver_dec_version,
+  input  logic [3:0]   ver_dec_valid,     // reject, cull, raster transfer, clip transfer
+  input  logic [7:0]   ver_dec_version,
   input  logic [15:0]  credit_err_set
 );
 
@@ -119,6 +119,7 @@ module vmc_regs (
   logic       vstate_write;
   logic       version_busy;
   logic       entry_ready;
+  logic       scissor_ok;
   logic       stage;
   logic       failed;
   logic [3:0] version_active;
@@ -135,9 +136,9 @@ module vmc_regs (
   assign version_busy   = version == cur_version || version_active[version];
 
   assign stage  = execute && vstate_write && !version_busy && word != 3'd7;
-  assign commit = vstate_write && !version_busy && word == 3'd7 && entry_ready;
+  assign commit = vstate_write && !version_busy && word == 3'd7 && entry_ready && scissor_ok;
   assign failed = !mapped || write && is_register && read_only
-                 || vstate_write && (version_busy || word == 3'd7 && !entry_ready);
+                 || vstate_write && (version_busy || word == 3'd7 && !(entry_ready && scissor_ok));
 
   // STAGING WORD
   logic [6:0]   staged_mask;
@@ -147,6 +148,10 @@ module vmc_regs (
 
   assign word_bit    = 7'(1) << word;
   assign entry_ready = staged_mask == 7'h7f && staged_entry == entry;
+
+  // Scissor bounds must fit the record's 14-bit box: xmin and ymin from the staged word 6, xmax and ymax from word 7.
+  assign scissor_ok = staging[207:206] == 2'd0 && staging[223:222] == 2'd0 && wdata[15:14] == 2'd0
+                      && wdata[31:30] == 2'd0;
 
   for (genvar k = 0; k < 7; k++) begin : g_stage
     logic        stage_clk;
@@ -239,14 +244,14 @@ module vmc_regs (
   logic       inc_valid;
   logic [1:0] inc_version;
   logic [4:0] inc_count;
-  logic       dec_valid;
-  logic [1:0] dec_version;
+  logic [3:0] dec_valid;
+  logic [7:0] dec_version;
   logic       pulse_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inc_valid <= 1'b0;
-      dec_valid <= 1'b0;
+      dec_valid <= '0;
     end else begin
       inc_valid <= ver_inc_valid;
       dec_valid <= ver_dec_valid;
@@ -255,7 +260,7 @@ module vmc_regs (
 
   vmc_icg u_pulse_gate (
     .clk     (clk),
-    .en      (ver_inc_valid || ver_dec_valid),
+    .en      (ver_inc_valid || (|ver_dec_valid)),
     .test_en (test_en),
     .gclk    (pulse_clk)
   );
@@ -272,15 +277,21 @@ module vmc_regs (
   for (genvar n = 0; n < 4; n++) begin : g_version
     logic        count_clk;
     logic        increment;
-    logic        decrement;
+    logic [3:0]  decrement;
+    logic [2:0]  leaving;
     logic [12:0] count;
 
     assign increment = inc_valid && inc_version == 2'(n);
-    assign decrement = dec_valid && dec_version == 2'(n);
+
+    for (genvar i = 0; i < 4; i++) begin : g_leave
+      assign decrement[i] = dec_valid[i] && dec_version[2*i +: 2] == 2'(n);
+    end
+
+    assign leaving = 3'(decrement[0]) + 3'(decrement[1]) + 3'(decrement[2]) + 3'(decrement[3]);
 
     vmc_icg u_gate (
       .clk     (clk),
-      .en      (increment || decrement || !rst_n),
+      .en      (increment || (|decrement) || !rst_n),
       .test_en (test_en),
       .gclk    (count_clk)
     );
@@ -289,7 +300,7 @@ module vmc_regs (
       if (!rst_n)
         count <= '0;
       else
-        count <= count + (increment ? 13'(inc_count) : 13'd0) - 13'(decrement);
+        count <= count + (increment ? 13'(inc_count) : 13'd0) - 13'(leaving);
     end
 
     assign version_count[13*n +: 13] = count;

@@ -28,8 +28,6 @@ module vmc_sched
   output logic                vs_rd_en,
   output logic [5:0]          vs_rd_addr,
   input  logic [255:0]        vs_rd_data,
-  output logic                ver_dec_valid,
-  output logic [1:0]          ver_dec_version,
 
   // STORE READS
   output logic [2:0]          rd_vertex_en,
@@ -171,9 +169,6 @@ module vmc_sched
     state_q <= vs_rd_data;
     tag_q   <= {rd_handle, frame_version, frame_view};
   end
-
-  assign ver_dec_valid   = stage[1];
-  assign ver_dec_version = frame_version;
 
   // LANE FEED
   logic [2:0]       capture;

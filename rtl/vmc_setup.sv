@@ -23,7 +23,8 @@ module vmc_setup
   output logic [3:0]       rec_view,
   output logic [255:0]     rec_data,
   output logic             cull_valid,
-  output logic [3:0]       cull_view
+  output logic [3:0]       cull_view,
+  output logic [1:0]       cull_version
 );
 
   // STAGE NUMBERS
@@ -80,21 +81,21 @@ module vmc_setup
   logic [23:0]      y1_q;
   logic [TAG_W-1:0] tag0_q;
   logic [55:0]      scissor_q;    // xmin, ymin, xmax, ymax, 14 bits each
-  logic [55:0]      scissor_limited;
+  logic [55:0]      scissor_bounds;
 
   vmc_icg u_vertex0_gate (.clk(clk), .en(take0), .test_en(test_en), .gclk(vertex0_clk));
   vmc_icg u_vertex1_gate (.clk(clk), .en(take1), .test_en(test_en), .gclk(vertex1_clk));
 
-  // Scissor bounds above 16383 are limited to it.
-  for (genvar i = 0; i < 4; i++) begin : g_limit
-    assign scissor_limited[14*i +: 14] = (|out_scissor[16*i+14 +: 2]) ? 14'h3FFF : out_scissor[16*i +: 14];
+  // A committed entry has no scissor bound above 16383, so the top two bits of each field are dropped.
+  for (genvar i = 0; i < 4; i++) begin : g_bound
+    assign scissor_bounds[14*i +: 14] = out_scissor[16*i +: 14];
   end
 
   always_ff @(posedge vertex0_clk) begin
     x0_q      <= out_x;
     y0_q      <= out_y;
     tag0_q    <= out_tag;
-    scissor_q <= scissor_limited;
+    scissor_q <= scissor_bounds;
     inside0_q <= &out_inside;
   end
 
@@ -429,6 +430,7 @@ module vmc_setup
   logic         record_clk;
   logic         record_en;
   logic [3:0]   view_o;
+  logic [1:0]   version_o;
   logic [254:0] record_o;
   logic         rec_valid_q;
   logic         cull_valid_q;
@@ -438,7 +440,10 @@ module vmc_setup
   vmc_icg u_view_gate   (.clk(clk), .en(valid[ROUND]), .test_en(test_en), .gclk(view_clk));
   vmc_icg u_record_gate (.clk(clk), .en(record_en),    .test_en(test_en), .gclk(record_clk));
 
-  always_ff @(posedge view_clk) view_o <= view_h;
+  always_ff @(posedge view_clk) begin
+    view_o    <= view_h;
+    version_o <= tag_h[5:4];
+  end
 
   always_ff @(posedge record_clk) begin
     record_o <= {tag_h[5:4], front, tag_h[21:6], box_h, area_r, edges_h, y0_h, x0_h};
@@ -458,6 +463,7 @@ module vmc_setup
   assign rec_view   = view_o;
   assign rec_data   = {1'b0, record_o};
   assign cull_valid = cull_valid_q;
-  assign cull_view  = view_o;
+  assign cull_view    = view_o;
+  assign cull_version = version_o;
 
 endmodule
