@@ -116,7 +116,7 @@ module vmc_clip_out
   assign occupancy  = count;
 
   // A vertex that arrives while every entry is held would overwrite a waiting copy.
-  overflow : assert property (@(posedge clk) disable iff (!rst_n) !(code_valid && count == OCC_W'(CLIP_DEPTH)));
+  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(code_valid && count == OCC_W'(CLIP_DEPTH)));
 
   // ENTRIES
   // Each vertex is written into the entry under the write pointer as it arrives. The entry is kept only when the

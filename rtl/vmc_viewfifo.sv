@@ -74,7 +74,7 @@ module vmc_viewfifo
   assign push_done   = bypass_push | macro_pick;
 
   // An empty head with entries behind it in the macro would never be refilled.
-  stranded : assert property (@(posedge clk) disable iff (!rst_n)
+  stranded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (~head_valid & ~in_flight & ~pop_hot & ~bypass_ok) == '0);
 
   logic             fifo_enable;

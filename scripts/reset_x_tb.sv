@@ -81,7 +81,8 @@ module reset_x_tb;
   end
 
   // OUTPUTS
-  // Sampled at every falling core edge from two cycles after the reset is asserted to the end of the run.
+  // Sampled at every falling core edge to the end of the run, from four fab_clk cycles after the reset is asserted:
+  // each domain enters reset on the second or third rising edge of its clock.
   localparam int OUTPUTS = 13;
   string names [OUTPUTS] = '{"in_ready", "rast_valid", "clip_valid", "ahb_hreadyout", "ahb_hresp", "scan_out[0]",
                              "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]",
@@ -96,7 +97,7 @@ module reset_x_tb;
     int samples;
     samples = 0;
     @(negedge core_rst_n);
-    repeat (2) @(negedge core_clk);
+    repeat (4) @(negedge fab_clk);
     repeat (reset_cycles + run_cycles) begin
       @(negedge core_clk);
       samples++;
