@@ -194,7 +194,7 @@ Version counts
 A primitive takes CURRENT_VERSION at its intake handshake, and the count of that version rises by the number of
 its copies (1 to 16). It falls by one as each copy leaves the block: when it is trivially rejected, culled in setup,
 or transferred on the raster port or the clip port. A copy that waits in the clip buffer with ``clip_ready`` low is
-still counted. The count moves two ``core_clk`` cycles after the event. The counts are 13 bits wide and
+still counted. The count moves within three ``core_clk`` cycles of the event. The counts are 13 bits wide and
 never wrap in use (at most 256 store entries of 16 copies, plus the intake register).
 
 Requests that meet

@@ -58,7 +58,8 @@ Control outputs after reset
 
 ``scripts/reset_x_tb.sv`` starts the RTL from an unknown state in a four-state simulation. Both resets are asserted
 before the first clock edge, held for 20 core cycles and released, fabric first. Control inputs are at their idle
-levels and data inputs are unknown. From two cycles after the reset is asserted to 300 cycles after its release,
+levels and data inputs are unknown. From four ``fab_clk`` cycles after the reset is asserted (each domain enters
+reset on the second or third edge of its clock) to 300 cycles after its release,
 ``in_ready``, ``rast_valid``, ``clip_valid``, ``ahb_hreadyout``, ``ahb_hresp`` and each ``scan_out`` bit must be known
 at every falling core edge.
 
