@@ -118,17 +118,22 @@ module vmc_ahb (
 
   // FABRIC RESET
   // HREADYOUT is held low in reset, because the master is not reset with the bridge. A data phase left open by the
-  // reset, or opened during it by the bus, gets ERROR after the release. With the core in reset too the whole bus
-  // is taken as reset and nothing is owed, which also gives the state a known value at power-up.
+  // reset, or opened during it by the bus, gets ERROR after the release. That includes an OKAY cycle that the reset
+  // hid, so the cycle after a completion is flagged. With the core in reset too the whole bus is taken as reset and
+  // nothing is owed, which also gives the state a known value at power-up.
+  logic answered;
   logic owed;
 
-  assign owed = core_ready && (state != IDLE || offered);
+  assign owed = core_ready && (state != IDLE || answered || offered);
 
   always_ff @(posedge fab_clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       {busy, error, request} <= owed ? ERROR1 : IDLE;
-    else
+      answered               <= 1'b0;
+    end else begin
       {busy, error, request} <= state_next;
+      answered               <= state == WAIT && state_next == IDLE;
+    end
   end
 
   assign ahb_hreadyout = !busy && rst_n;
