@@ -39,14 +39,30 @@ module bushtit_vmc_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
+  // BUS AROUND THE SLAVE
+  // Without bus_interconnect the block is the only slave and drives HREADY itself. With it, a small
+  // interconnect gives HREADY from the block only in the block's own data phases, and from a default
+  // slave that is always ready otherwise.
   logic         other_slave_stall = 1'b0;   // another slave's wait state on the shared HREADY
+  logic         bus_interconnect = 1'b0;
+  logic         master_on_fab_reset = 1'b1; // master and interconnect are reset by fab_rst_n too
+  logic         bus_select_block = 1'b0;    // the interconnect's data-phase select
+  logic         bus_reset;
   logic [31:0]  bus_hwdata;                 // HWDATA as the slave sees it
 
-  assign ahb_hready = other_slave_stall ? 1'b0 : ahb_hreadyout;
+  assign bus_reset = master_on_fab_reset && fab_rst_n !== 1'b1;
 
-  // The master's write data clears as soon as the fabric reset asserts, as in a master on the same
-  // HRESETn, so a word the bridge loads after that point differs from the one written.
-  assign bus_hwdata = fab_rst_n ? ahb_hwdata : 32'h0;
+  assign ahb_hready = bus_interconnect ? ((bus_select_block && !bus_reset) ? ahb_hreadyout : 1'b1)
+                                       : (other_slave_stall ? 1'b0 : ahb_hreadyout);
+
+  always @(posedge fab_clk) begin
+    if (bus_reset) bus_select_block <= 1'b0;
+    else if (ahb_hready === 1'b1) bus_select_block <= ahb_hsel && ahb_htrans[1];
+  end
+
+  // A master on the fabric reset clears its write data as soon as the reset asserts, so a word the
+  // bridge loads after that point differs from the one written.
+  assign bus_hwdata = bus_reset ? 32'h0 : ahb_hwdata;
 
   bushtit_vmc dut (
     .core_clk      (core_clk),
@@ -99,8 +115,10 @@ module bushtit_vmc_tb;
   end
 
   realtime core_edge_time = 0.0;
+  realtime fab_edge_time = 0.0;
 
   always @(posedge core_clk) core_edge_time = $realtime;
+  always @(posedge fab_clk) fab_edge_time = $realtime;
 
   // REGISTER MAP
   localparam logic [11:0] CURRENT_VERSION = 12'h800;
@@ -118,9 +136,11 @@ module bushtit_vmc_tb;
   string   test_name = "";
   realtime watchdog_ns = 100000.0;
 
+  int      fail_limit = 40;
+
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 40) $display("BENCH FAIL %t %s", $realtime, message);
+    if (errors <= fail_limit) $display("BENCH FAIL %t %s", $realtime, message);
   endfunction
 
   function automatic string record_text(input logic [255:0] r);
@@ -137,6 +157,17 @@ module bushtit_vmc_tb;
   longint       cycle = 0;
   logic         core_reset_seen = 1'b0;
   logic         fab_reset_seen = 1'b0;
+
+  // Each domain enters reset on the second rising edge after its reset port falls and leaves it on
+  // the fourth after the port rises. The simulation has no setup window, so no other count applies.
+  int           core_low_edges = 0;
+  int           core_high_edges = 0;
+  logic         core_domain_reset = 1'b0;   // the core is in reset after the last edge
+  logic         core_just_released = 1'b0;  // the last edge took the core out of reset
+  logic         core_reset_reported = 1'b0;
+  int           core_entry_handshakes = 0;  // transfers on the edges between a fall and the entry
+  int           core_entry_records = 0;
+  int           core_entry_clips = 0;
 
   // view state, version and culls as the design should hold them
   logic [255:0] state_model [4][VIEWS];
@@ -168,6 +199,7 @@ module bushtit_vmc_tb;
   int           outcome_count [VIEWS][4];
   int           version_copies [4];
   int           version_seen [4];
+  int           version_dropped [4];        // rejected or culled in the model
   int           records_by_version [4];
   int           clips_by_version [4];
   longint       record_cycles [$];
@@ -222,6 +254,7 @@ module bushtit_vmc_tb;
     for (int n = 0; n < 4; n++) begin
       version_copies[n] = 0;
       version_seen[n] = 0;
+      version_dropped[n] = 0;
       records_by_version[n] = 0;
       clips_by_version[n] = 0;
     end
@@ -240,6 +273,7 @@ module bushtit_vmc_tb;
                              vertices);
         outcome_count[v][outcome]++;
         version_copies[version_model]++;
+        if (outcome >= 2'd2) version_dropped[version_model]++;
         if (intent != ANY && int'(outcome) != intent)
           fail($sformatf("stimulus: handle %04h view %0d has outcome %0d in the model, %0d intended", prim[415:400], v,
                          outcome, intent));
@@ -271,6 +305,7 @@ module bushtit_vmc_tb;
     for (int n = 0; n < 4; n++) begin
       version_copies[n] = 0;
       version_seen[n] = 0;
+      version_dropped[n] = 0;
     end
   endfunction
 
@@ -285,6 +320,8 @@ module bushtit_vmc_tb;
   always @(posedge core_clk) begin
     logic        handshake;
     logic        presenting;
+    logic        in_reset;
+    logic        released;
     logic [15:0] pulses;
     int          view;
     int          number;
@@ -292,11 +329,34 @@ module bushtit_vmc_tb;
     cycle++;
     handshake = 1'b0;
 
-    if (core_rst_n !== 1'b1) begin
-      // no transfer while the core is in reset
-      if (core_reset_seen && (in_ready !== 1'b0 || rast_valid !== 1'b0 || clip_valid !== 1'b0))
-        fail($sformatf("port active while core_rst_n is low: in_ready %b rast_valid %b clip_valid %b", in_ready,
+    // core domain reset from the edge counts
+    in_reset = core_domain_reset;
+    released = core_just_released;
+    core_just_released = 1'b0;
+    if (core_rst_n === 1'b1) begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end else begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end
+    if (core_low_edges == 2 && !core_domain_reset) begin
+      core_domain_reset = 1'b1;
+      core_reset_reported = 1'b0;
+    end
+    if (core_domain_reset && core_high_edges == 4) begin
+      core_domain_reset = 1'b0;
+      core_just_released = 1'b1;
+    end
+
+    if (in_reset) begin
+      // no transfer while the core is in reset, reported once a reset
+      if (core_reset_seen && !core_reset_reported &&
+          (in_ready !== 1'b0 || rast_valid !== 1'b0 || clip_valid !== 1'b0)) begin
+        fail($sformatf("port active with the core in reset: in_ready %b rast_valid %b clip_valid %b", in_ready,
                        rast_valid, clip_valid));
+        core_reset_reported = 1'b1;
+      end
       core_reset_seen = 1'b1;
       flush_expectations();
       for (int v = 0; v < VIEWS; v++) begin
@@ -315,6 +375,13 @@ module bushtit_vmc_tb;
       if ($isunknown({in_ready, rast_valid, clip_valid}))
         fail($sformatf("unknown control output: in_ready %b rast_valid %b clip_valid %b", in_ready, rast_valid,
                        clip_valid));
+      if (released && in_ready !== 1'b1)
+        fail("in_ready low on the first edge after the core left reset, with the intake empty");
+      if (core_rst_n !== 1'b1) begin
+        core_entry_handshakes += int'(in_valid && in_ready === 1'b1);
+        core_entry_records += int'(rast_valid === 1'b1);
+        core_entry_clips += int'(clip_valid === 1'b1 && clip_ready);
+      end
 
       // intake
       if (in_valid && in_ready === 1'b1) begin
@@ -446,32 +513,113 @@ module bushtit_vmc_tb;
     else if (clip_ready_period > 0) clip_ready <= (cycle % clip_ready_period) == clip_ready_phase;
   end
 
-  // Every valid must fall at once when core_rst_n is asserted, whatever the phase.
-  always @(negedge core_rst_n) begin
-    #0.01;
-    if (core_reset_seen && (in_ready !== 1'b0 || rast_valid !== 1'b0 || clip_valid !== 1'b0))
-      fail($sformatf("port still active 10 ps after core_rst_n fell: in_ready %b rast_valid %b clip_valid %b",
-                     in_ready, rast_valid, clip_valid));
-  end
+  // PORT TIMING
+  // A control output may change only in the time step of a rising edge of its own clock.
+  always @(in_ready or rast_valid or clip_valid)
+    if ($realtime != core_edge_time)
+      fail($sformatf("in_ready %b rast_valid %b clip_valid %b changed %.3f ns after a rising edge of core_clk", in_ready,
+                     rast_valid, clip_valid, $realtime - core_edge_time));
+
+  always @(ahb_hreadyout or ahb_hresp)
+    if ($realtime != fab_edge_time)
+      fail($sformatf("hreadyout %b hresp %b changed %.3f ns after a rising edge of fab_clk", ahb_hreadyout, ahb_hresp,
+                     $realtime - fab_edge_time));
 
   // AHB RESPONSE CHECKS
-  logic ahb_error_first = 1'b0;
+  // The bridge's own view of its data phase is followed, since it owes a response to the one it held
+  // when it entered reset, or whose address phase the bus completed while it was in reset, unless the
+  // core was in reset as well.
+  logic    ahb_error_first = 1'b0;
+  int      fab_low_edges = 0;
+  int      fab_high_edges = 0;
+  logic    fab_domain_reset = 1'b0;
+  logic    fab_reset_reported = 1'b0;
+  int      fab_after_release = 0;         // 1 on the first edge after the bridge left reset
+  logic    bridge_data_phase = 1'b0;
+  logic    bridge_owed = 1'b0;
+  logic    bus_whole_reset = 1'b0;
+  logic    owed_while_deselected = 1'b0;
+  realtime fab_fall_edge_time [1:3];
+  realtime fab_rise_edge_time [1:6];
 
   always @(posedge fab_clk) begin
-    if (fab_rst_n !== 1'b1) begin
-      if (fab_reset_seen && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
-        fail($sformatf("AHB response during a fabric reset: hreadyout %b hresp %b, an idle OKAY expected",
+    logic in_reset;
+    logic taken;
+    int   after;
+    in_reset = fab_domain_reset;
+    after = fab_after_release;
+    fab_after_release = (fab_after_release == 0 || fab_after_release >= 2) ? 0 : fab_after_release + 1;
+    taken = ahb_hready === 1'b1 && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
+
+    if (in_reset) begin
+      if (fab_reset_seen && !fab_reset_reported && (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)) begin
+        fail($sformatf("AHB response with the bridge in reset: hreadyout %b hresp %b, an OKAY wait state expected",
                        ahb_hreadyout, ahb_hresp));
+        fab_reset_reported = 1'b1;
+      end
       fab_reset_seen = 1'b1;
       ahb_error_first = 1'b0;
+      if (taken) bridge_owed = 1'b1;
+      if (core_rst_n !== 1'b1) bus_whole_reset = 1'b1;
     end else if (fab_reset_seen) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp}))
         fail($sformatf("unknown AHB response: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
-      if (ahb_error_first && !(ahb_hresp && ahb_hreadyout))
-        fail("AHB ERROR response without its second cycle");
-      if (!ahb_error_first && ahb_hresp && ahb_hreadyout)
-        fail("AHB ERROR response without its first, waited cycle");
-      ahb_error_first = ahb_hresp && !ahb_hreadyout;
+
+      if (after == 1) begin
+        // first cycle after the reset
+        if (bridge_owed && !bus_whole_reset) begin
+          if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1)
+            fail($sformatf("first edge after a fabric reset: hreadyout %b hresp %b, the first ERROR cycle expected",
+                           ahb_hreadyout, ahb_hresp));
+          owed_while_deselected = ahb_hready === 1'b1;
+          ahb_error_first = !owed_while_deselected;
+          bridge_data_phase = owed_while_deselected ? taken : 1'b1;
+        end else begin
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+            fail($sformatf("first edge after a fabric reset that owes nothing: hreadyout %b hresp %b, OKAY expected",
+                           ahb_hreadyout, ahb_hresp));
+          owed_while_deselected = 1'b0;
+          ahb_error_first = 1'b0;
+          bridge_data_phase = taken;
+        end
+      end else begin
+        if (after == 2 && owed_while_deselected) begin
+          // no second ERROR cycle: the bridge took the address phase of that cycle or went idle
+          if (ahb_hresp !== 1'b0 || ahb_hreadyout !== !bridge_data_phase)
+            fail($sformatf("after an ERROR cycle with another slave ready: hreadyout %b hresp %b, %s expected",
+                           ahb_hreadyout, ahb_hresp, bridge_data_phase ? "a wait state" : "idle"));
+          ahb_error_first = 1'b0;
+        end else begin
+          if (ahb_error_first && !(ahb_hresp && ahb_hreadyout))
+            fail("AHB ERROR response without its second cycle");
+          if (!ahb_error_first && ahb_hresp && ahb_hreadyout)
+            fail("AHB ERROR response without its first, waited cycle");
+          ahb_error_first = ahb_hresp && !ahb_hreadyout;
+        end
+        if (bridge_data_phase && ahb_hreadyout === 1'b1) bridge_data_phase = 1'b0;
+        if (!bridge_data_phase && taken) bridge_data_phase = 1'b1;
+      end
+    end
+
+    // fabric domain reset from the edge counts
+    if (fab_rst_n === 1'b1) begin
+      fab_high_edges++;
+      fab_low_edges = 0;
+      if (fab_high_edges <= 6) fab_rise_edge_time[fab_high_edges] = $realtime;
+    end else begin
+      fab_low_edges++;
+      fab_high_edges = 0;
+      if (fab_low_edges <= 3) fab_fall_edge_time[fab_low_edges] = $realtime;
+    end
+    if (fab_low_edges == 2 && !fab_domain_reset) begin
+      fab_domain_reset = 1'b1;
+      fab_reset_reported = 1'b0;
+      bridge_owed = bridge_data_phase;
+      bus_whole_reset = core_rst_n !== 1'b1;
+    end
+    if (fab_domain_reset && fab_high_edges == 4) begin
+      fab_domain_reset = 1'b0;
+      fab_after_release = 1;
     end
   end
 
@@ -544,7 +692,8 @@ module bushtit_vmc_tb;
 
   // AHB MASTER
   // One process drives the bus, so that the many callers share a single copy of the transfer.
-  // Transfers are single, with an idle cycle between them, and a fabric reset ends one at once.
+  // Transfers are single, with an idle cycle between them. A fabric reset ends one at once only when
+  // the master is on that reset; otherwise the master waits through it like any wait state.
   // Write data outside its data phase, and the address and direction of idle cycles, are random.
   logic        ahb_request = 1'b0;
   logic        ahb_request_write = 1'b0;
@@ -556,6 +705,9 @@ module bushtit_vmc_tb;
   logic [31:0] ahb_result_rdata = '0;
   logic        ahb_result_error = 1'b0;
   logic        ahb_result_aborted = 1'b0;
+  logic        ahb_data_phase = 1'b0;
+  realtime     ahb_address_time = 0.0;    // edge that completed the address phase
+  realtime     ahb_end_time = 0.0;        // edge that completed the data phase
 
   // A nonblocking assignment in an initial block runs as a blocking one under Verilator, so the
   // bus is driven from an always process.
@@ -577,12 +729,13 @@ module bushtit_vmc_tb;
     do begin
       @(posedge fab_clk);
       waits++;
-    end while (ahb_hready !== 1'b1 && fab_rst_n === 1'b1 && waits < 2000);
+    end while (ahb_hready !== 1'b1 && !bus_reset && waits < 2000);
+    ahb_address_time = $realtime;
     ahb_hsel   <= 1'b0;
     ahb_htrans <= 2'b00;
     ahb_haddr  <= 12'($urandom);
     ahb_hwrite <= 1'($urandom);
-    if (fab_rst_n !== 1'b1) begin
+    if (bus_reset) begin
       ahb_hwdata <= 32'($urandom);
       ahb_result_aborted = 1'b1;
     end else if (waits >= 2000) begin
@@ -598,12 +751,15 @@ module bushtit_vmc_tb;
       ahb_hwdata <= ahb_request_wdata;
 
       // data phase
+      ahb_data_phase = 1'b1;
       waits = 0;
       do begin
         @(posedge fab_clk);
         waits++;
-      end while (ahb_hreadyout !== 1'b1 && fab_rst_n === 1'b1 && waits < 2000);
-      if (fab_rst_n !== 1'b1) begin
+      end while (ahb_hready !== 1'b1 && !bus_reset && waits < 2000);
+      ahb_data_phase = 1'b0;
+      ahb_end_time = $realtime;
+      if (bus_reset) begin
         ahb_hwdata <= 32'($urandom);
         ahb_result_aborted = 1'b1;
       end else if (waits >= 2000) begin
@@ -699,13 +855,14 @@ module bushtit_vmc_tb;
   endtask
 
   // One view-state word, with the response predicted from the staging rules. The caller states
-  // whether the version still has copies queued or in flight.
+  // whether the version still has copies in the block.
   task automatic vstate_write_now(input logic [1:0] version, input logic [3:0] view, input int word,
                               input logic [31:0] data, input logic busy, input string what);
     logic expect_error;
     if (version == version_model || busy) expect_error = 1'b1;
     else if (word < 7) expect_error = 1'b0;
-    else expect_error = !(stage_valid && stage_tag == {version, view} && stage_mask == 7'h7F);
+    else expect_error = !(stage_valid && stage_tag == {version, view} && stage_mask == 7'h7F) ||
+                        scissor_out_of_range({data, stage_data[223:192]});
     ahb_write(vstate_address(version, view, word), data, expect_error,
               $sformatf("%s, view state (%0d, %0d) word %0d", what, version, view, word));
     if (!expect_error) begin
@@ -725,6 +882,11 @@ module bushtit_vmc_tb;
     end
   endtask
 
+
+  // Any scissor bound above 16383 in words 6 and 7.
+  function automatic logic scissor_out_of_range(input logic [63:0] words);
+    return |{words[63:62], words[47:46], words[31:30], words[15:14]};
+  endfunction
 
   // A screen view for every view, with lens coefficients within 0.1.
   task automatic program_screens(input logic [1:0] version);
@@ -751,8 +913,7 @@ module bushtit_vmc_tb;
   endtask
 
   // DRAINING
-  // Waits for every expected output, then for every queued copy to read its view state, then for
-  // the lane and setup to empty.
+  // Waits for every expected output, then for STATUS to clear, then for the lane and setup to empty.
   task automatic drain_now(input string what);
     int          waited;
     logic [31:0] status;
@@ -779,6 +940,7 @@ module bushtit_vmc_tb;
     for (int n = 0; n < 4; n++) begin
       version_copies[n] = 0;
       version_seen[n] = 0;
+      version_dropped[n] = 0;
     end
   endtask
 
@@ -866,6 +1028,23 @@ module bushtit_vmc_tb;
     run_operation(OP_PROGRAM);
   endtask
 
+  // The reset sequences with forks run in processes of their own. Inlined into the reset run, their
+  // forks were split across generated functions and the bench did not compile.
+  logic core_resets_running = 1'b0;
+  logic fabric_resets_running = 1'b0;
+
+  initial forever begin
+    wait (core_resets_running);
+    core_reset_on_transfers();
+    core_resets_running = 1'b0;
+  end
+
+  initial forever begin
+    wait (fabric_resets_running);
+    fabric_resets();
+    fabric_resets_running = 1'b0;
+  end
+
   // RESETS
   task automatic power_on();
     core_rst_n = 1'b1;
@@ -882,6 +1061,9 @@ module bushtit_vmc_tb;
     core_rst_n = 1'b1;
     core_cycles(10);
     if (in_ready !== 1'b1) fail("in_ready low 10 cycles after reset with the design empty");
+
+    // the bridge serves transfers from the fifth fab_clk edge after the core's release
+    fab_cycles(6);
   endtask
 
   // Asserts core_rst_n at a fraction of a core cycle after a rising edge and releases it at another.
@@ -1245,17 +1427,32 @@ module bushtit_vmc_tb;
     return prim;
   endfunction
 
+  // With w' = 1, vertex 0 lies beyond -2 and vertices 1 and 2 beyond +2 on one axis.
+  function automatic logic [415:0] straddle_triangle(input logic on_y, input logic [15:0] mask,
+                                                     input logic [15:0] handle);
+    if (on_y)
+      return triangle(vertex(0.0, -3.0, 0.5, 1.0), vertex(-1.0, 3.0, 0.5, 1.0), vertex(1.0, 3.0, 0.5, 1.0), mask,
+                      handle);
+    return triangle(vertex(-3.0, 0.0, 0.5, 1.0), vertex(3.0, -1.0, 0.5, 1.0), vertex(3.0, 1.0, 0.5, 1.0), mask, handle);
+  endfunction
+
   // Culls, trivial rejects, the clip decision and empty masks.
   task automatic test_culls();
     logic [127:0] point;
+    logic [255:0] edge_state;
+    logic [1:0]   outcome;
+    logic [255:0] record;
+    logic [383:0] vertices;
     int           base [VIEWS];
     power_on();
     program_entry(2'd1, 4'd0, screen_state(0.0, 0.0));
     program_entry(2'd1, 4'd1, view_state(0.0, 0.0, 960.0, 540.0, 960.0, 540.0, 16'd800, 16'd400, 16'd1000, 16'd600));
     program_entry(2'd1, 4'd2, screen_state(0.05, -0.05));
     program_entry(2'd1, 4'd3, view_state(0.0, 0.0, 960.0, 540.0, 960.0, 540.0, 16'd1000, 16'd0, 16'd999, 16'd1079));
-    program_entry(2'd1, 4'd4, view_state(0.02, 0.0, 16000.0, 9000.0, 16000.0, 9000.0, 16'h4E20, 16'hC064,
-                                         16'h8005, 16'h9ABC));
+
+    // view 4 has bounds of exactly 16383 over a viewport of 32000 by 18000 pixels
+    edge_state = view_state(0.02, 0.0, 16000.0, 9000.0, 16000.0, 9000.0, 16'd0, 16'd0, 16'd16383, 16'd16383);
+    program_entry(2'd1, 4'd4, edge_state);
     for (int v = 5; v < VIEWS; v++)
       program_entry(2'd1, 4'(v), screen_state(random_real(-0.1, 0.1), random_real(-0.1, 0.1)));
     set_version(2'd1);
@@ -1287,10 +1484,18 @@ module bushtit_vmc_tb;
     for (int i = 0; i < 10; i++) send(window_triangle(16'h0002, take_handle()), RECORD);
     for (int i = 0; i < 10; i++) send(visible_triangle(1'b1, 16'h0008, take_handle()), CULLED);
     for (int i = 0; i < 20; i++) send(visible_triangle(1'b1, 16'h0010, take_handle()), ANY);
-    // every bound of view 4 lies above 16383, so its box is the pixel (16383, 16383)
+
+    // view 4: a box reaching past pixel 16383 ends there, and one wholly beyond it is empty
     send(triangle(vertex(-0.1, 0.7, 0.5, 1.0), vertex(0.15, 0.7, 0.5, 1.0), vertex(0.02, 0.95, 0.5, 1.0), 16'h0010,
                   take_handle()), RECORD);
-    send(triangle(vertex(-0.1, 0.0, 0.5, 1.0), vertex(0.1, 0.0, 0.5, 1.0), vertex(0.0, 0.5, 0.5, 1.0), 16'h0010,
+    outcome = model_copy(triangle(vertex(-0.1, 0.7, 0.5, 1.0), vertex(0.15, 0.7, 0.5, 1.0),
+                                  vertex(0.02, 0.95, 0.5, 1.0), 16'h0010, 16'h0), edge_state, 4'd4, 2'd1, 1'b0, record,
+                         vertices);
+    if (outcome != 2'(RECORD) || record[221:208] != 14'd16383 || record[235:222] != 14'd16383 ||
+        record[193:180] < 14'd14000)
+      fail($sformatf("model: box across pixel 16383 is %0d %0d %0d %0d", record[193:180], record[207:194],
+                     record[221:208], record[235:222]));
+    send(triangle(vertex(0.1, 0.0, 0.5, 1.0), vertex(0.3, 0.0, 0.5, 1.0), vertex(0.2, 0.5, 0.5, 1.0), 16'h0010,
                   take_handle()), CULLED);
 
     // trivial rejects on each plane, and the x/w' of 30, 35 and 40 in a 1920-pixel view
@@ -1312,6 +1517,10 @@ module bushtit_vmc_tb;
                   16'hFFE5, take_handle()), CLIPPED);
     send(triangle(outside_vertex(PLANE_TOP, 2.0), outside_vertex(PLANE_BOTTOM, 2.0), outside_vertex(PLANE_EYE, 2.0),
                   16'hFFE5, take_handle()), CLIPPED);
+
+    // every vertex outside a guard band, on opposite sides, in x and in y
+    send(straddle_triangle(1'b0, 16'h0001, take_handle()), CLIPPED);
+    send(straddle_triangle(1'b1, 16'h0001, take_handle()), CLIPPED);
     drain("culls and rejects");
 
     // Culled, rejected and clipped copies give back exactly their own credit. They come between
@@ -1332,6 +1541,7 @@ module bushtit_vmc_tb;
         send(rejected_triangle(plane, 16'(1 << (5 + plane)), take_handle()), REJECTED);
       for (int plane = 0; plane < 3; plane++)
         send(clipped_triangle(2 * plane + 1, 16'(1 << (11 + plane)), take_handle()), CLIPPED);
+      send(straddle_triangle(i[0], 16'h0001, take_handle()), CLIPPED);
     end
     for (int i = 0; i < CREDITS / 2 + 1; i++) begin
       send(visible_triangle(1'b1, 16'hFFE5, take_handle()), RECORD);
@@ -1360,6 +1570,28 @@ module bushtit_vmc_tb;
     drain("empty masks");
     if (records_seen - base[0] != 300) fail($sformatf("empty masks: %0d records of 300", records_seen - base[0]));
     credit_audit(16'hFFE5, "culls");
+
+    // A commit with any bound above 16383 gets ERROR and leaves the entry as it was. Each refused entry
+    // differs from the committed one beyond its scissor, so a write would show in the records.
+    program_entry(2'd2, 4'd4, edge_state);
+    for (int v = 12; v < 15; v++) program_entry(2'd2, 4'(v), screen_state(0.0, 0.0));
+    program_entry(2'd2, 4'd5, screen_state(0.0, 0.0));
+    program_entry(2'd2, 4'd4, view_state(0.03, 0.0, 16000.0, 9000.0, 15000.0, 9000.0, 16'h4E20, 16'd0, 16'd16383,
+                                         16'd16383));
+    vstate_write(2'd2, 4'd4, 7, edge_state[255:224], 1'b0, "word 7 with xmin above 16383 staged");
+    program_entry(2'd2, 4'd12, view_state(0.0, 0.0, 960.0, 540.0, 900.0, 540.0, 16'd0, 16'hC064, 16'd1919, 16'd1079));
+    program_entry(2'd2, 4'd13, view_state(0.0, 0.0, 960.0, 540.0, 900.0, 540.0, 16'd0, 16'd0, 16'h8005, 16'd1079));
+    program_entry(2'd2, 4'd14, view_state(0.0, 0.0, 960.0, 540.0, 900.0, 540.0, 16'd0, 16'd0, 16'd1919, 16'h4000));
+    program_entry(2'd2, 4'd5, view_state(0.0, 0.0, 10000.0, 540.0, 10000.0, 540.0, 16'd0, 16'd0, 16'd19999,
+                                         16'd1079));
+    set_version(2'd2);
+    for (int i = 0; i < 10; i++) begin
+      send(visible_triangle(1'b1, 16'h7020, take_handle()), RECORD);
+      send(visible_triangle(1'b1, 16'h0010, take_handle()), ANY);
+    end
+    send(triangle(vertex(-0.1, 0.7, 0.5, 1.0), vertex(0.15, 0.7, 0.5, 1.0), vertex(0.02, 0.95, 0.5, 1.0), 16'h0010,
+                  take_handle()), RECORD);
+    drain("entries kept after refused commits");
   endtask
 
   // The reciprocal's bound, on the model, over random and boundary inputs.
@@ -1398,6 +1630,10 @@ module bushtit_vmc_tb;
       fail("reciprocal of a special value differs from the table");
     $display("RECIP %0d inputs checked, %0d outside the bound", 6000 + 128 * 6, misses);
   endtask
+
+  function automatic logic [15:0] random_bound();
+    return (random_int(0, 3) == 0) ? 16'($urandom) : 16'($urandom % 16384);
+  endfunction
 
   // FP special values in every vertex slot, then random encodings.
   task automatic test_fpspecial();
@@ -1520,16 +1756,19 @@ module bushtit_vmc_tb;
          CLIPPED);
     drain("special values");
 
-    // random encodings in every field, with wild view states in version 2
+    // Random encodings in every field, with wild view states in version 2. About one upper scissor
+    // bound in five lies above 16383, and a view whose commit is refused gets a screen entry.
     for (int v = 0; v < 8; v++)
-      program_entry(2'd2, 4'(v), {16'($urandom), 16'($urandom), 16'($urandom % 2048), 16'($urandom % 2048),
+      program_entry(2'd2, 4'(v), {random_bound(), random_bound(), 16'($urandom % 2048), 16'($urandom % 2048),
                                   random_fp32(), random_fp32(), random_fp32(), random_fp32(), random_fp32(),
                                   random_fp32()});
     for (int v = 8; v < VIEWS; v++)
       program_entry(2'd2, 4'(v), view_state(random_real(-0.5, 0.5), random_real(-0.5, 0.5), random_real(1.0, 9000.0),
                                             random_real(1.0, 9000.0), random_real(-9000.0, 9000.0),
                                             random_real(-9000.0, 9000.0), 16'($urandom % 4096), 16'($urandom % 4096),
-                                            16'($urandom), 16'($urandom)));
+                                            random_bound(), random_bound()));
+    for (int v = 0; v < VIEWS; v++)
+      if (!state_written[2][v]) program_entry(2'd2, 4'(v), screen_state(0.0, 0.0));
     set_version(2'd2);
     set_cull_back(16'($urandom));
     clip_ready_random = 1'b1;
@@ -1693,7 +1932,116 @@ module bushtit_vmc_tb;
     drain("busy version");
     program_entry(2'd1, 4'd5, state);
     check_counts_zero("after the busy version");
+    version_counts();
     check_registers("end of the AHB run");
+  endtask
+
+  // Version counts as copies leave the block, read where the bench knows them exactly.
+  task automatic version_counts();
+    logic [127:0] point;
+    logic [255:0] old_state;
+    logic [255:0] state;
+    int           base;
+    int           other;
+    point = vertex(0.125, -0.25, 0.5, 1.0);
+    set_version(2'd1);
+
+    // two clipped copies at the clip port, four copies of view 2 without credit
+    @(negedge core_clk);
+    clip_ready = 1'b0;
+    raster_hold[2] = 1'b1;
+    base = records_by_view[2];
+    other = records_by_view[3];
+    for (int i = 0; i < 2; i++) send(clipped_triangle(random_int(0, 5), 16'h0001, take_handle()), CLIPPED);
+    for (int i = 0; i < 4; i++) begin
+      send(rejected_triangle(random_int(0, 5), 16'h0002, take_handle()), REJECTED);
+      send(triangle(point, point, point, 16'h0002, take_handle()), CULLED);
+    end
+    for (int i = 0; i < CREDITS + 4; i++) send(visible_triangle(1'b1, 16'h0004, take_handle()), RECORD);
+    for (int i = 0; i < 6; i++) send(visible_triangle(1'b1, 16'h0008, take_handle()), RECORD);
+    wait_view_records(2, base + CREDITS, 3000);
+    wait_view_records(3, other + 6, 3000);
+    core_cycles(100);
+    ahb_read_check(VERSION_COUNT + 12'd4, 32'd6, "VERSION_COUNT 1 with two copies at the clip port and four held");
+    ahb_read_check(STATUS, 32'h0000_0002, "STATUS with copies of version 1 held");
+
+    // one credit back, one record out
+    raster_release_one[2] = 1'b1;
+    wait_view_records(2, base + CREDITS + 1, 200);
+    ahb_read_check(VERSION_COUNT + 12'd4, 32'd5, "VERSION_COUNT 1 read just after a record");
+
+    // clip_ready for one edge, one copy out
+    other = clips_seen;
+    @(negedge core_clk);
+    clip_ready = 1'b1;
+    @(negedge core_clk);
+    clip_ready = 1'b0;
+    if (clips_seen != other + 1) fail($sformatf("%0d clip transfers for one edge of clip_ready", clips_seen - other));
+    ahb_read_check(VERSION_COUNT + 12'd4, 32'd4, "VERSION_COUNT 1 read just after a clip transfer");
+
+    // one more primitive for view 2 counts at once
+    other = prims_accepted;
+    send(visible_triangle(1'b1, 16'h0004, take_handle()), RECORD);
+    wait_intake_idle(200);
+    if (prims_accepted != other + 1) fail("a primitive for view 2 with room in its FIFO was not taken");
+    ahb_read_check(VERSION_COUNT + 12'd4, 32'd5, "VERSION_COUNT 1 read just after an intake handshake");
+    @(negedge core_clk);
+    clip_ready = 1'b1;
+    raster_hold[2] = 1'b0;
+    drain("counts with copies held");
+    check_counts_zero("after copies held at both ports");
+
+    // rejected and culled copies alone, read without polling STATUS
+    set_cull_back(16'h0002);
+    for (int i = 0; i < 6; i++) begin
+      send(rejected_triangle(random_int(0, 5), 16'h0003, take_handle()), REJECTED);
+      send(triangle(point, point, point, 16'h0001, take_handle()), CULLED);
+      send(visible_triangle(1'b0, 16'h0002, take_handle()), CULLED);
+    end
+    wait_intake_idle(2000);
+    core_cycles(200);
+    check_counts_zero("after rejected and culled copies");
+    set_cull_back(16'h0000);
+
+    // The last copy of version 0 is clipped and waits at the clip port while version 1 is current.
+    // A commit to version 0 is refused until it leaves.
+    old_state = screen_state(0.0, 0.0);
+    state = view_state(0.0, 0.0, 960.0, 540.0, 900.0, 500.0, 16'd100, 16'd50, 16'd1800, 16'd1000);
+    program_entry(2'd0, 4'd6, old_state);
+    for (int word = 0; word < 7; word++)
+      vstate_write(2'd0, 4'd6, word, state[32*word +: 32], 1'b0, "staging for version 0");
+    set_version(2'd0);
+    @(negedge core_clk);
+    clip_ready = 1'b0;
+    base = records_by_view[6];
+    for (int i = 0; i < 4; i++) send(visible_triangle(1'b1, 16'h0040, take_handle()), RECORD);
+    send(clipped_triangle(PLANE_NEAR, 16'h0040, take_handle()), CLIPPED);
+    wait_intake_idle(1000);
+    set_version(2'd1);
+    wait_view_records(6, base + 4, 1000);
+    wait (clip_valid === 1'b1);
+    core_cycles(40);
+    ahb_read_check(VERSION_COUNT, 32'd1, "VERSION_COUNT 0 with its last copy at the clip port");
+    ahb_read_check(STATUS, 32'h0000_0001, "STATUS with the last copy of version 0 at the clip port");
+    vstate_write(2'd0, 4'd6, 7, state[255:224], 1'b1, "commit to version 0 with a copy at the clip port");
+    other = clips_seen;
+    @(negedge core_clk);
+    clip_ready = 1'b1;
+    wait (clips_seen == other + 1);
+    ahb_read_check(VERSION_COUNT, 32'd0, "VERSION_COUNT 0 read just after its last copy left");
+    ahb_read_check(STATUS, 32'h0000_0000, "STATUS after the last copy of version 0 left");
+
+    // entry and staging kept by the refused commit
+    set_version(2'd0);
+    for (int i = 0; i < 4; i++) send(visible_triangle(1'b1, 16'h0040, take_handle()), RECORD);
+    drain("version 0 after a refused commit");
+    set_version(2'd1);
+    vstate_write(2'd0, 4'd6, 7, state[255:224], 1'b0, "commit to version 0 once its copies have left");
+    set_version(2'd0);
+    for (int i = 0; i < 4; i++) send(visible_triangle(1'b1, 16'h0040, take_handle()), RECORD);
+    drain("version 0 after the commit");
+    set_version(2'd1);
+    check_counts_zero("after the version counts");
   endtask
 
   // Core and fabric resets alone, in traffic, at several phases.
@@ -1704,8 +2052,10 @@ module bushtit_vmc_tb;
     logic        aborted;
     int          base;
     real         phases [5];
-    phases = '{0.1, 0.3, 0.5, 0.7, 0.9};
+    string       kind_name [2];
+    phases = '{0.7, 0.98, 0.02, 0.3, 0.5};
     power_on();
+    ahb_read_check(CULL_BACK, 32'h0, "first transfer after power-up");
     program_screens(2'd1);
     set_version(2'd1);
     program_screens(2'd0);
@@ -1759,6 +2109,8 @@ module bushtit_vmc_tb;
       check_counts_zero("after a core reset");
       set_version(2'd1);
     end
+    core_resets_running = 1'b1;
+    wait (!core_resets_running);
     credit_audit(16'hFFFF, "after core resets");
 
     // credits across a reset with records held by the rasterizer, and accesses right after it
@@ -1773,8 +2125,9 @@ module bushtit_vmc_tb;
     intake_flush = 1'b1;
     raster_hold = '0;
 
-    // View 8 pulses on every edge in reset and on the first edge after it, all to be ignored. At
-    // the release, view 4 pulses, an AHB write starts and a primitive is already offered.
+    // View 8 pulses on every edge while core_rst_n is low and on the first edge after it rises, and
+    // view 4 pulses at the release. The core is in reset for all of them. An AHB write starts at the
+    // release, and a primitive is already offered.
     fork
       while (core_rst_n !== 1'b1) begin
         @(negedge core_clk);
@@ -1814,57 +2167,33 @@ module bushtit_vmc_tb;
     // staging word cleared by a core reset
     staging_across_reset();
 
-    // fabric reset in the middle of a transfer, with core traffic running
-    set_cull_back(16'h0000);
-    for (int i = 0; i < 80; i++) send(visible_triangle(1'b1, 16'($urandom) | 16'h1, take_handle()), RECORD);
-    core_cycles(100);
-    fork
-      ahb_transfer(1'b1, CULL_BACK, 32'h0000_00F0, 3'd2, 1'b0, value, error, aborted);
-      begin
-        fab_cycles(2);
-        #0.9;
-        fab_rst_n = 1'b0;
-      end
-    join
-    if (!aborted) $display("NOTE write under the fabric reset completed before it");
-    #24.0;
-    @(posedge fab_clk);
-    #0.6;
-    fab_rst_n = 1'b1;
+    // staging word cleared by a core reset
+    staging_across_reset();
 
-    // The master keeps IDLE until the third fab_clk edge after the release, as a master under a
-    // two-stage reset synchronizer does, so its first address phase is taken on that edge.
-    repeat (2) @(posedge fab_clk);
-    ahb_transfer(1'b1, CULL_BACK, 32'h0000_0F00, 3'd2, 1'b1, value, error, aborted);
-    if (error || aborted) fail("first write after a fabric reset was not completed with OKAY");
-    cull_back_model = 16'h0F00;
-    ahb_read_check(CULL_BACK, 32'h0000_0F00, "CULL_BACK written first after a fabric reset");
+    fabric_resets_running = 1'b1;
+    wait (!fabric_resets_running);
 
-    // fabric reset while idle, then a read at the first edge it may be taken
-    #3.1;
-    fab_rst_n = 1'b0;
-    #22.0;
-    @(posedge fab_clk);
-    #1.7;
-    fab_rst_n = 1'b1;
-    repeat (2) @(posedge fab_clk);
-    ahb_transfer(1'b0, CURRENT_VERSION, '0, 3'd2, 1'b1, value, error, aborted);
-    if (error || aborted || value !== {30'h0, version_model})
-      fail($sformatf("first read after a fabric reset gave %08h, error %b", value, error));
     // A fabric reset at each point of a register write and of a view-state commit, started in either
     // half of a core cycle, because the core takes a request before the next fab_clk edge in one half and
-    // after it in the other. Either may have taken effect, so the register is written again and the
-    // entry is programmed again.
+    // after it in the other. On even delays the master waits through the reset on a single-slave bus, on
+    // odd ones the master and the interconnect are reset with the bridge, and the bridge may load the
+    // cleared write data. Either way the write may have taken effect, so the register is written again
+    // and the entry is programmed again.
+    kind_name = '{"register write", "commit"};
     for (int delay = 0; delay < 8; delay++) begin
       for (int step = 0; step < 4; step++) begin
         logic [255:0] state;
         int           kind;
+        logic         alone;
         kind = step % 2;
+        alone = delay % 2 == 0;
         state = screen_state(0.01 * delay, -0.01 * kind);
         if (kind == 1)
           for (int word = 0; word < 7; word++)
             vstate_write(2'd3, 4'd15, word, state[32*word +: 32], 1'b0, "staging before a fabric reset");
         old_cull_back = cull_back_model;
+        master_on_fab_reset = !alone;
+        bus_interconnect = !alone;
         fab_edge_in_half(step / 2);
         fork
           if (kind == 0) ahb_transfer(1'b1, CULL_BACK, 32'h0100 + 32'(delay), 3'd2, 1'b0, value, error, aborted);
@@ -1874,21 +2203,39 @@ module bushtit_vmc_tb;
             repeat (delay) @(posedge fab_clk);
             #0.8;
             fab_rst_n = 1'b0;
+            #24.0;
+            @(posedge fab_clk);
+            #0.6;
+            fab_rst_n = 1'b1;
           end
         join
-        #24.0;
-        @(posedge fab_clk);
-        #0.6;
-        fab_rst_n = 1'b1;
-        repeat (2) @(posedge fab_clk);
+        if (alone)
+          check_interrupted($sformatf("%s, fab_rst_n falling %0d edges after its request, in half %0d of a core cycle",
+                                      kind_name[kind], delay + 1, step / 2), error, aborted, 1'b0);
+        else if (!aborted && error) fail("transfer ended with ERROR before the fabric reset reached the master");
         stage_valid = 1'b0;
-        ahb_read(CULL_BACK, value);
-        if (value !== {16'h0, old_cull_back} && !(kind == 0 && value === 32'h0100 + 32'(delay)))
+
+        // with the master reset, a read offered in the first cycle after the release is taken there
+        if (!alone && step == 1) begin
+          repeat (4) @(posedge fab_clk);
+          #0.1;
+          ahb_transfer(1'b0, CULL_BACK, '0, 3'd2, 1'b1, value, error, aborted);
+          if (ahb_address_time != fab_rise_edge_time[5])
+            fail("bench: read not offered on the first edge after the bridge left reset");
+          if (error || aborted) fail("read offered on the first edge after a fabric reset was not served");
+        end else begin
+          fab_cycles(6);
+          ahb_read(CULL_BACK, value);
+        end
+        if (value !== {16'h0, old_cull_back} && !(kind == 0 && value === 32'h0100 + 32'(delay)) &&
+            !(kind == 0 && !alone && value === 32'h0))
           fail($sformatf("CULL_BACK reads %08h after a fabric reset in a transfer", value));
         set_cull_back(16'h0200 + 16'(delay));
         ahb_read_check(CULL_BACK, 32'h0200 + 32'(delay), "CULL_BACK after a fabric reset in a transfer");
       end
     end
+    master_on_fab_reset = 1'b1;
+    bus_interconnect = 1'b0;
     state_written[3][15] = 1'b0;
     program_entry(2'd3, 4'd15, screen_state(0.02, 0.02));
 
@@ -1897,6 +2244,217 @@ module bushtit_vmc_tb;
     program_entry(2'd2, 4'd0, screen_state(0.0, 0.0));
     credit_audit(16'hFFFF, "after fabric resets");
     check_registers("end of the reset run");
+  endtask
+
+  // A primitive, and a record where one is due, on the first edge after core_rst_n falls 700 ps and
+  // 980 ps after an edge. Both transfers complete, and the core enters reset on the second edge.
+  task automatic core_reset_on_transfers();
+    int   accepted;
+    int   sent;
+    logic record_due;
+    logic found;
+    for (int shot = 0; shot < 2; shot++) begin
+      for (int i = 0; i < 100; i++) send(visible_triangle(1'b1, 16'(1 << random_int(0, 15)), take_handle()), RECORD);
+      sent = records_seen;
+      wait (records_seen > sent + 10);
+      found = 1'b0;
+      for (int tries = 0; tries < 200 && !found; tries++) begin
+        @(posedge core_clk);
+        #0.05;
+        found = in_valid && in_ready === 1'b1 && rast_valid === 1'b1;
+      end
+      if (!found) fail("bench: no edge with a primitive and a record both due");
+      accepted = prims_accepted;
+      sent = records_seen;
+      record_due = rast_valid === 1'b1;
+      #((shot == 0 ? 0.7 : 0.98) * core_period - 0.05);
+      core_rst_n = 1'b0;
+      @(negedge core_clk);
+      if (prims_accepted != accepted + 1)
+        fail("primitive due on the first edge after core_rst_n fell was not taken");
+      if (records_seen != sent + int'(record_due))
+        fail("record due on the first edge after core_rst_n fell was not sent");
+      intake_flush = 1'b1;
+      #24.0;
+      @(posedge core_clk);
+      #((shot == 0 ? 0.02 : 0.98) * core_period);
+      core_rst_n = 1'b1;
+      stage_valid = 1'b0;
+      core_cycles(200);
+      check_registers("after a core reset on transfers");
+      check_counts_zero("after a core reset on transfers");
+      set_version(2'd1);
+    end
+    $display("NOTE transfers on the edges before the core entered reset: %0d primitives, %0d records, %0d clipped",
+             core_entry_handshakes, core_entry_records, core_entry_clips);
+  endtask
+
+  // A transfer of a master that is not reset, with a fabric reset in its data phase. OKAY is allowed only
+  // on an edge before the bridge entered reset, and ERROR comes otherwise, ending on the sixth edge
+  // after the release.
+  task automatic check_interrupted(input string what, input logic error, input logic aborted, input logic error_due);
+    wait (fab_high_edges >= 6);
+    if (aborted) begin
+      fail($sformatf("%s: the master was reset", what));
+    end else if (ahb_end_time <= fab_fall_edge_time[2]) begin
+      if (error !== error_due) fail($sformatf("%s: %s before the bridge entered reset", what, error ? "ERROR" : "OKAY"));
+    end else if (!error) begin
+      fail($sformatf("%s: OKAY at %t, after the bridge entered reset at %t", what, ahb_end_time,
+                     fab_fall_edge_time[2]));
+    end else if (ahb_end_time != fab_rise_edge_time[6]) begin
+      fail($sformatf("%s: ERROR ended at %t, on the sixth edge after the release (%t) expected", what, ahb_end_time,
+                     fab_rise_edge_time[6]));
+    end
+  endtask
+
+  // Fabric resets alone against each kind of bus, and both resets together.
+  task automatic fabric_resets();
+    logic [31:0] value;
+    logic        error;
+    logic        aborted;
+    realtime     released;
+
+    // The master is not reset and waits through a fabric reset that falls 700 ps into the data phase
+    // of its write. It sees ERROR after the release, though the core may have taken the write.
+    set_cull_back(16'h0000);
+    for (int i = 0; i < 80; i++) send(visible_triangle(1'b1, 16'($urandom) | 16'h1, take_handle()), RECORD);
+    core_cycles(100);
+    master_on_fab_reset = 1'b0;
+    fork
+      ahb_transfer(1'b1, CULL_BACK, 32'h0000_00F0, 3'd2, 1'b0, value, error, aborted);
+      begin
+        wait (ahb_data_phase === 1'b1);
+        #0.7;
+        fab_rst_n = 1'b0;
+        #24.0;
+        @(posedge fab_clk);
+        #0.6;
+        fab_rst_n = 1'b1;
+      end
+    join
+    if (!aborted && !error)
+      fail($sformatf("write with a fabric reset in its data phase answered OKAY at %t, ERROR expected", ahb_end_time));
+    check_interrupted("write in its data phase at a fabric reset", error, aborted, 1'b0);
+    ahb_read(CULL_BACK, value);
+    if (value !== 32'h0 && value !== 32'h0000_00F0) fail($sformatf("CULL_BACK reads %08h after a fabric reset", value));
+    set_cull_back(16'h0F00);
+    ahb_read_check(CULL_BACK, 32'h0000_0F00, "CULL_BACK written first after a fabric reset");
+
+    // A fall 30 ps before an edge, and a write of the wrong size whose address phase is taken on the
+    // second edge: the bridge enters reset in the first cycle of the ERROR and owes that ERROR.
+    @(posedge fab_clk);
+    #(FAB_PERIOD - 0.03);
+    fab_rst_n = 1'b0;
+    @(posedge fab_clk);
+    #0.1;
+    fork
+      ahb_transfer(1'b1, CULL_BACK, 32'h0000_0077, 3'd1, 1'b1, value, error, aborted);
+      begin
+        #24.0;
+        @(posedge fab_clk);
+        #2.2;
+        fab_rst_n = 1'b1;
+      end
+    join
+    if (ahb_address_time != fab_fall_edge_time[2]) fail("bench: address phase not on the edge the bridge entered reset");
+    check_interrupted("wrong size taken as the bridge entered reset", error, aborted, 1'b1);
+
+    // With the interconnect, an address phase to the block completes on the default slave's HREADY while
+    // the bridge is in reset. The bridge takes nothing in reset, but owes that data phase an ERROR.
+    bus_interconnect = 1'b1;
+    @(posedge fab_clk);
+    #0.7;
+    fab_rst_n = 1'b0;
+    fork
+      begin
+        fab_cycles(4);
+        ahb_transfer(1'b1, CULL_BACK, 32'h0000_0A0A, 3'd2, 1'b1, value, error, aborted);
+      end
+      begin
+        #24.0;
+        @(posedge fab_clk);
+        #1.9;
+        fab_rst_n = 1'b1;
+        released = $realtime;
+      end
+    join
+    if (!(ahb_address_time > fab_fall_edge_time[2] && ahb_address_time < released))
+      fail($sformatf("bench: address phase at %t not taken while the bridge was in reset (%t to %t)",
+                     ahb_address_time, fab_fall_edge_time[2], released));
+    wait (fab_high_edges >= 6);
+    if (aborted || !error) fail("write whose address phase met the bridge in reset answered OKAY, ERROR expected");
+    else if (ahb_end_time != fab_rise_edge_time[6])
+      fail($sformatf("ERROR for an address phase taken in reset ended at %t, %t expected", ahb_end_time,
+                     fab_rise_edge_time[6]));
+    ahb_read_check(CULL_BACK, 32'h0000_0F00, "CULL_BACK after a write whose address phase met the bridge in reset");
+
+    // The master and the interconnect are on the fabric reset too. The bridge owes an ERROR, but the
+    // default slave holds HREADY high in its first cycle, so the bridge takes the read offered there.
+    // The core may have taken the write with the data the master cleared.
+    master_on_fab_reset = 1'b1;
+    fork
+      ahb_transfer(1'b1, CULL_BACK, 32'h0000_0B0B, 3'd2, 1'b0, value, error, aborted);
+      begin
+        wait (ahb_data_phase === 1'b1);
+        #0.7;
+        fab_rst_n = 1'b0;
+        #24.0;
+        @(posedge fab_clk);
+        #0.6;
+        fab_rst_n = 1'b1;
+      end
+    join
+    if (!aborted) fail("bench: write ended before the fabric reset reached the master");
+    repeat (4) @(posedge fab_clk);
+    #0.1;
+    ahb_transfer(1'b0, CULL_BACK, '0, 3'd2, 1'b1, value, error, aborted);
+    if (ahb_address_time != fab_rise_edge_time[5]) fail("bench: read not offered on the first edge after the release");
+    if (error || aborted || (value !== 32'h0000_0F00 && value !== 32'h0000_0B0B && value !== 32'h0))
+      fail($sformatf("read in the first cycle after a fabric reset, another slave ready: %08h, error %b", value, error));
+    set_cull_back(16'h0F00);
+
+    // With the bus idle and a single slave, a fall 30 ps before an edge owes nothing. A read presented
+    // during the reset waits on HREADY and is taken on the first edge after the bridge leaves reset.
+    bus_interconnect = 1'b0;
+    master_on_fab_reset = 1'b0;
+    @(posedge fab_clk);
+    #(FAB_PERIOD - 0.03);
+    fab_rst_n = 1'b0;
+    fork
+      begin
+        fab_cycles(3);
+        ahb_transfer(1'b0, CULL_BACK, '0, 3'd2, 1'b1, value, error, aborted);
+      end
+      begin
+        #22.0;
+        @(posedge fab_clk);
+        #1.7;
+        fab_rst_n = 1'b1;
+      end
+    join
+    if (error || aborted || value !== 32'h0000_0F00)
+      fail($sformatf("read presented during an idle fabric reset gave %08h, error %b", value, error));
+    if (ahb_address_time != fab_rise_edge_time[5])
+      fail($sformatf("first address phase after a fabric reset taken at %t, the fifth edge after the release (%t) expected",
+                     ahb_address_time, fab_rise_edge_time[5]));
+
+    // Both resets together, as at power-up, in the data phase of a write and in core traffic, with the
+    // master on the fabric reset. Nothing is owed and the first transfer is served as usual.
+    master_on_fab_reset = 1'b1;
+    for (int i = 0; i < 40; i++) send(visible_triangle(1'b1, 16'($urandom) | 16'h1, take_handle()), RECORD);
+    core_cycles(60);
+    fork
+      ahb_transfer(1'b1, CULL_BACK, 32'h0000_0C0C, 3'd2, 1'b0, value, error, aborted);
+      begin
+        wait (ahb_data_phase === 1'b1);
+        #0.7;
+        intake_flush = 1'b1;
+        power_on();
+      end
+    join
+    stage_valid = 1'b0;
+    ahb_read_check(CULL_BACK, 32'h0, "first transfer after both resets");
+    set_version(2'd1);
   endtask
 
   // Staging (2, 4) up to word 6, then a core reset: word 7 alone must not commit.
@@ -2019,6 +2577,7 @@ module bushtit_vmc_tb;
   task automatic test_random();
     logic [31:0] value;
     int          seen_before;
+    int          copies_before;
     power_on();
     program_screens(2'd1);
     program_screens(2'd2);
@@ -2060,11 +2619,17 @@ module bushtit_vmc_tb;
         raster_hold = raster_hold & 16'($urandom);
         ahb_read(CREDIT_ERROR, value);
         if (value !== 32'h0) fail($sformatf("CREDIT_ERROR %08h in random traffic", value));
+        // Between the copies not yet sent and those that can't have left, since every copy that
+        // leaves is sent, rejected or culled.
         seen_before = version_seen[version_model];
+        copies_before = version_copies[version_model];
         ahb_read(VERSION_COUNT + 12'(4 * version_model), value);
         if (value > 32'(version_copies[version_model] - seen_before))
           fail($sformatf("VERSION_COUNT %0d above the %0d copies not yet out", value,
                          version_copies[version_model] - seen_before));
+        if (int'(value) < copies_before - version_seen[version_model] - version_dropped[version_model])
+          fail($sformatf("VERSION_COUNT %0d below the %0d copies that cannot have left", value,
+                         copies_before - version_seen[version_model] - version_dropped[version_model]));
       end
       raster_hold = '0;
       if (epoch % 2 == 1) begin
@@ -2191,6 +2756,7 @@ module bushtit_vmc_tb;
   initial begin
     $timeformat(-9, 3, " ns", 12);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("fail_limit=%d", fail_limit));
     seed_given = $value$plusargs("seed=%d", seed);
     $display("TEST %s", test_name);
     case (test_name)

@@ -375,10 +375,10 @@ package vmc_model_pkg;
       if (snap_y[k] < min_y) min_y = snap_y[k];
       if (snap_y[k] > max_y) max_y = snap_y[k];
     end
-    sc_xmin = (state[207:192] > 16'd16383) ? 17'sd16383 : 17'(state[207:192]);
-    sc_ymin = (state[223:208] > 16'd16383) ? 17'sd16383 : 17'(state[223:208]);
-    sc_xmax = (state[239:224] > 16'd16383) ? 17'sd16383 : 17'(state[239:224]);
-    sc_ymax = (state[255:240] > 16'd16383) ? 17'sd16383 : 17'(state[255:240]);
+    sc_xmin = 17'(state[205:192]);
+    sc_ymin = 17'(state[221:208]);
+    sc_xmax = 17'(state[237:224]);
+    sc_ymax = 17'(state[253:240]);
     xmin = (17'(min_x >>> 8) > sc_xmin) ? 17'(min_x >>> 8) : sc_xmin;
     ymin = (17'(min_y >>> 8) > sc_ymin) ? 17'(min_y >>> 8) : sc_ymin;
     xmax = (17'(max_x >>> 8) < sc_xmax) ? 17'(max_x >>> 8) : sc_xmax;
