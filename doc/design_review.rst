@@ -6,6 +6,10 @@ area and pin counts against the floorplan, timing budgets across ports and corne
 design's own hazards. Each finding below gives the failing case, its severity, the fix taken into the specification and
 the test or run that covers it. A row whose test does not exist yet says so.
 
+Rows R15 to R19 come from a second reading of the plan after the RTL freeze. Each was first shown by its test on the
+frozen RTL. R15 was already met by the specification, and its test passed there; R16 to R19 failed, and the RTL was
+changed at the cause.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 30 25
@@ -76,9 +80,9 @@ the test or run that covers it. A row whose test does not exist yet says so.
      - Port valids from synchronously reset flops still complete a handshake on the first edge after ``core_rst_n``
        falls.
      - medium
-     - ``in_ready``, ``rast_valid`` and ``clip_valid`` are ANDed with the reset synchronizer's output, which asserts at
-       once.
-     - Bench run ``reset``: reset asserted at five points in a cycle; ``in_ready``, ``rast_valid`` and ``clip_valid`` must be low 10 ps after the fall and on every edge in reset.
+     - ``in_ready``, ``rast_valid`` and ``clip_valid`` are ANDed with the core domain's reset, so the ports and the logic
+       behind them enter reset on the same edge (see R18, which replaced the first fix).
+     - Bench run ``reset``: reset asserted at five points in a cycle; no port transfer from the edge on which the core enters reset until the edge on which it leaves it.
    * - R11
      - A primitive with an empty mask takes a store entry that no copy reads, so the tail never retires.
      - medium
@@ -88,7 +92,7 @@ the test or run that covers it. A row whose test does not exist yet says so.
      - A primitive waiting in the intake register holds version 1 but is not counted, so a rewrite of (1, 5) after a
        switch to version 2 gets OKAY and the primitive's copy reads the new state.
      - medium
-     - Version counts rise at the intake handshake and fall as each copy's view-state read completes.
+     - Version counts rise at the intake handshake and fall as each copy leaves the block (see R16).
      - Bench run ``ahb``: a version-1 primitive waits in the intake, software switches to version 2, every rewrite of (1, 5) gets ERROR, and the record comes from the old state.
    * - R13
      - Power and IR drop judged at the typical corner, where leakage is several times lower than at SS.
@@ -104,3 +108,51 @@ the test or run that covers it. A row whose test does not exist yet says so.
      - Run record "First synthesis and the choice of MUL_SHARE": 54,851 placed cells with ``MUL_SHARE`` = 1 and 46,310
        with 2. Run record "Power ratios and the return to MUL_SHARE = 1": sharing cannot meet the partial-load power
        ratio, so the planned value stands, at 66,937 placed cells after hold repair.
+   * - R15
+     - Inside tests written as ``|x| <= 2w'`` treat both sides of the view as one plane. With w' = 1 and vertices at
+       x = -3, 3 and 3, every vertex fails it, so a triangle that spans the view is culled.
+     - high
+     - Six single-sided tests (w' > 0, x <= 2w', -x <= 2w', y <= 2w', -y <= 2w', z >= 0). A copy is rejected only when
+       one of them fails on all three vertices.
+     - Bench run ``culls``: the case above and its twin in y leave on the clip port and match the model; twenty more are
+       sent while credits are held, so a lost credit changes the record count.
+   * - R16
+     - A version's count falls at the copy's view-state read, so a copy of version 0 waiting at the clip port with
+       ``clip_ready`` low leaves version 0 free. Software rewrites it with OKAY, and the copy leaves later with
+       ``clip_version`` = 0 and is processed with the new state.
+     - high
+     - Counts fall only as a copy leaves: trivial reject, setup cull, raster transfer or clip transfer, up to four in a
+       cycle. The interface document tells software to wait for the downstream users of a version as well.
+     - Bench run ``ahb``: counts read with copies held at the clip port and held for credit, then after one record, one
+       clip transfer and one intake handshake; the last copy of version 0 at the clip port keeps its count at 1, and a
+       commit to version 0 gets ERROR until the copy is taken.
+   * - R17
+     - A fabric reset alone during a data phase returns the bridge to idle, which drives HREADYOUT high and OKAY, so the
+       master sees a lost write complete. An address phase offered during the reset is taken by the bus and lost.
+     - high
+     - HREADYOUT is low while the bridge is in reset. A data phase that the reset interrupted, one whose OKAY cycle the
+       reset hid, and one that the bus opened during the reset get a two-cycle ERROR after the release. With both
+       resets low the whole bus is taken as reset and nothing is owed.
+     - Bench run ``reset``: fabric resets in a write's data phase at 32 points, with the master on or off the fabric
+       reset; an address phase accepted in reset through an interconnect model; both resets together; an idle reset.
+       The exact response on the fifth and sixth edges after the release is checked.
+   * - R18
+     - The reset synchronizer's output asserts at any time in a cycle and drives port gates, synchronous resets and
+       clock-gate enables directly. A port can drop its ready after a stage has already counted the transfer, and
+       control flops can enter reset one edge apart.
+     - high
+     - A second two-flop synchronizer of ordinary flops retimes each domain's reset. Ports, synchronous resets and
+       gate enables take only the retimed reset, so a domain enters reset on the second or third edge.
+     - Bench run ``reset``: monitors fail any change of ``in_ready``, ``rast_valid``, ``clip_valid``, ``ahb_hreadyout``
+       or ``ahb_hresp`` away from a rising edge of its clock; resets at five phases under traffic; transfers due on the
+       first edge after the fall must complete, none may occur in reset, and the release edge is checked.
+   * - R19
+     - The record's box fields are 14 bits, but the scissor fields are 16. A scissor of 0 to 19999 with a viewport
+       20000 pixels wide is legal, and a triangle at x = 17000 is culled by a box limited to 16383, or wrapped if it
+       were not limited.
+     - medium
+     - Scissor bounds are limited to 16383 by the programming rules: a commit with a larger bound gets ERROR and
+       changes nothing.
+     - Bench runs ``culls`` and ``fpspecial``: commits with each bound above 16383, and with scale 10000, offset 10000
+       and scissor 0 to 19999, get ERROR and the records keep the old entry; bounds of exactly 16383 commit and clip a
+       box reaching past them.
