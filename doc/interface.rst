@@ -259,7 +259,8 @@ Fabric reset alone
   idle. If ``ahb_hready`` is high in the first of those cycles, the block is not the slave of the data phase on the bus;
   the bridge then takes an address phase offered in that cycle as usual, and otherwise goes idle.
 - A transfer that the core has already taken completes in the core, and its effect stays, although the bus sees ERROR
-  for it. Software rewrites such an entry from word 0 after a fabric reset.
+  for it. When the master is reset with the fabric, the word written can be the value that the bus carried after the
+  master's reset. Software rewrites such a register, or such an entry from word 0, after a fabric reset.
 - The first transfer after the reset waits until the acknowledge of that earlier transfer has fallen, so it never
   takes the earlier answer.
 - While ``core_rst_n`` is low as well, the bridge takes the reset as one of the whole bus, as at power-up, and owes no
