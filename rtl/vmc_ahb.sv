@@ -119,7 +119,8 @@ module vmc_ahb (
   // FABRIC RESET
   // HREADYOUT is held low in reset, because the master is not reset with the bridge. A data phase left open by the
   // reset, or opened during it by the bus, gets ERROR after the release. That includes an OKAY cycle that the reset
-  // hid, so the cycle after a completion is flagged. With the core in reset too the whole bus is taken as reset and
+  // hid, so the cycle after the core's answer is flagged. The flag leaves out the core's error bit, which would only
+  // add a crossing, since ERROR1 is owed anyway. With the core in reset too the whole bus is taken as reset and
   // nothing is owed, which also gives the state a known value at power-up.
   logic answered;
   logic owed;
@@ -132,7 +133,7 @@ module vmc_ahb (
       answered               <= 1'b0;
     end else begin
       {busy, error, request} <= state_next;
-      answered               <= state == WAIT && state_next == IDLE;
+      answered               <= complete;
     end
   end
 
