@@ -26,10 +26,12 @@ foreach net [$block getNets] {
 }
 
 # PORT BUFFERS
-# A port that meets any cell but a buffer or inverter gets a buffer of its own beside its pin. The buffers are
-# kept through repair, which would otherwise take some out again.
+# A port that meets any cell but a buffer or inverter gets a buffer of its own beside its pin. These buffers, and
+# the buffers and inverters that already stand alone at a port, are kept through repair, which would otherwise
+# take some out again.
 set port_master [[ord::get_db] findMaster $port_buffer_cell]
 set port_buffers {}
+set port_drivers {}
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -44,6 +46,9 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {!$bare} {
+        foreach iterm [$net getITerms] {
+            lappend port_drivers [[$iterm getInst] getName]
+        }
         continue
     }
     set count [llength $port_buffers]
@@ -78,7 +83,10 @@ foreach bterm [$block getBTerms] {
     }
     lappend port_buffers "port_buffer_$count"
 }
-puts "port buffers: [llength $port_buffers]"
+puts "port buffers: [llength $port_buffers] added, [llength $port_drivers] kept"
+if {[llength $port_drivers]} {
+    set_dont_touch [get_cells $port_drivers]
+}
 if {[llength $port_buffers]} {
     set_dont_touch [get_cells $port_buffers]
     detailed_placement
