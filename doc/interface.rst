@@ -119,7 +119,8 @@ depends on the transfer:
 
 - IDLE and BUSY transfers, and cycles with ``ahb_hsel`` low, get OKAY with no wait state.
 - A word transfer (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0) is carried to the core, and the bus waits until the
-  core answers with OKAY or ERROR. The write data is taken from the data phase.
+  core answers with OKAY or ERROR. The write data is taken once, at the end of the first cycle of the data phase,
+  or later if the acknowledge of the previous transfer is still up then, and held until the core has answered.
 - Any other size, and an unaligned address, get ERROR from the bridge without reaching the core.
 
 ERROR takes two cycles, the first with ``ahb_hreadyout`` low and the second with it high, both with ``ahb_hresp``
