@@ -297,7 +297,9 @@ stage_report $results_dir/4_cts_tree.rpt "after the tree, before repair, estimat
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

@@ -27,7 +27,9 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 

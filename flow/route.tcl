@@ -27,7 +27,9 @@ stage_report $results_dir/5_1_grt_first.rpt "first global route, before repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

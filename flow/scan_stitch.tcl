@@ -20,28 +20,64 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER
-# Flops are taken in horizontal strips from north to south, west to east and back in turn.
-proc snake_order {insts} {
+# Points {x y item} are taken in horizontal strips from north to south, west to east and back in turn.
+proc snake_order {points} {
     global scan_strip dbu
     set strip [expr {round($scan_strip * $dbu)}]
     set keyed {}
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
+    foreach point $points {
+        lassign $point x y item
         set band [expr {-($y / $strip)}]
-        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $item]
     }
-    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# The cell that drives a flop's clock pin: its clock gate, or nothing for a flop on the free clock.
+proc clock_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
+# A shift path between flops under different clock gates sees the skew and derate of both branches and needs hold
+# buffers at the fast corner. The flops of one branch follow each other in snake order instead, and the branches
+# go in the snake order of their centres.
+proc branch_order {insts} {
+    set branches {}
+    foreach inst $insts {
+        dict lappend branches [clock_branch $inst] $inst
+    }
+    set centres {}
+    dict for {branch members} $branches {
+        set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+        set ys [lmap inst $members {lindex [$inst getLocation] 1}]
+        set count [llength $members]
+        set x [expr {[tcl::mathop::+ {*}$xs] / $count}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / $count}]
+        lappend centres [list $x $y $branch]
+    }
+    set ordered {}
+    foreach branch [snake_order $centres] {
+        set points [lmap inst [dict get $branches $branch] {list {*}[$inst getLocation] $inst}]
+        lappend ordered {*}[snake_order $points]
+    }
+    return $ordered
 }
 
 set main_count [expr {$scan_chains - 1}]
-set ordered [snake_order $main_flops]
+set ordered [branch_order $main_flops]
 set chains {}
 for {set k 0} {$k < $main_count} {incr k} {
     set from [expr {$k * [llength $ordered] / $main_count}]
     set to [expr {($k + 1) * [llength $ordered] / $main_count - 1}]
     lappend chains [lrange $ordered $from $to]
 }
-lappend chains [snake_order $separate_flops]
+lappend chains [branch_order $separate_flops]
 
 # CHAIN ENDS
 # A chain that would end on a synchronizer's first stage ends on the nearest flop before it instead.
@@ -139,9 +175,23 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
     }
     $out_port connect $net
 
+    set changes 0
+    set length 0
+    for {set n 1} {$n < [llength $chain]} {incr n} {
+        set before [lindex $chain $n-1]
+        set after [lindex $chain $n]
+        if {[clock_branch $before] ne [clock_branch $after]} {
+            incr changes
+        }
+        lassign [$before getLocation] x0 y0
+        lassign [$after getLocation] x1 y1
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
     set domain [expr {$k == [llength $chains] - 1 ? $scan_separate_clock : "-"}]
     puts $report [format "chain %d %-8s %5d flops  first %s  last %s" $k $domain [llength $chain] \
         [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    puts [format "scan: chain %d, %d flops, %d clock branch changes, %.0f um between flops" $k [llength $chain] \
+        $changes [expr {$length / double($dbu)}]]
 }
 close $report
 puts "scan: [llength $main_flops] flops in $main_count chains, [llength $separate_flops] in the $scan_separate_clock chain"
