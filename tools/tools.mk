@@ -38,6 +38,10 @@ PNR       := laypnr
 PNR_FLAGS := -no_init -no_splash -threads 4 -exit
 PNR_RUN    = $(PNR) $(PNR_FLAGS)
 
+# Hold repair at global route and in the ECO pads only the endpoints that miss the margin; without this it also pads
+# endpoints that already meet it, up to an area budget. Read by flow/route.tcl and flow/eco.tcl.
+export PNR_HOLD_OPTIONS := -hold_missed_only
+
 # SIMULATION
 SIM       := poppy
 SIM_SEED  ?= 1
