@@ -27,6 +27,8 @@ foreach macro $macro_masters {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDF*x4* ICG*}
 # Delay cells. The *xp* pattern above bars them, and only hold repair lifts the bar.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Extra hold-repair options for the routing and ECO stages, given by the make include for the tool in use.
+set hold_repair_options [expr {[info exists ::env(PNR_HOLD_OPTIONS)] ? $::env(PNR_HOLD_OPTIONS) : ""}]
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
