@@ -447,7 +447,9 @@ Scan
 ~~~~
 
 Every flop but the six reset-synchronizer flops is replaced by a scan flop after the floorplan (the library's scan flops
-have no asynchronous reset). Eight chains are stitched by location after the first global placement. The fabric-domain
+have no asynchronous reset). Eight chains are stitched after the first global placement, by clock-gate branch and
+then by location, so that neighbours in a chain share their clock path and the shift paths need little hold repair.
+The fabric-domain
 flops form chain 7 on their own, so no chain mixes domains, and no chain ends on a synchronizer's first stage. The
 library's scan flop has only an inverted output, so each chain inverts at every flop. ``scan_en`` reaches the scan
 flops through a buffer tree and is the test enable of every clock gate. In the ``shift`` mode both clocks run at
