@@ -160,7 +160,9 @@ foreach flavor {L SL} {
 
 # ECO
 set eco_setup_margin 5
-set eco_hold_margin 3
+# The routed wires of the ECO's own repairs read up to 2 ps worse at sign-off than in the flow, so the hold margin
+# here is kept above that.
+set eco_hold_margin 6
 
 # FINAL
 set mode_sdc [dict create func constraints/bushtit_vmc_func.sdc shift constraints/bushtit_vmc_shift.sdc]
