@@ -2050,6 +2050,9 @@ module bushtit_vmc_tb;
     logic [31:0] value;
     logic        error;
     logic        aborted;
+    logic        cleared_allowed;
+    realtime     previous_end;
+    realtime     fall_time;
     int          base;
     real         phases [5];
     string       kind_name [2];
@@ -2176,9 +2179,8 @@ module bushtit_vmc_tb;
     // A fabric reset at each point of a register write and of a view-state commit, started in either
     // half of a core cycle, because the core takes a request before the next fab_clk edge in one half and
     // after it in the other. On even delays the master waits through the reset on a single-slave bus, on
-    // odd ones the master and the interconnect are reset with the bridge, and the bridge may load the
-    // cleared write data. Either way the write may have taken effect, so the register is written again
-    // and the entry is programmed again.
+    // odd ones the master and the interconnect are reset with the bridge. Either way the write may have
+    // taken effect, so the register is written again and the entry is programmed again.
     kind_name = '{"register write", "commit"};
     for (int delay = 0; delay < 8; delay++) begin
       for (int step = 0; step < 4; step++) begin
@@ -2195,6 +2197,7 @@ module bushtit_vmc_tb;
         master_on_fab_reset = !alone;
         bus_interconnect = !alone;
         fab_edge_in_half(step / 2);
+        previous_end = ahb_end_time;
         fork
           if (kind == 0) ahb_transfer(1'b1, CULL_BACK, 32'h0100 + 32'(delay), 3'd2, 1'b0, value, error, aborted);
           else ahb_transfer(1'b1, vstate_address(2'd3, 4'd15, 7), state[255:224], 3'd2, 1'b0, value, error, aborted);
@@ -2203,6 +2206,7 @@ module bushtit_vmc_tb;
             repeat (delay) @(posedge fab_clk);
             #0.8;
             fab_rst_n = 1'b0;
+            fall_time = $realtime;
             #24.0;
             @(posedge fab_clk);
             #0.6;
@@ -2227,12 +2231,61 @@ module bushtit_vmc_tb;
           fab_cycles(6);
           ahb_read(CULL_BACK, value);
         end
+
+        // The bridge takes the write data at the end of the first data-phase cycle, or later when the address
+        // phase came less than two cycles after the previous data phase and that acknowledge is still up. Only
+        // a master reset before the bridge takes the word can put the cleared HWDATA into the register.
+        cleared_allowed = kind == 0 && !alone && (fall_time <= ahb_address_time + FAB_PERIOD ||
+                                                  ahb_address_time < previous_end + 2.0 * FAB_PERIOD);
         if (value !== {16'h0, old_cull_back} && !(kind == 0 && value === 32'h0100 + 32'(delay)) &&
-            !(kind == 0 && !alone && value === 32'h0))
+            !(cleared_allowed && value === 32'h0))
           fail($sformatf("CULL_BACK reads %08h after a fabric reset in a transfer", value));
         set_cull_back(16'h0200 + 16'(delay));
         ahb_read_check(CULL_BACK, 32'h0200 + 32'(delay), "CULL_BACK after a fabric reset in a transfer");
       end
+    end
+
+    // The master and the interconnect on the fabric reset, which falls just after the first data-phase
+    // cycle of a register write. The bridge has taken the word on that edge, so the master's cleared
+    // HWDATA must not reach the register. The core takes the request before the next fab_clk edge in
+    // one half of a core cycle and after it in the other.
+    master_on_fab_reset = 1'b1;
+    bus_interconnect = 1'b1;
+    for (int step = 0; step < 4; step++) begin
+      logic [15:0] written;
+      real         offset;
+      real         phase;
+      old_cull_back = cull_back_model;
+      written = 16'hA5C0 + 16'(step);
+      offset = step < 2 ? 0.1 : 0.5;
+      fab_cycles(4);
+      fab_edge_in_half(step % 2);
+      previous_end = ahb_end_time;
+      fork
+        ahb_transfer(1'b1, CULL_BACK, {16'h0, written}, 3'd2, 1'b0, value, error, aborted);
+        begin
+          wait (ahb_data_phase === 1'b1);
+          @(posedge fab_clk);
+          phase = ($realtime - core_edge_time) / core_period;
+          #(offset);
+          fab_rst_n = 1'b0;
+          fall_time = $realtime;
+          #24.0;
+          @(posedge fab_clk);
+          #0.6;
+          fab_rst_n = 1'b1;
+        end
+      join
+      if (!aborted) fail("bench: write ended before the fabric reset reached the master");
+      if (fall_time <= ahb_address_time + FAB_PERIOD || ahb_address_time < previous_end + 2.0 * FAB_PERIOD)
+        fail("bench: fabric reset not after the first data-phase cycle of a write that waits for no acknowledge");
+      fab_cycles(6);
+      ahb_read(CULL_BACK, value);
+      if (value !== {16'h0, old_cull_back} && value !== {16'h0, written})
+        fail($sformatf("CULL_BACK reads %08h after its master was reset %.1f ns into the second data-phase cycle %s",
+                       value, offset, $sformatf("(started %.2f core cycles after core_clk), %04h or %04h expected",
+                                                phase, old_cull_back, written)));
+      set_cull_back(16'h0300 + 16'(step));
     end
     master_on_fab_reset = 1'b1;
     bus_interconnect = 1'b0;
