@@ -148,7 +148,9 @@ What is left
   margin. A trial on a copy of hold1 with that padding turned off at global route and in the ECO (a setting of the
   router's own, outside the flow scripts) added 30 hold buffers after the tree and ended at 57,988 cells. Its final
   hold slack at the fast corner was +4.6 ps in the flow's report and at sign-off, above the ECO margin of 3 ps, with
-  setup at +70.1 ps. The same four sign-off checks passed.
+  setup at +70.1 ps. The same four sign-off checks passed. The setting was taken into the flow (``PNR_HOLD_OPTIONS``
+  in ``tools/tools.mk``). On the later netlist of run full4 it left the last hold fix at +0.4 ps at sign-off, against
+  +2.1 ps in the flow, so the ECO's hold margin went from 3 to 6 ps for run full5.
 
 Not checked
 -----------

@@ -13,7 +13,17 @@ share2   4982b9b        placement    +72.0      0          -7.9      n/a        
 full1    22b0cd9        sign-off     +89.9      0          +5.8      0          195       9,076             02_first_full_pass.rst
 full2    d29201b        sign-off     +89.7      0          +5.0      0          0         9,074             03_sign_off_pass.rst
 full3    d457d9e        sign-off     +58.1      0          +7.2      0          0         10,253            05_share1_sign_off.rst
+review1  65cbbe1        sign-off     +55.2      0          +6.7      0          0         10,323            06_review_cases.rst
+hold0    76883ce        flow, final  +52.6      0          +6.6      0          n/a       n/a               07_hold_buffers.rst
+hold1    76883ce [1]_   flow, final  +65.2      0          +8.0      3 (first)  n/a       n/a               07_hold_buffers.rst
+full4    39b68a9        sign-off     +90.5      0          +0.4      0          0         9,537             06_review_cases.rst
+full5    0f4c587        sign-off     +90.5      0          +3.4      0          0         9,537             06_review_cases.rst
 ======== ============== ============ ========== ========== ========= ========== ========= ================= ==========================
+
+.. [1] With the scan stitching and hold-repair changes of run record 07 applied to the flow scripts.
+
+Run review1 failed sign-off on a new crossing and a port without a buffer, both mended before full4 (run record 06).
+Runs hold0 and hold1 compare flow scripts on one netlist; their sign-off runs covered timing alone.
 
 Surviving mutants
 -----------------
@@ -31,3 +41,9 @@ checks at the next commit caught all 30 and all 20.
   is read only when a vertex arrives, two and four cycles after the first with ``MUL_SHARE`` = 2, where its value is
   right. Both buffers side by side over two million cycles of random ``clip_ready`` gave no difference at any output.
   With ``MUL_SHARE`` = 1 the mutant would change the port, so this holds only for the current setting.
+
+The draw at the RTL of the second review (run full4) caught 29 of 30 and 20 of 20. The survivor was the bridge's
+write-data clock gate held open, which loads ``ahb_hwdata`` in every cycle. With a compliant master the word only
+moves while the bridge holds a transfer when a master that is reset with the fabric drops it. The ``reset`` run now
+resets such a master just after the first cycle of a write's data phase, where the word must be the old or the
+written value, and the function checks at the next commit caught 30 of 30 and 20 of 20.

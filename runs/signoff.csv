@@ -3,17 +3,17 @@ bushtit_vmc,bench_cycles_per_copy,3
 bushtit_vmc,bench_latency_cycles,33
 bushtit_vmc,bench_multiplier_share,1
 bushtit_vmc,bench_window_from_ns,3878
-bushtit_vmc,cell_area_um2,9537.07
+bushtit_vmc,cell_area_um2,9537.36
 bushtit_vmc,core_area_um2,27014.1
 bushtit_vmc,cycles_per_copy_per_share,3
 bushtit_vmc,die_area_um2,27743.4
 bushtit_vmc,excepted_endpoints,340
 bushtit_vmc,exceptions,14
-bushtit_vmc,hold_slack_ns,0.000423
+bushtit_vmc,hold_slack_ns,0.003402
 bushtit_vmc,max_delays_ns,1
 bushtit_vmc,period_ns,1
-bushtit_vmc,power_mw,54.4163
+bushtit_vmc,power_mw,54.4167
 bushtit_vmc,setup_slack_ns,0.090455
 bushtit_vmc,synth_cells,53274
 bushtit_vmc,timed_endpoints,52926
-bushtit_vmc,wire_length_um,355362
+bushtit_vmc,wire_length_um,355364

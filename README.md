@@ -11,45 +11,53 @@ that cross the near plane or the guard band leave whole on a clip port. The bloc
 
 ## Targets and results
 
-The sign-off command's whole run on the routed layout ended `SIGNOFF PASS` (run full3 in runs/README.rst, built from
-commit d457d9e), and the project's own checks (`make own-checks`) passed on the same layout. SRAM timing and power
-rest on typical-only views and assumed macro power, so those figures are estimates.
+The sign-off command's whole run on the routed layout ended `SIGNOFF PASS` (run full5 in runs/README.rst, built from
+commit 0f4c587), and the project's own checks (`make own-checks`) passed on the same layout. SRAM timing and
+power rest on typical-only views and assumed macro power, so those figures are estimates.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +58.1 ps slack | sign-off, full3 |
-| fabric clock | 400 MHz, asynchronous | met, crossings bounded to 1 ns | sign-off, full3 |
-| hold at SS and FF, 8 ps uncertainty | no negative slack | +7.2 ps (FF), +22.8 ps (SS) | sign-off, full3 |
-| scan shift mode at 100 MHz | met | +804.6 ps setup, +7.2 ps hold | sign-off, full3 |
-| port budgets: intake 450, clip 500, raster 650, AHB 1000 ps each way | met from the mean clock arrival | met, port registers within 12.8 ps of the mean | sign-off, full3 |
-| full scan in eight chains | every chain shifts | 8 chains pass, chain 7 on `fab_clk` | own scan check |
-| latency, intake to first record, pipe empty | at most 40 cycles | 33 | sign-off bench, full3 |
-| throughput with credit | one copy per 3 cycles | 3.0 | sign-off bench, full3 |
-| outline | 1.5:1, 54% at floorplan | 201.3 x 134.2 um core, 53.9% | floorplan, full3 |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +90.5 ps slack | sign-off, full5 |
+| fabric clock | 400 MHz, asynchronous | met, crossings bounded to 1 ns | sign-off, full5 |
+| hold at SS and FF, 8 ps uncertainty | no negative slack | +3.4 ps (FF), +15.0 ps (SS) | sign-off, full5 |
+| scan shift mode at 100 MHz | met | +710.9 ps setup, +3.4 ps hold | sign-off, full5 |
+| port budgets: intake 450, clip 500, raster 650, AHB 1000 ps each way | met from the mean clock arrival | met, port registers within 13.6 ps of the mean | sign-off, full5 |
+| full scan in eight chains | every chain shifts | 8 chains pass, chain 7 on `fab_clk` | own scan check, full5 |
+| latency, intake to first record, pipe empty | at most 40 cycles | 33 | sign-off bench, full5 |
+| throughput with credit | one copy per 3 cycles | 3.0 | sign-off bench, full5 |
+| outline | 1.5:1, 54% at floorplan | 201.3 x 134.2 um core, 53.9% | floorplan, full5 |
 | pin edges, macro row, layers | as planned | met | floorplan check, sign-off routing |
-| static IR drop | at most 3% per rail | 1.48% (estimate) | sign-off, full3 |
-| SLVT share | at most 28% of cells | 1.7% | own gating check |
-| flops behind clock gates | at least 90% | 98.0% | own gating check |
-| idle standard-cell power | at most 15% of full load | 10.2% (2.26 of 22.23 mW) | own power check |
-| partial-load standard-cell power | at most 40% of full load | 35.4% (7.88 of 22.23 mW) | own power check |
-| multiplier inputs in the idle run | no toggle | none | own isolation check |
-| DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows | sign-off, full3 |
-| coverage | 90% of lines and branches | 99.5% and 98.3% | sign-off, full3 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off function checks at the last commit |
-| size | about 50,000 placed cells | 66,937 placed, 53,281 synthesized | sign-off, full3 |
+| static IR drop | at most 3% per rail | 1.48% (estimate) | sign-off, full5 |
+| SLVT share | at most 28% of cells | 1.1% | own gating check, full5 |
+| flops behind clock gates | at least 90% | 97.9% | own gating check, full5 |
+| idle standard-cell power | at most 15% of full load | 10.2% (2.27 of 22.24 mW) | own power check, full5 |
+| partial-load standard-cell power | at most 40% of full load | 35.7% (7.94 of 22.24 mW) | own power check, full5 |
+| multiplier inputs in the idle run | no toggle | none | own isolation check, full5 |
+| DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows; LVS clean | sign-off, full5 |
+| coverage | 90% of lines and branches | 99.7% and 98.4% | sign-off, full5 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off, full5 |
+| size | about 50,000 placed cells | 58,096 placed, 53,274 synthesized | sign-off, full5 |
 
 ## Status
 
-Closed: every check of the sign-off command and every project check, on the layout of commit d457d9e. A later
-testbench change (one more check in the ``credits`` run) was run again through the function checks and gate-level
-simulation. RTL is frozen from d457d9e. The die, from the 54% outline, is 203.5 x 136.4 um (27,744 um2).
+Closed: every check of the sign-off command and every project check, on the layout of commit 0f4c587. The RTL
+was frozen at d457d9e and changed after it only for the five cases of the second reading of the plan (design review
+rows R15 to R19, run record 06): version counts now fall as copies leave the block, each domain enters and leaves
+reset on a clock edge, a fabric reset answers an interrupted data phase with ERROR, and scissor bounds above 16383 are
+refused. The die, from the 54% outline, is 203.5 x 136.4 um (27,744 um2).
 
 Open:
 
-- The size stands 34% over the planned 50,000 placed cells. Of the 66,937 cells, 10,898 are hold buffers (intake inputs
-  with a minimum input delay of 0, SRAM inputs and scan shift paths). Two-way multiplier sharing gave 59,538 but cannot
-  meet the partial-load power target (run record "Power ratios and the return to MUL_SHARE = 1").
+- The size stands 16% over the planned 50,000 placed cells. Synthesis alone gives 53,274 cells (12,476 of
+  them flops). Scan chains ordered by clock branch and delay cells for hold repair cut the hold buffers from 10,758 to
+  about 3,900 (run record 07). Two-way multiplier sharing cannot meet the partial-load power target (run record 04).
+  The hold buffers left sit mostly on the intake inputs and the view-state macro's inputs; a larger clock lead at that
+  macro alone is untried.
 - SRAM timing and power rest on the kit's typical-only views and on assumed macro power.
+- The bench has no setup windows, so the third-edge reset entry and fifth-edge release of each domain are not
+  simulated. The assertions in `vmc_clip_out` and `vmc_viewfifo` can fire in a two-state simulation from random flop
+  values before the reset acts (sign-off runs the RTL bench from zeros).
+- DRC is sampled by the sign-off command (59 of 294 windows).
 
 ## Layout of the repository
 
