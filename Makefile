@@ -80,7 +80,8 @@ $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts.hash
 	$(call pnr,flow/cts.tcl,4_cts)
 
 # ROUTING
-ROUTE_INPUTS := $(FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/route.tcl $(PNR_ROUTE_CHECKS)
+ROUTED_STEPS := flow/routed_setup.tcl flow/repair_on_routes.tcl flow/routed_finish.tcl
+ROUTE_INPUTS := $(FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/route.tcl $(ROUTED_STEPS) $(PNR_ROUTE_CHECKS)
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 
 route: $(FLOW_DIR)/5_route.odb
@@ -92,7 +93,7 @@ $(FLOW_DIR)/5_route.def $(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb
 
 # ECO
 ECO_INPUTS := $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(FUNC_SDC) $(LAYOUT_COMMON) flow/eco.tcl \
-              $(PNR_ROUTE_CHECKS)
+              $(ROUTED_STEPS) $(PNR_ROUTE_CHECKS)
 $(eval $(call stamp,eco,$(ECO_INPUTS)))
 
 eco: $(FLOW_DIR)/6_eco.odb
