@@ -134,6 +134,31 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --empty 'fakeram.*' --out $@ > $(LOG_DIR)/final_gds.log 2>&1 || \
 	    { tail -n 20 $(LOG_DIR)/final_gds.log; exit 1; }
 
+# HAND-OFF VIEWS
+# Liberty models at both corners, each written in a session of its own, and the LEF abstract, beside the GDS,
+# netlist, parasitics and constraints of the final layout.
+VIEWS_DIR := build/views
+VIEW_FILES := $(VIEWS_DIR)/bushtit_vmc.gds $(VIEWS_DIR)/bushtit_vmc.v $(VIEWS_DIR)/bushtit_vmc.spef \
+              $(VIEWS_DIR)/bushtit_vmc_func.sdc $(VIEWS_DIR)/bushtit_vmc_shift.sdc
+
+.PHONY: views
+views: $(VIEWS_DIR)/bushtit_vmc.lef $(VIEWS_DIR)/bushtit_vmc_slow.lib $(VIEWS_DIR)/bushtit_vmc_fast.lib $(VIEW_FILES)
+
+$(VIEWS_DIR)/bushtit_vmc_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FUNC_SDC) flow/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || \
+	    { tail -n 40 $(LOG_DIR)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/bushtit_vmc.lef: $(VIEWS_DIR)/bushtit_vmc_slow.lib
+
+$(VIEWS_DIR)/bushtit_vmc.%: $(FLOW_DIR)/final.%
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/bushtit_vmc_%.sdc: constraints/bushtit_vmc_%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
 # SIGN-OFF
 signoff: final
 	signoff run signoff/bushtit_vmc.toml

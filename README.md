@@ -81,3 +81,9 @@ The flow needs the sign-off command `signoff`, OpenROAD, KLayout and the tools n
     make ci          # the test command: function checks, flow through placement, equivalence, early sign-off
     make final       # synthesis to routed GDS, about 10 minutes on 4 threads
     make signoff     # the whole sign-off run on the routed layout, then the project's own checks
+    make views       # hand-off views in build/views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC
+
+The Liberty models are written one corner a session, from the functional SDC without its port driving cell, so that
+the top adds its own. They leave out path exceptions with -through or -to, and the sign-off command does not judge
+them. Checked by hand on run full5's layout: the LEF is 203.472 x 136.35 um with 1,210 signal pins, and the clock to
+`rast_valid` reads 314 ps at SS and 184 ps at FF, clock tree included.
