@@ -29,6 +29,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# UNITS KEPT APART
+# Only for the size report by unit, which names the units in SYNTH_KEEP. The layout's netlist is flat.
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+    set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+}
+
 # DESIGN
 set_reset_inputs {core_rst_n fab_rst_n}
 read_rtl -top $top {*}$rtl

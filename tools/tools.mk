@@ -17,6 +17,16 @@ SYNTH_RUN = mkdir -p $(SYNTH_DIR) && \
             { $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || \
               { rm -f $(SYNTH_NETLIST); tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }; }
 
+# UNITS KEPT APART
+# The same synthesis with the modules in SYNTH_UNITS kept as they are written, for the size report by unit.
+SYNTH_UNITS_DIR ?= build/syn_units
+SYNTH_UNITS_NETLIST = $(SYNTH_UNITS_DIR)/$(SYNTH_TOP).v
+SYNTH_UNITS_RUN = mkdir -p $(SYNTH_UNITS_DIR) && \
+                  { SYNTH_KEEP='$(SYNTH_UNITS)' $(SYNTH) --run-record $(SYNTH_UNITS_DIR)/synth.run.json \
+                    $(SYNTH_SCRIPT) $(SYNTH_TOP) $(SYNTH_UNITS_DIR) $(SYNTH_SDC) $(SYNTH_RTL) \
+                    > $(SYNTH_UNITS_DIR)/synth.log 2>&1 || \
+                    { rm -f $(SYNTH_UNITS_NETLIST); tail -n 40 $(SYNTH_UNITS_DIR)/synth.log; exit 1; }; }
+
 # EQUIVALENCE
 # The job folder is resolved past the build link, since the checker refuses paths through one.
 EQUIV            := eqcheck
