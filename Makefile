@@ -160,9 +160,30 @@ $(VIEWS_DIR)/bushtit_vmc_%.sdc: constraints/bushtit_vmc_%.sdc
 	cp $< $@
 
 # SIGN-OFF
+# A release run takes SIGNOFF_FLAGS="--release --record", which fails on any open item and adds the run's figures to
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	signoff run signoff/bushtit_vmc.toml
+	signoff run signoff/bushtit_vmc.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+
+# SIZE BY UNIT
+# Synthesis with the top's units kept apart gives cells by unit; the final netlist gives what the layout adds.
+SYNTH_UNITS := vmc_intake vmc_store vmc_viewfifo vmc_sched vmc_lane vmc_setup vmc_clip_out vmc_rast_out \
+               vmc_vstate vmc_regs vmc_ahb
+SIZE_GROUPS := --group "lane=vmc_lane" --group "setup=vmc_setup" \
+               --group "intake, store and FIFOs=vmc_intake,vmc_store,vmc_viewfifo" --group "scheduler=vmc_sched" \
+               --group "clip and raster outputs=vmc_clip_out,vmc_rast_out" \
+               --group "bridge, registers and view state=vmc_ahb,vmc_regs,vmc_vstate"
+
+.PHONY: size
+size: $(SYNTH_UNITS_NETLIST) $(SYNTH_NETLIST) $(FLOW_DIR)/final.v
+	python3 scripts/size_budget.py --units $(SYNTH_UNITS_NETLIST) --flat $(SYNTH_NETLIST) --final $(FLOW_DIR)/final.v \
+	    $(SIZE_GROUPS) --work build/size
+
+$(SYNTH_UNITS_NETLIST): $(SYN_INPUTS)
+	$(SYNTH_UNITS_RUN)
 
 # CHECKS
 check: check-floorplan check-place

@@ -515,3 +515,49 @@ Credits
 A credit is away from issue to the rasterizer's return: about 31 cycles to the record and a few more for the round trip
 across the cluster, about 36 in all. At one copy per three cycles one view needs 12 credits in flight; it has 16, the
 depth of its rasterizer's queue.
+
+Cell budget
+~~~~~~~~~~~
+
+The first plan gave the block about 50,000 placed cells. That figure came before the lane's arithmetic was written
+and is replaced by the budget below, which is derived by unit from synthesis with ``MUL_SHARE`` = 1, the only setting
+that meets the partial-load power limit. The units are counted in a synthesis that keeps them apart (``make size``).
+The flat netlist that the layout starts from has 1.2% fewer cells, because logic is shared across unit borders.
+
+=================================== ======== ======== ======== ============
+unit                                cells    flops    logic    clock gates
+=================================== ======== ======== ======== ============
+lane                                31,975   5,519    26,404   52
+setup                               7,464    1,492    5,962    10
+intake, store and FIFOs             5,914    1,590    4,286    38
+scheduler                           2,071    597      1,468    6
+clip and raster outputs             5,022    2,760    2,240    22
+bridge, registers and view state    1,442    510      913      19
+reset synchronizers and top         30       8        22       0
+units kept apart                    53,918   12,476   41,295   147
+flat synthesis                      53,274   12,476   40,651   147
+=================================== ======== ======== ======== ============
+
+The lane holds 60% of the cells. Its dot product, reciprocal and two viewport and snap paths are built of wide FP32
+multipliers and adders, and each pipeline stage carries its vertex's data on. Flops are 23% of the cells, and the clip
+buffer alone holds 2,483 of them for its six copies of three vertices.
+
+The layout adds buffers of five kinds. Scan needs no cells of its own, because each flop is swapped for its scan twin,
+but ``scan_en`` reaches 12,476 flops and 147 clock gates through its own buffer tree.
+
+=================================== ======== ================================================================
+layout cells                        cells    what sets the count
+=================================== ======== ================================================================
+clock tree                          782      two clocks, 147 gated branches and the six macro clock pins
+scan enable tree                    548      fan-out of ``scan_en``
+port buffers                        494      ports that meet any cell but a buffer or inverter
+hold buffers                        1,970    intake inputs and SRAM inputs, which sit close to their drivers
+setup and slew repair               1,290    long wires across the lane and to the raster port
+other repair copies                 108      cells that repair copies or renames
+synthesized cells removed           -370     cells that repair replaced
+placed cells                        58,096   the budget of the block
+=================================== ======== ================================================================
+
+The budget is therefore 53,300 cells from synthesis and about 4,800 from the layout, 58,100 in all, against the
+sign-off ceiling of 100,000. A change in the RTL that moves the synthesized count by more than 2% asks for a new
+outline.

@@ -120,3 +120,16 @@ max = 2
 figure = "cycles_per_copy_per_share"
 value = "bench_cycles_per_copy / bench_multiplier_share"
 max = 3.0
+
+# OUTLINE, FROM 54% STARTING UTILIZATION AT RTL FREEZE
+# 203.5 x 136.4 um, 27,744 um2, with 2% for a rebuilt netlist
+[[goal]]
+figure = "die_area_um2"
+min = 27200
+max = 28300
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.47
+max = 1.53
