@@ -118,6 +118,17 @@ $(FLOW_DIR)/final_%.rpt: $(FLOW_DIR)/final.odb constraints/bushtit_vmc_%.sdc $(L
 	rm -f $@
 	MODE=$* $(PNR_RUN) flow/final_timing.tcl > $(LOG_DIR)/final_$*.log 2>&1 || { tail -n 40 $(LOG_DIR)/final_$*.log; exit 1; }
 
+# WORST PATHS
+# The worst paths of each class on the final layout, with every stage, for the run records.
+.PHONY: paths
+paths: $(MODES:%=$(FLOW_DIR)/paths_%.rpt)
+
+$(FLOW_DIR)/paths_%.rpt: $(FLOW_DIR)/final.odb constraints/bushtit_vmc_%.sdc $(LAYOUT_COMMON) flow/worst_paths.tcl
+	@mkdir -p $(LOG_DIR)
+	rm -f $@
+	MODE=$* PATHS_FILE=$@ $(PNR_RUN) flow/worst_paths.tcl > $(LOG_DIR)/paths_$*.log 2>&1 || \
+	    { tail -n 40 $(LOG_DIR)/paths_$*.log; exit 1; }
+
 # GDS
 # The standard cells come from the kit's GDS. The SRAMs have none there and stay empty cells, black boxes at sign-off.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)

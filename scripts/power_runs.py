@@ -141,6 +141,7 @@ def body(report):
     rtl_sources = cell_models_of_rtl() + macro_models() + design()["files"] + design()["bench"]["files"]
 
     power = {}
+    parts = {}
     for name, plusargs in runs.items():
         # GATE-LEVEL RUN
         saif = os.path.abspath(f"{args.work}/{name}.saif")
@@ -186,8 +187,15 @@ def body(report):
             raise CheckFailed(f"no annotation count in {log}")
         share = int(annotated.group(1)) / int(total_pins.group(1))
         groups = json.load(open(need_file(json_file, "power report")))
+        for group in ("Sequential", "Combinational", "Clock", "Macro", "Total"):
+            if group not in groups:
+                raise CheckFailed(f"no {group} group in {json_file}")
         cell_mw = 1000 * (groups["Total"]["total"] - groups["Macro"]["total"])
         power[name] = cell_mw
+        parts[name] = {group: 1000 * (groups[group]["internal"] + groups[group]["switching"])
+                       for group in ("Clock", "Sequential", "Combinational")}
+        parts[name]["leakage"] = 1000 * (groups["Total"]["leakage"] - groups["Macro"]["leakage"])
+        parts[name]["macro"] = 1000 * groups["Macro"]["total"]
         report.line(f"{name:8} {plusargs:16} {duration / 1e3:8.0f} ns from {from_ns:.0f} ns "
                     f"({cycles.group(1) if cycles else '?'} cycles): standard cells {cell_mw:7.3f} mW "
                     f"(sequential {1000 * groups['Sequential']['total']:.3f}, combinational "
@@ -197,10 +205,22 @@ def body(report):
         if share < args.min_annotated:
             report.fail(f"{name}: activity on {100 * share:.1f}% of pins, {100 * args.min_annotated:.0f}% needed")
 
-    # RATIOS
+    # TABLE
+    # The parts add up to the standard-cell total. SRAM power is the Liberty's own plus the assumed figure.
+    report.line(f"{'run':8} {'clock':>8} {'seq':>8} {'comb':>8} {'leakage':>8} {'cells':>8} {'SRAM':>8} "
+                f"{'total':>8}  (mW)")
     for name, cell_mw in power.items():
-        report.line(f"{name:8} with macros at their assumed {macro_mw:.1f} mW: {cell_mw + macro_mw:.3f} mW "
-                    f"(estimate)")
+        part = parts[name]
+        dynamic = part["Clock"] + part["Sequential"] + part["Combinational"]
+        if abs(dynamic + part["leakage"] - cell_mw) > 0.001:
+            raise CheckFailed(f"the parts of {name} do not add up to its standard-cell total")
+        sram = part["macro"] + macro_mw
+        report.line(f"{name:8} {part['Clock']:8.3f} {part['Sequential']:8.3f} {part['Combinational']:8.3f} "
+                    f"{part['leakage']:8.3f} {cell_mw:8.3f} {sram:8.3f} {cell_mw + sram:8.3f}")
+    report.line(f"SRAM: {macro_mw:.1f} mW assumed for the macros beside their Liberty power, so SRAM and total are "
+                f"estimates")
+
+    # RATIOS
     full = power["workload"]
     if full <= 0:
         raise CheckFailed("workload power is zero")
