@@ -147,7 +147,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 
 # HAND-OFF VIEWS
 # Liberty models at both corners, each written in a session of its own, and the LEF abstract, beside the GDS,
-# netlist, parasitics and constraints of the final layout.
+# netlist, parasitics and constraints of the final layout. The SRAMs are empty cells in the GDS, since the kit has
+# only their abstracts.
 VIEWS_DIR := build/views
 VIEW_FILES := $(VIEWS_DIR)/bushtit_vmc.gds $(VIEWS_DIR)/bushtit_vmc.v $(VIEWS_DIR)/bushtit_vmc.spef \
               $(VIEWS_DIR)/bushtit_vmc_func.sdc $(VIEWS_DIR)/bushtit_vmc_shift.sdc
@@ -166,9 +167,42 @@ $(VIEWS_DIR)/bushtit_vmc.%: $(FLOW_DIR)/final.%
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/bushtit_vmc_%.sdc: constraints/bushtit_vmc_%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# The block's SDC places the port budgets with a helper of the sign-off installation. The hand-off SDC is that of
+# the timer once the helper has run, in plain commands, with each budget against a register's clock pin.
+$(VIEWS_DIR)/bushtit_vmc_%.sdc: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef constraints/bushtit_vmc_%.sdc \
+                                $(LAYOUT_COMMON) flow/views_sdc.tcl
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views_sdc.tcl > $(LOG_DIR)/views_sdc_$*.log 2>&1 || \
+	    { tail -n 40 $(LOG_DIR)/views_sdc_$*.log; exit 1; }
+
+# READ-BACK OF THE VIEWS
+# A chip team's reading of the views alone: the netlist, parasitics and hand-off SDC in a timer session for each mode
+# and corner against the sign-off run's slack, the Liberty models in a wrapper against the flat netlist, and the LEF
+# against the floorplan. It needs a finished sign-off run in SIGNOFF_DIR.
+STA ?= sta
+SIGNOFF_DIR ?= build/signoff/bushtit_vmc
+VIEWS_CHECK_DIR := build/views_check
+VIEWS_CASES := $(VIEWS_CHECK_DIR)/cases
+VIEWS_ENV = STA='$(STA)'
+VIEWS_CHECK = $(OWN_PYTHON) scripts/views_check.py --flow $(FLOW_DIR) --signoff $(SIGNOFF_DIR)
+
+.PHONY: views-check views-check-fail
+views-check: views
+	$(VIEWS_ENV) $(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(VIEWS_CHECK_DIR)
+
+# Both copies link to the views but one file: the first has the raster output budget raised from 650 to 800 ps,
+# the second no fast Liberty model.
+views-check-fail: views
+	rm -rf $(VIEWS_CASES)
+	mkdir -p $(VIEWS_CASES)/budget $(VIEWS_CASES)/missing
+	for file in $(VIEWS_DIR)/*; do \
+	    ln -s "$$(realpath $$file)" $(VIEWS_CASES)/budget/ && ln -s "$$(realpath $$file)" $(VIEWS_CASES)/missing/; done
+	rm $(VIEWS_CASES)/budget/bushtit_vmc_func.sdc $(VIEWS_CASES)/missing/bushtit_vmc_fast.lib
+	sed -f tests/cases/raster_budget.sed $(VIEWS_DIR)/bushtit_vmc_func.sdc > $(VIEWS_CASES)/budget/bushtit_vmc_func.sdc
+	$(VIEWS_ENV) scripts/expect_fail.sh "FAIL func SS setup" $(VIEWS_CHECK) --views $(VIEWS_CASES)/budget \
+	    --work $(VIEWS_CASES)/budget_check
+	$(VIEWS_ENV) scripts/expect_fail.sh "view missing or empty" $(VIEWS_CHECK) --views $(VIEWS_CASES)/missing \
+	    --work $(VIEWS_CASES)/missing_check
 
 # SIGN-OFF
 # A release run takes SIGNOFF_FLAGS="--release --record", which fails on any open item and adds the run's figures to

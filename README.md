@@ -77,8 +77,17 @@ The flow needs the sign-off command `signoff`, OpenROAD, KLayout and the tools n
     make final       # synthesis to routed GDS, about 10 minutes on 4 threads
     make signoff     # the whole sign-off run on the routed layout, then the project's own checks
     make views       # hand-off views in build/views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC
+    make views-check # the views read back as a chip team would, about 2 minutes on 4 threads
 
-The Liberty models are written one corner a session, from the functional SDC without its port driving cell, so that
-the top adds its own. They leave out path exceptions with -through or -to, and the sign-off command does not judge
-them. Checked by hand on run full5's layout: the LEF is 203.472 x 136.35 um with 1,210 signal pins, and the clock to
-`rast_valid` reads 314 ps at SS and 184 ps at FF, clock tree included.
+The SRAMs are empty cells in the GDS, since the kit has only their abstracts. The Liberty models are written one
+corner a session, from the functional SDC without its port driving cell, so that the top adds its own. They leave out
+path exceptions with -through or -to, and the sign-off command does not judge them. The hand-off SDC of each mode is
+the timer's own copy of the block's constraints once the port budgets are placed, in plain SDC: each budget counts
+from the clock pin of a register near the mean clock arrival (`-reference_pin`), so it holds at every corner.
+
+`make views-check` times the view netlist, parasitics and SDC in a fresh timer session for each mode and corner with
+the kit's Liberty files, and compares the slack with the sign-off run in `SIGNOFF_DIR` (by default
+`build/signoff/bushtit_vmc`). It reads the clock gates without their `when` condition, or the shift mode loses every
+gated register in OpenSTA. It also times the Liberty models in a wrapper against the flat netlist and checks the
+LEF against the floorplan. `make views-check-fail` shows it failing on a changed budget and on a missing view. Run
+record 09 gives the figures.
