@@ -298,7 +298,7 @@ before the bridge leaves reset and samples it for its first new request:
 ================================================================================== =========
 step                                                                               time (ns)
 ================================================================================== =========
-the bridge enters reset and drops its request, at most three fab_clk edges        7.5
+the bridge enters reset and drops its request, at most three fab_clk edges         7.5
 the request reaches the core's synchronizer                                        1.0
 the core sees it low, at most three core_clk edges                                 3.0
 the core drops its acknowledge on the next edge, or never raises it                1.0

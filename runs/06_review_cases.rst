@@ -6,20 +6,20 @@ written from the updated specification and interface documents, and run first on
 RTL of d457d9e). The straddling copy of R15 passed there. The other four failed, and the RTL was changed at the
 cause.
 
-============================== ============ ======================================================== ===============
-case                           bench run    failure on the frozen RTL                                fixed RTL
-============================== ============ ======================================================== ===============
-R15 straddling copy            ``culls``    none (passed; a scratch mutant that rejects on either    pass
-                                            side of an axis failed it)
-R16 version counts             ``ahb``      VERSION_COUNT 0 read 0 with the last copy of version 0   pass
-                                            at the clip port; the commit to version 0 got OKAY
-R17 fabric reset in a transfer ``reset``    a write with a fabric reset in its data phase answered   pass
-                                            OKAY; ``ahb_hreadyout`` high in reset
-R18 reset on clock edges       ``reset``    ``in_ready`` changed 0.700 ns after a rising edge; a     pass
-                                            primitive due on the first edge after the fall not taken
-R19 scissor above 16383        ``culls``,   commits with bounds of 16384 and up answered OKAY        pass
+============================== ============= ======================================================== ===============
+case                           bench run     failure on the frozen RTL                                fixed RTL
+============================== ============= ======================================================== ===============
+R15 straddling copy            ``culls``     none (passed; a scratch mutant that rejects on either    pass
+                                             side of an axis failed it)
+R16 version counts             ``ahb``       VERSION_COUNT 0 read 0 with the last copy of version 0   pass
+                                             at the clip port; the commit to version 0 got OKAY
+R17 fabric reset in a transfer ``reset``     a write with a fabric reset in its data phase answered   pass
+                                             OKAY; ``ahb_hreadyout`` high in reset
+R18 reset on clock edges       ``reset``     ``in_ready`` changed 0.700 ns after a rising edge; a     pass
+                                             primitive due on the first edge after the fall not taken
+R19 scissor above 16383        ``culls``,    commits with bounds of 16384 and up answered OKAY        pass
                                ``fpspecial``
-============================== ============ ======================================================== ===============
+============================== ============= ======================================================== ===============
 
 Changes
 -------

@@ -1,0 +1,180 @@
+BUSHTIT-VMC integration notes
+=============================
+
+``bushtit_vmc`` is a hard macro of 203.5 x 136.4 um in the ASAP7 kit, with one supply pair, two clocks and six SRAM
+macros inside. The chip places twelve instances. These notes give what the chip team needs to place, connect, time
+and power the block from its views. The ports and registers are
+specified in doc/interface.rst, and the function in doc/specification.rst.
+
+Views
+-----
+
+``make views`` builds every view into ``build/views`` from the final layout, and ``make views-check`` reads them
+back as described below. The whole set is built from the committed sources by ``make final`` and ``make views``.
+
+=============================== ==================================================================================
+file                            use
+=============================== ==================================================================================
+``bushtit_vmc.gds``             layout for the chip's stream-out. The six SRAMs are empty cells in it, because the kit
+                                has only abstracts for them, and the chip's merge must supply their layout.
+``bushtit_vmc.lef``             abstract for placement and routing at the top: size, pins, supply pins and blockages
+``bushtit_vmc_slow.lib``        timing model at SS (0.63 V, 100 C), clock tree included
+``bushtit_vmc_fast.lib``        timing model at FF, clock tree included
+``bushtit_vmc.v``               final netlist, for flat timing, equivalence and gate-level simulation
+``bushtit_vmc.spef``            extracted parasitics of the final netlist
+``bushtit_vmc_func.sdc``        constraints of the functional mode, with every value resolved
+``bushtit_vmc_shift.sdc``       constraints of the scan shift mode
+=============================== ==================================================================================
+
+The Liberty models are written one corner per session, because with both corners loaded the fast model would take the
+slow clock-to-output and hide hold misses at the top. They are written from the functional constraints without their
+port driving cell, so that the top's own drivers count once. They leave out path exceptions that name internal pins,
+which matter only inside the block.
+
+The hand-off SDC of each mode is written by the timer from the block's constraints on the final layout, once the port
+budgets are placed. It is plain SDC with no ``source``, procedure or path. Each port budget counts from the clock
+pin of one register near the mean clock arrival (``-reference_pin``), which holds at every corner and with any
+parasitics. These pins are flat names of the view netlist, so a top that times the block flat adds the instance's
+path. With the Liberty models, which have no internal pins, the top adds the pin's arrival to each budget instead:
+
+- ``core_clk``: ``u_lane.g_two_paths.g_path[1].u_viewport.s4_o_frame[42]$_DFF_P_/CLK``
+- ``fab_clk``: ``u_ahb.bridge_wdata[12]$_DFF_P_/CLK``
+
+============ ==================== ====================
+clock        SS, early / late     FF, early / late
+============ ==================== ====================
+``core_clk`` 207.3 / 249.0 ps     123.2 / 145.2 ps
+``fab_clk``  70.1 / 87.3 ps       40.9 / 49.3 ps
+============ ==================== ====================
+
+The kit's clock-gate cells pass no clock edge in OpenSTA while their test enable is held at 1, because of a ``when``
+condition on their clock arcs. In the ``shift`` mode every gated register then goes untimed. A top that times the
+shift mode in OpenSTA must read the kit's sequential Liberty without that condition, as ``make views-check`` does in
+its run-time copies (run record 09).
+
+Placement and pins
+------------------
+
+The SRAM row lies along the block's north edge, so the north edge carries only the AHB-Lite, clock, reset and scan
+pins, east of the macro row.
+
+======== ============================================== ======= ==================
+edge     ports                                          pins    layers
+======== ============================================== ======= ==================
+west     intake (``in_*``)                              418     M4 239, M6 179
+east     raster (``rast_*``)                            277     M4 169, M6 108
+south    clip (``clip_*``)                              408     M5 237, M7 171
+north    AHB-Lite, clocks, resets, scan                 107     M5 65, M7 42
+======== ============================================== ======= ==================
+
+Signals inside the block use M2 to M7, and its supply mesh uses M8 and M9.
+
+Power
+-----
+
+The supply pins are the block's M9 straps: 19 of ``VDD`` and 19 of ``VSS``, each 1.6 um wide at a 10.8 um pitch
+for each net, vertical from y = 1.071 to 135.279 um. ``VDD`` starts at x = 6.18 um and ``VSS`` at x = 2.98 um. The LEF
+obstructs the whole block on M1 to M9 apart from these pins. The top's grid must connect to every strap of both rails on M9,
+because the block's own mesh is fed only there.
+
+The block's static drop, with ideal supplies on its M9 pins, is 1.48% on VDD (9.3 mV at the mask-and-handle SRAM) and
+1.38% on VSS, at SS with the full-load activity and the assumed SRAM power (run record 10). That is half of the 3%
+allowed per rail, and the top's own drop to the M9 pins adds to it, so the top must keep its share under 1.5%.
+
+Power at SS for the three bench loads is in run record 10. The standard cells take 22.2 mW at full load, 7.9 mW at
+partial load and 2.3 mW idle. SRAM power rests on assumed figures (3.0 mW for each 256x128 and 64x256 macro and
+1.5 mW for each 256x32, beside their Liberty power), so the block's total of about 54 mW at full load is an estimate.
+
+Clocks
+------
+
+``core_clk`` runs at 1.0 GHz and ``fab_clk`` at 400 MHz. The two are asynchronous. Every path between them goes through
+the bridge's synchronizers and held words, bounded inside the block by a maximum delay of 1 ns, so the top must not
+time them and must declare the clocks asynchronous (``set_clock_groups -asynchronous``).
+
+The clock trees are built inside the block. The top sees their insertion delay in the Liberty models and in the
+netlist with its parasitics:
+
+============ ====== ====================== ========================= ====================
+clock        corner mean at the registers  range at the registers    flops alone
+============ ====== ====================== ========================= ====================
+``core_clk`` SS     211.1 ps               160.4 to 223.6 ps         195.8 to 223.6 ps
+``core_clk`` FF     128.3 ps               106.0 to 137.8 ps         115.9 to 137.8 ps
+``fab_clk``  SS     73.4 ps                67.8 to 75.0 ps           67.8 to 75.0 ps
+``fab_clk``  FF     42.8 ps                39.0 to 44.4 ps           39.0 to 44.4 ps
+============ ====== ====================== ========================= ====================
+
+The figures are nominal, from an ideal edge at the clock pin, at every register clock pin of the view netlist with
+its parasitics. The low end of ``core_clk`` is the SRAM clock pins (160.4 to 181.9 ps at SS), which are hung on the register tree
+ahead of the flops (see the specification, Clocks).
+
+The port budgets assume a BUFx4 driving each input, a load of 5 fF on each output, and a minimum delay of 0 on both
+sides. They are counted from the mean arrival of the block's clock at its registers, not from the clock pin, so the
+top's clock must reach the block's clock pin ahead of its own registers by the insertion delay above.
+
+=================== ======== ==========================================
+interface           budget   clock
+=================== ======== ==========================================
+intake (``in_*``)   450 ps   ``core_clk``, each way
+clip (``clip_*``)   500 ps   ``core_clk``, each way
+raster (``rast_*``) 650 ps   ``core_clk``, each way
+AHB-Lite            1000 ps  ``fab_clk``, each way
+scan chains 0 to 6  500 ps   ``core_clk``
+scan chain 7        500 ps   ``fab_clk``
+=================== ======== ==========================================
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are asserted asynchronously and can come alone or together. Each domain retimes its
+reset, so counting rising edges of its own clock after the port changes:
+
+- the domain enters reset on the second edge after the port falls, or the third when the fall meets a flop's setup
+  window
+- it leaves reset on the fourth edge after the port rises, or the fifth
+
+Both resets must stay low for at least 20 ns and 8 cycles of ``core_clk``. The interface document derives this bound.
+
+In a core reset alone, ``in_ready``, ``rast_valid`` and ``clip_valid`` are low, credits return to 16 for every view, and
+the rasterizers' credit queues must be reset together with ``core_rst_n``.
+
+While the bridge is in a fabric reset it drives ``ahb_hreadyout`` low, unlike the usual AHB-Lite slave, because the
+fabric reset can come without the master's. After the reset the bridge answers a data phase that the reset cut with a
+two-cycle ERROR. The interconnect must not select the block for the data phase of transfers that follow its own reset,
+which the usual default slave does. With both resets low the whole bus is taken as reset and nothing is owed.
+
+Scan
+----
+
+Every flop but the six reset-synchronizer flops is a scan flop, in eight chains on ``scan_in[7:0]`` and
+``scan_out[7:0]``. Chains 0 to 6 are on ``core_clk`` and chain 7 holds the ``fab_clk`` flops alone. ``scan_en`` shifts
+every chain and is the test enable of every clock gate. Shift is timed at 100 MHz on both clocks (the ``shift``
+constraints). Each scan flop has an inverting output, so each chain inverts its data at every flop: the chain
+lengths and inversions are written by the flow to ``build/flow/scan_chains.txt``.
+
+Capture mode has no constraints and no ATPG patterns have been made. The chip's test team must add a capture-mode SDC
+and run ATPG on the final netlist.
+
+Software
+--------
+
+Software programs the view state over AHB-Lite, as the interface document describes. The rules that concern the chip
+are these:
+
+- A view-state entry is written as words 0 to 6 and then word 7, which commits all eight words in one macro write.
+  Entries are written one after the other.
+- A version can be rewritten only while it is not current and its count is zero (its STATUS bit clear). A clear
+  bit means that no copy of the version is left in the block. Records and clipped copies of that version can still be
+  queued in the rasterizers and the clipper, and software must also wait for them before it changes any state that
+  they read.
+- A write can take effect and still get ERROR when a reset cuts it. After a core or fabric reset, software writes
+  again the entry or register that it was writing.
+- The bus sees a variable number of wait states (5 to 7 in simulation), and a bus model must accept any number.
+
+SRAM views
+----------
+
+The SRAMs of the kit have typical-only timing views and no power data. Their timing here carries a derate of 10%
+each way in place of slow and fast views, and their power is assumed. The block's timing and power figures that
+involve the SRAMs are estimates. The chip team must time and power the block again with the real SRAMs' views, and
+merge their layout into the GDS.
