@@ -64,5 +64,14 @@ SIM_TOP_FLAGS     := --top {top}
 SIM_SAIF_FLAGS    := --activity {file} --activity-scope {scope} --activity-from {from}
 SIM_VCD_FLAGS     := -vcd {file}
 
+# Bench runs outside sign-off, filled in by scripts/bench_runs.py with {seed} and {design}, the design's top.
+# A random start runs the design in two states, so every flop, latch and memory word below the top takes a value
+# drawn from the seed instead of X. The bench keeps its four states.
+SIM_RANDOM_START_FLAGS := --two-state=random:{seed} --two-state-module {design}
+
+# Synchronizer delay: VMC_SYNC_JITTER is defined to the seed, and each change through vmc_sync may reach its output
+# one edge late.
+SIM_SYNC_JITTER_FLAGS := -D VMC_SYNC_JITTER={seed}
+
 # Checks of the router's own, sourced by flow/route.tcl and flow/eco.tcl after detailed routing.
 export PNR_ROUTE_CHECKS := tools/route_checks.tcl
