@@ -268,6 +268,33 @@ check-place-ci-fails: $(FLOW_DIR)/3_place.def
 	cat $(FUNC_SDC) tests/cases/unmatched_constraint.sdc > build/selftest/unmatched.sdc
 	! CHECK_DEF=$< CHECK_SDC=build/selftest/unmatched.sdc $(OPENROAD) -no_splash -exit scripts/check_place_ci.tcl
 
+# BENCH RUNS OUTSIDE SIGN-OFF
+# The sign-off runs of the bench start from X with synchronizers of nominal delay. These runs start the design from
+# random values, or let each synchronizer add an edge at random, and print the edges on which each domain entered
+# and left reset. With --windows every window must be seen at both of its ends over the runs of the target.
+BENCH_DIR := build/bench
+BENCH_ENV = SIM_CMD='$(SIM_RUN)' SIM_TOP_FLAGS='$(SIM_TOP_FLAGS)'
+
+.PHONY: sim-random-start sim-random-start-fail sim-sync-jitter sim-reset-traffic
+
+sim-random-start:
+	$(BENCH_ENV) $(OWN_PYTHON) scripts/bench_runs.py --options '$(SIM_RANDOM_START_FLAGS)' --seeds 1 2 3 4 21 \
+	    --run +test=workload --run +test=reset --work $(BENCH_DIR)/random_start
+
+# With the assertions as they were, which did not wait for the reset, seed 21 fires both on the first edge.
+sim-random-start-fail:
+	$(BENCH_ENV) scripts/expect_fail.sh "FAIL +test=workload seed 21" $(OWN_PYTHON) scripts/bench_runs.py \
+	    --options '$(SIM_RANDOM_START_FLAGS)' --seeds 21 --run +test=workload \
+	    --patch tests/cases/assertions_before_reset.patch --work $(OWN_CASES)/random_start
+
+sim-sync-jitter:
+	$(BENCH_ENV) $(OWN_PYTHON) scripts/bench_runs.py --options '$(SIM_SYNC_JITTER_FLAGS)' --seeds 1 2 3 4 \
+	    --run +test=reset --run +test=ahb --windows --work $(BENCH_DIR)/sync_jitter
+
+sim-reset-traffic:
+	$(BENCH_ENV) $(OWN_PYTHON) scripts/bench_runs.py --options '$(SIM_SYNC_JITTER_FLAGS)' --seeds 1 2 3 \
+	    --run +test=reset_traffic --windows --work $(BENCH_DIR)/reset_traffic
+
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh

@@ -10,6 +10,10 @@ Rows R15 to R19 come from a second reading of the plan after the RTL freeze. Eac
 frozen RTL. R15 was already met by the specification, and its test passed there; R16 to R19 failed, and the RTL was
 changed at the cause.
 
+Rows R20 and R21 come from the closure work on the bench. R20 was first shown by its run failing on the RTL of R19,
+and the assertions were changed. R21 changed no synthesized logic: a simulation option and the bench's widened
+checks are its fix.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 30 25
@@ -156,3 +160,24 @@ changed at the cause.
      - Bench runs ``culls`` and ``fpspecial``: commits with each bound above 16383, and with scale 10000, offset 10000
        and scissor 0 to 19999, get ERROR and the records keep the old entry; bounds of exactly 16383 commit and clip a
        box reaching past them.
+   * - R20
+     - A chip-level simulation starts every flop and macro word from a random value, with the reset ports low from the
+       start. The retimed reset is itself random on the first two edges, so ``overflow`` in ``vmc_clip_out`` and
+       ``stranded`` in ``vmc_viewfifo`` judge a random state and fire on the first ``core_clk`` edge.
+     - low
+     - Each assertion waits until its domain's reset has been low on two successive edges, counted in flops that only
+       the assertions read and that synthesis drops. The netlist is unchanged, byte for byte.
+     - ``make sim-random-start``: the ``workload`` and ``reset`` runs from five random starts of every flop, latch and
+       macro word. ``make sim-random-start-fail``: seed 21 with the old assertions fires both and must fail.
+   * - R21
+     - Without delays every synchronizer takes exactly two edges, so each domain enters reset on the second edge and
+       leaves it on the fourth, and the bridge handshake never takes its slower side. The third-edge entry, the
+       fifth-edge release and the longer transfers are never simulated, and the bench's reset checks assumed the
+       second and fourth edges.
+     - medium
+     - ``vmc_sync`` takes a simulation-only define, ``VMC_SYNC_JITTER``, set to a seed, under which each change may
+       reach its output one edge late, never lost or reordered. The bench places each entry and release from the
+       ports within the documented window and counts the edges it saw.
+     - ``make sim-sync-jitter``: the ``reset`` and ``ahb`` runs with four seeds. ``make sim-reset-traffic``: eight core
+       and eight fabric resets at random points in traffic (``+test=reset_traffic``), three seeds. Over each target
+       every window must be seen at both ends.

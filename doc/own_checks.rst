@@ -124,6 +124,51 @@ area.
 
 These figures have no limit of their own. The check fails when a sink has no clock or more than one, or no arrival.
 
+Bench runs
+----------
+
+The sign-off command runs the bench's twelve runs from X, with every synchronizer taking exactly its two edges.
+Three targets run the same bench in ways that sign-off does not, each over a few seeds, through
+``scripts/bench_runs.py``. A run passes when the simulator exits with 0 and the bench's last line is ``BENCH PASS``.
+The script prints a line for each run and keeps them in ``build/bench/TARGET/result.txt``.
+
+====================== ========================== ============== ==================================================
+make target            bench runs                 seeds          change
+====================== ========================== ============== ==================================================
+``sim-random-start``   ``workload``, ``reset``    1 to 4, 21     every flop, latch and macro word of the design
+                                                                 starts from a random value
+``sim-sync-jitter``    ``reset``, ``ahb``         1 to 4         a change through a synchronizer may come one edge
+                                                                 late
+``sim-reset-traffic``  ``reset_traffic``          1 to 3         as ``sim-sync-jitter``
+====================== ========================== ============== ==================================================
+
+In a random start the bench itself keeps four states and holds both reset ports low from 0.1 ns. The assertions of
+the RTL must stay quiet until their domain's reset has acted. ``make sim-random-start-fail`` runs seed 21 on the RTL
+patched with ``tests/cases/assertions_before_reset.patch``, the assertions as they were before, and passes only if
+that run fails.
+
+The synchronizer delay is the define ``VMC_SYNC_JITTER``, which only these runs set. Defined to a seed, it lets each
+instance of ``vmc_sync`` draw whether a change of its input reaches the output one edge late. No change is lost or
+reordered. The bench places each reset's entry and release from the ports. A port still active after the second edge
+shows an entry on the third, and ``in_ready`` low (or the bridge in a wait state) after the fourth shows a release on
+the fifth. Where the ports cannot tell, the entry counts as open. Each run prints these counts on ``WINDOW`` lines, for
+the core and the bridge, and each of the four windows must be seen at both of its ends over the runs of a target.
+
+``+test=reset_traffic`` pulses ``core_rst_n`` alone eight times and ``fab_rst_n`` alone eight times, in random order,
+each 20.5 to 40 ns wide at a random point and phase, while primitives, records, clipped copies, credits and register
+transfers flow. A draw for each fabric reset decides whether the master and the interconnect are reset with it.
+Besides the bench's monitors (no transfer in reset, the response owed after a fabric reset), the run checks:
+
+- a register transfer whose address phase is taken from the second ``fab_clk`` edge after ``core_rst_n`` falls to the
+  third after it rises gets ERROR, and one taken from the fifth edge on, or away from a fabric reset, gets the usual
+  answer, with read data from the model;
+- after each reset, every record and clip transfer of the primitives taken after it, then the registers;
+- after a core reset across which the credits of two views were held (a draw for each reset), a credit audit of those
+  views, which must send exactly 16 records each.
+
+The bridge's own synchronizer of the core reset is checked only through that ERROR window: a transfer taken on the
+fourth edge may get either answer, and which end of the window it met is not counted.
+
 Bad inputs
 ----------
 

@@ -115,8 +115,23 @@ module vmc_clip_out
   assign clip_valid = head_valid && rst_n;
   assign occupancy  = count;
 
+  // ASSERTIONS
+  // Checks start on the edge after the reset has been low on two successive edges, so that a simulation from
+  // random flop values stays quiet until the reset has acted, also on flops behind a clock gate. Only the checks
+  // read these flops, and synthesis drops them. The count could live inside the assertion only as a sequence of
+  // open length, which Verilator and Yosys do not take.
+  logic [1:0] reset_edges = 2'd0;       // successive edges with the reset low, up to two
+  logic       reset_seen  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0)           reset_edges <= 2'd0;
+    else if (reset_edges != 2'd2) reset_edges <= reset_edges + 2'd1;
+    if (reset_edges == 2'd2)      reset_seen  <= 1'b1;
+  end
+
   // A vertex that arrives while every entry is held would overwrite a waiting copy.
-  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(code_valid && count == OCC_W'(CLIP_DEPTH)));
+  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
+    !(code_valid && count == OCC_W'(CLIP_DEPTH)));
 
   // ENTRIES
   // Each vertex is written into the entry under the write pointer as it arrives. The entry is kept only when the

@@ -73,8 +73,19 @@ module vmc_viewfifo
   assign macro_pick  = pop_valid ? '0 : push_first;
   assign push_done   = bypass_push | macro_pick;
 
+  // ASSERTIONS
+  // Checks start on the edge after the reset has been low on two successive edges, as in vmc_clip_out.
+  logic [1:0] reset_edges = 2'd0;
+  logic       reset_seen  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0)           reset_edges <= 2'd0;
+    else if (reset_edges != 2'd2) reset_edges <= reset_edges + 2'd1;
+    if (reset_edges == 2'd2)      reset_seen  <= 1'b1;
+  end
+
   // An empty head with entries behind it in the macro would never be refilled.
-  stranded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  stranded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
     (~head_valid & ~in_flight & ~pop_hot & ~bypass_ok) == '0);
 
   logic             fifo_enable;

@@ -22,6 +22,12 @@ step() {
 # FUNCTION
 step function signoff run signoff/bushtit_vmc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
+# BENCH RUNS OUTSIDE SIGN-OFF
+step random-start make sim-random-start
+step random-start-fails-on-bad-input make sim-random-start-fail
+step sync-jitter make sim-sync-jitter
+step reset-traffic make sim-reset-traffic
+
 # FLOW THROUGH PLACEMENT
 step place make place
 step placement-checks make check-place-ci

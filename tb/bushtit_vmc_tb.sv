@@ -158,13 +158,21 @@ module bushtit_vmc_tb;
   logic         core_reset_seen = 1'b0;
   logic         fab_reset_seen = 1'b0;
 
-  // Each domain enters reset on the second rising edge after its reset port falls and leaves it on
-  // the fourth after the port rises. The simulation has no setup window, so no other count applies.
+  // Each domain enters reset on the second or third rising edge after its reset port falls and leaves
+  // it on the fourth or fifth after the port rises. The later edge is taken when the ports show that
+  // the earlier one passed without it: a port still active after the second edge, or in_ready still
+  // low after the fourth. With nominal synchronizers only the earlier edges occur.
   int           core_low_edges = 0;
   int           core_high_edges = 0;
   logic         core_domain_reset = 1'b0;   // the core is in reset after the last edge
   logic         core_just_released = 1'b0;  // the last edge took the core out of reset
+  logic         core_entry_open = 1'b0;     // the last edge was the second after the fall
+  logic         core_entry_known = 1'b0;    // the ports would show a core still running after it
+  logic         core_leave_open = 1'b0;     // the last edge was the fourth after the rise
   logic         core_reset_reported = 1'b0;
+  int           core_entry_edges [2:3];     // resets that entered on each edge
+  int           core_entry_unknown = 0;     // and those whose ports left the edge open
+  int           core_leave_edges [4:5];
   int           core_entry_handshakes = 0;  // transfers on the edges between a fall and the entry
   int           core_entry_records = 0;
   int           core_entry_clips = 0;
@@ -174,6 +182,7 @@ module bushtit_vmc_tb;
   logic         state_written [4][VIEWS];
   logic [1:0]   version_model = 2'd0;
   logic [15:0]  cull_back_model = '0;
+  logic         cull_back_known = 1'b1;     // cleared by a write whose effect is open
   logic [15:0]  credit_error_model = '0;
 
   // staging word of the view-state writes
@@ -322,6 +331,7 @@ module bushtit_vmc_tb;
     logic        presenting;
     logic        in_reset;
     logic        released;
+    logic        active;
     logic [15:0] pulses;
     int          view;
     int          number;
@@ -329,10 +339,36 @@ module bushtit_vmc_tb;
     cycle++;
     handshake = 1'b0;
 
-    // core domain reset from the edge counts
+    // core domain reset from the edge counts and the ports
     in_reset = core_domain_reset;
     released = core_just_released;
     core_just_released = 1'b0;
+    active = in_ready === 1'b1 || rast_valid === 1'b1 || clip_valid === 1'b1;
+    if (core_entry_open) begin
+      core_entry_open = 1'b0;
+      if (core_entry_known && in_ready === 1'b0 && active)
+        fail($sformatf("ports entered reset on different edges: in_ready 0 rast_valid %b clip_valid %b", rast_valid,
+                       clip_valid));
+      if (active) begin
+        in_reset = 1'b0;
+        core_entry_edges[3]++;
+      end else if (core_entry_known) begin
+        core_entry_edges[2]++;
+      end else begin
+        core_entry_unknown++;
+      end
+    end
+    if (core_leave_open) begin
+      core_leave_open = 1'b0;
+      if (active) begin
+        core_leave_edges[4]++;
+      end else begin
+        in_reset = 1'b1;
+        released = 1'b0;
+        core_just_released = 1'b1;
+        core_leave_edges[5]++;
+      end
+    end
     if (core_rst_n === 1'b1) begin
       core_high_edges++;
       core_low_edges = 0;
@@ -341,12 +377,16 @@ module bushtit_vmc_tb;
       core_high_edges = 0;
     end
     if (core_low_edges == 2 && !core_domain_reset) begin
+      // With in_ready high before this edge and nothing taken on it, only the reset can hold it low after it.
       core_domain_reset = 1'b1;
+      core_entry_open = 1'b1;
+      core_entry_known = in_ready === 1'b1 && !in_valid;
       core_reset_reported = 1'b0;
     end
     if (core_domain_reset && core_high_edges == 4) begin
       core_domain_reset = 1'b0;
       core_just_released = 1'b1;
+      core_leave_open = 1'b1;
     end
 
     if (in_reset) begin
@@ -367,6 +407,7 @@ module bushtit_vmc_tb;
       stage_valid = 1'b0;
       version_model = 2'd0;
       cull_back_model = '0;
+      cull_back_known = 1'b1;
       credit_error_model = '0;
       rast_credit <= extra_credit;
       extra_credit = '0;
@@ -540,16 +581,84 @@ module bushtit_vmc_tb;
   logic    bus_whole_reset = 1'b0;
   logic    owed_while_deselected = 1'b0;
   realtime fab_fall_edge_time [1:3];
-  realtime fab_rise_edge_time [1:6];
+  realtime fab_rise_edge_time [1:7];
+
+  // The entry and release edges of the bridge, as for the core. Out of reset the bridge answers with
+  // OKAY or ERROR after the release edge, never with a wait state. After the second edge, a response
+  // shows the bridge still running, and so does the lack of one where it has no data phase or owes the
+  // second ERROR cycle.
+  logic    fab_entry_open = 1'b0;
+  logic    fab_entry_known = 1'b0;
+  logic    fab_entry_late = 1'b0;
+  logic    fab_leave_open = 1'b0;
+  int      fab_entry_edge = 2;            // edges of the last reset
+  int      fab_leave_edge = 4;
+  int      fab_entry_edges [2:3];
+  int      fab_entry_unknown = 0;
+  int      fab_leave_edges [4:5];
+
+  // Edges of fab_clk after the last fall and rise of core_rst_n, which bound the bridge's own view of the
+  // core reset. Times of edges still to come read as far in the future.
+  localparam realtime LATER = 1.0e9;
+
+  int      core_low_fab_edges = 0;
+  int      core_high_fab_edges = 0;
+  realtime core_fall_fab_time [1:3] = '{LATER, LATER, LATER};
+  realtime core_rise_fab_time [1:5] = '{LATER, LATER, LATER, LATER, LATER};
+
+  always @(posedge fab_clk) begin
+    if (core_rst_n === 1'b1) begin
+      if (core_high_fab_edges == 0) core_rise_fab_time = '{LATER, LATER, LATER, LATER, LATER};
+      core_high_fab_edges++;
+      core_low_fab_edges = 0;
+      if (core_high_fab_edges <= 5) core_rise_fab_time[core_high_fab_edges] = $realtime;
+    end else begin
+      if (core_low_fab_edges == 0) core_fall_fab_time = '{LATER, LATER, LATER};
+      core_low_fab_edges++;
+      core_high_fab_edges = 0;
+      if (core_low_fab_edges <= 3) core_fall_fab_time[core_low_fab_edges] = $realtime;
+    end
+  end
 
   always @(posedge fab_clk) begin
     logic in_reset;
     logic taken;
+    logic active;
     int   after;
     in_reset = fab_domain_reset;
     after = fab_after_release;
     fab_after_release = (fab_after_release == 0 || fab_after_release >= 2) ? 0 : fab_after_release + 1;
     taken = ahb_hready === 1'b1 && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
+    active = ahb_hreadyout === 1'b1 || ahb_hresp === 1'b1;
+
+    // bridge reset from the edge counts and the responses
+    if (fab_entry_open) begin
+      fab_entry_open = 1'b0;
+      fab_entry_edge = 2;
+      if (active) begin
+        in_reset = 1'b0;
+        fab_entry_late = 1'b1;
+        fab_entry_edge = 3;
+        fab_entry_edges[3]++;
+      end else if (fab_entry_known) begin
+        fab_entry_edges[2]++;
+      end else begin
+        fab_entry_unknown++;
+      end
+    end
+    if (fab_leave_open) begin
+      fab_leave_open = 1'b0;
+      fab_leave_edge = 4;
+      if (active) begin
+        fab_leave_edges[4]++;
+      end else begin
+        in_reset = 1'b1;
+        after = 0;
+        fab_after_release = 1;
+        fab_leave_edge = 5;
+        fab_leave_edges[5]++;
+      end
+    end
 
     if (in_reset) begin
       if (fab_reset_seen && !fab_reset_reported && (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)) begin
@@ -605,14 +714,17 @@ module bushtit_vmc_tb;
     if (fab_rst_n === 1'b1) begin
       fab_high_edges++;
       fab_low_edges = 0;
-      if (fab_high_edges <= 6) fab_rise_edge_time[fab_high_edges] = $realtime;
+      if (fab_high_edges <= 7) fab_rise_edge_time[fab_high_edges] = $realtime;
     end else begin
       fab_low_edges++;
       fab_high_edges = 0;
       if (fab_low_edges <= 3) fab_fall_edge_time[fab_low_edges] = $realtime;
     end
-    if (fab_low_edges == 2 && !fab_domain_reset) begin
+    if ((fab_low_edges == 2 && !fab_domain_reset) || fab_entry_late) begin
       fab_domain_reset = 1'b1;
+      fab_entry_open = !fab_entry_late;
+      fab_entry_known = !bridge_data_phase || ahb_error_first;
+      fab_entry_late = 1'b0;
       fab_reset_reported = 1'b0;
       bridge_owed = bridge_data_phase;
       bus_whole_reset = core_rst_n !== 1'b1;
@@ -620,6 +732,7 @@ module bushtit_vmc_tb;
     if (fab_domain_reset && fab_high_edges == 4) begin
       fab_domain_reset = 1'b0;
       fab_after_release = 1;
+      fab_leave_open = 1'b1;
     end
   end
 
@@ -706,6 +819,7 @@ module bushtit_vmc_tb;
   logic        ahb_result_error = 1'b0;
   logic        ahb_result_aborted = 1'b0;
   logic        ahb_data_phase = 1'b0;
+  int          ahb_wait_states [0:31];    // OKAY word transfers by their wait states
   realtime     ahb_address_time = 0.0;    // edge that completed the address phase
   realtime     ahb_end_time = 0.0;        // edge that completed the data phase
 
@@ -766,6 +880,7 @@ module bushtit_vmc_tb;
         fail($sformatf("AHB transfer at %03h never completed", ahb_request_address));
       end else begin
         ahb_result_error = ahb_hresp;
+        if (!ahb_hresp && waits <= 32) ahb_wait_states[waits - 1]++;
         ahb_result_rdata = ahb_hrdata;
         ahb_hwdata <= 32'($urandom);
         if ($isunknown(ahb_hresp))
@@ -1062,7 +1177,7 @@ module bushtit_vmc_tb;
     core_cycles(10);
     if (in_ready !== 1'b1) fail("in_ready low 10 cycles after reset with the design empty");
 
-    // the bridge serves transfers from the fifth fab_clk edge after the core's release
+    // the bridge serves transfers from the fifth or sixth fab_clk edge after the core's release
     fab_cycles(6);
   endtask
 
@@ -2221,10 +2336,9 @@ module bushtit_vmc_tb;
 
         // with the master reset, a read offered in the first cycle after the release is taken there
         if (!alone && step == 1) begin
-          repeat (4) @(posedge fab_clk);
-          #0.1;
+          wait_fab_release();
           ahb_transfer(1'b0, CULL_BACK, '0, 3'd2, 1'b1, value, error, aborted);
-          if (ahb_address_time != fab_rise_edge_time[5])
+          if (ahb_address_time != fab_rise_edge_time[fab_leave_edge + 1])
             fail("bench: read not offered on the first edge after the bridge left reset");
           if (error || aborted) fail("read offered on the first edge after a fabric reset was not served");
         end else begin
@@ -2343,20 +2457,31 @@ module bushtit_vmc_tb;
   endtask
 
   // A transfer of a master that is not reset, with a fabric reset in its data phase. OKAY is allowed only
-  // on an edge before the bridge entered reset, and ERROR comes otherwise, ending on the sixth edge
-  // after the release.
+  // on an edge before the bridge entered reset, and ERROR comes otherwise, ending on the second edge after
+  // the one on which the bridge left reset.
   task automatic check_interrupted(input string what, input logic error, input logic aborted, input logic error_due);
-    wait (fab_high_edges >= 6);
+    wait (fab_high_edges >= 7);
     if (aborted) begin
       fail($sformatf("%s: the master was reset", what));
-    end else if (ahb_end_time <= fab_fall_edge_time[2]) begin
+    end else if (ahb_end_time <= fab_fall_edge_time[fab_entry_edge]) begin
       if (error !== error_due) fail($sformatf("%s: %s before the bridge entered reset", what, error ? "ERROR" : "OKAY"));
     end else if (!error) begin
       fail($sformatf("%s: OKAY at %t, after the bridge entered reset at %t", what, ahb_end_time,
-                     fab_fall_edge_time[2]));
-    end else if (ahb_end_time != fab_rise_edge_time[6]) begin
-      fail($sformatf("%s: ERROR ended at %t, on the sixth edge after the release (%t) expected", what, ahb_end_time,
-                     fab_rise_edge_time[6]));
+                     fab_fall_edge_time[fab_entry_edge]));
+    end else if (ahb_end_time != fab_rise_edge_time[fab_leave_edge + 2]) begin
+      fail($sformatf("%s: ERROR ended at %t, on edge %0d after the release (%t) expected", what, ahb_end_time,
+                     fab_leave_edge + 2, fab_rise_edge_time[fab_leave_edge + 2]));
+    end
+  endtask
+
+  // Returns just after the edge on which the bridge leaves reset. Out of reset it answers at once, so a
+  // wait state after the fourth edge means that it leaves on the fifth.
+  task automatic wait_fab_release();
+    wait (fab_high_edges >= 4);
+    #0.1;
+    if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0) begin
+      @(posedge fab_clk);
+      #0.1;
     end
   endtask
 
@@ -2409,7 +2534,7 @@ module bushtit_vmc_tb;
         fab_rst_n = 1'b1;
       end
     join
-    if (ahb_address_time != fab_fall_edge_time[2]) fail("bench: address phase not on the edge the bridge entered reset");
+    if (ahb_address_time != fab_fall_edge_time[2]) fail("bench: address phase not on the second edge after the fall");
     check_interrupted("wrong size taken as the bridge entered reset", error, aborted, 1'b1);
 
     // With the interconnect, an address phase to the block completes on the default slave's HREADY while
@@ -2431,14 +2556,14 @@ module bushtit_vmc_tb;
         released = $realtime;
       end
     join
-    if (!(ahb_address_time > fab_fall_edge_time[2] && ahb_address_time < released))
+    if (!(ahb_address_time > fab_fall_edge_time[fab_entry_edge] && ahb_address_time < released))
       fail($sformatf("bench: address phase at %t not taken while the bridge was in reset (%t to %t)",
-                     ahb_address_time, fab_fall_edge_time[2], released));
-    wait (fab_high_edges >= 6);
+                     ahb_address_time, fab_fall_edge_time[fab_entry_edge], released));
+    wait (fab_high_edges >= 7);
     if (aborted || !error) fail("write whose address phase met the bridge in reset answered OKAY, ERROR expected");
-    else if (ahb_end_time != fab_rise_edge_time[6])
+    else if (ahb_end_time != fab_rise_edge_time[fab_leave_edge + 2])
       fail($sformatf("ERROR for an address phase taken in reset ended at %t, %t expected", ahb_end_time,
-                     fab_rise_edge_time[6]));
+                     fab_rise_edge_time[fab_leave_edge + 2]));
     ahb_read_check(CULL_BACK, 32'h0000_0F00, "CULL_BACK after a write whose address phase met the bridge in reset");
 
     // The master and the interconnect are on the fabric reset too. The bridge owes an ERROR, but the
@@ -2458,10 +2583,10 @@ module bushtit_vmc_tb;
       end
     join
     if (!aborted) fail("bench: write ended before the fabric reset reached the master");
-    repeat (4) @(posedge fab_clk);
-    #0.1;
+    wait_fab_release();
     ahb_transfer(1'b0, CULL_BACK, '0, 3'd2, 1'b1, value, error, aborted);
-    if (ahb_address_time != fab_rise_edge_time[5]) fail("bench: read not offered on the first edge after the release");
+    if (ahb_address_time != fab_rise_edge_time[fab_leave_edge + 1])
+      fail("bench: read not offered on the first edge after the release");
     if (error || aborted || (value !== 32'h0000_0F00 && value !== 32'h0000_0B0B && value !== 32'h0))
       fail($sformatf("read in the first cycle after a fabric reset, another slave ready: %08h, error %b", value, error));
     set_cull_back(16'h0F00);
@@ -2487,9 +2612,9 @@ module bushtit_vmc_tb;
     join
     if (error || aborted || value !== 32'h0000_0F00)
       fail($sformatf("read presented during an idle fabric reset gave %08h, error %b", value, error));
-    if (ahb_address_time != fab_rise_edge_time[5])
-      fail($sformatf("first address phase after a fabric reset taken at %t, the fifth edge after the release (%t) expected",
-                     ahb_address_time, fab_rise_edge_time[5]));
+    if (ahb_address_time != fab_rise_edge_time[fab_leave_edge + 1])
+      fail($sformatf("first address phase after a fabric reset taken at %t, %s (%t) expected", ahb_address_time,
+                     "the first edge after the bridge left reset", fab_rise_edge_time[fab_leave_edge + 1]));
 
     // Both resets together, as at power-up, in the data phase of a write and in core traffic, with the
     // master on the fabric reset. Nothing is owed and the first transfer is served as usual.
@@ -2702,6 +2827,196 @@ module bushtit_vmc_tb;
     check_registers("end of the random run");
   endtask
 
+  // Core and fabric resets alone at random points while primitives, records, clipped copies, credits and
+  // AHB transfers flow. Each reset is followed by a drain and a check of the registers, and a core reset
+  // that held credits by a credit audit of those views.
+  logic    pulse_done = 1'b0;
+  logic    pulse_core = 1'b0;
+  realtime pulse_fell = LATER;           // the reset port of the pulse falls and rises
+  realtime pulse_rose = LATER;
+  int      pulse_transfers [4];          // ERROR due, usual answer, either, master reset
+
+  // Response due to an AHB transfer around a core reset: 0 for the usual answer with its data known, 1
+  // for the usual answer, 2 for ERROR and 3 where both may come. The bridge sees the core in reset from
+  // the second fab_clk edge after the fall, or the third, to the fourth or fifth after the rise.
+  function automatic int core_pulse_rule(input realtime address, input realtime finish);
+    if (finish < pulse_fell) return 0;
+    if (finish <= core_fall_fab_time[2]) return 1;
+    if (address >= core_fall_fab_time[2] && (pulse_rose == LATER || address <= core_rise_fab_time[3])) return 2;
+    if (pulse_rose != LATER && address >= core_rise_fab_time[5]) return 0;
+    return 3;
+  endfunction
+
+  // The same for a fabric reset. The monitor checks ERROR and its owed responses; here a transfer away
+  // from the reset must get the usual answer.
+  function automatic int fab_pulse_rule(input realtime address, input realtime finish);
+    if (finish < pulse_fell) return 0;
+    if (pulse_rose != LATER && fab_high_edges > fab_leave_edge && address >= fab_rise_edge_time[fab_leave_edge + 1])
+      return 0;
+    return 3;
+  endfunction
+
+  // Register transfers until the pulse is over, each checked against the rule of its timing.
+  task automatic pulse_transfers_run();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic        error;
+    logic        aborted;
+    logic [11:0] address;
+    logic        write;
+    int          rule;
+    while (!pulse_done) begin
+      fab_cycles(random_int(0, 4));
+      write = 1'b0;
+      value = '0;
+      case (random_int(0, 3))
+        0: begin
+          address = CULL_BACK;
+          write = 1'b1;
+          value = $urandom;
+        end
+        1: address = CULL_BACK;
+        2: address = CREDIT_ERROR;
+        default: address = CURRENT_VERSION;
+      endcase
+      ahb_transfer(write, address, value, 3'd2, 1'b0, rdata, error, aborted);
+      rule = pulse_core ? core_pulse_rule(ahb_address_time, ahb_end_time)
+                        : fab_pulse_rule(ahb_address_time, ahb_end_time);
+      if (aborted) begin
+        pulse_transfers[3]++;
+        rule = 3;
+      end else begin
+        pulse_transfers[rule == 3 ? 2 : rule == 2 ? 0 : 1]++;
+      end
+      if (rule == 2 && !error)
+        fail($sformatf("%s of %03h taken at %t answered OKAY inside the core reset (%t to %t), ERROR expected",
+                       write ? "write" : "read", address, ahb_address_time, pulse_fell, pulse_rose));
+      if (rule < 2 && error)
+        fail($sformatf("%s of %03h taken at %t answered ERROR away from a %s reset (%t to %t)",
+                       write ? "write" : "read", address, ahb_address_time, pulse_core ? "core" : "fabric",
+                       pulse_fell, pulse_rose));
+
+      // A write whose effect is open leaves CULL_BACK unknown until the next core reset or a known write.
+      if (write) begin
+        if (rule == 0 && !error) begin
+          cull_back_model = value[15:0];
+          cull_back_known = 1'b1;
+        end else if (rule != 2) begin
+          cull_back_known = 1'b0;
+        end
+      end else if (rule == 0 && !error) begin
+        if (address == CREDIT_ERROR && rdata !== 32'h0)
+          fail($sformatf("CREDIT_ERROR reads %08h around a reset, 0 expected", rdata));
+        if (address == CURRENT_VERSION && rdata !== {30'h0, version_model})
+          fail($sformatf("CURRENT_VERSION reads %08h around a reset, %0d expected", rdata, version_model));
+        if (address == CULL_BACK && cull_back_known && rdata !== {16'h0, cull_back_model})
+          fail($sformatf("CULL_BACK reads %08h around a reset, %04h expected", rdata, cull_back_model));
+      end
+    end
+  endtask
+
+  // One reset pulse at a random point and phase, 20.5 to 40 ns wide. Before a core reset with no credits
+  // held the intake stops offering and the reset waits for in_ready, which then shows the edge on which
+  // the core enters reset. Records and clipped copies still flow.
+  task automatic pulse_reset();
+    core_cycles(random_int(10, 300));
+    if (pulse_core && raster_hold == '0) begin
+      intake_hold = 1'b1;
+      for (int waited = 0; waited < 3000 && (in_ready !== 1'b1 || in_valid); waited++) core_cycles(1);
+    end
+    if (pulse_core) begin
+      @(posedge core_clk);
+      #(random_real(0.02, 0.98) * core_period);
+      core_rst_n = 1'b0;
+    end else begin
+      @(posedge fab_clk);
+      #(random_real(0.05, FAB_PERIOD - 0.05));
+      fab_rst_n = 1'b0;
+    end
+    pulse_fell = $realtime;
+    #(random_real(20.5, 40.0));
+    if (pulse_core) core_rst_n = 1'b1;
+    else fab_rst_n = 1'b1;
+    pulse_rose = $realtime;
+    intake_hold = 1'b0;
+    fab_cycles(12);
+    pulse_done = 1'b1;
+  endtask
+
+  task automatic reset_pulse_in_traffic(input logic core);
+    logic [15:0] held;
+    logic        alone;
+    pulse_core = core;
+    pulse_fell = LATER;
+    pulse_rose = LATER;
+    pulse_done = 1'b0;
+    intake_spacing = random_int(1, 3);
+    raster_delay = random_int(2, 10);
+    raster_jitter = random_int(0, 10);
+    clip_ready_random = 1'b1;
+    clip_ready_percent = random_int(30, 90);
+    for (int i = 0; i < 80; i++) begin
+      logic [15:0] mask;
+      mask = 16'($urandom) | 16'(1 << random_int(0, 15));
+      if (random_int(0, 3) == 0) send(clipped_triangle(random_int(0, 5), mask, take_handle()), ANY);
+      else send(visible_triangle(1'b1, mask, take_handle()), RECORD);
+    end
+
+    // A draw decides whether the credits of two views are held across a core reset, so that they restart
+    // from a low count, and whether the master and the interconnect are reset with the fabric.
+    held = '0;
+    if (core && random_int(0, 1) == 1) begin
+      held[random_int(0, 7)] = 1'b1;
+      held[random_int(8, 15)] = 1'b1;
+      raster_hold = held;
+    end else if (!core) begin
+      alone = random_int(0, 1) == 1;
+      master_on_fab_reset = !alone;
+      bus_interconnect = !alone;
+    end
+
+    fork
+      pulse_transfers_run();
+      pulse_reset();
+    join
+    raster_hold = '0;
+    master_on_fab_reset = 1'b1;
+    bus_interconnect = 1'b0;
+    clip_ready_random = 1'b0;
+    @(negedge core_clk);
+    clip_ready = 1'b1;
+
+    // records of the primitives taken after the reset, then the registers
+    drain(core ? "after a core reset in traffic" : "after a fabric reset in traffic");
+    if (held != '0) credit_audit(held, "credits after a core reset in traffic");
+    set_cull_back(16'($urandom));
+    check_registers(core ? "after a core reset in traffic" : "after a fabric reset in traffic");
+    if (core) set_version(2'(random_int(0, 1)));
+  endtask
+
+  task automatic test_reset_traffic();
+    int core_left;
+    int fab_left;
+    power_on();
+    program_screens(2'd1);
+    set_version(2'd1);
+    program_screens(2'd0);
+    core_left = 8;
+    fab_left = 8;
+    while (core_left + fab_left > 0) begin
+      if (random_int(1, core_left + fab_left) <= core_left) begin
+        reset_pulse_in_traffic(1'b1);
+        core_left--;
+      end else begin
+        reset_pulse_in_traffic(1'b0);
+        fab_left--;
+      end
+    end
+    $display("NOTE AHB transfers around the resets: %0d ERROR due, %0d usual answers, %0d either, %0d master reset",
+             pulse_transfers[0], pulse_transfers[1], pulse_transfers[2], pulse_transfers[3]);
+    check_counts_zero("end of the reset traffic run");
+  endtask
+
   // WATCHDOG
   initial begin
     forever begin
@@ -2805,6 +3120,13 @@ module bushtit_vmc_tb;
     test_done = 1'b1;
   end
 
+  initial begin
+    wait (test_index == 12);
+    if (seed_given) void'($urandom(seed));
+    test_reset_traffic();
+    test_done = 1'b1;
+  end
+
   // The seed is applied in the test's own process, since each process draws its own numbers.
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -2825,6 +3147,7 @@ module bushtit_vmc_tb;
       "version":   begin watchdog_ns = 120000.0; test_index = 9; end
       "rates":     begin watchdog_ns = 40000.0; test_index = 10; end
       "random":    begin watchdog_ns = 120000.0; test_index = 11; end
+      "reset_traffic": begin watchdog_ns = 200000.0; test_index = 12; end
       default: begin
         fail($sformatf("no test named %s", test_name));
         test_done = 1'b1;
@@ -2833,6 +3156,12 @@ module bushtit_vmc_tb;
     wait (test_done);
     $display("SUMMARY test %s: %0d primitives, %0d records, %0d clip transfers, %0d errors, %0d cycles", test_name,
              prims_accepted, records_seen, clips_seen, errors, cycle);
+    $display("WINDOW core_entry 2:%0d 3:%0d open:%0d", core_entry_edges[2], core_entry_edges[3], core_entry_unknown);
+    $display("WINDOW core_leave 4:%0d 5:%0d open:0", core_leave_edges[4], core_leave_edges[5]);
+    $display("WINDOW fab_entry 2:%0d 3:%0d open:%0d", fab_entry_edges[2], fab_entry_edges[3], fab_entry_unknown);
+    $display("WINDOW fab_leave 4:%0d 5:%0d open:0", fab_leave_edges[4], fab_leave_edges[5]);
+    for (int n = 0; n < 32; n++)
+      if (ahb_wait_states[n] > 0) $display("NOTE %0d OKAY transfers with %0d wait states", ahb_wait_states[n], n);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

@@ -44,14 +44,14 @@ Closed: every check of the sign-off command and every project check, on the layo
 was frozen at d457d9e and changed after it only for the five cases of the second reading of the plan (design review
 rows R15 to R19, run record 06): version counts now fall as copies leave the block, each domain enters and leaves
 reset on a clock edge, a fabric reset answers an interrupted data phase with ERROR, and scissor bounds above 16383 are
-refused. The die, from the 54% outline, is 203.5 x 136.4 um (27,744 um2).
+refused. Two later changes leave the netlist as it was, byte for byte: the assertions wait for their domain's reset,
+so that the bench can run from random flop values, and a simulation option lets each synchronizer add an edge, which
+brings the third-edge reset entry and the fifth-edge release into the bench's runs (design review rows R20 and R21,
+run record 08). The die, from the 54% outline, is 203.5 x 136.4 um (27,744 um2).
 
 Open:
 
 - SRAM timing and power rest on the kit's typical-only views and on assumed macro power.
-- The bench has no setup windows, so the third-edge reset entry and fifth-edge release of each domain are not
-  simulated. The assertions in `vmc_clip_out` and `vmc_viewfifo` can fire in a two-state simulation from random flop
-  values before the reset acts (sign-off runs the RTL bench from zeros).
 - DRC is sampled by the sign-off command (59 of 294 windows).
 
 ## Layout of the repository
@@ -73,7 +73,7 @@ Open:
 The flow needs the sign-off command `signoff`, OpenROAD, KLayout and the tools named in `tools/README.rst`.
 `build/` is a link to a folder outside the checkout (for example under `/var/cache`), made by hand.
 
-    make ci          # the test command: function checks, flow through placement, equivalence, early sign-off
+    make ci          # the test command: function checks, bench runs, flow through placement, equivalence, early sign-off
     make final       # synthesis to routed GDS, about 10 minutes on 4 threads
     make signoff     # the whole sign-off run on the routed layout, then the project's own checks
     make views       # hand-off views in build/views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC
