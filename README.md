@@ -11,48 +11,65 @@ that cross the near plane or the guard band leave whole on a clip port. The bloc
 
 ## Targets and results
 
-The sign-off command's whole run on the routed layout ended `SIGNOFF PASS` (run full5 in runs/README.rst, built from
-commit 0f4c587), and the project's own checks (`make own-checks`) passed on the same layout. SRAM timing and
-power rest on typical-only views and assumed macro power, so those figures are estimates.
+The figures come from run rel1: the sign-off command's whole run with `--release` and `--record` on the layout built
+from a fresh clone of the commit tagged `v1.0`, which ended `SIGNOFF PASS`, and the project's own checks on the
+same layout (runs/README.rst, run record 10). SRAM timing and power rest on typical-only views and assumed macro power,
+so those figures are estimates.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +90.5 ps slack | sign-off, full5 |
-| fabric clock | 400 MHz, asynchronous | met, crossings bounded to 1 ns | sign-off, full5 |
-| hold at SS and FF, 8 ps uncertainty | no negative slack | +3.4 ps (FF), +15.0 ps (SS) | sign-off, full5 |
-| scan shift mode at 100 MHz | met | +710.9 ps setup, +3.4 ps hold | sign-off, full5 |
-| port budgets: intake 450, clip 500, raster 650, AHB 1000 ps each way | met from the mean clock arrival | met, port registers within 13.6 ps of the mean | sign-off, full5 |
-| full scan in eight chains | every chain shifts | 8 chains pass, chain 7 on `fab_clk` | own scan check, full5 |
-| latency, intake to first record, pipe empty | at most 40 cycles | 33 | sign-off bench, full5 |
-| throughput with credit | one copy per 3 cycles | 3.0 | sign-off bench, full5 |
-| outline | 1.5:1, 54% at floorplan | 201.3 x 134.2 um core, 53.9% | floorplan, full5 |
-| pin edges, macro row, layers | as planned | met | floorplan check, sign-off routing |
-| static IR drop | at most 3% per rail | 1.48% (estimate) | sign-off, full5 |
-| SLVT share | at most 28% of cells | 1.1% | own gating check, full5 |
-| flops behind clock gates | at least 90% | 97.9% | own gating check, full5 |
-| idle standard-cell power | at most 15% of full load | 10.2% (2.27 of 22.24 mW) | own power check, full5 |
-| partial-load standard-cell power | at most 40% of full load | 35.7% (7.94 of 22.24 mW) | own power check, full5 |
-| multiplier inputs in the idle run | no toggle | none | own isolation check, full5 |
-| DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows; LVS clean | sign-off, full5 |
-| coverage | 90% of lines and branches | 99.7% and 98.4% | sign-off, full5 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off, full5 |
-| size | first estimate about 50,000 placed cells; corrected plan 58,100 (specification, Cell budget) | 58,096 placed, 53,274 synthesized | sign-off, full5 |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +90.5 ps slack | sign-off, rel1 |
+| fabric clock | 400 MHz, asynchronous | met, crossings bounded to 1 ns | sign-off, rel1 |
+| hold at SS and FF, 8 ps uncertainty | no negative slack | +3.4 ps (FF), +15.0 ps (SS) | sign-off, rel1 |
+| scan shift mode at 100 MHz | met | +710.9 ps setup, +3.4 ps hold | sign-off, rel1 |
+| port budgets: intake 450, clip 500, raster 650, AHB 1000 ps each way | met from the mean clock arrival | met, port registers within 13.6 ps of the mean | sign-off, rel1 |
+| full scan in eight chains | every chain shifts | 8 chains pass, chain 7 on `fab_clk` | own scan check, rel1 |
+| latency, intake to first record, pipe empty | at most 40 cycles | 33 | sign-off bench, rel1 |
+| throughput with credit | one copy per 3 cycles | 3.0 | sign-off bench, rel1 |
+| outline | 1.5:1, 54% at floorplan | 201.3 x 134.2 um core, 53.9% | floorplan |
+| outline goals of the locked limits | die 27,200 to 28,300 um2, width over height 1.47 to 1.53 | 27,743 um2, 1.4923 | sign-off, rel1 |
+| pin edges, macro row, layers | as planned | met | floorplan check, sign-off routing, views check |
+| static IR drop | at most 3% per rail | 1.48% (estimate) | sign-off, rel1 |
+| SLVT share | at most 28% of cells | 1.1% | own gating check, rel1 |
+| flops behind clock gates | at least 90% | 97.9% | own gating check, rel1 |
+| idle standard-cell power | at most 15% of full load | 10.2% (2.27 of 22.24 mW) | own power check, rel1 |
+| partial-load standard-cell power | at most 40% of full load | 35.7% (7.94 of 22.24 mW) | own power check, rel1 |
+| power at full load, SS | reported | 22.24 mW standard cells, 54.2 mW with SRAMs (estimate) | own power check, rel1 |
+| multiplier inputs in the idle run | no toggle | none | own isolation check, rel1 |
+| DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows; LVS clean | sign-off, rel1 |
+| coverage | 90% of lines and branches | 99.7% and 98.4% | sign-off, rel1 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off, rel1 |
+| size | first estimate about 50,000 placed cells, corrected plan 58,100 (specification, Cell budget) | 58,096 placed, 53,274 synthesized | sign-off, `make size`, rel1 |
 
-## Status
+## Release 1.0
 
-Closed: every check of the sign-off command and every project check, on the layout of commit 0f4c587. The RTL
-was frozen at d457d9e and changed after it only for the five cases of the second reading of the plan (design review
-rows R15 to R19, run record 06): version counts now fall as copies leave the block, each domain enters and leaves
-reset on a clock edge, a fabric reset answers an interrupted data phase with ERROR, and scissor bounds above 16383 are
-refused. Two later changes leave the netlist as it was, byte for byte: the assertions wait for their domain's reset,
-so that the bench can run from random flop values, and a simulation option lets each synchronizer add an edge, which
-brings the third-edge reset entry and the fifth-edge release into the bench's runs (design review rows R20 and R21,
-run record 08). The die, from the 54% outline, is 203.5 x 136.4 um (27,744 um2).
+Release 1.0 is the commit tagged `v1.0`. Every figure above comes from its run rel1, made from a fresh clone
+with an empty build folder by `make signoff SIGNOFF_FLAGS="--release --record"` and `make views`. Later commits on
+the branch add only the records of that run. The layout equals that of run full5, byte for byte.
 
-Open:
+Closed:
 
-- SRAM timing and power rest on the kit's typical-only views and on assumed macro power.
-- DRC is sampled by the sign-off command (59 of 294 windows).
+- every check of the sign-off command at the release bars, with no open item in `signoff/pending`
+- every project check (`make own-checks`), and the views read back as a chip team would (`make views-check`)
+- the outline goals of the locked limits, and the size against the corrected cell budget
+- the bench from random flop values and with synchronizer delay, in CI (run record 08)
+
+Open, with the reason:
+
+- SRAM timing and power are estimates. The kit has typical-only views and no power data for its SRAMs, so their
+  timing carries a 10% derate each way and their power is assumed (3.0 or 1.5 mW a macro). The chip must time and
+  power the block again with the real SRAMs, whose layout the GDS also lacks (they are empty cells there).
+- DRC is sampled by the sign-off command, 59 of 294 windows. The kit has no sign-off DRC deck of its own.
+- Capture mode and ATPG are not done. The block has no capture-mode constraints and no test patterns.
+- Weak points of the bench and views, each listed in its run record:
+  - the random start asserts both resets at once from the start (run record 08)
+  - the synchronizer delay adds at most one edge, and runs only in the simulator, not in Verilator (run record 08)
+  - the step that catches the write-data gate mutant catches it in one of two clock phases (run record 06)
+  - the Liberty model reads `ahb_hready` setup 6.5 ps pessimistic at SS, for a reason not found, and covers the
+    functional mode only (run record 09)
+- Not done: a copy of the reciprocal's stage-valid bit to shorten its fan-out, deduplicating the stage-valid
+  pipeline in `vmc_fdp`, `vmc_recip` and `vmc_viewport`, and a larger clock lead at the view-state macro, which might
+  save about 300 hold buffers. None is needed for a target.
 
 ## Layout of the repository
 
@@ -64,8 +81,8 @@ Open:
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and stream-out scripts |
 | `tools/` | the make include, synthesis script and notes on which tool runs each step |
 | `scripts/` | the project's own checks, and the CI steps |
-| `signoff/` | the sign-off configuration, the locked limits and the list of open items |
-| `doc/` | specification, interface, design review, own checks |
+| `signoff/` | the sign-off configuration, the locked limits and the list of open items (empty at release) |
+| `doc/` | specification, interface, integration notes, design review, own checks |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -74,10 +91,19 @@ The flow needs the sign-off command `signoff`, OpenROAD, KLayout and the tools n
 `build/` is a link to a folder outside the checkout (for example under `/var/cache`), made by hand.
 
     make ci          # the test command: function checks, bench runs, flow through placement, equivalence, early sign-off
-    make final       # synthesis to routed GDS, about 10 minutes on 4 threads
-    make signoff     # the whole sign-off run on the routed layout, then the project's own checks
+    make final       # synthesis to routed GDS, about 3 to 10 minutes on 4 threads
+    make signoff     # the whole sign-off run on the routed layout (about 30 minutes), then the project's own checks
     make views       # hand-off views in build/views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC
     make views-check # the views read back as a chip team would, about 2 minutes on 4 threads
+    make size        # cells by unit from synthesis, and the cells that the layout adds
+    make paths       # the worst paths of each class on the final layout
+
+A release is made from a fresh clone with an empty build folder:
+
+    make signoff SIGNOFF_FLAGS="--release --record" && make views && make views-check
+
+`--release` fails on any open item, and `--record` writes the run's figures to `runs/signoff.csv`. The integration
+notes for the chip team are in `doc/integration.rst`.
 
 The SRAMs are empty cells in the GDS, since the kit has only their abstracts. The Liberty models are written one
 corner a session, from the functional SDC without its port driving cell, so that the top adds its own. They leave out
