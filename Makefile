@@ -15,7 +15,7 @@ export RESULTS_DIR := $(FLOW_DIR)
 export NETLIST := $(SYNTH_NETLIST)
 export FUNC_SDC := constraints/bushtit_vmc_func.sdc
 
-.PHONY: syn floorplan place check check-floorplan check-place image equiv-syn equiv-place clean-flow FORCE
+.PHONY: syn floorplan place check check-floorplan check-place image picture equiv-syn equiv-place clean-flow FORCE
 
 # STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Each stamp holds a hash of the
@@ -205,8 +205,8 @@ views-check-fail: views
 	    --work $(VIEWS_CASES)/missing_check
 
 # SIGN-OFF
-# A release run takes SIGNOFF_FLAGS="--release --record", which fails on any open item and adds the run's figures to
-# runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. A release run takes SIGNOFF_FLAGS=--release,
+# which fails on any open item and compares the figures with that record. The two go in runs of their own.
 SIGNOFF_FLAGS ?=
 
 signoff: final
@@ -242,6 +242,10 @@ check-place: $(FLOW_DIR)/3_place.def
 # PICTURE
 # The placer draws no picture, so OpenROAD renders the DEF without a display.
 image: $(FLOW_DIR)/3_place.png
+
+# The README's picture of the final layout, 560 pixels wide.
+picture: $(FLOW_DIR)/final.png
+	convert $< -resize 560x -strip runs/img/final.png
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl > $(LOG_DIR)/$*_image.log 2>&1

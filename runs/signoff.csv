@@ -7,6 +7,7 @@ bushtit_vmc,cell_area_um2,9537.36
 bushtit_vmc,core_area_um2,27014.1
 bushtit_vmc,cycles_per_copy_per_share,3
 bushtit_vmc,die_area_um2,27743.4
+bushtit_vmc,die_aspect,1.49228
 bushtit_vmc,excepted_endpoints,340
 bushtit_vmc,exceptions,14
 bushtit_vmc,hold_slack_ns,0.003402

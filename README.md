@@ -11,9 +11,9 @@ that cross the near plane or the guard band leave whole on a clip port. The bloc
 
 ## Targets and results
 
-The figures come from run rel1: the sign-off command's whole run with `--release` and `--record` on the layout built
-from a fresh clone of the commit tagged `v1.0`, which ended `SIGNOFF PASS`, and the project's own checks on the
-same layout (runs/README.rst, run record 10). SRAM timing and power rest on typical-only views and assumed macro power,
+The figures come from run rel1: the sign-off command's whole run with `--release` on the layout built from a fresh
+clone of the commit tagged `v1.0`, which ended `SIGNOFF PASS`, and the project's own checks on the same layout
+(runs/README.rst, run record 10). SRAM timing and power rest on typical-only views and assumed macro power,
 so those figures are estimates.
 
 | target | required | measured | source |
@@ -44,8 +44,10 @@ so those figures are estimates.
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`. Every figure above comes from its run rel1, made from a fresh clone
-with an empty build folder by `make signoff SIGNOFF_FLAGS="--release --record"` and `make views`. Later commits on
-the branch add only the records of that run. The layout equals that of run full5, byte for byte.
+with an empty build folder by `make signoff SIGNOFF_FLAGS=--release` and `make views-check`. The release bars compare
+the figures with `runs/signoff.csv`, which run rec1 wrote with `--record` on the commit before, from a fresh clone
+too. The sign-off command takes the two options only in runs of their own. Later commits on the branch add only the
+records of run rel1. The layout equals that of run full5, byte for byte.
 
 Closed:
 
@@ -98,11 +100,12 @@ The flow needs the sign-off command `signoff`, OpenROAD, KLayout and the tools n
     make size        # cells by unit from synthesis, and the cells that the layout adds
     make paths       # the worst paths of each class on the final layout
 
-A release is made from a fresh clone with an empty build folder:
+A release is made in two runs, each from a fresh clone with an empty build folder. The first records the figures,
+which are committed. The second, on that commit, applies the release bars, which fail on any open item and compare
+the figures with the record:
 
-    make signoff SIGNOFF_FLAGS="--release --record" && make views && make views-check
-
-`--release` fails on any open item, and `--record` writes the run's figures to `runs/signoff.csv`. The integration
+    make signoff SIGNOFF_FLAGS=--record     # then commit runs/signoff.csv
+    make signoff SIGNOFF_FLAGS=--release && make views-check The integration
 notes for the chip team are in `doc/integration.rst`.
 
 The SRAMs are empty cells in the GDS, since the kit has only their abstracts. The Liberty models are written one
