@@ -81,7 +81,7 @@ The block's static drop, with ideal supplies on its M9 pins, is 1.48% on VDD (9.
 1.38% on VSS, at SS with the full-load activity and the assumed SRAM power (run record 10). That is half of the 3%
 allowed per rail, and the top's own drop to the M9 pins adds to it, so the top must keep its share under 1.5%.
 
-Power at SS for the three bench loads is in run record 10. The standard cells take 22.2 mW at full load, 7.9 mW at
+Power at SS for the three bench loads is in run record 10. The standard cells take 22.3 mW at full load, 7.9 mW at
 partial load and 2.3 mW idle. SRAM power rests on assumed figures (3.0 mW for each 256x128 and 64x256 macro and
 1.5 mW for each 256x32, beside their Liberty power), so the block's total of about 54 mW at full load is an estimate.
 

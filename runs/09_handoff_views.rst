@@ -7,7 +7,8 @@ budgets, so no other site could read it. We now write it with the timer, read ev
 as an integrator would (``make views-check``), and check the LEF against the floorplan. The layout is the flow's
 final database of run full5's layout, rebuilt from commit 4312bec. The sign-off figures below come from the sign-off command's whole run on the same
 layout, whose slack equals run full5's. That run ended ``FAIL`` on its record check alone (``die_aspect`` is not in
-``runs/signoff.csv``), and its timing checks passed.
+``runs/signoff.csv``), and its timing checks passed. ``make views-check`` on the release layout against the release run
+(run rel1, commit 473f430, run record 10) printed the same figures and passed.
 
 Views
 -----

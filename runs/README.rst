@@ -19,14 +19,16 @@ hold1    76883ce [1]_   flow, final  +65.2      0          +8.0      3 (first)  
 full4    39b68a9        sign-off     +90.5      0          +0.4      0          0         9,537             06_review_cases.rst
 full5    0f4c587        sign-off     +90.5      0          +3.4      0          0         9,537             06_review_cases.rst
 rec1     2772fbd        sign-off     +90.5      0          +3.4      0          0         9,537             10_release.rst
+rel1     473f430        sign-off     +90.5      0          +3.4      0          0         9,537             10_release.rst
 ======== ============== ============ ========== ========== ========= ========== ========= ================= ==========================
 
 .. [1] With the scan stitching and hold-repair changes of run record 07 applied to the flow scripts.
 
 Run review1 failed sign-off on a new crossing and a port without a buffer, both mended before full4 (run record 06).
 Runs hold0 and hold1 compare flow scripts on one netlist; their sign-off runs covered timing alone.
-Run rec1 is the sign-off run with ``--record`` from a fresh clone, whose figures the release run compares with. Its
-layout is full5's, byte for byte.
+Run rec1 is the sign-off run with ``--record`` from a fresh clone, whose figures the release run compares with. Run
+rel1 is the release run with ``--release`` from a fresh clone of tag ``v1.0``. Both layouts are full5's, byte for
+byte.
 
 Surviving mutants
 -----------------

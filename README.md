@@ -12,7 +12,7 @@ that cross the near plane or the guard band leave whole on a clip port. The bloc
 ## Targets and results
 
 The figures come from run rel1: the sign-off command's whole run with `--release` on the layout built from a fresh
-clone of the commit tagged `v1.0`, which ended `SIGNOFF PASS`, and the project's own checks on the same layout
+clone of the commit tagged `v1.0` (473f430), which ended `SIGNOFF PASS`, and the project's own checks on the same layout
 (runs/README.rst, run record 10). SRAM timing and power rest on typical-only views and assumed macro power,
 so those figures are estimates.
 
@@ -32,18 +32,18 @@ so those figures are estimates.
 | static IR drop | at most 3% per rail | 1.48% (estimate) | sign-off, rel1 |
 | SLVT share | at most 28% of cells | 1.1% | own gating check, rel1 |
 | flops behind clock gates | at least 90% | 97.9% | own gating check, rel1 |
-| idle standard-cell power | at most 15% of full load | 10.2% (2.27 of 22.24 mW) | own power check, rel1 |
-| partial-load standard-cell power | at most 40% of full load | 35.7% (7.94 of 22.24 mW) | own power check, rel1 |
-| power at full load, SS | reported | 22.24 mW standard cells, 54.2 mW with SRAMs (estimate) | own power check, rel1 |
+| idle standard-cell power | at most 15% of full load | 10.1% (2.27 of 22.33 mW) | own power check, rel1 |
+| partial-load standard-cell power | at most 40% of full load | 35.5% (7.94 of 22.33 mW) | own power check, rel1 |
+| power at full load, SS | reported | 22.33 mW standard cells, 54.3 mW with SRAMs (estimate) | own power check, rel1 |
 | multiplier inputs in the idle run | no toggle | none | own isolation check, rel1 |
 | DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows; LVS clean | sign-off, rel1 |
-| coverage | 90% of lines and branches | 99.7% and 98.4% | sign-off, rel1 |
+| coverage | 90% of lines and branches | 99.8% and 98.4% | sign-off, rel1 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off, rel1 |
 | size | first estimate about 50,000 placed cells, corrected plan 58,100 (specification, Cell budget) | 58,096 placed, 53,274 synthesized | sign-off, `make size`, rel1 |
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Every figure above comes from its run rel1, made from a fresh clone
+Release 1.0 is the commit tagged `v1.0` (473f430). Every figure above comes from its run rel1, made from a fresh clone
 with an empty build folder by `make signoff SIGNOFF_FLAGS=--release` and `make views-check`. The release bars compare
 the figures with `runs/signoff.csv`, which run rec1 wrote with `--record` on the commit before, from a fresh clone
 too. The sign-off command takes the two options only in runs of their own. Later commits on the branch add only the
