@@ -167,8 +167,8 @@ $(VIEWS_DIR)/bushtit_vmc.%: $(FLOW_DIR)/final.%
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# The block's SDC places the port budgets with a helper of the sign-off installation. The hand-off SDC is that of
-# the timer once the helper has run, in plain commands, with each budget against a register's clock pin.
+# The block's SDC places the port budgets with procedures from the sign-off installation. The hand-off SDC is that of
+# the timer once those have run, in plain commands, with each budget against a register's clock pin.
 $(VIEWS_DIR)/bushtit_vmc_%.sdc: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef constraints/bushtit_vmc_%.sdc \
                                 $(LAYOUT_COMMON) flow/views_sdc.tcl
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)

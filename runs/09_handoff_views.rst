@@ -2,7 +2,7 @@ Hand-off views
 ==============
 
 The views of the routed layout must serve a chip team that has only them and the ASAP7 kit. Until now the hand-off
-SDC was a copy of ``constraints/``, which sources a helper of this machine's sign-off installation to place the port
+SDC was a copy of ``constraints/``, which sources a procedure file of this machine's sign-off installation to place the port
 budgets, so no other site could read it. We now write it with the timer, read every view back in fresh timer sessions
 as an integrator would (``make views-check``), and check the LEF against the floorplan. The layout is the flow's
 final database of run full5's layout, rebuilt from commit 4312bec. The sign-off figures below come from the sign-off command's whole run on the same
