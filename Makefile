@@ -402,7 +402,7 @@ own-gating-fail:
 	    --def $(OWN_CASES)/gate_outputs_open.def --work $(OWN_CASES)/gate_outputs_open
 
 own-isolation-fail:
-	$(OWN_ENV) scripts/expect_fail.sh "FAIL u_lane.g_shared_path.u_viewport.u_mul_cr" $(OWN_PYTHON) \
+	$(OWN_ENV) scripts/expect_fail.sh "FAIL u_lane.g_two_paths.g_path[0].u_viewport.u_mul_cr" $(OWN_PYTHON) \
 	    scripts/mul_idle.py --patch tests/cases/viewport_free_operand.patch --work $(OWN_CASES)/isolation
 
 own-clock-tree-fail:

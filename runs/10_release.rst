@@ -172,6 +172,15 @@ the limits are set on standard-cell power. The two standard-cell figures differ 
 gate-level simulation of the workload run over the same window (3,878 to 10,442 ns), annotated on 100% and 99.4% of
 pins.
 
+Checks on bad inputs
+--------------------
+
+After rel1 we ran ``make own-checks-fail`` and ``make views-check-fail`` on the same layout. Every check failed on its
+bad input, but the target ``own-checks-fail`` itself failed: the isolation check's expected message still named the
+viewport of ``MUL_SHARE`` = 2 (``u_lane.g_shared_path.u_viewport.u_mul_cr``), while with ``MUL_SHARE`` = 1 the check
+fails on ``u_lane.g_two_paths.g_path[0].u_viewport.u_mul_cr`` and its twin. The expected message was corrected after
+``v1.0``, and ``make own-isolation-fail`` then passed. The check itself, and the release figures, are unchanged.
+
 Not checked
 -----------
 

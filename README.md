@@ -47,7 +47,8 @@ Release 1.0 is the commit tagged `v1.0` (473f430). Every figure above comes from
 with an empty build folder by `make signoff SIGNOFF_FLAGS=--release` and `make views-check`. The release bars compare
 the figures with `runs/signoff.csv`, which run rec1 wrote with `--record` on the commit before, from a fresh clone
 too. The sign-off command takes the two options only in runs of their own. Later commits on the branch add only the
-records of run rel1. The layout equals that of run full5, byte for byte.
+records of run rel1 and a corrected message in one bad-input target (run record 10). The layout equals that of run
+full5, byte for byte.
 
 Closed:
 
