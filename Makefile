@@ -411,3 +411,23 @@ own-clock-tree-fail:
 	$(OWN_ENV) scripts/expect_fail.sh "u_macro/clk has clocks" $(OWN_PYTHON) scripts/clock_tree.py \
 	    --def $(OWN_CASES)/macro_clock_open.def $(if $(OWN_TREE_SPEF),--spef $(OWN_TREE_SPEF)) --corner slow \
 	    --work $(OWN_CASES)/clock_tree
+
+# RELEASE 1.1
+# Release 1.1 is release 1.0 with the patches in eco/ applied to a copy of its RTL and testbench under build/r11/src.
+# rtl/ and tb/ stay as released, so that every target above still builds release 1.0.
+R11_DIR := build/r11
+R11_SRC := $(R11_DIR)/src
+R11_PATCHES := $(sort $(wildcard eco/*.patch))
+R11_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.v) $(R11_PATCHES)
+$(eval $(call stamp,r11_src,$(R11_SOURCES)))
+
+.PHONY: r11-src
+r11-src: $(R11_DIR)/design.json
+
+# The copy's design description names the patched files by their path from the project's root.
+$(R11_DIR)/design.json: $(STAMP_DIR)/r11_src.hash
+	rm -rf $(R11_SRC)
+	mkdir -p $(R11_SRC)
+	cp -r rtl tb design.json $(R11_SRC)/
+	for patch in $(R11_PATCHES); do patch -d $(R11_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -e 's#"rtl/#"$(R11_SRC)/rtl/#' -e 's#"tb/#"$(R11_SRC)/tb/#' $(R11_SRC)/design.json > $@

@@ -163,7 +163,8 @@ Each of these gets ERROR and changes nothing:
 - a VSTATE write to the current version, or to a version whose count is not zero
 - a VSTATE write of word 7 unless words 0 to 6 of the same entry are staged
 - a VSTATE write of word 7 when a scissor bound of the entry is above 16383: xmin or ymin in the staged word 6, or
-  xmax or ymax in the word 7 written (bits [15:14] or [31:30] of either word not zero)
+  xmax or ymax in the word 7 written. Release 1.0 tests bits [15:14] and [31:30] of both words. Release 1.1 tests bit
+  [14] and bits [31:30] of word 6, and bits [15:14] and [31:30] of word 7, since bit [15] of word 6 is ``front_cw``
 - any transfer while the core is in reset (see Resets)
 
 Programming the view state
@@ -211,6 +212,10 @@ CURRENT_VERSION against intake      a primitive accepted up to the core cycle of
                                     version, later ones the new
 commit against a copy's read        the read goes first and the commit waits for a cycle without a read.
                                     No copy reads the committed entry, because its version is not busy.
+CULL_BACK against copies in flight  each copy is judged under exactly one value, old or new. A primitive
+                                    accepted after the write's OKAY is judged under the new value. For
+                                    copies already in the block the choice is free, so software that needs
+                                    a set outcome writes CULL_BACK while STATUS is 0
 =================================== =======================================================================
 
 Resets

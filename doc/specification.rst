@@ -11,6 +11,20 @@ What is visible at the ports and registers is given in the interface document (d
 the function of every unit, the arithmetic bit for bit, the internal boundaries between units, and the sizes and margins
 that follow from the targets.
 
+Releases
+--------
+
+======= ========================================================================================================
+release change
+======= ========================================================================================================
+1.0     the block as first signed off
+1.1     per-view winding: ``front_cw`` (view-state bit 207) selects clockwise front faces for a view and version,
+        and the commit check leaves that bit out. Made as a functional ECO on the 1.0 layout.
+======= ========================================================================================================
+
+Where a rule differs between releases, the text names the release. Ports, register map, latency, throughput and resets
+are the same in both, and an entry with ``front_cw`` clear behaves alike in both.
+
 Number formats
 --------------
 
@@ -40,14 +54,21 @@ word bits     field
 3    127:96   scale y, sy (FP32)
 4    159:128  offset x, ox (FP32)
 5    191:160  offset y, oy (FP32)
-6    207:192  scissor xmin (16 bits, pixels, at most 16383)
+6    206:192  scissor xmin (pixels, at most 16383)
+6    207      ``front_cw``, front faces wind clockwise (release 1.1)
 6    223:208  scissor ymin
 7    239:224  scissor xmax
 7    255:240  scissor ymax
 ==== ======== ==============================================
 
 Every scissor bound must lie in [0, 16383], so that a bounding box fits the record's 14-bit fields. A commit of an entry
-with a larger bound gets ERROR and leaves the macro as it was (see the interface document, ERROR responses).
+with a larger bound gets ERROR and leaves the macro as it was (see the interface document, ERROR responses). Release
+1.0 checks bits [15:14] of all four fields, so it also refuses an entry with ``front_cw`` set. Release 1.1 checks bit
+[14] of xmin and bits [15:14] of the other three fields.
+
+``front_cw`` is part of the versioned entry, so it changes for a view exactly where the version does, together with
+the viewport that needs it. It is set for a view whose viewport is mirrored (a negative scale on one axis), since such
+a view reverses the winding of every triangle.
 
 Vertex lane
 -----------
@@ -189,10 +210,13 @@ Setup takes the snapped vertices (Xk, Yk) of an all-inside copy, with its scisso
 - Culls, in this order of precedence, each returning the raster credit:
 
   - zero area: D = 0;
-  - back face: D < 0 and bit v of the CULL_BACK register is set;
+  - back face: D != 0, the copy is not front-facing, and bit v of the CULL_BACK register is set;
   - scissor: the box below is empty.
 
-- Front-facing is D > 0.
+- Facing. In release 1.0 a copy is front-facing when D > 0. In release 1.1 it is front-facing when D != 0 and
+  (D > 0) differs from the entry's ``front_cw``, so a view with ``front_cw`` set takes D < 0 as front-facing. An entry
+  with ``front_cw`` clear behaves in release 1.1 exactly as in release 1.0. A zero-area copy is neither front- nor
+  back-facing.
 - Bounding box in whole pixels. With ``floor(c) = c >>> 8`` (arithmetic shift), and each scissor bound taken from bits
   [13:0] of its field (a committed entry has none above 16383): ``xmin = max(sc_xmin, floor(min Xk))``,
   ``xmax = min(sc_xmax, floor(max Xk))``, and y alike. The box is empty when xmin > xmax or ymin > ymax. In a record all
@@ -219,7 +243,7 @@ bits       field     value
 221:208    xmax
 235:222    ymax
 251:236    handle    attribute handle
-252        front     D > 0
+252        front     front-facing (see Setup)
 254:253    version   view-state version of the copy
 255        reserved  0
 ========== ========= =====================================
