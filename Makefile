@@ -431,3 +431,16 @@ $(R11_DIR)/design.json: $(STAMP_DIR)/r11_src.hash
 	cp -r rtl tb design.json $(R11_SRC)/
 	for patch in $(R11_PATCHES); do patch -d $(R11_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -e 's#"rtl/#"$(R11_SRC)/rtl/#' -e 's#"tb/#"$(R11_SRC)/tb/#' $(R11_SRC)/design.json > $@
+
+# Synthesis of the patched RTL. The ECO copies its changed cones into release 1.0's layout, and the equivalence check
+# compares the ECO netlist with it.
+R11_SYNTH_DIR := $(R11_DIR)/syn
+R11_SYNTH_NETLIST := $(R11_SYNTH_DIR)/$(SYNTH_TOP).v
+
+.PHONY: r11-syn
+r11-syn: $(R11_SYNTH_NETLIST)
+
+$(R11_SYNTH_NETLIST): SYNTH_DIR := $(R11_SYNTH_DIR)
+$(R11_SYNTH_NETLIST): SYNTH_RTL = $(subst rtl/,$(R11_SRC)/rtl/,$(filter rtl/%,$(SYN_INPUTS)))
+$(R11_SYNTH_NETLIST): $(R11_DIR)/design.json $(SYN_INPUTS)
+	$(SYNTH_RUN)
