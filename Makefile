@@ -440,7 +440,31 @@ R11_SYNTH_NETLIST := $(R11_SYNTH_DIR)/$(SYNTH_TOP).v
 .PHONY: r11-syn
 r11-syn: $(R11_SYNTH_NETLIST)
 
+$(eval $(call stamp,r11_syn,$(R11_DIR)/design.json $(R11_PATCHES) $(SYN_INPUTS)))
+
 $(R11_SYNTH_NETLIST): SYNTH_DIR := $(R11_SYNTH_DIR)
 $(R11_SYNTH_NETLIST): SYNTH_RTL = $(subst rtl/,$(R11_SRC)/rtl/,$(filter rtl/%,$(SYN_INPUTS)))
-$(R11_SYNTH_NETLIST): $(R11_DIR)/design.json $(SYN_INPUTS)
+$(R11_SYNTH_NETLIST): $(STAMP_DIR)/r11_syn.hash
 	$(SYNTH_RUN)
+
+# NETLIST PATCH
+# The changed registers' cones of the patched synthesis, copied into release 1.0's final netlist wherever no old net
+# computes the same function, as calls that the layout's ECO script runs.
+R11_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+R11_LIBS := $(R11_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+            $(foreach vt,LVT SLVT,$(R11_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+              $(foreach group,SIMPLE AO OA,$(R11_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
+R11_FLOP_MAP := DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L \
+                DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+R11_PATCH := $(R11_DIR)/eco/netlist_patch.tcl
+
+.PHONY: r11-patch
+r11-patch: $(R11_PATCH)
+
+$(eval $(call stamp,r11_patch,$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(R11_SYNTH_NETLIST) scripts/eco_patch.py))
+
+$(R11_PATCH): $(STAMP_DIR)/r11_patch.hash
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --old $(FLOW_DIR)/final.v --new $(R11_SYNTH_NETLIST) --def $(FLOW_DIR)/final.def \
+	    $(addprefix --lib ,$(R11_LIBS)) --flop-map '$(R11_FLOP_MAP)' --expect-registers 11 --inserted-port scan_out \
+	    --out $@ --report $(@D)/patch_report.txt
