@@ -324,7 +324,8 @@ OWN_CELLS := $(OWN_DIR)/cells/asap7_cells.v
 # Assumed, not characterized: mW for each instance of a macro.
 OWN_MACRO_MW := fakeram_256x128=3.0 fakeram7_64x256=3.0 fakeram7_256x32=1.5
 
-OWN_ENV = SIM_CMD='$(SIM_RUN)' SIM_NETLIST_FLAGS='$(SIM_NETLIST_FLAGS)' SIM_TOP_FLAGS='$(SIM_TOP_FLAGS)' \
+OWN_DESIGN ?= design.json
+OWN_ENV = OWN_DESIGN='$(OWN_DESIGN)' SIM_CMD='$(SIM_RUN)' SIM_NETLIST_FLAGS='$(SIM_NETLIST_FLAGS)' SIM_TOP_FLAGS='$(SIM_TOP_FLAGS)' \
           SIM_SAIF_FLAGS='$(SIM_SAIF_FLAGS)' SIM_VCD_FLAGS='$(SIM_VCD_FLAGS)' OPENROAD='$(OPENROAD)'
 OWN_POWER_ARGS = --cells $(OWN_CELLS) $(addprefix --macro-mw ,$(OWN_MACRO_MW)) --netlist $(OWN_NETLIST) \
                  --def $(OWN_DEF) $(if $(OWN_SPEF),--spef $(OWN_SPEF))

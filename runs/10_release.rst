@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the layout of run full5, rebuilt from a fresh clone of commit 473f430 (tag ``v1.0``) with an empty
+Release 1.0 is the layout of run full5, rebuilt from a fresh clone of commit 473f430 (release 1.0) with an empty
 build folder, and judged by the sign-off command's whole run with ``--release`` (run rel1). The netlist,
 placement and routing come out byte for byte as in full5, because no input of the layout changed after it. What changed
 is around the layout: the locked limits with the outline goals, the cell budget, the testbench's random start and
@@ -16,7 +16,7 @@ run    commit                  commands                                     resu
 rec1   2772fbd                 ``make signoff SIGNOFF_FLAGS=--record``,     ``SIGNOFF PASS``, 27 checks passed; own
                                                                             checks passed
                                ``make size``, ``make paths``
-rel1   473f430 (``v1.0``)      ``make signoff SIGNOFF_FLAGS=--release``,    ``SIGNOFF PASS``, 29 checks passed with the
+rel1   473f430 (release 1.0)   ``make signoff SIGNOFF_FLAGS=--release``,    ``SIGNOFF PASS``, 29 checks passed with the
                                ``make views-check``, ``make size``,         release bars, record 21 of 21; own checks
                                ``make paths``                               passed; views check passed
 ====== ======================= ============================================ ============================================
@@ -179,7 +179,7 @@ After rel1 we ran ``make own-checks-fail`` and ``make views-check-fail`` on the 
 bad input, but the target ``own-checks-fail`` itself failed: the isolation check's expected message still named the
 viewport of ``MUL_SHARE`` = 2 (``u_lane.g_shared_path.u_viewport.u_mul_cr``), while with ``MUL_SHARE`` = 1 the check
 fails on ``u_lane.g_two_paths.g_path[0].u_viewport.u_mul_cr`` and its twin. The expected message was corrected after
-``v1.0``, and ``make own-isolation-fail`` then passed. The check itself, and the release figures, are unchanged.
+release 1.0 (5d1372b), and ``make own-isolation-fail`` then passed. The check itself, and the release figures, are unchanged.
 
 Not checked
 -----------

@@ -27,8 +27,8 @@ rel1     473f430        sign-off     +90.5      0          +3.4      0          
 Run review1 failed sign-off on a new crossing and a port without a buffer, both mended before full4 (run record 06).
 Runs hold0 and hold1 compare flow scripts on one netlist; their sign-off runs covered timing alone.
 Run rec1 is the sign-off run with ``--record`` from a fresh clone, whose figures the release run compares with. Run
-rel1 is the release run with ``--release`` from a fresh clone of tag ``v1.0``. Both layouts are full5's, byte for
-byte.
+rel1 is the release run with ``--release`` from a fresh clone of commit 473f430 (release 1.0). Both layouts are
+full5's, byte for byte.
 
 Surviving mutants
 -----------------

@@ -38,7 +38,8 @@ def need_env(name):
 
 
 def design():
-    with open(need_file("design.json", "design description")) as handle:
+    # Release 1.1 is judged from the patched copy's description, which names its files from the project's root.
+    with open(need_file(os.environ.get("OWN_DESIGN") or "design.json", "design description")) as handle:
         return json.load(handle)
 
 

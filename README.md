@@ -12,7 +12,7 @@ that cross the near plane or the guard band leave whole on a clip port. The bloc
 ## Targets and results
 
 The figures come from run rel1: the sign-off command's whole run with `--release` on the layout built from a fresh
-clone of the commit tagged `v1.0` (473f430), which ended `SIGNOFF PASS`, and the project's own checks on the same layout
+clone of commit 473f430 (release 1.0), which ended `SIGNOFF PASS`, and the project's own checks on the same layout
 (runs/README.rst, run record 10). SRAM timing and power rest on typical-only views and assumed macro power,
 so those figures are estimates.
 
@@ -43,7 +43,8 @@ so those figures are estimates.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0` (473f430). Every figure above comes from its run rel1, made from a fresh clone
+Release 1.0 is commit 473f430. A tag `v1.0` marks it where tags are fetched, but a plain clone holds no tags, so
+the commit is the name to use. Every figure above comes from its run rel1, made from a fresh clone
 with an empty build folder by `make signoff SIGNOFF_FLAGS=--release` and `make views-check`. The release bars compare
 the figures with `runs/signoff.csv`, which run rec1 wrote with `--record` on the commit before, from a fresh clone
 too. The sign-off command takes the two options only in runs of their own. Later commits on the branch add only the
@@ -106,8 +107,9 @@ which are committed. The second, on that commit, applies the release bars, which
 the figures with the record:
 
     make signoff SIGNOFF_FLAGS=--record     # then commit runs/signoff.csv
-    make signoff SIGNOFF_FLAGS=--release && make views-check The integration
-notes for the chip team are in `doc/integration.rst`.
+    make signoff SIGNOFF_FLAGS=--release && make views-check
+
+The integration notes for the chip team are in `doc/integration.rst`.
 
 The SRAMs are empty cells in the GDS, since the kit has only their abstracts. The Liberty models are written one
 corner a session, from the functional SDC without its port driving cell, so that the top adds its own. They leave out
