@@ -8,6 +8,7 @@ export THREADS := 4
 OPENROAD ?= openroad
 
 FLOW_DIR := build/flow
+R11_DIR := build/r11
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 
@@ -148,43 +149,45 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 # HAND-OFF VIEWS
 # Liberty models at both corners, each written in a session of its own, and the LEF abstract, beside the GDS,
 # netlist, parasitics and constraints of the final layout. The SRAMs are empty cells in the GDS, since the kit has
-# only their abstracts.
-VIEWS_DIR := build/views
+# only their abstracts. They are those of release 1.1 unless RELEASE=1.0 is given.
+RELEASE ?= 1.1
+VIEWS_FLOW := $(if $(filter 1.0,$(RELEASE)),$(FLOW_DIR),$(R11_DIR)/flow)
+VIEWS_DIR := $(if $(filter 1.0,$(RELEASE)),build/views_1.0,build/views)
 VIEW_FILES := $(VIEWS_DIR)/bushtit_vmc.gds $(VIEWS_DIR)/bushtit_vmc.v $(VIEWS_DIR)/bushtit_vmc.spef \
               $(VIEWS_DIR)/bushtit_vmc_func.sdc $(VIEWS_DIR)/bushtit_vmc_shift.sdc
 
 .PHONY: views
 views: $(VIEWS_DIR)/bushtit_vmc.lef $(VIEWS_DIR)/bushtit_vmc_slow.lib $(VIEWS_DIR)/bushtit_vmc_fast.lib $(VIEW_FILES)
 
-$(VIEWS_DIR)/bushtit_vmc_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FUNC_SDC) flow/views.tcl
-	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
-	CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || \
-	    { tail -n 40 $(LOG_DIR)/views_$*.log; exit 1; }
+$(VIEWS_DIR)/bushtit_vmc_%.lib: $(VIEWS_FLOW)/final.odb $(VIEWS_FLOW)/final.spef $(FUNC_SDC) flow/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_FLOW)/logs
+	RESULTS_DIR=$(VIEWS_FLOW) CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl \
+	    > $(VIEWS_FLOW)/logs/views_$*.log 2>&1 || { tail -n 40 $(VIEWS_FLOW)/logs/views_$*.log; exit 1; }
 
 $(VIEWS_DIR)/bushtit_vmc.lef: $(VIEWS_DIR)/bushtit_vmc_slow.lib
 
-$(VIEWS_DIR)/bushtit_vmc.%: $(FLOW_DIR)/final.%
+$(VIEWS_DIR)/bushtit_vmc.%: $(VIEWS_FLOW)/final.%
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # The block's SDC places the port budgets with procedures from the sign-off installation. The hand-off SDC is that of
 # the timer once those have run, in plain commands, with each budget against a register's clock pin.
-$(VIEWS_DIR)/bushtit_vmc_%.sdc: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef constraints/bushtit_vmc_%.sdc \
+$(VIEWS_DIR)/bushtit_vmc_%.sdc: $(VIEWS_FLOW)/final.odb $(VIEWS_FLOW)/final.spef constraints/bushtit_vmc_%.sdc \
                                 $(LAYOUT_COMMON) flow/views_sdc.tcl
-	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
-	MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views_sdc.tcl > $(LOG_DIR)/views_sdc_$*.log 2>&1 || \
-	    { tail -n 40 $(LOG_DIR)/views_sdc_$*.log; exit 1; }
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_FLOW)/logs
+	RESULTS_DIR=$(VIEWS_FLOW) MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views_sdc.tcl \
+	    > $(VIEWS_FLOW)/logs/views_sdc_$*.log 2>&1 || { tail -n 40 $(VIEWS_FLOW)/logs/views_sdc_$*.log; exit 1; }
 
 # READ-BACK OF THE VIEWS
 # A chip team's reading of the views alone: the netlist, parasitics and hand-off SDC in a timer session for each mode
 # and corner against the sign-off run's slack, the Liberty models in a wrapper against the flat netlist, and the LEF
 # against the floorplan. It needs a finished sign-off run in SIGNOFF_DIR.
 STA ?= sta
-SIGNOFF_DIR ?= build/signoff/bushtit_vmc
-VIEWS_CHECK_DIR := build/views_check
+SIGNOFF_DIR ?= build/signoff/$(if $(filter 1.0,$(RELEASE)),bushtit_vmc,bushtit_vmc-r11)
+VIEWS_CHECK_DIR := $(VIEWS_DIR)_check
 VIEWS_CASES := $(VIEWS_CHECK_DIR)/cases
 VIEWS_ENV = STA='$(STA)'
-VIEWS_CHECK = $(OWN_PYTHON) scripts/views_check.py --flow $(FLOW_DIR) --signoff $(SIGNOFF_DIR)
+VIEWS_CHECK = $(OWN_PYTHON) scripts/views_check.py --flow $(VIEWS_FLOW) --signoff $(SIGNOFF_DIR)
 
 .PHONY: views-check views-check-fail
 views-check: views
@@ -205,13 +208,24 @@ views-check-fail: views
 	    --work $(VIEWS_CASES)/missing_check
 
 # SIGN-OFF
+# Release 1.0 and then release 1.1 are judged, each by its own configuration and the project's checks.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. A release run takes SIGNOFF_FLAGS=--release,
 # which fails on any open item and compares the figures with that record. The two go in runs of their own.
 SIGNOFF_FLAGS ?=
 
+.PHONY: signoff-r11 r11-own-checks
 signoff: final
 	signoff run signoff/bushtit_vmc.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+	$(MAKE) signoff-r11
+
+signoff-r11: r11-final
+	signoff run signoff/bushtit_vmc_r11.toml $(SIGNOFF_FLAGS)
+	$(MAKE) r11-own-checks
+
+# The project's checks on release 1.1, from the patched copy's description and the ECO layout.
+r11-own-checks:
+	$(MAKE) own-checks OWN_DESIGN=$(R11_DIR)/design.json FLOW_DIR=$(R11_DIR)/flow OWN_DIR=$(R11_DIR)/own
 
 # SIZE BY UNIT
 # Synthesis with the top's units kept apart gives cells by unit; the final netlist gives what the layout adds.
@@ -416,7 +430,6 @@ own-clock-tree-fail:
 # RELEASE 1.1
 # Release 1.1 is release 1.0 with the patches in eco/ applied to a copy of its RTL and testbench under build/r11/src.
 # rtl/ and tb/ stay as released, so that every target above still builds release 1.0.
-R11_DIR := build/r11
 R11_SRC := $(R11_DIR)/src
 R11_PATCHES := $(sort $(wildcard eco/*.patch))
 R11_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.v) $(R11_PATCHES)

@@ -36,6 +36,10 @@ step floorplan-checks make check
 step equivalence make equiv-place
 step early signoff run signoff/bushtit_vmc.toml --early build/flow/3_place.def -j 8 --out build/signoff/ci-early
 
+# RELEASE 1.1
+step r11-patches-apply make r11-src
+step r11-function signoff run signoff/bushtit_vmc_r11.toml --only lock,design,bench -j 8 --out build/signoff/ci-r11-function
+
 if [ -n "$failures" ]; then
     echo "failed:$failures"
 fi
