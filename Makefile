@@ -444,7 +444,23 @@ $(R11_DIR)/design.json: $(STAMP_DIR)/r11_src.hash
 	mkdir -p $(R11_SRC)
 	cp -r rtl tb design.json $(R11_SRC)/
 	for patch in $(R11_PATCHES); do patch -d $(R11_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
-	sed -e 's#"rtl/#"$(R11_SRC)/rtl/#' -e 's#"tb/#"$(R11_SRC)/tb/#' $(R11_SRC)/design.json > $@
+	sed -e 's#"rtl/#"$(R11_SRC)/rtl/#g' -e 's#"tb/#"$(R11_SRC)/tb/#g' $(R11_SRC)/design.json > $@
+
+# The bench of release 1.1 on the RTL of release 1.0, with only the bench's patches applied. The winding run must
+# fail there, first on the commit of an entry with front_cw set, which release 1.0 refuses.
+R11_FAIL_DIR := $(R11_DIR)/bench_on_1.0
+R11_BENCH_PATCHES := eco/design.patch eco/tb.patch
+
+.PHONY: r11-bench-fail
+r11-bench-fail:
+	rm -rf $(R11_FAIL_DIR)
+	mkdir -p $(R11_FAIL_DIR)
+	cp -r rtl tb design.json $(R11_FAIL_DIR)/
+	for patch in $(R11_BENCH_PATCHES); do \
+	    patch -d $(R11_FAIL_DIR) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(R11_FAIL_DIR) && $(BENCH_ENV) $(CURDIR)/scripts/expect_fail.sh \
+	    "commit with front_cw set, view state (1, 1) word 7: write of 0437077f to 23c answered ERROR, OKAY expected" \
+	    $(OWN_PYTHON) $(CURDIR)/scripts/bench_runs.py --options '' --seeds 1 --run +test=winding --work runs
 
 # Synthesis of the patched RTL. The ECO copies its changed cones into release 1.0's layout, and the equivalence check
 # compares the ECO netlist with it.
@@ -481,4 +497,17 @@ $(R11_PATCH): $(STAMP_DIR)/r11_patch.hash
 	@mkdir -p $(@D)
 	python3 scripts/eco_patch.py --old $(FLOW_DIR)/final.v --new $(R11_SYNTH_NETLIST) --def $(FLOW_DIR)/final.def \
 	    $(addprefix --lib ,$(R11_LIBS)) --flop-map '$(R11_FLOP_MAP)' --expect-registers 11 --inserted-port scan_out \
-	    --out $@ --report $(@D)/patch_report.txt
+	    --out $@ --report $(@D)/patch_report.txt --netlist-out $(@D)/patched.v
+
+# Equivalence of the patched netlist, and of the ECO layout's, with the patched RTL, in the functional mode.
+R11_EQUIV_RTL = $(subst rtl/,$(R11_SRC)/rtl/,$(filter rtl/%,$(SYN_INPUTS)))
+
+.PHONY: r11-equiv-patch r11-equiv-final
+r11-equiv-patch r11-equiv-final: SYNTH_DIR := $(R11_SYNTH_DIR)
+r11-equiv-patch r11-equiv-final: SYNTH_RTL = $(R11_EQUIV_RTL)
+
+r11-equiv-patch: $(R11_PATCH)
+	$(call equiv_run,$(R11_DIR)/eco/patched.v,$(R11_DIR)/eq_patch,-placed)
+
+r11-equiv-final: $(R11_DIR)/flow/final.v
+	$(call equiv_run,$<,$(R11_DIR)/eq_final,-placed)

@@ -38,6 +38,7 @@ step early signoff run signoff/bushtit_vmc.toml --early build/flow/3_place.def -
 
 # RELEASE 1.1
 step r11-patches-apply make r11-src
+step r11-bench-fails-on-release-1.0 make r11-bench-fail
 step r11-function signoff run signoff/bushtit_vmc_r11.toml --only lock,design,bench -j 8 --out build/signoff/ci-r11-function
 
 if [ -n "$failures" ]; then
