@@ -140,11 +140,14 @@ GDS_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.l
 
 gds: $(FLOW_DIR)/final.gds
 
+# $(call gds_run,LOG_DIR) streams the DEF of the rule's first input into its target.
+gds_run = $(GDS_PYTHON) flow/gds.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+          --lef $(GDS_LEFS) --gds $(GDS_CELLS) --empty 'fakeram.*' --out $@ > $(1)/final_gds.log 2>&1 || \
+          { tail -n 20 $(1)/final_gds.log; exit 1; }
+
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	@mkdir -p $(LOG_DIR)
-	$(GDS_PYTHON) flow/gds.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --empty 'fakeram.*' --out $@ > $(LOG_DIR)/final_gds.log 2>&1 || \
-	    { tail -n 20 $(LOG_DIR)/final_gds.log; exit 1; }
+	$(call gds_run,$(LOG_DIR))
 
 # HAND-OFF VIEWS
 # Liberty models at both corners, each written in a session of its own, and the LEF abstract, beside the GDS,
@@ -225,7 +228,10 @@ signoff-r11: r11-final
 
 # The project's checks on release 1.1, from the patched copy's description and the ECO layout.
 r11-own-checks:
-	$(MAKE) own-checks OWN_DESIGN=$(R11_DIR)/design.json FLOW_DIR=$(R11_DIR)/flow OWN_DIR=$(R11_DIR)/own
+	$(MAKE) own-checks OWN_DESIGN=$(R11_DIR)/design.json OWN_DIR=$(R11_DIR)/own OWN_STAGE=final \
+	    OWN_NETLIST=$(R11_FLOW_DIR)/final.v OWN_DEF=$(R11_FLOW_DIR)/final.def OWN_SPEF=$(R11_FLOW_DIR)/final.spef \
+	    OWN_TREE_DEF=$(R11_FLOW_DIR)/final.def OWN_TREE_SPEF=$(R11_FLOW_DIR)/final.spef \
+	    OWN_CHAINS=$(R11_FLOW_DIR)/scan_chains.txt
 
 # SIZE BY UNIT
 # Synthesis with the top's units kept apart gives cells by unit; the final netlist gives what the layout adds.
@@ -511,3 +517,103 @@ r11-equiv-patch: $(R11_PATCH)
 
 r11-equiv-final: $(R11_DIR)/flow/final.v
 	$(call equiv_run,$<,$(R11_DIR)/eq_final,-placed)
+
+# RELEASE 1.1 LAYOUT
+# An ECO on release 1.0's final database: the netlist patch is sourced, its cells are placed in fill beside their
+# logic, stitched into the scan chains and padded for hold where they need it, and only the nets they touch are
+# routed. Every other cell and wire of release 1.0 stays where it is.
+R11_FLOW_DIR := $(R11_DIR)/flow
+R11_LOG_DIR := $(R11_FLOW_DIR)/logs
+R11_COMMON := tools/tools.mk flow/settings.tcl flow/r11_settings.tcl flow/read_corners.tcl flow/r11_edit.tcl
+R11_ENV = RESULTS_DIR=$(R11_FLOW_DIR) RELEASE_DIR=$(FLOW_DIR) ECO_PATCH=$(R11_PATCH)
+
+define r11_pnr
+@mkdir -p $(R11_LOG_DIR)
+rm -f $@
+$(R11_ENV) $(PNR_RUN) $(1) > $(R11_LOG_DIR)/$(2).log 2>&1 || { tail -n 40 $(R11_LOG_DIR)/$(2).log; exit 1; }
+endef
+
+.PHONY: r11-final r11-timing r11-frozen
+
+r11-final: $(R11_FLOW_DIR)/final.odb $(R11_FLOW_DIR)/final.gds $(R11_FLOW_DIR)/compare.txt \
+           $(R11_FLOW_DIR)/timing_after.rpt
+
+$(eval $(call stamp,r11_apply,$(FLOW_DIR)/final.odb $(R11_PATCH) $(R11_COMMON) flow/r11_patch.tcl))
+$(R11_FLOW_DIR)/7_1_patch.odb: $(STAMP_DIR)/r11_apply.hash
+	$(call r11_pnr,flow/r11_patch.tcl,7_1_patch)
+
+$(eval $(call stamp,r11_place,$(R11_FLOW_DIR)/7_1_patch.odb $(FLOW_DIR)/scan_chains.txt $(R11_COMMON) flow/r11_place.tcl))
+$(R11_FLOW_DIR)/7_2_place.odb: $(STAMP_DIR)/r11_place.hash
+	$(call r11_pnr,flow/r11_place.tcl,7_2_place)
+
+$(R11_FLOW_DIR)/scan_chains.txt: $(R11_FLOW_DIR)/7_2_place.odb
+
+R11_HOLD_INPUTS := $(R11_FLOW_DIR)/7_2_place.odb $(FLOW_DIR)/final.spef $(FUNC_SDC) $(R11_COMMON) \
+                   flow/timing_report.tcl flow/routed_setup.tcl flow/r11_hold.tcl
+$(eval $(call stamp,r11_hold,$(R11_HOLD_INPUTS)))
+$(R11_FLOW_DIR)/7_3_hold.odb: $(STAMP_DIR)/r11_hold.hash
+	$(call r11_pnr,flow/r11_hold.tcl,7_3_hold)
+
+$(R11_FLOW_DIR)/eco_unwired.txt: $(R11_FLOW_DIR)/7_1_patch.odb
+
+$(R11_FLOW_DIR)/7_3_hold.def $(R11_FLOW_DIR)/eco_cells.txt $(R11_FLOW_DIR)/eco_fill.txt \
+$(R11_FLOW_DIR)/eco_endpoints.txt: $(R11_FLOW_DIR)/7_3_hold.odb
+
+# The router works on a copy of the design read from DEF, and its wiring of the listed nets is spliced into the
+# ECO's own DEF, which is then read back.
+R11_ROUTE_INPUTS := $(R11_FLOW_DIR)/7_3_hold.def $(R11_COMMON) flow/read_libraries.tcl flow/r11_route.tcl \
+                    flow/def_splice.py flow/r11_routed.tcl
+$(eval $(call stamp,r11_route,$(R11_ROUTE_INPUTS)))
+$(R11_FLOW_DIR)/7_4_route.odb: $(STAMP_DIR)/r11_route.hash
+	$(call r11_pnr,flow/r11_route.tcl,7_4_route)
+	python3 flow/def_splice.py --base $(R11_FLOW_DIR)/7_3_hold.def --routed $(R11_FLOW_DIR)/7_4_scratch.def \
+	    --nets $(R11_FLOW_DIR)/eco_nets.txt --out $(R11_FLOW_DIR)/7_4_route.def > $(R11_LOG_DIR)/7_4_splice.log 2>&1 || \
+	    { tail -n 5 $(R11_LOG_DIR)/7_4_splice.log; exit 1; }
+	$(call r11_pnr,flow/r11_routed.tcl,7_4_routed)
+
+$(R11_FLOW_DIR)/eco_nets.txt: $(R11_FLOW_DIR)/7_4_route.odb
+
+R11_FILL_INPUTS := $(R11_FLOW_DIR)/7_4_route.odb $(FUNC_SDC) $(R11_COMMON) flow/timing_report.tcl flow/r11_fill.tcl \
+                   $(ROUTED_STEPS) $(PNR_ROUTE_CHECKS)
+$(eval $(call stamp,r11_fill,$(R11_FILL_INPUTS)))
+$(R11_FLOW_DIR)/7_5_fill.odb: $(STAMP_DIR)/r11_fill.hash
+	$(call r11_pnr,flow/r11_fill.tcl,7_5_fill)
+
+$(eval $(call stamp,r11_final,$(R11_FLOW_DIR)/7_5_fill.odb $(FUNC_SDC) $(R11_COMMON) flow/r11_final.tcl))
+$(R11_FLOW_DIR)/final.odb: $(STAMP_DIR)/r11_final.hash
+	$(call r11_pnr,flow/r11_final.tcl,final)
+
+$(R11_FLOW_DIR)/final.def $(R11_FLOW_DIR)/final.v $(R11_FLOW_DIR)/final.spef: $(R11_FLOW_DIR)/final.odb
+
+$(R11_FLOW_DIR)/final.gds: $(R11_FLOW_DIR)/final.def flow/gds.py
+	@mkdir -p $(R11_LOG_DIR)
+	$(call gds_run,$(R11_LOG_DIR))
+
+# Every net that the ECO did not route or unwire is byte for byte as it was, and the added cells are those listed.
+$(R11_FLOW_DIR)/compare.txt: $(FLOW_DIR)/final.def $(R11_FLOW_DIR)/final.def $(R11_FLOW_DIR)/eco_cells.txt \
+                             $(R11_FLOW_DIR)/eco_fill.txt $(R11_FLOW_DIR)/eco_nets.txt flow/def_compare.py
+	python3 flow/def_compare.py --start $(FLOW_DIR)/final.def --final $(R11_FLOW_DIR)/final.def \
+	    --cells $(R11_FLOW_DIR)/eco_cells.txt $(R11_FLOW_DIR)/eco_fill.txt \
+	    --nets $(R11_FLOW_DIR)/eco_nets.txt $(R11_FLOW_DIR)/eco_unwired.txt > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+# TIMING BEFORE AND AFTER
+# Both databases timed alike, with the ECO's endpoints and the credit inputs listed.
+r11-timing: $(R11_FLOW_DIR)/timing_before.rpt $(R11_FLOW_DIR)/timing_after.rpt
+
+R11_TIMING_INPUTS := $(FUNC_SDC) $(R11_COMMON) flow/timing_report.tcl flow/routed_setup.tcl flow/r11_report.tcl \
+                     $(R11_FLOW_DIR)/eco_endpoints.txt
+$(R11_FLOW_DIR)/timing_before.rpt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(R11_TIMING_INPUTS)
+	$(call r11_pnr,flow/r11_report.tcl,timing_before)
+
+$(R11_FLOW_DIR)/timing_after.rpt: $(R11_FLOW_DIR)/final.odb $(R11_FLOW_DIR)/final.spef $(R11_TIMING_INPUTS)
+	$(call r11_pnr,flow/r11_report.tcl,timing_after)
+
+$(R11_FLOW_DIR)/timing_before.rpt: R11_ENV += REPORT_SIDE=before
+$(R11_FLOW_DIR)/timing_after.rpt: R11_ENV += REPORT_SIDE=after
+
+# FROZEN CHECK
+# The sign-off command's frozen check alone, against release 1.0's final DEF.
+R11_FROZEN_DIR := build/signoff/r11-frozen
+r11-frozen: $(R11_FLOW_DIR)/final.def $(R11_FLOW_DIR)/final.gds
+	signoff run signoff/bushtit_vmc_r11.toml --only frozen -j 4 --out $(R11_FROZEN_DIR)

@@ -14,6 +14,9 @@ Rows R20 and R21 come from the closure work on the bench. R20 was first shown by
 and the assertions were changed. R21 changed no synthesized logic: a simulation option and the bench's widened
 checks are its fix.
 
+Rows E1 to E3 come from the review of the release 1.1 plan, which adds the per-view winding bit as a functional ECO
+on the release 1.0 layout (specification, Releases). Run record 11 gives the ECO and its sign-off.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 30 25
@@ -181,3 +184,32 @@ checks are its fix.
      - ``make sim-sync-jitter``: the ``reset`` and ``ahb`` runs with four seeds. ``make sim-reset-traffic``: eight core
        and eight fabric resets at random points in traffic (``+test=reset_traffic``), three seeds. Over each target
        every window must be seen at both ends.
+   * - E1
+     - The 11 new flops join 11 clock leaf nets. Release 1.0's final database is filled to the last site, so fill must
+       go and the router must run again, and a plain reroute also moves neighbours and clock trunks. Clock arrival
+       then shifts at flops the ECO never touched. Hold at FF is +3.4 ps on ``rast_credit[0]``, with 166 endpoints
+       under 9 ps, one of them (``u_setup.scissor_e[52]`` to ``[27]``, +6.4 ps) on a leaf that gains a sink. A
+       general hold round would then pad endpoints outside the change.
+     - medium
+     - Only the listed changed nets are routed, with every other net held as special wiring in a scratch session
+       and the result spliced in. Hold repair is limited to the new endpoints and the changed leaves' sinks.
+     - Release 1.1 sign-off: ``nets_rerouted`` equals the ECO's list, ``cells_moved`` is 0 and ``cells_removed`` counts
+       fillers only, hold at FF is not negative anywhere, and the credit input paths read as in release 1.0 (run
+       record 11).
+   * - E2
+     - The plan started the bit in the lane. Release 1.0 drops it one register earlier, at the scheduler's
+       ``state_q[207]``, so new entry flops in the lane would have no driver and equivalence with the patched
+       synthesis would fail there.
+     - low
+     - 11 flops (scheduler 1, lane 7, setup 3), each on the clock gate of its neighbours, and about 27 cells before
+       hold repair.
+     - Equivalence of the ECO netlist with the patched synthesis and the sign-off rtl check. The ``winding`` test
+       (run ``+test=culls,winding``): one primitive to a mirrored and an unmirrored view with CULL_BACK set and
+       clear, records compared with the model bit for bit, bit 252 included.
+   * - E3
+     - The plan edited "the routed database" but froze against "the final database". Starting from ``5_route.odb``
+       loses the release's ECO-round cells, among them the delay cell on the ``rast_credit[0]`` hold path, and frozen
+       placement then reports them removed.
+     - low
+     - The ECO starts from ``final.odb``, which is also the frozen start.
+     - Release 1.1 sign-off with ``cells_removed`` 0 apart from fillers (run record 11).

@@ -75,3 +75,31 @@ reason = "response held while the acknowledge is up, read data through u_ahb.u_r
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ are served alike, so the low bit of HTRANS is not needed"
+
+# RELEASE 1.0 LAYOUT
+# Release 1.1 is an ECO on release 1.0's final layout. Sign-off's timer can't read the database that the layout tool
+# writes, so the start is its DEF.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_sched.state_q[207]$_DFF_P_", "u_lane.g_entry[*].fields[143]$_DFF_P_", "u_lane.out_scissor[15]$_DFF_P_",
+          "u_setup.front_cw_*$_DFF_P_"]
+reason = "the eleven registers of release 1.1 are new sinks of their clock gates' trees. Sign-off does not count the fill that the ECO removes where its cells go"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# The ECO's lists: 11 registers and 23 logic cells (build/r11/flow/eco_cells.txt), and 101 nets routed and 4 nets
+# left without a load whose wires were taken off (eco_nets.txt, eco_unwired.txt).
+[[goal]]
+figure = "cells_added"
+max = 34
+
+[[goal]]
+figure = "nets_rerouted"
+max = 105
