@@ -171,6 +171,32 @@ are these:
   again the entry or register that it was writing.
 - The bus sees a variable number of wait states (5 to 7 in simulation), and a bus model must accept any number.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one bit of view state, ``front_cw`` (bit 15 of word 6, entry bit 207), which makes a view take
+clockwise triangles (D < 0) as front-facing. It is made as an ECO on the release 1.0 layout, so the outline, the
+pins, the supply pins and every release 1.0 cell stay where they were.
+
+Software must take up the following:
+
+- A view whose viewport is mirrored (a negative scale on one axis) gets ``front_cw`` set in every entry that holds
+  that viewport. The bit follows the version, so it changes with the viewport at a version switch.
+- Release 1.0 refuses a commit with the bit set (ERROR), because it checks bits [15:14] of xmin. Such a commit, to
+  an entry of a free version, tells the two releases apart.
+- The record's ``front`` bit (252) means front-facing under the view's winding, so rasterizers that use it for
+  two-sided lighting see the mirrored view's front faces as front.
+- A CULL_BACK write judges copies already in the block under either value (interface, Requests that meet). This
+  was true of release 1.0 as well, and is now written down.
+
+The chip team must take up the following:
+
+- The GDS, netlist and SPEF change, and the Liberty models and SDC are written again from the ECO layout (``make
+  views``). The LEF is the same as release 1.0's, because the ECO changes no pin, outline or blockage.
+- Scan chains 0, 1 and 2 are 2, 5 and 4 flops longer (1,771, 1,774 and 1,773 flops). The chain list is
+  ``build/r11/flow/scan_chains.txt``.
+- Release 1.0's views remain buildable with ``make views RELEASE=1.0``.
+
 SRAM views
 ----------
 
