@@ -586,6 +586,6 @@ The budget is therefore 53,300 cells from synthesis and about 4,800 from the lay
 sign-off ceiling of 100,000. A change in the RTL that moves the synthesized count by more than 2% asks for a new
 outline.
 
-Release 1.1 adds 34 cells to the 58,096 of release 1.0: the 11 registers that carry ``front_cw`` (one in the
-scheduler, seven in the lane, three in setup) and 23 logic cells for the read slice, the facing XOR, the cull and the
+Release 1.1 adds 33 cells to the 58,096 of release 1.0: the 11 registers that carry ``front_cw`` (one in the
+scheduler, seven in the lane, three in setup) and 22 logic cells for the read slice, the facing XOR, the cull and the
 commit check. They are placed in fill, so the outline does not change.

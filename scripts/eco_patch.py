@@ -235,9 +235,11 @@ def random_word(key, seed):
 
 
 class Evaluator:
-    def __init__(self, netlist, seed):
+    def __init__(self, netlist, seed, width=None, fixed=None):
         self.netlist = netlist
         self.seed = seed
+        self.mask = MASK if width is None else (1 << width) - 1
+        self.fixed = fixed or {}
         self.word = {}
         self.support = {}
         self.free_index = {}
@@ -249,23 +251,23 @@ class Evaluator:
         if net in self.word:
             return self.word[net]
         if net.startswith("1'b"):
-            self.word[net], self.support[net] = (MASK if net.endswith("1") else 0), 0
+            self.word[net], self.support[net] = (self.mask if net.endswith("1") else 0), 0
             return self.word[net]
         netlist = self.netlist
         source = netlist.driver.get(net)
         if source is None or source[0] == "port" or cells.get(netlist.instances[source[0]][0], {}).get("sequential", True):
             key = shared_key(netlist, net)
-            self.word[net] = random_word(key, self.seed)
+            self.word[net] = self.fixed[key] if key in self.fixed else random_word(key, self.seed) & self.mask
             self.support[net] = 1 << support_bit(key)
             return self.word[net]
         instance, pin = source
         master, pins = netlist.instances[instance]
-        values = {"ZERO": 0, "ONE": MASK}
+        values = {"ZERO": 0, "ONE": self.mask}
         support = 0
         for name in cells[master]["inputs"]:
             values[name] = self.evaluate(pins[name]) if name in pins else 0
             support |= self.support.get(pins.get(name), 0)
-        self.word[net] = eval(cells[master]["outputs"][pin], {}, values) & MASK
+        self.word[net] = eval(cells[master]["outputs"][pin], {}, values) & self.mask
         self.support[net] = support
         return self.word[net]
 
@@ -320,15 +322,46 @@ new_registers = sorted({name for name, pin in new_points if name != "port" and n
                         and cells.get(new.instances[name][0], {}).get("sequential")})
 missing = sorted({name for name, pin in old_points if name != "port" and name not in new.instances
                   and cells.get(old.instances[name][0], {}).get("sequential") and not old.instances[name][0].startswith("ICG")})
+# An endpoint whose words agree but whose support differs either reads a register only in rare states, or carries a
+# redundant input that synthesis left in one of the two netlists. Where the two supports together have few enough
+# registers, every state is tried and settles which. Otherwise an endpoint that only gained registers is taken as
+# unchanged: such an input is redundant (x or not x), and a change it hides fails the equivalence checks of the
+# patched and the final netlists. One that lost a register is taken as changed, as a check that no longer reads a bit.
+EXHAUSTIVE_LIMIT = 20
+
+
+def truth_column(index, count):
+    block = 1 << index
+    return int(("1" * block + "0" * block) * ((1 << count) // (2 * block)), 2)
+
+
+def same_in_every_state(old_net, new_net):
+    support = old_eval.support[old_net] | new_eval.support[new_net]
+    keys = [key for key, bit in support_bits.items() if support >> bit & 1]
+    if len(keys) > EXHAUSTIVE_LIMIT:
+        return None
+    fixed = {key: truth_column(index, len(keys)) for index, key in enumerate(keys)}
+    width = 1 << len(keys)
+    return Evaluator(old, 3, width, fixed).evaluate(old_net) == Evaluator(new, 3, width, fixed).evaluate(new_net)
+
+
 changed = []
+redundant = []
 for point, net in sorted(new_points.items()):
     if point[0] != "port" and point[0] in new_registers:
         changed.append(point)
         continue
     if point not in old_points:
         raise SystemExit(f"endpoint {point} of the new netlist is not in the old one")
-    if signature(new_eval, net) != signature(old_eval, old_points[point]):
+    old_word, old_support = signature(old_eval, old_points[point])
+    new_word, new_support = signature(new_eval, net)
+    if old_word != new_word:
         changed.append(point)
+    elif old_support != new_support:
+        same = same_in_every_state(old_points[point], net)
+        if same is None:
+            same = not old_support & ~new_support
+        (redundant if same else changed).append(point)
 
 # CONE COPY
 # Each changed endpoint takes the new netlist's cone, cut wherever an old net computes the same function. A cut
@@ -531,9 +564,15 @@ for instance, pin, net in connections:
 patched.build()
 check_old = Evaluator(patched, 2)
 check_new = Evaluator(new, 2)
-mismatches = [point for point, net in new_points.items()
-              if signature(check_new, net) != signature(check_old, patched.instances[point[0]][1][point[1]]
-                                                         if point[0] != "port" else patched.resolve(point[1]))]
+# The endpoints taken as unchanged despite their support are held to their words alone.
+mismatches = []
+for point, net in new_points.items():
+    patched_net = patched.instances[point[0]][1][point[1]] if point[0] != "port" else patched.resolve(point[1])
+    expected, found = signature(check_new, net), signature(check_old, patched_net)
+    if point in redundant:
+        expected, found = expected[0], found[0]
+    if expected != found:
+        mismatches.append(point)
 if mismatches:
     raise SystemExit(f"the patched netlist differs at {len(mismatches)} endpoints, such as {mismatches[:5]}")
 
@@ -593,6 +632,10 @@ with open(args.out, "w") as handle:
         handle.write(f"eco_connect {{{layout_name(instance)}}} {pin} {{{net}}}\n")
 
 with open(args.report, "w") as handle:
+    handle.write(f"endpoints taken as unchanged, with equal words and a support that only gained registers or "
+                 f"agrees in every state: {len(redundant)}\n")
+    for point in redundant:
+        handle.write(f"  {point[0]}/{point[1]}\n")
     handle.write(f"changed endpoints: {len(changed)}\n")
     for point in changed:
         handle.write(f"  {point[0]}/{point[1]}\n")
@@ -604,6 +647,6 @@ with open(args.report, "w") as handle:
         handle.write(f"  {name} {master}\n")
     handle.write(f"nets added: {len(added_nets)}\n")
     handle.write(f"connections: {len(connections)}\n")
-print(open(args.report).read().split("\n  ")[0].strip())
+print(f"changed endpoints: {len(changed)}, unchanged in function though their support differs: {len(redundant)}")
 print(f"registers added: {len(added_flops)}, logic cells added: {len(added_cells)}, nets added: {len(added_nets)}, "
       f"connections: {len(connections)}")

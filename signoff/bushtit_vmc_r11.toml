@@ -94,12 +94,12 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# The ECO's lists: 11 registers and 23 logic cells (build/r11/flow/eco_cells.txt), and 101 nets routed and 4 nets
+# The ECO's lists: 11 registers and 22 logic cells (build/r11/flow/eco_cells.txt), and 97 nets routed and 4 nets
 # left without a load whose wires were taken off (eco_nets.txt, eco_unwired.txt).
 [[goal]]
 figure = "cells_added"
-max = 34
+max = 33
 
 [[goal]]
 figure = "nets_rerouted"
-max = 105
+max = 101

@@ -5,7 +5,8 @@ triangles from the geometry stage, keeps them in a 256-entry store, and sends on
 16-bit mask. Each copy passes through one FP32 vertex lane (lens-matched w, inside tests, reciprocal, viewport transform,
 snap to 16.8) and an exact integer setup stage, and leaves as a 256-bit record for the rasterizer of its view. Copies
 that cross the near plane or the guard band leave whole on a clip port. The block is one flat ASAP7 hard macro,
-`bushtit_vmc`, at 1.0 GHz, with six SRAM macros and no multiplier sharing (`MUL_SHARE` = 1).
+`bushtit_vmc`, at 1.0 GHz, with six SRAM macros and no multiplier sharing (`MUL_SHARE` = 1). Release 1.1 adds a
+per-view winding bit for mirrored views, made as a functional ECO on the release 1.0 layout.
 
 ![routed layout](runs/img/final.png)
 
