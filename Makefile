@@ -193,7 +193,7 @@ VIEWS_ENV = STA='$(STA)'
 VIEWS_CHECK = $(OWN_PYTHON) scripts/views_check.py --flow $(VIEWS_FLOW) --signoff $(SIGNOFF_DIR)
 
 .PHONY: views-check views-check-fail
-views-check: views
+views-check: views $(MODES:%=$(VIEWS_FLOW)/final_%.rpt)
 	$(VIEWS_ENV) $(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(VIEWS_CHECK_DIR)
 
 # Both copies link to the views but one file: the first has the raster output budget raised from 650 to 800 ps,
@@ -536,7 +536,7 @@ endef
 .PHONY: r11-final r11-timing r11-frozen
 
 r11-final: $(R11_FLOW_DIR)/final.odb $(R11_FLOW_DIR)/final.gds $(R11_FLOW_DIR)/compare.txt \
-           $(R11_FLOW_DIR)/timing_after.rpt
+           $(R11_FLOW_DIR)/timing_after.rpt $(MODES:%=$(R11_FLOW_DIR)/final_%.rpt)
 
 $(eval $(call stamp,r11_apply,$(FLOW_DIR)/final.odb $(R11_PATCH) $(R11_COMMON) flow/r11_patch.tcl))
 $(R11_FLOW_DIR)/7_1_patch.odb: $(STAMP_DIR)/r11_apply.hash
@@ -585,6 +585,14 @@ $(R11_FLOW_DIR)/final.odb: $(STAMP_DIR)/r11_final.hash
 
 $(R11_FLOW_DIR)/final.def $(R11_FLOW_DIR)/final.v $(R11_FLOW_DIR)/final.spef: $(R11_FLOW_DIR)/final.odb
 
+# Timing by mode, as for release 1.0, which the views check reads beside the sign-off run.
+$(R11_FLOW_DIR)/final_%.rpt: $(R11_FLOW_DIR)/final.odb constraints/bushtit_vmc_%.sdc $(LAYOUT_COMMON) \
+                             flow/final_timing.tcl
+	@mkdir -p $(R11_LOG_DIR)
+	rm -f $@
+	RESULTS_DIR=$(R11_FLOW_DIR) MODE=$* $(PNR_RUN) flow/final_timing.tcl > $(R11_LOG_DIR)/final_$*.log 2>&1 || \
+	    { tail -n 40 $(R11_LOG_DIR)/final_$*.log; exit 1; }
+
 $(R11_FLOW_DIR)/final.gds: $(R11_FLOW_DIR)/final.def flow/gds.py
 	@mkdir -p $(R11_LOG_DIR)
 	$(call gds_run,$(R11_LOG_DIR))
@@ -596,6 +604,19 @@ $(R11_FLOW_DIR)/compare.txt: $(FLOW_DIR)/final.def $(R11_FLOW_DIR)/final.def $(R
 	    --cells $(R11_FLOW_DIR)/eco_cells.txt $(R11_FLOW_DIR)/eco_fill.txt \
 	    --nets $(R11_FLOW_DIR)/eco_nets.txt $(R11_FLOW_DIR)/eco_unwired.txt > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
+
+# The ECO's own checks on bad inputs: a net list that leaves out one routed net, and a register count one short.
+.PHONY: r11-checks-fail
+r11-checks-fail: $(R11_FLOW_DIR)/compare.txt
+	tail -n +2 $(R11_FLOW_DIR)/eco_nets.txt > $(R11_DIR)/eco_nets_short.txt
+	scripts/expect_fail.sh "nets not routed by the ECO differ, such as $$(head -n 1 $(R11_FLOW_DIR)/eco_nets.txt)" \
+	    python3 flow/def_compare.py --start $(FLOW_DIR)/final.def --final $(R11_FLOW_DIR)/final.def \
+	    --cells $(R11_FLOW_DIR)/eco_cells.txt $(R11_FLOW_DIR)/eco_fill.txt \
+	    --nets $(R11_DIR)/eco_nets_short.txt $(R11_FLOW_DIR)/eco_unwired.txt
+	scripts/expect_fail.sh "registers added: 11 (expected 10)" python3 scripts/eco_patch.py --old $(FLOW_DIR)/final.v \
+	    --new $(R11_SYNTH_NETLIST) --def $(FLOW_DIR)/final.def $(addprefix --lib ,$(R11_LIBS)) \
+	    --flop-map '$(R11_FLOP_MAP)' --expect-registers 10 --inserted-port scan_out \
+	    --out $(R11_DIR)/eco/bad_patch.tcl --report $(R11_DIR)/eco/bad_patch_report.txt
 
 # TIMING BEFORE AND AFTER
 # Both databases timed alike, with the ECO's endpoints and the credit inputs listed.

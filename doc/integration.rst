@@ -37,8 +37,12 @@ pin of one register near the mean clock arrival (``-reference_pin``), which hold
 parasitics. These pins are flat names of the view netlist, so a top that times the block flat adds the instance's
 path. With the Liberty models, which have no internal pins, the top adds the pin's arrival to each budget instead:
 
-- ``core_clk``: ``u_lane.g_two_paths.g_path[1].u_viewport.s4_o_frame[42]$_DFF_P_/CLK``
+- ``core_clk``: ``u_lane.g_two_paths.g_path[1].u_viewport.s4_p_shift[20]$_DFF_P_/CLK`` in release 1.1, and
+  ``u_lane.g_two_paths.g_path[1].u_viewport.s4_o_frame[42]$_DFF_P_/CLK`` in release 1.0
 - ``fab_clk``: ``u_ahb.bridge_wdata[12]$_DFF_P_/CLK``
+
+The register nearest the mean arrival changed in release 1.1 because the ECO added 11 clock sinks. The mean itself
+moved by 0.1 ps (229.9 to 230.0 ps at SS).
 
 ============ ==================== ====================
 clock        SS, early / late     FF, early / late

@@ -112,20 +112,24 @@ Timing, from the sign-off reports of rel1 and eco2:
 check                            release 1.0 release 1.1
 ================================ =========== ===========
 setup, func, SS                  +90.5 ps    +90.5 ps
-hold, func, SS                   +15.0 ps    +15.0 ps
+hold, func, SS                   +15.0 ps    +14.6 ps
 hold, func, FF                   +3.4 ps     +3.3 ps
 setup, shift, SS                 +710.9 ps   +710.9 ps
-``rast_credit[0]`` hold, FF      +3.40 ps    +3.27 ps
-port skew, core_clk, SS          13.6 ps     13.9 ps
+``rast_credit[0]`` hold, FF      +3.40 ps    +3.28 ps
+port skew, core_clk, SS          13.6 ps     13.8 ps
+static IR drop                   1.48%       1.48%
+power at full load, SS           54.42 mW    54.42 mW
+placed cells                     58,096      58,129
 ================================ =========== ===========
 
-The credit path's cells and wires are untouched, and its data arrival differs by 0.1 ps. Two things moved it:
+The credit path's cells and wires are untouched, and its data arrival differs by 0.1 ps. Two things moved it, and
+the first also moves the SS hold figure, a scan input's path:
 
 - The input budget counts from the register nearest the mean clock arrival, which moved with the 11 new sinks:
   ``u_lane.u_fdp.s1_by_sum[3]`` at 124.7 ps now, against ``u_sched.feed_data[10]`` at 124.5 ps.
-- ``credit_q[0]``'s clock leaf (``clknet_leaf_123_core_clk``) gained 0.2 fF of coupling from the scan-enable net
-  ``scan_enable_0_397_net``, which the ECO rerouted for a new register's SE pin. The capture clock comes 0.2 ps
-  later and the library hold time rises by 0.1 ps.
+- ``credit_q[0]``'s clock leaf (``clknet_leaf_123_core_clk``, 7.50 to 7.73 fF) gained coupling from the
+  scan-enable net ``scan_enable_0_397_net``, which the ECO rerouted for a new register's SE pin. The capture clock
+  comes 0.2 ps later and the library hold time rises by 0.1 ps.
 
 The flow's own timing of the 539 endpoints in scope (``make r11-timing``) gives +12.4 ps as the worst hold of the
 22 new D and SI pins, and +6.8 ps as the worst of the existing ones (``u_lane.g_entry[2].fields[113]/SI``, +9.5 ps
@@ -141,7 +145,7 @@ Open
 
 - Hold is repaired once, on placement estimates, before routing. After extraction no endpoint missed, but there is
   no second round.
-- The credit input reads +3.27 ps against release 1.0's +3.40 ps, for the two causes above. Keeping new wires a
+- The credit input reads +3.28 ps against release 1.0's +3.40 ps, for the two causes above. Keeping new wires a
   spacing off every clock leaf would remove the second, and failed at pins as described.
 - A new register whose neighbour ends a scan chain would move ``scan_out``'s net. That case did not occur.
 - The start of the frozen comparison is the DEF of ``final.odb``, not the database itself.
