@@ -140,6 +140,23 @@ release 1.1 yet, and run rec2 wrote one. The project's checks passed on the ECO 
 scan shift through the longer chains 0 to 2 (1,771, 1,774 and 1,773 flops), reset, power (22.34 mW, partial 35.5%,
 idle 10.1%), gating (97.9% of flops behind gates), isolation and clock tree.
 
+Views and bad inputs
+--------------------
+
+``make views`` builds release 1.1's views from the ECO layout, and ``make views-check`` passed on them against run
+eco2: the view netlist, SPEF and hand-off SDC in a fresh timer session agree with sign-off within 8.4 ps in both modes
+and corners, and the LEF equals the floorplan. The LEF differs from release 1.0's only in the order of its two supply
+pins in the file. The hand-off SDC counts ``core_clk`` budgets from ``s4_p_shift[20]`` in place of
+``s4_o_frame[42]``, the register nearest the mean arrival after the ECO. ``make views RELEASE=1.0`` still builds
+release 1.0's views.
+
+``make r11-checks-fail`` shows the DEF comparison failing on a net list that leaves out one routed net, and the
+patch stopping on a register count one short. ``make r11-bench-fail`` shows the winding test failing on release
+1.0's RTL, at the first commit with ``front_cw`` set.
+
+The 59 windows that the sign-off command's DRC sampled in eco2 hold all 33 new cells (read from the windows' GDS
+extents). The rerouted wires outside those windows were not checked by the deck.
+
 Open
 ----
 

@@ -18,3 +18,22 @@ bushtit_vmc,setup_slack_ns,0.090455
 bushtit_vmc,synth_cells,53274
 bushtit_vmc,timed_endpoints,52926
 bushtit_vmc,wire_length_um,355364
+bushtit_vmc-r11,bench_cycles_per_copy,3
+bushtit_vmc-r11,bench_latency_cycles,33
+bushtit_vmc-r11,bench_multiplier_share,1
+bushtit_vmc-r11,bench_window_from_ns,3878
+bushtit_vmc-r11,cell_area_um2,9543.37
+bushtit_vmc-r11,core_area_um2,27014.1
+bushtit_vmc-r11,cycles_per_copy_per_share,3
+bushtit_vmc-r11,die_area_um2,27743.4
+bushtit_vmc-r11,die_aspect,1.49228
+bushtit_vmc-r11,excepted_endpoints,340
+bushtit_vmc-r11,exceptions,14
+bushtit_vmc-r11,hold_slack_ns,0.003284
+bushtit_vmc-r11,max_delays_ns,1
+bushtit_vmc-r11,period_ns,1
+bushtit_vmc-r11,power_mw,54.4243
+bushtit_vmc-r11,setup_slack_ns,0.090455
+bushtit_vmc-r11,synth_cells,53215
+bushtit_vmc-r11,timed_endpoints,52970
+bushtit_vmc-r11,wire_length_um,355929
