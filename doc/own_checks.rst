@@ -22,6 +22,17 @@ make target             target                                           limit  
 ``make own-checks`` runs all six, and fails at the end if any failed. ``make own-checks-fail`` runs each on a bad
 input and passes only if each fails, for the fault that its input holds.
 
+``make r11-own-checks`` runs the same six on release 1.1: the RTL checks read the patched copy through
+``OWN_DESIGN=build/r11/design.json``, and the layout checks read the ECO layout and its chain list in
+``build/r11/flow``. Release 1.1 has three checks of its own, each shown failing on a bad input by
+``make r11-checks-fail`` or ``make r11-bench-fail``:
+
+- ``flow/def_compare.py`` holds the ECO's final DEF against release 1.0's: every net outside the ECO's lists is
+  byte for byte as it was, every listed net changed, and the added cells are those listed. Its bad input leaves one
+  routed net out of the list.
+- ``scripts/eco_patch.py`` stops unless the patch adds exactly the expected 11 registers. Its bad input expects 10.
+- The testbench's ``winding`` test must fail on release 1.0's RTL, at the first commit with ``front_cw`` set.
+
 A check that can't run fails: a missing or empty input, an unparsed line, a missing result in a tool's output, a
 non-zero exit code, a crash or a time-out.
 

@@ -20,6 +20,10 @@ full4    39b68a9        sign-off     +90.5      0          +0.4      0          
 full5    0f4c587        sign-off     +90.5      0          +3.4      0          0         9,537             06_review_cases.rst
 rec1     2772fbd        sign-off     +90.5      0          +3.4      0          0         9,537             10_release.rst
 rel1     473f430        sign-off     +90.5      0          +3.4      0          0         9,537             10_release.rst
+eco1     5f8a19b        sign-off     +90.5      0          +3.3      0          0         n/a               11_release_1_1_eco.rst
+eco2     56a151d        sign-off     +90.5      0          +3.3      0          0         9,543             11_release_1_1_eco.rst
+rec2     56a151d        sign-off     +90.5      0          +3.3      0          0         9,543             11_release_1_1_eco.rst
+rel2     a326184        sign-off     +90.5      0          +3.3      0          0         9,543             11_release_1_1_eco.rst
 ======== ============== ============ ========== ========== ========= ========== ========= ================= ==========================
 
 .. [1] With the scan stitching and hold-repair changes of run record 07 applied to the flow scripts.
@@ -29,6 +33,11 @@ Runs hold0 and hold1 compare flow scripts on one netlist; their sign-off runs co
 Run rec1 is the sign-off run with ``--record`` from a fresh clone, whose figures the release run compares with. Run
 rel1 is the release run with ``--release`` from a fresh clone of commit 473f430 (release 1.0). Both layouts are
 full5's, byte for byte.
+Runs eco1 to rel2 are release 1.1, an ECO on the full5 layout, and give its figures. A run before eco1, on scripts
+not committed, failed the parasitics check on the 11 new registers' nets and was stopped. eco1 and eco2 passed every
+check but the record, which had no release 1.1 row. eco1's patch had a cell that changed no function, removed before
+eco2. rec2 wrote that row with ``--record`` from a fresh
+clone, and rel2 is the release run with ``--release`` of both releases from a fresh clone of a326184 (release 1.1).
 
 Surviving mutants
 -----------------
