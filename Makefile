@@ -605,6 +605,17 @@ $(R11_FLOW_DIR)/compare.txt: $(FLOW_DIR)/final.def $(R11_FLOW_DIR)/final.def $(R
 	    --nets $(R11_FLOW_DIR)/eco_nets.txt $(R11_FLOW_DIR)/eco_unwired.txt > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
+# PICTURE OF THE ECO
+# Release 1.1's layout, with the ECO's cells circled and its rerouted wires drawn over it.
+.PHONY: r11-picture
+r11-picture: $(R11_FLOW_DIR)/final.png flow/eco_picture.py $(R11_FLOW_DIR)/compare.txt
+	python3 flow/eco_picture.py --def $(R11_FLOW_DIR)/final.def --image $< --cells $(R11_FLOW_DIR)/eco_cells.txt \
+	    --nets $(R11_FLOW_DIR)/eco_nets.txt --out runs/img/r11_eco.png
+
+$(R11_FLOW_DIR)/final.png: $(R11_FLOW_DIR)/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl \
+	    > $(R11_LOG_DIR)/final_image.log 2>&1
+
 # The ECO's own checks on bad inputs: a net list that leaves out one routed net, and a register count one short.
 .PHONY: r11-checks-fail
 r11-checks-fail: $(R11_FLOW_DIR)/compare.txt

@@ -69,6 +69,10 @@ nets that it added and routed are listed in ``eco_cells.txt``, ``eco_nets.txt`` 
     nets: 63287 at the start, 63219 byte for byte the same, 68 changed, 33 new, 101 listed by the ECO
     PASS
 
+``make r11-picture`` draws the 33 new cells (red) and the wires of the 97 routed nets (yellow) on the layout
+(``runs/img/r11_eco.png``). The cells sit in two groups, setup and the bridge registers to the north-east and the
+lane's entries in the middle. The long yellow runs are the clock leaf and scan-enable nets that gained a pin.
+
 The 54 removed cells and 84 of the added ones are fill. Of the 101 listed nets, 97 were routed and 4 lost their only
 load to the patch and keep no wire (``eco_unwired.txt``).
 

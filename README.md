@@ -63,6 +63,8 @@ release 1.0's `final.odb`. The new cells go into fill beside their logic, and on
 every other net held (run record 11). Its sign-off configuration, `signoff/bushtit_vmc_r11.toml`, includes the same
 locked limits and freezes ports, pins, outline, placement and clock tree against release 1.0.
 
+![release 1.1 ECO: new cells circled in red, rerouted wires in yellow](runs/img/r11_eco.png)
+
 Closed:
 
 - every check of the sign-off command at the release bars for both releases, with no open item in `signoff/pending`
