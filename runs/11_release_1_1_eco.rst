@@ -70,8 +70,8 @@ nets that it added and routed are listed in ``eco_cells.txt``, ``eco_nets.txt`` 
     PASS
 
 ``make r11-picture`` draws the 33 new cells (red) and the wires of the 97 routed nets (yellow) on the layout
-(``runs/img/r11_eco.png``). The cells sit in two groups, setup and the bridge registers to the north-east and the
-lane's entries in the middle. The long yellow runs are the clock leaf and scan-enable nets that gained a pin.
+(``runs/img/r11_eco.png``). The cells sit in two groups: the commit check and setup's cull and facing logic to the
+north-east, and the lane's entries with the scheduler's new register in the middle. The long yellow runs are the clock leaf and scan-enable nets that gained a pin.
 
 The 54 removed cells and 84 of the added ones are fill. Of the 101 listed nets, 97 were routed and 4 lost their only
 load to the patch and keep no wire (``eco_unwired.txt``).
