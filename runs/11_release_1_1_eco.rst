@@ -94,14 +94,15 @@ What failed on the way:
 Sign-off
 --------
 
-Run eco2 is the whole sign-off run of ``signoff/bushtit_vmc_r11.toml`` on this layout. Its configuration includes
+Run eco2 is the whole sign-off run of ``signoff/bushtit_vmc_r11.toml`` on this layout, and rel2 repeated it with the
+release bars on the same layout. Its configuration includes
 the same locked limits. Its ``[frozen]`` table starts from release 1.0's final DEF, since the sign-off command can't
 read the layout tool's database (``incompatible database schema revision 0.139 > 0.129``), and keeps ports, pins,
 pin order, outline, placement and the clock tree, with the 11 registers under ``except`` as new sinks of the tree.
 The removed fill can't be listed there: the command counts no fill, and an entry for it fails as matching no change.
 
 ============== ========== ================= ========
-figure         release    ECO (eco2)        goal
+figure         release    ECO (rel2)        goal
 ============== ========== ================= ========
 cells_added    n/a        33                33
 cells_removed  n/a        0                 0
@@ -110,7 +111,7 @@ cells_resized  n/a        0                 n/a
 nets_rerouted  n/a        101               101
 ============== ========== ================= ========
 
-Timing, from the sign-off reports of rel1 and eco2:
+Timing, from the sign-off reports of rel1 and rel2 (eco2 gave the same):
 
 ================================ =========== ===========
 check                            release 1.0 release 1.1
@@ -160,6 +161,32 @@ patch stopping on a register count one short. ``make r11-bench-fail`` shows the 
 
 The 59 windows that the sign-off command's DRC sampled in eco2 hold all 33 new cells (read from the windows' GDS
 extents). The rerouted wires outside those windows were not checked by the deck.
+
+Release runs
+------------
+
+====== ========= =================================================== ===============================================
+run    commit    commands                                            result
+====== ========= =================================================== ===============================================
+rec2   56a151d   ``make final``, ``make signoff-r11                  ``SIGNOFF PASS``, 29 checks passed, record
+                 SIGNOFF_FLAGS=--record``                            written; own checks passed
+rel2   a326184   ``make signoff SIGNOFF_FLAGS=--release``,           release 1.0: ``SIGNOFF PASS``, 29 checks passed,
+                 ``make views-check``, ``make views-check            record 21 of 21; release 1.1: ``SIGNOFF PASS``,
+                 RELEASE=1.0``                                       30 checks passed, record 21 of 21; own checks
+                                                                     passed for both; views check passed for both
+====== ========= =================================================== ===============================================
+
+Both ran from fresh clones with an empty build folder. Release 1.0 came out byte for byte as before, and release 1.1's
+final DEF was the same in both clones and in the working build. The last lines of each sign-off run of rel2::
+
+    PASS  frozen       7 of 7 items passed, 249 s
+            note: clock_tree: frozen.except allows 11 changes
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bushtit_vmc-r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bushtit_vmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Open
 ----

@@ -13,7 +13,7 @@ per-view winding bit for mirrored views, made as a functional ECO on the release
 ## Targets and results
 
 The figures are those of release 1.1, from run rel2: the sign-off command's whole run with `--release` on the layout
-built from a fresh clone of commit @REL2@, which ended `SIGNOFF PASS` for both releases, and the project's own checks
+built from a fresh clone of commit a326184, which ended `SIGNOFF PASS` for both releases, and the project's own checks
 on the same layout (runs/README.rst, run record 11). Release 1.0's figures (run rel1, commit 473f430) are the same
 where the table does not give them apart. SRAM timing and power rest on typical-only views and assumed macro power,
 so those figures are estimates.
@@ -49,7 +49,7 @@ so those figures are estimates.
 | release | commit | change | sign-off |
 |---|---|---|---|
 | 1.0 | 473f430 | first sign-off | run rel1, `SIGNOFF PASS` |
-| 1.1 | @REL2@ | `front_cw` (view-state bit 207) selects clockwise front faces for a view and version, and the commit check leaves that bit out; made as a functional ECO on release 1.0's final database | run rel2, `SIGNOFF PASS` for releases 1.0 and 1.1 |
+| 1.1 | a326184 | `front_cw` (view-state bit 207) selects clockwise front faces for a view and version, and the commit check leaves that bit out; made as a functional ECO on release 1.0's final database | run rel2, `SIGNOFF PASS` for releases 1.0 and 1.1 |
 
 A plain clone holds no tags, so each release is named by its commit. A tag `v1.0` marks release 1.0 where tags are
 fetched.
