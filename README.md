@@ -52,7 +52,8 @@ so those figures are estimates.
 | 1.1 | a326184 | `front_cw` (view-state bit 207) selects clockwise front faces for a view and version, and the commit check leaves that bit out; made as a functional ECO on release 1.0's final database | run rel2, `SIGNOFF PASS` for releases 1.0 and 1.1 |
 
 A plain clone holds no tags, so each release is named by its commit. A tag `v1.0` marks release 1.0 where tags are
-fetched.
+fetched. Commits after a326184 add only records, documents and the picture of the ECO (`make r11-picture`), and
+change no input of either layout.
 
 ### Release 1.1
 
