@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# A speed grade sets CORE_PERIOD_PS, in ps, in its sign-off mode or in the flow's environment.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1000}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 

@@ -1,3 +1,8 @@
+# A speed grade's own settings, read after the release's, where the make target names them.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}
+
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
