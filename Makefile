@@ -152,10 +152,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 # HAND-OFF VIEWS
 # Liberty models at both corners, each written in a session of its own, and the LEF abstract, beside the GDS,
 # netlist, parasitics and constraints of the final layout. The SRAMs are empty cells in the GDS, since the kit has
-# only their abstracts. They are those of release 1.1 unless RELEASE=1.0 is given.
-RELEASE ?= 1.1
-VIEWS_FLOW := $(if $(filter 1.0,$(RELEASE)),$(FLOW_DIR),$(R11_DIR)/flow)
-VIEWS_DIR := $(if $(filter 1.0,$(RELEASE)),build/views_1.0,build/views)
+# only their abstracts. They are those of release 1.2 unless RELEASE=1.0 or 1.1 is given, and the grade's are timed at
+# its own core period.
+RELEASE ?= 1.2
+VIEWS_FLOW := $(or $(if $(filter 1.0,$(RELEASE)),$(FLOW_DIR)),$(if $(filter 1.1,$(RELEASE)),$(R11_DIR)/flow),build/r12/flow)
+VIEWS_DIR := build/views_$(RELEASE)
+VIEWS_PNR_ENV := $(if $(filter 1.2,$(RELEASE)),CORE_PERIOD_PS=833 GRADE_SETTINGS=flow/r12_settings.tcl)
 VIEW_FILES := $(VIEWS_DIR)/bushtit_vmc.gds $(VIEWS_DIR)/bushtit_vmc.v $(VIEWS_DIR)/bushtit_vmc.spef \
               $(VIEWS_DIR)/bushtit_vmc_func.sdc $(VIEWS_DIR)/bushtit_vmc_shift.sdc
 
@@ -164,7 +166,7 @@ views: $(VIEWS_DIR)/bushtit_vmc.lef $(VIEWS_DIR)/bushtit_vmc_slow.lib $(VIEWS_DI
 
 $(VIEWS_DIR)/bushtit_vmc_%.lib: $(VIEWS_FLOW)/final.odb $(VIEWS_FLOW)/final.spef $(FUNC_SDC) flow/views.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_FLOW)/logs
-	RESULTS_DIR=$(VIEWS_FLOW) CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl \
+	$(VIEWS_PNR_ENV) RESULTS_DIR=$(VIEWS_FLOW) CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl \
 	    > $(VIEWS_FLOW)/logs/views_$*.log 2>&1 || { tail -n 40 $(VIEWS_FLOW)/logs/views_$*.log; exit 1; }
 
 $(VIEWS_DIR)/bushtit_vmc.lef: $(VIEWS_DIR)/bushtit_vmc_slow.lib
@@ -178,7 +180,7 @@ $(VIEWS_DIR)/bushtit_vmc.%: $(VIEWS_FLOW)/final.%
 $(VIEWS_DIR)/bushtit_vmc_%.sdc: $(VIEWS_FLOW)/final.odb $(VIEWS_FLOW)/final.spef constraints/bushtit_vmc_%.sdc \
                                 $(LAYOUT_COMMON) flow/views_sdc.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_FLOW)/logs
-	RESULTS_DIR=$(VIEWS_FLOW) MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views_sdc.tcl \
+	$(VIEWS_PNR_ENV) RESULTS_DIR=$(VIEWS_FLOW) MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views_sdc.tcl \
 	    > $(VIEWS_FLOW)/logs/views_sdc_$*.log 2>&1 || { tail -n 40 $(VIEWS_FLOW)/logs/views_sdc_$*.log; exit 1; }
 
 # READ-BACK OF THE VIEWS
@@ -186,7 +188,7 @@ $(VIEWS_DIR)/bushtit_vmc_%.sdc: $(VIEWS_FLOW)/final.odb $(VIEWS_FLOW)/final.spef
 # and corner against the sign-off run's slack, the Liberty models in a wrapper against the flat netlist, and the LEF
 # against the floorplan. It needs a finished sign-off run in SIGNOFF_DIR.
 STA ?= sta
-SIGNOFF_DIR ?= build/signoff/$(if $(filter 1.0,$(RELEASE)),bushtit_vmc,bushtit_vmc-r11)
+SIGNOFF_DIR ?= build/signoff/$(or $(if $(filter 1.0,$(RELEASE)),bushtit_vmc),$(if $(filter 1.1,$(RELEASE)),bushtit_vmc-r11),bushtit_vmc-r12)
 VIEWS_CHECK_DIR := $(VIEWS_DIR)_check
 VIEWS_CASES := $(VIEWS_CHECK_DIR)/cases
 VIEWS_ENV = STA='$(STA)'
@@ -649,3 +651,131 @@ $(R11_FLOW_DIR)/timing_after.rpt: R11_ENV += REPORT_SIDE=after
 R11_FROZEN_DIR := build/signoff/r11-frozen
 r11-frozen: $(R11_FLOW_DIR)/final.def $(R11_FLOW_DIR)/final.gds
 	signoff run signoff/bushtit_vmc_r11.toml --only frozen -j 4 --out $(R11_FROZEN_DIR)
+
+# RELEASE 1.2
+# The 1.2 GHz grade of release 1.1: the same RTL and bench, synthesized and laid out again with core_clk at 833 ps,
+# in release 1.0's outline and pins. Its patches in eco/r12 apply after release 1.1's, to a copy under build/r12/src.
+R12_DIR := build/r12
+R12_SRC := $(R12_DIR)/src
+R12_FLOW_DIR := $(R12_DIR)/flow
+R12_LOG_DIR := $(R12_FLOW_DIR)/logs
+R12_PERIOD_PS := 833
+R12_PATCHES := $(sort $(wildcard eco/r12/*.patch))
+$(eval $(call stamp,r12_src,$(R11_DIR)/design.json $(R12_PATCHES)))
+
+.PHONY: r12-src r12-syn r12-floorplan r12-place r12-cts r12-route r12-final r12-check-floorplan r12-own-checks \
+        signoff-r12
+
+r12-src: $(R12_DIR)/design.json
+
+$(R12_DIR)/design.json: $(STAMP_DIR)/r12_src.hash
+	rm -rf $(R12_SRC)
+	mkdir -p $(R12_SRC)
+	cp -r $(R11_SRC)/rtl $(R11_SRC)/tb $(R11_SRC)/design.json $(R12_SRC)/
+	for patch in $(R12_PATCHES); do patch -d $(R12_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -e 's#"rtl/#"$(R12_SRC)/rtl/#g' -e 's#"tb/#"$(R12_SRC)/tb/#g' $(R12_SRC)/design.json > $@
+
+# SYNTHESIS AT 833 PS
+R12_SYNTH_DIR := $(R12_DIR)/syn
+R12_SYNTH_NETLIST := $(R12_SYNTH_DIR)/$(SYNTH_TOP).v
+$(eval $(call stamp,r12_syn,$(R12_DIR)/design.json $(R12_PATCHES) $(SYN_INPUTS)))
+
+r12-syn: $(R12_SYNTH_NETLIST)
+
+$(R12_SYNTH_NETLIST): SYNTH_DIR := $(R12_SYNTH_DIR)
+$(R12_SYNTH_NETLIST): SYNTH_RTL = $(subst rtl/,$(R12_SRC)/rtl/,$(filter rtl/%,$(SYN_INPUTS)))
+$(R12_SYNTH_NETLIST): $(STAMP_DIR)/r12_syn.hash
+	export CORE_PERIOD_PS=$(R12_PERIOD_PS) && $(SYNTH_RUN)
+
+# LAYOUT
+# Release 1.0's stage scripts, with the grade's settings read after the release's. The floorplan and placement are
+# the grade's own, since its outline, rows, macros and pins come from release 1.0's final DEF.
+R12_COMMON := $(LAYOUT_COMMON) flow/read_libraries.tcl flow/r12_settings.tcl
+R12_ENV = RESULTS_DIR=$(R12_FLOW_DIR) GRADE_SETTINGS=flow/r12_settings.tcl CORE_PERIOD_PS=$(R12_PERIOD_PS) \
+          NETLIST=$(R12_SYNTH_NETLIST)
+
+define r12_pnr
+@mkdir -p $(R12_LOG_DIR)
+rm -f $@
+$(R12_ENV) $(PNR_RUN) $(1) > $(R12_LOG_DIR)/$(2).log 2>&1 || { tail -n 40 $(R12_LOG_DIR)/$(2).log; exit 1; }
+endef
+
+$(eval $(call stamp,r12_reference,$(FLOW_DIR)/final.def $(R12_COMMON) flow/r12_reference.tcl))
+$(R12_FLOW_DIR)/reference.tcl: $(STAMP_DIR)/r12_reference.hash
+	$(call r12_pnr,flow/r12_reference.tcl,1_reference)
+
+$(R12_FLOW_DIR)/reference.tcl: R12_ENV += REFERENCE_DEF=$(FLOW_DIR)/final.def REFERENCE_TCL=$(R12_FLOW_DIR)/reference.tcl
+
+R12_FLOORPLAN_INPUTS := $(R12_SYNTH_NETLIST) $(R12_FLOW_DIR)/reference.tcl $(R12_COMMON) flow/r12_floorplan.tcl \
+                        flow/macros.tcl flow/taps.tcl flow/grid.tcl flow/scan_swap.tcl
+$(eval $(call stamp,r12_floorplan,$(R12_FLOORPLAN_INPUTS)))
+
+r12-floorplan: $(R12_FLOW_DIR)/2_floorplan.odb
+
+$(R12_FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/r12_floorplan.hash
+	$(call r12_pnr,flow/r12_floorplan.tcl,2_floorplan)
+
+$(R12_FLOW_DIR)/2_floorplan.odb: R12_ENV += REFERENCE_TCL=$(R12_FLOW_DIR)/reference.tcl
+$(R12_FLOW_DIR)/2_1_floorplan.def: $(R12_FLOW_DIR)/2_floorplan.odb
+
+# The floorplan check of release 1.0, utilization window included, on the grade's floorplan.
+r12-check-floorplan: $(R12_FLOW_DIR)/2_1_floorplan.def
+	CHECK_DEF=$< CHECK_STAGE=floorplan $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+$(eval $(call stamp,r12_place,$(R12_FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(R12_COMMON) flow/r12_place.tcl \
+                                flow/scan_stitch.tcl flow/report.tcl))
+
+r12-place: $(R12_FLOW_DIR)/3_place.odb
+
+$(R12_FLOW_DIR)/3_place.odb: $(STAMP_DIR)/r12_place.hash
+	$(call r12_pnr,flow/r12_place.tcl,3_place)
+
+$(R12_FLOW_DIR)/3_place.def $(R12_FLOW_DIR)/3_place.v $(R12_FLOW_DIR)/scan_chains.txt: $(R12_FLOW_DIR)/3_place.odb
+
+$(eval $(call stamp,r12_cts,$(R12_FLOW_DIR)/3_place.odb $(FUNC_SDC) $(R12_COMMON) flow/cts.tcl))
+
+r12-cts: $(R12_FLOW_DIR)/4_cts.odb
+
+$(R12_FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/r12_cts.hash
+	$(call r12_pnr,flow/cts.tcl,4_cts)
+
+$(eval $(call stamp,r12_route,$(R12_FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(R12_COMMON) flow/route.tcl $(ROUTED_STEPS) \
+                                $(PNR_ROUTE_CHECKS)))
+
+r12-route: $(R12_FLOW_DIR)/5_route.odb
+
+$(R12_FLOW_DIR)/5_route.odb: $(STAMP_DIR)/r12_route.hash
+	$(call r12_pnr,flow/route.tcl,5_route)
+
+$(R12_FLOW_DIR)/5_route.def $(R12_FLOW_DIR)/5_route.spef: $(R12_FLOW_DIR)/5_route.odb
+
+$(eval $(call stamp,r12_eco,$(R12_FLOW_DIR)/5_route.odb $(R12_FLOW_DIR)/5_route.spef $(FUNC_SDC) $(R12_COMMON) \
+                              flow/eco.tcl $(ROUTED_STEPS) $(PNR_ROUTE_CHECKS)))
+
+$(R12_FLOW_DIR)/6_eco.odb: $(STAMP_DIR)/r12_eco.hash
+	$(call r12_pnr,flow/eco.tcl,6_eco)
+
+$(eval $(call stamp,r12_final,$(R12_FLOW_DIR)/6_eco.odb $(FUNC_SDC) $(R12_COMMON) flow/final.tcl))
+
+r12-final: $(R12_FLOW_DIR)/final.odb $(MODES:%=$(R12_FLOW_DIR)/final_%.rpt) $(R12_FLOW_DIR)/final.gds \
+           $(R12_FLOW_DIR)/final.png
+
+$(R12_FLOW_DIR)/final.odb: $(STAMP_DIR)/r12_final.hash
+	$(call r12_pnr,flow/final.tcl,final)
+
+$(R12_FLOW_DIR)/final.def $(R12_FLOW_DIR)/final.v $(R12_FLOW_DIR)/final.spef: $(R12_FLOW_DIR)/final.odb
+
+$(R12_FLOW_DIR)/final_%.rpt: $(R12_FLOW_DIR)/final.odb constraints/bushtit_vmc_%.sdc $(R12_COMMON) flow/final_timing.tcl
+	@mkdir -p $(R12_LOG_DIR)
+	rm -f $@
+	$(R12_ENV) MODE=$* $(PNR_RUN) flow/final_timing.tcl > $(R12_LOG_DIR)/final_$*.log 2>&1 || \
+	    { tail -n 40 $(R12_LOG_DIR)/final_$*.log; exit 1; }
+
+$(R12_FLOW_DIR)/final.gds: $(R12_FLOW_DIR)/final.def flow/gds.py
+	@mkdir -p $(R12_LOG_DIR)
+	$(call gds_run,$(R12_LOG_DIR))
+
+$(R12_FLOW_DIR)/%.png: $(R12_FLOW_DIR)/%.def flow/image.tcl
+	@mkdir -p $(R12_LOG_DIR)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl \
+	    > $(R12_LOG_DIR)/$*_image.log 2>&1
