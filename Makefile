@@ -191,15 +191,20 @@ STA ?= sta
 SIGNOFF_DIR ?= build/signoff/$(or $(if $(filter 1.0,$(RELEASE)),bushtit_vmc),$(if $(filter 1.1,$(RELEASE)),bushtit_vmc-r11),bushtit_vmc-r12)
 VIEWS_CHECK_DIR := $(VIEWS_DIR)_check
 VIEWS_CASES := $(VIEWS_CHECK_DIR)/cases
-VIEWS_ENV = STA='$(STA)'
+VIEWS_ENV = STA='$(STA)' $(VIEWS_PNR_ENV)
 VIEWS_CHECK = $(OWN_PYTHON) scripts/views_check.py --flow $(VIEWS_FLOW) --signoff $(SIGNOFF_DIR)
 
 .PHONY: views-check views-check-fail
+# The grade is a drop-in, so its LEF must also equal release 1.0's in outline, pins and layers.
+REFERENCE_LEF := $(if $(filter 1.2,$(RELEASE)),build/views_1.0/bushtit_vmc.lef)
+VIEWS_CHECK += $(if $(REFERENCE_LEF),--reference-lef $(REFERENCE_LEF))
+
 views-check: views $(MODES:%=$(VIEWS_FLOW)/final_%.rpt)
+	$(if $(REFERENCE_LEF),$(MAKE) --no-print-directory $(REFERENCE_LEF) RELEASE=1.0)
 	$(VIEWS_ENV) $(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(VIEWS_CHECK_DIR)
 
-# Both copies link to the views but one file: the first has the raster output budget raised from 650 to 800 ps,
-# the second no fast Liberty model.
+# Each copy links to the views but one file: the first has the raster output budget raised from 650 to 800 ps,
+# the second no fast Liberty model, and the grade's third a LEF one row taller than release 1.0's.
 views-check-fail: views
 	rm -rf $(VIEWS_CASES)
 	mkdir -p $(VIEWS_CASES)/budget $(VIEWS_CASES)/missing
@@ -211,9 +216,18 @@ views-check-fail: views
 	    --work $(VIEWS_CASES)/budget_check
 	$(VIEWS_ENV) scripts/expect_fail.sh "view missing or empty" $(VIEWS_CHECK) --views $(VIEWS_CASES)/missing \
 	    --work $(VIEWS_CASES)/missing_check
+ifneq ($(REFERENCE_LEF),)
+	$(MAKE) --no-print-directory $(REFERENCE_LEF) RELEASE=1.0
+	mkdir -p $(VIEWS_CASES)/outline
+	for file in $(VIEWS_DIR)/*; do ln -s "$$(realpath $$file)" $(VIEWS_CASES)/outline/; done
+	rm $(VIEWS_CASES)/outline/bushtit_vmc.lef
+	sed -f tests/cases/lef_outline.sed $(VIEWS_DIR)/bushtit_vmc.lef > $(VIEWS_CASES)/outline/bushtit_vmc.lef
+	$(VIEWS_ENV) scripts/expect_fail.sh "reference 203.472 x 136.35 um" $(VIEWS_CHECK) --views $(VIEWS_CASES)/outline \
+	    --work $(VIEWS_CASES)/outline_check
+endif
 
 # SIGN-OFF
-# Release 1.0 and then release 1.1 are judged, each by its own configuration and the project's checks.
+# Releases 1.0, 1.1 and 1.2 are judged in turn, each by its own configuration and the project's checks.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. A release run takes SIGNOFF_FLAGS=--release,
 # which fails on any open item and compares the figures with that record. The two go in runs of their own.
 SIGNOFF_FLAGS ?=
@@ -223,6 +237,7 @@ signoff: final
 	signoff run signoff/bushtit_vmc.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 	$(MAKE) signoff-r11
+	$(MAKE) signoff-r12
 
 signoff-r11: r11-final
 	signoff run signoff/bushtit_vmc_r11.toml $(SIGNOFF_FLAGS)
@@ -779,3 +794,43 @@ $(R12_FLOW_DIR)/%.png: $(R12_FLOW_DIR)/%.def flow/image.tcl
 	@mkdir -p $(R12_LOG_DIR)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl \
 	    > $(R12_LOG_DIR)/$*_image.log 2>&1
+
+# SIGN-OFF OF THE GRADE
+signoff-r12: r12-final
+	signoff run signoff/bushtit_vmc_r12.toml $(SIGNOFF_FLAGS)
+	$(MAKE) r12-own-checks
+
+# The project's checks on the grade's layout, at its own period: the floorplan check and every check of release 1.0.
+r12-own-checks: $(R12_FLOW_DIR)/final.odb
+	@failed=""; \
+	$(MAKE) --no-print-directory r12-check-floorplan || failed="$$failed floorplan"; \
+	CORE_PERIOD_PS=$(R12_PERIOD_PS) $(MAKE) --no-print-directory own-checks OWN_DESIGN=$(R12_DIR)/design.json \
+	    OWN_DIR=$(R12_DIR)/own OWN_STAGE=final OWN_NETLIST=$(R12_FLOW_DIR)/final.v OWN_DEF=$(R12_FLOW_DIR)/final.def \
+	    OWN_SPEF=$(R12_FLOW_DIR)/final.spef OWN_TREE_DEF=$(R12_FLOW_DIR)/final.def \
+	    OWN_TREE_SPEF=$(R12_FLOW_DIR)/final.spef OWN_CHAINS=$(R12_FLOW_DIR)/scan_chains.txt || failed="$$failed own"; \
+	if [ -n "$$failed" ]; then echo "grade checks failed:$$failed"; exit 1; fi; echo "grade checks passed"
+
+# PATH CLASSES
+# Slack of each path class at SS and FF on a stage of the grade, and on release 1.0's final layout at the grade's
+# period for comparison.
+.PHONY: r12-classes
+r12-classes: $(R12_FLOW_DIR)/3_place_classes.rpt $(R12_FLOW_DIR)/4_cts_classes.rpt $(R12_FLOW_DIR)/final_classes.rpt \
+             $(FLOW_DIR)/final_classes_833.rpt
+
+$(R12_FLOW_DIR)/%_classes.rpt: $(R12_FLOW_DIR)/%.odb $(FUNC_SDC) $(R12_COMMON) flow/path_classes.tcl
+	$(R12_ENV) CLASS_STAGE=$* CLASS_FILE=$@ $(PNR_RUN) flow/path_classes.tcl > $(R12_LOG_DIR)/$*_classes.log 2>&1 || \
+	    { tail -n 20 $(R12_LOG_DIR)/$*_classes.log; exit 1; }
+
+$(FLOW_DIR)/final_classes_833.rpt: $(FLOW_DIR)/final.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/path_classes.tcl
+	CORE_PERIOD_PS=$(R12_PERIOD_PS) CLASS_STAGE=final CLASS_FILE=$@ $(PNR_RUN) flow/path_classes.tcl \
+	    > $(LOG_DIR)/final_classes_833.log 2>&1 || { tail -n 20 $(LOG_DIR)/final_classes_833.log; exit 1; }
+
+# EQUIVALENCE OF THE GRADE
+# The grade's placed netlist, scan stitched, against its own RTL, in the functional mode.
+R12_EQUIV_RTL = $(subst rtl/,$(R12_SRC)/rtl/,$(filter rtl/%,$(SYN_INPUTS)))
+
+.PHONY: r12-equiv-place
+r12-equiv-place: SYNTH_DIR := $(R12_SYNTH_DIR)
+r12-equiv-place: SYNTH_RTL = $(R12_EQUIV_RTL)
+r12-equiv-place: $(R12_FLOW_DIR)/3_place.v
+	$(call equiv_run,$<,$(R12_DIR)/eq_place,-placed)

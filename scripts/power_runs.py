@@ -135,6 +135,7 @@ def body(report):
     macro_mw = sum(assumed[master] * count for master, count in macro_count.items())
 
     period = design()["clocks"][0]["period_ns"]
+    report.line(f"core_clk period {period} ns from {os.environ.get('OWN_DESIGN') or 'design.json'}")
     packages = [path for path in design()["files"] if path.endswith("_pkg.sv")]
     files = [need_file(args.cells, "cell models")] + macro_models() + [args.netlist] + packages
     files += design()["bench"]["files"]
@@ -176,7 +177,8 @@ def body(report):
         if os.path.exists(json_file):
             os.remove(json_file)
         env = dict(os.environ, OWN_DEF=args.layout, OWN_SPEF=args.spef, OWN_SAIF=pin_saif,
-                   OWN_SCOPE=BENCH_SCOPE.replace(".", "/"), OWN_JSON=json_file)
+                   OWN_SCOPE=BENCH_SCOPE.replace(".", "/"), OWN_JSON=json_file,
+                   CORE_PERIOD_PS=f"{round(period * 1000)}")
         log = f"{args.work}/{name}_power.log"
         code, text = run(openroad() + ["scripts/power_report.tcl"], log, args.timeout, env=env)
         if code != 0 or "RESULT done 1" not in text:
@@ -219,6 +221,15 @@ def body(report):
                     f"{part['leakage']:8.3f} {cell_mw:8.3f} {sram:8.3f} {cell_mw + sram:8.3f}")
     report.line(f"SRAM: {macro_mw:.1f} mW assumed for the macros beside their Liberty power, so SRAM and total are "
                 f"estimates")
+    # The assumed figure names no clock rate, so it is not scaled. At another rate the total is also given with it
+    # scaled by the rate against 1 GHz.
+    if abs(period - 1.0) > 1e-9:
+        scale = 1.0 / period
+        report.line(f"SRAM: the assumed {macro_mw:.1f} mW is not scaled to {1 / period:.2f} GHz; scaled by "
+                    f"{scale:.2f} it is {macro_mw * scale:.1f} mW, and the totals are then:")
+        for name, cell_mw in power.items():
+            sram = parts[name]["macro"] + macro_mw * scale
+            report.line(f"{name:8} total with the assumed SRAM power scaled {cell_mw + sram:8.3f} mW")
 
     # RATIOS
     full = power["workload"]

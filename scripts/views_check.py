@@ -16,6 +16,7 @@ parser.add_argument("--views", default="build/views")
 parser.add_argument("--flow", default="build/flow", help="the flow's final DEF and timing reports")
 parser.add_argument("--signoff", default="build/signoff/bushtit_vmc", help="the sign-off run's output folder")
 parser.add_argument("--work", default="build/views_check")
+parser.add_argument("--reference-lef", help="a release's LEF whose outline, pins and layers this LEF must equal")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=1800)
 args = parser.parse_args()
@@ -428,6 +429,29 @@ def check_lef(report, lef_path, def_path, ports):
                     f"{'equal to' if rects == grid else 'unlike'} the grid's straps")
 
 
+def compare_lef(report, lef_path, reference_path):
+    size, pins, blocked = read_lef(lef_path)
+    reference_size, reference_pins, reference_blocked = read_lef(need_file(reference_path, "reference LEF"))
+    report.line(f"LEF against {described(reference_path, 'reference LEF')}")
+    if size != reference_size:
+        report.fail(f"LEF size {size[0]} x {size[1]} um, reference {reference_size[0]} x {reference_size[1]} um")
+    if list(pins) != list(reference_pins):
+        extra = sorted(set(pins) - set(reference_pins))[:5]
+        absent = sorted(set(reference_pins) - set(pins))[:5]
+        report.fail(f"LEF pins or their order differ from the reference: extra {extra}, missing {absent}")
+    differing = [name for name in pins if name in reference_pins and pins[name] != reference_pins[name]]
+    for name in differing[:5]:
+        report.fail(f"pin {name}: {pins[name][0]} {pins[name][1][:2]}, reference {reference_pins[name][0]} "
+                    f"{reference_pins[name][1][:2]}")
+    if sorted(set(blocked)) != sorted(set(reference_blocked)):
+        report.fail(f"obstruction layers {sorted(set(blocked))}, reference {sorted(set(reference_blocked))}")
+    if size == reference_size and list(pins) == list(reference_pins) and not differing \
+            and sorted(set(blocked)) == sorted(set(reference_blocked)):
+        layers = sorted({layer for use, shapes in pins.values() for layer, rect in shapes})
+        report.line(f"LEF equal to the reference: size {size[0]} x {size[1]} um, {len(pins)} pins with the same "
+                    f"use, layers and shapes ({', '.join(layers)}), obstructions on {', '.join(sorted(set(blocked)))}")
+
+
 # READ-BACK
 def body(report):
     files = views()
@@ -437,6 +461,8 @@ def body(report):
     references = {mode: check_sdc(report, mode, files[f"{DESIGN}_{mode}.sdc"], ports) for mode in MODES}
 
     check_lef(report, files[f"{DESIGN}.lef"], need_file(os.path.join(args.flow, "final.def"), "final DEF"), ports)
+    if args.reference_lef:
+        compare_lef(report, files[f"{DESIGN}.lef"], args.reference_lef)
 
     # FIGURES TO MEET
     expected = {(mode, corner, check): (signoff_figure(mode, corner, check), flow_figure(mode, corner, check))
