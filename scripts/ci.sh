@@ -19,6 +19,36 @@ step() {
     fi
 }
 
+# BACKGROUND STEPS
+# Long checks that share no files with the steps after them run beside them, each into its own log, and are counted
+# once they end.
+background=()
+
+start() {
+    local name=$1
+    shift
+    mkdir -p build/ci
+    echo "=== $name: started"
+    ( "$@" > "build/ci/$name.log" 2>&1 ) &
+    background+=("$name:$!")
+}
+
+finish() {
+    local entry name
+    for entry in "${background[@]}"; do
+        name=${entry%%:*}
+        if wait "${entry##*:}"; then
+            passed=$((passed + 1))
+            echo "=== $name: passed"
+        else
+            failed=$((failed + 1))
+            failures="$failures $name"
+            tail -n 20 "build/ci/$name.log"
+            echo "=== $name: FAILED"
+        fi
+    done
+}
+
 # FUNCTION
 step function signoff run signoff/bushtit_vmc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
@@ -40,6 +70,16 @@ step early signoff run signoff/bushtit_vmc.toml --early build/flow/3_place.def -
 step r11-patches-apply make r11-src
 step r11-bench-fails-on-release-1.0 make r11-bench-fail
 step r11-function signoff run signoff/bushtit_vmc_r11.toml --only lock,design,bench -j 8 --out build/signoff/ci-r11-function
+
+# RELEASE 1.2
+# The grade's flow runs through placement inside release 1.0's final outline and pins, so release 1.0 is laid out first.
+step r12-patches-apply make r12-src
+start r12-function signoff run signoff/bushtit_vmc_r12.toml --only lock,design,bench -j 4 --out build/signoff/ci-r12-function
+step r12-place make r12-place
+step r12-floorplan-checks make r12-check-floorplan
+start r12-equivalence make r12-equiv-place
+step r12-early signoff run signoff/bushtit_vmc_r12.toml --early build/r12/flow/3_place.def -j 8 --out build/signoff/ci-r12-early
+finish
 
 if [ -n "$failures" ]; then
     echo "failed:$failures"
