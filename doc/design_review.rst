@@ -17,6 +17,11 @@ checks are its fix.
 Rows E1 to E3 come from the review of the release 1.1 plan, which adds the per-view winding bit as a functional ECO
 on the release 1.0 layout (specification, Releases). Run record 11 gives the ECO and its sign-off.
 
+Rows G1 to G5 come from the review of the release 1.2 plan, a 1.2 GHz grade of release 1.1 laid out again as a drop-in
+for release 1.0 (specification, Release 1.2 budgets). The core and raster budgets, the power ratios, the crossing bound
+against the faster core clock, the reset widths, and latency and throughput in cycles were found sound. Run record 12
+(runs/12_release_1_2_grade.rst) gives the grade's layout and sign-off.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 30 25
@@ -213,3 +218,57 @@ on the release 1.0 layout (specification, Releases). Run record 11 gives the ECO
      - low
      - The ECO starts from ``final.odb``, which is also the frozen start.
      - Release 1.1 sign-off with ``cells_removed`` 0 apart from fillers (run record 11).
+   * - G1
+     - Release 1.0's floorplan sizes the core from the netlist. A netlist at 833 ps with 0.6% more cell area adds a row,
+       and 3.6% more gives a die of 205.5 x 137.7 um (28,301 um2, above the outline goal of 28,300 um2). The pin placer
+       runs after global placement, so pins move even at equal area. Neither the outline goals nor the floorplan check
+       would notice a changed row count.
+     - high
+     - The grade's floorplan reads die, core, rows, macro places and every pin from release 1.0's final DEF
+       (``build/flow/final.def``) by query, and the pin placer does not run. ``signoff/bushtit_vmc_r12.toml`` has a
+       ``[frozen]`` table from that DEF that keeps ``ports``, ``pins``, ``pin_order`` and ``outline``. The floorplan
+       check holds the starting utilization to 54% plus or minus 1%.
+     - The grade sign-off's frozen check (``make signoff-r12``), the floorplan check on the grade
+       (``make r12-check-floorplan``), and the views check of the grade's LEF against release 1.0's
+       (``make views-check RELEASE=1.2``).
+   * - G2
+     - ``in_valid`` into the intake clock gate's enable reads +136.5 ps at 1 GHz, so -30.5 ps at 833 ps, with +7.4 ps
+       of hold at FF, and the plan called it not limiting. The credit inputs lack 18.4 ps with +3.4 ps of hold at FF.
+       Every lever on a cell or on the capture clock buys 1.65 to 2.4 ps of SS setup per ps of FF hold, so the plan's
+       levers close neither.
+     - high
+     - Each input class is judged by SS setup plus twice FF hold (about -12 ps for the credits and -16 ps for
+       ``in_valid``), on the grade's first placement. Only a lever that changes that sum counts: clock path that the
+       capture register does not share with the budget's reference, wire rather than cell delay for hold, a capture
+       register with less setup and hold time, or an RTL change at the port with the idle ratio measured again.
+     - Run record 12, first placement table: setup at SS and hold at FF of each input class.
+   * - G3
+     - The block's drop is 1.48% at 1 GHz, and the integration notes leave the top 1.5%. At 1.2 GHz the block's
+       current rises by 14% or more, so its drop is about 1.7% and the chip's sum about 3.2%, while the block's own 3%
+       limit still passes.
+     - medium
+     - ``signoff/bushtit_vmc_r12.toml`` bounds ``ir_drop_pct`` at 1.5% by a goal, since the sign-off command refuses a
+       second ``[limits]`` value for a figure that the locked limits set. The grid changes below M8 only, so the
+       abstract's supply pins stay. After three missed attempts the top's share is restated as 3% less the measured
+       drop.
+     - The grade sign-off's IR drop item and goal: 1.66% with the released grid (run r12try1), 0.90% with the M5 straps
+       over the SRAMs at half the pitch (run r12a1, run record 12). The integration notes, Release 1.2.
+   * - G4
+     - The sign-off command adds ``+period_ns`` of the design description's first clock to every bench run. With
+       release 1.1's description (1.0 ns) and a run's own ``+period_ns=0.833`` the clock item fails. Without it, the
+       bench, its power window and the activity for power and IR drop run at 1 GHz, while the period goal, read from
+       the SDC, still passes. The project's power runs take the period from the description as well.
+     - medium
+     - The grade has its own design description (``build/r12/design.json``, made by make from release 1.1's with
+       ``eco/r12/design.patch``) with ``period_ns`` and ``target_ns`` of ``core_clk`` at 0.833. No bench run carries
+       its own ``+period_ns``.
+     - The grade sign-off's bench item for ``core_clk``, and the period printed by the power check
+       (``make r12-own-checks``).
+   * - G5
+     - The plan kept SLVT well below 28% to bound leakage. SLVT leaks about 6.4 times as much as LVT at SS, so 28%
+       SLVT leaks about 1.8 to 2.0 mW, inside the 2.56 and 3.03 mW that the idle and partial ratios allow, and the plan
+       held back the core's first lever. RVT is not among the flow's cells.
+     - low
+     - SLVT may be used up to the 28% cap, and leakage is measured on the first grade layout. RVT comes in only
+       through the grade's own settings, ``flow/r12_settings.tcl``.
+     - The grade's power check (three runs at 1.2 GHz) and SLVT share (``make r12-own-checks``).

@@ -9,8 +9,10 @@ specified in doc/interface.rst, and the function in doc/specification.rst.
 Views
 -----
 
-``make views`` builds every view into ``build/views`` from the final layout, and ``make views-check`` reads them
-back as described below. The whole set is built from the committed sources by ``make final`` and ``make views``.
+``make views`` builds every view of release 1.2 into ``build/views_1.2`` from the grade's final layout, and ``make
+views-check`` reads them back as described below. ``RELEASE=1.0`` and ``RELEASE=1.1`` build and check those releases'
+views in ``build/views_1.0`` and ``build/views_1.1``. The whole set is built from the committed sources by ``make
+views``, which lays out what it needs.
 
 =============================== ==================================================================================
 file                            use
@@ -92,9 +94,9 @@ partial load and 2.3 mW idle. SRAM power rests on assumed figures (3.0 mW for ea
 Clocks
 ------
 
-``core_clk`` runs at 1.0 GHz and ``fab_clk`` at 400 MHz. The two are asynchronous. Every path between them goes through
-the bridge's synchronizers and held words, bounded inside the block by a maximum delay of 1 ns, so the top must not
-time them and must declare the clocks asynchronous (``set_clock_groups -asynchronous``).
+``core_clk`` runs at 1.0 GHz (1.2 GHz in release 1.2) and ``fab_clk`` at 400 MHz. The two are asynchronous. Every
+path between them goes through the bridge's synchronizers and held words, bounded inside the block by a maximum delay
+of 1 ns, so the top must not time them and must declare the clocks asynchronous (``set_clock_groups -asynchronous``).
 
 The clock trees are built inside the block. The top sees their insertion delay in the Liberty models and in the
 netlist with its parasitics:
@@ -200,6 +202,41 @@ The chip team must take up the following:
 - Scan chains 0, 1 and 2 are 2, 5 and 4 flops longer (1,771, 1,774 and 1,773 flops). The chain list is
   ``build/r11/flow/scan_chains.txt``.
 - Release 1.0's views remain buildable with ``make views RELEASE=1.0``.
+
+Release 1.2
+-----------
+
+Release 1.2 is a 1.2 GHz speed grade of release 1.1. It has the same function, RTL and register map, and is laid out
+again with ``core_clk`` at 833 ps. It is a drop-in for releases 1.0 and 1.1, and software takes up nothing beyond
+release 1.1. What differs is the clock period, the timing views, and the netlist and placement inside the outline.
+
+These stay as in release 1.0:
+
+- the outline, 203.5 x 136.4 um
+- pin names, shapes, positions and order, and their layers
+- the supply pins, the 19 M9 straps of each rail, over the block's mesh on M8 and M9
+- the port budgets (450, 500, 650 and 1000 ps each way, 500 ps for scan), with the same driving cell, load and
+  minimum delay of 0
+- the reset and scan ports, and the reset widths
+- the register map and function of release 1.1, and latency and throughput counted in core cycles
+
+The chip team must take up the following:
+
+- ``core_clk`` runs at 833 ps. ``fab_clk`` stays at 2.5 ns (400 MHz), and the ``shift`` mode at 100 MHz on both
+  clocks. The crossings keep their maximum delay of 1 ns inside the block.
+- The functional constraints take the core period from the variable ``CORE_PERIOD_PS``, which is 1000 when unset.
+  The grade's sign-off configuration sets it to 833 for the ``func`` mode only. The grade's hand-off SDC is written
+  with the value resolved.
+- The netlist, clock trees, SPEF, GDS and timing views are the grade's own. ``make views RELEASE=1.2`` writes them
+  into ``build/views_1.2``, with the Liberty models at 1.2 GHz. The clock insertion delays, the budgets' reference
+  pins and the scan chain lengths change with the layout, and run record 12 (runs/12_release_1_2_grade.rst) gives
+  them.
+- The LEF must equal release 1.0's, and ``make views-check RELEASE=1.2`` compares the two.
+- The block's own bar on static drop is 1.5% in release 1.2, so the top keeps 1.5% of the chip's 3%, as before. The
+  grade drops 0.90% on VDD and 0.88% on VSS at 1.2 GHz (run record 12), after its M5 straps over the SRAMs were
+  doubled. M8, M9 and the supply pins are as in release 1.0.
+- Standard-cell power rises with the clock, and run record 12 gives the three loads at 1.2 GHz. The assumed SRAM power
+  is not scaled, so each total is given beside the same total with the assumed power times 1.2.
 
 SRAM views
 ----------

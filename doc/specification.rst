@@ -5,7 +5,7 @@ BUSHTIT-VMC takes triangles from the geometry stage and sends one copy of each t
 mask. A copy passes through one vertex lane (lens-matched w, inside tests, reciprocal, viewport transform, snap) and a
 setup stage that builds exact integer edge equations, culls, and packs a 256-bit record for the rasterizer of its view.
 Copies that cross the near plane or the guard band leave unmodified on a separate clip port. The block is one flat hard
-macro, ``bushtit_vmc``, in ASAP7, closed at 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV.
+macro, ``bushtit_vmc``, in ASAP7, closed at 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV, and at 1.2 GHz in release 1.2.
 
 What is visible at the ports and registers is given in the interface document (doc/interface.rst). This document fixes
 the function of every unit, the arithmetic bit for bit, the internal boundaries between units, and the sizes and margins
@@ -20,10 +20,13 @@ release change
 1.0     the block as first signed off
 1.1     per-view winding: ``front_cw`` (view-state bit 207) selects clockwise front faces for a view and version,
         and the commit check leaves that bit out. Made as a functional ECO on the 1.0 layout.
+1.2     a 1.2 GHz speed grade of 1.1 with the same function, RTL and testbench, laid out again with ``core_clk`` at
+        833 ps. A drop-in for 1.0, with its outline, pins, pin order and layers (see Release 1.2 budgets).
 ======= ========================================================================================================
 
-Where a rule differs between releases, the text names the release. Ports, register map, latency, throughput and resets
-are the same in both, and an entry with ``front_cw`` clear behaves alike in both.
+Where a rule differs between releases, the text names the release. Ports, register map, resets, and latency and
+throughput in cycles are the same in all three. An entry with ``front_cw`` clear behaves alike in all three, and
+release 1.2 behaves exactly as release 1.1.
 
 Number formats
 --------------
@@ -457,7 +460,7 @@ Clocks
 the tree is built and hung on the register tree afterwards, about 20 ps ahead of the registers' mean arrival, because
 the tree builder would otherwise give them a separate tree clocked far earlier than the flops. ``fab_clk`` (400 MHz)
 drives a small tree in the bridge. The only paths between the domains are the bridge's synchronizers and held words.
-They are bounded by ``set_max_delay`` of one core period, without clock latency, and have no hold check.
+They are bounded by ``set_max_delay`` of 1 ns, without clock latency, and have no hold check.
 
 Pipeline and datapath flops sit behind ``vmc_icg`` gates enabled from registered stage valids. About 146 gates cover
 98% of the flops in synthesis. Valids, counters and pointers sit on the free clock, so no reset is held off by a gate.
@@ -589,3 +592,133 @@ outline.
 Release 1.1 adds 33 cells to the 58,096 of release 1.0: the 11 registers that carry ``front_cw`` (one in the
 scheduler, seven in the lane, three in setup) and 22 logic cells for the read slice, the facing XOR, the cull and the
 commit check. They are placed in fill, so the outline does not change.
+
+Release 1.2 budgets
+-------------------
+
+Release 1.2 runs ``core_clk`` at 833 ps (1.2 GHz). Every other target stays as for release 1.0: the port budgets,
+which are set by the wires across the cluster, the uncertainties, OCV, hold, the shift mode at 100 MHz, ``fab_clk`` at
+400 MHz, the Vt mix, the power ratios, gating, isolation, and latency and throughput in cycles.
+
+The grade reads its die, core, rows, macro places and every pin from release 1.0's final DEF, and the pin placer does
+not run, so the top sees the outline and pins of release 1.0 (design review G1). The netlist must therefore fit the
+release 1.0 core of 27,014 um2. With 6,472 um2 of macros, the floorplan check's window of 54% plus or minus 1% takes
+7,845 to 8,386 um2 of cells, so the grade's synthesis may grow by up to about 3.5% over the 8,101 um2 of release 1.0.
+Area is recovered in synthesis on paths with slack before the window is touched.
+
+Timing at 833 ps
+~~~~~~~~~~~~~~~~
+
+A path inside the block has 833 ps less the 30 ps setup uncertainty, 803 ps, and a port path has that less its budget.
+The budgets stay 450 ps for ``in_*``, 500 ps for ``clip_*``, 650 ps for ``rast_*`` and 500 ps for scan chains 0 to 6,
+all on ``core_clk``. Release 1.0's slack at 1 GHz less 167 ps is what the same paths give at 833 ps. Hold does not
+depend on the period. Slack in ps, setup at SS:
+
+=============================== ====== ========= ============== =========== ======================
+path class                      budget inside    release 1.0    at 833 ps   hold, FF
+=============================== ====== ========= ============== =========== ======================
+core, register to register             803       +90.5          -76.5       +6.2 (scan)
+intake handshake (``in_valid``) 450    353       +136.5         -30.5       +7.4
+other intake inputs and outputs 450    353                                  +17.1 (``in_prim[0]``)
+raster outputs                  650    153       +148.6, +165.1 -18.4, -1.9 +40.3
+raster credit inputs            650    153       +148.6         -18.4       +3.4
+clip port                       500    303
+scan ports in the func mode     500    303
+SRAM read data                         563
+other clock-gate enables               see below
+=============================== ====== ========= ============== =========== ======================
+
+The 1 GHz figures come from run rel1's sign-off (run record 10). Those of ``in_valid`` and ``in_prim[0]`` come from
+the flat timing of the views check on the same layout (run record 09), which reads the core's setup 8.4 ps below
+sign-off. A class without a 1 GHz figure was not among release 1.0's reported paths. Each of its paths had at least
++90.5 ps at 1 GHz, the block's worst, and run record 12 (runs/12_release_1_2_grade.rst) gives the class on the grade's
+first placement.
+
+The SRAMs have typical-only views and carry a 10% derate. Their clock-to-output of 218 ps, 240 ps derated, leaves
+563 ps for the logic after a read. A clock-gate enable must settle by the gate's own clock arrival, which is ahead of
+its flops, so it has 803 ps less that lead and less the gate's setup time.
+
+``ahb_*`` keeps its 1000 ps on ``fab_clk`` at 2.5 ns, and the shift mode its 100 MHz, so neither changes. The crossings
+keep their 1 ns maximum delay, which is now longer than the core period. A held word is captured two core periods
+(1.67 ns) after the request is first seen by its synchronizer, so the bound still holds.
+
+The core must gain 76.5 ps on its worst cones (run record 10, Worst paths), about 9% of the period. This is taken first
+from the layout: SLVT on the limiting cones (release 1.0 has 1.1% of cells against 28% allowed), sizing and the clock
+gates' positions in the tree. The two RTL changes listed in run record 10 serve the core only.
+
+Input ports
+~~~~~~~~~~~
+
+With an input minimum delay of 0, an input path's setup at SS and its hold at FF move together. In the kit's delay
+tables the same cell or clock buffer is about 1.65 to 2.4 times slower at SS than at FF. Every lever on a cell or on
+the capture clock (SLVT, sizing, removing a gate, a later capture clock) therefore buys about 1.65 to 2.4 ps of SS
+setup for each ps of FF hold given up. Such levers leave SS setup plus twice FF hold nearly as it was, and a class
+whose sum is negative cannot be closed with them. Slack in ps at 833 ps:
+
+================================= ========= ====================== ================
+input class                       setup, SS hold, FF               setup + 2 x hold
+================================= ========= ====================== ================
+raster credits (``rast_credit``)  -18.4     +3.4                   -11.6
+intake handshake (``in_valid``)   -30.5     +7.4                   -15.7
+clip port (``clip_ready``)
+other intake inputs (``in_prim``)           +17.1 (``in_prim[0]``)
+================================= ========= ====================== ================
+
+For the credits -18.4 + 2 x 3.4 = -11.6 ps, about -12 ps, and for ``in_valid`` -30.5 + 2 x 7.4 = -15.7 ps, about
+-16 ps. Only a lever that changes the sum counts:
+
+- less clock path at the capture register that it does not share with the budget's reference register (the credit
+  flops are clocked 29 ps after it at FF, run record 10), because OCV on that path costs setup and hold alike
+- wire rather than cell delay where hold needs delay
+- a capture register with less setup and hold time
+- an RTL change at the port, for example the intake gate enabled from ``in_ready`` alone with ``in_valid`` into an
+  ungated flop, after which the idle ratio is measured again
+
+Each input class is judged on the grade's first placement, before any other closure work. Run record 12 gives the four
+sums there.
+
+Leakage and SLVT
+~~~~~~~~~~~~~~~~
+
+Switching power scales with the clock, by 1.2, and leakage does not. Release 1.0's standard-cell power (run rel1, run
+record 10), in mW at SS:
+
+========= ============== ======= ========= ===============
+run       standard cells leakage switching switching x 1.2
+========= ============== ======= ========= ===============
+full load 22.33          0.77    21.56     25.87
+partial   7.94           0.83    7.11      8.53
+idle      2.27           0.85    1.42      1.70
+========= ============== ======= ========= ===============
+
+With the same leakage L in every run, the two ratios at 1.2 GHz bound it:
+
+- idle: (1.70 + L) / (25.87 + L) at most 15%, so L at most 2.56 mW
+- partial: (8.53 + L) / (25.87 + L) at most 40%, so L at most 3.03 mW
+
+In the kit's SS tables an SLVT cell leaks about 6.4 times as much as its LVT twin. Release 1.0 leaks 0.77 to 0.85 mW
+with 1.1% SLVT cells, so an all-LVT netlist would leak 0.73 to 0.80 mW (0.77 / (0.989 + 0.011 x 6.4) = 0.73). At
+the 28% cap the factor is 0.72 + 0.28 x 6.4 = 2.51, or 1.8 to 2.0 mW, taking SLVT cells to be of average size. With
+2.0 mW the ratios are 13.3% idle and 37.8% partial. The SLVT cap therefore binds before leakage does, and SLVT may be
+used up to it on the cones that need it. RVT is not among the flow's cells. If it is needed, it comes in only through
+the grade's own settings (``flow/r12_settings.tcl``), because release 1.0's settings must not change. Run record 12
+gives the leakage of the first grade layout and the three power runs at 1.2 GHz.
+
+The assumed SRAM power (3.0 mW for each 256x128 and 64x256 macro and 1.5 mW for each 256x32, 15.0 mW in all) is
+stated without a clock rate, and the grade does not scale it. Each of the grade's totals is given beside the same
+total with the assumed power times 1.2 (18.0 mW, 3.0 mW more).
+
+IR drop
+~~~~~~~
+
+The block's static drop is 1.48% at 1 GHz (run rel1, run record 10), and the integration notes leave the top 1.5% of
+the 3%. At full load the standard cells' switching (21.56 mW) and the SRAMs' Liberty power (16.97 mW, drawn at their
+clock pins) rise by 20% at 1.2 GHz, while leakage and the assumed SRAM power do not. That is 7.7 mW more on 54.31 mW,
+so the block's current rises by about 14%, or by 20% if the assumed SRAM power scaled as well. Taking the drop as
+proportional to the current, the block would drop 1.7 to 1.8% and the chip's sum would reach 3.2 to 3.3%, although
+the block's own 3% would still pass.
+
+The grade's sign-off configuration (``signoff/bushtit_vmc_r12.toml``) therefore bounds the drop at 1.5%, as a goal
+on the sign-off figure ``ir_drop_pct``, because the locked limits already set that figure's limit. The grid may change
+only below M8 (strap pitch and width on the lower layers, vias, straps near the SRAMs), so that the M8 and M9 mesh and
+the M9 supply pins stay those of release 1.0's abstract. Run record 12 gives the grade's drop.
