@@ -37,3 +37,22 @@ bushtit_vmc-r11,setup_slack_ns,0.090455
 bushtit_vmc-r11,synth_cells,53215
 bushtit_vmc-r11,timed_endpoints,52970
 bushtit_vmc-r11,wire_length_um,355929
+bushtit_vmc-r12,bench_cycles_per_copy,3
+bushtit_vmc-r12,bench_latency_cycles,33
+bushtit_vmc-r12,bench_multiplier_share,1
+bushtit_vmc-r12,bench_window_from_ns,3666
+bushtit_vmc-r12,cell_area_um2,9639.22
+bushtit_vmc-r12,core_area_um2,27014.1
+bushtit_vmc-r12,cycles_per_copy_per_share,3
+bushtit_vmc-r12,die_area_um2,27743.4
+bushtit_vmc-r12,die_aspect,1.49228
+bushtit_vmc-r12,excepted_endpoints,340
+bushtit_vmc-r12,exceptions,14
+bushtit_vmc-r12,hold_slack_ns,0.005249
+bushtit_vmc-r12,max_delays_ns,1
+bushtit_vmc-r12,period_ns,0.833
+bushtit_vmc-r12,power_mw,63.0852
+bushtit_vmc-r12,setup_slack_ns,0.001692
+bushtit_vmc-r12,synth_cells,53783
+bushtit_vmc-r12,timed_endpoints,52970
+bushtit_vmc-r12,wire_length_um,362646
