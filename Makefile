@@ -834,3 +834,10 @@ r12-equiv-place: SYNTH_DIR := $(R12_SYNTH_DIR)
 r12-equiv-place: SYNTH_RTL = $(R12_EQUIV_RTL)
 r12-equiv-place: $(R12_FLOW_DIR)/3_place.v
 	$(call equiv_run,$<,$(R12_DIR)/eq_place,-placed)
+
+# PICTURES OF THE GRADE
+# The first placement and the final layout, 560 pixels wide, for the run record and the README.
+.PHONY: r12-picture
+r12-picture: $(R12_FLOW_DIR)/3_place.png $(R12_FLOW_DIR)/final.png
+	convert $(R12_FLOW_DIR)/3_place.png -resize 560x -strip runs/img/r12_place.png
+	convert $(R12_FLOW_DIR)/final.png -resize 560x -strip runs/img/r12_final.png

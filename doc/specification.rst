@@ -642,9 +642,10 @@ its flops, so it has 803 ps less that lead and less the gate's setup time.
 keep their 1 ns maximum delay, which is now longer than the core period. A held word is captured two core periods
 (1.67 ns) after the request is first seen by its synchronizer, so the bound still holds.
 
-The core must gain 76.5 ps on its worst cones (run record 10, Worst paths), about 9% of the period. This is taken first
-from the layout: SLVT on the limiting cones (release 1.0 has 1.1% of cells against 28% allowed), sizing and the clock
-gates' positions in the tree. The two RTL changes listed in run record 10 serve the core only.
+The core must gain 76.5 ps on its worst cones (run record 10, Worst paths), about 9% of the period. Synthesis at the
+grade's period comes first, then SLVT on the limiting cones (release 1.0 has 1.1% of cells against 28% allowed),
+sizing and the clock gates' positions in the tree. The two RTL changes listed in run record 10 serve the core only.
+On the grade, synthesis and the flow's repair gave the core +28 ps on the final layout (run record 12).
 
 Input ports
 ~~~~~~~~~~~
@@ -674,8 +675,8 @@ For the credits -18.4 + 2 x 3.4 = -11.6 ps, about -12 ps, and for ``in_valid`` -
 - an RTL change at the port, for example the intake gate enabled from ``in_ready`` alone with ``in_valid`` into an
   ungated flop, after which the idle ratio is measured again
 
-Each input class is judged on the grade's first placement, before any other closure work. Run record 12 gives the four
-sums there.
+Each input class is judged on the grade's first placement, before any other closure work. Run record 12 gives the
+sums there, and those of release 1.0's final layout timed at 833 ps, where the clip port reads -23.1 ps.
 
 Leakage and SLVT
 ~~~~~~~~~~~~~~~~

@@ -24,9 +24,15 @@ eco1     5f8a19b        sign-off     +90.5      0          +3.3      0          
 eco2     56a151d        sign-off     +90.5      0          +3.3      0          0         9,543             11_release_1_1_eco.rst
 rec2     56a151d        sign-off     +90.5      0          +3.3      0          0         9,543             11_release_1_1_eco.rst
 rel2     a326184        sign-off     +90.5      0          +3.3      0          0         9,543             11_release_1_1_eco.rst
+r12p1    fc8e092        placement    -36.4      -158.7     -8.4      n/a        n/a       8,152 (synthesis) 12_release_1_2_grade.rst
+r12try1  fc8e092 [2]_   sign-off     +2.4       0          +5.6      0          n/a       n/a               12_release_1_2_grade.rst
+r12a1    2294004        flow, final  +2.1       0          +6.1      0          n/a       n/a               12_release_1_2_grade.rst
+r12full  bcc5efa        sign-off     +1.7       0          +5.2      0          0         9,639             12_release_1_2_grade.rst
+rec3     0326e68        sign-off     +1.7       0          +5.2      0          0         9,639             12_release_1_2_grade.rst
 ======== ============== ============ ========== ========== ========= ========== ========= ================= ==========================
 
 .. [1] With the scan stitching and hold-repair changes of run record 07 applied to the flow scripts.
+.. [2] With ``--only`` the timing, frozen, goals, power and IR checks.
 
 Run review1 failed sign-off on a new crossing and a port without a buffer, both mended before full4 (run record 06).
 Runs hold0 and hold1 compare flow scripts on one netlist; their sign-off runs covered timing alone.
@@ -38,6 +44,12 @@ not committed, failed the parasitics check on the 11 new registers' nets and was
 check but the record, which had no release 1.1 row. eco1's patch had a cell that changed no function, removed before
 eco2. rec2 wrote that row with ``--record`` from a fresh
 clone, and rel2 is the release run with ``--release`` of both releases from a fresh clone of a326184 (release 1.1).
+Runs r12p1 to rec3 are release 1.2, the 1.2 GHz grade, at 833 ps. Setup and hold there are at that period. r12p1 is
+the grade's first placement with release 1.0's settings, and r12try1 judged its routed layout, which passed timing and
+missed the grade's 1.5% drop with 1.66%. r12a1 is the layout with the SRAMs' M5 straps at half the pitch, whose power
+and drop alone were judged (0.90%). r12full is the whole run on that layout, which failed only the record, with no
+release 1.2 row yet. rec3 wrote that row with ``make signoff-r12 SIGNOFF_FLAGS=--record`` from a fresh clone, and
+passed with the own checks. Its final DEF equals r12full's byte for byte.
 
 Surviving mutants
 -----------------

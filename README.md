@@ -6,43 +6,45 @@ triangles from the geometry stage, keeps them in a 256-entry store, and sends on
 snap to 16.8) and an exact integer setup stage, and leaves as a 256-bit record for the rasterizer of its view. Copies
 that cross the near plane or the guard band leave whole on a clip port. The block is one flat ASAP7 hard macro,
 `bushtit_vmc`, at 1.0 GHz, with six SRAM macros and no multiplier sharing (`MUL_SHARE` = 1). Release 1.1 adds a
-per-view winding bit for mirrored views, made as a functional ECO on the release 1.0 layout.
+per-view winding bit for mirrored views, made as a functional ECO on the release 1.0 layout. Release 1.2 is a 1.2 GHz
+speed grade of release 1.1, laid out again inside release 1.0's outline and pins as a drop-in.
 
-![routed layout](runs/img/final.png)
+![routed layout of release 1.2](runs/img/r12_final.png)
 
 ## Targets and results
 
-The figures are those of release 1.1, from run rel2: the sign-off command's whole run with `--release` on the layout
-built from a fresh clone of commit a326184, which ended `SIGNOFF PASS` for both releases, and the project's own checks
-on the same layout (runs/README.rst, run record 11). Release 1.0's figures (run rel1, commit 473f430) are the same
-where the table does not give them apart. SRAM timing and power rest on typical-only views and assumed macro power,
-so those figures are estimates.
+The release 1.2 figures are from run rec3: the sign-off command's whole run of the grade with `--record` on the layout
+built from a fresh clone of commit 0326e68, which ended `SIGNOFF PASS`, and the project's own checks on the same
+layout (runs/README.rst, run record 12). The release run of the three releases is still to come. The release 1.1 figures are from run rel2 at commit
+a326184 (run record 11), and release 1.0's (run rel1, commit 473f430) are the same where the table does not give them
+apart. SRAM timing and power rest on typical-only views and assumed macro power, so those figures are estimates.
 
-| target | required | measured | source |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +90.5 ps slack | sign-off, rel2 |
-| fabric clock | 400 MHz, asynchronous | met, crossings bounded to 1 ns | sign-off, rel2 |
-| hold at SS and FF, 8 ps uncertainty | no negative slack | +3.3 ps (FF), +14.6 ps (SS); release 1.0 +3.4 and +15.0 ps | sign-off, rel2 |
-| scan shift mode at 100 MHz | met | +710.9 ps setup, +3.3 ps hold | sign-off, rel2 |
-| port budgets: intake 450, clip 500, raster 650, AHB 1000 ps each way | met from the mean clock arrival | met, port registers within 13.8 ps of the mean | sign-off, rel2 |
-| full scan in eight chains | every chain shifts | 8 chains pass, chain 7 on `fab_clk` | own scan check, rel2 |
-| latency, intake to first record, pipe empty | at most 40 cycles | 33 | sign-off bench, rel2 |
-| throughput with credit | one copy per 3 cycles | 3.0 | sign-off bench, rel2 |
-| outline | 1.5:1, 54% at floorplan | 201.3 x 134.2 um core, 53.9% | floorplan |
-| outline goals of the locked limits | die 27,200 to 28,300 um2, width over height 1.47 to 1.53 | 27,743 um2, 1.4923 | sign-off, rel2 |
-| pin edges, macro row, layers | as planned | met | floorplan check, sign-off routing, views check |
-| static IR drop | at most 3% per rail | 1.48% (estimate) | sign-off, rel2 |
-| SLVT share | at most 28% of cells | 1.1% | own gating check, rel2 |
-| flops behind clock gates | at least 90% | 97.9% | own gating check, rel2 |
-| idle standard-cell power | at most 15% of full load | 10.1% (2.27 of 22.34 mW) | own power check, rel2 |
-| partial-load standard-cell power | at most 40% of full load | 35.5% (7.94 of 22.34 mW) | own power check, rel2 |
-| power at full load, SS | reported | 22.34 mW standard cells, 54.3 mW with SRAMs (estimate) | own power check, rel2 |
-| multiplier inputs in the idle run | no toggle | none | own isolation check, rel2 |
-| DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows, which hold every ECO cell; LVS clean | sign-off, rel2 |
-| coverage | 90% of lines and branches | 99.8% and 98.4% | sign-off, rel2 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off, rel2 |
-| size | first estimate about 50,000 placed cells, corrected plan 58,100 (specification, Cell budget) | 58,129 placed (release 1.0: 58,096), 53,215 synthesized | sign-off, `make size`, rel2 |
-| ECO of release 1.1 | no start cell moved or removed, only the listed nets rerouted | 33 cells added in fill, 0 moved, 0 removed, 101 nets rerouted, every other net as in release 1.0 | sign-off frozen check, rel2 |
+| target | required | release 1.1 (rel2) | release 1.2 (rec3) | source |
+|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz for release 1.2 | +90.5 ps at 1.0 GHz | +1.7 ps at 833 ps | sign-off |
+| fabric clock | 400 MHz, asynchronous | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | sign-off |
+| hold at SS and FF, 8 ps uncertainty | no negative slack | +3.3 ps (FF), +14.6 ps (SS); release 1.0 +3.4 and +15.0 ps | +5.2 ps (FF), +9.6 ps (SS) | sign-off |
+| scan shift mode at 100 MHz | met | +710.9 ps setup, +3.3 ps hold | +817.0 ps setup, +5.2 ps hold | sign-off |
+| port budgets: intake 450, clip 500, raster 650, AHB 1000 ps each way | met from the mean clock arrival | met, port registers within 13.8 ps of the mean | met, within 16.0 ps | sign-off |
+| full scan in eight chains | every chain shifts | 8 chains pass, chain 7 on `fab_clk` | 8 chains pass | own scan check |
+| latency, intake to first record, pipe empty | at most 40 cycles | 33 | 33 | sign-off bench |
+| throughput with credit | one copy per 3 cycles | 3.0 | 3.0 | sign-off bench |
+| outline | 1.5:1, 54% at floorplan | 201.3 x 134.2 um core, 53.9% | release 1.0's outline, 54.13% | floorplan check |
+| outline goals of the locked limits | die 27,200 to 28,300 um2, width over height 1.47 to 1.53 | 27,743 um2, 1.4923 | 27,743 um2, 1.4923 | sign-off |
+| drop-in (release 1.2) | ports, pins, pin order and outline of release 1.0 | n/a | equal to release 1.0's final DEF; LEF equal to release 1.0's | sign-off frozen check, views check |
+| pin edges, macro row, layers | as planned | met | met | floorplan check, sign-off routing, views check |
+| static IR drop | at most 3% per rail; 1.5% for release 1.2 | 1.48% (estimate) | 0.90% (estimate) | sign-off |
+| SLVT share | at most 28% of cells | 1.1% | 14.2% | own gating check |
+| flops behind clock gates | at least 90% | 97.9% | 97.9% | own gating check |
+| idle standard-cell power | at most 15% of full load | 10.1% (2.27 of 22.34 mW) | 10.1% (2.80 of 27.76 mW) | own power check |
+| partial-load standard-cell power | at most 40% of full load | 35.5% (7.94 of 22.34 mW) | 35.4% (9.83 of 27.76 mW) | own power check |
+| power at full load, SS | reported | 22.34 mW standard cells, 54.3 mW with SRAMs (estimate) | 27.76 mW standard cells, 63.0 mW with SRAMs, 66.0 mW with the assumed SRAM power times 1.2 (estimates) | own power check |
+| multiplier inputs in the idle run | no toggle | none | none | own isolation check |
+| DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows, which hold every ECO cell; LVS clean | 0 markers in 59 of 294 windows; LVS clean | sign-off |
+| coverage | 90% of lines and branches | 99.8% and 98.4% | 99.8% and 98.1% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
+| size | first estimate about 50,000 placed cells, corrected plan 58,100 (specification, Cell budget) | 58,129 placed (release 1.0: 58,096), 53,215 synthesized | 59,066 placed, 53,783 synthesized | sign-off, `make size` |
+| ECO of release 1.1 | no start cell moved or removed, only the listed nets rerouted | 33 cells added in fill, 0 moved, 0 removed, 101 nets rerouted, every other net as in release 1.0 | n/a | sign-off frozen check |
 
 ## Releases
 
@@ -50,10 +52,47 @@ so those figures are estimates.
 |---|---|---|---|
 | 1.0 | 473f430 | first sign-off | run rel1, `SIGNOFF PASS` |
 | 1.1 | a326184 | `front_cw` (view-state bit 207) selects clockwise front faces for a view and version, and the commit check leaves that bit out; made as a functional ECO on release 1.0's final database | run rel2, `SIGNOFF PASS` for releases 1.0 and 1.1 |
+| 1.2 | not yet released | a 1.2 GHz speed grade of release 1.1 (`core_clk` at 833 ps), laid out again inside release 1.0's outline, rows, macro places and pins as a drop-in | run rec3 (`--record`), `SIGNOFF PASS` for release 1.2; the release run is to come |
 
 A plain clone holds no tags, so each release is named by its commit. A tag `v1.0` marks release 1.0 where tags are
-fetched. Commits after a326184 add only records, documents and the picture of the ECO (`make r11-picture`), and
-change no input of either layout.
+fetched. Release 1.0 and 1.1 build byte for byte as released at every later commit (run record 12 gives the final
+DEFs' hashes).
+
+### Release 1.2
+
+Release 1.2 takes release 1.1's RTL and testbench as they are. `eco/r12/design.patch` gives a copy of release 1.1's
+design description `core_clk` at 0.833 ns, so that the sign-off command runs every bench run, the power window and the
+IR activity at 1.2 GHz, and the functional SDC takes the period from `CORE_PERIOD_PS`, which the grade's
+configuration sets for the `func` mode. With the variable unset the SDC reads as released. `make r12-final`
+synthesizes at 833 ps and lays the grade out in `build/r12`. Its floorplan takes die, core, rows, macro places and
+every pin from release 1.0's final DEF, and the pin placer does not run. Release 1.0's stage scripts run from the clock
+tree on, with the grade's own settings in `flow/r12_settings.tcl`, which give the SRAMs' M5 supply straps half the
+pitch. `signoff/bushtit_vmc_r12.toml` includes the same locked limits, freezes ports, pins, pin order and outline
+against release 1.0's final DEF, and bounds the period at 0.8334 ns and the static drop at 1.5% (run record 12).
+
+Closed:
+
+- every check of the sign-off command at the release bars, with no open item in `signoff/pending`, and every project
+  check on the grade's layout (`make r12-own-checks`): floorplan, scan through eight chains, reset, power at
+  1.2 GHz, gating and SLVT, isolation and clock tree
+- the drop-in: ports, pins, pin order and outline equal to release 1.0's (sign-off frozen check), and the LEF equal to
+  release 1.0's (`make views-check`)
+- every input class with a positive sum of SS setup and twice FF hold from the first placement on, and no RTL change
+  (run record 12)
+- the grade's drop at 0.90% against its 1.5%, with M8, M9 and the supply pins as released
+- the Liberty views at 1.2 GHz, read back against the sign-off run (`make views-check`)
+
+Open, with the reason:
+
+- Timing margins are small: +1.7 ps of setup on the raster credit inputs at SS and +5.2 ps of hold at FF.
+- One mutant survives at 833 ps: the bridge's write-data clock gate held open. The bench steps that catch it rely on
+  the bench's fixed offset between the two clocks, which falls in the other phase at 833 ps. The bench is locked for
+  the grade, so no step was added (run record 12).
+- The grade's configuration bounds the drop by a `[[goal]]` on `ir_drop_pct`, because the sign-off command refuses a
+  second `[limits]` value for a figure that the locked limits set.
+- The sign-off command's clocks check takes about 31 minutes on the grade, against a few on releases 1.0 and 1.1.
+  The timer finds no common period of 833 and 2500 ps (`STA-1010`), which no check rests on, since every path between
+  the clocks has a maximum delay without clock latency.
 
 ### Release 1.1
 
@@ -119,12 +158,12 @@ Open for both releases, with the reason:
 |---|---|
 | `rtl/` | the design of release 1.0, one module per file |
 | `tb/` | the self-checking testbench, the reference model and simulation models of the macros and gating cell |
-| `eco/` | release 1.1's patches to the RTL, the testbench and model, and the design description |
+| `eco/` | release 1.1's patches to the RTL, the testbench and model, and the design description; release 1.2's patch to that description in `eco/r12/` |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and stream-out scripts, and release 1.1's layout ECO (`r11_*`) |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and stream-out scripts, release 1.1's layout ECO (`r11_*`), release 1.2's floorplan from release 1.0's DEF, placement and settings (`r12_*`), and the slack by path class (`path_classes.tcl`) |
 | `tools/` | the make include, synthesis script and notes on which tool runs each step |
 | `scripts/` | the project's own checks, the CI steps and the netlist patch of release 1.1 |
-| `signoff/` | the sign-off configurations of both releases, the locked limits and the list of open items (empty at release) |
+| `signoff/` | the sign-off configurations of the three releases, the locked limits and the list of open items (empty at release) |
 | `doc/` | specification, interface, integration notes, design review, own checks |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -134,14 +173,17 @@ The flow needs the sign-off command `signoff`, OpenROAD, KLayout and the tools n
 `build/` is a link to a folder outside the checkout (for example under `/var/cache`), made by hand.
 
     make ci          # the test command: function checks, bench runs, flow through placement, equivalence,
-                     # early sign-off, and release 1.1's patches, bench and its failure on release 1.0's RTL
-    make final       # release 1.0: synthesis to routed GDS, about 3 to 10 minutes on 4 threads
+                     # early sign-off, release 1.1's patches, bench and its failure on release 1.0's RTL, and
+                     # release 1.2's function checks, placement, floorplan check, equivalence and early sign-off
+    make final       # release 1.0: synthesis to routed GDS, about 4 minutes on 4 threads
     make r11-final   # release 1.1: patched synthesis, netlist patch and layout ECO on release 1.0's final database
-    make signoff     # the whole sign-off run of release 1.0 and then of release 1.1 (about 20 minutes each),
-                     # each followed by the project's own checks
-    make views       # release 1.1's hand-off views in build/views: GDS, LEF abstract, Liberty at SS and FF,
-                     # netlist, SPEF, SDC; RELEASE=1.0 builds release 1.0's in build/views_1.0
-    make views-check # the views read back as a chip team would, about 2 minutes on 4 threads
+    make r12-final   # release 1.2: synthesis at 833 ps and layout in release 1.0's outline, about 5 minutes
+    make signoff     # the whole sign-off run of releases 1.0, 1.1 and 1.2 in turn (about 20, 20 and 40 minutes),
+                     # each followed by the project's own checks; signoff-r12 judges the grade alone
+    make views       # release 1.2's hand-off views in build/views_1.2: GDS, LEF abstract, Liberty at SS and FF at
+                     # 1.2 GHz, netlist, SPEF, SDC; RELEASE=1.0 or 1.1 builds those in build/views_1.0 or _1.1
+    make views-check # the views read back as a chip team would, about 4 minutes on 4 threads
+    make r12-classes # slack by path class at SS and FF on the grade's placement, tree and final layout
     make size        # cells by unit from synthesis, and the cells that the layout adds
     make paths       # the worst paths of each class on release 1.0's final layout
 
@@ -150,10 +192,11 @@ which are committed. The second, on that commit, applies the release bars, which
 the figures with the record:
 
     make signoff SIGNOFF_FLAGS=--record     # then commit runs/signoff.csv
-    make signoff SIGNOFF_FLAGS=--release && make views-check && make views-check RELEASE=1.0
+    make signoff SIGNOFF_FLAGS=--release && make views-check && make views-check RELEASE=1.1 && \
+        make views-check RELEASE=1.0
 
-Release 1.1 was recorded with `make final && make signoff-r11 SIGNOFF_FLAGS=--record`, since release 1.0's record
-stood.
+Release 1.1 was recorded with `make final && make signoff-r11 SIGNOFF_FLAGS=--record`, and release 1.2 with `make
+signoff-r12 SIGNOFF_FLAGS=--record`, since the earlier releases' records stood.
 
 The integration notes for the chip team are in `doc/integration.rst`.
 
@@ -165,7 +208,8 @@ from the clock pin of a register near the mean clock arrival (`-reference_pin`),
 
 `make views-check` times the view netlist, parasitics and SDC in a fresh timer session for each mode and corner with
 the kit's Liberty files, and compares the slack with the sign-off run in `SIGNOFF_DIR` (by default
-`build/signoff/bushtit_vmc-r11`, or `build/signoff/bushtit_vmc` with `RELEASE=1.0`). It reads the clock gates without their `when` condition, or the shift mode loses every
+`build/signoff/bushtit_vmc-r12`, `bushtit_vmc-r11` with `RELEASE=1.1`, or `bushtit_vmc` with `RELEASE=1.0`). It reads the clock gates without their `when` condition, or the shift mode loses every
 gated register in OpenSTA. It also times the Liberty models in a wrapper against the flat netlist and checks the
-LEF against the floorplan. `make views-check-fail` shows it failing on a changed budget and on a missing view. Run
-record 09 gives the figures.
+LEF against the floorplan, and for release 1.2 against release 1.0's LEF. `make views-check-fail` shows it failing
+on a changed budget, on a missing view and, for release 1.2, on a LEF one row taller than release 1.0's. Run record 09
+gives the figures.
