@@ -15,14 +15,14 @@ The functional SDC takes the core period from ``CORE_PERIOD_PS``, which the grad
 variable, since the shift clock stays at 100 MHz. With the variable unset, ``make final`` and ``make r11-final``
 reran every stage (the stamps saw the changed SDC and scripts) and gave the same files as before the change:
 
-================================== ==========
-file                               sha256
-================================== ==========
-release 1.0, ``build/flow/final.def``   996a4c97
+========================================= ========
+file                                      sha256
+========================================= ========
+release 1.0, ``build/flow/final.def``     996a4c97
 release 1.1, ``build/r11/flow/final.def`` e8493b84
-release 1.0, synthesized netlist   c4ea774f
-release 1.1, synthesized netlist   7a068a74
-================================== ==========
+release 1.0, synthesized netlist          c4ea774f
+release 1.1, synthesized netlist          7a068a74
+========================================= ========
 
 Synthesis
 ---------
@@ -40,7 +40,7 @@ cell area (um2)              8,096.9     8,152.2
 
 Cell area grew 0.7% over release 1.1's synthesis. The floorplan check reads 54.13% on the grade's floorplan, inside
 the released window of 54% plus or minus 1%, so no area had to be recovered. The synthesis estimate missed the clock
-by 43 ps on ``rast_valid`` alone, an output through the retimed reset.
+on outputs only: by 43 ps on ``rast_valid``, which leaves through the retimed reset, and by 17 ps on ``rast_view``.
 
 Floorplan
 ---------
@@ -49,9 +49,9 @@ Floorplan
 (``build/r12/flow/reference.tcl``): die, core, the 1,627 rows as the taps cut them around the macros, the six macro
 places and orientations, and the shapes of all 1,210 signal pins. ``flow/r12_floorplan.tcl`` builds the grade's
 floorplan from that data, runs release 1.0's macro, tap, grid and scan-swap scripts, stops if a macro or a row comes
-out different, and fixes every pin as it was. The pin placer does not run, and ``flow/r12_place.tcl`` is release 1.0's
-placement without it. The sign-off frozen check of ports, pins, pin order and outline against release 1.0's final DEF
-passed in every grade run below.
+out different, and places every pin shape as it was. The pin placer does not run, and ``flow/r12_place.tcl`` is
+release 1.0's placement without it. The sign-off frozen check of ports, pins, pin order and outline against release
+1.0's final DEF passed in every sign-off run of the grade below.
 
 First placement
 ---------------
@@ -114,12 +114,13 @@ each of them, and none needed an RTL change. The negative classes read from thei
 
 The credits are the closest class on the final layout. Release 1.0's worst credit path at 833 ps carries two HB1 delay
 cells and an LVT AND2 (-19.2 ps setup, +3.1 ps hold). The grade's carries one HB1 and an SLVT AND2, and its capture
-register is clocked 37 ps before the reference at SS. Sign-off reads +2.4 ps of setup there (below).
+register is clocked 36 ps before the reference at SS. Sign-off reads +1.7 ps of setup there (below).
 
 .. image:: img/r12_place.png
 
-The first placement (``make r12-picture``) looks like release 1.0's: the macro row along the north edge and the lanes
-spread under it, with no crowding at the channels.
+The first placement (``make r12-picture``) looks like release 1.0's placement drawn from ``build/flow/3_place.def``:
+the same pins, the macro row along the north edge and the logic spread under it. The open area below the SRAM row is
+larger in the grade.
 
 IR drop
 -------
@@ -168,9 +169,10 @@ cell area (um2)                  9,543           9,639
 mutants, all and control         30 of 30, 20/20 29 of 30, 20/20
 ================================ =============== ===============
 
-The worst setup path is ``rast_credit[9]`` into ``u_rast_out.credit_q[9]``: the budget's reference register is clocked
-at 250 ps and the credit register at 213 ps, and the path holds the port buffer, an SLVT AND2 and one HB1 delay cell.
-The worst hold at FF is ``in_prim[395]`` into ``u_intake.inc_mask_q[11]`` through its port buffer alone. The frozen
+The worst setup path is ``rast_credit[2]`` into ``u_rast_out.credit_q[2]``: the budget's reference register is clocked
+at 248 ps and the credit register at 212 ps, and the path holds the port buffer, an SLVT AND2 and one HB1 delay cell.
+The worst hold at FF is ``scan_in[5]`` into the scan input of ``u_lane.u_fdp.s3_carry[60]`` through two inverters, in
+both modes. The frozen
 check passed with ports, pins, pin order and outline equal to release 1.0's final DEF, and the goals check with
 ``period_ns`` at 0.833 and ``ir_drop_pct`` at 0.90.
 
@@ -216,4 +218,4 @@ What failed or was left out
 - With ``core_clk`` at 833 ps and ``fab_clk`` at 2500 ps the timer finds no common period (``STA-1010``). Every path
   between the clocks has a maximum delay without clock latency and no hold check, so no check rests on it. The
   sign-off command's clocks check took 31 minutes on the grade.
-- Timing margins are small: +2.4 ps of setup on the credit inputs and +5.6 ps of hold at FF, on an input of the intake.
+- Timing margins are small: +1.7 ps of setup on the credit inputs and +5.2 ps of hold at FF, on a scan input.

@@ -84,7 +84,8 @@ Closed:
 
 Open, with the reason:
 
-- Timing margins are small: +1.7 ps of setup on the raster credit inputs at SS and +5.2 ps of hold at FF.
+- Timing margins are small: +1.7 ps of setup on the raster credit inputs at SS and +5.2 ps of hold at FF, on a scan
+  input.
 - One mutant survives at 833 ps: the bridge's write-data clock gate held open. The bench steps that catch it rely on
   the bench's fixed offset between the two clocks, which falls in the other phase at 833 ps. The bench is locked for
   the grade, so no step was added (run record 12).
