@@ -112,6 +112,20 @@ each of them, and none needed an RTL change. The negative classes read from thei
 - ``rast_valid``, -4.3 ps. It leaves from the retimed reset's second stage, whose clock arrives 34 ps after the
   output budget's reference register, through an inverter, an AND2 and the port buffer. It ended at +10.8 ps.
 
+By stage, on run r12a1's layout, in the flow's own timing (ps):
+
+==================================== ============ ============ ============
+stage                                setup, SS    hold, FF     cells
+==================================== ============ ============ ============
+global route, after repair           -0.4 (2)     +2.6
+detailed route, extracted            +7.4         -0.2 (3)     59,053
+ECO stage on the routed database     +2.1         +6.1         59,066
+==================================== ============ ============ ============
+
+Numbers in parentheses are failing endpoints. Detailed routing started with two endpoints 0.4 ps short, inside the
+flow's limit of -20 ps. The ECO stage (``flow/eco.tcl``, release 1.0's) repaired the three hold misses with 13 cells
+and setup read 5.3 ps less after it.
+
 The credits are the closest class on the final layout. Release 1.0's worst credit path at 833 ps carries two HB1 delay
 cells and an LVT AND2 (-19.2 ps setup, +3.1 ps hold). The grade's carries one HB1 and an SLVT AND2, and its capture
 register is clocked 36 ps before the reference at SS. Sign-off reads +1.7 ps of setup there (below).
