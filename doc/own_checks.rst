@@ -33,6 +33,12 @@ input and passes only if each fails, for the fault that its input holds.
 - ``scripts/eco_patch.py`` stops unless the patch adds exactly the expected 11 registers. Its bad input expects 10.
 - The testbench's ``winding`` test must fail on release 1.0's RTL, at the first commit with ``front_cw`` set.
 
+``make r12-own-checks`` runs the floorplan check (``scripts/check_floorplan.tcl``, ``make r12-check-floorplan``) on
+the grade's first floorplan, with the released utilization window of 54% plus or minus 1%, and then the same six on
+release 1.2's layout in ``build/r12/flow``, with ``OWN_DESIGN=build/r12/design.json`` and the core period of 833 ps in
+the constraints. The views check compares the grade's LEF with release 1.0's (``--reference-lef``), and ``make
+views-check-fail`` shows that comparison failing on a LEF one row taller than release 1.0's.
+
 A check that can't run fails: a missing or empty input, an unparsed line, a missing result in a tool's output, a
 non-zero exit code, a crash or a time-out.
 
@@ -81,7 +87,8 @@ Power
 -----
 
 The testbench runs ``+test=workload`` (full load), ``+test=partial`` (one view, one primitive every 12 cycles) and
-``+test=idle`` on the netlist, at the specified 1.0 ns core period. Each run must pass. The simulator writes the
+``+test=idle`` on the netlist, at the core period of the design description (1.0 ns, or 0.833 ns for release 1.2),
+which the check prints and passes to the timer's constraints. Each run must pass. The simulator writes the
 activity of each net of the netlist from 100 ns on, past the power-on reset. The check writes each net's activity
 again for every pin on the net, and OpenROAD reads it with ``read_saif`` and reports power at SS (0.63 V, 100 C) with
 the extracted parasitics. At least 95% of pins must carry activity.
@@ -92,7 +99,8 @@ Standard-cell power is the total without the macros. The limits are on that shar
 - partial load at most 40% of full load.
 
 Macro power is assumed, 3 mW for each 256x128 and 64x256 macro and 1.5 mW for each 256x32 macro, 15 mW in all. The
-totals that include it are printed as estimates.
+totals that include it are printed as estimates. The assumed figure names no clock rate and is not scaled. At another
+period the check also prints each total with it scaled by the rate against 1 GHz.
 
 - Each figure is the average over the whole run after 100 ns, so it includes the view-state writes at the start of
   the run and the drain at its end.
