@@ -230,6 +230,5 @@ What failed or was left out
 - The first floorplan script looked the row site up in the technology, where the kit does not define it, and stopped.
   It now takes the site of the rows that the floorplan made.
 - With ``core_clk`` at 833 ps and ``fab_clk`` at 2500 ps the timer finds no common period (``STA-1010``). Every path
-  between the clocks has a maximum delay without clock latency and no hold check, so no check rests on it. The
-  sign-off command's clocks check took 31 minutes on the grade.
+  between the clocks has a maximum delay without clock latency and no hold check, so no check rests on it.
 - Timing margins are small: +1.7 ps of setup on the credit inputs and +5.2 ps of hold at FF, on a scan input.

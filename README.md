@@ -91,9 +91,8 @@ Open, with the reason:
   the grade, so no step was added (run record 12).
 - The grade's configuration bounds the drop by a `[[goal]]` on `ir_drop_pct`, because the sign-off command refuses a
   second `[limits]` value for a figure that the locked limits set.
-- The sign-off command's clocks check takes about 31 minutes on the grade, against a few on releases 1.0 and 1.1.
-  The timer finds no common period of 833 and 2500 ps (`STA-1010`), which no check rests on, since every path between
-  the clocks has a maximum delay without clock latency.
+- The timer finds no common period of 833 and 2500 ps (`STA-1010`). No check rests on it, since every path between
+  the clocks has a maximum delay without clock latency and no hold check.
 
 ### Release 1.1
 
