@@ -195,6 +195,14 @@ into ``runs/signoff.csv``, and ended ``SIGNOFF PASS`` with the same figures. Its
 byte, and the own checks passed on it (``make r12-own-checks``): floorplan, scan through all eight chains, reset,
 power, gating and SLVT, isolation and the clock tree.
 
+Run rel3 is the release run from a fresh clone of commit b0e30b6: ``make signoff SIGNOFF_FLAGS=--release`` and then
+``make views-check`` for releases 1.2, 1.1 and 1.0, in an empty build folder. Each release ended ``SIGNOFF PASS``
+with its record matched (21 of 21 figures): release 1.0 with 29 checks, releases 1.1 and 1.2 with 30, the frozen
+check included. The figures of releases 1.0 and 1.1 are those of rel1 and rel2, and release 1.2's those of rec3.
+The views check of release 1.2 passed: its Liberty models at 1.2 GHz against the flat netlist, its hand-off SDC
+against the sign-off slack, and its LEF, which equals release 1.0's byte for byte (size 203.472 x 136.35 um, 1,212
+pins on M4 to M7 and M9).
+
 One mutant of the draw survived: the bridge's write-data clock gate held open (``u_ahb.u_wdata_gate.en`` stuck at 1).
 Run record 06 lists it as a weak point at 1 GHz too: the bench steps that catch it do so in one of the two phases of
 ``fab_clk`` against ``core_clk``, and rely on the bench's fixed clock offset. At 833 ps the offset falls in the other

@@ -29,6 +29,7 @@ r12try1  fc8e092 [2]_   sign-off     +2.4       0          +5.6      0          
 r12a1    2294004        flow, final  +2.1       0          +6.1      0          n/a       n/a               12_release_1_2_grade.rst
 r12full  bcc5efa        sign-off     +1.7       0          +5.2      0          0         9,639             12_release_1_2_grade.rst
 rec3     0326e68        sign-off     +1.7       0          +5.2      0          0         9,639             12_release_1_2_grade.rst
+rel3     b0e30b6        sign-off     +1.7       0          +5.2      0          0         9,639             12_release_1_2_grade.rst
 ======== ============== ============ ========== ========== ========= ========== ========= ================= ==========================
 
 .. [1] With the scan stitching and hold-repair changes of run record 07 applied to the flow scripts.
@@ -44,12 +45,14 @@ not committed, failed the parasitics check on the 11 new registers' nets and was
 check but the record, which had no release 1.1 row. eco1's patch had a cell that changed no function, removed before
 eco2. rec2 wrote that row with ``--record`` from a fresh
 clone, and rel2 is the release run with ``--release`` of both releases from a fresh clone of a326184 (release 1.1).
-Runs r12p1 to rec3 are release 1.2, the 1.2 GHz grade, at 833 ps. Setup and hold there are at that period. r12p1 is
+Runs r12p1 to rel3 are release 1.2, the 1.2 GHz grade, at 833 ps. Setup and hold there are at that period. r12p1 is
 the grade's first placement with release 1.0's settings, and r12try1 judged its routed layout, which passed timing and
 missed the grade's 1.5% drop with 1.66%. r12a1 is the layout with the SRAMs' M5 straps at half the pitch, whose power
 and drop alone were judged (0.90%). r12full is the whole run on that layout, which failed only the record, with no
 release 1.2 row yet. rec3 wrote that row with ``make signoff-r12 SIGNOFF_FLAGS=--record`` from a fresh clone, and
-passed with the own checks. Its final DEF equals r12full's byte for byte.
+passed with the own checks. Its final DEF equals r12full's byte for byte. rel3 is the release run with ``--release``
+of the three releases from a fresh clone of b0e30b6 (release 1.2), followed by the views checks of all three.
+Releases 1.0 and 1.1 gave the figures of rel1 and rel2 again, and release 1.2 those of rec3.
 
 Surviving mutants
 -----------------

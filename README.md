@@ -13,13 +13,13 @@ speed grade of release 1.1, laid out again inside release 1.0's outline and pins
 
 ## Targets and results
 
-The release 1.2 figures are from run rec3: the sign-off command's whole run of the grade with `--record` on the layout
-built from a fresh clone of commit 0326e68, which ended `SIGNOFF PASS`, and the project's own checks on the same
-layout (runs/README.rst, run record 12). The release run of the three releases is still to come. The release 1.1 figures are from run rel2 at commit
-a326184 (run record 11), and release 1.0's (run rel1, commit 473f430) are the same where the table does not give them
-apart. SRAM timing and power rest on typical-only views and assumed macro power, so those figures are estimates.
+The release 1.2 figures are from run rel3: the sign-off command's whole run with `--release` on the layouts built
+from a fresh clone of commit b0e30b6, which ended `SIGNOFF PASS` for releases 1.0, 1.1 and 1.2, and the project's
+own checks and views checks on the same layouts (runs/README.rst, run record 12). The release 1.1 figures are from run
+rel2 at commit a326184 (run record 11), and release 1.0's (run rel1, commit 473f430) are the same where the table does
+not give them apart. SRAM timing and power rest on typical-only views and assumed macro power, so those figures are estimates.
 
-| target | required | release 1.1 (rel2) | release 1.2 (rec3) | source |
+| target | required | release 1.1 (rel2) | release 1.2 (rel3) | source |
 |---|---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz for release 1.2 | +90.5 ps at 1.0 GHz | +1.7 ps at 833 ps | sign-off |
 | fabric clock | 400 MHz, asynchronous | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | sign-off |
@@ -52,11 +52,11 @@ apart. SRAM timing and power rest on typical-only views and assumed macro power,
 |---|---|---|---|
 | 1.0 | 473f430 | first sign-off | run rel1, `SIGNOFF PASS` |
 | 1.1 | a326184 | `front_cw` (view-state bit 207) selects clockwise front faces for a view and version, and the commit check leaves that bit out; made as a functional ECO on release 1.0's final database | run rel2, `SIGNOFF PASS` for releases 1.0 and 1.1 |
-| 1.2 | not yet released | a 1.2 GHz speed grade of release 1.1 (`core_clk` at 833 ps), laid out again inside release 1.0's outline, rows, macro places and pins as a drop-in | run rec3 (`--record`), `SIGNOFF PASS` for release 1.2; the release run is to come |
+| 1.2 | b0e30b6 | a 1.2 GHz speed grade of release 1.1 (`core_clk` at 833 ps), laid out again inside release 1.0's outline, rows, macro places and pins as a drop-in | run rel3, `SIGNOFF PASS` for releases 1.0, 1.1 and 1.2 |
 
 A plain clone holds no tags, so each release is named by its commit. A tag `v1.0` marks release 1.0 where tags are
 fetched. Release 1.0 and 1.1 build byte for byte as released at every later commit (run record 12 gives the final
-DEFs' hashes).
+DEFs' hashes). Commits after b0e30b6 change only records and documents.
 
 ### Release 1.2
 
@@ -133,7 +133,7 @@ Release 1.0 is commit 473f430. Its run rel1 was made from a fresh clone with an 
 command takes the two options only in runs of their own. The layout equals that of run full5, byte for byte, and
 `make final` still rebuilds it.
 
-Open for both releases, with the reason:
+Open for every release, with the reason:
 
 - SRAM timing and power are estimates. The kit has typical-only views and no power data for its SRAMs, so their
   timing carries a 10% derate each way and their power is assumed (3.0 or 1.5 mW a macro). The chip must time and
@@ -178,7 +178,7 @@ The flow needs the sign-off command `signoff`, OpenROAD, KLayout and the tools n
     make final       # release 1.0: synthesis to routed GDS, about 4 minutes on 4 threads
     make r11-final   # release 1.1: patched synthesis, netlist patch and layout ECO on release 1.0's final database
     make r12-final   # release 1.2: synthesis at 833 ps and layout in release 1.0's outline, about 5 minutes
-    make signoff     # the whole sign-off run of releases 1.0, 1.1 and 1.2 in turn (about 20, 20 and 40 minutes),
+    make signoff     # the whole sign-off run of releases 1.0, 1.1 and 1.2 in turn (about 30 minutes each),
                      # each followed by the project's own checks; signoff-r12 judges the grade alone
     make views       # release 1.2's hand-off views in build/views_1.2: GDS, LEF abstract, Liberty at SS and FF at
                      # 1.2 GHz, netlist, SPEF, SDC; RELEASE=1.0 or 1.1 builds those in build/views_1.0 or _1.1
