@@ -9,6 +9,8 @@ OPENROAD ?= openroad
 
 FLOW_DIR := build/flow
 R11_DIR := build/r11
+TALL_DIR := build/tall
+TALL_FLOW_DIR := $(TALL_DIR)/flow
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 
