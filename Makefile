@@ -22,12 +22,13 @@ export FUNC_SDC := constraints/bushtit_vmc_func.sdc
 
 # STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Each stamp holds a hash of the
-# inputs and is rewritten only when that hash differs.
+# inputs and is rewritten only when that hash differs. The new hash goes to a file named for the shell's process,
+# so that two make runs side by side that share a stamp do not race on it.
 define stamp
 $(STAMP_DIR)/$(1).hash: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.$$$$$$$$.new; sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 # Runs a layout script with its log, and shows the tail of the log if it fails.
@@ -229,7 +230,7 @@ ifneq ($(REFERENCE_LEF),)
 endif
 
 # SIGN-OFF
-# Releases 1.0, 1.1 and 1.2 are judged in turn, each by its own configuration and the project's checks.
+# Releases 1.0, 1.1, 1.2 and T1.0 are judged in turn, each by its own configuration and the project's checks.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. A release run takes SIGNOFF_FLAGS=--release,
 # which fails on any open item and compares the figures with that record. The two go in runs of their own.
 SIGNOFF_FLAGS ?=
@@ -240,6 +241,7 @@ signoff: final
 	$(MAKE) own-checks
 	$(MAKE) signoff-r11
 	$(MAKE) signoff-r12
+	$(MAKE) signoff-tall
 
 signoff-r11: r11-final
 	signoff run signoff/bushtit_vmc_r11.toml $(SIGNOFF_FLAGS)
@@ -843,3 +845,144 @@ r12-equiv-place: $(R12_FLOW_DIR)/3_place.v
 r12-picture: $(R12_FLOW_DIR)/3_place.png $(R12_FLOW_DIR)/final.png
 	convert $(R12_FLOW_DIR)/3_place.png -resize 560x -strip runs/img/r12_place.png
 	convert $(R12_FLOW_DIR)/final.png -resize 560x -strip runs/img/r12_final.png
+
+# DERIVATIVE T
+# Release 1.1's function at 1.0 GHz in the tall slot (release T1.0): release 1.1's patched RTL and its synthesis,
+# laid out again in an outline 1.5 times as tall as it is wide, with its own floorplan and pin edges. Release 1.0's
+# stage scripts run from the clock tree on, with the derivative's settings read after the release's.
+TALL_LOG_DIR := $(TALL_FLOW_DIR)/logs
+TALL_COMMON := $(LAYOUT_COMMON) flow/read_libraries.tcl flow/tall_settings.tcl
+TALL_ENV = RESULTS_DIR=$(TALL_FLOW_DIR) GRADE_SETTINGS=flow/tall_settings.tcl NETLIST=$(R11_SYNTH_NETLIST)
+
+.PHONY: tall-syn tall-floorplan tall-place tall-cts tall-route tall-final
+
+define tall_pnr
+@mkdir -p $(TALL_LOG_DIR)
+rm -f $@
+$(TALL_ENV) $(PNR_RUN) $(1) > $(TALL_LOG_DIR)/$(2).log 2>&1 || { tail -n 40 $(TALL_LOG_DIR)/$(2).log; exit 1; }
+endef
+
+tall-syn: $(R11_SYNTH_NETLIST)
+
+TALL_FLOORPLAN_INPUTS := $(R11_SYNTH_NETLIST) $(TALL_COMMON) flow/tall_floorplan.tcl flow/tall_macros.tcl \
+                         flow/tall_pins.tcl flow/taps.tcl flow/grid.tcl flow/scan_swap.tcl
+$(eval $(call stamp,tall_floorplan,$(TALL_FLOORPLAN_INPUTS)))
+
+tall-floorplan: $(TALL_FLOW_DIR)/2_floorplan.odb
+
+$(TALL_FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/tall_floorplan.hash
+	$(call tall_pnr,flow/tall_floorplan.tcl,2_floorplan)
+
+$(TALL_FLOW_DIR)/2_1_floorplan.def $(TALL_FLOW_DIR)/2_floorplan.def: $(TALL_FLOW_DIR)/2_floorplan.odb
+
+$(eval $(call stamp,tall_place,$(TALL_FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(TALL_COMMON) flow/tall_place.tcl \
+                                flow/tall_pins.tcl flow/scan_stitch.tcl flow/report.tcl))
+
+tall-place: $(TALL_FLOW_DIR)/3_place.odb
+
+$(TALL_FLOW_DIR)/3_place.odb: $(STAMP_DIR)/tall_place.hash
+	$(call tall_pnr,flow/tall_place.tcl,3_place)
+
+$(TALL_FLOW_DIR)/3_place.def $(TALL_FLOW_DIR)/3_place.v $(TALL_FLOW_DIR)/scan_chains.txt: $(TALL_FLOW_DIR)/3_place.odb
+
+$(eval $(call stamp,tall_cts,$(TALL_FLOW_DIR)/3_place.odb $(FUNC_SDC) $(TALL_COMMON) flow/cts.tcl))
+
+tall-cts: $(TALL_FLOW_DIR)/4_cts.odb
+
+$(TALL_FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/tall_cts.hash
+	$(call tall_pnr,flow/cts.tcl,4_cts)
+
+$(eval $(call stamp,tall_route,$(TALL_FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(TALL_COMMON) flow/route.tcl $(ROUTED_STEPS) \
+                                $(PNR_ROUTE_CHECKS)))
+
+tall-route: $(TALL_FLOW_DIR)/5_route.odb
+
+$(TALL_FLOW_DIR)/5_route.odb: $(STAMP_DIR)/tall_route.hash
+	$(call tall_pnr,flow/route.tcl,5_route)
+
+$(TALL_FLOW_DIR)/5_route.def $(TALL_FLOW_DIR)/5_route.spef: $(TALL_FLOW_DIR)/5_route.odb
+
+$(eval $(call stamp,tall_eco,$(TALL_FLOW_DIR)/5_route.odb $(TALL_FLOW_DIR)/5_route.spef $(FUNC_SDC) $(TALL_COMMON) \
+                              flow/eco.tcl $(ROUTED_STEPS) $(PNR_ROUTE_CHECKS)))
+
+$(TALL_FLOW_DIR)/6_eco.odb: $(STAMP_DIR)/tall_eco.hash
+	$(call tall_pnr,flow/eco.tcl,6_eco)
+
+$(eval $(call stamp,tall_final,$(TALL_FLOW_DIR)/6_eco.odb $(FUNC_SDC) $(TALL_COMMON) flow/final.tcl))
+
+tall-final: $(TALL_FLOW_DIR)/final.odb $(MODES:%=$(TALL_FLOW_DIR)/final_%.rpt) $(TALL_FLOW_DIR)/final.gds \
+            $(TALL_FLOW_DIR)/final.png
+
+$(TALL_FLOW_DIR)/final.odb: $(STAMP_DIR)/tall_final.hash
+	$(call tall_pnr,flow/final.tcl,final)
+
+$(TALL_FLOW_DIR)/final.def $(TALL_FLOW_DIR)/final.v $(TALL_FLOW_DIR)/final.spef: $(TALL_FLOW_DIR)/final.odb
+
+$(TALL_FLOW_DIR)/final_%.rpt: $(TALL_FLOW_DIR)/final.odb constraints/bushtit_vmc_%.sdc $(TALL_COMMON) \
+                              flow/final_timing.tcl
+	@mkdir -p $(TALL_LOG_DIR)
+	rm -f $@
+	$(TALL_ENV) MODE=$* $(PNR_RUN) flow/final_timing.tcl > $(TALL_LOG_DIR)/final_$*.log 2>&1 || \
+	    { tail -n 40 $(TALL_LOG_DIR)/final_$*.log; exit 1; }
+
+$(TALL_FLOW_DIR)/final.gds: $(TALL_FLOW_DIR)/final.def flow/gds.py
+	@mkdir -p $(TALL_LOG_DIR)
+	$(call gds_run,$(TALL_LOG_DIR))
+
+$(TALL_FLOW_DIR)/%.png: $(TALL_FLOW_DIR)/%.def flow/image.tcl
+	@mkdir -p $(TALL_LOG_DIR)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl \
+	    > $(TALL_LOG_DIR)/$*_image.log 2>&1
+
+# PATH CLASSES OF THE DERIVATIVE
+.PHONY: tall-classes
+tall-classes: $(TALL_FLOW_DIR)/3_place_classes.rpt $(TALL_FLOW_DIR)/4_cts_classes.rpt $(TALL_FLOW_DIR)/final_classes.rpt
+
+$(TALL_FLOW_DIR)/%_classes.rpt: $(TALL_FLOW_DIR)/%.odb $(FUNC_SDC) $(TALL_COMMON) flow/path_classes.tcl
+	$(TALL_ENV) CLASS_STAGE=$* CLASS_FILE=$@ $(PNR_RUN) flow/path_classes.tcl > $(TALL_LOG_DIR)/$*_classes.log 2>&1 || \
+	    { tail -n 20 $(TALL_LOG_DIR)/$*_classes.log; exit 1; }
+
+# CONGESTION MAP
+# The first global route of the clock tree's database, drawn as demand over capacity per gcell with the macros
+# outlined, and summed over each macro, each column's channel and the logic below the row.
+.PHONY: tall-congestion
+tall-congestion: $(TALL_FLOW_DIR)/5_0_congestion.png
+
+$(TALL_FLOW_DIR)/5_0_guides.txt $(TALL_FLOW_DIR)/5_0_regions.txt: $(TALL_FLOW_DIR)/4_cts.odb $(TALL_COMMON) \
+                                                                  flow/congestion.tcl
+	$(call tall_pnr,flow/congestion.tcl,5_0_congestion)
+
+$(TALL_FLOW_DIR)/5_0_congestion.png: $(TALL_FLOW_DIR)/5_0_guides.txt flow/congestion_map.py
+	python3 flow/congestion_map.py --guides $< --regions $(TALL_FLOW_DIR)/5_0_regions.txt \
+	    --image $(TALL_FLOW_DIR)/5_0_congestion.ppm --table $(TALL_FLOW_DIR)/5_0_congestion.txt
+	convert $(TALL_FLOW_DIR)/5_0_congestion.ppm $@
+
+# EQUIVALENCE OF THE DERIVATIVE
+# Its placed netlist, scan stitched, against release 1.1's RTL, in the functional mode.
+.PHONY: tall-equiv-place
+tall-equiv-place: SYNTH_DIR := $(R11_SYNTH_DIR)
+tall-equiv-place: SYNTH_RTL = $(subst rtl/,$(R11_SRC)/rtl/,$(filter rtl/%,$(SYN_INPUTS)))
+tall-equiv-place: $(TALL_FLOW_DIR)/3_place.v
+	$(call equiv_run,$<,$(TALL_DIR)/eq_place,-placed)
+
+# SIGN-OFF OF THE DERIVATIVE
+.PHONY: signoff-tall tall-own-checks tall-picture
+signoff-tall: tall-final
+	signoff run signoff/bushtit_vmc_tall.toml $(SIGNOFF_FLAGS)
+	$(MAKE) tall-own-checks
+
+# The floorplan check on its own description, and every check of release 1.0 on the derivative's layout.
+tall-own-checks: $(TALL_FLOW_DIR)/final.odb
+	@failed=""; \
+	$(MAKE) --no-print-directory tall-check-floorplan || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory own-checks OWN_DESIGN=$(R11_DIR)/design.json \
+	    OWN_DIR=$(TALL_DIR)/own OWN_STAGE=final OWN_NETLIST=$(TALL_FLOW_DIR)/final.v OWN_DEF=$(TALL_FLOW_DIR)/final.def \
+	    OWN_SPEF=$(TALL_FLOW_DIR)/final.spef OWN_TREE_DEF=$(TALL_FLOW_DIR)/final.def \
+	    OWN_TREE_SPEF=$(TALL_FLOW_DIR)/final.spef OWN_CHAINS=$(TALL_FLOW_DIR)/scan_chains.txt || failed="$$failed own"; \
+	if [ -n "$$failed" ]; then echo "derivative checks failed:$$failed"; exit 1; fi; echo "derivative checks passed"
+
+# The first placement, the congestion map and the final layout, 560 pixels wide, for the run record and the README.
+tall-picture: $(TALL_FLOW_DIR)/3_place.png $(TALL_FLOW_DIR)/5_0_congestion.png $(TALL_FLOW_DIR)/final.png
+	convert $(TALL_FLOW_DIR)/3_place.png -resize 560x -strip runs/img/tall_place.png
+	convert $(TALL_FLOW_DIR)/5_0_congestion.png -resize 560x -strip runs/img/tall_congestion.png
+	convert $(TALL_FLOW_DIR)/final.png -resize 560x -strip runs/img/tall_final.png
