@@ -47,6 +47,7 @@ finish() {
             echo "=== $name: FAILED"
         fi
     done
+    background=()
 }
 
 # FUNCTION
@@ -68,6 +69,9 @@ step early signoff run signoff/bushtit_vmc.toml --early build/flow/3_place.def -
 
 # RELEASE 1.1
 step r11-patches-apply make r11-src
+
+# The derivative's synthesis and placement take about nine minutes and share no stage with the steps up to its own.
+start tall-place make tall-place
 step r11-bench-fails-on-release-1.0 make r11-bench-fail
 step r11-function signoff run signoff/bushtit_vmc_r11.toml --only lock,design,bench -j 8 --out build/signoff/ci-r11-function
 
@@ -79,6 +83,12 @@ step r12-place make r12-place
 step r12-floorplan-checks make r12-check-floorplan
 start r12-equivalence make r12-equiv-place
 step r12-early signoff run signoff/bushtit_vmc_r12.toml --early build/r12/flow/3_place.def -j 8 --out build/signoff/ci-r12-early
+finish
+
+# DERIVATIVE T
+step tall-floorplan-checks make tall-check-floorplan tall-check-place
+start tall-equivalence make tall-equiv-place
+step tall-early signoff run signoff/bushtit_vmc_tall.toml --early build/tall/flow/3_place.def -j 8 --out build/signoff/ci-tall-early
 finish
 
 if [ -n "$failures" ]; then
