@@ -98,21 +98,102 @@ module bushtit_vmc_tb;
   );
 
   // CLOCKS
-  // The fabric clock is offset so that none of its edges meets a core edge.
+  // core_clk toggles every half period, rounded to 1 ps. The rising edges of fab_clk are 2.5 ns apart plus an
+  // offset that sweeps up and down over one core period in steps of a hundredth of it, so that the bridge's
+  // crossings meet every phase of core_clk at any core period while fab_clk keeps 400 MHz on average.
+  // +fab_offset_ns moves the first rising edge and +fab_sweep=0 holds the offset.
   realtime core_period = 1.0;
-  localparam realtime FAB_PERIOD = 2.5;
-  localparam realtime FAB_PHASE  = 0.37;
+  longint  core_half_ps = 0;
+  localparam longint  FAB_PERIOD_PS = 2500;
+  localparam longint  EDGE_GUARD_PS = 3;       // no edge of one clock closer than this to an edge of the other
+  localparam longint  SWEEP_STEPS   = 100;     // fab_clk cycles to move over one core period
+
+  realtime fab_offset = 0.37;
+  logic    fab_sweep = 1'b1;
+  realtime fab_cycle_request = 0.0;            // a step's length for the cycle that starts on the next rising edge
+  realtime fab_last_toggle = 0.0;
+  realtime fab_next_toggle = 0.0;
+  realtime fab_next_rise = 0.0;
+  longint  fab_edge_count = 0;                 // rising edges so far, counted before each edge is seen
 
   initial begin
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns)) core_period = period_ns;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    core_half_ps = $rtoi(core_period * 500.0 + 0.500001);
+    forever #(core_half_ps / 1000.0) core_clk = ~core_clk;
   end
 
+  // Moves a time of fab_clk past the core edge that it would come too close to.
+  function automatic longint clear_of_core_edges(input longint time_ps);
+    longint into;
+    into = time_ps % core_half_ps;
+    if (into < EDGE_GUARD_PS) return time_ps + EDGE_GUARD_PS - into;
+    if (into > core_half_ps - EDGE_GUARD_PS) return time_ps + core_half_ps - into + EDGE_GUARD_PS;
+    return time_ps;
+  endfunction
+
+  function automatic longint sweep_ps(input longint cycle_number);
+    longint span;
+    longint place;
+    span = 2 * core_half_ps;
+    place = (cycle_number * ((span + SWEEP_STEPS - 1) / SWEEP_STEPS)) % (2 * span);
+    return place <= span ? place : 2 * span - place;
+  endfunction
+
+  // A requested cycle replaces one of the schedule, and the next edge returns to the schedule.
   initial begin
-    #(FAB_PHASE);
-    forever #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
+    real    offset_ns;
+    int     sweep;
+    longint first_ps;
+    longint rise_ps;
+    longint fall_ps;
+    longint next_ps;
+    longint cycle_number;
+    if ($value$plusargs("fab_offset_ns=%f", offset_ns)) fab_offset = offset_ns;
+    if ($value$plusargs("fab_sweep=%d", sweep)) fab_sweep = sweep != 0;
+    wait (core_half_ps > 0);
+    first_ps = $rtoi(fab_offset * 1000.0 + 0.5) + FAB_PERIOD_PS / 2;
+    rise_ps = clear_of_core_edges(first_ps);
+    fab_next_rise = rise_ps / 1000.0;
+    fab_next_toggle = fab_next_rise;
+    #(rise_ps / 1000.0);
+    cycle_number = 0;
+    forever begin
+      cycle_number++;
+      if (fab_cycle_request > 0.0)
+        next_ps = rise_ps + $rtoi(fab_cycle_request * 1000.0 + 0.5);
+      else
+        next_ps = first_ps + cycle_number * FAB_PERIOD_PS + (fab_sweep ? sweep_ps(cycle_number) : 0);
+      fab_cycle_request = 0.0;
+      next_ps = clear_of_core_edges(next_ps);
+      fall_ps = clear_of_core_edges(rise_ps + (next_ps - rise_ps) / 2);
+      fab_edge_count++;
+      fab_last_toggle = $realtime;
+      fab_next_toggle = fall_ps / 1000.0;
+      fab_next_rise = next_ps / 1000.0;
+      fab_clk = 1'b1;
+      #((fall_ps - rise_ps) / 1000.0);
+      fab_last_toggle = $realtime;
+      fab_next_toggle = fab_next_rise;
+      fab_clk = 1'b0;
+      #((next_ps - fall_ps) / 1000.0);
+      rise_ps = next_ps;
+    end
   end
+
+  // A change of core_rst_n, which both domains sample, is moved off a fab_clk edge. Callers time it at least
+  // 2% of a core period from a core edge, so the move never reaches that edge.
+  task automatic clear_of_fab_edges();
+    if ($realtime - fab_last_toggle < EDGE_GUARD_PS / 1000.0 || fab_next_toggle - $realtime < EDGE_GUARD_PS / 1000.0)
+      #(2 * EDGE_GUARD_PS / 1000.0);
+  endtask
+
+  // Place of a time in the core cycle that starts on a rising edge of core_clk, from 0 to 1.
+  function automatic real core_phase(input realtime at);
+    longint into;
+    into = ($rtoi(at * 1000.0 + 0.5) + core_half_ps) % (2 * core_half_ps);
+    return real'(into) / real'(2 * core_half_ps);
+  endfunction
 
   realtime core_edge_time = 0.0;
   realtime fab_edge_time = 0.0;
@@ -173,6 +254,8 @@ module bushtit_vmc_tb;
   int           core_entry_edges [2:3];     // resets that entered on each edge
   int           core_entry_unknown = 0;     // and those whose ports left the edge open
   int           core_leave_edges [4:5];
+  int           core_leave_edge = 4;        // edge of the last release
+  int           handshake_high_edges = 0;   // edges since core_rst_n rose, at the last intake handshake
   int           core_entry_handshakes = 0;  // transfers on the edges between a fall and the entry
   int           core_entry_records = 0;
   int           core_entry_clips = 0;
@@ -366,6 +449,7 @@ module bushtit_vmc_tb;
         in_reset = 1'b1;
         released = 1'b0;
         core_just_released = 1'b1;
+        core_leave_edge = 5;
         core_leave_edges[5]++;
       end
     end
@@ -386,6 +470,7 @@ module bushtit_vmc_tb;
     if (core_domain_reset && core_high_edges == 4) begin
       core_domain_reset = 1'b0;
       core_just_released = 1'b1;
+      core_leave_edge = 4;
       core_leave_open = 1'b1;
     end
 
@@ -427,6 +512,7 @@ module bushtit_vmc_tb;
       // intake
       if (in_valid && in_ready === 1'b1) begin
         handshake = 1'b1;
+        handshake_high_edges = core_high_edges;
         if ($isunknown(in_prim)) fail("bench: unknown primitive presented");
         expect_copies(in_prim, presented_intent);
         prims_accepted++;
@@ -748,7 +834,18 @@ module bushtit_vmc_tb;
   // Waits for a rising fab_clk edge in the first or the second half of a core cycle.
   task automatic fab_edge_in_half(input int half);
     do @(posedge fab_clk);
-    while (int'($realtime - core_edge_time > 0.5 * core_period) != half);
+    while (int'(core_phase($realtime) >= 0.5) != half);
+  endtask
+
+  // Waits for a rising fab_clk edge in an eighth of a core cycle. With the offset held only some eighths come,
+  // so the wait ends after 400 edges in any case.
+  task automatic fab_edge_in_eighth(input int eighth);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge fab_clk);
+      waited++;
+    end while ($rtoi(core_phase($realtime) * 8.0) != eighth && waited < 400);
   endtask
 
   task automatic send(input logic [415:0] prim, input int intent);
@@ -822,6 +919,9 @@ module bushtit_vmc_tb;
   int          ahb_wait_states [0:31];    // OKAY word transfers by their wait states
   realtime     ahb_address_time = 0.0;    // edge that completed the address phase
   realtime     ahb_end_time = 0.0;        // edge that completed the data phase
+  longint      ahb_address_edge = 0;      // the same edges by their count
+  longint      ahb_end_edge = 0;
+  int          address_eighths [8];       // address phases by eighth of the core cycle
 
   // A nonblocking assignment in an initial block runs as a blocking one under Verilator, so the
   // bus is driven from an always process.
@@ -845,6 +945,8 @@ module bushtit_vmc_tb;
       waits++;
     end while (ahb_hready !== 1'b1 && !bus_reset && waits < 2000);
     ahb_address_time = $realtime;
+    ahb_address_edge = fab_edge_count;
+    if (!bus_reset) address_eighths[$rtoi(core_phase($realtime) * 8.0)]++;
     ahb_hsel   <= 1'b0;
     ahb_htrans <= 2'b00;
     ahb_haddr  <= 12'($urandom);
@@ -873,6 +975,7 @@ module bushtit_vmc_tb;
       end while (ahb_hready !== 1'b1 && !bus_reset && waits < 2000);
       ahb_data_phase = 1'b0;
       ahb_end_time = $realtime;
+      ahb_end_edge = fab_edge_count;
       if (bus_reset) begin
         ahb_hwdata <= 32'($urandom);
         ahb_result_aborted = 1'b1;
@@ -1161,19 +1264,55 @@ module bushtit_vmc_tb;
   end
 
   // RESETS
+  // At power-up both reset ports fall together. They rise in the order that +reset_order gives: fab_first (the
+  // default), core_first or together. Each domain gets an access on its first edge out of reset.
+  string   reset_order = "fab_first";
+  realtime core_rise_time = 0.0;
+
+  initial void'($value$plusargs("reset_order=%s", reset_order));
+
   task automatic power_on();
+    int taken;
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
     #0.1;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     #40.0;
-    @(negedge fab_clk);
-    #0.3;
-    fab_rst_n = 1'b1;
-    @(negedge core_clk);
-    #(0.2 * core_period);
-    core_rst_n = 1'b1;
+    taken = prims_accepted;
+    case (reset_order)
+      "fab_first": begin
+        @(negedge fab_clk);
+        #0.3;
+        fab_rst_n = 1'b1;
+        bridge_first_access();
+        core_release();
+        core_first_access(taken);
+      end
+      "core_first": begin
+        core_release();
+        core_first_access(taken);
+        core_cycles(12);
+        @(negedge fab_clk);
+        #0.3;
+        fab_rst_n = 1'b1;
+        bridge_first_access();
+      end
+      "together": begin
+        send(power_on_triangle(), ANY);
+        @(negedge core_clk);
+        #(0.2 * core_period);
+        clear_of_fab_edges();
+        fab_rst_n = 1'b1;
+        core_rst_n = 1'b1;
+        core_rise_time = $realtime;
+        fork
+          core_first_access(taken);
+          bridge_first_access();
+        join
+      end
+      default: fail($sformatf("bench: no reset order named %s", reset_order));
+    endcase
     core_cycles(10);
     if (in_ready !== 1'b1) fail("in_ready low 10 cycles after reset with the design empty");
 
@@ -1181,14 +1320,64 @@ module bushtit_vmc_tb;
     fab_cycles(6);
   endtask
 
+  // A primitive with an empty mask, which leaves nothing to expect, waits at the intake through the reset.
+  function automatic logic [415:0] power_on_triangle();
+    return triangle(vertex(0.0, 0.0, 0.5, 1.0), vertex(0.25, 0.0, 0.5, 1.0), vertex(0.0, 0.25, 0.5, 1.0), 16'h0000,
+                    take_handle());
+  endfunction
+
+  task automatic core_release();
+    send(power_on_triangle(), ANY);
+    @(negedge core_clk);
+    #(0.2 * core_period);
+    clear_of_fab_edges();
+    core_rst_n = 1'b1;
+    core_rise_time = $realtime;
+  endtask
+
+  // The primitive must be taken on the first edge after the core leaves reset.
+  task automatic core_first_access(input int taken);
+    for (int waited = 0; waited < 12 && prims_accepted == taken; waited++) @(negedge core_clk);
+    if (prims_accepted == taken)
+      fail("primitive offered through the reset not taken in the 12 cycles after core_rst_n rose");
+    else if (handshake_high_edges != core_leave_edge + 1)
+      fail($sformatf("primitive offered through the reset taken on edge %0d after core_rst_n rose, %0d expected",
+                     handshake_high_edges, core_leave_edge + 1));
+  endtask
+
+  // A read offered so that the bridge takes it on the first edge after it leaves reset. The bridge answers ERROR
+  // while it sees the core in reset, up to the third fab_clk edge after core_rst_n rises, and serves the read
+  // from the fifth edge on.
+  task automatic bridge_first_access();
+    logic [31:0] value;
+    logic        error;
+    logic        aborted;
+    logic        core_low;
+    wait_fab_release();
+    ahb_transfer(1'b0, CULL_BACK, '0, 3'd2, 1'b1, value, error, aborted);
+    core_low = core_rst_n !== 1'b1 || ahb_address_time < core_rise_time;
+    if (ahb_address_time != fab_rise_edge_time[fab_leave_edge + 1])
+      fail("bench: read not offered on the first edge after the bridge left reset at power-up");
+    else if (aborted)
+      fail("bench: read at power-up aborted");
+    else if ((core_low || ahb_address_time <= core_rise_fab_time[3]) && !error)
+      fail($sformatf("read on the first edge after the bridge left reset answered OKAY, %s, ERROR expected",
+                     core_low ? "the core in reset" : "core_rst_n up for 3 fab_clk edges or less"));
+    else if (!core_low && ahb_address_time >= core_rise_fab_time[5] && (error || value !== 32'h0))
+      fail($sformatf("read on the first edge after the bridge left reset answered %s %08h, OKAY 00000000 expected",
+                     error ? "ERROR" : "OKAY", value));
+  endtask
+
   // Asserts core_rst_n at a fraction of a core cycle after a rising edge and releases it at another.
   task automatic core_reset(input real assert_phase, input real release_phase, input realtime width);
     @(posedge core_clk);
     #(assert_phase * core_period);
+    clear_of_fab_edges();
     core_rst_n = 1'b0;
     #(width);
     @(posedge core_clk);
     #(release_phase * core_period);
+    clear_of_fab_edges();
     core_rst_n = 1'b1;
   endtask
 
@@ -2166,8 +2355,8 @@ module bushtit_vmc_tb;
     logic        error;
     logic        aborted;
     logic        cleared_allowed;
-    realtime     previous_end;
-    realtime     fall_time;
+    longint      previous_end;
+    longint      fall_edge;
     int          base;
     real         phases [5];
     string       kind_name [2];
@@ -2239,6 +2428,7 @@ module bushtit_vmc_tb;
     core_cycles(10);
     @(posedge core_clk);
     #(0.4 * core_period);
+    clear_of_fab_edges();
     core_rst_n = 1'b0;
     intake_flush = 1'b1;
     raster_hold = '0;
@@ -2257,6 +2447,7 @@ module bushtit_vmc_tb;
         core_cycles(4);
         @(posedge core_clk);
         #(0.4 * core_period);
+        clear_of_fab_edges();
         core_rst_n = 1'b1;
         rast_credit[4] = 1'b1;
         fork
@@ -2312,7 +2503,7 @@ module bushtit_vmc_tb;
         master_on_fab_reset = !alone;
         bus_interconnect = !alone;
         fab_edge_in_half(step / 2);
-        previous_end = ahb_end_time;
+        previous_end = ahb_end_edge;
         fork
           if (kind == 0) ahb_transfer(1'b1, CULL_BACK, 32'h0100 + 32'(delay), 3'd2, 1'b0, value, error, aborted);
           else ahb_transfer(1'b1, vstate_address(2'd3, 4'd15, 7), state[255:224], 3'd2, 1'b0, value, error, aborted);
@@ -2321,7 +2512,7 @@ module bushtit_vmc_tb;
             repeat (delay) @(posedge fab_clk);
             #0.8;
             fab_rst_n = 1'b0;
-            fall_time = $realtime;
+            fall_edge = fab_edge_count;
             #24.0;
             @(posedge fab_clk);
             #0.6;
@@ -2349,8 +2540,8 @@ module bushtit_vmc_tb;
         // The bridge takes the write data at the end of the first data-phase cycle, or later when the address
         // phase came less than two cycles after the previous data phase and that acknowledge is still up. Only
         // a master reset before the bridge takes the word can put the cleared HWDATA into the register.
-        cleared_allowed = kind == 0 && !alone && (fall_time <= ahb_address_time + FAB_PERIOD ||
-                                                  ahb_address_time < previous_end + 2.0 * FAB_PERIOD);
+        cleared_allowed = kind == 0 && !alone && (fall_edge <= ahb_address_edge ||
+                                                  ahb_address_edge < previous_end + 2);
         if (value !== {16'h0, old_cull_back} && !(kind == 0 && value === 32'h0100 + 32'(delay)) &&
             !(cleared_allowed && value === 32'h0))
           fail($sformatf("CULL_BACK reads %08h after a fabric reset in a transfer", value));
@@ -2360,46 +2551,21 @@ module bushtit_vmc_tb;
     end
 
     // The master and the interconnect on the fabric reset, which falls just after the first data-phase
-    // cycle of a register write. The bridge has taken the word on that edge, so the master's cleared
-    // HWDATA must not reach the register. The core takes the request before the next fab_clk edge in
-    // one half of a core cycle and after it in the other.
+    // cycle of a register write: four times with full cycles, in either half of a core cycle, and once in
+    // each eighth of a core cycle with the next cycle cut.
     master_on_fab_reset = 1'b1;
     bus_interconnect = 1'b1;
     for (int step = 0; step < 4; step++) begin
-      logic [15:0] written;
-      real         offset;
-      real         phase;
-      old_cull_back = cull_back_model;
-      written = 16'hA5C0 + 16'(step);
-      offset = step < 2 ? 0.1 : 0.5;
       fab_cycles(4);
       fab_edge_in_half(step % 2);
-      previous_end = ahb_end_time;
-      fork
-        ahb_transfer(1'b1, CULL_BACK, {16'h0, written}, 3'd2, 1'b0, value, error, aborted);
-        begin
-          wait (ahb_data_phase === 1'b1);
-          @(posedge fab_clk);
-          phase = ($realtime - core_edge_time) / core_period;
-          #(offset);
-          fab_rst_n = 1'b0;
-          fall_time = $realtime;
-          #24.0;
-          @(posedge fab_clk);
-          #0.6;
-          fab_rst_n = 1'b1;
-        end
-      join
-      if (!aborted) fail("bench: write ended before the fabric reset reached the master");
-      if (fall_time <= ahb_address_time + FAB_PERIOD || ahb_address_time < previous_end + 2.0 * FAB_PERIOD)
-        fail("bench: fabric reset not after the first data-phase cycle of a write that waits for no acknowledge");
-      fab_cycles(6);
-      ahb_read(CULL_BACK, value);
-      if (value !== {16'h0, old_cull_back} && value !== {16'h0, written})
-        fail($sformatf("CULL_BACK reads %08h after its master was reset %.1f ns into the second data-phase cycle %s",
-                       value, offset, $sformatf("(started %.2f core cycles after core_clk), %04h or %04h expected",
-                                                phase, old_cull_back, written)));
+      write_across_master_reset(16'hA5C0 + 16'(step), step < 2 ? 0.1 : 0.5, 1'b0);
       set_cull_back(16'h0300 + 16'(step));
+    end
+    for (int eighth = 0; eighth < 8; eighth++) begin
+      fab_cycles(4);
+      fab_edge_in_eighth(eighth);
+      write_across_master_reset(16'hB7C0 + 16'(eighth), eighth % 2 == 0 ? 0.1 : 0.6 * core_period, 1'b1);
+      set_cull_back(16'h0310 + 16'(eighth));
     end
     master_on_fab_reset = 1'b1;
     bus_interconnect = 1'b0;
@@ -2411,6 +2577,48 @@ module bushtit_vmc_tb;
     program_entry(2'd2, 4'd0, screen_state(0.0, 0.0));
     credit_audit(16'hFFFF, "after fabric resets");
     check_registers("end of the reset run");
+  endtask
+
+  // A register write whose master and interconnect are reset just after the first data-phase cycle. The bridge
+  // has taken the word on that edge, so the master's cleared HWDATA must not reach the register. With cut set,
+  // the next cycle lasts 1.5 core cycles. The core takes the word two or three core cycles after the edge, so a
+  // bridge that loaded HWDATA on the next edge would then write the cleared word at any phase. A full cycle of
+  // 2.5 ns ends after the core has taken the word at 833 ps, unless a synchronizer adds a cycle, as in silicon.
+  task automatic write_across_master_reset(input logic [15:0] written, input real offset, input logic cut);
+    logic [15:0] old_cull_back;
+    logic [31:0] value;
+    logic        error;
+    logic        aborted;
+    longint      previous_end;
+    longint      fall_edge;
+    real         phase;
+    old_cull_back = cull_back_model;
+    previous_end = ahb_end_edge;
+    fork
+      ahb_transfer(1'b1, CULL_BACK, {16'h0, written}, 3'd2, 1'b1, value, error, aborted);
+      begin
+        wait (ahb_data_phase === 1'b1);
+        if (cut) fab_cycle_request = 1.5 * core_period;
+        @(posedge fab_clk);
+        phase = core_phase($realtime);
+        #(offset);
+        fab_rst_n = 1'b0;
+        fall_edge = fab_edge_count;
+        #24.0;
+        @(posedge fab_clk);
+        #0.6;
+        fab_rst_n = 1'b1;
+      end
+    join
+    if (!aborted) fail("bench: write ended before the fabric reset reached the master");
+    if (fall_edge <= ahb_address_edge || ahb_address_edge < previous_end + 2)
+      fail("bench: fabric reset not after the first data-phase cycle of a write that waits for no acknowledge");
+    fab_cycles(6);
+    ahb_read(CULL_BACK, value);
+    if (value !== {16'h0, old_cull_back} && value !== {16'h0, written})
+      fail($sformatf("CULL_BACK reads %08h after its master was reset %.2f ns into the second data-phase cycle %s",
+                     value, offset, $sformatf("(%s, started %.2f core cycles after core_clk), %04h or %04h expected",
+                                              cut ? "cut" : "full", phase, old_cull_back, written)));
   endtask
 
   // A primitive, and a record where one is due, on the first edge after core_rst_n falls 700 ps and
@@ -2435,6 +2643,7 @@ module bushtit_vmc_tb;
       sent = records_seen;
       record_due = rast_valid === 1'b1;
       #((shot == 0 ? 0.7 : 0.98) * core_period - 0.05);
+      clear_of_fab_edges();
       core_rst_n = 1'b0;
       @(negedge core_clk);
       if (prims_accepted != accepted + 1)
@@ -2445,6 +2654,7 @@ module bushtit_vmc_tb;
       #24.0;
       @(posedge core_clk);
       #((shot == 0 ? 0.02 : 0.98) * core_period);
+      clear_of_fab_edges();
       core_rst_n = 1'b1;
       stage_valid = 1'b0;
       core_cycles(200);
@@ -2521,7 +2731,7 @@ module bushtit_vmc_tb;
     // A fall 30 ps before an edge, and a write of the wrong size whose address phase is taken on the
     // second edge: the bridge enters reset in the first cycle of the ERROR and owes that ERROR.
     @(posedge fab_clk);
-    #(FAB_PERIOD - 0.03);
+    #(fab_next_rise - $realtime - 0.03);
     fab_rst_n = 1'b0;
     @(posedge fab_clk);
     #0.1;
@@ -2596,7 +2806,7 @@ module bushtit_vmc_tb;
     bus_interconnect = 1'b0;
     master_on_fab_reset = 1'b0;
     @(posedge fab_clk);
-    #(FAB_PERIOD - 0.03);
+    #(fab_next_rise - $realtime - 0.03);
     fab_rst_n = 1'b0;
     fork
       begin
@@ -2927,16 +3137,21 @@ module bushtit_vmc_tb;
     if (pulse_core) begin
       @(posedge core_clk);
       #(random_real(0.02, 0.98) * core_period);
+      clear_of_fab_edges();
       core_rst_n = 1'b0;
     end else begin
       @(posedge fab_clk);
-      #(random_real(0.05, FAB_PERIOD - 0.05));
+      #(random_real(0.05, fab_next_rise - $realtime - 0.05));
       fab_rst_n = 1'b0;
     end
     pulse_fell = $realtime;
     #(random_real(20.5, 40.0));
-    if (pulse_core) core_rst_n = 1'b1;
-    else fab_rst_n = 1'b1;
+    if (pulse_core) begin
+      clear_of_fab_edges();
+      core_rst_n = 1'b1;
+    end else begin
+      fab_rst_n = 1'b1;
+    end
     pulse_rose = $realtime;
     intake_hold = 1'b0;
     fab_cycles(12);
@@ -3160,6 +3375,8 @@ module bushtit_vmc_tb;
     $display("WINDOW core_leave 4:%0d 5:%0d open:0", core_leave_edges[4], core_leave_edges[5]);
     $display("WINDOW fab_entry 2:%0d 3:%0d open:%0d", fab_entry_edges[2], fab_entry_edges[3], fab_entry_unknown);
     $display("WINDOW fab_leave 4:%0d 5:%0d open:0", fab_leave_edges[4], fab_leave_edges[5]);
+    $display("PHASES %0d %0d %0d %0d %0d %0d %0d %0d", address_eighths[0], address_eighths[1], address_eighths[2],
+             address_eighths[3], address_eighths[4], address_eighths[5], address_eighths[6], address_eighths[7]);
     for (int n = 0; n < 32; n++)
       if (ahb_wait_states[n] > 0) $display("NOTE %0d OKAY transfers with %0d wait states", ahb_wait_states[n], n);
     if (errors == 0) $display("BENCH PASS");
