@@ -60,7 +60,7 @@
    // B are, as long as every w' is positive.
 --- a/tb/bushtit_vmc_tb.sv
 +++ b/tb/bushtit_vmc_tb.sv
-@@ -183,6 +183,7 @@
+@@ -266,6 +266,7 @@
    logic [1:0]   version_model = 2'd0;
    logic [15:0]  cull_back_model = '0;
    logic         cull_back_known = 1'b1;     // cleared by a write whose effect is open
@@ -68,7 +68,7 @@
    logic [15:0]  credit_error_model = '0;
  
    // staging word of the view-state writes
-@@ -194,12 +195,23 @@
+@@ -277,12 +278,23 @@
    // expected outputs in per-view order
    logic [255:0] expect_record [VIEWS][$];
    int           expect_record_serial [VIEWS][$];
@@ -92,7 +92,7 @@
    int           prims_accepted = 0;
    int           records_seen = 0;
    int           clips_seen = 0;
-@@ -255,6 +267,7 @@
+@@ -338,6 +350,7 @@
      for (int v = 0; v < VIEWS; v++) begin
        records_by_view[v] = 0;
        clips_by_view[v] = 0;
@@ -100,7 +100,7 @@
        raster_occupancy[v] = 0;
        for (int n = 0; n < 4; n++) outcome_count[v][n] = 0;
        for (int n = 0; n < 4; n++) state_model[n][v] = 'x;
-@@ -274,12 +287,17 @@
+@@ -357,12 +370,17 @@
      logic [1:0]   outcome;
      logic [255:0] record;
      logic [383:0] vertices;
@@ -118,7 +118,7 @@
          outcome_count[v][outcome]++;
          version_copies[version_model]++;
          if (outcome >= 2'd2) version_dropped[version_model]++;
-@@ -290,6 +308,14 @@
+@@ -373,6 +391,14 @@
            2'd0: begin
              expect_record[v].push_back(record);
              expect_record_serial[v].push_back(serial);
@@ -133,7 +133,7 @@
            end
            2'd1: begin
              expect_clip_vertex[v].push_back(vertices);
-@@ -307,6 +333,7 @@
+@@ -390,6 +416,7 @@
      for (int v = 0; v < VIEWS; v++) begin
        expect_record[v].delete();
        expect_record_serial[v].delete();
@@ -141,7 +141,7 @@
        expect_clip_vertex[v].delete();
        expect_clip_tag[v].delete();
        expect_clip_serial[v].delete();
-@@ -318,13 +345,30 @@
+@@ -401,13 +428,30 @@
      end
    endfunction
  
@@ -173,7 +173,7 @@
    // CORE-SIDE CHECKS, RASTERIZER MODEL AND INTAKE DRIVER
    always @(posedge core_clk) begin
      logic        handshake;
-@@ -437,16 +481,33 @@
+@@ -523,16 +567,33 @@
        // raster records
        if (rast_valid === 1'b1) begin
          view = int'(rast_view);
@@ -208,7 +208,7 @@
            version_seen[expected[254:253]]++;
            records_by_version[expected[254:253]]++;
          end
-@@ -969,6 +1030,22 @@
+@@ -1072,6 +1133,22 @@
      cull_back_model = mask;
    endtask
  
@@ -231,7 +231,7 @@
    // One view-state word, with the response predicted from the staging rules. The caller states
    // whether the version still has copies in the block.
    task automatic vstate_write_now(input logic [1:0] version, input logic [3:0] view, input int word,
-@@ -977,7 +1054,7 @@
+@@ -1080,7 +1157,7 @@
      if (version == version_model || busy) expect_error = 1'b1;
      else if (word < 7) expect_error = 1'b0;
      else expect_error = !(stage_valid && stage_tag == {version, view} && stage_mask == 7'h7F) ||
@@ -240,7 +240,7 @@
      ahb_write(vstate_address(version, view, word), data, expect_error,
                $sformatf("%s, view state (%0d, %0d) word %0d", what, version, view, word));
      if (!expect_error) begin
-@@ -998,11 +1075,6 @@
+@@ -1101,11 +1178,6 @@
    endtask
  
  
@@ -252,7 +252,7 @@
    // A screen view for every view, with lens coefficients within 0.1.
    task automatic program_screens(input logic [1:0] version);
      for (int v = 0; v < VIEWS; v++)
-@@ -1041,9 +1113,9 @@
+@@ -1144,9 +1216,9 @@
      if (expectations_left() > 0) begin
        fail($sformatf("%s: %0d outputs missing", what, expectations_left()));
        for (int v = 0; v < VIEWS; v++)
@@ -264,7 +264,7 @@
        flush_expectations();
      end
      for (int poll = 0; poll < 200; poll++) begin
-@@ -1052,6 +1124,7 @@
+@@ -1155,6 +1227,7 @@
      end
      if (status != 32'h0) fail($sformatf("%s: STATUS stays %08h with nothing queued", what, status));
      core_cycles(LANE_DEPTH + SETUP_LAT + 24);
@@ -272,7 +272,7 @@
      for (int n = 0; n < 4; n++) begin
        version_copies[n] = 0;
        version_seen[n] = 0;
-@@ -3017,6 +3090,297 @@
+@@ -3232,6 +3305,297 @@
      check_counts_zero("end of the reset traffic run");
    endtask
  
@@ -570,7 +570,7 @@
    // WATCHDOG
    initial begin
      forever begin
-@@ -3127,34 +3491,55 @@
+@@ -3342,34 +3706,55 @@
      test_done = 1'b1;
    end
  
