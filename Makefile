@@ -316,11 +316,17 @@ check-place-ci-fails: $(FLOW_DIR)/3_place.def
 BENCH_DIR := build/bench
 BENCH_ENV = SIM_CMD='$(SIM_RUN)' SIM_TOP_FLAGS='$(SIM_TOP_FLAGS)'
 
-.PHONY: sim-random-start sim-random-start-fail sim-sync-jitter sim-reset-traffic
+.PHONY: sim-random-start sim-random-start-fail sim-sync-jitter sim-reset-traffic sim-phases sim-phases-fail \
+        sim-wdata-gate-fail
+
+# The two reset ports rise apart in either order, and together.
+RESET_ORDERS := fab_first core_first together
 
 sim-random-start:
 	$(BENCH_ENV) $(OWN_PYTHON) scripts/bench_runs.py --options '$(SIM_RANDOM_START_FLAGS)' --seeds 1 2 3 4 21 \
-	    --run +test=workload --run +test=reset --work $(BENCH_DIR)/random_start
+	    $(foreach order,$(RESET_ORDERS),--run '+test=workload +reset_order=$(order)' \
+	                                    --run '+test=reset +reset_order=$(order)') \
+	    --work $(BENCH_DIR)/random_start
 
 # With the assertions as they were, which did not wait for the reset, seed 21 fires both on the first edge.
 sim-random-start-fail:
@@ -335,6 +341,24 @@ sim-sync-jitter:
 sim-reset-traffic:
 	$(BENCH_ENV) $(OWN_PYTHON) scripts/bench_runs.py --options '$(SIM_SYNC_JITTER_FLAGS)' --seeds 1 2 3 \
 	    --run +test=reset_traffic --windows --work $(BENCH_DIR)/reset_traffic
+
+# The bridge's address phases must meet every eighth of the core cycle in each run, at 1.0 ns and at 833 ps.
+sim-phases:
+	$(BENCH_ENV) $(OWN_PYTHON) scripts/bench_runs.py --options '' --seeds 1 --phases --work $(BENCH_DIR)/phases \
+	    $(foreach period,1.0 0.833,--run '+test=ahb +period_ns=$(period)' --run '+test=reset +period_ns=$(period)')
+
+# With the offset of fab_clk held, the address phases meet two eighths of a 1.0 ns core cycle.
+sim-phases-fail:
+	$(BENCH_ENV) scripts/expect_fail.sh "eighths of the core cycle never met: 1 2 3 5 6 7" $(OWN_PYTHON) \
+	    scripts/bench_runs.py --options '' --seeds 1 --phases --run '+test=ahb +fab_sweep=0' \
+	    --work $(OWN_CASES)/phases
+
+# The bridge's write-data gate held open lets the master's cleared HWDATA in on the edge after the bridge took the
+# word. The cut-cycle steps of the reset run must catch it at 833 ps.
+sim-wdata-gate-fail:
+	$(BENCH_ENV) scripts/expect_fail.sh "after its master was reset 0.10 ns into the second data-phase cycle (cut" \
+	    $(OWN_PYTHON) scripts/bench_runs.py --options '' --seeds 1 --run '+test=reset +period_ns=0.833' \
+	    --patch tests/cases/wdata_gate_open.patch --work $(OWN_CASES)/wdata_gate
 
 # CONTINUOUS INTEGRATION
 ci:

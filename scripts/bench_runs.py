@@ -14,6 +14,8 @@ parser.add_argument("--seeds", type=int, nargs="+", required=True)
 parser.add_argument("--run", action="append", required=True, help="plusargs of one testbench run")
 parser.add_argument("--windows", action="store_true",
                     help="over all runs, each reset window must be seen at both of its ends")
+parser.add_argument("--phases", action="store_true",
+                    help="in each run, the bridge's address phases must meet every eighth of the core cycle")
 parser.add_argument("--patch", help="a change from tests/cases, applied to a copy of the RTL")
 parser.add_argument("--timeout", type=int, default=300)
 args = parser.parse_args()
@@ -22,6 +24,9 @@ args = parser.parse_args()
 # ports could not place.
 WINDOW_LINE = re.compile(r"^WINDOW (\w+) (\d+):(\d+) (\d+):(\d+) open:(\d+)$", re.M)
 WINDOWS = ["core_entry", "core_leave", "fab_entry", "fab_leave"]
+
+# "PHASES 12 9 ..." counts the address phases taken in each eighth of the core cycle, from its rising edge on.
+PHASES_LINE = re.compile(r"^PHASES((?: \d+){8})$", re.M)
 
 
 def bench_files(rtl_dir):
@@ -57,13 +62,26 @@ def body(report):
             # The log starts with the command line.
             lines = [line for line in text.splitlines()[1:] if line.strip()]
             problems = [line.strip() for line in lines if "fail" in line.lower()]
-            if code == 0 and lines and lines[-1].strip() == "BENCH PASS" and not problems:
+            passed = code == 0 and bool(lines) and lines[-1].strip() == "BENCH PASS" and not problems
+            if passed:
                 report.line(f"pass {plusargs} seed {seed} ({seconds:.1f} s)")
             else:
-                failed += 1
                 report.fail(f"{plusargs} seed {seed}: exit code {code}, see {log}")
                 for line in problems[:4]:
                     report.line(f"    {line}")
+            if args.phases:
+                match = PHASES_LINE.search(text)
+                if match is None:
+                    passed = False
+                    report.fail(f"{plusargs} seed {seed}: no PHASES line, see {log}")
+                else:
+                    counts = [int(word) for word in match.group(1).split()]
+                    report.line(f"    address phases by eighth of the core cycle: {' '.join(map(str, counts))}")
+                    missing = [str(eighth) for eighth, count in enumerate(counts) if count == 0]
+                    if missing:
+                        passed = False
+                        report.fail(f"{plusargs} seed {seed}: eighths of the core cycle never met: {' '.join(missing)}")
+            failed += not passed
             for match in WINDOW_LINE.finditer(text):
                 counts = totals.setdefault(match.group(1), {})
                 for edge, count in ((match.group(2), match.group(3)), (match.group(4), match.group(5)),
