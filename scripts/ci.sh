@@ -55,6 +55,9 @@ step function signoff run signoff/bushtit_vmc.toml --only lock,design,bench,cove
 # BENCH RUNS OUTSIDE SIGN-OFF
 step random-start make sim-random-start
 step random-start-fails-on-bad-input make sim-random-start-fail
+step phases make sim-phases
+step phases-fail-on-held-offset make sim-phases-fail
+step wdata-gate-held-open-fails make sim-wdata-gate-fail
 step sync-jitter make sim-sync-jitter
 step reset-traffic make sim-reset-traffic
 
