@@ -147,24 +147,43 @@ Bench runs
 ----------
 
 The sign-off command runs the bench's twelve runs from X, with every synchronizer taking exactly its two edges.
-Three targets run the same bench in ways that sign-off does not, each over a few seeds, through
+Four targets run the same bench in ways that sign-off does not, each over a few seeds or periods, through
 ``scripts/bench_runs.py``. A run passes when the simulator exits with 0 and the bench's last line is ``BENCH PASS``.
 The script prints a line for each run and keeps them in ``build/bench/TARGET/result.txt``.
 
 ====================== ========================== ============== ==================================================
 make target            bench runs                 seeds          change
 ====================== ========================== ============== ==================================================
-``sim-random-start``   ``workload``, ``reset``    1 to 4, 21     every flop, latch and macro word of the design
-                                                                 starts from a random value
+``sim-random-start``   ``workload``, ``reset``,   1 to 4, 21     every flop, latch and macro word of the design
+                       each with the reset ports                 starts from a random value
+                       rising in the three orders
 ``sim-sync-jitter``    ``reset``, ``ahb``         1 to 4         a change through a synchronizer may come one edge
                                                                  late
 ``sim-reset-traffic``  ``reset_traffic``          1 to 3         as ``sim-sync-jitter``
+``sim-phases``         ``ahb``, ``reset``, at     1              none; every eighth of the core cycle must meet an
+                       1.0 ns and 833 ps                         address phase of the bridge in each run
 ====================== ========================== ============== ==================================================
 
 In a random start the bench itself keeps four states and holds both reset ports low from 0.1 ns. The assertions of
 the RTL must stay quiet until their domain's reset has acted. ``make sim-random-start-fail`` runs seed 21 on the RTL
 patched with ``tests/cases/assertions_before_reset.patch``, the assertions as they were before, and passes only if
 that run fails.
+
+The reset ports rise in the order that ``+reset_order`` names: ``fab_first`` (the default of every other run),
+``core_first`` or ``together``. A primitive with an empty mask waits at the intake through the reset and must be
+taken on the first core edge after the core leaves reset. A register read is offered so that the bridge takes it on
+its first edge out of reset. It must get ERROR while the core is in reset or ``core_rst_n`` has been up for three
+``fab_clk`` edges or fewer, and OKAY with the reset value from the fifth edge on.
+
+``fab_clk`` runs at 2.5 ns plus an offset that moves up and down over a whole core period, a hundredth of it each
+cycle, and no edge of either clock comes within 3 ps of an edge of the other. Each run prints on a ``PHASES`` line
+how many of the bridge's address phases fell in each eighth of the core cycle, counted from a rising edge of
+``core_clk``. ``make sim-phases-fail`` holds the offset (``+fab_sweep=0``) at 1.0 ns, where the address phases fall in
+two eighths only, and passes only if that run fails for the six others.
+
+``make sim-wdata-gate-fail`` runs ``reset`` at 833 ps on the RTL patched with ``tests/cases/wdata_gate_open.patch``,
+the bridge's write-data clock gate held open, and passes only if the steps with a cut ``fab_clk`` cycle fail it
+(run record 13).
 
 The synchronizer delay is the define ``VMC_SYNC_JITTER``, which only these runs set. Defined to a seed, it lets each
 instance of ``vmc_sync`` draw whether a change of its input reaches the output one edge late. No change is lost or

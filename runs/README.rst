@@ -76,3 +76,8 @@ write-data clock gate held open, which loads ``ahb_hwdata`` in every cycle. With
 moves while the bridge holds a transfer when a master that is reset with the fabric drops it. The ``reset`` run now
 resets such a master just after the first cycle of a write's data phase, where the word must be the old or the
 written value, and the function checks at the next commit caught 30 of 30 and 20 of 20.
+
+Release 1.2's draw at 833 ps left the same mutant alive (run rel3), since the core takes the word two or three core
+cycles after the bridge does, before the next ``fab_clk`` edge at any phase. The bench after release 1.2 moves the
+phase of ``fab_clk`` over the whole core cycle and adds steps with that cycle cut to 1.5 core cycles, and the
+function checks of the three releases caught 30 of 30 and 20 of 20 (run record 13).

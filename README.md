@@ -56,7 +56,8 @@ not give them apart. SRAM timing and power rest on typical-only views and assume
 
 A plain clone holds no tags, so each release is named by its commit. A tag `v1.0` marks release 1.0 where tags are
 fetched. Release 1.0 and 1.1 build byte for byte as released at every later commit (run record 12 gives the final
-DEFs' hashes). Commits after b0e30b6 change only records and documents.
+DEFs' hashes). Commits after b0e30b6 change records and documents, and the testbench, its bench runs and
+release 1.1's bench patch (run record 13), with `rtl/` and the design descriptions unchanged.
 
 ### Release 1.2
 
@@ -86,9 +87,9 @@ Open, with the reason:
 
 - Timing margins are small: +1.7 ps of setup on the raster credit inputs at SS and +5.2 ps of hold at FF, on a scan
   input.
-- One mutant survives at 833 ps: the bridge's write-data clock gate held open. The bench steps that catch it rely on
-  the bench's fixed offset between the two clocks, which falls in the other phase at 833 ps. The bench is locked for
-  the grade, so no step was added (run record 12).
+- One mutant survives at 833 ps in the release's own run: the bridge's write-data clock gate held open. The bench was
+  locked for the grade, so no step was added (run record 12). The bench after the release catches it at every phase
+  with a cut `fab_clk` cycle (run record 13).
 - The grade's configuration bounds the drop by a `[[goal]]` on `ir_drop_pct`, because the sign-off command refuses a
   second `[limits]` value for a figure that the locked limits set.
 - The timer finds no common period of 833 and 2500 ps (`STA-1010`). No check rests on it, since every path between
@@ -141,9 +142,11 @@ Open for every release, with the reason:
 - DRC is sampled by the sign-off command, 59 of 294 windows. The kit has no sign-off DRC deck of its own.
 - Capture mode and ATPG are not done. The block has no capture-mode constraints and no test patterns.
 - Weak points of the bench and views, each listed in its run record:
-  - the random start asserts both resets at once from the start (run record 08)
+  - the random start asserts both resets together at 0.1 ns; they rise apart in either order or together (run records
+    08 and 13)
   - the synchronizer delay adds at most one edge, and runs only in the simulator, not in Verilator (run record 08)
-  - the step that catches the write-data gate mutant catches it in one of two clock phases (run record 06)
+  - at 833 ps the write-data gate held open shows only with a `fab_clk` cycle cut below 2.5 ns, because with nominal
+    synchronizers the core takes the word before the next `fab_clk` edge at every phase (run record 13)
   - the Liberty model reads `ahb_hready` setup 6.5 ps pessimistic at SS, for a reason not found, and covers the
     functional mode only (run record 09)
   - the winding test accepts either outcome for every copy of a view whose CULL_BACK bit changes until the write's
