@@ -142,8 +142,8 @@ fuzz, and ``make r11-bench-fail`` still fails the winding run on release 1.0's R
 Sign-off function checks
 ------------------------
 
-We ran ``--only bench,coverage,mutants -j 4`` for each release at its own period, on branch bench18 at commit
-d6f7e55, releases 1.1 and 1.2 after ``make r11-src r12-src``. The runs before are rel3's, on the bench as released:
+We ran ``--only bench,coverage,mutants -j 4`` for each release at its own period, on the bench and patch of commit
+69af862 (the later commits leave them as they are), releases 1.1 and 1.2 after ``make r11-src r12-src``. The runs before are rel3's, on the bench as released:
 
 ================================ ===================== ===================== =====================
 figure                           release 1.0, 1.0 ns   release 1.1, 1.0 ns   release 1.2, 833 ps
