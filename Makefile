@@ -11,6 +11,8 @@ FLOW_DIR := build/flow
 R11_DIR := build/r11
 TALL_DIR := build/tall
 TALL_FLOW_DIR := $(TALL_DIR)/flow
+PLAN_1.0 := flow/floorplans/1.0.plan
+PLAN_T1.0 := flow/floorplans/T1.0.plan
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 
@@ -270,13 +272,16 @@ $(SYNTH_UNITS_NETLIST): $(SYN_INPUTS)
 	$(SYNTH_UNITS_RUN)
 
 # CHECKS
+# The floorplan check reads the release's floorplan description in flow/floorplans.
+FLOORPLAN_CHECK := $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
 check: check-floorplan check-place
 
 check-floorplan: $(FLOW_DIR)/2_1_floorplan.def
-	CHECK_DEF=$< CHECK_STAGE=floorplan $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_1.0) $(FLOORPLAN_CHECK)
 
 check-place: $(FLOW_DIR)/3_place.def
-	CHECK_DEF=$< CHECK_STAGE=place $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$< CHECK_STAGE=place CHECK_PLAN=$(PLAN_1.0) $(FLOORPLAN_CHECK)
 
 # PICTURE
 # The placer draws no picture, so OpenROAD renders the DEF without a display.
@@ -737,7 +742,7 @@ $(R12_FLOW_DIR)/2_1_floorplan.def: $(R12_FLOW_DIR)/2_floorplan.odb
 
 # The floorplan check of release 1.0, utilization window included, on the grade's floorplan.
 r12-check-floorplan: $(R12_FLOW_DIR)/2_1_floorplan.def
-	CHECK_DEF=$< CHECK_STAGE=floorplan $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_1.0) $(FLOORPLAN_CHECK)
 
 $(eval $(call stamp,r12_place,$(R12_FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(R12_COMMON) flow/r12_place.tcl \
                                 flow/scan_stitch.tcl flow/report.tcl))

@@ -1,27 +1,20 @@
-if {![info exists ::env(CHECK_DEF)]} {
-    puts "check_floorplan: set CHECK_DEF to the DEF, and CHECK_STAGE to floorplan or place"
+if {![info exists ::env(CHECK_DEF)] || ![info exists ::env(CHECK_PLAN)]} {
+    puts "check_floorplan: set CHECK_DEF to the DEF, CHECK_PLAN to the release's floorplan description, and CHECK_STAGE to floorplan or place"
     exit 2
 }
 set def_file $::env(CHECK_DEF)
+set plan_file $::env(CHECK_PLAN)
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "floorplan"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 # TARGETS
-set target_utilization 54.0
-set utilization_tolerance 1.0
-set target_aspect 1.5
-set macro_order {fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram7_256x32 fakeram7_256x32 fakeram7_64x256}
 set least_halo 1.0
 set pin_track_layer M4
 set hold_buffers_per_input 5
 set hold_buffer_cell BUFx2_ASAP7_75t_L
-set pin_sides {in_* left rast_* right clip_* bottom ahb_* top core_clk top fab_clk top
-               core_rst_n top fab_rst_n top scan_* top}
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set mesh_layers {M8 M9}
 set supply_pin_layer M9
-set bridge_cells {u_ahb.* u_regs.*}
-set bridge_share 90.0
 set narrow_strap 0.2
 set stack_piece 2.0
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -30,11 +23,113 @@ set chain_count 8
 set separate_clock fab_clk
 set not_last {*.stage1*}
 
+# FLOORPLAN DESCRIPTION
+# Each line is a key and its words. A line that the check does not know stops it.
+proc plan_error {text} {
+    global plan_file
+    puts "check_floorplan: $plan_file: $text"
+    exit 2
+}
+
+if {![file isfile $plan_file] || [file size $plan_file] == 0} {
+    plan_error "missing or empty"
+}
+set arity {utilization {2 2} aspect {2 2} macro {2 3} stack_gap {1 1} pins {2 -1} pin_layers {2 -1}
+           clear_of_row {1 -1} over_row {1 -1} bridge_cells {1 -1} bridge {4 -1}}
+set plan [dict create]
+set handle [open $plan_file]
+set number 0
+while {[gets $handle line] >= 0} {
+    incr number
+    set words [regexp -all -inline {\S+} $line]
+    if {![llength $words] || [string index [lindex $words 0] 0] eq "#"} {
+        continue
+    }
+    set key [lindex $words 0]
+    set values [lrange $words 1 end]
+    if {![dict exists $arity $key]} {
+        plan_error "line $number: unknown key $key"
+    }
+    lassign [dict get $arity $key] least most
+    if {[llength $values] < $least || ($most >= 0 && [llength $values] > $most)} {
+        plan_error "line $number: $key takes [expr {$least == $most ? $least : "$least or more"}] words"
+    }
+    dict lappend plan $key $values
+}
+close $handle
+foreach key {utilization aspect macro pins bridge_cells bridge} {
+    if {![dict exists $plan $key]} {
+        plan_error "no $key line"
+    }
+}
+
+set sides {north top south bottom east right west left}
+proc side_of {edge} {
+    global sides
+    if {![dict exists $sides $edge]} {
+        plan_error "unknown edge $edge"
+    }
+    return [dict get $sides $edge]
+}
+
+lassign [lindex [dict get $plan utilization] end] target_utilization utilization_tolerance
+lassign [lindex [dict get $plan aspect] end] target_aspect aspect_tolerance
+
+# Columns west to east, each a list of master and instance from north to south. No instance means any of the master.
+set planned_columns {}
+foreach entry [dict get $plan macro] {
+    lassign $entry column master instance
+    if {![string is integer -strict $column] || $column < 1 || $column > [llength $planned_columns] + 1} {
+        plan_error "macro columns must count up from 1: $entry"
+    }
+    if {$column > [llength $planned_columns]} {
+        lappend planned_columns {}
+    }
+    lset planned_columns [expr {$column - 1}] end+1 [list $master $instance]
+}
+set macro_masters [lsort -unique [lmap entry [dict get $plan macro] {lindex $entry 1}]]
+set stack_gap [expr {[dict exists $plan stack_gap] ? [lindex [dict get $plan stack_gap] end 0] : 0.0}]
+foreach value [list $target_utilization $utilization_tolerance $target_aspect $aspect_tolerance $stack_gap] {
+    if {![string is double -strict $value]} {
+        plan_error "$value is not a number"
+    }
+}
+
+set pin_sides {}
+foreach entry [dict get $plan pins] {
+    set side [side_of [lindex $entry 0]]
+    foreach pattern [lrange $entry 1 end] {
+        lappend pin_sides $pattern $side
+    }
+}
+set pin_layers [dict create]
+if {[dict exists $plan pin_layers]} {
+    foreach entry [dict get $plan pin_layers] {
+        dict set pin_layers [side_of [lindex $entry 0]] [lrange $entry 1 end]
+    }
+}
+set clear_sides {}
+if {[dict exists $plan clear_of_row]} {
+    set clear_sides [lmap edge [concat {*}[dict get $plan clear_of_row]] {side_of $edge}]
+}
+set over_row [expr {[dict exists $plan over_row] ? [concat {*}[dict get $plan over_row]] : {}}]
+if {[llength $over_row] && ![dict exists $pin_layers top]} {
+    plan_error "pins over the row need the north edge's pin_layers"
+}
+
+set bridge_cells [concat {*}[dict get $plan bridge_cells]]
+set bridge_words [lindex [dict get $plan bridge] end]
+lassign $bridge_words bridge_side bridge_column bridge_share
+set bridge_label [lrange $bridge_words 3 end]
+if {$bridge_side ni {east west} || ![string is integer -strict $bridge_column] || ![string is double -strict $bridge_share]} {
+    plan_error "bridge takes east or west, a column and a share in percent: $bridge_words"
+}
+
 # LAYOUT
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro [lsort -unique $macro_order] {
+foreach macro $macro_masters {
     read_lef $platform_dir/lef/$macro.lef
 }
 read_def $def_file
@@ -98,12 +193,52 @@ if {$stage eq "floorplan"} {
 }
 
 set aspect [expr {double([$core dx]) / [$core dy]}]
-verdict outline [expr {abs($aspect - $target_aspect) <= 0.02}] [format "core %.3f x %.3f um, width over height %.3f, die %.3f x %.3f um" \
+verdict outline [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] [format "core %.3f x %.3f um, width over height %.3f, die %.3f x %.3f um" \
     [um [$core dx]] [um [$core dy]] $aspect [um [$die dx]] [um [$die dy]]]
 
 # MACROS
-set masters [lmap inst $macros {[$inst getMaster] getName}]
-verdict macro-order [expr {$masters eq $macro_order}] "west to east: $masters"
+# Macros whose spans across the row overlap form a column, listed north to south.
+set columns {}
+set column_east 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[llength $columns] && [$box xMin] < $column_east} {
+        lset columns end end+1 $inst
+        set column_east [expr {max($column_east, [$box xMax])}]
+    } else {
+        lappend columns [list $inst]
+        set column_east [$box xMax]
+    }
+}
+set columns [lmap column $columns {lsort -command {apply {{a b} {expr {[[$b getBBox] yMax] - [[$a getBBox] yMax]}}}} $column}]
+
+proc plain_name {inst} {
+    return [string map {\\ ""} [$inst getName]]
+}
+proc column_text {column} {
+    return [join [lmap inst $column {[$inst getMaster] getName}] /]
+}
+
+set order_ok [expr {[llength $columns] == [llength $planned_columns]}]
+foreach column $columns planned $planned_columns {
+    if {[llength $column] != [llength $planned]} {
+        set order_ok 0
+        continue
+    }
+    foreach inst $column entry $planned {
+        lassign $entry master instance
+        if {[[$inst getMaster] getName] ne $master || ($instance ne "" && [plain_name $inst] ne $instance)} {
+            set order_ok 0
+        }
+    }
+}
+set text "west to east: [lmap column $columns {column_text $column}]"
+if {!$order_ok} {
+    append text "; planned: " [join [lmap planned $planned_columns {
+        join [lmap entry $planned {expr {[lindex $entry 1] eq "" ? [lindex $entry 0] : "[lindex $entry 0] [lindex $entry 1]"}}] /
+    }] ", "]
+}
+verdict macro-order $order_ok $text
 
 set grid [$tech getManufacturingGrid]
 set pin_tracks [dict create]
@@ -118,7 +253,6 @@ foreach inst $macros {
     set orient [$inst getOrient]
     verdict macro-orient [expr {$orient in {R0 MY}}] "$name [expr {$orient eq "MY" ? "FN" : $orient eq "R0" ? "N" : $orient}]"
     verdict macro-grid [expr {$x % $grid == 0 && $y % $grid == 0}] [format "%s at %.3f %.3f" $name [um $x] [um $y]]
-    lappend tops [$box yMax]
 
     set east 0
     set other 0
@@ -148,13 +282,39 @@ foreach inst $macros {
         verdict macro-halo [expr {$least >= $least_halo}] [format "%s halo %.2f um" $name $least]
     }
 }
+set tops [lmap column $columns {[[lindex $column 0] getBBox] yMax}]
 set north [expr {[$core yMax] - [tcl::mathfunc::min {*}$tops]}]
 set spread [expr {[tcl::mathfunc::max {*}$tops] - [tcl::mathfunc::min {*}$tops]}]
 verdict macro-row [expr {[um $north] < 0.27 && [um $spread] < 0.27}] \
     [format "macro tops at most %.3f um below the north core edge, %.3f um apart" [um $north] [um $spread]]
 
+# STACKS
+# In a column of two or more macros each sits under the one above, east edges aligned so that their pins face one
+# channel.
+for {set k 0} {$k < max([llength $columns], [llength $planned_columns])} {incr k} {
+    set column [lindex $columns $k]
+    set planned [lindex $planned_columns $k]
+    if {[llength $column] < 2 && [llength $planned] < 2} {
+        continue
+    }
+    if {[llength $column] != [llength $planned]} {
+        verdict macro-stack 0 "column [expr {$k + 1}] holds [expr {[llength $column] ? [column_text $column] : "no macro"}], planned [join [lmap entry $planned {lindex $entry 0}] /]"
+        continue
+    }
+    for {set j 1} {$j < [llength $column]} {incr j} {
+        set upper [[lindex $column $j-1] getBBox]
+        set lower [[lindex $column $j] getBBox]
+        set gap [um [expr {[$upper yMin] - [$lower yMax]}]]
+        set offset [um [expr {abs([$upper xMax] - [$lower xMax])}]]
+        verdict macro-stack [expr {$gap >= 0 && $gap <= $stack_gap && $offset < 0.27}] \
+            [format "%s under %s, %.3f um apart, east edges %.3f um apart" [[lindex $column $j] getName] \
+            [[lindex $column $j-1] getName] $gap $offset]
+    }
+}
+
 # KEEP-OUTS
-# No row and no cell may lie in a macro or its halo, and the rows east of each macro must hold its hold buffers.
+# No row and no cell may lie in a macro or its halo, and the rows east of each column must hold the hold buffers of
+# its macros.
 proc keepout {inst} {
     set box [$inst getBBox]
     set halo [$inst getHalo]
@@ -198,28 +358,35 @@ verdict keepout-cells [expr {![llength $bad_cells]}] "[llength $bad_cells] cells
 
 set buffer [[ord::get_db] findMaster $hold_buffer_cell]
 set buffer_area [expr {[um [$buffer getWidth]] * [um [$buffer getHeight]]}]
-for {set k 0} {$k < [llength $macros]} {incr k} {
-    set inst [lindex $macros $k]
-    set box [$inst getBBox]
-    set east [expr {$k + 1 < [llength $macros] ? [[[lindex $macros $k+1] getBBox] xMin] : [$core xMax]}]
+proc column_box {column} {
+    set boxes [lmap inst $column {$inst getBBox}]
+    return [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+        [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+}
+for {set k 0} {$k < [llength $columns]} {incr k} {
+    set column [lindex $columns $k]
+    lassign [column_box $column] west south column_east north
+    set east [expr {$k + 1 < [llength $columns] ? [lindex [column_box [lindex $columns $k+1]] 0] : [$core xMax]}]
     set inputs 0
-    foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND CLOCK} && ![string match -nocase *clk* [$mterm getName]]} {
-            incr inputs
+    foreach inst $column {
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND CLOCK} && ![string match -nocase *clk* [$mterm getName]]} {
+                incr inputs
+            }
         }
     }
     set room 0.0
     foreach row [$block getRows] {
         set rbox [$row getBBox]
-        set x0 [expr {max([$rbox xMin], [$box xMax])}]
+        set x0 [expr {max([$rbox xMin], $column_east)}]
         set x1 [expr {min([$rbox xMax], $east)}]
-        if {$x1 > $x0 && [$rbox yMin] >= [$box yMin] && [$rbox yMax] <= [$box yMax]} {
+        if {$x1 > $x0 && [$rbox yMin] >= $south && [$rbox yMax] <= $north} {
             set room [expr {$room + [um [expr {$x1 - $x0}]] * [um [$rbox dy]]}]
         }
     }
     set need [expr {$hold_buffers_per_input * $inputs * $buffer_area}]
-    verdict hold-room [expr {$room >= $need}] [format "%s: %.0f um2 of rows beside its pins for %d inputs, %.0f um2 of buffers" \
-        [$inst getName] $room $inputs $need]
+    verdict hold-room [expr {$room >= $need}] [format "%s: %.0f um2 of rows beside %s pins for %d inputs, %.0f um2 of buffers" \
+        [join [lmap inst $column {$inst getName}] " and "] $room [expr {[llength $column] > 1 ? "their" : "its"}] $inputs $need]
 }
 
 # PINS
@@ -229,6 +396,7 @@ set bad_layers {}
 set row_east [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
 set row_bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
 set beside_macros {}
+set over_pins {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
@@ -261,13 +429,78 @@ foreach bterm [$block getBTerms] {
     } else {
         dict incr counts $side
     }
-    if {($side eq "top" && [$box xMin] < $row_east) || ($side eq "left" && [$box yMax] > $row_bottom)} {
+    set beside [expr {($side eq "top" && [$box xMin] < $row_east) || ($side in {left right} && [$box yMax] > $row_bottom)}]
+    if {!$beside || $side ni $clear_sides} {
+        continue
+    }
+    set over 0
+    if {$side eq "top"} {
+        foreach pattern $over_row {
+            if {[string match $pattern $name]} {
+                set over 1
+            }
+        }
+    }
+    if {!$over} {
         lappend beside_macros $name
+        continue
+    }
+    set layers [lsort -unique [concat {*}[lmap pin [$bterm getBPins] {lmap shape [$pin getBoxes] {[$shape getTechLayer] getName}}]]]
+    if {[llength [lmap layer $layers {expr {$layer in [dict get $pin_layers top] ? [continue] : $layer}}]]} {
+        lappend beside_macros "$name on $layers"
+    } else {
+        lappend over_pins $bterm
     }
 }
 verdict pin-sides [expr {![llength $wrong]}] "[dict get $counts left] west, [dict get $counts right] east, [dict get $counts bottom] south, [dict get $counts top] north [lrange $wrong 0 4]"
-verdict pin-macros [expr {![llength $beside_macros]}] "[llength $beside_macros] pins beside the macro row [lrange $beside_macros 0 4]"
+set text "[llength $beside_macros] pins beside the macro row"
+if {[llength $over_row]} {
+    append text ", [llength $over_pins] over it on [dict get $pin_layers top]"
+}
+verdict pin-macros [expr {![llength $beside_macros]}] "$text [lrange $beside_macros 0 4]"
 verdict pin-layers [expr {![llength $bad_layers]}] "signal pins on $signal_layers, supply pins on $supply_pin_layer [lrange $bad_layers 0 4]"
+
+# A pin over the row escapes south along its own track, so no supply strap on its layer may run within the layer's
+# spacing of that track.
+if {[llength $over_row]} {
+    set straps [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia] && [$sbox getDY] > [$sbox getDX]} {
+                    dict lappend straps [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox xMax]]
+                }
+            }
+        }
+    }
+    set blocked {}
+    set strap_layers {}
+    foreach bterm $over_pins {
+        foreach pin [$bterm getBPins] {
+            foreach shape [$pin getBoxes] {
+                set layer [$shape getTechLayer]
+                if {![dict exists $straps [$layer getName]]} {
+                    continue
+                }
+                lappend strap_layers [$layer getName]
+                set spacing [$layer getSpacing]
+                foreach strap [dict get $straps [$layer getName]] {
+                    lassign $strap x0 x1
+                    if {[$shape xMax] + $spacing > $x0 && [$shape xMin] - $spacing < $x1} {
+                        lappend blocked "[$bterm getName] at [format %.3f [um [$shape xMin]]]"
+                        break
+                    }
+                }
+            }
+        }
+    }
+    verdict pin-straps [expr {![llength $blocked]}] [format "%d of %d pins over the row within spacing of a supply strap on %s %s" \
+        [llength $blocked] [llength $over_pins] [expr {[llength $strap_layers] ? [lsort -unique $strap_layers] : "no strap layer"}] \
+        [lrange $blocked 0 4]]
+}
 
 # ROUTING LAYERS
 # Below the mesh only rails, narrow vertical straps and the short pieces of via stacks may carry supply.
@@ -320,23 +553,30 @@ close $def
 verdict signal-layers [expr {![dict size $high_signal]}] "signal wires only on $signal_layers [dict get $high_signal]"
 
 # BRIDGE
-# The AHB bridge and the registers sit east of the view-state macro, under the AHB pins.
+# The AHB bridge and the registers sit in the band that the description names: wholly east of a column's east edge,
+# or wholly west of its west edge.
 if {$stage ne "floorplan"} {
-    set east_of [[[lindex $macros end] getBBox] xMax]
-    set count 0
-    set east 0
-    foreach inst $cells {
-        foreach pattern $bridge_cells {
-            if {[string match $pattern [$inst getName]]} {
-                incr count
-                if {[lindex [$inst getLocation] 0] >= $east_of} {
-                    incr east
+    if {$bridge_column > [llength $columns]} {
+        verdict bridge 0 "no macro column $bridge_column, [llength $columns] found"
+    } else {
+        lassign [column_box [lindex $columns $bridge_column-1]] west_edge south_edge east_edge
+        set count 0
+        set inside 0
+        foreach inst $cells {
+            foreach pattern $bridge_cells {
+                if {[string match $pattern [$inst getName]]} {
+                    incr count
+                    set box [$inst getBBox]
+                    if {$bridge_side eq "east" ? [$box xMin] >= $east_edge : [$box xMax] <= $west_edge} {
+                        incr inside
+                    }
                 }
             }
         }
+        set share [expr {$count ? 100.0 * $inside / $count : 0.0}]
+        verdict bridge [expr {$share >= $bridge_share}] [format "%.1f%% of %d bridge and register cells %s of the %s" \
+            $share $count $bridge_side $bridge_label]
     }
-    set share [expr {$count ? 100.0 * $east / $count : 0.0}]
-    verdict bridge [expr {$share >= $bridge_share}] [format "%.1f%% of %d bridge and register cells east of the view-state macro" $share $count]
 }
 
 # TAPS
