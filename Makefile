@@ -196,7 +196,8 @@ SIGNOFF_DIR ?= build/signoff/$(or $(if $(filter 1.0,$(RELEASE)),bushtit_vmc),$(i
 VIEWS_CHECK_DIR := $(VIEWS_DIR)_check
 VIEWS_CASES := $(VIEWS_CHECK_DIR)/cases
 VIEWS_ENV = STA='$(STA)' $(VIEWS_PNR_ENV)
-VIEWS_CHECK = $(OWN_PYTHON) scripts/views_check.py --flow $(VIEWS_FLOW) --signoff $(SIGNOFF_DIR)
+VIEWS_CHECK = $(OWN_PYTHON) scripts/views_check.py --flow $(VIEWS_FLOW) --signoff $(SIGNOFF_DIR) \
+              --floorplan $(PLAN_1.0)
 
 .PHONY: views-check views-check-fail
 # The grade is a drop-in, so its LEF must also equal release 1.0's in outline, pins and layers.

@@ -17,6 +17,7 @@ parser.add_argument("--flow", default="build/flow", help="the flow's final DEF a
 parser.add_argument("--signoff", default="build/signoff/bushtit_vmc", help="the sign-off run's output folder")
 parser.add_argument("--work", default="build/views_check")
 parser.add_argument("--reference-lef", help="a release's LEF whose outline, pins and layers this LEF must equal")
+parser.add_argument("--floorplan", required=True, help="the release's floorplan description, for its pin edges and layers")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=1800)
 args = parser.parse_args()
@@ -35,10 +36,6 @@ MODEL_LIMIT = 10.0
 # Ports whose arcs the wrapper compares: raster and intake on core_clk, AHB-Lite on fab_clk.
 WRAPPER_PORTS = ["rast_valid", "rast_record[0]", "in_valid", "in_prim[0]", "ahb_hrdata[0]", "ahb_hready"]
 
-# Edges of the floorplan (doc/specification.rst). Ports that match none are a failure.
-PLAN = [("west", ["in_*"]), ("east", ["rast_*"]), ("south", ["clip_*"]),
-        ("north", ["ahb_*", "core_clk", "fab_clk", "core_rst_n", "fab_rst_n", "scan_*"])]
-PIN_LAYERS = ["M4", "M5", "M6", "M7"]
 SUPPLY_LAYER = "M9"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 NO_BUDGET = ["core_clk", "fab_clk", "core_rst_n", "fab_rst_n", "scan_en"]
@@ -340,6 +337,42 @@ def read_def(path):
     return die, pins, straps
 
 
+# FLOORPLAN DESCRIPTION
+# The keys and word counts that scripts/check_floorplan.tcl reads. This check uses the pin edges and layers, and any
+# other line must still parse.
+PLAN_WORDS = {"utilization": (2, 2), "aspect": (2, 2), "macro": (2, 3), "stack_gap": (1, 1), "pins": (2, None),
+              "pin_layers": (2, None), "clear_of_row": (1, None), "over_row": (1, None), "bridge_cells": (1, None),
+              "bridge": (4, None)}
+EDGES = ("north", "south", "east", "west")
+
+
+def read_plan(path):
+    edges, layers = [], {}
+    with open(need_file(path, "floorplan description")) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            key, values = words[0], words[1:]
+            if key not in PLAN_WORDS:
+                raise CheckFailed(f"{path} line {number}: unknown key {key}")
+            least, most = PLAN_WORDS[key]
+            if len(values) < least or (most is not None and len(values) > most):
+                raise CheckFailed(f"{path} line {number}: {key} takes {least}{'' if least == most else ' or more'} words")
+            if key in ("pins", "pin_layers") and values[0] not in EDGES:
+                raise CheckFailed(f"{path} line {number}: unknown edge {values[0]}")
+            if key == "pins":
+                edges.append((values[0], values[1:]))
+            elif key == "pin_layers":
+                layers[values[0]] = values[1:]
+    if not edges:
+        raise CheckFailed(f"{path}: no pins line")
+    missing = sorted({edge for edge, _ in edges} - set(layers))
+    if missing:
+        raise CheckFailed(f"{path}: no pin_layers for {', '.join(missing)}")
+    return edges, layers
+
+
 def layer_directions():
     with open(need_file(TECH_LEF, "technology LEF")) as handle:
         text = handle.read()
@@ -353,17 +386,18 @@ def edge_of(rect, width, height):
     return touching[0] if len(touching) == 1 else None
 
 
-def planned_edge(name):
-    for edge, patterns in PLAN:
+def planned_edge(name, plan):
+    for edge, patterns in plan:
         if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
             return edge
     return None
 
 
-def check_lef(report, lef_path, def_path, ports):
+def check_lef(report, lef_path, def_path, ports, plan, plan_layers):
     (width, height), lef_pins, blocked = read_lef(lef_path)
     die, def_pins, straps = read_def(def_path)
     report.line(f"LEF {described(lef_path, 'LEF')} against {described(def_path, 'DEF')}")
+    report.line(f"pin plan {described(args.floorplan, 'floorplan description')}")
     if (die[0], die[1]) != (0.0, 0.0) or abs(die[2] - width) > 1e-3 or abs(die[3] - height) > 1e-3:
         report.fail(f"LEF size {width} x {height} um, die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
     else:
@@ -385,11 +419,11 @@ def check_lef(report, lef_path, def_path, ports):
             continue
         layer, rect = shapes[0]
         edge = edge_of(rect, width, height)
-        expected = planned_edge(name)
+        expected = planned_edge(name, plan)
         if edge is None or edge != expected:
             report.fail(f"pin {name} on edge {edge}, planned {expected}")
-        if layer not in PIN_LAYERS:
-            report.fail(f"pin {name} on {layer}, outside {PIN_LAYERS[0]} to {PIN_LAYERS[-1]}")
+        if expected and layer not in plan_layers[expected]:
+            report.fail(f"pin {name} on {layer}, planned {' or '.join(plan_layers[expected])} on the {expected} edge")
         across = "HORIZONTAL" if edge in ("west", "east") else "VERTICAL"
         if directions.get(layer) != across:
             report.fail(f"pin {name} on {layer} ({directions.get(layer)}) at the {edge} edge")
@@ -397,7 +431,7 @@ def check_lef(report, lef_path, def_path, ports):
             report.fail(f"pin {name}: LEF {layer} {rect}, DEF {def_pins.get(name)}")
         table.setdefault(edge, {}).setdefault(layer, 0)
         table[edge][layer] += 1
-    for edge, _ in PLAN:
+    for edge, _ in plan:
         layers = table.get(edge, {})
         report.line(f"pins {edge:5} {sum(layers.values()):4}: " +
                     ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())))
@@ -460,7 +494,9 @@ def body(report):
     declared, ports = netlist_ports(files[f"{DESIGN}.v"])
     references = {mode: check_sdc(report, mode, files[f"{DESIGN}_{mode}.sdc"], ports) for mode in MODES}
 
-    check_lef(report, files[f"{DESIGN}.lef"], need_file(os.path.join(args.flow, "final.def"), "final DEF"), ports)
+    plan, plan_layers = read_plan(args.floorplan)
+    check_lef(report, files[f"{DESIGN}.lef"], need_file(os.path.join(args.flow, "final.def"), "final DEF"), ports,
+              plan, plan_layers)
     if args.reference_lef:
         compare_lef(report, files[f"{DESIGN}.lef"], args.reference_lef)
 
