@@ -156,12 +156,35 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 # HAND-OFF VIEWS
 # Liberty models at both corners, each written in a session of its own, and the LEF abstract, beside the GDS,
 # netlist, parasitics and constraints of the final layout. The SRAMs are empty cells in the GDS, since the kit has
-# only their abstracts. They are those of release 1.2 unless RELEASE=1.0 or 1.1 is given, and the grade's are timed at
-# its own core period.
+# only their abstracts. They are those of release 1.2 unless RELEASE names another, and each release's are timed at
+# its own core period with its own settings.
 RELEASE ?= 1.2
-VIEWS_FLOW := $(or $(if $(filter 1.0,$(RELEASE)),$(FLOW_DIR)),$(if $(filter 1.1,$(RELEASE)),$(R11_DIR)/flow),build/r12/flow)
+RELEASES := 1.0 1.1 1.2 T1.0
+ifneq ($(filter-out $(RELEASES),$(RELEASE))$(words $(RELEASE)),1)
+$(error RELEASE=$(RELEASE) is not a release of this block; give one of $(RELEASES))
+endif
+
+# RELEASES
+# Layout folder, sign-off folder, floorplan description and layout settings of each release. Releases 1.1 and 1.2
+# keep release 1.0's floorplan.
+RELEASE_FLOW_1.0 := $(FLOW_DIR)
+RELEASE_FLOW_1.1 := $(R11_DIR)/flow
+RELEASE_FLOW_1.2 := build/r12/flow
+RELEASE_FLOW_T1.0 := $(TALL_FLOW_DIR)
+RELEASE_SIGNOFF_1.0 := bushtit_vmc
+RELEASE_SIGNOFF_1.1 := bushtit_vmc-r11
+RELEASE_SIGNOFF_1.2 := bushtit_vmc-r12
+RELEASE_SIGNOFF_T1.0 := bushtit_vmc_tall
+RELEASE_PLAN_1.0 := $(PLAN_1.0)
+RELEASE_PLAN_1.1 := $(PLAN_1.0)
+RELEASE_PLAN_1.2 := $(PLAN_1.0)
+RELEASE_PLAN_T1.0 := $(PLAN_T1.0)
+RELEASE_PNR_ENV_1.2 := CORE_PERIOD_PS=833 GRADE_SETTINGS=flow/r12_settings.tcl
+RELEASE_PNR_ENV_T1.0 := GRADE_SETTINGS=flow/tall_settings.tcl
+
+VIEWS_FLOW := $(RELEASE_FLOW_$(RELEASE))
 VIEWS_DIR := build/views_$(RELEASE)
-VIEWS_PNR_ENV := $(if $(filter 1.2,$(RELEASE)),CORE_PERIOD_PS=833 GRADE_SETTINGS=flow/r12_settings.tcl)
+VIEWS_PNR_ENV := $(RELEASE_PNR_ENV_$(RELEASE))
 VIEW_FILES := $(VIEWS_DIR)/bushtit_vmc.gds $(VIEWS_DIR)/bushtit_vmc.v $(VIEWS_DIR)/bushtit_vmc.spef \
               $(VIEWS_DIR)/bushtit_vmc_func.sdc $(VIEWS_DIR)/bushtit_vmc_shift.sdc
 
@@ -192,12 +215,12 @@ $(VIEWS_DIR)/bushtit_vmc_%.sdc: $(VIEWS_FLOW)/final.odb $(VIEWS_FLOW)/final.spef
 # and corner against the sign-off run's slack, the Liberty models in a wrapper against the flat netlist, and the LEF
 # against the floorplan. It needs a finished sign-off run in SIGNOFF_DIR.
 STA ?= sta
-SIGNOFF_DIR ?= build/signoff/$(or $(if $(filter 1.0,$(RELEASE)),bushtit_vmc),$(if $(filter 1.1,$(RELEASE)),bushtit_vmc-r11),bushtit_vmc-r12)
+SIGNOFF_DIR ?= build/signoff/$(RELEASE_SIGNOFF_$(RELEASE))
 VIEWS_CHECK_DIR := $(VIEWS_DIR)_check
 VIEWS_CASES := $(VIEWS_CHECK_DIR)/cases
 VIEWS_ENV = STA='$(STA)' $(VIEWS_PNR_ENV)
 VIEWS_CHECK = $(OWN_PYTHON) scripts/views_check.py --flow $(VIEWS_FLOW) --signoff $(SIGNOFF_DIR) \
-              --floorplan $(PLAN_1.0)
+              --floorplan $(RELEASE_PLAN_$(RELEASE))
 
 .PHONY: views-check views-check-fail
 # The grade is a drop-in, so its LEF must also equal release 1.0's in outline, pins and layers.
@@ -230,6 +253,11 @@ ifneq ($(REFERENCE_LEF),)
 	$(VIEWS_ENV) scripts/expect_fail.sh "reference 203.472 x 136.35 um" $(VIEWS_CHECK) --views $(VIEWS_CASES)/outline \
 	    --work $(VIEWS_CASES)/outline_check
 endif
+
+# An unknown release stops make before any rule runs.
+.PHONY: release-unknown-fail
+release-unknown-fail:
+	scripts/expect_fail.sh "RELEASE=9.9 is not a release of this block" $(MAKE) --no-print-directory views RELEASE=9.9
 
 # SIGN-OFF
 # Releases 1.0, 1.1 and 1.2 are judged in turn, each by its own configuration and the project's checks.
