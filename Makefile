@@ -303,7 +303,9 @@ $(SYNTH_UNITS_NETLIST): $(SYN_INPUTS)
 # CHECKS
 # The floorplan check reads the release's floorplan description in flow/floorplans.
 FLOORPLAN_CHECK := $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+TALL_CASES := $(TALL_DIR)/cases
 
+.PHONY: tall-check-floorplan tall-check-place tall-check-floorplan-fail
 check: check-floorplan check-place
 
 check-floorplan: $(FLOW_DIR)/2_1_floorplan.def
@@ -311,6 +313,22 @@ check-floorplan: $(FLOW_DIR)/2_1_floorplan.def
 
 check-place: $(FLOW_DIR)/3_place.def
 	CHECK_DEF=$< CHECK_STAGE=place CHECK_PLAN=$(PLAN_1.0) $(FLOORPLAN_CHECK)
+
+tall-check-floorplan: $(TALL_FLOW_DIR)/2_1_floorplan.def
+	CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_T1.0) $(FLOORPLAN_CHECK)
+
+tall-check-place: $(TALL_FLOW_DIR)/3_place.def
+	CHECK_DEF=$< CHECK_STAGE=place CHECK_PLAN=$(PLAN_T1.0) $(FLOORPLAN_CHECK)
+
+# The derivative's floorplan against release 1.0's description, and with the view FIFO macro moved out of the
+# stacked column to the south-west corner.
+tall-check-floorplan-fail: $(TALL_FLOW_DIR)/2_1_floorplan.def
+	@mkdir -p $(TALL_CASES)
+	CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_1.0) scripts/expect_fail.sh "FAIL  macro-order" \
+	    $(FLOORPLAN_CHECK)
+	sed -f tests/cases/stack_split.sed $< > $(TALL_CASES)/stack_split.def
+	CHECK_DEF=$(TALL_CASES)/stack_split.def CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_T1.0) scripts/expect_fail.sh \
+	    "FAIL  macro-stack    column 5 holds fakeram7_256x32, planned fakeram7_256x32/fakeram7_256x32" $(FLOORPLAN_CHECK)
 
 # PICTURE
 # The placer draws no picture, so OpenROAD renders the DEF without a display.
