@@ -232,7 +232,13 @@ views-check: views $(MODES:%=$(VIEWS_FLOW)/final_%.rpt)
 	$(VIEWS_ENV) $(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(VIEWS_CHECK_DIR)
 
 # Each copy links to the views but one file: the first has the raster output budget raised from 650 to 800 ps,
-# the second no fast Liberty model, and the grade's third a LEF one row taller than release 1.0's.
+# the second no fast Liberty model, the grade's third a LEF one row taller than release 1.0's, and the derivative's
+# fourth a LEF with in_prim[0] moved off every edge. The views are then checked against the other outline's pin plan.
+# The LEF cases stop after the LEF.
+comma := ,
+OTHER_PLAN := $(if $(filter T1.0,$(RELEASE)),$(PLAN_1.0),$(PLAN_T1.0))
+OTHER_PLAN_FAILURE := $(if $(filter T1.0,$(RELEASE)),on edge north$(comma) planned west,on edge west$(comma) planned north)
+
 views-check-fail: views
 	rm -rf $(VIEWS_CASES)
 	mkdir -p $(VIEWS_CASES)/budget $(VIEWS_CASES)/missing
@@ -253,6 +259,16 @@ ifneq ($(REFERENCE_LEF),)
 	$(VIEWS_ENV) scripts/expect_fail.sh "reference 203.472 x 136.35 um" $(VIEWS_CHECK) --views $(VIEWS_CASES)/outline \
 	    --work $(VIEWS_CASES)/outline_check
 endif
+ifeq ($(RELEASE),T1.0)
+	mkdir -p $(VIEWS_CASES)/intake
+	for file in $(VIEWS_DIR)/*; do ln -s "$$(realpath $$file)" $(VIEWS_CASES)/intake/; done
+	rm $(VIEWS_CASES)/intake/bushtit_vmc.lef
+	sed -f tests/cases/intake_pin_inward.sed $(VIEWS_DIR)/bushtit_vmc.lef > $(VIEWS_CASES)/intake/bushtit_vmc.lef
+	$(VIEWS_ENV) scripts/expect_fail.sh "pin in_prim[0] on edge None, planned north" $(VIEWS_CHECK) --lef-only \
+	    --views $(VIEWS_CASES)/intake --work $(VIEWS_CASES)/intake_check
+endif
+	$(VIEWS_ENV) scripts/expect_fail.sh "pin in_prim[0] $(OTHER_PLAN_FAILURE)" $(VIEWS_CHECK) --floorplan $(OTHER_PLAN) \
+	    --lef-only --views $(VIEWS_DIR) --work $(VIEWS_CASES)/plan_check
 
 # An unknown release stops make before any rule runs.
 .PHONY: release-unknown-fail

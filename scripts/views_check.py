@@ -18,6 +18,7 @@ parser.add_argument("--signoff", default="build/signoff/bushtit_vmc", help="the 
 parser.add_argument("--work", default="build/views_check")
 parser.add_argument("--reference-lef", help="a release's LEF whose outline, pins and layers this LEF must equal")
 parser.add_argument("--floorplan", required=True, help="the release's floorplan description, for its pin edges and layers")
+parser.add_argument("--lef-only", action="store_true", help="stop after the LEF, without the timer sessions")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=1800)
 args = parser.parse_args()
@@ -499,6 +500,9 @@ def body(report):
               plan, plan_layers)
     if args.reference_lef:
         compare_lef(report, files[f"{DESIGN}.lef"], args.reference_lef)
+    if args.lef_only:
+        report.line("timing not read back: LEF only")
+        return
 
     # FIGURES TO MEET
     expected = {(mode, corner, check): (signoff_figure(mode, corner, check), flow_figure(mode, corner, check))
