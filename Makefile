@@ -336,8 +336,8 @@ tall-check-floorplan: $(TALL_FLOW_DIR)/2_1_floorplan.def
 tall-check-place: $(TALL_FLOW_DIR)/3_place.def
 	CHECK_DEF=$< CHECK_STAGE=place CHECK_PLAN=$(PLAN_T1.0) $(FLOORPLAN_CHECK)
 
-# The derivative's floorplan against release 1.0's description, and with the view FIFO macro moved out of the
-# stacked column to the south-west corner.
+# The derivative's floorplan against release 1.0's description, with the view FIFO macro moved out of the stacked
+# column to the south-west corner, and with an intake pin moved onto a supply strap at the north edge.
 tall-check-floorplan-fail: $(TALL_FLOW_DIR)/2_1_floorplan.def
 	@mkdir -p $(TALL_CASES)
 	CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_1.0) scripts/expect_fail.sh "FAIL  macro-order" \
@@ -345,6 +345,9 @@ tall-check-floorplan-fail: $(TALL_FLOW_DIR)/2_1_floorplan.def
 	sed -f tests/cases/stack_split.sed $< > $(TALL_CASES)/stack_split.def
 	CHECK_DEF=$(TALL_CASES)/stack_split.def CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_T1.0) scripts/expect_fail.sh \
 	    "FAIL  macro-stack    column 5 holds fakeram7_256x32, planned fakeram7_256x32/fakeram7_256x32" $(FLOORPLAN_CHECK)
+	$(OWN_PYTHON) tests/cases/pin_on_strap.py --def $< --out $(TALL_CASES)/pin_on_strap.def
+	CHECK_DEF=$(TALL_CASES)/pin_on_strap.def CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_T1.0) scripts/expect_fail.sh \
+	    "FAIL  pin-straps     1 of" $(FLOORPLAN_CHECK)
 
 # PICTURE
 # The placer draws no picture, so OpenROAD renders the DEF without a display.

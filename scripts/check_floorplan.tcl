@@ -394,7 +394,8 @@ set wrong {}
 set counts [dict create left 0 right 0 bottom 0 top 0]
 set bad_layers {}
 set row_east [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
-set row_bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+# A pin on the west or east edge is beside the row when it lies above the bottom of the column nearest that edge.
+set row_bottom [dict create left [lindex [column_box [lindex $columns 0]] 1] right [lindex [column_box [lindex $columns end]] 1]]
 set beside_macros {}
 set over_pins {}
 foreach bterm [$block getBTerms] {
@@ -429,7 +430,7 @@ foreach bterm [$block getBTerms] {
     } else {
         dict incr counts $side
     }
-    set beside [expr {($side eq "top" && [$box xMin] < $row_east) || ($side in {left right} && [$box yMax] > $row_bottom)}]
+    set beside [expr {($side eq "top" && [$box xMin] < $row_east) || ($side in {left right} && [$box yMax] > [dict get $row_bottom $side])}]
     if {!$beside || $side ni $clear_sides} {
         continue
     }
@@ -460,9 +461,11 @@ if {[llength $over_row]} {
 verdict pin-macros [expr {![llength $beside_macros]}] "$text [lrange $beside_macros 0 4]"
 verdict pin-layers [expr {![llength $bad_layers]}] "signal pins on $signal_layers, supply pins on $supply_pin_layer [lrange $bad_layers 0 4]"
 
-# A pin over the row escapes south along its own track, so no supply strap on its layer may run within the layer's
-# spacing of that track.
+# A pin over the row escapes south along its own track, so no supply strap on its layer that reaches the north edge
+# of the row (within a halo of the macros' tops) may run within the layer's spacing of that track.
 if {[llength $over_row]} {
+    set reach [expr {[tcl::mathfunc::min {*}$tops] - [tcl::mathfunc::max {*}[lmap inst $macros {
+        expr {[$inst getHalo] eq "NULL" ? 0 : [[$inst getHalo] yMax]}}]]}]
     set straps [dict create]
     foreach net [$block getNets] {
         if {![$net isSpecial]} {
@@ -470,7 +473,7 @@ if {[llength $over_row]} {
         }
         foreach swire [$net getSWires] {
             foreach sbox [$swire getWires] {
-                if {![$sbox isVia] && [$sbox getDY] > [$sbox getDX]} {
+                if {![$sbox isVia] && [$sbox getDY] > [$sbox getDX] && [$sbox yMax] >= $reach} {
                     dict lappend straps [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox xMax]]
                 }
             }
