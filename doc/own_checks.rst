@@ -143,6 +143,50 @@ area.
 
 These figures have no limit of their own. The check fails when a sink has no clock or more than one, or no arrival.
 
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` reads a floorplan or placed DEF with the floorplan description of its release, which
+``CHECK_PLAN`` names. The views check reads the pin plan of its LEF from the same file (``--floorplan``). Releases
+1.0, 1.1 and 1.2 share ``flow/floorplans/1.0.plan``, and derivative T (release T1.0) has
+``flow/floorplans/T1.0.plan``. Each line holds a key and its words, separated by blanks, and a line that starts with
+``#`` is a comment. Both checks stop on a missing file, an unknown key or a wrong number of words.
+
+================ =================================== ===============================================================
+key              words                               rule
+================ =================================== ===============================================================
+``utilization``  target and tolerance in %           cells and macros over the core, at the floorplan stage
+``aspect``       target and tolerance                core width over height
+``macro``        column, master, instance            columns west to east, macros north to south within a column;
+                                                     with no instance, any instance of the master
+``stack_gap``    um                                  greatest space between two macros of one column
+``pins``         edge, port patterns                 the edge of each port
+``pin_layers``   edge, layers                        the layers of the pins on that edge
+``clear_of_row`` edges                               no pin on these edges beside the macro row
+``over_row``     port patterns                       north pins allowed over the row
+``bridge_cells`` cell patterns                       the AHB bridge and register cells
+``bridge``       side, column, share in %, name      share of those cells in the band, placed DEF only
+================ =================================== ===============================================================
+
+The check groups the DEF's macros into columns where their spans across the row overlap, and the columns must match
+the description in order, master and, where it is named, instance. Every column's top must lie on the north core
+edge, and in a column of two each macro sits under the one above, with their east edges aligned so that both face
+one channel. The rows of that channel, east of the column and within its height, must hold five ``BUFx2`` buffers
+for every data input of all the column's macros together.
+
+A north pin is beside the row when it starts west of the row's east end. A west or east pin is beside it when it lies
+above the bottom of the column nearest its edge. A pin that ``over_row`` allows must be on a layer of the north edge,
+and must keep that layer's spacing from every vertical supply wire on its layer that ends within a halo of the
+macros' tops, since its escape runs south along its own track. The bridge's band is wholly east of the named
+column's east edge, or wholly west of its west edge.
+
+Derivative T's description places the view-state macro first, the three vertex macros next, and the mask macro over
+the view FIFO macro in column 5. Its intake pins sit over the row, and its bridge west of the first vertex macro. The
+description gives the reasons for its aspect window and bridge band.
+
+``make check-floorplan``, ``check-place`` and ``r12-check-floorplan`` read release 1.0's description, and ``make
+tall-check-floorplan`` and ``tall-check-place`` read derivative T's, on its DEFs in ``build/tall/flow``.
+
 Bench runs
 ----------
 
@@ -226,3 +270,35 @@ to fail for the fault that it holds.
    * - ``own-clock-tree``
      - ``tests/cases/macro_clock_open.sed``: the first SRAM's clock pin off its net
      - a macro clock pin with no clock
+
+The floorplan and views checks have bad inputs of their own, made in ``build/tall/cases`` and
+``build/views_RELEASE_check/cases``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - make target
+     - bad input
+     - expected failure
+   * - ``tall-check-floorplan-fail``
+     - derivative T's floorplan with release 1.0's description
+     - macro order
+   * - ``tall-check-floorplan-fail``
+     - ``tests/cases/stack_split.sed``: the view FIFO macro moved to the south-west corner
+     - column 5 holds one macro of two
+   * - ``tall-check-floorplan-fail``
+     - ``tests/cases/pin_on_strap.py``: ``in_prim[103]`` moved onto the nearest M5 strap that reaches the north edge
+     - one pin over the row on a strap
+   * - ``views-check-fail RELEASE=T1.0``
+     - ``tests/cases/intake_pin_inward.sed``: ``in_prim[0]`` moved off every edge of the LEF
+     - ``in_prim[0]`` on no edge, planned north
+   * - ``views-check-fail``
+     - the views with the other outline's description (derivative T's for releases 1.0 to 1.2, release 1.0's for
+       derivative T)
+     - ``in_prim[0]`` on the wrong edge
+   * - ``release-unknown-fail``
+     - ``make views RELEASE=9.9``
+     - make stops on the unknown release
+
+The LEF cases run with ``--lef-only``, which stops the views check after the LEF and says so.
