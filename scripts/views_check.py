@@ -17,7 +17,7 @@ parser.add_argument("--flow", default="build/flow", help="the flow's final DEF a
 parser.add_argument("--signoff", default="build/signoff/bushtit_vmc", help="the sign-off run's output folder")
 parser.add_argument("--work", default="build/views_check")
 parser.add_argument("--reference-lef", help="a release's LEF whose outline, pins and layers this LEF must equal")
-parser.add_argument("--floorplan", required=True, help="the release's floorplan description, for its pin edges and layers")
+parser.add_argument("--floorplan", required=True, help="the release's floorplan description, for pin edges and layers")
 parser.add_argument("--lef-only", action="store_true", help="stop after the LEF, without the timer sessions")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=1800)
@@ -359,7 +359,8 @@ def read_plan(path):
                 raise CheckFailed(f"{path} line {number}: unknown key {key}")
             least, most = PLAN_WORDS[key]
             if len(values) < least or (most is not None and len(values) > most):
-                raise CheckFailed(f"{path} line {number}: {key} takes {least}{'' if least == most else ' or more'} words")
+                count = least if least == most else f"{least} or more"
+                raise CheckFailed(f"{path} line {number}: {key} takes {count} words")
             if key in ("pins", "pin_layers") and values[0] not in EDGES:
                 raise CheckFailed(f"{path} line {number}: unknown edge {values[0]}")
             if key == "pins":
