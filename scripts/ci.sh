@@ -52,6 +52,9 @@ finish() {
 # FUNCTION
 step function signoff run signoff/bushtit_vmc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
+# RELEASE NAMES
+step unknown-release-stops-make make release-unknown-fail
+
 # BENCH RUNS OUTSIDE SIGN-OFF
 step random-start make sim-random-start
 step random-start-fails-on-bad-input make sim-random-start-fail
