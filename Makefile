@@ -11,6 +11,8 @@ FLOW_DIR := build/flow
 R11_DIR := build/r11
 TALL_DIR := build/tall
 TALL_FLOW_DIR := $(TALL_DIR)/flow
+PLAN_1.0 := flow/floorplans/1.0.plan
+PLAN_T1.0 := flow/floorplans/T1.0.plan
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 
@@ -155,12 +157,35 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 # HAND-OFF VIEWS
 # Liberty models at both corners, each written in a session of its own, and the LEF abstract, beside the GDS,
 # netlist, parasitics and constraints of the final layout. The SRAMs are empty cells in the GDS, since the kit has
-# only their abstracts. They are those of release 1.2 unless RELEASE=1.0 or 1.1 is given, and the grade's are timed at
-# its own core period.
+# only their abstracts. They are those of release 1.2 unless RELEASE names another, and each release's are timed at
+# its own core period with its own settings.
 RELEASE ?= 1.2
-VIEWS_FLOW := $(or $(if $(filter 1.0,$(RELEASE)),$(FLOW_DIR)),$(if $(filter 1.1,$(RELEASE)),$(R11_DIR)/flow),build/r12/flow)
+RELEASES := 1.0 1.1 1.2 T1.0
+ifneq ($(filter-out $(RELEASES),$(RELEASE))$(words $(RELEASE)),1)
+$(error RELEASE=$(RELEASE) is not a release of this block; give one of $(RELEASES))
+endif
+
+# RELEASES
+# Layout folder, sign-off folder, floorplan description and layout settings of each release. Releases 1.1 and 1.2
+# keep release 1.0's floorplan.
+RELEASE_FLOW_1.0 := $(FLOW_DIR)
+RELEASE_FLOW_1.1 := $(R11_DIR)/flow
+RELEASE_FLOW_1.2 := build/r12/flow
+RELEASE_FLOW_T1.0 := $(TALL_FLOW_DIR)
+RELEASE_SIGNOFF_1.0 := bushtit_vmc
+RELEASE_SIGNOFF_1.1 := bushtit_vmc-r11
+RELEASE_SIGNOFF_1.2 := bushtit_vmc-r12
+RELEASE_SIGNOFF_T1.0 := bushtit_vmc_tall
+RELEASE_PLAN_1.0 := $(PLAN_1.0)
+RELEASE_PLAN_1.1 := $(PLAN_1.0)
+RELEASE_PLAN_1.2 := $(PLAN_1.0)
+RELEASE_PLAN_T1.0 := $(PLAN_T1.0)
+RELEASE_PNR_ENV_1.2 := CORE_PERIOD_PS=833 GRADE_SETTINGS=flow/r12_settings.tcl
+RELEASE_PNR_ENV_T1.0 := GRADE_SETTINGS=flow/tall_settings.tcl
+
+VIEWS_FLOW := $(RELEASE_FLOW_$(RELEASE))
 VIEWS_DIR := build/views_$(RELEASE)
-VIEWS_PNR_ENV := $(if $(filter 1.2,$(RELEASE)),CORE_PERIOD_PS=833 GRADE_SETTINGS=flow/r12_settings.tcl)
+VIEWS_PNR_ENV := $(RELEASE_PNR_ENV_$(RELEASE))
 VIEW_FILES := $(VIEWS_DIR)/bushtit_vmc.gds $(VIEWS_DIR)/bushtit_vmc.v $(VIEWS_DIR)/bushtit_vmc.spef \
               $(VIEWS_DIR)/bushtit_vmc_func.sdc $(VIEWS_DIR)/bushtit_vmc_shift.sdc
 
@@ -191,11 +216,12 @@ $(VIEWS_DIR)/bushtit_vmc_%.sdc: $(VIEWS_FLOW)/final.odb $(VIEWS_FLOW)/final.spef
 # and corner against the sign-off run's slack, the Liberty models in a wrapper against the flat netlist, and the LEF
 # against the floorplan. It needs a finished sign-off run in SIGNOFF_DIR.
 STA ?= sta
-SIGNOFF_DIR ?= build/signoff/$(or $(if $(filter 1.0,$(RELEASE)),bushtit_vmc),$(if $(filter 1.1,$(RELEASE)),bushtit_vmc-r11),bushtit_vmc-r12)
+SIGNOFF_DIR ?= build/signoff/$(RELEASE_SIGNOFF_$(RELEASE))
 VIEWS_CHECK_DIR := $(VIEWS_DIR)_check
 VIEWS_CASES := $(VIEWS_CHECK_DIR)/cases
 VIEWS_ENV = STA='$(STA)' $(VIEWS_PNR_ENV)
-VIEWS_CHECK = $(OWN_PYTHON) scripts/views_check.py --flow $(VIEWS_FLOW) --signoff $(SIGNOFF_DIR)
+VIEWS_CHECK = $(OWN_PYTHON) scripts/views_check.py --flow $(VIEWS_FLOW) --signoff $(SIGNOFF_DIR) \
+              --floorplan $(RELEASE_PLAN_$(RELEASE))
 
 .PHONY: views-check views-check-fail
 # The grade is a drop-in, so its LEF must also equal release 1.0's in outline, pins and layers.
@@ -207,7 +233,13 @@ views-check: views $(MODES:%=$(VIEWS_FLOW)/final_%.rpt)
 	$(VIEWS_ENV) $(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(VIEWS_CHECK_DIR)
 
 # Each copy links to the views but one file: the first has the raster output budget raised from 650 to 800 ps,
-# the second no fast Liberty model, and the grade's third a LEF one row taller than release 1.0's.
+# the second no fast Liberty model, the grade's third a LEF one row taller than release 1.0's, and the derivative's
+# fourth a LEF with in_prim[0] moved off every edge. The views are then checked against the other outline's pin plan.
+# The LEF cases stop after the LEF.
+comma := ,
+OTHER_PLAN := $(if $(filter T1.0,$(RELEASE)),$(PLAN_1.0),$(PLAN_T1.0))
+OTHER_PLAN_FAILURE := $(if $(filter T1.0,$(RELEASE)),on edge north$(comma) planned west,on edge west$(comma) planned north)
+
 views-check-fail: views
 	rm -rf $(VIEWS_CASES)
 	mkdir -p $(VIEWS_CASES)/budget $(VIEWS_CASES)/missing
@@ -228,6 +260,21 @@ ifneq ($(REFERENCE_LEF),)
 	$(VIEWS_ENV) scripts/expect_fail.sh "reference 203.472 x 136.35 um" $(VIEWS_CHECK) --views $(VIEWS_CASES)/outline \
 	    --work $(VIEWS_CASES)/outline_check
 endif
+ifeq ($(RELEASE),T1.0)
+	mkdir -p $(VIEWS_CASES)/intake
+	for file in $(VIEWS_DIR)/*; do ln -s "$$(realpath $$file)" $(VIEWS_CASES)/intake/; done
+	rm $(VIEWS_CASES)/intake/bushtit_vmc.lef
+	sed -f tests/cases/intake_pin_inward.sed $(VIEWS_DIR)/bushtit_vmc.lef > $(VIEWS_CASES)/intake/bushtit_vmc.lef
+	$(VIEWS_ENV) scripts/expect_fail.sh "pin in_prim[0] on edge None, planned north" $(VIEWS_CHECK) --lef-only \
+	    --views $(VIEWS_CASES)/intake --work $(VIEWS_CASES)/intake_check
+endif
+	$(VIEWS_ENV) scripts/expect_fail.sh "pin in_prim[0] $(OTHER_PLAN_FAILURE)" $(VIEWS_CHECK) --floorplan $(OTHER_PLAN) \
+	    --lef-only --views $(VIEWS_DIR) --work $(VIEWS_CASES)/plan_check
+
+# An unknown release stops make before any rule runs.
+.PHONY: release-unknown-fail
+release-unknown-fail:
+	scripts/expect_fail.sh "RELEASE=9.9 is not a release of this block" $(MAKE) --no-print-directory views RELEASE=9.9
 
 # SIGN-OFF
 # Releases 1.0, 1.1, 1.2 and T1.0 are judged in turn, each by its own configuration and the project's checks.
@@ -272,13 +319,37 @@ $(SYNTH_UNITS_NETLIST): $(SYN_INPUTS)
 	$(SYNTH_UNITS_RUN)
 
 # CHECKS
+# The floorplan check reads the release's floorplan description in flow/floorplans.
+FLOORPLAN_CHECK := $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+TALL_CASES := $(TALL_DIR)/cases
+
+.PHONY: tall-check-floorplan tall-check-place tall-check-floorplan-fail
 check: check-floorplan check-place
 
 check-floorplan: $(FLOW_DIR)/2_1_floorplan.def
-	CHECK_DEF=$< CHECK_STAGE=floorplan $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_1.0) $(FLOORPLAN_CHECK)
 
 check-place: $(FLOW_DIR)/3_place.def
-	CHECK_DEF=$< CHECK_STAGE=place $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$< CHECK_STAGE=place CHECK_PLAN=$(PLAN_1.0) $(FLOORPLAN_CHECK)
+
+tall-check-floorplan: $(TALL_FLOW_DIR)/2_1_floorplan.def
+	CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_T1.0) $(FLOORPLAN_CHECK)
+
+tall-check-place: $(TALL_FLOW_DIR)/3_place.def
+	CHECK_DEF=$< CHECK_STAGE=place CHECK_PLAN=$(PLAN_T1.0) $(FLOORPLAN_CHECK)
+
+# The derivative's floorplan against release 1.0's description, with the view FIFO macro moved out of the stacked
+# column to the south-west corner, and with an intake pin moved onto a supply strap at the north edge.
+tall-check-floorplan-fail: $(TALL_FLOW_DIR)/2_1_floorplan.def
+	@mkdir -p $(TALL_CASES)
+	CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_1.0) scripts/expect_fail.sh "FAIL  macro-order" \
+	    $(FLOORPLAN_CHECK)
+	sed -f tests/cases/stack_split.sed $< > $(TALL_CASES)/stack_split.def
+	CHECK_DEF=$(TALL_CASES)/stack_split.def CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_T1.0) scripts/expect_fail.sh \
+	    "FAIL  macro-stack    column 5 holds fakeram7_256x32, planned fakeram7_256x32/fakeram7_256x32" $(FLOORPLAN_CHECK)
+	$(OWN_PYTHON) tests/cases/pin_on_strap.py --def $< --out $(TALL_CASES)/pin_on_strap.def
+	CHECK_DEF=$(TALL_CASES)/pin_on_strap.def CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_T1.0) scripts/expect_fail.sh \
+	    "FAIL  pin-straps     1 of" $(FLOORPLAN_CHECK)
 
 # PICTURE
 # The placer draws no picture, so OpenROAD renders the DEF without a display.
@@ -763,7 +834,7 @@ $(R12_FLOW_DIR)/2_1_floorplan.def: $(R12_FLOW_DIR)/2_floorplan.odb
 
 # The floorplan check of release 1.0, utilization window included, on the grade's floorplan.
 r12-check-floorplan: $(R12_FLOW_DIR)/2_1_floorplan.def
-	CHECK_DEF=$< CHECK_STAGE=floorplan $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_1.0) $(FLOORPLAN_CHECK)
 
 $(eval $(call stamp,r12_place,$(R12_FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(R12_COMMON) flow/r12_place.tcl \
                                 flow/scan_stitch.tcl flow/report.tcl))
