@@ -22,11 +22,14 @@ release change
         and the commit check leaves that bit out. Made as a functional ECO on the 1.0 layout.
 1.2     a 1.2 GHz speed grade of 1.1 with the same function, RTL and testbench, laid out again with ``core_clk`` at
         833 ps. A drop-in for 1.0, with its outline, pins, pin order and layers (see Release 1.2 budgets).
+T1.0    derivative T, the function of 1.1 at 1.0 GHz laid out for the tall slot of the six-cluster die, with an
+        outline 1.5 times as tall as it is wide, its own pin edges and floorplan (see Derivative T). A separate part
+        with its own release line, not a successor of 1.2.
 ======= ========================================================================================================
 
 Where a rule differs between releases, the text names the release. Ports, register map, resets, and latency and
-throughput in cycles are the same in all three. An entry with ``front_cw`` clear behaves alike in all three, and
-release 1.2 behaves exactly as release 1.1.
+throughput in cycles are the same in all four. An entry with ``front_cw`` clear behaves alike in all four, and
+releases 1.2 and T1.0 behave exactly as release 1.1.
 
 Number formats
 --------------
@@ -723,3 +726,138 @@ The grade's sign-off configuration (``signoff/bushtit_vmc_r12.toml``) therefore 
 on the sign-off figure ``ir_drop_pct``, because the locked limits already set that figure's limit. The grid may change
 only below M8 (strap pitch and width on the lower layers, vias, straps near the SRAMs), so that the M8 and M9 mesh and
 the M9 supply pins stay those of release 1.0's abstract. Run record 12 gives the grade's drop.
+
+Derivative T
+------------
+
+Derivative T (release T1.0) is release 1.1's function at 1.0 GHz, laid out for the tall slot of the six-cluster die,
+with the geometry stage to the north and the rasterizers to the south. It takes release 1.1's RTL, testbench, design
+description and synthesis (``build/r11/syn``) as they are. Its outline, pin edges and floorplan are its own. It is a
+separate part with its own release line, not a successor of release 1.2, and releases 1.0, 1.1 and 1.2 still build
+byte for byte. ``make tall-final`` lays it out in ``build/tall`` with the derivative's settings
+(``flow/tall_settings.tcl``) read after release 1.0's, and release 1.0's stage scripts from the clock tree on.
+
+Targets
+~~~~~~~
+
+Three targets change:
+
+- The outline is 1.5 times as tall as it is wide, sized at 54% starting utilization by release 1.0's rule.
+- Intake pins are on the north edge, the raster port on the south, the clip port on the east, and AHB-Lite, clocks,
+  resets and scan on the west.
+- Static IR drop is at most 1.5% per rail. That is the block's share of the chip's 3%, and the top keeps the other
+  1.5%.
+
+Every other target stands as for release 1.1: ``core_clk`` at 1.0 GHz and ``fab_clk`` at 400 MHz with the same
+uncertainties and 5% OCV, the port budgets (450, 500, 650 and 1000 ps), the ``func`` and ``shift`` modes, eight scan
+chains, signals on M1 to M7 and supply on M8 and M9, at most 28% SLVT cells, the idle and partial-load power ratios,
+90% of flops behind clock gates, isolation, at most 40 cycles of latency and one copy every three cycles.
+
+The derivative's locked limits (``signoff/bushtit_vmc_tall.limits.toml``) are release 1.0's with ``ir_drop_pct`` at
+1.5. Their outline goals take a die area of 27,200 to 28,300 um2 and a die width over height of 0.653 to 0.680.
+
+Outline
+~~~~~~~
+
+Release 1.1's synthesis has 8,096.9 um2 of cells, and the six macros take 6,471.8 um2, 14,568.7 um2 in all. At 54%
+the core needs 14,568.7 / 0.54 = 26,979 um2. A core 1.5 times as tall as it is wide is then
+sqrt(26,979 x 1.5) = 201.17 um tall, or 745.07 rows of 0.27 um, so it gets 745 rows (201.150 um). Its width is
+201.150 / 1.5 = 134.10 um, which the 0.108 um step makes 134.136 um. A margin of 1.08 um on every side gives the die.
+
+=============================== ==============================================
+figure                          value
+=============================== ==============================================
+core                            134.136 x 201.150 um, 745 rows, 26,981 um2
+utilization at the floorplan    54.0%
+die                             136.296 x 203.310 um, 27,710 um2
+die width over height           0.670
+=============================== ==============================================
+
+Both die figures lie inside the goals. The area goal leaves 2.1% above this die, which at 54% is about 3.8% more
+cell area than release 1.1's synthesis, since the outline is sized from the netlist as in release 1.0.
+
+Macro row
+~~~~~~~~~
+
+All six macros lie against the north core edge. Each is mirrored (MY), as in release 1.0, so that its pins face east
+into a channel that takes its pin escapes and the hold buffers of its inputs. Soft blockages keep the placer out of
+the channels.
+
+A row of six with release 1.0's channels needs 141.2 um, and the core is 134.1 um wide. The two 256x32 macros
+(8.36 x 42 um each) are therefore stacked in one column, which saves a column and its channel (13.8 um). Each
+column's width is rounded up to the 0.108 um step, and 6.588 um of the row is left spare. The stacked column is
+86.2 um tall, 2.2 um more than a vertex macro, and leaves 116 um of the core under the row.
+
+A channel is the larger of release 1.0's width for its macro (7.56 um, or 5.4 um for a 256x32) and the room for five
+hold buffers per data input at half fill plus both 1.08 um halos. The first binds in every column. The view-state
+macro has 264 data inputs over 46.8 um, a vertex macro 138 over 84 um, and the stacked pair 84 over 84 um, counted for
+both macros in the one channel they share.
+
+The row's spare goes to the view-state macro's channel. That macro brings about 520 signal pins out on a 47 um edge,
+four times the density of a vertex macro, and with release 1.0's channel width its channel was the hottest region of
+the first global route (run t1, p95 demand 0.98 of capacity and 46 gcells over it, run record 14).
+
+West to east (lower left corner of each macro):
+
+====================================== ================ ================= ================================
+instance                               master           x, y (um)         channel to the east (um)
+====================================== ================ ================= ================================
+``u_vstate.u_sram.u_macro``            fakeram7_64x256  1.080, 155.424    14.148 (7.560 and the spare)
+``u_store.g_vertex[0].u_sram.u_macro`` fakeram_256x128  48.492, 118.224   7.560
+``u_store.g_vertex[1].u_sram.u_macro`` fakeram_256x128  72.792, 118.224   7.560
+``u_store.g_vertex[2].u_sram.u_macro`` fakeram_256x128  97.092, 118.224   7.560
+``u_store.u_mask_sram.u_macro``        fakeram7_256x32  121.392, 160.224  5.400 to the core edge, shared
+``u_viewfifo.u_sram.u_macro``          fakeram7_256x32  121.392, 116.064
+====================================== ================ ================= ================================
+
+The mask macro is on top, and the view FIFO macro sits 2.16 um under it, a gap that holds both halos and the strap
+grid's via rows. The row takes 134.14 um of the 134.14 um core width. The view-state macro is at the west end, so the
+bridge and registers are placed under it at the west edge, beside the AHB-Lite pins.
+
+Pins
+~~~~
+
+Signal pins by edge and layer:
+
+====== ============================================== ===== ===================
+edge   ports                                          pins  layers
+====== ============================================== ===== ===================
+north  intake (``in_*``)                              418   M5 244, M7 174
+south  raster (``rast_*``)                            277   M5 158, M7 119
+east   clip (``clip_*``)                              408   M4 246, M6 162
+west   AHB-Lite (``ahb_*``)                           86    M4 53, M6 33
+west   scan (``scan_*``)                              17    M4 9, M6 8
+west   ``core_clk``, ``fab_clk``, ``core_rst_n``,     4     M4
+       ``fab_rst_n``
+====== ============================================== ===== ===================
+
+The intake pins lie over the macro row in name order, spread over the whole north edge, 0.316 um apart on average.
+Their wires cross the row on M5 and M7 to the intake registers under it. Every M5 strap that ends within 2 um of the
+north edge keeps the pins 0.144 um (three M5 tracks) clear of its edges, because a pin on a strap's track has no
+straight way down. On this grid that clears 50 strap spans. The pin placer would crowd these pins into the two ends
+of the edge, the only places near it that take cells (run record 14).
+
+The pin placer places the other three edges, at the floorplan and again after the first global placement. East pins
+stay under the macro row (y = 2.0 to 114.984 um) and west pins under the view-state macro (y = 2.0 to 154.344 um).
+Every edge keeps 2 um clear at its corners.
+
+Power grid
+~~~~~~~~~~
+
+The grid has release 1.0's structure: rails on M1 and M2, narrow M5 straps at a 5.4 um pitch, and a mesh of 1.6 um
+straps at a 10.8 um pitch on M8 and M9, whose M9 straps are the supply pins. Over the SRAMs the M5 straps run at the
+grade's pitch of 2.16 um, in place of release 1.0's 4.32 um (design review T1).
+
+With release 1.0's grid the block drops 1.48% (9.3 mV) at the mask-and-handle macro at 1 GHz (run rel1, run record
+10). The derivative's bar is 1.5% of 0.63 V, 9.45 mV, so that grid would leave about 0.15 mV. The grade's pitch took
+release 1.2's drop from 1.66% to 0.90% at 1.2 GHz (run record 12), and the derivative uses it from its first layout.
+M8, M9 and the supply pins keep release 1.0's width and pitch. The supply pins are 12 straps of ``VDD`` and 13 of
+``VSS`` on M9 over the core's height. The derivative's drop is judged by its sign-off, which has not been run yet.
+
+Clocks
+~~~~~~
+
+``core_clk`` enters at the west edge at y = 98.604 um, close to the middle of the core's height, and ``fab_clk`` at
+y = 128.076 um, beside the bridge. The trees are built by release 1.0's scripts, with the SRAM clock pins hung on the
+register tree ahead of the flops (see Clocks). The port budgets still count from the mean clock arrival at the
+registers.
