@@ -22,6 +22,13 @@ for release 1.0 (specification, Release 1.2 budgets). The core and raster budget
 against the faster core clock, the reset widths, and latency and throughput in cycles were found sound. Run record 12
 (runs/12_release_1_2_grade.rst) gives the grade's layout and sign-off.
 
+Rows T1 to T3 come from the review of the plan for derivative T, release 1.1's function at 1.0 GHz in a tall outline
+with its own pin edges (specification, Derivative T). The outline rule, the macro row with the stacked 256x32 pair,
+the channel widths, the pin edges and the IR share were found sound. The review did not settle three points by
+reading: congestion in the vertex macros' channels, port skew and FF hold on the raster credit flops, whose pins are
+now on the south edge, and the time that CI takes with the derivative's steps. Run record 14
+(runs/14_derivative_t_floorplan.rst) takes up each of them.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 30 25
@@ -272,3 +279,34 @@ against the faster core clock, the reset widths, and latency and throughput in c
      - SLVT may be used up to the 28% cap, and leakage is measured on the first grade layout. RVT comes in only
        through the grade's own settings, ``flow/r12_settings.tcl``.
      - The grade's power check (three runs at 1.2 GHz) and SLVT share (``make r12-own-checks``).
+   * - T1
+     - The plan set no grid for the derivative, so it would inherit release 1.0's M5 straps at 4.32 um over the
+       SRAMs. That grid drops 1.48% (9.3 mV) at the mask-and-handle macro at 1 GHz (run rel1), against the
+       derivative's bar of 1.5% (9.45 mV), a margin of about 0.15 mV.
+     - medium
+     - The grade's macro strap pitch of 2.16 um from the first layout (``flow/tall_settings.tcl``), with M8 and above
+       unchanged. The north-edge pins keep clear of the M5 straps, so that the denser straps leave every intake pin a
+       straight way down.
+     - The derivative's sign-off IR drop item at 1.5% (``make signoff-tall``), not yet run. Congestion over the macro
+       row at the first global route (run record 14).
+   * - T2
+     - The floorplan check holds release 1.0's floorplan in its code and would fail the planned derivative: the
+       lower stacked macro's top lies 44.2 um below the north core edge, the stacked pair shares one column and its
+       hold room, all 418 intake pins lie beside the row, the bridge sits under the view-state macro at the west edge
+       rather than east of it, and the macro order, the aspect and the pin sides differ. The views check holds
+       release 1.0's pin plan and would fail it as well.
+     - medium
+     - Each release's floorplan is a description that both checks read. Releases 1.0 to 1.2 keep their rules, and
+       each check is seen to fail once on a bad input for the derivative.
+     - ``make tall-check-floorplan`` and ``make tall-check-place`` on the derivative, the views check on its views,
+       and their bad-input targets (``-fail``), added by a separate change. Run record 14 records the runs.
+   * - T3
+     - ``make views RELEASE=T1.0`` took every release other than 1.0 and 1.1 for release 1.2. It would copy release
+       1.2's layout with views timed at 1 GHz, and ``make views-check`` would compare them with release 1.2's
+       sign-off run and release 1.0's pin plan, which that layout meets, so no step would show that the views belong
+       to another part.
+     - high
+     - ``RELEASE=T1.0`` maps to the derivative's layout (``build/tall/flow``), sign-off folder and pin plan, and an
+       unknown ``RELEASE`` is an error.
+     - ``make views RELEASE=T1.0`` and ``make views-check RELEASE=T1.0`` on the derivative, and an unknown
+       ``RELEASE`` seen failing (run record 14).
