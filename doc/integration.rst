@@ -11,8 +11,9 @@ Views
 
 ``make views`` builds every view of release 1.2 into ``build/views_1.2`` from the grade's final layout, and ``make
 views-check`` reads them back as described below. ``RELEASE=1.0`` and ``RELEASE=1.1`` build and check those releases'
-views in ``build/views_1.0`` and ``build/views_1.1``. The whole set is built from the committed sources by ``make
-views``, which lays out what it needs.
+views in ``build/views_1.0`` and ``build/views_1.1``, and ``RELEASE=T1.0`` those of derivative T in
+``build/views_T1.0`` (see Release T1.0). The whole set is built from the committed sources by ``make views``, which
+lays out what it needs.
 
 =============================== ==================================================================================
 file                            use
@@ -237,6 +238,62 @@ The chip team must take up the following:
   doubled. M8, M9 and the supply pins are as in release 1.0.
 - Standard-cell power rises with the clock, and run record 12 gives the three loads at 1.2 GHz. The assumed SRAM power
   is not scaled, so each total is given beside the same total with the assumed power times 1.2.
+
+Release T1.0
+------------
+
+Release T1.0 is derivative T: release 1.1's function, register map and software rules at 1.0 GHz, laid out for the
+tall slot of the six-cluster die (specification, Derivative T). It is a separate part, not a drop-in for the other
+releases. Its outline, pins, supply pins and views are its own, and software takes up nothing beyond release 1.1.
+
+The block is 136.296 um wide and 203.310 um tall. Its six SRAMs lie in a row along the north edge, and the intake
+pins lie over that row, facing the geometry stage. The raster port faces the rasterizers on the south edge.
+
+====== ============================================== ===== ===================
+edge   ports                                          pins  layers
+====== ============================================== ===== ===================
+north  intake (``in_*``)                              418   M5 244, M7 174
+south  raster (``rast_*``)                            277   M5 158, M7 119
+east   clip (``clip_*``)                              408   M4 246, M6 162
+west   AHB-Lite, clocks, resets, scan                 107   M4 66, M6 41
+====== ============================================== ===== ===================
+
+The intake pins run in name order from ``in_prim[0]`` at the west end of the north edge to ``in_prim[415]``,
+``in_ready`` and ``in_valid`` at the east end. East pins lie between y = 2.0 and 114.984 um, and west pins between
+y = 2.0 and 154.344 um. The clocks and resets are on M4 at the west edge, scan on M4 and M6.
+
+Power
+~~~~~
+
+The supply pins are the block's M9 straps: 12 of ``VDD`` and 13 of ``VSS``, each 1.6 um wide at a 10.8 um pitch for
+each net, vertical from y = 1.071 to 202.239 um. ``VDD`` starts at x = 6.18 um and ``VSS`` at x = 2.98 um. As in
+release 1.0, the top's grid must connect to every strap of both rails on M9.
+
+The block's bar on static drop is 1.5% per rail, at SS with the full-load activity and the assumed SRAM power, so the
+top keeps the other 1.5% of the chip's 3%. Over the SRAMs the block's M5 straps are at the grade's 2.16 um pitch. The
+derivative's drop comes with its sign-off run, which has not been made yet.
+
+Clocks
+~~~~~~
+
+``core_clk`` enters at the west edge at y = 98.604 um and ``fab_clk`` at y = 128.076 um, so the top's clock must
+reach the block's west side. Frequencies, the asynchronous crossings, the port budgets with their driving cell, load
+and minimum delay, and the reset widths are those of release 1.1. The clock insertion delays, the budgets' reference
+pins and port skew are the derivative's own, and come with its sign-off run and views check.
+
+Scan
+~~~~
+
+The chains are stitched again by location on the derivative's placement. Chain 0 holds 1,770 flops, chains 1 to 6
+hold 1,771 each, and chain 7 holds the 85 ``fab_clk`` flops. The list is ``build/tall/flow/scan_chains.txt``.
+
+Views
+~~~~~
+
+``make views RELEASE=T1.0`` writes the derivative's views into ``build/views_T1.0``: the GDS, the LEF abstract, the
+Liberty models at SS and FF timed at 1.0 GHz, the netlist, the SPEF and the hand-off SDC of both modes. Each Liberty
+corner is written in a session of its own, as for the other releases. ``make views-check RELEASE=T1.0`` reads them
+back against the derivative's sign-off run and its own pin plan.
 
 SRAM views
 ----------
