@@ -27,7 +27,8 @@ with its own pin edges (specification, Derivative T). The outline rule, the macr
 the channel widths, the pin edges and the IR share were found sound. The review did not settle three points by
 reading: congestion in the vertex macros' channels, port skew and FF hold on the raster credit flops, whose pins are
 now on the south edge, and the time that CI takes with the derivative's steps. Run record 14
-(runs/14_derivative_t_floorplan.rst) takes up each of them.
+(runs/14_derivative_t_floorplan.rst) gives the channels' congestion and the credit flops' FF hold, and lists port skew
+and CI's duration as not yet measured.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +300,7 @@ now on the south edge, and the time that CI takes with the derivative's steps. R
      - Each release's floorplan is a description that both checks read. Releases 1.0 to 1.2 keep their rules, and
        each check is seen to fail once on a bad input for the derivative.
      - ``make tall-check-floorplan`` and ``make tall-check-place`` on the derivative, the views check on its views,
-       and their bad-input targets (``-fail``), added by a separate change. Run record 14 records the runs.
+       and their bad-input targets (``-fail``), added by a separate change. Their runs go into run record 14.
    * - T3
      - ``make views RELEASE=T1.0`` took every release other than 1.0 and 1.1 for release 1.2. It would copy release
        1.2's layout with views timed at 1 GHz, and ``make views-check`` would compare them with release 1.2's

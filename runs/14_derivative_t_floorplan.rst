@@ -1,0 +1,199 @@
+Derivative T: first placement and first global route
+====================================================
+
+Derivative T (release T1.0) lays out release 1.1's synthesis in an outline 1.5 times as tall as it is wide, with the
+intake pins on the north edge over the macro row (specification, Derivative T). Four floorplans were placed and
+globally routed. They share the outline, the macro row with the two 256x32 macros stacked in one column, and the grid
+with 2.16 um straps over the SRAMs. They differ in where the row's spare 6.588 um goes and in how the intake pins are
+placed:
+
+===== ================================================= ============================================
+run   spare of the row                                  intake pins on the north edge
+===== ================================================= ============================================
+t1    east end, beside the stacked pair                 by the pin placer, clear of the M5 straps
+t2    east end, beside the stacked pair                 in name order over the whole edge
+t3a   view-state macro's channel (7.560 to 14.148 um)   in name order over the whole edge
+t3b   view-state macro's channel                        by the pin placer, clear of the M5 straps
+===== ================================================= ============================================
+
+Run t3a is the floorplan as committed (commit d1bfd5a, ``make tall-final``), and the tables after placement come from
+its reports in ``build/tall/flow``. Congestion is read from the first global route of the clock tree's database,
+before the router's own repair, as demand over capacity per gcell of 0.57 um, with 27.5 tracks each way after the
+flow's 25% adjustment (``make tall-congestion``).
+
+Run t1: the floorplan of the plan
+---------------------------------
+
+Placement missed setup by 28.0 ps at the view FIFO macro's address, with hold at FF 11.0 ps short on the same pin
+before the tree. From run t1's class report::
+
+    core, register to register   -28.0   -11.0   u_viewfifo.u_sram.u_macro/addr_in[0]
+    worst path t1: u_viewfifo.g_view[1].stored_q[2] -> ... NAND2 (11.6 fF) -> OR3x1 (17.1 fF, 100.9 ps)
+                   -> rebuffer893 BUFx2 (22.1 fF) -> addr_in[0] arrival 948.0 vs required 920.0
+                   (setup 50 ps, uncertainty 30)
+
+The pin placer crowded the intake pins into the two ends of the north edge (x = 15 to 45 um and 115 to 135 um),
+the only places near the edge that take cells. The first global route of the routing stage read an overflow of
+2,857 tracks on 1,722 gcell edges, 298 of them short of tracks. The map put the worst of it in two channels. The
+view-state macro's channel had a p95 demand of 0.98 and 46 gcells over capacity, and the stacked pair's channel,
+then wide with the row's spare, had 38. What the repair left lay near (122, 202) um on horizontal layers, on
+``in_prim`` nets, over the stacked pair where the east group of pins sat.
+
+Run t2 changed only the pins and placed with +91.4 ps, and the stacked pair's channel fell to no gcell over
+capacity. We therefore take the address miss to come from the intake logic that the crowded pins drew over the
+east end of the row. t1 was still carried through detailed routing: +43.2 ps at SS and +5.4 ps of hold at FF after
+the tree, +57.8 ps after the global route's repair, and 0 violations, +56.6 ps and -1.6 ps of hold at FF on two
+endpoints after detailed routing.
+
+Runs t2, t3a and t3b: pins and the view-state channel
+-----------------------------------------------------
+
+With the pins in name order over the whole edge, the overflow of the first routes rose to 4,816 tracks on 2,073
+edges (run t2). The intake registers sit in the channels (``u_intake`` at y = 117 to 192 um), the only room near the
+north edge, so the wires from pins over the macros ran along the north margin to reach them. The view-state channel
+stayed at 40 gcells over.
+
+Runs t3a and t3b gave the row's spare to the view-state macro's channel. That macro brings about 520 signal pins out
+on a 47 um edge. The channel's region grew from 1,162 to 2,158 gcells. Overflow of the first routes fell to 2,470 tracks
+with the pins in name order and 2,379 with the pin placer, below t1's 2,857:
+
+=== ========= ======================= =================== ============== ===============
+run placement first routes: tracks on view-state channel: stacked pair's global route
+    setup, SS edges (edges short)     gcells over         channel: over  wirelength (um)
+=== ========= ======================= =================== ============== ===============
+t1  -28.0     2,857 on 1,733 (275)    46 of 1,162         38 of 3,344
+t2  +91.4     4,816 on 2,073 (721)    40 of 1,162         0 of 3,344
+t3a +73.0     2,470 on 1,591 (178)    41 of 2,158         0 of 1,672     533,579
+t3b +58.5     2,379 on 1,390 (272)    43 of 2,158         0 of 1,672     527,155
+=== ========= ======================= =================== ============== ===============
+
+Slack in ps, from each run's placement report. The overflow figures are those of the map's global route, which
+routes no clock nets. The routing stage also routes the 927 clock nets and read 2,857 tracks on 1,722 edges in t1
+and 2,400 on 1,534 in t3a. After the tree, t2 read +40.1 ps at SS and +5.0 ps of hold at FF, t3a +49.8 and +5.9 ps,
+and t3b +61.9 and +5.2 ps. Wirelength was not kept for t1 and t2.
+
+We chose t3a: the pin plan in name order over the row, as the integration notes give it (integration notes, Release
+T1.0), at 1.2% more wire than t3b and the same congestion. The view-state channel still holds 41 gcells over
+capacity. In t3a's placement the channel (x = 34.3 to 48.5 um, y above 150 um) holds 656 cells, 371 of them taps
+and end caps and 67 intake cells, so its load is the wires through the macro's pin edge, not cells. The routing
+stage's repair cleared it. From ``build/tall/flow/logs/5_route.log``::
+
+    [INFO GRT-9038] Overflow of the first routes: 2400 tracks on 1534 gcell edges, 208 edges short of tracks.
+    [INFO GRT-9010] 14 gcell edges exceed the adjusted capacity by 14 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (33.1, 156.2) (35.3, 158.5) um: 99% of what detailed routing can fill;
+                    0.0% of the die is above 100%.
+
+The tightest area is the view-state macro's south-east corner. Release 1.0's clock-tree database, mapped the same
+way, gave 715 tracks on 506 edges with 68 short, and no region above capacity but 2 gcells of the logic under the
+row. The tall outline starts the global route with about 3.5 times that overflow.
+
+Congestion of the committed floorplan
+-------------------------------------
+
+Run t3a's map (``build/tall/flow/5_0_congestion.txt``), demand over capacity:
+
+============================================= ======= ======= ======= ===== ===== ==========
+region                                        gcells  mean H  mean V  p95   max   over 1
+============================================= ======= ======= ======= ===== ===== ==========
+view-state macro                              4,980   0.07    0.12    0.44  1.13  3
+vertex macro 0                                4,440   0.12    0.09    0.22  0.44  0
+vertex macro 1                                4,588   0.10    0.07    0.22  0.62  0
+vertex macro 2                                4,440   0.07    0.09    0.25  0.40  0
+mask macro                                    1,184   0.03    0.03    0.22  0.40  0
+view FIFO macro                               1,200   0.02    0.04    0.22  0.33  0
+channel east of the view-state macro          2,158   0.17    0.47    0.91  1.24  41
+channel east of vertex macro 0                2,072   0.13    0.25    0.47  0.76  0
+channel east of vertex macro 1                2,072   0.09    0.26    0.55  0.84  0
+channel east of vertex macro 2                2,072   0.05    0.26    0.66  0.80  0
+channel east of the stacked pair              1,672   0.01    0.08    0.25  0.40  0
+logic under the row                           48,111  0.28    0.29    0.62  1.06  3
+============================================= ======= ======= ======= ===== ===== ==========
+
+The vertex macros' channels stay below capacity, with a p95 of 0.47 to 0.66. Over the macros, where the intake
+wires cross the row on M5 and M7 between the denser M5 straps, the p95 is 0.22 to 0.44.
+
+.. image:: img/tall_congestion.png
+
+The map (``make tall-picture``) draws each gcell's demand with the macros outlined.
+
+Slack by path class
+-------------------
+
+``flow/path_classes.tcl`` (``make tall-classes``) gives the worst slack of each class, setup at SS and hold at FF.
+At placement the clocks are ideal and the port budgets count from the clock port. After the tree they are propagated
+and count from the mean arrival, as at sign-off. The final column is after routing, the ECO stage and extraction.
+Slack in ps, setup / hold:
+
+================================ =============== =============== =============== ===============
+class                            t1, placed      t3a, placed     t3a, tree       t3a, final
+================================ =============== =============== =============== ===============
+core, register to register       -28.0 / -11.0   +73.0 / -5.4    +49.8 / +5.9    +62.0 / +6.3
+``in_valid``, every endpoint     +222.0 / +19.4  +167.0 / +64.6  +103.8 / +37.0  +99.3 / +16.3
+``in_valid`` into gate enables   +340.6 / +29.2  +273.7 / +72.3  +103.8 / +80.3  +99.3 / +64.2
+other intake inputs              +268.3 / -9.0   +194.0 / -4.4   +142.3 / +10.6  +153.1 / +6.1
+intake outputs                   +221.9 / +67.9  +143.4 / +122.2 +157.1 / +108.2 +202.6 / +84.6
+raster credit inputs             +208.4 / +37.7  +214.3 / +34.2  +155.6 / +24.6  +166.2 / +7.6
+raster outputs                   +97.9 / +34.8   +123.2 / +34.8  +98.3 / +14.4   +98.0 / +15.0
+clip inputs                      +159.4 / +17.2  +173.3 / +33.7  +93.0 / +26.1   +101.1 / +30.2
+clip outputs                     +112.9 / +35.5  +141.8 / +35.4  +84.5 / +18.9   +97.7 / +17.3
+SRAM inputs                      -28.0 / -11.0   +149.5 / -5.4   +65.3 / +16.5   +93.0 / +17.9
+clock-gate enables               +282.4 / +17.2  +273.7 / +26.3  +93.0 / +62.7   +99.3 / +57.3
+AHB inputs                       +1213.8 / -9.9  +1213.9 / -9.9  +1184.8 / +8.7  +1187.4 / +7.4
+================================ =============== =============== =============== ===============
+
+The negative hold figures at placement are the usual misses before the tree and hold repair. SRAM reads, the
+fabric's register paths and the AHB outputs had at least 587 ps of setup and 10 ps of hold in every column. On the
+final layout the worst setup endpoint is ``u_lane.u_fdp.out_w[22]`` in the core, and every input class has a
+positive sum of SS setup and twice FF hold (raster credits +181.3 ps, ``in_valid`` +131.9 ps, clip +161.5 ps, other
+intake inputs +165.3 ps).
+
+The raster credit inputs end at +7.6 ps of hold at FF, on ``u_rast_out.credit_q[13]``. The sixteen credit flops
+and ``u_rast_out.valid_q`` are placed at y = 90 to 94 um, about 90 um north of the ``rast_credit`` pins on the south
+edge, while all but five of the record flops lie within 6 um of that edge. Port skew, the spread of the port
+registers' clock arrival about the mean, is read from the sign-off run and will be added here.
+
+By stage, in the flow's own timing (ps, failing endpoints in parentheses):
+
+=================================== ============ ============= ============
+stage                               setup, SS    hold, FF      cells
+=================================== ============ ============= ============
+clock tree, after repair            +49.8        +5.9          57,669
+first global route, before repair   +49.6        -10.2 (66)    57,669
+global route, after repair          +52.7        +5.3          57,861
+detailed route, extracted           +62.0        -3.6 (2)      57,861
+ECO stage on the routed database    +62.0        +6.1          57,888
+=================================== ============ ============= ============
+
+Detailed routing ended with 0 violations, and its antenna check found none. The ECO stage (release 1.0's
+``flow/eco.tcl``) found 31 endpoints short of hold and inserted 27 hold buffers, after which the check read 0
+violations.
+
+.. image:: img/tall_place.png
+
+The first placement of run t3a (``make tall-picture``): the macro row along the north edge, the wide channel east of
+the view-state macro, and the logic under the row.
+
+IR drop
+-------
+
+The flow's own estimate at placement, which gives every net the same activity and the SRAMs only their Liberty
+power, read 1.65% on VDD and 2.00% on VSS in run t3a. The same estimate reads 2.43% and 1.81% in release 1.0's
+placement log, whose sign-off drop was 1.48% and 1.38%. The estimate does not decide the bar. The derivative's drop at
+1.5% (design review T1) is judged by its sign-off run, which has not been made yet.
+
+What failed or was left out
+---------------------------
+
+- Run t1's placement missed setup by 28.0 ps at the view FIFO macro's address, and its first global route had two
+  channels over capacity. The cause is read from one path and from run t2, which changed only the pins, and was not
+  tested further.
+- Run t2's pins in name order without the wider view-state channel gave the worst overflow of the four (4,816
+  tracks).
+- The view-state channel keeps 41 gcells over capacity at the first global route in the committed floorplan. The
+  routing stage's repair clears them.
+- Sign-off of the derivative (``make signoff-tall``) has not been run for this record: the IR drop item at 1.5%,
+  port skew, power, DRC and LVS come with it.
+- The floorplan check and the views check on the derivative, with their bad-input runs (design review T2 and T3),
+  come with the change that makes both checks read each release's description. Their runs will be added here.
+- The time that CI takes with the derivative's steps was not measured.
+- Wirelength of the global route was not kept for runs t1 and t2, nor the placement TNS of t1 and t2.
