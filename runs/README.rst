@@ -5,35 +5,40 @@ Each row is one run of the flow. Setup slack is at the slow corner (SS, 0.63 V, 
 uncertainty. Hold is at the slow corner before the clock tree and at the fast corner (FF) after it. Rows marked
 sign-off take their figures from the sign-off command's report, the others from the flow's own.
 
-======== ============== ============ ========== ========== ========= ========== ========= ================= ==========================
-run      commit         stage        WNS (ps)   TNS (ps)   hold (ps) overflow   DRC       cell area (um2)   record
-======== ============== ============ ========== ========== ========= ========== ========= ================= ==========================
-share1   4982b9b        placement    +73.2      0          -8.4      n/a        n/a       8,101 (synthesis) 01_mul_share.rst
-share2   4982b9b        placement    +72.0      0          -7.9      n/a        n/a       6,902 (synthesis) 01_mul_share.rst
-full1    22b0cd9        sign-off     +89.9      0          +5.8      0          195       9,076             02_first_full_pass.rst
-full2    d29201b        sign-off     +89.7      0          +5.0      0          0         9,074             03_sign_off_pass.rst
-full3    d457d9e        sign-off     +58.1      0          +7.2      0          0         10,253            05_share1_sign_off.rst
-review1  65cbbe1        sign-off     +55.2      0          +6.7      0          0         10,323            06_review_cases.rst
-hold0    76883ce        flow, final  +52.6      0          +6.6      0          n/a       n/a               07_hold_buffers.rst
-hold1    76883ce [1]_   flow, final  +65.2      0          +8.0      3 (first)  n/a       n/a               07_hold_buffers.rst
-full4    39b68a9        sign-off     +90.5      0          +0.4      0          0         9,537             06_review_cases.rst
-full5    0f4c587        sign-off     +90.5      0          +3.4      0          0         9,537             06_review_cases.rst
-rec1     2772fbd        sign-off     +90.5      0          +3.4      0          0         9,537             10_release.rst
-rel1     473f430        sign-off     +90.5      0          +3.4      0          0         9,537             10_release.rst
-eco1     5f8a19b        sign-off     +90.5      0          +3.3      0          0         n/a               11_release_1_1_eco.rst
-eco2     56a151d        sign-off     +90.5      0          +3.3      0          0         9,543             11_release_1_1_eco.rst
-rec2     56a151d        sign-off     +90.5      0          +3.3      0          0         9,543             11_release_1_1_eco.rst
-rel2     a326184        sign-off     +90.5      0          +3.3      0          0         9,543             11_release_1_1_eco.rst
-r12p1    fc8e092        placement    -36.4      -158.7     -8.4      n/a        n/a       8,152 (synthesis) 12_release_1_2_grade.rst
-r12try1  fc8e092 [2]_   sign-off     +2.4       0          +5.6      0          n/a       n/a               12_release_1_2_grade.rst
-r12a1    2294004        flow, final  +2.1       0          +6.1      0          n/a       n/a               12_release_1_2_grade.rst
-r12full  bcc5efa        sign-off     +1.7       0          +5.2      0          0         9,639             12_release_1_2_grade.rst
-rec3     0326e68        sign-off     +1.7       0          +5.2      0          0         9,639             12_release_1_2_grade.rst
-rel3     b0e30b6        sign-off     +1.7       0          +5.2      0          0         9,639             12_release_1_2_grade.rst
-======== ============== ============ ========== ========== ========= ========== ========= ================= ==========================
+======== ============== ============ ========== ========== ========= ============= ========= ================= =============================
+run      commit         stage        WNS (ps)   TNS (ps)   hold (ps) overflow      DRC       cell area (um2)   record
+======== ============== ============ ========== ========== ========= ============= ========= ================= =============================
+share1   4982b9b        placement    +73.2      0          -8.4      n/a           n/a       8,101 (synthesis) 01_mul_share.rst
+share2   4982b9b        placement    +72.0      0          -7.9      n/a           n/a       6,902 (synthesis) 01_mul_share.rst
+full1    22b0cd9        sign-off     +89.9      0          +5.8      0             195       9,076             02_first_full_pass.rst
+full2    d29201b        sign-off     +89.7      0          +5.0      0             0         9,074             03_sign_off_pass.rst
+full3    d457d9e        sign-off     +58.1      0          +7.2      0             0         10,253            05_share1_sign_off.rst
+review1  65cbbe1        sign-off     +55.2      0          +6.7      0             0         10,323            06_review_cases.rst
+hold0    76883ce        flow, final  +52.6      0          +6.6      0             n/a       n/a               07_hold_buffers.rst
+hold1    76883ce [1]_   flow, final  +65.2      0          +8.0      3 (first)     n/a       n/a               07_hold_buffers.rst
+full4    39b68a9        sign-off     +90.5      0          +0.4      0             0         9,537             06_review_cases.rst
+full5    0f4c587        sign-off     +90.5      0          +3.4      0             0         9,537             06_review_cases.rst
+rec1     2772fbd        sign-off     +90.5      0          +3.4      0             0         9,537             10_release.rst
+rel1     473f430        sign-off     +90.5      0          +3.4      0             0         9,537             10_release.rst
+eco1     5f8a19b        sign-off     +90.5      0          +3.3      0             0         n/a               11_release_1_1_eco.rst
+eco2     56a151d        sign-off     +90.5      0          +3.3      0             0         9,543             11_release_1_1_eco.rst
+rec2     56a151d        sign-off     +90.5      0          +3.3      0             0         9,543             11_release_1_1_eco.rst
+rel2     a326184        sign-off     +90.5      0          +3.3      0             0         9,543             11_release_1_1_eco.rst
+r12p1    fc8e092        placement    -36.4      -158.7     -8.4      n/a           n/a       8,152 (synthesis) 12_release_1_2_grade.rst
+r12try1  fc8e092 [2]_   sign-off     +2.4       0          +5.6      0             n/a       n/a               12_release_1_2_grade.rst
+r12a1    2294004        flow, final  +2.1       0          +6.1      0             n/a       n/a               12_release_1_2_grade.rst
+r12full  bcc5efa        sign-off     +1.7       0          +5.2      0             0         9,639             12_release_1_2_grade.rst
+rec3     0326e68        sign-off     +1.7       0          +5.2      0             0         9,639             12_release_1_2_grade.rst
+rel3     b0e30b6        sign-off     +1.7       0          +5.2      0             0         9,639             12_release_1_2_grade.rst
+t1       n/a [3]_       flow, route  +56.6      0          -1.6      2,857 (first) n/a       n/a               14_derivative_t_floorplan.rst
+t2       n/a [3]_       clock tree   +40.1      0          +5.0      4,816 (first) n/a       n/a               14_derivative_t_floorplan.rst
+t3a      d1bfd5a        flow, final  +62.0      0          +6.1      2,470 (first) n/a       n/a               14_derivative_t_floorplan.rst
+t3b      n/a [3]_       clock tree   +61.9      0          +5.2      2,379 (first) n/a       n/a               14_derivative_t_floorplan.rst
+======== ============== ============ ========== ========== ========= ============= ========= ================= =============================
 
 .. [1] With the scan stitching and hold-repair changes of run record 07 applied to the flow scripts.
 .. [2] With ``--only`` the timing, frozen, goals, power and IR checks.
+.. [3] A floorplan of run record 14 that was not committed.
 
 Run review1 failed sign-off on a new crossing and a port without a buffer, both mended before full4 (run record 06).
 Runs hold0 and hold1 compare flow scripts on one netlist; their sign-off runs covered timing alone.
@@ -53,6 +58,11 @@ release 1.2 row yet. rec3 wrote that row with ``make signoff-r12 SIGNOFF_FLAGS=-
 passed with the own checks. Its final DEF equals r12full's byte for byte. rel3 is the release run with ``--release``
 of the three releases from a fresh clone of b0e30b6 (release 1.2), followed by the views checks of all three.
 Releases 1.0 and 1.1 gave the figures of rel1 and rel2 again, and release 1.2 those of rec3.
+Runs t1 to t3b are derivative T (release T1.0) at 1.0 GHz: four floorplans of the tall outline, which differ in
+where the macro row's spare width goes and in how the intake pins are placed. Each row gives the last stage that the
+run reached, and its overflow is that of the first global route of the clock tree's database, before the router's
+repair, from the congestion map. t3a is the floorplan as committed, and its row is the flow's final layout
+(``make tall-final``). The derivative's sign-off runs are not in the table yet.
 
 Surviving mutants
 -----------------
