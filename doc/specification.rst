@@ -806,7 +806,7 @@ instance                               master           x, y (um)         channe
 ``u_store.g_vertex[0].u_sram.u_macro`` fakeram_256x128  48.492, 118.224   7.560
 ``u_store.g_vertex[1].u_sram.u_macro`` fakeram_256x128  72.792, 118.224   7.560
 ``u_store.g_vertex[2].u_sram.u_macro`` fakeram_256x128  97.092, 118.224   7.560
-``u_store.u_mask_sram.u_macro``        fakeram7_256x32  121.392, 160.224  5.400 to the core edge, shared
+``u_store.u_mask_sram.u_macro``        fakeram7_256x32  121.392, 160.224  5.400 to the core edge, for both
 ``u_viewfifo.u_sram.u_macro``          fakeram7_256x32  121.392, 116.064
 ====================================== ================ ================= ================================
 
