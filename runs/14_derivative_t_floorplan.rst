@@ -67,9 +67,9 @@ t3a +73.0     2,470 on 1,591 (178)    41 of 2,158         0 of 1,672     533,579
 t3b +58.5     2,379 on 1,390 (272)    43 of 2,158         0 of 1,672     527,155
 === ========= ======================= =================== ============== ===============
 
-Slack in ps, from each run's placement report. The overflow figures are those of the map's global route, which
-routes no clock nets. The routing stage also routes the 927 clock nets and read 2,857 tracks on 1,722 edges in t1
-and 2,400 on 1,534 in t3a. After the tree, t2 read +40.1 ps at SS and +5.0 ps of hold at FF, t3a +49.8 and +5.9 ps,
+Slack in ps, from each run's placement report. The overflow figures are those of the map's global route, whose
+session reads no constraints, finds no clock nets and routes the tree's nets as signals. The routing stage finds 927
+clock nets, routes them on the clock layers and read 2,857 tracks on 1,722 edges in t1 and 2,400 on 1,534 in t3a. After the tree, t2 read +40.1 ps at SS and +5.0 ps of hold at FF, t3a +49.8 and +5.9 ps,
 and t3b +61.9 and +5.2 ps. Wirelength was not kept for t1 and t2.
 
 We chose t3a: the pin plan in name order over the row, as the integration notes give it (integration notes, Release
