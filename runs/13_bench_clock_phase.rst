@@ -171,6 +171,30 @@ or proved equivalent. No mutant that the wider range of phases lets through was 
 record's 2%. The bench check read ``the runs applied 2.5, 2.501 ns`` for ``fab_clk`` at 833 ps and 2.5 ns at 1.0 ns, and
 0.834 ns for ``core_clk`` at 833 ps, as before.
 
+Record run rec4
+~~~~~~~~~~~~~~~
+
+The same three checks were run again with ``--record`` from three fresh clones of commit 3b26ef5, one a release,
+each with an empty build folder (``signoff run ... --only bench,coverage,mutants --record -j 4``, releases 1.1 and
+1.2 after ``make r11-src`` and ``make r11-src r12-src``). Each ended ``SIGNOFF PARTIAL`` with the three checks
+passed, and the figures equal those above:
+
+================================ ===================== ===================== =====================
+figure                           release 1.0           release 1.1           release 1.2
+================================ ===================== ===================== =====================
+bench runs passed                12 of 12              12 of 12              12 of 12
+lines covered                    99.751%               99.752%               99.752%
+branches covered                 98.413%               98.413%               98.095%
+mutants caught, all              30 of 30              30 of 30              30 of 30
+mutants caught, control          20 of 20              20 of 20              20 of 20
+mutants check                    687 s                 700 s                 706 s
+================================ ===================== ===================== =====================
+
+The record (``runs/signoff.csv``) holds one figure of these checks, ``bench_window_from_ns``, which moved from 3,878
+to 3,901 ns for releases 1.0 and 1.1 and from 3,666 to 3,687 ns for release 1.2. Every other recorded figure of the
+three releases is unchanged. Coverage and mutant shares are not among the figures that the record keeps, so they
+stand in this record and in the README.
+
 Bench runs and CI
 -----------------
 

@@ -2,7 +2,7 @@ name,figure,value
 bushtit_vmc,bench_cycles_per_copy,3
 bushtit_vmc,bench_latency_cycles,33
 bushtit_vmc,bench_multiplier_share,1
-bushtit_vmc,bench_window_from_ns,3878
+bushtit_vmc,bench_window_from_ns,3901
 bushtit_vmc,cell_area_um2,9537.36
 bushtit_vmc,core_area_um2,27014.1
 bushtit_vmc,cycles_per_copy_per_share,3
@@ -21,7 +21,7 @@ bushtit_vmc,wire_length_um,355364
 bushtit_vmc-r11,bench_cycles_per_copy,3
 bushtit_vmc-r11,bench_latency_cycles,33
 bushtit_vmc-r11,bench_multiplier_share,1
-bushtit_vmc-r11,bench_window_from_ns,3878
+bushtit_vmc-r11,bench_window_from_ns,3901
 bushtit_vmc-r11,cell_area_um2,9543.37
 bushtit_vmc-r11,core_area_um2,27014.1
 bushtit_vmc-r11,cycles_per_copy_per_share,3
@@ -40,7 +40,7 @@ bushtit_vmc-r11,wire_length_um,355929
 bushtit_vmc-r12,bench_cycles_per_copy,3
 bushtit_vmc-r12,bench_latency_cycles,33
 bushtit_vmc-r12,bench_multiplier_share,1
-bushtit_vmc-r12,bench_window_from_ns,3666
+bushtit_vmc-r12,bench_window_from_ns,3687
 bushtit_vmc-r12,cell_area_um2,9639.22
 bushtit_vmc-r12,core_area_um2,27014.1
 bushtit_vmc-r12,cycles_per_copy_per_share,3
