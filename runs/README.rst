@@ -34,11 +34,15 @@ t1       n/a [3]_       flow, route  +56.6      0          -1.6      2,857 (firs
 t2       n/a [3]_       clock tree   +40.1      0          +5.0      4,816 (first) n/a       n/a               14_derivative_t_floorplan.rst
 t3a      d1bfd5a        flow, final  +62.0      0          +6.1      2,470 (first) n/a       n/a               14_derivative_t_floorplan.rst
 t3b      n/a [3]_       clock tree   +61.9      0          +5.2      2,379 (first) n/a       n/a               14_derivative_t_floorplan.rst
+ttry1    d1bfd5a [4]_   sign-off     +76.7      0          +5.5      0             0         9,517             14_derivative_t_floorplan.rst
+rec4     3b26ef5 [5]_   function     n/a        n/a        n/a       n/a           n/a       n/a               13_bench_clock_phase.rst
 ======== ============== ============ ========== ========== ========= ============= ========= ================= =============================
 
 .. [1] With the scan stitching and hold-repair changes of run record 07 applied to the flow scripts.
 .. [2] With ``--only`` the timing, frozen, goals, power and IR checks.
 .. [3] A floorplan of run record 14 that was not committed.
+.. [4] With ``--only`` the layout, power, IR, decks, timing and goals checks, which failed on the bench goals alone.
+.. [5] With ``--only`` the bench, coverage and mutants checks of releases 1.0, 1.1 and 1.2.
 
 Run review1 failed sign-off on a new crossing and a port without a buffer, both mended before full4 (run record 06).
 Runs hold0 and hold1 compare flow scripts on one netlist; their sign-off runs covered timing alone.
@@ -62,7 +66,12 @@ Runs t1 to t3b are derivative T (release T1.0) at 1.0 GHz: four floorplans of th
 where the macro row's spare width goes and in how the intake pins are placed. Each row gives the last stage that the
 run reached, and its overflow is that of the first global route of the clock tree's database, before the router's
 repair, from the congestion map. t3a is the floorplan as committed, and its row is the flow's final layout
-(``make tall-final``). The derivative's sign-off runs are not in the table yet.
+(``make tall-final``). ttry1 judged that layout with every check but the function checks, and passed all of them,
+the static drop at 0.76% against the derivative's 1.5%. Its goals check failed only on the bench figures, which a
+run without the bench does not measure.
+Run rec4 recorded the bench, coverage and mutants figures of releases 1.0, 1.1 and 1.2 on the bench of run
+record 13, from three fresh clones of 3b26ef5, one a release: every bench run passed, and every release caught 30 of
+30 mutants and 20 of 20 in control.
 
 Surviving mutants
 -----------------
