@@ -192,7 +192,14 @@ VIEW_FILES := $(VIEWS_DIR)/bushtit_vmc.gds $(VIEWS_DIR)/bushtit_vmc.v $(VIEWS_DI
 .PHONY: views
 views: $(VIEWS_DIR)/bushtit_vmc.lef $(VIEWS_DIR)/bushtit_vmc_slow.lib $(VIEWS_DIR)/bushtit_vmc_fast.lib $(VIEW_FILES)
 
-$(VIEWS_DIR)/bushtit_vmc_%.lib: $(VIEWS_FLOW)/final.odb $(VIEWS_FLOW)/final.spef $(FUNC_SDC) flow/views.tcl
+# The hand-off SPEF is extracted from the final DEF as sign-off extracts it (flow/views_spef.tcl), and the models
+# and hand-off SDC are timed on it.
+$(VIEWS_DIR)/bushtit_vmc.spef: $(VIEWS_FLOW)/final.def flow/views_spef.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_FLOW)/logs
+	VIEWS_DEF=$< VIEWS_SPEF=$@ $(OPENROAD) -no_splash -exit flow/views_spef.tcl > $(VIEWS_FLOW)/logs/views_spef.log 2>&1 || \
+	    { rm -f $@; tail -n 20 $(VIEWS_FLOW)/logs/views_spef.log; exit 1; }
+
+$(VIEWS_DIR)/bushtit_vmc_%.lib: $(VIEWS_FLOW)/final.odb $(VIEWS_DIR)/bushtit_vmc.spef $(FUNC_SDC) flow/views.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_FLOW)/logs
 	$(VIEWS_PNR_ENV) RESULTS_DIR=$(VIEWS_FLOW) CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl \
 	    > $(VIEWS_FLOW)/logs/views_$*.log 2>&1 || { tail -n 40 $(VIEWS_FLOW)/logs/views_$*.log; exit 1; }
@@ -205,7 +212,7 @@ $(VIEWS_DIR)/bushtit_vmc.%: $(VIEWS_FLOW)/final.%
 
 # The block's SDC places the port budgets with procedures from the sign-off installation. The hand-off SDC is that of
 # the timer once those have run, in plain commands, with each budget against a register's clock pin.
-$(VIEWS_DIR)/bushtit_vmc_%.sdc: $(VIEWS_FLOW)/final.odb $(VIEWS_FLOW)/final.spef constraints/bushtit_vmc_%.sdc \
+$(VIEWS_DIR)/bushtit_vmc_%.sdc: $(VIEWS_FLOW)/final.odb $(VIEWS_DIR)/bushtit_vmc.spef constraints/bushtit_vmc_%.sdc \
                                 $(LAYOUT_COMMON) flow/views_sdc.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_FLOW)/logs
 	$(VIEWS_PNR_ENV) RESULTS_DIR=$(VIEWS_FLOW) MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views_sdc.tcl \

@@ -20,7 +20,7 @@ foreach lib $libs {
 set_thread_count $thread_count
 
 read_db $results_dir/final.odb
-read_spef -corner $corner $results_dir/final.spef
+read_spef -corner $corner $views_dir/bushtit_vmc.spef
 
 # CONSTRAINTS WITHOUT THE PORT DRIVER
 # The model would count the driving cell of the block's own SDC into every input arc, and the top adds its own.

@@ -6,7 +6,7 @@ set views_dir $::env(VIEWS_DIR)
 
 read_db $results_dir/final.odb
 foreach corner $corners {
-    read_spef -corner $corner $results_dir/final.spef
+    read_spef -corner $corner $views_dir/bushtit_vmc.spef
 }
 
 # BUDGETS ON THE BUILT TREE

@@ -29,8 +29,9 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 TECH_LEF = os.path.join(PLATFORM, "lef/asap7_tech_1x_201209.lef")
 
-# Limits in ps, 1% of the core clock's period. The view parasitics are the flow's own extraction, which sign-off
-# repeats with its own tool, and on this layout it reads 8.4 ps less setup slack at SS than sign-off's.
+# Limits in ps, 1% of the core clock's period. The view parasitics come from the same extraction as sign-off's, so
+# the two read within a picosecond of each other; the layout tool's own extraction read 8.4 ps under sign-off on
+# release 1.0 and 13.0 ps on derivative T.
 SIGNOFF_LIMIT = 10.0
 MODEL_LIMIT = 10.0
 
