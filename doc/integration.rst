@@ -24,7 +24,7 @@ file                            use
 ``bushtit_vmc_slow.lib``        timing model at SS (0.63 V, 100 C), clock tree included
 ``bushtit_vmc_fast.lib``        timing model at FF, clock tree included
 ``bushtit_vmc.v``               final netlist, for flat timing, equivalence and gate-level simulation
-``bushtit_vmc.spef``            extracted parasitics of the final netlist
+``bushtit_vmc.spef``            parasitics of the final layout, extracted as sign-off extracts them
 ``bushtit_vmc_func.sdc``        constraints of the functional mode, with every value resolved
 ``bushtit_vmc_shift.sdc``       constraints of the scan shift mode
 =============================== ==================================================================================
