@@ -56,3 +56,22 @@ bushtit_vmc-r12,setup_slack_ns,0.001692
 bushtit_vmc-r12,synth_cells,53783
 bushtit_vmc-r12,timed_endpoints,52970
 bushtit_vmc-r12,wire_length_um,362646
+bushtit_vmc_tall,bench_cycles_per_copy,3
+bushtit_vmc_tall,bench_latency_cycles,33
+bushtit_vmc_tall,bench_multiplier_share,1
+bushtit_vmc_tall,bench_window_from_ns,3901
+bushtit_vmc_tall,cell_area_um2,9516.73
+bushtit_vmc_tall,core_area_um2,26981.5
+bushtit_vmc_tall,cycles_per_copy_per_share,3
+bushtit_vmc_tall,die_area_um2,27710.3
+bushtit_vmc_tall,die_aspect,0.670385
+bushtit_vmc_tall,excepted_endpoints,340
+bushtit_vmc_tall,exceptions,14
+bushtit_vmc_tall,hold_slack_ns,0.005456
+bushtit_vmc_tall,max_delays_ns,1
+bushtit_vmc_tall,period_ns,1
+bushtit_vmc_tall,power_mw,54.4858
+bushtit_vmc_tall,setup_slack_ns,0.076725
+bushtit_vmc_tall,synth_cells,53215
+bushtit_vmc_tall,timed_endpoints,52970
+bushtit_vmc_tall,wire_length_um,412037
