@@ -288,8 +288,8 @@ and CI's duration as not yet measured.
      - The grade's macro strap pitch of 2.16 um from the first layout (``flow/tall_settings.tcl``), with M8 and above
        unchanged. The north-edge pins keep clear of the M5 straps, so that the denser straps leave every intake pin a
        straight way down.
-     - The derivative's sign-off IR drop item at 1.5% (``make signoff-tall``), not yet run. Congestion over the macro
-       row at the first global route (run record 14).
+     - The derivative's sign-off IR drop item at 1.5% (``make signoff-tall``): 0.76% in run rec5. Congestion over
+       the macro row at the first global route (run record 14).
    * - T2
      - The floorplan check holds release 1.0's floorplan in its code and would fail the planned derivative: the
        lower stacked macro's top lies 44.2 um below the north core edge, the stacked pair shares one column and its
@@ -300,13 +300,14 @@ and CI's duration as not yet measured.
      - Each release's floorplan is a description that both checks read. Releases 1.0 to 1.2 keep their rules, and
        each check is seen to fail once on a bad input for the derivative.
      - ``make tall-check-floorplan`` and ``make tall-check-place`` on the derivative, the views check on its views,
-       and their bad-input targets (``-fail``), added by a separate change. Their runs go into run record 14.
+       and their bad-input targets (``make tall-check-floorplan-fail``, ``make views-check-fail RELEASE=T1.0``), all
+       as expected in run record 14.
    * - T3
      - ``make views RELEASE=T1.0`` took every release other than 1.0 and 1.1 for release 1.2. It would copy release
        1.2's layout with views timed at 1 GHz, and ``make views-check`` would compare them with release 1.2's
        sign-off run and release 1.0's pin plan, which that layout meets, so no step would show that the views belong
        to another part.
-     - high
+     - medium
      - ``RELEASE=T1.0`` maps to the derivative's layout (``build/tall/flow``), sign-off folder and pin plan, and an
        unknown ``RELEASE`` is an error.
      - ``make views RELEASE=T1.0`` and ``make views-check RELEASE=T1.0`` on the derivative, and an unknown

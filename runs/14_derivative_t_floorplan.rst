@@ -149,8 +149,8 @@ intake inputs +165.3 ps).
 
 The raster credit inputs end at +7.6 ps of hold at FF, on ``u_rast_out.credit_q[13]``. The sixteen credit flops
 and ``u_rast_out.valid_q`` are placed at y = 90 to 94 um, about 90 um north of the ``rast_credit`` pins on the south
-edge, while all but five of the record flops lie within 6 um of that edge. Port skew, the spread of the port
-registers' clock arrival about the mean, is read from the sign-off run and will be added here.
+edge, while all but five of the record flops lie within 6 um of that edge. Sign-off reads 11.8 ps of port skew
+(see Sign-off below).
 
 By stage, in the flow's own timing (ps, failing endpoints in parentheses):
 
@@ -179,7 +179,79 @@ IR drop
 The flow's own estimate at placement, which gives every net the same activity and the SRAMs only their Liberty
 power, read 1.65% on VDD and 2.00% on VSS in run t3a. The same estimate reads 2.43% and 1.81% in release 1.0's
 placement log, whose sign-off drop was 1.48% and 1.38%. The estimate does not decide the bar. The derivative's drop at
-1.5% (design review T1) is judged by its sign-off run, which has not been made yet.
+1.5% (design review T1) is judged by its sign-off run, which read 0.76% (see Sign-off below).
+
+Sign-off
+--------
+
+Run ttry1 judged the committed layout in the build of the flow runs, with every check but the function checks
+(``--only logic,layout,power,ir,decks,timing,goals``). Every check passed, and the goals check failed only on the
+three bench figures, which a run without the bench does not measure. Run rec5 then made the layout again from a
+fresh clone of 3b26ef5 with an empty build folder, ``make signoff-tall SIGNOFF_FLAGS='--record -j 8'``. Its final
+DEF (8472badb) and synthesized netlist (7a068a74, release 1.1's) equal the flow runs' byte for byte, and it ended::
+
+    SIGNOFF PASS bushtit_vmc_tall: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================================== ============================ ====================================
+figure                              rec5                         bar
+=================================== ============================ ====================================
+setup, SS / FF                      +76.7 / +212.3 ps            no negative slack
+hold, FF / SS                       +5.5 / +17.2 ps              no negative slack
+scan shift setup, SS                +797.5 ps                    no negative slack
+port skew                           11.8 ps                      sign-off's port budgets
+core clock skew at the registers    29.3 ps (sign-off figure)    sign-off's clock checks
+static IR drop                      0.76% (4.8 mV)               1.5%
+power, SS                           54.5 mW (SRAM power assumed) reported
+die                                 27,710 um2, 0.6704           27,200 to 28,300 um2, 0.653 to 0.680
+DRC, sampled                        0 markers in 59 of 294       no class beyond a stock block's
+                                    windows
+=================================== ============================ ====================================
+
+Port skew, the spread of the port registers' clock arrival about the mean, is 11.8 ps against 13.8 ps in release
+1.1, though the clock enters on the west edge and the port registers lie on all four edges. The drop is half the
+derivative's bar. The project's own checks passed on the same layout (``make tall-own-checks``): the floorplan
+against its own description, eight scan chains (12,481 flops), reset, power (22.22 mW of standard cells at full load,
+35.5% partial and 9.9% idle), 97.9% of flops behind clock gates and 1.7% SLVT, no multiplier toggle at idle, and the
+clock tree (core_clk skew 29.3 ps among the flops at SS).
+
+Checks of the derivative's floorplan and views
+----------------------------------------------
+
+Both checks read the derivative's floorplan from ``flow/floorplans/T1.0.plan``. On the committed layout
+``make tall-check-floorplan tall-check-place`` passed every verdict, among them the stacked pair 2.160 um apart with
+376 um2 of rows for its hold buffers, 404 intake pins over the row and none within spacing of an M5 strap, and every
+bridge and register cell west of the first vertex macro. ``make tall-check-floorplan-fail`` failed as expected on
+the derivative's floorplan against release 1.0's description (five verdicts, macro order first), on the stacked pair
+split apart and on an intake pin moved onto a strap. ``make release-unknown-fail`` saw ``make views RELEASE=9.9``
+stop.
+
+The first read-back of the views (``make views-check RELEASE=T1.0``) failed::
+
+    views: func  SS     setup     +76.7      +63.7  +62.0
+    views: FAIL func SS setup: read-back +63.7 ps, sign-off +76.7 ps, more than 10 ps apart
+
+The worst path is the same at sign-off and in the flow (``u_lane.u_fdp.s4_lead_zeros[4]`` to ``out_w[22]``), but the
+view SPEF was the layout tool's own extraction, which reads about 13% more wire capacitance than sign-off's
+extraction from the same rules (1.77 against 1.57 fF on the net into the fan-out of 17 on that path). Release 1.0's
+gap was 8.4 ps. The hand-off SPEF is now extracted from the final DEF as sign-off extracts it
+(``flow/views_spef.tcl``), with the models and hand-off SDC timed on it, and the read-back passed::
+
+    views: func  SS     setup     +76.7      +76.7  +62.0
+    views: func  FF     hold       +5.5       +5.4   +4.6
+    views: PASS
+
+The layout stages still time and repair on their own extraction, which errs on the safe side. Release 1.2's views,
+built again on the new SPEF, passed their read-back too (+1.1 ps against sign-off's +1.7 ps). ``make
+views-check-fail RELEASE=T1.0`` failed as expected on a raised raster budget, on a missing model, on an intake pin
+moved off its edge and on release 1.0's pin plan. These runs used run ttry1's sign-off folder.
+
+CI
+--
+
+``make ci`` from a clean clone of 5552d63 with an empty HOME passed 28 steps and failed none, in 2,028 s. It shared
+the machine with run rec5's whole sign-off at 8 threads, the views runs above and the start of the release builds,
+so its time alone was not measured. The derivative's synthesis and placement run beside releases 1.1's and 1.2's
+steps, and its floorplan checks, equivalence and early sign-off at the end.
 
 What failed or was left out
 ---------------------------
@@ -191,9 +263,8 @@ What failed or was left out
   tracks).
 - The view-state channel keeps 41 gcells over capacity at the first global route in the committed floorplan. The
   routing stage's repair clears them.
-- Sign-off of the derivative (``make signoff-tall``) has not been run for this record: the IR drop item at 1.5%,
-  port skew, power, DRC and LVS come with it.
-- The floorplan check and the views check on the derivative, with their bad-input runs (design review T2 and T3),
-  come with the change that makes both checks read each release's description. Their runs will be added here.
-- The time that CI takes with the derivative's steps was not measured.
+- The raster credit flops sit about 90 um from their pins, beside the scheduler, where the plan put them against the
+  south edge. Their budgets are met (+166.2 ps setup, +7.6 ps FF hold in the flow).
+- The first views read-back failed by 13.0 ps on the layout tool's extraction, mended as above.
+- CI's time alone was not measured.
 - Wirelength of the global route was not kept for runs t1 and t2, nor the placement TNS of t1 and t2.
