@@ -271,7 +271,7 @@ release 1.0, the top's grid must connect to every strap of both rails on M9.
 
 The block's bar on static drop is 1.5% per rail, at SS with the full-load activity and the assumed SRAM power, so the
 top keeps the other 1.5% of the chip's 3%. Over the SRAMs the block's M5 straps are at the grade's 2.16 um pitch. The
-derivative's drop comes with its sign-off run, which has not been made yet.
+derivative drops 0.76% (4.8 mV) on its worse rail at 1 GHz (run rec5, run record 14).
 
 Clocks
 ~~~~~~
@@ -279,7 +279,20 @@ Clocks
 ``core_clk`` enters at the west edge at y = 98.604 um and ``fab_clk`` at y = 128.076 um, so the top's clock must
 reach the block's west side. Frequencies, the asynchronous crossings, the port budgets with their driving cell, load
 and minimum delay, and the reset widths are those of release 1.1. The clock insertion delays, the budgets' reference
-pins and port skew are the derivative's own, and come with its sign-off run and views check.
+pins and port skew are the derivative's own. Port skew is 11.8 ps at sign-off (run rec5). The budgets count from
+``u_clip_out.g_head[0].data_q[11]$_DFF_P_/CLK`` on ``core_clk`` and ``u_ahb.ahb_hrdata[8]$_DFF_P_/CLK`` on
+``fab_clk``, whose arrivals and the insertion delays, read back from the views (``make views-check RELEASE=T1.0``),
+are these:
+
+============ ==================== ==================== =========================== ====================
+clock        reference pin, SS    reference pin, FF    range at the registers, SS  range, FF
+             early / late         early / late
+============ ==================== ==================== =========================== ====================
+``core_clk`` 207.7 / 249.1 ps     123.0 / 144.8 ps     170.0 to 226.5 ps           110.3 to 138.3 ps
+``fab_clk``  69.2 / 86.0 ps       40.3 / 48.6 ps       68.3 to 74.5 ps             39.2 to 43.7 ps
+============ ==================== ==================== =========================== ====================
+
+The low end of ``core_clk`` is the SRAM clock pins (170.0 to 191.2 ps at SS), as in the other releases.
 
 Scan
 ~~~~
