@@ -36,6 +36,7 @@ t3a      d1bfd5a        flow, final  +62.0      0          +6.1      2,470 (firs
 t3b      n/a [3]_       clock tree   +61.9      0          +5.2      2,379 (first) n/a       n/a               14_derivative_t_floorplan.rst
 ttry1    d1bfd5a [4]_   sign-off     +76.7      0          +5.5      0             0         9,517             14_derivative_t_floorplan.rst
 rec4     3b26ef5 [5]_   function     n/a        n/a        n/a       n/a           n/a       n/a               13_bench_clock_phase.rst
+rec5     3b26ef5        sign-off     +76.7      0          +5.5      0             0         9,517             14_derivative_t_floorplan.rst
 ======== ============== ============ ========== ========== ========= ============= ========= ================= =============================
 
 .. [1] With the scan stitching and hold-repair changes of run record 07 applied to the flow scripts.
@@ -72,6 +73,8 @@ run without the bench does not measure.
 Run rec4 recorded the bench, coverage and mutants figures of releases 1.0, 1.1 and 1.2 on the bench of run
 record 13, from three fresh clones of 3b26ef5, one a release: every bench run passed, and every release caught 30 of
 30 mutants and 20 of 20 in control.
+Run rec5 is derivative T's record run, ``make signoff-tall SIGNOFF_FLAGS='--record -j 8'`` from a fresh clone of
+3b26ef5: ``SIGNOFF PASS`` with 28 checks, and the own checks passed. Its final DEF equals ttry1's byte for byte.
 
 Surviving mutants
 -----------------
