@@ -51,7 +51,8 @@ finish() {
 }
 
 # FUNCTION
-step function signoff run signoff/bushtit_vmc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+# The sign-off runs share no file with make's steps, so they go beside them.
+start function signoff run signoff/bushtit_vmc.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 
 # RELEASE NAMES
 step unknown-release-stops-make make release-unknown-fail
@@ -71,15 +72,15 @@ step placement-checks make check-place-ci
 step placement-checks-fail-on-bad-input make check-place-ci-fails
 step floorplan-checks make check
 step equivalence make equiv-place
-step early signoff run signoff/bushtit_vmc.toml --early build/flow/3_place.def -j 8 --out build/signoff/ci-early
+start early signoff run signoff/bushtit_vmc.toml --early build/flow/3_place.def -j 4 --out build/signoff/ci-early
 
 # RELEASE 1.1
 step r11-patches-apply make r11-src
 
-# The derivative's synthesis and placement take about nine minutes and share no stage with the steps up to its own.
+# The derivative's synthesis and placement share no stage with the steps up to its own.
 start tall-place make tall-place
 step r11-bench-fails-on-release-1.0 make r11-bench-fail
-step r11-function signoff run signoff/bushtit_vmc_r11.toml --only lock,design,bench -j 8 --out build/signoff/ci-r11-function
+step r11-function signoff run signoff/bushtit_vmc_r11.toml --only lock,design,bench -j 4 --out build/signoff/ci-r11-function
 
 # RELEASE 1.2
 # The grade's flow runs through placement inside release 1.0's final outline and pins, so release 1.0 is laid out first.
@@ -88,7 +89,7 @@ start r12-function signoff run signoff/bushtit_vmc_r12.toml --only lock,design,b
 step r12-place make r12-place
 step r12-floorplan-checks make r12-check-floorplan
 start r12-equivalence make r12-equiv-place
-step r12-early signoff run signoff/bushtit_vmc_r12.toml --early build/r12/flow/3_place.def -j 8 --out build/signoff/ci-r12-early
+start r12-early signoff run signoff/bushtit_vmc_r12.toml --early build/r12/flow/3_place.def -j 4 --out build/signoff/ci-r12-early
 finish
 
 # DERIVATIVE T
