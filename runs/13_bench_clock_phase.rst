@@ -195,6 +195,11 @@ to 3,901 ns for releases 1.0 and 1.1 and from 3,666 to 3,687 ns for release 1.2.
 three releases is unchanged. Coverage and mutant shares are not among the figures that the record keeps, so they
 stand in this record and in the README.
 
+The bench change leaves the design as it was. Run rel4 (run record 14) built every release again from fresh clones
+of b7412b6, and its synthesized netlists and final DEFs equal the released ones byte for byte: release 1.0
+c4ea774f and 996a4c97, release 1.1 7a068a74 and e8493b84, release 1.2 bc8272ef and 71afb3b3 (sha256, first 8
+digits). Its release bars passed on the record that rec4 wrote, 21 of 21 for each release.
+
 Bench runs and CI
 -----------------
 

@@ -214,6 +214,39 @@ against its own description, eight scan chains (12,481 flops), reset, power (22.
 35.5% partial and 9.9% idle), 97.9% of flops behind clock gates and 1.7% SLVT, no multiplier toggle at idle, and the
 clock tree (core_clk skew 29.3 ps among the flops at SS).
 
+Release run rel4
+~~~~~~~~~~~~~~~~
+
+Run rel4 judged commit b7412b6 at the release bars, from three fresh clones with empty build folders run side by
+side: releases 1.0 and 1.1 in the first (``make final``, ``signoff run signoff/bushtit_vmc.toml --release``, ``make
+own-checks``, ``make signoff-r11 SIGNOFF_FLAGS='--release -j 5'``, ``make views-check RELEASE=1.0`` and ``RELEASE=1.1``),
+release 1.2 in the second (``make signoff-r12`` and ``make views-check RELEASE=1.2``) and release T1.0 in the third
+(``make signoff-tall`` and ``make views-check RELEASE=T1.0``). Each release ended ``SIGNOFF PASS`` with its record
+matched 21 of 21, and its own checks and views check passed::
+
+    SIGNOFF PASS bushtit_vmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bushtit_vmc-r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bushtit_vmc-r12: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bushtit_vmc_tall: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The views of every release were built on the new hand-off SPEF, and each read back within 1 ps of its sign-off run
+(setup at SS: release 1.0 +90.5 against +90.5 ps, release 1.2 +1.1 against +1.7 ps, T1.0 +76.7 against +76.7 ps).
+The synthesized netlists and final DEFs equal those of the released runs, byte for byte (sha256, first 8 digits):
+
+======== ================================ ========== ================
+release  file                             rel4       released
+======== ================================ ========== ================
+1.0      ``build/syn/bushtit_vmc.v``      c4ea774f   c4ea774f
+1.0      ``build/flow/final.def``         996a4c97   996a4c97
+1.1      ``build/r11/syn/bushtit_vmc.v``  7a068a74   7a068a74
+1.1      ``build/r11/flow/final.def``     e8493b84   e8493b84
+1.2      ``build/r12/syn/bushtit_vmc.v``  bc8272ef   bc8272ef
+1.2      ``build/r12/flow/final.def``     71afb3b3   71afb3b3
+T1.0     ``build/tall/flow/final.def``    8472badb   8472badb (rec5)
+======== ================================ ========== ================
+
+The released hashes of release 1.2 are those of run rel3's build, and T1.0's is rec5's.
+
 Checks of the derivative's floorplan and views
 ----------------------------------------------
 
@@ -248,10 +281,13 @@ moved off its edge and on release 1.0's pin plan. These runs used run ttry1's si
 CI
 --
 
-``make ci`` from a clean clone of 5552d63 with an empty HOME passed 28 steps and failed none, in 2,028 s. It shared
-the machine with run rec5's whole sign-off at 8 threads, the views runs above and the start of the release builds,
-so its time alone was not measured. The derivative's synthesis and placement run beside releases 1.1's and 1.2's
-steps, and its floorplan checks, equivalence and early sign-off at the end.
+``make ci`` from a clean clone of 5552d63 with an empty HOME passed 28 steps and failed none, in 2,028 s, beside run
+rec5's whole sign-off at 8 threads. A second run at 45613ad took 2,184 s beside rel4's sign-off of release 1.1, and
+the three early sign-off runs (about 260 s each) and the function check (mutants 424 s) were the longest steps, one
+after the other. They share no file with make's steps, so they now run beside them, at 4 to 6 threads. At 8aaefa9
+``make ci`` passed 28 steps in 1,427 s (24 minutes), with rel4's own checks and views checks of release 1.1 beside it
+for most of that time. The derivative's synthesis and placement run beside releases 1.1's and 1.2's steps, and its
+floorplan checks, equivalence and early sign-off at the end.
 
 What failed or was left out
 ---------------------------
@@ -266,5 +302,5 @@ What failed or was left out
 - The raster credit flops sit about 90 um from their pins, beside the scheduler, where the plan put them against the
   south edge. Their budgets are met (+166.2 ps setup, +7.6 ps FF hold in the flow).
 - The first views read-back failed by 13.0 ps on the layout tool's extraction, mended as above.
-- CI's time alone was not measured.
+- CI's time was not measured with the machine otherwise idle. Its last run, 24 minutes, had own checks beside it.
 - Wirelength of the global route was not kept for runs t1 and t2, nor the placement TNS of t1 and t2.

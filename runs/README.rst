@@ -37,6 +37,7 @@ t3b      n/a [3]_       clock tree   +61.9      0          +5.2      2,379 (firs
 ttry1    d1bfd5a [4]_   sign-off     +76.7      0          +5.5      0             0         9,517             14_derivative_t_floorplan.rst
 rec4     3b26ef5 [5]_   function     n/a        n/a        n/a       n/a           n/a       n/a               13_bench_clock_phase.rst
 rec5     3b26ef5        sign-off     +76.7      0          +5.5      0             0         9,517             14_derivative_t_floorplan.rst
+rel4     b7412b6 [6]_   sign-off     +76.7      0          +5.5      0             0         9,517             14_derivative_t_floorplan.rst
 ======== ============== ============ ========== ========== ========= ============= ========= ================= =============================
 
 .. [1] With the scan stitching and hold-repair changes of run record 07 applied to the flow scripts.
@@ -44,6 +45,7 @@ rec5     3b26ef5        sign-off     +76.7      0          +5.5      0          
 .. [3] A floorplan of run record 14 that was not committed.
 .. [4] With ``--only`` the layout, power, IR, decks, timing and goals checks, which failed on the bench goals alone.
 .. [5] With ``--only`` the bench, coverage and mutants checks of releases 1.0, 1.1 and 1.2.
+.. [6] Release T1.0's figures. Releases 1.0, 1.1 and 1.2 gave those of rel1, rel2 and rel3 again.
 
 Run review1 failed sign-off on a new crossing and a port without a buffer, both mended before full4 (run record 06).
 Runs hold0 and hold1 compare flow scripts on one netlist; their sign-off runs covered timing alone.
@@ -75,6 +77,9 @@ record 13, from three fresh clones of 3b26ef5, one a release: every bench run pa
 30 mutants and 20 of 20 in control.
 Run rec5 is derivative T's record run, ``make signoff-tall SIGNOFF_FLAGS='--record -j 8'`` from a fresh clone of
 3b26ef5: ``SIGNOFF PASS`` with 28 checks, and the own checks passed. Its final DEF equals ttry1's byte for byte.
+Run rel4 is the release run of commit b7412b6 with ``--release``, followed by the own checks and views checks of
+all four releases, from three fresh clones side by side: ``SIGNOFF PASS`` for releases 1.0, 1.1, 1.2 and T1.0, each
+with its record matched 21 of 21, and every synthesized netlist and final DEF as released.
 
 Surviving mutants
 -----------------
