@@ -266,10 +266,12 @@ the figures with the record:
 
     make signoff SIGNOFF_FLAGS=--record     # then commit runs/signoff.csv
     make signoff SIGNOFF_FLAGS=--release && make views-check && make views-check RELEASE=1.1 && \
-        make views-check RELEASE=1.0
+        make views-check RELEASE=1.0 && make views-check RELEASE=T1.0
 
-Release 1.1 was recorded with `make final && make signoff-r11 SIGNOFF_FLAGS=--record`, and release 1.2 with `make
-signoff-r12 SIGNOFF_FLAGS=--record`, since the earlier releases' records stood.
+Release 1.1 was recorded with `make final && make signoff-r11 SIGNOFF_FLAGS=--record`, release 1.2 with `make
+signoff-r12 SIGNOFF_FLAGS=--record` and release T1.0 with `make signoff-tall SIGNOFF_FLAGS=--record`, since the
+earlier releases' records stood. Run rel4 split the release run over three fresh clones of one commit, side by side:
+releases 1.0 and 1.1 in one, 1.2 and T1.0 in one each (run record 14).
 
 The integration notes for the chip team are in `doc/integration.rst`.
 
