@@ -81,6 +81,13 @@ step r11-patches-apply make r11-src
 start tall-place make tall-place
 step r11-bench-fails-on-release-1.0 make r11-bench-fail
 step r11-function signoff run signoff/bushtit_vmc_r11.toml --only lock,design,bench -j 4 --out build/signoff/ci-r11-function
+finish
+
+# DERIVATIVE T
+# Its checks run beside release 1.2's layout, which they share no stage with.
+start tall-early signoff run signoff/bushtit_vmc_tall.toml --early build/tall/flow/3_place.def -j 4 --out build/signoff/ci-tall-early
+start tall-equivalence make tall-equiv-place
+step tall-floorplan-checks make tall-check-floorplan tall-check-place
 
 # RELEASE 1.2
 # The grade's flow runs through placement inside release 1.0's final outline and pins, so release 1.0 is laid out first.
@@ -90,12 +97,6 @@ step r12-place make r12-place
 step r12-floorplan-checks make r12-check-floorplan
 start r12-equivalence make r12-equiv-place
 start r12-early signoff run signoff/bushtit_vmc_r12.toml --early build/r12/flow/3_place.def -j 4 --out build/signoff/ci-r12-early
-finish
-
-# DERIVATIVE T
-step tall-floorplan-checks make tall-check-floorplan tall-check-place
-start tall-equivalence make tall-equiv-place
-step tall-early signoff run signoff/bushtit_vmc_tall.toml --early build/tall/flow/3_place.def -j 8 --out build/signoff/ci-tall-early
 finish
 
 if [ -n "$failures" ]; then
