@@ -50,6 +50,27 @@ finish() {
     background=()
 }
 
+# Waits for one background step and counts it, leaving the others running.
+wait_for() {
+    local entry kept=()
+    for entry in "${background[@]}"; do
+        if [ "${entry%%:*}" = "$1" ]; then
+            if wait "${entry##*:}"; then
+                passed=$((passed + 1))
+                echo "=== $1: passed"
+            else
+                failed=$((failed + 1))
+                failures="$failures $1"
+                tail -n 20 "build/ci/$1.log"
+                echo "=== $1: FAILED"
+            fi
+        else
+            kept+=("$entry")
+        fi
+    done
+    background=("${kept[@]}")
+}
+
 # FUNCTION
 # The sign-off runs share no file with make's steps, so they go beside them.
 start function signoff run signoff/bushtit_vmc.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
@@ -81,7 +102,7 @@ step r11-patches-apply make r11-src
 start tall-place make tall-place
 step r11-bench-fails-on-release-1.0 make r11-bench-fail
 step r11-function signoff run signoff/bushtit_vmc_r11.toml --only lock,design,bench -j 4 --out build/signoff/ci-r11-function
-finish
+wait_for tall-place
 
 # DERIVATIVE T
 # Its checks run beside release 1.2's layout, which they share no stage with.
