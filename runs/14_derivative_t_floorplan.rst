@@ -286,7 +286,10 @@ rec5's whole sign-off at 8 threads. A second run at 45613ad took 2,184 s beside 
 the three early sign-off runs (about 260 s each) and the function check (mutants 424 s) were the longest steps, one
 after the other. They share no file with make's steps, so they now run beside them, at 4 to 6 threads. At 8aaefa9
 ``make ci`` passed 28 steps in 1,427 s (24 minutes), with rel4's own checks and views checks of release 1.1 beside it
-for most of that time. The derivative's synthesis and placement run beside releases 1.1's and 1.2's steps, and its
+for most of that time, and in 1,400 s on an otherwise idle machine at e1f6b99. The derivative's checks then waited
+for release 1.2's layout, and once they ran beside it, for every background step. At 88a6226, with the derivative's
+checks waiting for its placement alone, ``make ci`` passed 28 steps in 1,271 s (21 minutes) on an idle machine.
+Release 1.2's placement and early sign-off, one after the other, are now the longest chain. The derivative's synthesis and placement run beside releases 1.1's and 1.2's steps, and its
 floorplan checks, equivalence and early sign-off at the end.
 
 What failed or was left out
@@ -302,5 +305,4 @@ What failed or was left out
 - The raster credit flops sit about 90 um from their pins, beside the scheduler, where the plan put them against the
   south edge. Their budgets are met (+166.2 ps setup, +7.6 ps FF hold in the flow).
 - The first views read-back failed by 13.0 ps on the layout tool's extraction, mended as above.
-- CI's time was not measured with the machine otherwise idle. Its last run, 24 minutes, had own checks beside it.
 - Wirelength of the global route was not kept for runs t1 and t2, nor the placement TNS of t1 and t2.
