@@ -1088,3 +1088,151 @@ tall-picture: $(TALL_FLOW_DIR)/3_place.png $(TALL_FLOW_DIR)/5_0_congestion.png $
 	convert $(TALL_FLOW_DIR)/3_place.png -resize 560x -strip runs/img/tall_place.png
 	convert $(TALL_FLOW_DIR)/5_0_congestion.png -resize 560x -strip runs/img/tall_congestion.png
 	convert $(TALL_FLOW_DIR)/final.png -resize 560x -strip runs/img/tall_final.png
+
+# RELEASE 1.3
+# The 1.x line's production base: release 1.1's patched RTL and synthesis (those that the derivative also lays out),
+# laid out again at 1.0 GHz in release 1.0's die, rows, macro places and pins, as the grade is, with spare cells.
+# Release 1.0's stage scripts run from the clock tree on, with release 1.3's settings read after the release's.
+R13_DIR := build/r13
+R13_FLOW_DIR := $(R13_DIR)/flow
+R13_LOG_DIR := $(R13_FLOW_DIR)/logs
+PLAN_1.3 := flow/floorplans/1.3.plan
+R13_COMMON := $(LAYOUT_COMMON) flow/read_libraries.tcl flow/r13_settings.tcl
+R13_ENV = RESULTS_DIR=$(R13_FLOW_DIR) GRADE_SETTINGS=flow/r13_settings.tcl NETLIST=$(R11_SYNTH_NETLIST)
+
+.PHONY: r13-syn r13-floorplan r13-place r13-cts r13-route r13-final
+
+define r13_pnr
+@mkdir -p $(R13_LOG_DIR)
+rm -f $@
+$(R13_ENV) $(PNR_RUN) $(1) > $(R13_LOG_DIR)/$(2).log 2>&1 || { tail -n 40 $(R13_LOG_DIR)/$(2).log; exit 1; }
+endef
+
+r13-syn: $(R11_SYNTH_NETLIST)
+
+$(eval $(call stamp,r13_reference,$(FLOW_DIR)/final.def $(R13_COMMON) flow/r12_reference.tcl))
+$(R13_FLOW_DIR)/reference.tcl: $(STAMP_DIR)/r13_reference.hash
+	$(call r13_pnr,flow/r12_reference.tcl,1_reference)
+
+$(R13_FLOW_DIR)/reference.tcl: R13_ENV += REFERENCE_DEF=$(FLOW_DIR)/final.def REFERENCE_TCL=$(R13_FLOW_DIR)/reference.tcl
+
+R13_FLOORPLAN_INPUTS := $(R11_SYNTH_NETLIST) $(R13_FLOW_DIR)/reference.tcl $(R13_COMMON) flow/r12_floorplan.tcl \
+                        flow/macros.tcl flow/taps.tcl flow/grid.tcl flow/scan_swap.tcl
+$(eval $(call stamp,r13_floorplan,$(R13_FLOORPLAN_INPUTS)))
+
+r13-floorplan: $(R13_FLOW_DIR)/2_floorplan.odb
+
+$(R13_FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/r13_floorplan.hash
+	$(call r13_pnr,flow/r12_floorplan.tcl,2_floorplan)
+
+$(R13_FLOW_DIR)/2_floorplan.odb: R13_ENV += REFERENCE_TCL=$(R13_FLOW_DIR)/reference.tcl
+$(R13_FLOW_DIR)/2_1_floorplan.def: $(R13_FLOW_DIR)/2_floorplan.odb
+
+$(eval $(call stamp,r13_place,$(R13_FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(R13_COMMON) flow/r13_place.tcl \
+                                flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl))
+
+r13-place: $(R13_FLOW_DIR)/3_place.odb
+
+$(R13_FLOW_DIR)/3_place.odb: $(STAMP_DIR)/r13_place.hash
+	$(call r13_pnr,flow/r13_place.tcl,3_place)
+
+$(R13_FLOW_DIR)/3_place.def $(R13_FLOW_DIR)/3_place.v $(R13_FLOW_DIR)/scan_chains.txt \
+$(R13_FLOW_DIR)/spares.txt: $(R13_FLOW_DIR)/3_place.odb
+
+$(eval $(call stamp,r13_cts,$(R13_FLOW_DIR)/3_place.odb $(FUNC_SDC) $(R13_COMMON) flow/cts.tcl))
+
+r13-cts: $(R13_FLOW_DIR)/4_cts.odb
+
+$(R13_FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/r13_cts.hash
+	$(call r13_pnr,flow/cts.tcl,4_cts)
+
+$(eval $(call stamp,r13_route,$(R13_FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(R13_COMMON) flow/route.tcl $(ROUTED_STEPS) \
+                                $(PNR_ROUTE_CHECKS)))
+
+r13-route: $(R13_FLOW_DIR)/5_route.odb
+
+$(R13_FLOW_DIR)/5_route.odb: $(STAMP_DIR)/r13_route.hash
+	$(call r13_pnr,flow/route.tcl,5_route)
+
+$(R13_FLOW_DIR)/5_route.def $(R13_FLOW_DIR)/5_route.spef: $(R13_FLOW_DIR)/5_route.odb
+
+$(eval $(call stamp,r13_eco,$(R13_FLOW_DIR)/5_route.odb $(R13_FLOW_DIR)/5_route.spef $(FUNC_SDC) $(R13_COMMON) \
+                              flow/eco.tcl $(ROUTED_STEPS) $(PNR_ROUTE_CHECKS)))
+
+$(R13_FLOW_DIR)/6_eco.odb: $(STAMP_DIR)/r13_eco.hash
+	$(call r13_pnr,flow/eco.tcl,6_eco)
+
+$(eval $(call stamp,r13_final,$(R13_FLOW_DIR)/6_eco.odb $(FUNC_SDC) $(R13_COMMON) flow/final.tcl))
+
+r13-final: $(R13_FLOW_DIR)/final.odb $(MODES:%=$(R13_FLOW_DIR)/final_%.rpt) $(R13_FLOW_DIR)/final.gds \
+           $(R13_FLOW_DIR)/final.png
+
+$(R13_FLOW_DIR)/final.odb: $(STAMP_DIR)/r13_final.hash
+	$(call r13_pnr,flow/final.tcl,final)
+
+$(R13_FLOW_DIR)/final.def $(R13_FLOW_DIR)/final.v $(R13_FLOW_DIR)/final.spef: $(R13_FLOW_DIR)/final.odb
+
+$(R13_FLOW_DIR)/final_%.rpt: $(R13_FLOW_DIR)/final.odb constraints/bushtit_vmc_%.sdc $(R13_COMMON) flow/final_timing.tcl
+	@mkdir -p $(R13_LOG_DIR)
+	rm -f $@
+	$(R13_ENV) MODE=$* $(PNR_RUN) flow/final_timing.tcl > $(R13_LOG_DIR)/final_$*.log 2>&1 || \
+	    { tail -n 40 $(R13_LOG_DIR)/final_$*.log; exit 1; }
+
+$(R13_FLOW_DIR)/final.gds: $(R13_FLOW_DIR)/final.def flow/gds.py
+	@mkdir -p $(R13_LOG_DIR)
+	$(call gds_run,$(R13_LOG_DIR))
+
+$(R13_FLOW_DIR)/%.png: $(R13_FLOW_DIR)/%.def flow/image.tcl
+	@mkdir -p $(R13_LOG_DIR)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl \
+	    > $(R13_LOG_DIR)/$*_image.log 2>&1
+
+# PATH CLASSES OF RELEASE 1.3
+.PHONY: r13-classes
+r13-classes: $(R13_FLOW_DIR)/3_place_classes.rpt $(R13_FLOW_DIR)/4_cts_classes.rpt $(R13_FLOW_DIR)/final_classes.rpt
+
+$(R13_FLOW_DIR)/%_classes.rpt: $(R13_FLOW_DIR)/%.odb $(FUNC_SDC) $(R13_COMMON) flow/path_classes.tcl
+	$(R13_ENV) CLASS_STAGE=$* CLASS_FILE=$@ $(PNR_RUN) flow/path_classes.tcl > $(R13_LOG_DIR)/$*_classes.log 2>&1 || \
+	    { tail -n 20 $(R13_LOG_DIR)/$*_classes.log; exit 1; }
+
+# EQUIVALENCE OF RELEASE 1.3
+# Its placed netlist, scan stitched and with spares, against release 1.1's RTL, in the functional mode.
+.PHONY: r13-equiv-place
+r13-equiv-place: SYNTH_DIR := $(R11_SYNTH_DIR)
+r13-equiv-place: SYNTH_RTL = $(subst rtl/,$(R11_SRC)/rtl/,$(filter rtl/%,$(SYN_INPUTS)))
+r13-equiv-place: $(R13_FLOW_DIR)/3_place.v
+	$(call equiv_run,$<,$(R13_DIR)/eq_place,-placed)
+
+# RELEASE 1.3.1
+# KEEP_ZERO, made on release 1.3's final database in metal alone. The patches in eco/r131 apply after release 1.1's,
+# to a copy under build/r131/src; rtl/ and tb/ stay as released.
+R131_DIR := build/r131
+R131_SRC := $(R131_DIR)/src
+R131_PATCHES := $(sort $(wildcard eco/r131/*.patch))
+$(eval $(call stamp,r131_src,$(R11_DIR)/design.json $(R131_PATCHES)))
+
+.PHONY: r131-src r131-syn
+
+r131-src: $(R131_DIR)/design.json
+
+$(R131_DIR)/design.json: $(STAMP_DIR)/r131_src.hash
+	rm -rf $(R131_SRC)
+	mkdir -p $(R131_SRC)
+	cp -r $(R11_SRC)/rtl $(R11_SRC)/tb $(R11_SRC)/design.json $(R131_SRC)/
+	for patch in $(R131_PATCHES); do patch -d $(R131_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -e 's#"rtl/#"$(R131_SRC)/rtl/#g' -e 's#"tb/#"$(R131_SRC)/tb/#g' -e 's#$(R11_SRC)/#$(R131_SRC)/#g' \
+	    $(R131_SRC)/design.json > $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The change's cells are mapped by hand onto spares; equivalence proves the changed layout equal to this netlist.
+R131_SYNTH_DIR := $(R131_DIR)/syn
+R131_SYNTH_NETLIST := $(R131_SYNTH_DIR)/$(SYNTH_TOP).v
+R131_RTL = $(subst rtl/,$(R131_SRC)/rtl/,$(filter rtl/%,$(SYN_INPUTS)))
+$(eval $(call stamp,r131_syn,$(R131_DIR)/design.json $(R131_PATCHES) $(SYN_INPUTS)))
+
+r131-syn: $(R131_SYNTH_NETLIST)
+
+$(R131_SYNTH_NETLIST): SYNTH_DIR := $(R131_SYNTH_DIR)
+$(R131_SYNTH_NETLIST): SYNTH_RTL = $(R131_RTL)
+$(R131_SYNTH_NETLIST): $(STAMP_DIR)/r131_syn.hash
+	$(SYNTH_RUN)

@@ -134,14 +134,19 @@ macro. The count is therefore not fixed, and a bus model should accept any numbe
 Register map
 ------------
 
-Bits not listed read as 0 and ignore writes.
+Bits not listed read as 0 and ignore writes. Release 1.3.1 adds one field, KEEP_ZERO in bit 8 of CURRENT_VERSION,
+which reads as 0 and ignores writes in every other release. Since releases 1.0 to 1.3 ignore that bit, software
+written for them may set it by accident: software writes 0 to bit 8 unless it wants KEEP_ZERO. With bit 8 written
+0, release 1.3.1 behaves exactly as release 1.1.
 
 =============== ================= ====== ======= =============================================================
 address         name              access reset   fields
 =============== ================= ====== ======= =============================================================
 0x000 - 0x7FF   VSTATE            W      none    view-state word, ``haddr[10:9]`` version, ``[8:5]`` view,
                                                  ``[4:2]`` word, reads return 0
-0x800           CURRENT_VERSION   RW     0       [1:0] version given to primitives at intake
+0x800           CURRENT_VERSION   RW     0       [1:0] version given to primitives at intake;
+                                                 [8] KEEP_ZERO (release 1.3.1): zero-area copies are sent to
+                                                 the raster port with area +0.0 and ``front`` 0, not culled
 0x804           CULL_BACK         RW     0       [15:0] bit v culls back faces of view v
 0x808           STATUS            R      0       [3:0] bit n set while VERSION_COUNT n is not zero
 0x80C           CREDIT_ERROR      R/W1C  0       [15:0] credit overflow of view v, sticky, cleared by a 1
@@ -216,7 +221,12 @@ CULL_BACK against copies in flight  each copy is judged under exactly one value,
                                     accepted after the write's OKAY is judged under the new value. For
                                     copies already in the block the choice is free, so software that needs
                                     a set outcome writes CULL_BACK while STATUS is 0
+KEEP_ZERO against copies in flight  (release 1.3.1) as CULL_BACK: each copy is judged under exactly one
+                                    value, and a primitive accepted after the write's OKAY under the new one
 =================================== =======================================================================
+
+A write to CURRENT_VERSION sets both of its fields: software that changes the version keeps KEEP_ZERO by writing it
+as it stands, and software that changes KEEP_ZERO writes the current version with it. Reset sets both fields to 0.
 
 Resets
 ------

@@ -25,11 +25,16 @@ release change
 T1.0    derivative T, the function of 1.1 at 1.0 GHz laid out for the tall slot of the six-cluster die, with an
         outline 1.5 times as tall as it is wide, its own pin edges and floorplan (see Derivative T). A separate part
         with its own release line, not a successor of 1.2.
+1.3     the 1.x line's production base: the function, RTL and testbench of 1.1 at 1.0 GHz, laid out again in 1.0's
+        outline, rows, macro places and pins as a drop-in, with clusters of spare cells (see Releases 1.3 and 1.3.1).
+1.3.1   KEEP_ZERO, CURRENT_VERSION bit 8: zero-area copies may be sent to the rasterizer instead of culled. Made on
+        1.3's final layout in metal alone, on its spare cells.
 ======= ========================================================================================================
 
 Where a rule differs between releases, the text names the release. Ports, register map, resets, and latency and
-throughput in cycles are the same in all four. An entry with ``front_cw`` clear behaves alike in all four, and
-releases 1.2 and T1.0 behave exactly as release 1.1.
+throughput in cycles are the same in all six; release 1.3.1 adds one register field, KEEP_ZERO. An entry with
+``front_cw`` clear behaves alike in all six, releases 1.2, T1.0 and 1.3 behave exactly as release 1.1, and release
+1.3.1 behaves exactly as release 1.1 while KEEP_ZERO is 0.
 
 Number formats
 --------------
@@ -215,9 +220,16 @@ Setup takes the snapped vertices (Xk, Yk) of an all-inside copy, with its scisso
 - Doubled signed area, exact 50-bit two's complement: ``D = A0*B1 - A1*B0``.
 - Culls, in this order of precedence, each returning the raster credit:
 
-  - zero area: D = 0;
+  - zero area: D = 0, and in release 1.3.1 KEEP_ZERO is 0;
   - back face: D != 0, the copy is not front-facing, and bit v of the CULL_BACK register is set;
   - scissor: the box below is empty.
+
+  Release 1.3.1: with KEEP_ZERO set, a zero-area copy is not culled for its area. It is still culled when its box
+  is empty, never as a back face, and otherwise goes to the raster port like any other copy and spends its credit
+  there. Its record has an area field of +0.0 (0x00000000) and ``front`` 0. The back-face cull needs D != 0 in the
+  logic as well as here: D = 0 can come with the sign of the first product set (vertices (2,0), (1,0), (0,0) give a
+  zero with no borrow), so a cull on "not front-facing" alone would drop such a kept copy on some vertex orders and
+  windings. KEEP_ZERO serves rasterizers that cover degenerate triangles conservatively.
 
 - Facing. In release 1.0 a copy is front-facing when D > 0. In release 1.1 it is front-facing when D != 0 and
   (D > 0) differs from the entry's ``front_cw``, so a view with ``front_cw`` set takes D < 0 as front-facing. An entry
@@ -229,7 +241,7 @@ Setup takes the snapped vertices (Xk, Yk) of an all-inside copy, with its scisso
   four values lie in [0, 16383] and fill 14 bits. An entry that was never committed since power-up holds unknown bits,
   and copies must not use it.
 - The area field is D converted to FP32, rounded to nearest even (D is an integer, so the conversion is exact below
-  2^24).
+  2^24). D = 0 gives +0.0; before release 1.3.1 no such record is ever sent, since every zero-area copy is culled.
 
 Raster record
 ~~~~~~~~~~~~~
