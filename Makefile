@@ -1236,3 +1236,81 @@ $(R131_SYNTH_NETLIST): SYNTH_DIR := $(R131_SYNTH_DIR)
 $(R131_SYNTH_NETLIST): SYNTH_RTL = $(R131_RTL)
 $(R131_SYNTH_NETLIST): $(STAMP_DIR)/r131_syn.hash
 	$(SYNTH_RUN)
+
+# RELEASE 1.3.1 LAYOUT
+# A metal-only change on release 1.3's final database: the change's cells are spares, connected by
+# flow/r131_change.tcl, and only the nets whose pins changed are routed, with every other wire of release 1.3 held.
+R131_FLOW_DIR := $(R131_DIR)/flow
+R131_LOG_DIR := $(R131_FLOW_DIR)/logs
+R131_COMMON := $(LAYOUT_COMMON) flow/read_libraries.tcl flow/r13_settings.tcl
+R131_ENV = RESULTS_DIR=$(R131_FLOW_DIR) RELEASE_DIR=$(R13_FLOW_DIR) GRADE_SETTINGS=flow/r13_settings.tcl
+
+define r131_pnr
+@mkdir -p $(R131_LOG_DIR)
+rm -f $@
+$(R131_ENV) $(PNR_RUN) $(1) > $(R131_LOG_DIR)/$(2).log 2>&1 || { tail -n 40 $(R131_LOG_DIR)/$(2).log; exit 1; }
+endef
+
+.PHONY: r131-final r131-patch
+
+r131-patch: $(R131_FLOW_DIR)/8_1_patch.odb
+
+$(eval $(call stamp,r131_patch,$(R13_FLOW_DIR)/final.odb $(R13_FLOW_DIR)/scan_chains.txt $(R131_COMMON) \
+                                flow/r11_edit.tcl flow/r131_patch.tcl flow/r131_change.tcl))
+$(R131_FLOW_DIR)/8_1_patch.odb: $(STAMP_DIR)/r131_patch.hash
+	$(call r131_pnr,flow/r131_patch.tcl,8_1_patch)
+
+$(R131_FLOW_DIR)/8_1_patch.def $(R131_FLOW_DIR)/eco_spares.txt $(R131_FLOW_DIR)/eco_unwired.txt \
+$(R131_FLOW_DIR)/scan_chains.txt: $(R131_FLOW_DIR)/8_1_patch.odb
+
+# The router works on a copy of the design read from DEF, and its wiring of the listed nets is spliced into the
+# change's own DEF, which is then read back.
+$(eval $(call stamp,r131_route,$(R131_FLOW_DIR)/8_1_patch.def $(R131_COMMON) flow/r131_route.tcl flow/def_splice.py \
+                                flow/r131_routed.tcl))
+$(R131_FLOW_DIR)/8_2_route.odb: $(STAMP_DIR)/r131_route.hash
+	$(call r131_pnr,flow/r131_route.tcl,8_2_route)
+	python3 flow/def_splice.py --base $(R131_FLOW_DIR)/8_1_patch.def --routed $(R131_FLOW_DIR)/8_2_scratch.def \
+	    --nets $(R131_FLOW_DIR)/eco_nets.txt --out $(R131_FLOW_DIR)/8_2_route.def > $(R131_LOG_DIR)/8_2_splice.log 2>&1 || \
+	    { tail -n 5 $(R131_LOG_DIR)/8_2_splice.log; exit 1; }
+	$(call r131_pnr,flow/r131_routed.tcl,8_2_routed)
+
+$(R131_FLOW_DIR)/eco_nets.txt: $(R131_FLOW_DIR)/8_2_route.odb
+
+$(eval $(call stamp,r131_final,$(R131_FLOW_DIR)/8_2_route.odb $(FUNC_SDC) $(R131_COMMON) flow/r131_final.tcl))
+$(R131_FLOW_DIR)/final.odb: $(STAMP_DIR)/r131_final.hash
+	$(call r131_pnr,flow/r131_final.tcl,final)
+
+$(R131_FLOW_DIR)/final.def $(R131_FLOW_DIR)/final.v $(R131_FLOW_DIR)/final.spef: $(R131_FLOW_DIR)/final.odb
+
+r131-final: $(R131_FLOW_DIR)/final.odb $(MODES:%=$(R131_FLOW_DIR)/final_%.rpt) $(R131_FLOW_DIR)/final.gds
+
+$(R131_FLOW_DIR)/final_%.rpt: $(R131_FLOW_DIR)/final.odb constraints/bushtit_vmc_%.sdc $(R131_COMMON) \
+                              flow/final_timing.tcl
+	@mkdir -p $(R131_LOG_DIR)
+	rm -f $@
+	$(R131_ENV) MODE=$* $(PNR_RUN) flow/final_timing.tcl > $(R131_LOG_DIR)/final_$*.log 2>&1 || \
+	    { tail -n 40 $(R131_LOG_DIR)/final_$*.log; exit 1; }
+
+$(R131_FLOW_DIR)/final.gds: $(R131_FLOW_DIR)/final.def flow/gds.py
+	@mkdir -p $(R131_LOG_DIR)
+	$(call gds_run,$(R131_LOG_DIR))
+
+# TIMING BEFORE AND AFTER
+# Both databases timed alike: every sink of CURRENT_VERSION's gated clock net, the changed endpoints and the port
+# groups, with hold at FF and setup at SS.
+.PHONY: r131-timing
+r131-timing: $(R131_FLOW_DIR)/timing_compare.txt
+
+R131_TIMING_INPUTS := $(FUNC_SDC) $(R131_COMMON) flow/timing_report.tcl flow/routed_setup.tcl flow/r131_report.tcl \
+                      $(R131_FLOW_DIR)/eco_spares.txt
+$(R131_FLOW_DIR)/timing_before.txt: $(R13_FLOW_DIR)/final.odb $(R13_FLOW_DIR)/final.spef $(R131_TIMING_INPUTS)
+	$(call r131_pnr,flow/r131_report.tcl,timing_before)
+
+$(R131_FLOW_DIR)/timing_after.txt: $(R131_FLOW_DIR)/final.odb $(R131_FLOW_DIR)/final.spef $(R131_TIMING_INPUTS)
+	$(call r131_pnr,flow/r131_report.tcl,timing_after)
+
+$(R131_FLOW_DIR)/timing_before.txt: R131_ENV += REPORT_SIDE=before
+$(R131_FLOW_DIR)/timing_after.txt: R131_ENV += REPORT_SIDE=after
+
+$(R131_FLOW_DIR)/timing_compare.txt: $(R131_FLOW_DIR)/timing_before.txt $(R131_FLOW_DIR)/timing_after.txt
+	paste -d'|' $^ | awk -F'|' '{ printf "%s   %s\n", $$1, substr($$2, 71) }' > $@

@@ -1,0 +1,20 @@
+source flow/settings.tcl
+source flow/read_corners.tcl
+
+read_db $results_dir/8_2_route.odb
+
+write_db $results_dir/final.odb
+write_def $results_dir/final.def
+write_verilog $results_dir/final.v
+
+# PARASITICS
+# One set of extraction rules, so both corners read the same file.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+dict for {layer resistance} $mesh_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/final.spef
