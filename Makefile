@@ -1314,3 +1314,64 @@ $(R131_FLOW_DIR)/timing_after.txt: R131_ENV += REPORT_SIDE=after
 
 $(R131_FLOW_DIR)/timing_compare.txt: $(R131_FLOW_DIR)/timing_before.txt $(R131_FLOW_DIR)/timing_after.txt
 	paste -d'|' $^ | awk -F'|' '{ printf "%s   %s\n", $$1, substr($$2, 71) }' > $@
+
+# EQUIVALENCE OF RELEASE 1.3.1
+# The changed layout's netlist against the patched RTL, in the functional mode, and release 1.3's placed netlist
+# against release 1.1's RTL.
+.PHONY: r131-equiv-final
+r131-equiv-final: SYNTH_DIR := $(R131_SYNTH_DIR)
+r131-equiv-final: SYNTH_RTL = $(R131_RTL)
+r131-equiv-final: $(R131_FLOW_DIR)/final.v
+	$(call equiv_run,$<,$(R131_DIR)/eq_final,-placed)
+
+# COMPARE AND CONNECTED SPARES
+# Every net that the change did not route or unwire is byte for byte as in release 1.3, no cell is added, and the
+# layers whose wiring changed are listed, from which the release notes take the changed masks. The connected spares
+# are held against the change's own list.
+R131_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: r131-spares r131-checks-fail r131-picture
+$(R131_FLOW_DIR)/compare.txt: $(R13_FLOW_DIR)/final.def $(R131_FLOW_DIR)/final.def $(R131_FLOW_DIR)/eco_nets.txt \
+                              $(R131_FLOW_DIR)/eco_unwired.txt flow/def_compare.py flow/metal_compare.py
+	: > $(R131_DIR)/no_cells.txt
+	python3 flow/def_compare.py --start $(R13_FLOW_DIR)/final.def --final $(R131_FLOW_DIR)/final.def \
+	    --cells $(R131_DIR)/no_cells.txt --nets $(R131_FLOW_DIR)/eco_nets.txt $(R131_FLOW_DIR)/eco_unwired.txt \
+	    > $@.new || { cat $@.new; exit 1; }
+	python3 flow/metal_compare.py --start $(R13_FLOW_DIR)/final.def --final $(R131_FLOW_DIR)/final.def \
+	    --nets $(R131_FLOW_DIR)/eco_nets.txt $(R131_FLOW_DIR)/eco_unwired.txt --tech-lef $(R131_TECH_LEF) \
+	    >> $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+r131-spares: $(R131_FLOW_DIR)/final.def $(R131_FLOW_DIR)/eco_spares.txt
+	python3 scripts/spare_connections.py --start $(R13_FLOW_DIR)/final.def --final $< \
+	    --list $(R131_FLOW_DIR)/eco_spares.txt
+
+# Bad inputs: the list of connected spares without its first entry, and the list of routed nets without its first
+# (every unwired net is also routed, so the list of unwired nets is left out).
+r131-checks-fail: $(R131_FLOW_DIR)/compare.txt
+	tail -n +2 $(R131_FLOW_DIR)/eco_spares.txt > $(R131_DIR)/eco_spares_short.txt
+	scripts/expect_fail.sh "connected spare $$(head -n 1 $(R131_FLOW_DIR)/eco_spares.txt | cut -d' ' -f1) is not in" \
+	    python3 scripts/spare_connections.py --start $(R13_FLOW_DIR)/final.def --final $(R131_FLOW_DIR)/final.def \
+	    --list $(R131_DIR)/eco_spares_short.txt
+	tail -n +2 $(R131_FLOW_DIR)/eco_nets.txt > $(R131_DIR)/eco_nets_short.txt
+	scripts/expect_fail.sh "nets not routed by the ECO differ, such as $$(head -n 1 $(R131_FLOW_DIR)/eco_nets.txt)" \
+	    python3 flow/def_compare.py --start $(R13_FLOW_DIR)/final.def --final $(R131_FLOW_DIR)/final.def \
+	    --cells $(R131_DIR)/no_cells.txt --nets $(R131_DIR)/eco_nets_short.txt
+
+# PICTURES
+# Release 1.3's spare clusters circled on its final layout, and release 1.3.1's connected spares and rerouted nets.
+$(R13_FLOW_DIR)/spare_markers.txt: $(R13_FLOW_DIR)/spares.txt
+	awk 'NR > 1 { print $$1 "_tielo" }' $< > $@
+
+$(R131_FLOW_DIR)/final.png: $(R131_FLOW_DIR)/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl \
+	    > $(R131_LOG_DIR)/final_image.log 2>&1
+
+r131-picture: $(R13_FLOW_DIR)/final.png $(R13_FLOW_DIR)/spare_markers.txt $(R131_FLOW_DIR)/final.png \
+              $(R131_FLOW_DIR)/compare.txt flow/eco_picture.py
+	: > $(R13_DIR)/no_nets.txt
+	python3 flow/eco_picture.py --def $(R13_FLOW_DIR)/final.def --image $(R13_FLOW_DIR)/final.png \
+	    --cells $(R13_FLOW_DIR)/spare_markers.txt --nets $(R13_DIR)/no_nets.txt --out runs/img/r13_spares.png
+	awk '{ print $$1 }' $(R131_FLOW_DIR)/eco_spares.txt > $(R131_DIR)/eco_spare_names.txt
+	python3 flow/eco_picture.py --def $(R131_FLOW_DIR)/final.def --image $(R131_FLOW_DIR)/final.png \
+	    --cells $(R131_DIR)/eco_spare_names.txt --nets $(R131_FLOW_DIR)/eco_nets.txt --out runs/img/r131_eco.png
