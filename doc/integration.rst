@@ -59,6 +59,16 @@ condition on their clock arcs. In the ``shift`` mode every gated register then g
 shift mode in OpenSTA must read the kit's sequential Liberty without that condition, as ``make views-check`` does in
 its run-time copies (run record 09).
 
+The Liberty models leave out path exceptions with ``-through`` or ``-to``, and the sign-off command does not judge
+the models. ``make views-check`` times the view netlist, parasitics and SDC in a fresh timer session for each mode
+and corner with the kit's Liberty files, and compares the slack with the sign-off run in ``SIGNOFF_DIR`` (by default
+``build/signoff/bushtit_vmc-r12``, ``bushtit_vmc-r11`` with ``RELEASE=1.1``, ``bushtit_vmc`` with ``RELEASE=1.0``, or
+``bushtit_vmc_tall`` with ``RELEASE=T1.0``). It also times the Liberty models in a wrapper against the flat netlist,
+and checks the LEF against the release's floorplan description and, for release 1.2, against release 1.0's LEF.
+``make views-check-fail`` shows it failing on a changed budget, on a missing view, on the other outline's pin plan,
+for release 1.2 on a LEF one row taller than release 1.0's, and for release T1.0 on an intake pin moved off its edge.
+Run record 09 gives the figures.
+
 Placement and pins
 ------------------
 
