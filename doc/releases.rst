@@ -2,10 +2,11 @@ BUSHTIT-VMC releases
 ====================
 
 ``bushtit_vmc`` is released as one flat ASAP7 hard macro in two lines. The 1.x line keeps release 1.0's outline and
-pins: release 1.1 adds the per-view winding bit as a functional ECO on release 1.0's layout, and release 1.2 is a
-1.2 GHz speed grade of release 1.1 laid out again as a drop-in. Derivative T (release T1.0) is release 1.1's function
-in a tall outline, a part of its own. The function of each release is given in the specification (Releases), and the
-commit of each in the README's table of releases.
+pins: release 1.1 adds the per-view winding bit as a functional ECO on release 1.0's layout, release 1.2 is a 1.2 GHz
+speed grade of release 1.1 laid out again as a drop-in, and release 1.3 lays release 1.1 out again at 1.0 GHz with
+spare cells, on which release 1.3.1 adds KEEP_ZERO in metal alone. Derivative T (release T1.0) is release 1.1's
+function in a tall outline, a part of its own. The function of each release is given in the specification
+(Releases), and the commit of each in the README's table of releases.
 
 A plain clone holds no tags, so each release is named by its commit. A tag ``v1.0`` marks release 1.0 where tags are
 fetched. Releases 1.0, 1.1 and 1.2 build byte for byte as released at every later commit (run record 14 gives the
@@ -13,6 +14,222 @@ hashes of run rel4). Commits after b0e30b6 change records and documents, the tes
 1.1's bench patch (run record 13), the hand-off SPEF of every release's views (run record 14), and add derivative T,
 with ``rtl/`` and the design descriptions unchanged. Commits after b7412b6 change records and documents, and CI's
 order of steps.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 adds KEEP_ZERO, bit 8 of CURRENT_VERSION, to release 1.3 (specification, Setup, and the interface
+document, Register map). It is made on release 1.3's final layout in metal alone: the change's cells are release
+1.3's spares, and no cell is added, removed, moved or resized. ``eco/r131/rtl.patch`` applies after release 1.1's
+patches to a copy under ``build/r131/src``, and ``make r131-syn`` synthesizes the patched RTL, against which the
+changed layout is proven (``make r131-equiv-final``). ``make r131-final`` builds the release in ``build/r131`` from
+``build/r13/flow/final.odb``:
+
+- ``flow/r131_change.tcl`` maps the patched RTL onto spares by hand. The nets of release 1.3 are found by the
+  register pins that they reach, and each cell that the change edits is checked against its master and inputs
+  first, so that the change stops on a different base.
+- ``flow/r131_patch.tcl`` takes each spare by role, the free one nearest the cells that it serves, connects it, and
+  writes the connected spares to ``build/r131/flow/eco_spares.txt`` and the chain list, which it traces from each
+  scan input.
+- ``flow/r131_route.tcl`` routes only the 53 nets whose pins changed (``build/r131/flow/eco_nets.txt``), in a
+  session read from DEF with every other wire held, and its wiring is spliced into the change's DEF.
+
+``signoff/bushtit_vmc_r131.toml`` includes release 1.3's locked limits and freezes ports, pins, pin order, outline,
+the cells and fill, and the layers M8, M9, V7 and V8 against release 1.3's final DEF, with goals of 0 for cells
+added, removed, resized and moved and at most 53 nets rerouted (design review S3).
+
+Mapping
+~~~~~~~
+
+23 spares of six clusters carry the change, as the flow run's ``eco_spares.txt`` lists them:
+
+=========================== ====================================== =================================================
+function                    spares                                 connection
+=========================== ====================================== =================================================
+KEEP_ZERO register          ``spare_47_ff0`` (scan flop)           CURRENT_VERSION's gated clock and scan enable, D
+                                                                   from CULL_BACK bit 8's D (write data bit 8 with
+                                                                   the reset applied), in chain 0 between
+                                                                   ``cur_version[1]`` and ``cur_version[0]``
+read data bit 8             ``spare_43_oai``, ``spare_43_inv1``    the KEEP_ZERO term added to the read multiplexer
+                                                                   of ``bridge_rdata[8]`` for word 0
+cull select                 ``spare_45_nor0``, ``spare_45_aoi``,   the cull gate's zero and back-face inputs both
+                            ``spare_45_inv0``                      take KEEP_ZERO for a zero-area copy and the
+                                                                   back-face term otherwise
+area sign                   ``spare_48_nor0``                      ``area_r[31]`` takes the sign only for D != 0
+area exponent, 23 to 30     16 cells of clusters 46, 48 and 42     each bit ANDed with D != 0, by a NAND2 (or an
+                            (NAND2 or OAI22, INV or XOR2)          OAI22) and an inverter (or an XOR2 with one
+                                                                   input high) from one cluster
+=========================== ====================================== =================================================
+
+Each spare lies 1.0 to 26.1 um from the cells that it serves. The farthest are ``spare_42``'s four cells, for area
+bits 29 and 30. ``scripts/spare_connections.py`` (``make r131-spares``) holds the connected spares in the final DEF
+against that list, and ``make r131-checks-fail`` gives it, and the DEF compare, a list short by one entry.
+
+Chain 0 holds 1,771 flops, one more than in release 1.3, and every other chain is as long as before
+(``build/r131/flow/scan_chains.txt``, flow run).
+
+Changed masks
+~~~~~~~~~~~~~
+
+The DEF compare of the flow run (``build/r131/flow/compare.txt``) reads:
+
+- cells: 143,759 at the start, none added or removed
+- nets: 63,183 at the start, 63,153 byte for byte the same, 30 changed and 23 new, the 53 of the change's list
+- supply grid (special nets): the same
+
+=========== ======================== =========== ========================
+layer       shapes or vias changed   layer       shapes or vias changed
+=========== ======================== =========== ========================
+M1          193                      V1          193
+M2          929                      V2          336
+M3          795                      V3          137
+M4          313                      V4          58
+M5          126                      V5          15
+M6          29                       V6          4
+M7          6
+=========== ======================== =========== ========================
+
+The masks that change are therefore M1 to M7 and V1 to V6. M8, M9, V7 and V8, which carry the supply mesh and pins,
+and every layer of the cells are unchanged.
+
+Timing before and after
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make r131-timing`` times release 1.3's and release 1.3.1's final layouts alike: every sink of CURRENT_VERSION's
+gated clock net, the changed endpoints and the port groups. From the flow run's ``timing_compare.txt``, in ps:
+
+================================= ============= ============= ============= =============
+endpoint                          1.3 FF hold   1.3 SS setup  1.3.1 FF hold 1.3.1 SS setup
+================================= ============= ============= ============= =============
+``spare_47_ff0/D``                none          none          +43.1         +582.4
+``spare_47_ff0/SI``               none          none          +39.6         +814.6
+``cur_version[0]/D``              +48.9         +577.9        +41.3         +589.9
+``cur_version[0]/SI``             +39.0         +817.4        +36.7         +824.6
+``cur_version[1]/D``              +48.7         +577.7        +41.3         +589.6
+``cur_version[1]/SI``             +13.0         +853.4        +5.7          +866.6
+``bridge_rdata[8]/D``             +35.6         +566.2        +35.9         +493.9
+``rec_valid_q/D``                 +57.7         +504.0        +57.4         +444.1
+``cull_valid_q/D``                +41.8         +533.7        +41.8         +479.3
+record gate enable                +115.6        +416.3        +115.7        +356.3
+``area_r[23]/D`` to ``[30]/D``    +23.6 to 28.1 +461.2 to     +36.9 to 51.6 +389.4 to
+                                                654.2                       617.9
+``area_r[31]/D``                  +26.5         +812.6        +38.2         +705.0
+================================= ============= ============= ============= =============
+
+The port groups read the same FF hold before and after (from 7.2 ps on the AHB inputs to 60.2 ps on the intake
+outputs). With the new sink on CURRENT_VERSION's gated clock net, the scan input of ``cur_version[1]``, a path from the
+previous flop of the chain with no cell, loses 7.3 ps of FF hold and becomes the block's worst FF hold in the flow. The flow's final timing of release 1.3.1 reads +53.2 ps of setup at SS and +5.7 ps of hold
+at FF in the functional mode, and +783.3 and +5.7 ps in the shift mode (``build/r131/flow/final_func.rpt`` and
+``final_shift.rpt``).
+
+Closed:
+
+- the change in metal alone, with no cell added or removed and every net outside the change's list byte for byte as
+  in release 1.3 (DEF compare, flow run)
+- the flow's timing at SS and FF in both modes, and the before and after table of the changed clock net's sinks and
+  endpoints, with the port groups unchanged
+
+Open, with the reason:
+
+- Sign-off has not run on release 1.3.1, so its frozen figures (cells added, removed, resized and moved, nets
+  rerouted and the frozen layers), its timing and its drop are not yet known.
+- The equivalence of the changed layout's netlist with the patched RTL (``make r131-equiv-final``) had no verdict
+  when these notes were written.
+- The bench for KEEP_ZERO (design review S1 and S6), the own checks, among them the scan shift simulation with the
+  new flop in chain 0 (design review S4), and the views of release 1.3.1 are not yet run.
+
+Release 1.3
+-----------
+
+Release 1.3 is the production base of the 1.x line. It takes release 1.1's patched RTL, testbench, design
+description and synthesis as they are, the netlist that derivative T also lays out, and lays them out again at
+1.0 GHz in release 1.0's die, rows, macro places and pins, so it is a drop-in for releases 1.0 to 1.2. ``make
+r13-final`` builds it in ``build/r13``. The floorplan is release 1.2's, read from release 1.0's final DEF with the pin
+placer off, ``flow/r13_settings.tcl`` gives the SRAMs' M5 straps the grade's 2.16 um pitch with M8, M9 and the supply
+pins as released, and release 1.0's stage scripts run from the clock tree on. ``signoff/bushtit_vmc_r13.toml``
+includes the release's locked limits (``signoff/bushtit_vmc_r13.limits.toml``, with a static drop bar of 1.5%) and
+freezes ports, pins, pin order and outline against release 1.0's final DEF.
+
+What is new is the spare cells, kept for later changes in metal alone.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/spares.tcl`` places 49 clusters of 16 cells, 784 cells in all. They are made after the first placement and
+the scan stitch, so that no chain holds them, and placed FIRM (FIXED in DEF) before the timing-driven placement and
+the clock tree. Each cluster is two rows of cells, 3.7 um wide:
+
+================== ============================ =========== ==========
+role               cell                         per cluster tied to
+================== ============================ =========== ==========
+scan flop          ``SDFHx1_ASAP7_75t_L``       2           low
+inverter           ``INVx1_ASAP7_75t_L``        2           low
+NAND2              ``NAND2x1_ASAP7_75t_L``      2           high
+NOR2               ``NOR2x1_ASAP7_75t_L``       2           low
+AOI22              ``AOI22x1_ASAP7_75t_L``      1           high
+OAI22              ``OAI22x1_ASAP7_75t_L``      1           low
+XOR2               ``XOR2x1_ASAP7_75t_L``       1           low
+buffer             ``BUFx2_ASAP7_75t_L``        1           low
+buffer             ``BUFx4_ASAP7_75t_L``        1           low
+hold delay         ``HB1xp67_ASAP7_75t_L``      1           low
+tie low, tie high  ``TIELOx1``, ``TIEHIx1``     2
+================== ============================ =========== ==========
+
+Every cell is LVT. The flops are the design's scan flop, and the delay cell is the one that the flow's hold repair
+uses most, so that a change can repair its own hold. Every input, the flops' clock pins and scan enables included,
+is tied to the cluster's own tie cell, and every output is open. The combinational spares, the tie cells and the tie
+nets are dont_touch. The flops are not, because a dont_touch flop stops the tree builder.
+
+Cells are named ``spare_NN_ROLE`` (``spare_00_ff0`` to ``spare_48_tiehi``), and the tie nets ``spare_NN_lo`` and
+``spare_NN_hi``. Clusters are numbered from south to north, and from west to east in a row. Their centres are listed
+in ``build/r13/flow/spares.txt``.
+
+Every placement site of the logic region, the rows less the macro channels, must lie within 20 um, Manhattan, of a
+cluster's centre. The flow judges this at sites sampled every 1.08 um along every second row, 30,332 sites in the
+flow run, and stops if one is out of reach. The clusters start from a staggered lattice of 34 by 17 um, each point
+moved to the nearest place on the rows clear of the channels, the taps, the other clusters and a band of 6 um along
+the die's edges, which carry the pins and their escapes. In the flow run 36 clusters came from the lattice, 13 were
+added for sites out of reach, and none was dropped as redundant.
+
+Figures with and without spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================= ================ ================ ===============================================
+figure                                  without spares   with spares      source
+======================================= ================ ================ ===============================================
+placed cells                            57,891           58,675           flow run, ``build/r13/flow/final_func.rpt``
+                                                                          (the 784 spares taken off)
+starting utilization                    53.9%            54.3%            flow run's floorplan stage; the spares' 95.7
+                                                                          um2, from the cells' sizes, over the core's
+                                                                          27,014 um2
+======================================= ================ ================ ===============================================
+
+The spares add 0.35 points of utilization. Release 1.1's netlist on derivative T's layout placed 57,888 cells
+(run rec5), three fewer than release 1.3 without its spares.
+
+The share of flops behind clock gates, with the 98 spare flops counted ungated, and the leakage of the project's
+three power runs with the spares included, come from the own checks on release 1.3's layout, which have not yet run.
+
+Timing
+~~~~~~
+
+The flow's final timing (``build/r13/flow/final_func.rpt`` and ``final_shift.rpt``) reads +53.3 ps of setup at SS
+and +7.2 ps of hold at FF in the functional mode, and +783.3 and +7.2 ps in the shift mode. The worst setup path runs
+from ``u_setup.x1_q[0]`` through the carry chain of an edge magnitude to ``u_setup.b0_mag_e[22]``. The scan chains
+are stitched again by location: chain 0 holds 1,770 flops, chains 1 to 6 hold 1,771 each, and chain 7 holds the 85
+``fab_clk`` flops (``build/r13/flow/scan_chains.txt``).
+
+Closed:
+
+- the layout with its spares, every sampled logic site within 20 um of a cluster's centre (flow run)
+
+Open, with the reason:
+
+- Release 1.3 has no record or release run yet. Run rec6, its record run from a fresh clone, was under way when
+  these notes were written.
+- The own checks, the floorplan check and the views of release 1.3 have no make targets yet. The spare flops, whose
+  clock pins are tied, must be taken by the clock-tree, views and placement checks as expected unclocked sinks
+  (design review S2).
 
 Release T1.0
 ------------
