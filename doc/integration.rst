@@ -318,6 +318,91 @@ Liberty models at SS and FF timed at 1.0 GHz, the netlist, the SPEF and the hand
 corner is written in a session of its own, as for the other releases. ``make views-check RELEASE=T1.0`` reads them
 back against the derivative's sign-off run and its own pin plan.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1's function, register map and software rules at 1.0 GHz, laid out again in release 1.0's
+die, rows, macro places and pins. It is a drop-in for releases 1.0 to 1.2, and software takes up nothing beyond
+release 1.1. Its netlist, clock trees and placement are new, and it holds spare cells for later changes in metal
+alone.
+
+These stay as in release 1.0:
+
+- the outline, 203.5 x 136.4 um, and the LEF, which must equal release 1.0's
+- pin names, shapes, positions and order, and their layers
+- the supply pins, the 19 M9 straps of each rail, over the block's mesh on M8 and M9
+- the port budgets, with the same driving cell, load and minimum delay of 0, and the reset and scan ports
+
+The block's bar on static drop is 1.5% per rail, as in release 1.2, so the top keeps 1.5% of the chip's 3%. Over the
+SRAMs the block's M5 straps are at the grade's 2.16 um pitch, and M8 and M9 are as released.
+
+The scan chains are stitched again on the new placement. Chain 0 holds 1,770 flops, chains 1 to 6 hold 1,771 each,
+and chain 7 holds the 85 ``fab_clk`` flops (``build/r13/flow/scan_chains.txt``). Release 1.3 has no ``make views``
+target yet, so its timing views, clock insertion delays and the budgets' reference pins are not given here.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 49 clusters of 16 spare cells (784 cells). Each cluster has two scan flops, two inverters, two NAND2,
+two NOR2, one AOI22, one OAI22, one XOR2, one BUFx2, one BUFx4, one hold delay cell, and a tie-low and a tie-high cell,
+all LVT. Every placement site of the logic region, judged at sites 1.08 um apart, lies within 20 um, Manhattan, of a
+cluster's centre, and no cluster lies within 6 um of the die's edges. The release notes (BUSHTIT-VMC releases, Release 1.3) give the mix and the plan.
+
+Every spare input is tied to its cluster's tie cell and every output is open. Cells are named ``spare_NN_ROLE`` and
+the tie nets ``spare_NN_lo`` and ``spare_NN_hi``, with NN from 00 to 48. The chip team must take up the following:
+
+- The 98 spare flops have their clock pins tied low, so a check of the top for registers without a clock lists them.
+  They are expected, and can be recognized by the name ``spare_*``.
+- No spare flop is in a scan chain. ATPG must take them as flops with a constant clock and constant inputs.
+- The spares draw leakage alone, and the sign-off power of release 1.3 includes it.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 adds KEEP_ZERO to release 1.3, made on its final layout in metal alone. It is a drop-in for releases
+1.0 to 1.3. With KEEP_ZERO at 0 it behaves exactly as release 1.1.
+
+Masks
+~~~~~
+
+The change connects 23 of release 1.3's spares and routes the 53 nets whose pins changed, with no cell added,
+removed, moved or resized. The layout's DEF compared with release 1.3's (flow run) changes wiring on M1 to M7 and on
+the vias V1 to V6, and leaves the supply grid as it was. The masks that change are therefore M1 to M7 and V1 to V6.
+The layers of the cells, M8, M9, V7 and V8, and the supply pins, are those of release 1.3. No pin, outline or
+blockage changes, so the LEF is release 1.3's. Release 1.3.1's sign-off, whose frozen check holds these, has not
+yet run.
+
+The GDS, netlist and SPEF change, and the timing views are written again from the changed layout. The new register
+joins chain 0 between ``u_regs.cur_version[1]`` and ``u_regs.cur_version[0]``, so chain 0 holds 1,771 flops and the
+other chains are as in release 1.3 (``build/r131/flow/scan_chains.txt``).
+
+Software
+~~~~~~~~
+
+KEEP_ZERO is one new field in an existing register:
+
+======= ================= ====== ===== ========= ==========================================================
+address register          bits   reset access    field
+======= ================= ====== ===== ========= ==========================================================
+0x800   CURRENT_VERSION   [1:0]  0     RW        version given to primitives at intake, as before
+0x800   CURRENT_VERSION   [8]    0     RW        KEEP_ZERO: zero-area copies go to the raster port, not
+                                                 culled. Reads 0 and ignores writes in releases 1.0 to 1.3.
+======= ================= ====== ===== ========= ==========================================================
+
+The driver must take up the following:
+
+- A write to CURRENT_VERSION sets both fields. A version switch writes KEEP_ZERO as it stands, and a change of
+  KEEP_ZERO writes the current version with it.
+- Software writes 0 to bit 8 unless it wants KEEP_ZERO. Releases up to 1.3 ignore the bit, so software written for
+  them, such as code that writes all ones to the register, could set it by accident on release 1.3.1.
+- With bit 8 written 0, release 1.3.1 behaves exactly as release 1.1.
+- With KEEP_ZERO set, a zero-area copy whose box is not empty leaves on the raster port and spends its credit. Its
+  record has an area field of +0.0 and ``front`` 0, and it is never culled as a back face. The rasterizers must take
+  such records.
+- A KEEP_ZERO write judges each copy in the block under exactly one value, and every primitive accepted after the
+  write's OKAY under the new one (interface, Requests that meet).
+- Bit 8 reads back 1 after a write of 1 only in release 1.3.1, which tells it apart from the earlier releases.
+
 SRAM views
 ----------
 
