@@ -30,6 +30,10 @@ now on the south edge, and the time that CI takes with the derivative's steps. R
 (runs/14_derivative_t_floorplan.rst) gives the channels' congestion and the credit flops' FF hold, and lists port skew
 and CI's duration as not yet measured.
 
+Rows S1 to S6 come from the review of the plan for releases 1.3 and 1.3.1: release 1.1 laid out again with clusters
+of spare cells, and KEEP_ZERO made on those spares in metal alone (specification, Releases). Where a covering test
+or run is not yet in the project or has not yet run, its row says so.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 30 25
@@ -312,3 +316,58 @@ and CI's duration as not yet measured.
        unknown ``RELEASE`` is an error.
      - ``make views RELEASE=T1.0`` and ``make views-check RELEASE=T1.0`` on the derivative, and an unknown
        ``RELEASE`` seen failing (run record 14).
+   * - S1
+     - Release 1.1's setup takes a copy as a back face when ``d_neg_r ^ front_cw`` is set, with no term for zero
+       area. D = 0 can come with ``d_neg`` set (vertices (2,0), (1,0), (0,0)), so with KEEP_ZERO and CULL_BACK both
+       set such a copy would still be culled as a back face on some vertex orders and windings. The reference model
+       culls on "not front", which has the same hole.
+     - high
+     - In the RTL and the model, cull = (zero and not KEEP_ZERO) or (back and not zero and CULL_BACK bit v) or an
+       empty box.
+     - Release 1.3.1's bench: degenerate copies in both vertex orders, with ``front_cw`` 0 and 1, CULL_BACK set and
+       clear, and KEEP_ZERO set and clear, compared with the model. Not yet in the project.
+   * - S2
+     - A spare flop's clock pin is tied low, so the flop is a register pin with no clock. The clock-tree check, the
+       views check and CI's placement check each fail on such a pin, and would fail release 1.3 and 1.3.1.
+     - medium
+     - The three checks take ``spare_*`` flops as expected unclocked sinks and print the reason. Each is seen to fail
+       on an unclocked flop that is not a spare.
+     - The own checks and views checks of releases 1.3 and 1.3.1, and their bad-input runs. Not yet in the project.
+   * - S3
+     - The frozen check's ``base_layers`` covers cells and fill alone. M8, M9, V7 and V8, which carry the supply mesh
+       and pins, and the list of changed masks in the release notes would rest on no check.
+     - medium
+     - Release 1.3.1's ``[frozen]`` table names the layers M8, M9, V7 and V8. Goals hold cells added, removed,
+       resized and moved at 0, and nets rerouted at most the change's list of 53. The project's own check holds the
+       connected spares against the change's list (``make r131-spares``, with a list short by one as its bad input
+       in ``make r131-checks-fail``), and the DEF compare lists the layers whose wiring changed.
+     - Release 1.3.1's sign-off frozen check, not yet run. The DEF compare of the flow run, which lists M1 to M7 and
+       V1 to V6 and finds the supply grid unchanged.
+   * - S4
+     - Every spare input is tied, scan enable included. A spare flop rewired only at SI and QN would load D while the
+       chain shifts. Joining the chain whose end lies nearest would link two clock branches, and the link would need
+       hold repair that metal alone cannot add.
+     - medium
+     - The spares are made after the scan stitch. The flop that a change uses joins its chain between two flops of
+       its own clock leaf (for KEEP_ZERO, between ``cur_version[1]`` and ``cur_version[0]`` on CURRENT_VERSION's
+       gated clock), with its scan enable from the nearest ``scan_en`` buffer net. The change stops if a chain grows
+       by more than one flop (chain 0: 1,770 to 1,771).
+     - Release 1.3.1's own scan shift simulation, not yet in the project, and shift-mode hold at FF in its sign-off,
+       not yet run. The flow's shift mode reads +5.7 ps of hold at FF.
+   * - S5
+     - The spare flop that a change uses adds about 4 fF to a clock net, which metal alone cannot rebuffer.
+     - medium
+     - A spare flop never joins a leaf that clocks a port register. FF hold is tabled on every sink of the changed
+       clock net before and after the change, with the port registers unchanged. Each cluster holds a hold delay
+       cell.
+     - ``make r131-timing``: the sinks of CURRENT_VERSION's gated clock keep at least +5.7 ps of FF hold, and every
+       port group reads as before. Hold at FF in release 1.3.1's sign-off, not yet run.
+   * - S6
+     - Release 1.1's interface document says that unlisted bits read 0 and ignore writes, and its bench writes ones
+       to CURRENT_VERSION. On release 1.3.1 that write sets KEEP_ZERO.
+     - low
+     - The interface document and the integration notes show bit 8 and tell software to write 0 there unless it
+       wants KEEP_ZERO. The bench keeps bit 8 clear in that test and adds cases for bit 8. A new address, one that
+       release 1.1 answers with ERROR (0x820), was not taken, because its decode needs more gates.
+     - Release 1.3.1's bench, not yet in the project. The interface document (Register map) and the integration
+       notes (Release 1.3.1) show the field.
