@@ -334,11 +334,14 @@ These stay as in release 1.0:
 - the port budgets, with the same driving cell, load and minimum delay of 0, and the reset and scan ports
 
 The block's bar on static drop is 1.5% per rail, as in release 1.2, so the top keeps 1.5% of the chip's 3%. Over the
-SRAMs the block's M5 straps are at the grade's 2.16 um pitch, and M8 and M9 are as released.
+SRAMs the block's M5 straps are at the grade's 2.16 um pitch, and M8 and M9 are as released. Release 1.3 drops 0.80%
+(5.05 mV) on VDD and 0.74% on VSS at 1 GHz (run r13try).
 
-The scan chains are stitched again on the new placement. Chain 0 holds 1,770 flops, chains 1 to 6 hold 1,771 each,
-and chain 7 holds the 85 ``fab_clk`` flops (``build/r13/flow/scan_chains.txt``). Release 1.3 has no ``make views``
-target yet, so its timing views, clock insertion delays and the budgets' reference pins are not given here.
+The clock trees are built again. The mean clock arrival that the port budgets count from is 225.0 ps on ``core_clk``
+and 77.4 ps on ``fab_clk`` at SS, and 132.6 and 44.6 ps at FF, and port skew is 11.6 ps (run r13try). The scan chains
+are stitched again on the new placement. Chain 0 holds 1,770 flops, chains 1 to 6 hold 1,771 each, and chain 7
+holds the 85 ``fab_clk`` flops (``build/r13/flow/scan_chains.txt``). Release 1.3 has no ``make views`` target yet,
+so its timing views and the budgets' reference pins are not given here.
 
 Spare cells
 ~~~~~~~~~~~

@@ -207,29 +207,69 @@ starting utilization                    53.9%            54.3%            flow r
 The spares add 0.35 points of utilization. Release 1.1's netlist on derivative T's layout placed 57,888 cells
 (run rec5), three fewer than release 1.3 without its spares.
 
-The share of flops behind clock gates, with the 98 spare flops counted ungated, and the leakage of the project's
-three power runs with the spares included, come from the own checks on release 1.3's layout, which have not yet run.
+Sign-off's full-load power run, whose netlist holds the spares, reads 1.53 mW of leakage in its 54.0 mW (run
+r13try). The share of flops behind clock gates, with the 98 spare flops counted ungated, and the leakage of the
+project's three power runs with the spares included, come from the own checks on release 1.3's layout, which have
+not yet run.
 
 Timing
 ~~~~~~
 
 The flow's final timing (``build/r13/flow/final_func.rpt`` and ``final_shift.rpt``) reads +53.3 ps of setup at SS
-and +7.2 ps of hold at FF in the functional mode, and +783.3 and +7.2 ps in the shift mode. The worst setup path runs
-from ``u_setup.x1_q[0]`` through the carry chain of an edge magnitude to ``u_setup.b0_mag_e[22]``. The scan chains
-are stitched again by location: chain 0 holds 1,770 flops, chains 1 to 6 hold 1,771 each, and chain 7 holds the 85
+and +7.2 ps of hold at FF in the functional mode, and +783.3 and +7.2 ps in the shift mode. The scan chains are
+stitched again by location: chain 0 holds 1,770 flops, chains 1 to 6 hold 1,771 each, and chain 7 holds the 85
 ``fab_clk`` flops (``build/r13/flow/scan_chains.txt``).
+
+Sign-off
+~~~~~~~~
+
+Run r13try judged the layout built from the files of commit 5839df4 with the sign-off command's whole run on
+``signoff/bushtit_vmc_r13.toml``. It passed 29 checks and failed only the record, since ``runs/signoff.csv`` has no
+row for release 1.3 yet::
+
+    PASS  frozen       4 of 4 items passed, 482 s
+    PASS  ir           2 of 2 items passed, 3873 s
+    PASS  mutants      2 of 2 items passed, 4104 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL bushtit_vmc-r13 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+============================== ======================================== =====================================
+figure                         release 1.3 (r13try)                     release 1.1 (rel2)
+============================== ======================================== =====================================
+setup, func, SS                +59.5 ps                                 +90.5 ps
+hold, func, FF / SS            +7.1 / +22.2 ps                          +3.3 / +14.6 ps
+setup, shift, SS               +785.8 ps                                +710.9 ps
+port skew, core_clk, SS        11.6 ps                                  13.8 ps
+static IR drop, VDD / VSS      0.80% (5.05 mV) / 0.74%                  1.48%
+power at full load, SS         54.0 mW, 1.53 mW of it leakage           54.42 mW
+DRC windows, markers judged    59 of 294, 0                             59 of 294, 0
+coverage, lines / branches     99.8 / 98.4%                             99.8 / 98.4% (rec4)
+mutants, all / control         30 of 30, 20 of 20                       30 of 30, 20 of 20 (rec4)
+placed cells                   58,675, 784 of them spares               58,129
+============================== ======================================== =====================================
+
+The worst setup path is the one that the flow finds, from ``u_setup.x1_q[0]`` through the carry chain of an edge
+magnitude to ``u_setup.b0_mag_e[22]``. The worst FF hold is a scan path with no cell, ``u_intake.skid_prim[319]`` to
+the scan input of ``skid_prim[323]``. The frozen check found ports, pins, pin order and outline equal to release
+1.0's final DEF. Every register clock pin that can switch takes a clock of the constraints (crossings check), so the
+spare flops, whose clock pins are tied, pass sign-off as they are.
 
 Closed:
 
 - the layout with its spares, every sampled logic site within 20 um of a cluster's centre (flow run)
+- every sign-off check but the record, the drop-in against release 1.0's final DEF included, and the drop at 0.80%
+  against the release's 1.5% (run r13try)
 
 Open, with the reason:
 
-- Release 1.3 has no record or release run yet. Run rec6, its record run from a fresh clone, was under way when
-  these notes were written.
-- The own checks, the floorplan check and the views of release 1.3 have no make targets yet. The spare flops, whose
-  clock pins are tied, must be taken by the clock-tree, views and placement checks as expected unclocked sinks
-  (design review S2).
+- Release 1.3 has no record or release run yet. Run rec6, its record run from a fresh clone of commit e716003, was
+  under way when these notes were written.
+- The own checks, the floorplan check and the views of release 1.3 have no make targets yet, so its scan chains,
+  gating and SLVT shares and idle and partial power are not yet measured, and its LEF is not yet compared with
+  release 1.0's. The spare flops, whose clock pins are tied, must be taken by the clock-tree, views and placement
+  checks as expected unclocked sinks (design review S2).
+- Setup at SS is 31 ps below release 1.1's. The worst path now runs through an edge magnitude in setup, where
+  releases 1.0 and 1.1 had it in the viewport. It meets the target, and the cause has not been traced.
 
 Release T1.0
 ------------

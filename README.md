@@ -20,14 +20,15 @@ are described in the release notes (doc/releases.rst, "BUSHTIT-VMC releases").
 ## Status
 
 Closed: releases 1.0, 1.1, 1.2 and T1.0 are signed off (run rel4, `SIGNOFF PASS` for all four from fresh clones of
-commit b7412b6), with every project check and views check passed on their layouts. Release 1.3 is laid out
-(`make r13-final`) and release 1.3.1 is made on it in metal alone (`make r131-final`).
+commit b7412b6), with every project check and views check passed on their layouts. Release 1.3 is laid out with its
+spare cells (`make r13-final`), and its layout passed every sign-off check but the record in run r13try. Release
+1.3.1 is made on it in metal alone (`make r131-final`), with no cell added or removed.
 
 Open:
 
 - Release 1.3's record and release runs, its own checks and its views. Run rec6, its record run from a fresh clone,
   was under way when these figures were written.
-- Release 1.3.1's sign-off, bench for KEEP_ZERO, own checks and views.
+- Release 1.3.1's sign-off, its bench for KEEP_ZERO, its own checks and its views.
 - For every release: SRAM timing and power are estimates from typical-only views and assumed power, DRC is sampled,
   and capture mode and ATPG are not done. The release notes list these with the weak points of the bench.
 
@@ -38,36 +39,45 @@ commit 473f430 (run record 10), release 1.1 from run rel2 at commit a326184 (run
 at commit b0e30b6 (run record 12), and release T1.0 from run rec5 at commit 3b26ef5 (run record 14). Run rel4, the
 release run at commit b7412b6, gave the same figures for all four. Release 1.0's scan shift hold is rel4's, since run
 record 10 gives only the shift setup. The bench, coverage and mutant figures of releases 1.0 to 1.2 are from run
-rec4 on the bench of run record 13. Release 1.3's column is empty until its sign-off figures are in, and release
-1.3.1's until it is signed off. SRAM timing and power rest on typical-only views and assumed macro power, so those
-figures are estimates.
+rec4 on the bench of run record 13.
 
-| target | required | 1.0 (rel1) | 1.1 (rel2) | 1.2 (rel3) | T1.0 (rec5) | 1.3 | 1.3.1 | source |
+Release 1.3's figures are from run r13try, the sign-off command's whole run on release 1.3's layout built from the
+files of commit 5839df4. It passed 29 checks and failed only the record, which has no row for release 1.3 yet, so
+the figures are not yet recorded or released. Run rec6, release 1.3's record run from a fresh clone of commit
+e716003, was under way when this table was written. Where a 1.3 figure comes from the layout flow's own reports,
+the cell says so. A `-` marks a figure that no run has given yet: the project's own checks have not run on release
+1.3, and release 1.3.1 has not been signed off. The DEF compare of release 1.3.1's flow run finds no cell added or
+removed, 53 nets rerouted or new, and wiring changed on M1 to M7 and V1 to V6 alone (release notes, Release 1.3.1).
+SRAM timing and power rest on typical-only views and assumed macro power, so those figures are estimates.
+
+| target | required | 1.0 (rel1) | 1.1 (rel2) | 1.2 (rel3) | T1.0 (rec5) | 1.3 (r13try) | 1.3.1 | source |
 |---|---|---|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz for release 1.2 | +90.5 ps at 1.0 GHz | +90.5 ps at 1.0 GHz | +1.7 ps at 833 ps | +76.7 ps at 1.0 GHz | - | - | sign-off |
-| fabric clock | 400 MHz, asynchronous | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | - | - | sign-off |
-| hold at SS and FF, 8 ps uncertainty | no negative slack | +3.4 ps (FF), +15.0 ps (SS) | +3.3 ps (FF), +14.6 ps (SS) | +5.2 ps (FF), +9.6 ps (SS) | +5.5 ps (FF), +17.2 ps (SS) | - | - | sign-off |
-| scan shift mode at 100 MHz | met | +710.9 ps setup, +3.4 ps hold | +710.9 ps setup, +3.3 ps hold | +817.0 ps setup, +5.2 ps hold | +797.5 ps setup, +5.5 ps hold | - | - | sign-off |
-| port budgets: intake 450, clip 500, raster 650, AHB 1000 ps each way | met from the mean clock arrival | met, port registers within 13.6 ps of the mean | met, within 13.8 ps | met, within 16.0 ps | met, within 11.8 ps | - | - | sign-off |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz for release 1.2 | +90.5 ps at 1.0 GHz | +90.5 ps at 1.0 GHz | +1.7 ps at 833 ps | +76.7 ps at 1.0 GHz | +59.5 ps at 1.0 GHz | - | sign-off |
+| fabric clock | 400 MHz, asynchronous | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | - | sign-off |
+| hold at SS and FF, 8 ps uncertainty | no negative slack | +3.4 ps (FF), +15.0 ps (SS) | +3.3 ps (FF), +14.6 ps (SS) | +5.2 ps (FF), +9.6 ps (SS) | +5.5 ps (FF), +17.2 ps (SS) | +7.1 ps (FF), +22.2 ps (SS) | - | sign-off |
+| scan shift mode at 100 MHz | met | +710.9 ps setup, +3.4 ps hold | +710.9 ps setup, +3.3 ps hold | +817.0 ps setup, +5.2 ps hold | +797.5 ps setup, +5.5 ps hold | +785.8 ps setup, +7.1 ps hold | - | sign-off |
+| port budgets: intake 450, clip 500, raster 650, AHB 1000 ps each way | met from the mean clock arrival | met, port registers within 13.6 ps of the mean | met, within 13.8 ps | met, within 16.0 ps | met, within 11.8 ps | met, within 11.6 ps | - | sign-off |
 | full scan in eight chains | every chain shifts | 8 chains pass | 8 chains pass, chain 7 on `fab_clk` | 8 chains pass | 8 chains pass | - | - | own scan check |
-| latency, intake to first record, pipe empty | at most 40 cycles | 33 | 33 | 33 | 33 | - | - | sign-off bench |
-| throughput with credit | one copy per 3 cycles | 3.0 | 3.0 | 3.0 | 3.0 | - | - | sign-off bench |
-| outline | 1.5:1 (1:1.5 for T1.0), 54% at floorplan | 201.3 x 134.2 um core, 53.9% | 201.3 x 134.2 um core, 53.9% | release 1.0's outline, 54.13% | 134.1 x 201.2 um core, 1:1.5, 54.0% | - | - | floorplan check |
-| outline goals of the locked limits | die 27,200 to 28,300 um2, width over height 1.47 to 1.53 (0.653 to 0.680 for T1.0) | 27,743 um2, 1.4923 | 27,743 um2, 1.4923 | 27,743 um2, 1.4923 | 27,710 um2, 0.6704 | - | - | sign-off |
-| drop-in (releases 1.2 and 1.3) | ports, pins, pin order and outline of release 1.0 | n/a | n/a | equal to release 1.0's final DEF; LEF equal to release 1.0's | n/a | - | - | sign-off frozen check, views check |
+| latency, intake to first record, pipe empty | at most 40 cycles | 33 | 33 | 33 | 33 | 33 | - | sign-off bench |
+| throughput with credit | one copy per 3 cycles | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | - | sign-off bench |
+| outline | 1.5:1 (1:1.5 for T1.0), 54% at floorplan | 201.3 x 134.2 um core, 53.9% | 201.3 x 134.2 um core, 53.9% | release 1.0's outline, 54.13% | 134.1 x 201.2 um core, 1:1.5, 54.0% | release 1.0's outline, 53.9% at the flow's floorplan | - | floorplan check |
+| outline goals of the locked limits | die 27,200 to 28,300 um2, width over height 1.47 to 1.53 (0.653 to 0.680 for T1.0) | 27,743 um2, 1.4923 | 27,743 um2, 1.4923 | 27,743 um2, 1.4923 | 27,710 um2, 0.6704 | 27,743 um2, 1.4923 | - | sign-off |
+| drop-in (releases 1.2 and 1.3) | ports, pins, pin order and outline of release 1.0 | n/a | n/a | equal to release 1.0's final DEF; LEF equal to release 1.0's | n/a | ports, pins, pin order and outline equal to release 1.0's final DEF; LEF not yet compared | - | sign-off frozen check, views check |
 | pin edges, macro row, layers | as planned | met | met | met | met, against its own floorplan description | - | - | floorplan check, sign-off routing, views check |
-| static IR drop | at most 3% per rail; 1.5% for releases 1.2, T1.0, 1.3 and 1.3.1 | 1.48% (estimate) | 1.48% (estimate) | 0.90% (estimate) | 0.76% (estimate) | - | - | sign-off |
+| static IR drop | at most 3% per rail; 1.5% for releases 1.2, T1.0, 1.3 and 1.3.1 | 1.48% (estimate) | 1.48% (estimate) | 0.90% (estimate) | 0.76% (estimate) | 0.80% (estimate) | - | sign-off |
 | SLVT share | at most 28% of cells | 1.1% | 1.1% | 14.2% | 1.7% | - | - | own gating check |
 | flops behind clock gates | at least 90% | 97.9% | 97.9% | 97.9% | 97.9% | - | - | own gating check |
 | idle standard-cell power | at most 15% of full load | 10.1% (2.27 of 22.33 mW) | 10.1% (2.27 of 22.34 mW) | 10.1% (2.80 of 27.76 mW) | 9.9% (2.21 of 22.22 mW) | - | - | own power check |
 | partial-load standard-cell power | at most 40% of full load | 35.5% (7.94 of 22.33 mW) | 35.5% (7.94 of 22.34 mW) | 35.4% (9.83 of 27.76 mW) | 35.5% (7.88 of 22.22 mW) | - | - | own power check |
-| power at full load, SS | reported | 22.33 mW standard cells, 54.3 mW with SRAMs (estimate) | 22.34 mW standard cells, 54.3 mW with SRAMs (estimate) | 27.76 mW standard cells, 63.0 mW with SRAMs, 66.0 mW with the assumed SRAM power times 1.2 (estimates) | 22.22 mW standard cells, 54.2 mW with SRAMs (estimate) | - | - | own power check |
+| power at full load, SS | reported | 22.33 mW standard cells, 54.3 mW with SRAMs (estimate) | 22.34 mW standard cells, 54.3 mW with SRAMs (estimate) | 27.76 mW standard cells, 63.0 mW with SRAMs, 66.0 mW with the assumed SRAM power times 1.2 (estimates) | 22.22 mW standard cells, 54.2 mW with SRAMs (estimate) | -; sign-off's own count 54.0 mW with SRAMs (estimate) | - | own power check |
 | multiplier inputs in the idle run | no toggle | none | none | none | none | - | - | own isolation check |
-| DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows, which hold every ECO cell; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean | - | - | sign-off |
-| coverage | 90% of lines and branches | 99.8% and 98.4% | 99.8% and 98.4% | 99.8% and 98.1% | 99.8% and 98.4% | - | - | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; 30 of 30 on the bench of run record 13 (rec4) | 30 of 30, 20 of 20 | - | - | sign-off |
-| size | first estimate about 50,000 placed cells, corrected plan 58,100 (specification, Cell budget) | 58,096 placed, 53,274 synthesized | 58,129 placed, 53,215 synthesized | 59,066 placed, 53,783 synthesized | 57,888 placed, 53,215 synthesized (release 1.1's netlist) | - | - | sign-off, `make size` |
+| DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows, which hold every ECO cell; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean | - | sign-off |
+| coverage | 90% of lines and branches | 99.8% and 98.4% | 99.8% and 98.4% | 99.8% and 98.1% | 99.8% and 98.4% | 99.8% and 98.4% | - | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; 30 of 30 on the bench of run record 13 (rec4) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | - | sign-off |
+| size | first estimate about 50,000 placed cells, corrected plan 58,100 (specification, Cell budget) | 58,096 placed, 53,274 synthesized | 58,129 placed, 53,215 synthesized | 59,066 placed, 53,783 synthesized | 57,888 placed, 53,215 synthesized (release 1.1's netlist) | 58,675 placed, 784 of them spares; 53,215 synthesized (release 1.1's netlist) | - | sign-off, `make size` |
 | ECO of release 1.1 | no start cell moved or removed, only the listed nets rerouted | n/a | 33 cells added in fill, 0 moved, 0 removed, 101 nets rerouted, every other net as in release 1.0 | n/a | n/a | n/a | n/a | sign-off frozen check |
+| spare cells (release 1.3) | every placement site of the logic region within 20 um of a cluster's centre | n/a | n/a | n/a | n/a | 49 clusters of 16 cells, every sampled site within 20 um (flow run) | as release 1.3 | layout flow |
+| metal-only change (release 1.3.1) | no cell added, removed, moved or resized; only the change's nets rerouted; M8, M9, V7 and V8 unchanged | n/a | n/a | n/a | n/a | n/a | - | sign-off frozen check, DEF compare |
 
 ## Releases
 
@@ -77,7 +87,7 @@ figures are estimates.
 | 1.1 | a326184 | `front_cw` (view-state bit 207) selects clockwise front faces for a view and version, and the commit check leaves that bit out; made as a functional ECO on release 1.0's final database | run rel2, `SIGNOFF PASS` for releases 1.0 and 1.1 |
 | 1.2 | b0e30b6 | a 1.2 GHz speed grade of release 1.1 (`core_clk` at 833 ps), laid out again inside release 1.0's outline, rows, macro places and pins as a drop-in | run rel3, `SIGNOFF PASS` for releases 1.0, 1.1 and 1.2 |
 | T1.0 | b7412b6 | derivative T: release 1.1's function at 1.0 GHz in a tall outline (136.3 x 203.3 um) with intake pins north, raster port south, clip port east and AHB-Lite, clocks, resets and scan west; a part of its own | run rel4, `SIGNOFF PASS` for releases 1.0, 1.1, 1.2 and T1.0 |
-| 1.3 | not released (layout at 5839df4) | release 1.1's function at 1.0 GHz laid out again in release 1.0's die, rows, macro places and pins as a drop-in, with 49 clusters of 16 spare cells | run r13try at 5839df4; record run rec6 under way |
+| 1.3 | not released (layout at 5839df4) | release 1.1's function at 1.0 GHz laid out again in release 1.0's die, rows, macro places and pins as a drop-in, with 49 clusters of 16 spare cells | run r13try at 5839df4, every check passed but the record; record run rec6 under way |
 | 1.3.1 | not released (change at e716003) | KEEP_ZERO (CURRENT_VERSION bit 8) on 23 of release 1.3's spares, in metal alone | not yet run |
 
 A plain clone holds no tags, so each release is named by its commit. A tag `v1.0` marks release 1.0 where tags are
