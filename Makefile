@@ -284,7 +284,8 @@ release-unknown-fail:
 	scripts/expect_fail.sh "RELEASE=9.9 is not a release of this block" $(MAKE) --no-print-directory views RELEASE=9.9
 
 # SIGN-OFF
-# Releases 1.0, 1.1, 1.2 and T1.0 are judged in turn, each by its own configuration and the project's checks.
+# Releases 1.0, 1.1, 1.2, T1.0, 1.3 and 1.3.1 are judged in turn, each by its own configuration and the project's
+# checks.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. A release run takes SIGNOFF_FLAGS=--release,
 # which fails on any open item and compares the figures with that record. The two go in runs of their own.
 SIGNOFF_FLAGS ?=
@@ -296,6 +297,8 @@ signoff: final
 	$(MAKE) signoff-r11
 	$(MAKE) signoff-r12
 	$(MAKE) signoff-tall
+	$(MAKE) signoff-r13
+	$(MAKE) signoff-r131
 
 signoff-r11: r11-final
 	signoff run signoff/bushtit_vmc_r11.toml $(SIGNOFF_FLAGS)
@@ -1201,7 +1204,7 @@ $(R13_FLOW_DIR)/%_classes.rpt: $(R13_FLOW_DIR)/%.odb $(FUNC_SDC) $(R13_COMMON) f
 r13-equiv-place: SYNTH_DIR := $(R11_SYNTH_DIR)
 r13-equiv-place: SYNTH_RTL = $(subst rtl/,$(R11_SRC)/rtl/,$(filter rtl/%,$(SYN_INPUTS)))
 r13-equiv-place: $(R13_FLOW_DIR)/3_place.v
-	$(call equiv_run,$<,$(R13_DIR)/eq_place,-placed)
+	$(call equiv_run,$<,$(R13_DIR)/eq_place,-placed -spares)
 
 # RELEASE 1.3.1
 # KEEP_ZERO, made on release 1.3's final database in metal alone. The patches in eco/r131 apply after release 1.1's,
@@ -1322,7 +1325,7 @@ $(R131_FLOW_DIR)/timing_compare.txt: $(R131_FLOW_DIR)/timing_before.txt $(R131_F
 r131-equiv-final: SYNTH_DIR := $(R131_SYNTH_DIR)
 r131-equiv-final: SYNTH_RTL = $(R131_RTL)
 r131-equiv-final: $(R131_FLOW_DIR)/final.v
-	$(call equiv_run,$<,$(R131_DIR)/eq_final,-placed)
+	$(call equiv_run,$<,$(R131_DIR)/eq_final,-placed -spares)
 
 # COMPARE AND CONNECTED SPARES
 # Every net that the change did not route or unwire is byte for byte as in release 1.3, no cell is added, and the
@@ -1375,3 +1378,15 @@ r131-picture: $(R13_FLOW_DIR)/final.png $(R13_FLOW_DIR)/spare_markers.txt $(R131
 	awk '{ print $$1 }' $(R131_FLOW_DIR)/eco_spares.txt > $(R131_DIR)/eco_spare_names.txt
 	python3 flow/eco_picture.py --def $(R131_FLOW_DIR)/final.def --image $(R131_FLOW_DIR)/final.png \
 	    --cells $(R131_DIR)/eco_spare_names.txt --nets $(R131_FLOW_DIR)/eco_nets.txt --out runs/img/r131_eco.png
+
+# SIGN-OFF OF RELEASES 1.3 AND 1.3.1
+.PHONY: signoff-r13 signoff-r131
+signoff-r13: r13-final
+	signoff run signoff/bushtit_vmc_r13.toml $(SIGNOFF_FLAGS)
+	$(MAKE) r13-own-checks
+
+# The change's own checks come first: the DEF compare, the connected spares and the timing before and after.
+signoff-r131: r131-final $(R131_FLOW_DIR)/compare.txt r131-timing
+	$(MAKE) r131-spares
+	signoff run signoff/bushtit_vmc_r131.toml $(SIGNOFF_FLAGS)
+	$(MAKE) r131-own-checks

@@ -873,3 +873,107 @@ Clocks
 y = 128.076 um, beside the bridge. The trees are built by release 1.0's scripts, with the SRAM clock pins hung on the
 register tree ahead of the flops (see Clocks). The port budgets still count from the mean clock arrival at the
 registers.
+
+Releases 1.3 and 1.3.1
+----------------------
+
+Release 1.3 is the 1.x line's production base: release 1.1's function at 1.0 GHz, laid out again inside release
+1.0's die, rows, macro places and pins as a drop-in, with clusters of spare cells. Release 1.3.1 is one functional
+change on release 1.3's final database, KEEP_ZERO (see Setup), made in metal alone on those spares. Releases 1.0, 1.1,
+1.2 and T1.0 still build byte for byte.
+
+Release 1.3
+~~~~~~~~~~~
+
+We take release 1.1's patched RTL, testbench, design description and synthesis (``build/r11/syn``) as they are. The
+floorplan is release 1.2's: die, core, rows, macro places and every pin are read from release 1.0's final DEF, and
+the pin placer does not run. The M5 straps over the SRAMs run at the grade's pitch of 2.16 um, since the block's
+share of the static drop is 1.5%, as for release 1.2. From the clock tree on, release 1.0's stage scripts run at
+1.0 GHz with release 1.3's settings (``flow/r13_settings.tcl``) read after release 1.0's. ``make r13-final`` lays it
+out in ``build/r13``.
+
+Spare clusters are made after the first global placement and the scan stitch, and before timing-driven placement and
+the tree (``flow/spares.tcl``). Made after the stitch, no chain holds them, and the tree never sees their flops. Each
+cluster has 16 cells in two rows, about 3.7 um by 0.54 um, all LVT:
+
+========== ======================= =====
+role       master                  count
+========== ======================= =====
+ff0, ff1   SDFHx1 (the scan flop)  2
+inv0, inv1 INVx1                   2
+nand0, 1   NAND2x1                 2
+nor0, 1    NOR2x1                  2
+aoi        AOI22x1                 1
+oai        OAI22x1                 1
+xor        XOR2x1                  1
+buf2, buf4 BUFx2, BUFx4            2
+hold       HB1xp67                 1
+tielo      TIELOx1                 1
+tiehi      TIEHIx1                 1
+========== ======================= =====
+
+HB1xp67 is the delay cell that the flow's hold repair uses most. Every spare input is tied to its own cluster's tie
+cell: NAND2 and AOI22 inputs high, every other input low, the flops' clock, data, scan input and scan enable
+included. Outputs are open. Instances keep their names (``spare_NN_role``, tie nets ``spare_NN_lo`` and
+``spare_NN_hi``) in every later netlist and DEF. The combinational spares, the ties and the tie nets are dont_touch.
+The flops are not, because a dont_touch flop stops the tree builder, so their clock pins are tied low instead. Every
+project check that lists register clock pins takes the ``spare_*`` flops as expected unclocked sinks (design review
+S2), and the scan check lists them as off the chains.
+
+Clusters are placed FIXED on a staggered lattice of 34 um by 17 um over the logic region (the rows less the macro
+channels), each point moved to the nearest place on the rows that is clear of the channels, the taps, the other
+clusters and a 6 um band along the die's edges, which carry the pins. Lattice points that reach no site are dropped,
+and clusters are added at any site still farther than 20 um (Manhattan) from every cluster's centre. This gives 49
+clusters and 784 cells, about 1.3% of the cells. The floorplan description (``flow/floorplans/1.3.plan``) holds the
+rules, and the floorplan check measures the largest distance, the count and the mix. Figures with and without the
+spares are in run record 15: the size plan of 58,100 cells and the 54% window of starting utilization are for the
+function's cells, the gating figure counts the spare flops as ungated, and leakage in the power runs includes them.
+
+The locked limits (``signoff/bushtit_vmc_r13.limits.toml``) are release 1.0's with ``ir_drop_pct`` at 1.5, and
+``[frozen]`` holds ports, pins, pin order and outline against release 1.0's final DEF.
+
+Release 1.3.1
+~~~~~~~~~~~~~
+
+Release 1.3.1 changes the RTL by ``eco/r131/rtl.patch`` (a copy under ``build/r131/src``) and the layout by
+``flow/r131_change.tcl``, run on release 1.3's final database by ``flow/r131_patch.tcl``. Only connections change.
+No cell is added, removed, moved, resized or renamed, fill included, and the router takes only the nets whose pins
+changed, with every other wire of release 1.3 held. Signals stay on M1 to M7, and M8, M9 and the vias to and between
+them do not change (design review S3). The project's DEF compare lists the layers whose wiring changed, and the
+release notes take the changed masks from it.
+
+The patched RTL's synthesis fixes the function, and the mapping below gives the same next-state function for every
+register. Equivalence proves the changed layout's netlist equal to that synthesis. Each spare is the free one of its
+role nearest the cells that it joins, and the area bits take a gate and its inverter from one cluster.
+
+================================= ========================================================================
+RTL term                          spares and connections
+================================= ========================================================================
+KEEP_ZERO register                one spare flop on CURRENT_VERSION's gated clock. Its D is CULL_BACK[8]'s
+                                  D net, which is ``wdata[8]`` with the reset applied, as the RTL's. Scan
+                                  enable from the same ``scan_en`` buffer net as CURRENT_VERSION's flops.
+                                  It joins the chain between ``cur_version[1]`` and ``cur_version[0]``,
+                                  both on its own leaf, so chain 0 grows from 1770 to 1771 flops
+read data bit 8                   the bit's AOI21 takes, on its first input, that input ANDed with not
+                                  (word 0 and KEEP_ZERO): an OAI22 (with not KEEP_ZERO and not word 0)
+                                  and an inverter
+cull                              the gate that forms not cull, AND3(not ``zero_r``, not ``empty_h``, u)
+                                  with u = not (back and CULL_BACK bit v), takes ``zero_r`` ? KEEP_ZERO : u
+                                  on its first and last inputs: a NOR2 (``zero_r`` and KEEP_ZERO), an
+                                  AOI22 and an inverter
+area sign, bit 31                 a NOR2 of not ``d_neg_n`` and ``zero_n``. The old D net still feeds
+                                  ``d_neg_r``
+area exponent, bits 30 to 23      each bit's D ANDed with not ``zero_n``: a NAND2 (or an OAI22 or AOI22 with
+                                  two inputs used) and an inverter (or an XOR2 with one input high)
+================================= ========================================================================
+
+That is 23 spares: one SDFHx1, six NAND2, two NOR2, three OAI22, one AOI22, eight INVx1 and two XOR2 (used as
+inverters). The
+estimate of 15 to 20 cells left out nine AND gates of the area's sign and exponent, which take two spares each for
+want of a single AND in the cluster. ``build/r131/flow/eco_spares.txt`` lists the spares taken, and the project's own
+check (``make r131-spares``) holds the connected spares of the final DEF against that list.
+
+A new sink on a clock net that metal alone can't rebuffer delays that net. KEEP_ZERO's flop goes on CURRENT_VERSION's
+gate, which clocks no port register, and ``make r131-timing`` tables FF hold on every sink of that net, the changed
+endpoints and the port groups before and after the change (design review S5). Timing is repaired only with spare
+buffers and delay cells and by rerouting. No repair was needed (run record 16).

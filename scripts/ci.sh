@@ -115,9 +115,18 @@ step tall-floorplan-checks make tall-check-floorplan tall-check-place
 step r12-patches-apply make r12-src
 start r12-function signoff run signoff/bushtit_vmc_r12.toml --only lock,design,bench -j 4 --out build/signoff/ci-r12-function
 step r12-place make r12-place
+start r13-place make r13-place
 step r12-floorplan-checks make r12-check-floorplan
 start r12-equivalence make r12-equiv-place
 start r12-early signoff run signoff/bushtit_vmc_r12.toml --early build/r12/flow/3_place.def -j 4 --out build/signoff/ci-r12-early
+
+# RELEASE 1.3
+# The production base's placement with spares, in release 1.0's final outline and pins, beside release 1.2's checks.
+wait_for r13-place
+step r13-floorplan-checks make r13-check-floorplan r13-check-place
+step r13-spare-reach-fails-on-bad-input make r13-check-place-fail
+start r13-equivalence make r13-equiv-place
+start r13-early signoff run signoff/bushtit_vmc_r13.toml --early build/r13/flow/3_place.def -j 4 --out build/signoff/ci-r13-early
 finish
 
 if [ -n "$failures" ]; then
