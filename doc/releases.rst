@@ -18,8 +18,8 @@ order of steps.
 Release 1.3.1
 -------------
 
-Release 1.3.1 adds KEEP_ZERO, bit 8 of CURRENT_VERSION, to release 1.3 (specification, Setup, and the interface
-document, Register map). It is made on release 1.3's final layout in metal alone: the change's cells are release
+Release 1.3.1 adds KEEP_ZERO, bit 8 of CURRENT_VERSION, to release 1.3 (specification, Setup and Releases 1.3 and
+1.3.1, and the interface document, Register map). It is made on release 1.3's final layout in metal alone: the change's cells are release
 1.3's spares, and no cell is added, removed, moved or resized. ``eco/r131/rtl.patch`` applies after release 1.1's
 patches to a copy under ``build/r131/src``, and ``make r131-syn`` synthesizes the patched RTL, against which the
 changed layout is proven (``make r131-equiv-final``). ``make r131-final`` builds the release in ``build/r131`` from
@@ -131,10 +131,13 @@ Closed:
 
 Open, with the reason:
 
-- Sign-off has not run on release 1.3.1, so its frozen figures (cells added, removed, resized and moved, nets
+- Sign-off has not run on release 1.3.1 (``make signoff-r131``), so its frozen figures (cells added, removed, resized and moved, nets
   rerouted and the frozen layers), its timing and its drop are not yet known.
-- The equivalence of the changed layout's netlist with the patched RTL (``make r131-equiv-final``) had no verdict
-  when these notes were written.
+- The equivalence of the changed layout's netlist with the patched RTL (``make r131-equiv-final``) is not shown.
+  Its first run ended without an answer, when the search for a relation between the registers used up its budget.
+  The equivalence targets of releases 1.3 and 1.3.1 now let off registers that nothing reads, such as the tied spare
+  flops (the equivalence job in ``tools/``), and their result with that change was not known when these notes were
+  written.
 - The bench for KEEP_ZERO (design review S1 and S6), the own checks, among them the scan shift simulation with the
   new flop in chain 0 (design review S4), and the views of release 1.3.1 are not yet run.
 
@@ -143,8 +146,8 @@ Release 1.3
 
 Release 1.3 is the production base of the 1.x line. It takes release 1.1's patched RTL, testbench, design
 description and synthesis as they are, the netlist that derivative T also lays out, and lays them out again at
-1.0 GHz in release 1.0's die, rows, macro places and pins, so it is a drop-in for releases 1.0 to 1.2. ``make
-r13-final`` builds it in ``build/r13``. The floorplan is release 1.2's, read from release 1.0's final DEF with the pin
+1.0 GHz in release 1.0's die, rows, macro places and pins, so it is a drop-in for releases 1.0 to 1.2 (specification,
+Releases 1.3 and 1.3.1). ``make r13-final`` builds it in ``build/r13``. The floorplan is release 1.2's, read from release 1.0's final DEF with the pin
 placer off, ``flow/r13_settings.tcl`` gives the SRAMs' M5 straps the grade's 2.16 um pitch with M8, M9 and the supply
 pins as released, and release 1.0's stage scripts run from the clock tree on. ``signoff/bushtit_vmc_r13.toml``
 includes the release's locked limits (``signoff/bushtit_vmc_r13.limits.toml``, with a static drop bar of 1.5%) and
@@ -263,7 +266,7 @@ Closed:
 Open, with the reason:
 
 - Release 1.3 has no record or release run yet. Run rec6, its record run from a fresh clone of commit e716003, was
-  under way when these notes were written.
+  under way when these notes were written. ``make signoff-r13`` judges the release alone.
 - The own checks, the floorplan check and the views of release 1.3 have no make targets yet, so its scan chains,
   gating and SLVT shares and idle and partial power are not yet measured, and its LEF is not yet compared with
   release 1.0's. The spare flops, whose clock pins are tied, must be taken by the clock-tree, views and placement

@@ -129,8 +129,9 @@ made by hand.
     make r13-final   # release 1.3: layout of release 1.1's synthesis in release 1.0's outline, with spare cells
     make r131-final  # release 1.3.1: KEEP_ZERO connected on release 1.3's spares, only the changed nets routed
     make r131-timing # release 1.3.1: hold and setup of the changed clock net's sinks and endpoints, before and after
-    make signoff     # the whole sign-off run of releases 1.0, 1.1, 1.2 and T1.0 in turn (about 30 minutes each),
-                     # each followed by the project's own checks; signoff-r12 and signoff-tall judge one alone
+    make signoff     # the whole sign-off run of releases 1.0, 1.1, 1.2, T1.0, 1.3 and 1.3.1 in turn (about 30
+                     # minutes each), each followed by the project's own checks; signoff-r12, signoff-tall,
+                     # signoff-r13 and signoff-r131 judge one alone
     make views       # release 1.2's hand-off views in build/views_1.2; RELEASE=1.0, 1.1 or T1.0 builds those
                      # in build/views_RELEASE, and any other RELEASE stops make
     make views-check # the views read back as a chip team would, about 4 minutes on 4 threads
