@@ -347,9 +347,10 @@ Spare cells
 ~~~~~~~~~~~
 
 The block holds 49 clusters of 16 spare cells (784 cells). Each cluster has two scan flops, two inverters, two NAND2,
-two NOR2, one AOI22, one OAI22, one XOR2, one BUFx2, one BUFx4, one hold delay cell, and a tie-low and a tie-high cell,
-all LVT. Every placement site of the logic region, judged at sites 1.08 um apart, lies within 20 um, Manhattan, of a
-cluster's centre, and no cluster lies within 6 um of the die's edges. The release notes (BUSHTIT-VMC releases, Release 1.3) give the mix and the plan.
+two NOR2, one AOI22, one OAI22, one XOR2, one BUFx2, one BUFx4, one hold delay cell, and a tie-low and a tie-high
+cell, all LVT. Every placement site of the logic region, judged at sites 1.08 um apart, lies within 20 um, Manhattan,
+of a cluster's centre, and no cluster lies within 6 um of the die's edges. The release notes (BUSHTIT-VMC releases,
+Release 1.3) give the mix and the plan.
 
 Every spare input is tied to its cluster's tie cell and every output is open. Cells are named ``spare_NN_ROLE`` and
 the tie nets ``spare_NN_lo`` and ``spare_NN_hi``, with NN from 00 to 48. The chip team must take up the following:
@@ -371,9 +372,9 @@ Masks
 The change connects 23 of release 1.3's spares and routes the 53 nets whose pins changed, with no cell added,
 removed, moved or resized. The layout's DEF compared with release 1.3's (flow run) changes wiring on M1 to M7 and on
 the vias V1 to V6, and leaves the supply grid as it was. The masks that change are therefore M1 to M7 and V1 to V6.
-The layers of the cells, M8, M9, V7 and V8, and the supply pins, are those of release 1.3. No pin, outline or
-blockage changes, so the LEF is release 1.3's. Release 1.3.1's sign-off, whose frozen check holds these, has not
-yet run.
+M8, M9, V7 and V8 and the supply pins are those of release 1.3. The change's scripts move and resize no cell and
+touch no pin, outline or blockage, so the cells' own layers and the LEF stay release 1.3's. Release 1.3.1's sign-off,
+whose frozen check holds these, has not yet run.
 
 The GDS, netlist and SPEF change, and the timing views are written again from the changed layout. The new register
 joins chain 0 between ``u_regs.cur_version[1]`` and ``u_regs.cur_version[0]``, so chain 0 holds 1,771 flops and the

@@ -19,11 +19,11 @@ Release 1.3.1
 -------------
 
 Release 1.3.1 adds KEEP_ZERO, bit 8 of CURRENT_VERSION, to release 1.3 (specification, Setup and Releases 1.3 and
-1.3.1, and the interface document, Register map). It is made on release 1.3's final layout in metal alone: the change's cells are release
-1.3's spares, and no cell is added, removed, moved or resized. ``eco/r131/rtl.patch`` applies after release 1.1's
-patches to a copy under ``build/r131/src``, and ``make r131-syn`` synthesizes the patched RTL, against which the
-changed layout is proven (``make r131-equiv-final``). ``make r131-final`` builds the release in ``build/r131`` from
-``build/r13/flow/final.odb``:
+1.3.1, and the interface document, Register map). It is made on release 1.3's final layout in metal alone: the
+change's cells are release 1.3's spares, and no cell is added, removed, moved or resized. ``eco/r131/rtl.patch``
+applies after release 1.1's patches to a copy under ``build/r131/src``, and ``make r131-syn`` synthesizes the patched
+RTL, against which the changed layout is proven (``make r131-equiv-final``). ``make r131-final`` builds the release in
+``build/r131`` from ``build/r13/flow/final.odb``:
 
 - ``flow/r131_change.tcl`` maps the patched RTL onto spares by hand. The nets of release 1.3 are found by the
   register pins that they reach, and each cell that the change edits is checked against its master and inputs
@@ -90,7 +90,8 @@ M7          6
 =========== ======================== =========== ========================
 
 The masks that change are therefore M1 to M7 and V1 to V6. M8, M9, V7 and V8, which carry the supply mesh and pins,
-and every layer of the cells are unchanged.
+are unchanged. The DEF compare does not judge placement, so that no cell moved or changed its master rests on the
+change's scripts, which only reconnect pins, until release 1.3.1's sign-off frozen check has run.
 
 Timing before and after
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,9 +118,10 @@ record gate enable                +115.6        +416.3        +115.7        +356
 ================================= ============= ============= ============= =============
 
 The port groups read the same FF hold before and after (from 7.2 ps on the AHB inputs to 60.2 ps on the intake
-outputs). With the new sink on CURRENT_VERSION's gated clock net, the scan input of ``cur_version[1]``, a path from the
-previous flop of the chain with no cell, loses 7.3 ps of FF hold and becomes the block's worst FF hold in the flow. The flow's final timing of release 1.3.1 reads +53.2 ps of setup at SS and +5.7 ps of hold
-at FF in the functional mode, and +783.3 and +5.7 ps in the shift mode (``build/r131/flow/final_func.rpt`` and
+outputs). With the new sink on CURRENT_VERSION's gated clock net, the scan input of ``cur_version[1]``, a path from
+the previous flop of the chain with no cell, loses 7.3 ps of FF hold and becomes the block's worst FF hold in the
+flow. The flow's final timing of release 1.3.1 reads +53.2 ps of setup at SS and +5.7 ps of hold at FF in the
+functional mode, and +783.3 and +5.7 ps in the shift mode (``build/r131/flow/final_func.rpt`` and
 ``final_shift.rpt``).
 
 Closed:
@@ -131,27 +133,26 @@ Closed:
 
 Open, with the reason:
 
-- Sign-off has not run on release 1.3.1 (``make signoff-r131``), so its frozen figures (cells added, removed, resized and moved, nets
-  rerouted and the frozen layers), its timing and its drop are not yet known.
-- The equivalence of the changed layout's netlist with the patched RTL (``make r131-equiv-final``) is not shown.
-  Its first run ended without an answer, when the search for a relation between the registers used up its budget.
-  The equivalence targets of releases 1.3 and 1.3.1 now let off registers that nothing reads, such as the tied spare
-  flops (the equivalence job in ``tools/``), and their result with that change was not known when these notes were
-  written.
-- The bench for KEEP_ZERO (design review S1 and S6), the own checks, among them the scan shift simulation with the
-  new flop in chain 0 (design review S4), and the views of release 1.3.1 are not yet run.
+- Sign-off has not run on release 1.3.1 (``make signoff-r131``), so its frozen figures (cells added, removed, resized
+  and moved, nets rerouted and the frozen layers), its timing and its drop are not yet known. - The equivalence of the
+  changed layout's netlist with the patched RTL (``make r131-equiv-final``) is not shown. Its first run ended without
+  an answer, when the search for a relation between the registers used up its budget. The equivalence targets of
+  releases 1.3 and 1.3.1 now let off registers that nothing reads, such as the tied spare flops (the equivalence job
+  in ``tools/``), and their result with that change was not known when these notes were written. - The bench for
+  KEEP_ZERO (design review S1 and S6), the own checks, among them the scan shift simulation with the new flop in chain
+  0 (design review S4), and the views of release 1.3.1 are not yet run.
 
 Release 1.3
 -----------
 
-Release 1.3 is the production base of the 1.x line. It takes release 1.1's patched RTL, testbench, design
-description and synthesis as they are, the netlist that derivative T also lays out, and lays them out again at
-1.0 GHz in release 1.0's die, rows, macro places and pins, so it is a drop-in for releases 1.0 to 1.2 (specification,
-Releases 1.3 and 1.3.1). ``make r13-final`` builds it in ``build/r13``. The floorplan is release 1.2's, read from release 1.0's final DEF with the pin
-placer off, ``flow/r13_settings.tcl`` gives the SRAMs' M5 straps the grade's 2.16 um pitch with M8, M9 and the supply
-pins as released, and release 1.0's stage scripts run from the clock tree on. ``signoff/bushtit_vmc_r13.toml``
-includes the release's locked limits (``signoff/bushtit_vmc_r13.limits.toml``, with a static drop bar of 1.5%) and
-freezes ports, pins, pin order and outline against release 1.0's final DEF.
+Release 1.3 is the production base of the 1.x line. It takes release 1.1's patched RTL, testbench, design description
+and synthesis as they are, the netlist that derivative T also lays out, and lays them out again at 1.0 GHz in release
+1.0's die, rows, macro places and pins, so it is a drop-in for releases 1.0 to 1.2 (specification, Releases 1.3 and
+1.3.1). ``make r13-final`` builds it in ``build/r13``. The floorplan is release 1.2's, read from release 1.0's final
+DEF with the pin placer off, ``flow/r13_settings.tcl`` gives the SRAMs' M5 straps the grade's 2.16 um pitch with M8,
+M9 and the supply pins as released, and release 1.0's stage scripts run from the clock tree on.
+``signoff/bushtit_vmc_r13.toml`` includes the release's locked limits (``signoff/bushtit_vmc_r13.limits.toml``, with a
+static drop bar of 1.5%) and freezes ports, pins, pin order and outline against release 1.0's final DEF.
 
 What is new is the spare cells, kept for later changes in metal alone.
 
@@ -197,15 +198,15 @@ added for sites out of reach, and none was dropped as redundant.
 Figures with and without spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======================================= ================ ================ ===============================================
+======================================= ================ ================ =============================================
 figure                                  without spares   with spares      source
-======================================= ================ ================ ===============================================
+======================================= ================ ================ =============================================
 placed cells                            57,891           58,675           flow run, ``build/r13/flow/final_func.rpt``
                                                                           (the 784 spares taken off)
 starting utilization                    53.9%            54.3%            flow run's floorplan stage; the spares' 95.7
                                                                           um2, from the cells' sizes, over the core's
                                                                           27,014 um2
-======================================= ================ ================ ===============================================
+======================================= ================ ================ =============================================
 
 The spares add 0.35 points of utilization. Release 1.1's netlist on derivative T's layout placed 57,888 cells
 (run rec5), three fewer than release 1.3 without its spares.
