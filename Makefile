@@ -1236,3 +1236,20 @@ $(R131_SYNTH_NETLIST): SYNTH_DIR := $(R131_SYNTH_DIR)
 $(R131_SYNTH_NETLIST): SYNTH_RTL = $(R131_RTL)
 $(R131_SYNTH_NETLIST): $(STAMP_DIR)/r131_syn.hash
 	$(SYNTH_RUN)
+
+# The bench of release 1.3.1 on release 1.1's RTL, with release 1.1's patches and then the bench's own from eco/r131.
+# Release 1.1 ignores KEEP_ZERO and culls every zero-area copy, so the KEEP_ZERO run must fail on the first round
+# of kept copies.
+R131_FAIL_DIR := $(R131_DIR)/bench_on_1.1
+R131_BENCH_PATCHES := $(filter-out eco/r131/rtl.patch,$(R131_PATCHES))
+
+.PHONY: r131-bench-fail
+r131-bench-fail:
+	rm -rf $(R131_FAIL_DIR)
+	mkdir -p $(R131_FAIL_DIR)
+	cp -r rtl tb design.json $(R131_FAIL_DIR)/
+	for patch in $(R11_PATCHES) $(R131_BENCH_PATCHES); do \
+	    patch -d $(R131_FAIL_DIR) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(R131_FAIL_DIR) && $(BENCH_ENV) $(CURDIR)/scripts/expect_fail.sh \
+	    "on view 0, a zero-area copy kept by KEEP_ZERO, missing or changed" \
+	    $(OWN_PYTHON) $(CURDIR)/scripts/bench_runs.py --options '' --seeds 1 --run +test=keep_zero --work runs
