@@ -213,7 +213,47 @@
        ahb_read_check(CURRENT_VERSION, 32'(n), "CURRENT_VERSION");
      end
      ahb_write(CREDIT_ERROR, 32'hFFFF_FFFF, 1'b0, "CREDIT_ERROR");
-@@ -3190,8 +3241,9 @@
+@@ -2320,6 +2371,7 @@
+     logic [255:0] state;
+     int           base;
+     int           other;
++    int           view_base [VIEWS];
+     point = vertex(0.125, -0.25, 0.5, 1.0);
+     set_version(2'd1);
+ 
+@@ -2417,7 +2469,31 @@
+     set_version(2'd0);
+     for (int i = 0; i < 4; i++) send(visible_triangle(1'b1, 16'h0040, take_handle()), RECORD);
+     drain("version 0 after the commit");
++
++    // Every version busy at once, with counts of 1, 2, 80 and 3, so that STATUS and each count read apart. Version 2
++    // first spends every credit, and its count has bits above the four of STATUS.
++    raster_hold = '1;
++    set_version(2'd2);
++    view_base = records_by_view;
++    for (int i = 0; i < CREDITS + 5; i++) send(visible_triangle(1'b1, 16'hFFFF, take_handle()), RECORD);
++    for (int v = 0; v < VIEWS; v++) wait_view_records(v, view_base[v] + CREDITS, 4000);
++    wait_intake_idle(1000);
++    set_version(2'd3);
++    for (int i = 0; i < 3; i++) send(visible_triangle(1'b1, 16'h0002, take_handle()), RECORD);
++    wait_intake_idle(1000);
++    set_version(2'd0);
++    send(visible_triangle(1'b1, 16'h0040, take_handle()), RECORD);
++    wait_intake_idle(1000);
+     set_version(2'd1);
++    for (int i = 0; i < 2; i++) send(visible_triangle(1'b1, 16'h0004, take_handle()), RECORD);
++    wait_intake_idle(1000);
++    core_cycles(100);
++    ahb_read_check(STATUS, 32'h0000_000F, "STATUS with every version busy");
++    for (int n = 0; n < 4; n++)
++      ahb_read_check(VERSION_COUNT + 12'(4 * n), (n == 0) ? 32'd1 : (n == 1) ? 32'd2 : (n == 2) ? 32'd80 : 32'd3,
++                     $sformatf("VERSION_COUNT %0d with every version busy", n));
++    raster_hold = '0;
++    drain("every version busy");
+     check_counts_zero("after the version counts");
+   endtask
+ 
+@@ -3190,8 +3266,9 @@
        end else if (rule == 0 && !error) begin
          if (address == CREDIT_ERROR && rdata !== 32'h0)
            fail($sformatf("CREDIT_ERROR reads %08h around a reset, 0 expected", rdata));
@@ -225,7 +265,7 @@
          if (address == CULL_BACK && cull_back_known && rdata !== {16'h0, cull_back_model})
            fail($sformatf("CULL_BACK reads %08h around a reset, %04h expected", rdata, cull_back_model));
        end
-@@ -3596,6 +3648,305 @@
+@@ -3596,6 +3673,306 @@
      check_counts_zero("end of the winding run");
    endtask
  
@@ -233,7 +273,7 @@
 +  // Views 0 to 5 are fine views. front_cw is clear in views 0, 2 and 4 and set in views 1, 3 and 5, CULL_BACK is
 +  // set in views 2 to 4, and the box of every vertex near the origin is empty in views 4 and 5. Views 6 and 7 are
 +  // screen views that cull back faces, the second mirrored on x with front_cw set. Views 8 to 15 take visible
-+  // traffic. Versions 0 and 1 hold the same entries.
++  // traffic. Versions 0 and 1 hold the same entries in views 0 to 7.
 +  localparam logic [15:0] KEPT_VIEWS = 16'h00CF;       // zero-area copies of the cases are sent with KEEP_ZERO
 +  localparam logic [15:0] EMPTY_VIEWS = 16'h0030;
 +  localparam logic [15:0] KEEP_ZERO_CULL_BACK = 16'h00DC;
@@ -251,8 +291,9 @@
 +    endcase
 +  endfunction
 +
-+  // Collinear vertices in 1/256 pixel, each case followed by its reverse order. Setup's first product carries a
-+  // sign in some orders (2, 0), (1, 0), (0, 0) and not in others, and the products are zero or equal and nonzero.
++  // Collinear vertices in 1/256 pixel, each case followed by its reverse order. In some orders, such as (2, 0),
++  // (1, 0), (0, 0), setup's first product carries a sign although D = 0. The products are zero in some cases and
++  // equal and nonzero in others.
 +  function automatic logic [415:0] zero_triangle(input int index, input logic [15:0] mask, input logic [15:0] handle);
 +    int c [6];
 +    case (index)
@@ -345,8 +386,8 @@
 +      ahb_read_check(CURRENT_VERSION, {23'h0, 1'(n % 2 == 0), 6'h0, 2'(n)}, "KEEP_ZERO and version");
 +    end
 +    ahb_write(CURRENT_VERSION, 32'hFFFF_FFFF, 1'b0, "KEEP_ZERO with every bit written");
-+    version_model = 2'd3;
-+    keep_zero_model = 1'b1;
++    version_model = model_written_version(32'hFFFF_FFFF);
++    keep_zero_model = model_written_keep_zero(32'hFFFF_FFFF);
 +    ahb_read_check(CURRENT_VERSION, 32'h0000_0103, "KEEP_ZERO with every bit written");
 +    set_current_version(2'd2, 1'b0);
 +    ahb_read_check(CURRENT_VERSION, 32'h0000_0002, "KEEP_ZERO cleared by a version write");
@@ -531,7 +572,7 @@
    // WATCHDOG
    initial begin
      forever begin
-@@ -3713,6 +4064,13 @@
+@@ -3713,6 +4090,13 @@
      test_done = 1'b1;
    end
  
@@ -545,7 +586,7 @@
    // The seed is applied in the test's own process, since each process draws its own numbers. A run may name
    // several tests, separated by commas, which run one after the other.
    initial begin
-@@ -3745,6 +4103,7 @@
+@@ -3745,6 +4129,7 @@
          "random":    begin budget = 120000.0; test_index = 11; end
          "reset_traffic": begin budget = 200000.0; test_index = 12; end
          "winding":   begin budget = 100000.0; test_index = 13; end
