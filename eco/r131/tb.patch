@@ -265,7 +265,7 @@
          if (address == CULL_BACK && cull_back_known && rdata !== {16'h0, cull_back_model})
            fail($sformatf("CULL_BACK reads %08h around a reset, %04h expected", rdata, cull_back_model));
        end
-@@ -3596,6 +3673,306 @@
+@@ -3596,6 +3673,307 @@
      check_counts_zero("end of the winding run");
    endtask
  
@@ -517,7 +517,8 @@
 +    set_current_version(2'd1, 1'b1);
 +    set_cull_back(KEEP_ZERO_CULL_BACK);
 +
-+    // fabric reset, the master not on it, with a read presented during the reset
++    // Fabric reset, the master not on it, with a read presented during the reset. The read waits for the fourth
++    // edge after the fall, since the bridge may enter reset as late as the third and would then owe it an ERROR.
 +    base = records_seen;
 +    for (int i = 0; i < 60; i++) keep_zero_traffic();
 +    for (int waited = 0; waited < 4000 && records_seen < base + 20; waited++) core_cycles(1);
@@ -527,7 +528,7 @@
 +    fab_rst_n = 1'b0;
 +    fork
 +      begin
-+        fab_cycles(3);
++        fab_cycles(4);
 +        ahb_transfer(1'b0, CURRENT_VERSION, '0, 3'd2, 1'b1, value, error, aborted);
 +      end
 +      begin
@@ -572,7 +573,7 @@
    // WATCHDOG
    initial begin
      forever begin
-@@ -3713,6 +4090,13 @@
+@@ -3713,6 +4091,13 @@
      test_done = 1'b1;
    end
  
@@ -586,7 +587,7 @@
    // The seed is applied in the test's own process, since each process draws its own numbers. A run may name
    // several tests, separated by commas, which run one after the other.
    initial begin
-@@ -3745,6 +4129,7 @@
+@@ -3745,6 +4130,7 @@
          "random":    begin budget = 120000.0; test_index = 11; end
          "reset_traffic": begin budget = 200000.0; test_index = 12; end
          "winding":   begin budget = 100000.0; test_index = 13; end
