@@ -2,7 +2,6 @@
 set top bushtit_vmc
 set stages ""
 set placed 0
-set spares 0
 set rtl {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
     set word [lindex $argv $i]
@@ -12,7 +11,6 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
         -stages  { set stages [lindex $argv [incr i]] }
         -top     { set top [lindex $argv [incr i]] }
         -placed  { set placed 1 }
-        -spares  { set spares 1 }
         default  { lappend rtl $word }
     }
 }
@@ -92,10 +90,6 @@ if {$placed} {
         }
     }
     puts $job "ignored_cells: \['[join $physical {', '}]'\]"
-}
-# Spare flops are tied and read by nothing until a metal change takes one, so they have no register of the RTL.
-if {$spares} {
-    puts $job "unread: spare"
 }
 if {$stages ne ""} {
     puts $job "hints: \['in/stages'\]"
