@@ -1204,7 +1204,7 @@ $(R13_FLOW_DIR)/%_classes.rpt: $(R13_FLOW_DIR)/%.odb $(FUNC_SDC) $(R13_COMMON) f
 r13-equiv-place: SYNTH_DIR := $(R11_SYNTH_DIR)
 r13-equiv-place: SYNTH_RTL = $(subst rtl/,$(R11_SRC)/rtl/,$(filter rtl/%,$(SYN_INPUTS)))
 r13-equiv-place: $(R13_FLOW_DIR)/3_place.v
-	$(call equiv_run,$<,$(R13_DIR)/eq_place,-placed -spares)
+	$(call equiv_run,$<,$(R13_DIR)/eq_place,-placed)
 
 # RELEASE 1.3.1
 # KEEP_ZERO, made on release 1.3's final database in metal alone. The patches in eco/r131 apply after release 1.1's,
@@ -1325,7 +1325,7 @@ $(R131_FLOW_DIR)/timing_compare.txt: $(R131_FLOW_DIR)/timing_before.txt $(R131_F
 r131-equiv-final: SYNTH_DIR := $(R131_SYNTH_DIR)
 r131-equiv-final: SYNTH_RTL = $(R131_RTL)
 r131-equiv-final: $(R131_FLOW_DIR)/final.v
-	$(call equiv_run,$<,$(R131_DIR)/eq_final,-placed -spares)
+	$(call equiv_run,$<,$(R131_DIR)/eq_final,-placed)
 
 # COMPARE AND CONNECTED SPARES
 # Every net that the change did not route or unwire is byte for byte as in release 1.3, no cell is added, and the
