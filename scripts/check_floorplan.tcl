@@ -35,7 +35,9 @@ if {![file isfile $plan_file] || [file size $plan_file] == 0} {
     plan_error "missing or empty"
 }
 set arity {utilization {2 2} aspect {2 2} macro {2 3} stack_gap {1 1} pins {2 -1} pin_layers {2 -1}
-           clear_of_row {1 -1} over_row {1 -1} bridge_cells {1 -1} bridge {4 -1}}
+           clear_of_row {1 -1} over_row {1 -1} bridge_cells {1 -1} bridge {4 -1}
+           spare_cell {2 2} spare_clusters {2 2} spare_reach {1 1} spare_edge {1 1} spare_clear_of {1 -1}
+           spare_tied {0 0}}
 set plan [dict create]
 set handle [open $plan_file]
 set number 0
@@ -123,6 +125,43 @@ lassign $bridge_words bridge_side bridge_column bridge_share
 set bridge_label [lrange $bridge_words 3 end]
 if {$bridge_side ni {east west} || ![string is integer -strict $bridge_column] || ![string is double -strict $bridge_share]} {
     plan_error "bridge takes east or west, a column and a share in percent: $bridge_words"
+}
+
+# SPARE RULES
+set spare_keys [lsearch -all -inline [dict keys $plan] spare_*]
+set spare_planned [expr {[llength $spare_keys] > 0}]
+if {$spare_planned} {
+    foreach key {spare_cell spare_clusters spare_reach spare_edge} {
+        if {![dict exists $plan $key]} {
+            plan_error "spare rules need a $key line"
+        }
+    }
+    set spare_roles [dict create]
+    foreach entry [dict get $plan spare_cell] {
+        lassign $entry role master
+        if {[dict exists $spare_roles $role]} {
+            plan_error "spare role $role given twice"
+        }
+        dict set spare_roles $role $master
+    }
+    lassign [lindex [dict get $plan spare_clusters] end] spare_least spare_most
+    set spare_reach [lindex [dict get $plan spare_reach] end 0]
+    set spare_edge [lindex [dict get $plan spare_edge] end 0]
+    set spare_clear [expr {[dict exists $plan spare_clear_of] ? [concat {*}[dict get $plan spare_clear_of]] : {}}]
+    set spare_tied [dict exists $plan spare_tied]
+    if {![string is integer -strict $spare_least] || ![string is integer -strict $spare_most] || $spare_least > $spare_most} {
+        plan_error "spare_clusters takes the least and the most count: $spare_least $spare_most"
+    }
+    foreach value [list $spare_reach $spare_edge] {
+        if {![string is double -strict $value]} {
+            plan_error "$value is not a number"
+        }
+    }
+    foreach word $spare_clear {
+        if {$word ne "channels"} {
+            plan_error "spare_clear_of takes channels, not $word"
+        }
+    }
 }
 
 # LAYOUT
@@ -613,6 +652,391 @@ foreach row [$block getRows] {
 }
 verdict taps [expr {$far == 0}] "$far of [llength [$block getRows]] rows have a site farther than $tap_reach um from a tap in the row"
 
+# SPARE CELLS
+# Clusters of cells named spare_NN_ROLE. They are made after the first placement, so a floorplan has none. A
+# cluster's centre is the middle of the box around its cells.
+proc cut_span {spans first last} {
+    set kept {}
+    foreach span $spans {
+        lassign $span start end
+        if {$last < $start || $first > $end} {
+            lappend kept $span
+            continue
+        }
+        if {$start < $first} {
+            lappend kept [list $start [expr {$first - 1}]]
+        }
+        if {$end > $last} {
+            lappend kept [list [expr {$last + 1}] $end]
+        }
+    }
+    return $kept
+}
+
+# Standard cells and macros of a DEF, read as text, for the utilization at the start of the flow.
+proc start_areas {path} {
+    global tap_cell
+    set db [ord::get_db]
+    set cells 0.0
+    set macros 0.0
+    set spares 0
+    set die ""
+    set inside 0
+    set handle [open $path]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^DIEAREA\s+(.*\S)\s*;} $line -> die]} {
+            continue
+        }
+        if {[string match "COMPONENTS *" $line]} {
+            set inside 1
+        } elseif {[string match "END COMPONENTS*" $line]} {
+            break
+        } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                close $handle
+                error "$path: master $master_name is not in the libraries"
+            }
+            set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+            if {[$master isBlock]} {
+                set macros [expr {$macros + $area}]
+            } elseif {$master_name ne $tap_cell} {
+                set cells [expr {$cells + $area}]
+                if {[string match spare_* $name]} {
+                    incr spares
+                }
+            }
+        }
+    }
+    close $handle
+    return [list $cells $macros $spares $die]
+}
+
+set spare_flops {}
+if {$spare_planned} {
+    set clusters [dict create]
+    foreach inst $cells {
+        if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> number role]} {
+            dict lappend clusters $number $inst
+        }
+    }
+    set cluster_area 0.0
+    dict for {role master_name} $spare_roles {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            plan_error "spare master $master_name is not in the libraries"
+        }
+        set cluster_area [expr {$cluster_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    if {![dict size $clusters] && $stage eq "floorplan"} {
+        puts [format "INFO  spares         none at the floorplan stage, since they are made after the first placement; %d to %d clusters of the planned %d cells add %.0f to %.0f um2, %.2f to %.2f points of utilization" \
+            $spare_least $spare_most [dict size $spare_roles] [expr {$spare_least * $cluster_area}] \
+            [expr {$spare_most * $cluster_area}] [expr {100 * $spare_least * $cluster_area / $core_area}] \
+            [expr {100 * $spare_most * $cluster_area / $core_area}]]
+    } else {
+        # CELLS AND UTILIZATION
+        set spare_names [dict create]
+        dict for {number members} $clusters {
+            foreach inst $members {
+                dict set spare_names [$inst getName] $number
+            }
+        }
+        set placed 0
+        set spare_count 0
+        set spare_area 0.0
+        set function_area 0.0
+        foreach inst $cells {
+            set master [$inst getMaster]
+            if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+                continue
+            }
+            set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+            incr placed
+            if {[dict exists $spare_names [$inst getName]]} {
+                incr spare_count
+                set spare_area [expr {$spare_area + $area}]
+            } else {
+                set function_area [expr {$function_area + $area}]
+            }
+        }
+        set count [dict size $clusters]
+        puts [format "INFO  spare-cells    %d placed cells with the spares, %d without; %d spare cells in %d clusters (taps, fillers and decaps left out)" \
+            $placed [expr {$placed - $spare_count}] $spare_count $count]
+        puts [format "INFO  spare-util     utilization %.2f%% with the spares, %.2f%% without; the spares take %.1f um2, %.2f points" \
+            [expr {100 * ($function_area + $spare_area + $macro_area) / $core_area}] \
+            [expr {100 * ($function_area + $macro_area) / $core_area}] $spare_area [expr {100 * $spare_area / $core_area}]]
+
+        # The function's cells at the floorplan stage must stay in the utilization window; the spares come on top.
+        set start_def [expr {[info exists ::env(CHECK_START_DEF)] ? $::env(CHECK_START_DEF) : ""}]
+        if {$start_def eq ""} {
+            puts "INFO  start-util     not measured, since CHECK_START_DEF names no floorplan DEF"
+        } elseif {![file isfile $start_def] || [file size $start_def] == 0} {
+            verdict start-util 0 "floorplan DEF $start_def missing or empty"
+        } else {
+            lassign [start_areas $start_def] start_cells start_macros start_spares start_die
+            set die_text "( [$die xMin] [$die yMin] ) ( [$die xMax] [$die yMax] )"
+            set start [expr {100 * ($start_cells + $start_macros) / $core_area}]
+            set ok [expr {abs($start - $target_utilization) <= $utilization_tolerance && $start_spares == 0 && $start_die eq $die_text}]
+            set text [format "%.2f%% without the spares (window %.1f +/- %.1f), %.2f%% with them, from %s" $start \
+                $target_utilization $utilization_tolerance [expr {$start + 100 * $spare_area / $core_area}] [file tail $start_def]]
+            if {$start_spares} {
+                append text "; it holds $start_spares spare cells"
+            }
+            if {$start_die ne $die_text} {
+                append text "; its die is $start_die"
+            }
+            verdict start-util $ok $text
+        }
+
+        # COUNT
+        verdict spare-count [expr {$count >= $spare_least && $count <= $spare_most}] \
+            "$count clusters, planned $spare_least to $spare_most"
+
+        # MIX
+        set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+        set bad_mix {}
+        set boxes [dict create]
+        dict for {number members} $clusters {
+            set problems {}
+            set seen_roles [dict create]
+            set ys {}
+            set box {}
+            foreach inst $members {
+                regexp {^spare_\d+_(\w+)$} [$inst getName] -> role
+                set master_name [[$inst getMaster] getName]
+                if {![dict exists $spare_roles $role]} {
+                    lappend problems "unplanned $role"
+                } elseif {[dict get $spare_roles $role] ne $master_name} {
+                    lappend problems "$role is $master_name"
+                }
+                if {[dict exists $seen_roles $role]} {
+                    lappend problems "$role twice"
+                }
+                dict set seen_roles $role 1
+                if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+                    lappend problems "$role [string tolower [$inst getPlacementStatus]]"
+                }
+                if {[$inst findITerm SI] ne "NULL"} {
+                    lappend spare_flops $inst
+                }
+                set cell [$inst getBBox]
+                lappend ys [$cell yMin]
+                if {![llength $box]} {
+                    set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+                } else {
+                    lassign $box x0 y0 x1 y1
+                    set box [list [expr {min($x0, [$cell xMin])}] [expr {min($y0, [$cell yMin])}] \
+                        [expr {max($x1, [$cell xMax])}] [expr {max($y1, [$cell yMax])}]]
+                }
+            }
+            foreach role [dict keys $spare_roles] {
+                if {![dict exists $seen_roles $role]} {
+                    lappend problems "no $role"
+                }
+            }
+            set ys [lsort -integer -unique $ys]
+            if {[llength $ys] != 2 || [lindex $ys 1] - [lindex $ys 0] != $row_height} {
+                lappend problems "cells on [llength $ys] rows"
+            }
+            dict set boxes $number $box
+            if {[llength $problems]} {
+                lappend bad_mix "spare_$number: [join $problems {, }]"
+            }
+        }
+        verdict spare-mix [expr {$count > 0 && ![llength $bad_mix]}] \
+            "[expr {$count - [llength $bad_mix]}] of $count clusters hold the planned [dict size $spare_roles] cells, one of each role, fixed, in two rows [lrange $bad_mix 0 4]"
+
+        # PLACES
+        set channels {}
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set edge_band [expr {round($spare_edge * $dbu)}]
+        set nearest_edge ""
+        set bad_places {}
+        set centres {}
+        dict for {number box} $boxes {
+            lassign $box x0 y0 x1 y1
+            set margin [expr {min($x0 - [$die xMin], $y0 - [$die yMin], [$die xMax] - $x1, [$die yMax] - $y1)}]
+            set nearest_edge [expr {$nearest_edge eq "" ? $margin : min($nearest_edge, $margin)}]
+            if {$margin < $edge_band} {
+                lappend bad_places [format "spare_%s %.3f um from an edge" $number [um $margin]]
+            }
+            if {"channels" in $spare_clear} {
+                foreach zone $channels {
+                    if {[overlaps $box $zone]} {
+                        lappend bad_places "spare_$number in a channel"
+                    }
+                }
+            }
+            lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $number]
+        }
+        set text [expr {"channels" in $spare_clear ? "clear of the [llength $channels] channels and " : ""}]
+        verdict spare-place [expr {$count > 0 && ![llength $bad_places]}] [format "%d clusters %sat least %.1f um from the die's edges (nearest %s um) %s" \
+            $count $text $spare_edge [expr {$nearest_edge eq "" ? "none" : [format %.3f [um $nearest_edge]]}] [lrange $bad_places 0 4]]
+
+        # REACH
+        # Every site of every row is measured at its centre, less the sites whose centre lies in a channel. Along a
+        # row the distance to the nearest centre, between two centres that follow each other in x, is the lower of
+        # a rising and a falling line, so only the sites beside that peak and at the ends of a stretch can be the
+        # farthest.
+        set centres [lsort -real -index 0 $centres]
+        set last [expr {[llength $centres] - 1}]
+        set worst -1.0
+        set worst_site {}
+        set sites 0
+        if {[llength $centres]} {
+            foreach row [$block getRows] {
+                set site [$row getSite]
+                lassign [$row getOrigin] origin_x origin_y
+                set step [$row getSpacing]
+                set y [expr {$origin_y + [$site getHeight] / 2.0}]
+                set first [expr {$origin_x + [$site getWidth] / 2.0}]
+                set spans [list [list 0 [expr {[$row getSiteCount] - 1}]]]
+                foreach zone $channels {
+                    lassign $zone bx0 by0 bx1 by1
+                    if {$y >= $by0 && $y < $by1} {
+                        set spans [cut_span $spans [expr {int(ceil(($bx0 - $first) / $step))}] \
+                            [expr {int(ceil(($bx1 - $first) / $step)) - 1}]]
+                    }
+                }
+                if {![llength $spans]} {
+                    continue
+                }
+
+                # Least of dy - x over the centres up to each one, and of dy + x from each one on.
+                set xs {}
+                set rising {}
+                set least 1e18
+                foreach centre $centres {
+                    lassign $centre cx cy
+                    lappend xs $cx
+                    set least [expr {min($least, abs($y - $cy) - $cx)}]
+                    lappend rising $least
+                }
+                set falling [lrepeat [llength $centres] 0.0]
+                set least 1e18
+                for {set j $last} {$j >= 0} {incr j -1} {
+                    lassign [lindex $centres $j] cx cy
+                    set least [expr {min($least, abs($y - $cy) + $cx)}]
+                    lset falling $j $least
+                }
+
+                foreach span $spans {
+                    lassign $span k0 k1
+                    incr sites [expr {$k1 - $k0 + 1}]
+                    set a [expr {$first + $k0 * $step}]
+                    set b [expr {$first + $k1 * $step}]
+                    for {set g -1} {$g <= $last} {incr g} {
+                        set lo [expr {$g < 0 ? $a : max($a, [lindex $xs $g])}]
+                        set hi [expr {$g == $last ? $b : min($b, [lindex $xs $g+1])}]
+                        if {$lo > $hi} {
+                            continue
+                        }
+                        if {$g < 0} {
+                            set peak $lo
+                        } elseif {$g == $last} {
+                            set peak $hi
+                        } else {
+                            set peak [expr {min($hi, max($lo, ([lindex $falling $g+1] - [lindex $rising $g]) / 2.0))}]
+                        }
+                        set k [expr {int(floor(($peak - $first) / $step))}]
+                        foreach kk [list $k [expr {$k + 1}]] {
+                            set x [expr {$first + $kk * $step}]
+                            if {$kk < $k0 || $kk > $k1 || $x < $lo || $x > $hi} {
+                                continue
+                            }
+                            set distance 1e18
+                            if {$g >= 0} {
+                                set distance [expr {$x + [lindex $rising $g]}]
+                            }
+                            if {$g < $last} {
+                                set distance [expr {min($distance, [lindex $falling $g+1] - $x)}]
+                            }
+                            if {$distance > $worst} {
+                                set worst $distance
+                                set worst_site [list $x $y]
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {$worst < 0} {
+            verdict spare-reach 0 "no cluster or no logic site to measure"
+        } else {
+            lassign $worst_site x y
+            set closest ""
+            foreach centre $centres {
+                lassign $centre cx cy number
+                if {abs(abs($x - $cx) + abs($y - $cy) - $worst) < 0.5} {
+                    set closest spare_$number
+                }
+            }
+            verdict spare-reach [expr {[um $worst] <= $spare_reach + 1e-6}] [format "largest distance from a logic site to a cluster centre %.3f um, limit %.1f um, at %.3f, %.3f, nearest %s; %d sites, each at its centre, channels left out" \
+                [um $worst] $spare_reach [um $x] [um $y] $closest $sites]
+        }
+
+        # TIES
+        # Every input of a spare cell on its own cluster's tie net, every output open but the ties' own, and the tie
+        # nets reaching nothing outside their cluster.
+        if {$spare_tied} {
+            set inputs 0
+            set open 0
+            set ties 0
+            set bad_ties {}
+            dict for {number members} $clusters {
+                set own [list spare_${number}_lo spare_${number}_hi]
+                foreach inst $members {
+                    set pins [lmap iterm [$inst getITerms] {expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? [continue] : $iterm}}]
+                    set tie [expr {![llength [lmap iterm $pins {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]}]
+                    foreach iterm $pins {
+                        set net [$iterm getNet]
+                        set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+                        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+                        if {[$iterm isInputSignal]} {
+                            incr inputs
+                            if {$net_name ni $own} {
+                                lappend bad_ties "$pin on [expr {$net_name eq "" ? "no net" : $net_name}]"
+                            }
+                        } elseif {$net_name eq ""} {
+                            if {$tie} {
+                                lappend bad_ties "$pin drives no tie net"
+                            } else {
+                                incr open
+                            }
+                        } elseif {$tie && $net_name in $own} {
+                            incr ties
+                        } else {
+                            lappend bad_ties "$pin drives $net_name"
+                        }
+                    }
+                }
+                foreach net_name $own {
+                    set net [$block findNet $net_name]
+                    if {$net eq "NULL"} {
+                        lappend bad_ties "no net $net_name"
+                        continue
+                    }
+                    foreach iterm [$net getITerms] {
+                        if {![string match spare_${number}_* [[$iterm getInst] getName]]} {
+                            lappend bad_ties "$net_name reaches [[$iterm getInst] getName]"
+                        }
+                    }
+                    foreach bterm [$net getBTerms] {
+                        lappend bad_ties "$net_name reaches port [$bterm getName]"
+                    }
+                }
+            }
+            verdict spare-ties [expr {$count > 0 && ![llength $bad_ties]}] \
+                "$inputs inputs on their own cluster's tie nets, $open outputs open, $ties tie outputs on their own nets, [llength $bad_ties] otherwise [lrange $bad_ties 0 4]"
+        } else {
+            puts "INFO  spare-ties     not judged, since the description has no spare_tied rule"
+        }
+    }
+}
+
 # SCAN CHAINS
 # Chains are traced from scan_in[k] through SI pins to scan_out[k], and each flop's clock back through
 # repeaters and clock gates to its port.
@@ -737,7 +1161,17 @@ if {$stage eq "floorplan" && ![llength $scan_flops]} {
             lappend problems "chain $k mixes $domains"
         }
     }
-    set missing [expr {[llength $scan_flops] - [dict size $seen]}]
+    # A spare flop off the chains has its scan pins tied until a metal change uses it.
+    set spare_off [dict create]
+    foreach inst $spare_flops {
+        if {![dict exists $seen $inst]} {
+            dict set spare_off $inst 1
+        }
+    }
+    if {$spare_planned} {
+        puts "INFO  spare-flops    [dict size $spare_off] of [llength $spare_flops] spare flops off the chains, as planned: spare flops, scan input and enable tied low until a metal change uses them"
+    }
+    set missing [expr {[llength $scan_flops] - [dict size $spare_off] - [dict size $seen]}]
     set separate_chains 0
     for {set k 0} {$k < [llength $domains_of_chain]} {incr k} {
         if {$separate_clock in [lindex $domains_of_chain $k]} {
@@ -745,12 +1179,12 @@ if {$stage eq "floorplan" && ![llength $scan_flops]} {
         }
     }
     verdict scan-chains [expr {![llength $problems] && $missing == 0}] \
-        "lengths $lengths, [llength $scan_flops] scan flops, $missing off every chain [lrange $problems 0 4]"
+        "lengths $lengths, [expr {[llength $scan_flops] - [dict size $spare_off]}] scan flops, $missing off every chain [lrange $problems 0 4]"
     verdict scan-domains [expr {$separate_chains == 1}] "domains by chain: [lmap d $domains_of_chain {expr {$d eq "" ? "-" : $d}}]"
 
     set enable_pins 0
     foreach inst $cells {
-        if {[$inst findITerm SE] ne "NULL"} {
+        if {[$inst findITerm SE] ne "NULL" && ![dict exists $spare_off $inst]} {
             incr enable_pins
         }
     }
