@@ -15,8 +15,22 @@ foreach line [split $sdc_messages "\n"] {
 }
 
 # UNCONSTRAINED ENDPOINTS, CLOCKS AND LOOPS
-# The resets are asynchronous inputs, bounded by set_max_delay rather than an input delay.
+# The resets are asynchronous inputs, bounded by set_max_delay rather than an input delay. A spare flop's clock pin
+# is on its own cluster's tie net until a metal change uses it, so it has no clock.
 set asynchronous_inputs {core_rst_n fab_rst_n}
+set block [ord::get_db_block]
+proc tied_spare {pin} {
+    global block
+    if {![regexp {^(spare_(\d+)_\w+)/CLK$} $pin -> name number]} {
+        return 0
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [set net [[$inst findITerm CLK] getNet]] eq "NULL"} {
+        return 0
+    }
+    return [expr {[$net getName] in [list spare_${number}_lo spare_${number}_hi]}]
+}
+set unclocked_spares 0
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -no_input_delay -loops -generated_clocks
 set setup_messages [sta::redirect_string_end]
@@ -33,11 +47,17 @@ foreach line [split $setup_messages "\n"] {
     if {[string match "*missing set_input_delay*" $heading] && $item in $asynchronous_inputs} {
         continue
     }
+    if {[string match "*unclocked register/latch pin*" $heading] && [tied_spare $item]} {
+        incr unclocked_spares
+        continue
+    }
     lappend failures "constraints: $heading $item"
+}
+if {$unclocked_spares} {
+    puts "INFO $unclocked_spares spare flops unclocked, as expected: spare flops, clock pins tied low until a metal change uses them"
 }
 
 # MACROS
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}

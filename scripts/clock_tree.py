@@ -16,6 +16,9 @@ args = parser.parse_args()
 
 CLOCKS = ["core_clk", "fab_clk"]
 CORNERS = args.corner or ["slow", "fast"]
+# A spare flop's clock pin sits on its own cluster's tie net until a metal change connects it.
+SPARE_PIN = re.compile(r"spare_(\d+)_\w+/CLK$")
+SPARE_REASON = "spare flops, clock pins tied low until a metal change uses them"
 
 
 def measure(corner):
@@ -27,7 +30,13 @@ def measure(corner):
     results = dict(re.findall(r"^RESULT (\w+) (\S+)$", text, re.M))
     sources = dict(re.findall(r"^RESULT source (\w+) (\S+)$", text, re.M))
     sinks = re.findall(r"^SINK (\S+) (\w+) (\S*) (\S+)$", text, re.M)
-    return results, sources, sinks
+    spares = dict(re.findall(r"^SPARE (\S+) (\S+)$", text, re.M))
+    return results, sources, sinks, spares
+
+
+def tied_spare(pin, spares):
+    match = SPARE_PIN.match(pin)
+    return bool(match) and spares.get(pin) in (f"spare_{match.group(1)}_lo", f"spare_{match.group(1)}_hi")
 
 
 def body(report):
@@ -36,7 +45,7 @@ def body(report):
     report.line(f"layout {layout}, parasitics {parasitics}")
 
     for corner in CORNERS:
-        results, sources, sinks = measure(corner)
+        results, sources, sinks, spares = measure(corner)
 
         # UTILIZATION
         if corner == CORNERS[0]:
@@ -48,8 +57,12 @@ def body(report):
 
         # SKEW AND INSERTION
         by_clock = {clock: [] for clock in CLOCKS}
+        unclocked_spares = 0
         for pin, kind, clocks, arrival in sinks:
             names = [name for name in clocks.split(",") if name]
+            if not names and tied_spare(pin, spares):
+                unclocked_spares += 1
+                continue
             if len(names) != 1 or names[0] not in by_clock:
                 report.fail(f"{corner}: sink {pin} has clocks '{clocks}'")
                 continue
@@ -62,6 +75,9 @@ def body(report):
                 report.fail(f"{corner}: sink {pin} has no clock arrival ({arrival})")
                 continue
             by_clock[names[0]].append((value - float(sources[names[0]]), kind, pin))
+        if spares:
+            report.line(f"{corner}: {unclocked_spares} of {len(spares)} spare flops unclocked, as expected "
+                        f"({SPARE_REASON}); a clocked spare is an ordinary sink")
         for clock in CLOCKS:
             entries = by_clock[clock]
             macros = [entry for entry in entries if entry[1] == "macro"]

@@ -82,5 +82,8 @@ foreach pin [get_pins -hierarchical *] {
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
     set kind [expr {$ref in $macro_masters ? "macro" : "flop"}]
     puts "SINK [get_full_name $pin] $kind [join $clocks ,] [get_property $pin arrival_max_rise]"
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+        puts "SPARE [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]"
+    }
 }
 puts "RESULT done 1"

@@ -43,6 +43,9 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 NO_BUDGET = ["core_clk", "fab_clk", "core_rst_n", "fab_rst_n", "scan_en"]
 # The resets have no input delay, only a bound from the port (set_max_delay -from), which check_setup reports.
 EXPECTED_WARNINGS = {"input ports missing set_input_delay": ["core_rst_n", "fab_rst_n"]}
+# A spare flop's clock pin is on its own cluster's tie net until a metal change uses it, so it has no clock.
+UNCLOCKED = "unclocked register/latch pin"
+SPARE_REASON = "spare flops, clock pins tied low until a metal change uses them"
 
 
 # CLOCK GATES
@@ -97,6 +100,14 @@ def netlist_ports(path):
     if not ports:
         raise CheckFailed(f"no port declarations in {path}")
     return declared, dict(ports)
+
+
+# Clock pins of the netlist's spare flops that sit on their own cluster's tie net.
+def tied_spare_clocks(path):
+    with open(path) as handle:
+        text = handle.read()
+    found = re.findall(r"^\s*SDF\w+\s+(spare_(\d+)_\w+)\s*\(\s*\.CLK\((\w+)\)", text, re.M)
+    return {f"{name}/CLK" for name, number, net in found if net in (f"spare_{number}_lo", f"spare_{number}_hi")}
 
 
 # HAND-OFF SDC
@@ -344,7 +355,8 @@ def read_def(path):
 # other line must still parse.
 PLAN_WORDS = {"utilization": (2, 2), "aspect": (2, 2), "macro": (2, 3), "stack_gap": (1, 1), "pins": (2, None),
               "pin_layers": (2, None), "clear_of_row": (1, None), "over_row": (1, None), "bridge_cells": (1, None),
-              "bridge": (4, None)}
+              "bridge": (4, None), "spare_cell": (2, 2), "spare_clusters": (2, 2), "spare_reach": (1, 1),
+              "spare_edge": (1, 1), "spare_clear_of": (1, None), "spare_tied": (0, 0)}
 EDGES = ("north", "south", "east", "west")
 
 
@@ -524,8 +536,15 @@ def body(report):
         for key, job in jobs.items():
             flat[key] = job.result()
 
+    tied_spares = tied_spare_clocks(netlist)
     for (mode, corner), results in sorted(flat.items()):
         for kind, names in sorted(results.warnings.items()):
+            if kind.startswith(UNCLOCKED):
+                spares = [name for name in names if name in tied_spares]
+                names = [name for name in names if name not in tied_spares]
+                report.line(f"{mode} {CORNERS[corner]}: {len(spares)} spare flops unclocked, as expected ({SPARE_REASON})")
+                if not names:
+                    continue
             line = f"{mode} {CORNERS[corner]}: {len(names)} {kind} ({' '.join(names[:4])})"
             if sorted(names) == EXPECTED_WARNINGS.get(kind):
                 report.line(line)
