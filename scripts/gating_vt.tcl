@@ -64,11 +64,15 @@ proc clock_root {pin} {
 
 set flops 0
 set gated 0
+set spare_flops 0
+set spare_gated 0
 foreach cell [all_registers -cells -edge_triggered] {
     if {[get_name [get_lib_cells -of_objects $cell]] in $macro_masters} {
         continue
     }
     incr flops
+    set spare [string match spare_* [get_full_name $cell]]
+    incr spare_flops $spare
     set clock_pins {}
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
         if {[get_property $pin is_register_clock]} {
@@ -82,10 +86,13 @@ foreach cell [all_registers -cells -edge_triggered] {
     set root [clock_root [lindex $clock_pins 0]]
     if {$root eq "gate"} {
         incr gated
+        incr spare_gated $spare
     } else {
         puts "UNGATED [get_full_name $cell] $root"
     }
 }
 puts "RESULT flops $flops"
 puts "RESULT gated $gated"
+puts "RESULT spare_flops $spare_flops"
+puts "RESULT spare_gated $spare_gated"
 puts "RESULT done 1"

@@ -28,4 +28,12 @@ read_saif -scope $::env(OWN_SCOPE) $::env(OWN_SAIF)
 # POWER AT SS
 report_power -format json -digits 6 > $::env(OWN_JSON)
 report_power
+
+# SPARE CELLS
+# Their own power, by instance, which the totals above include.
+set spares [get_cells -quiet spare_*]
+puts "RESULT spare_cells [llength $spares]"
+if {[llength $spares]} {
+    report_power -instances $spares -format json -digits 9 > $::env(OWN_SPARE_JSON)
+}
 puts "RESULT done 1"

@@ -25,6 +25,7 @@ parser.add_argument("--timeout", type=int, default=1800)
 args = parser.parse_args()
 
 BENCH_SCOPE = "bushtit_vmc_tb.dut"
+SPARE_CELL = re.compile(r"spare_\d+_\w+$")
 
 
 def pairs(items, default):
@@ -133,6 +134,7 @@ def body(report):
         if master not in assumed:
             raise CheckFailed(f"no assumed power for macro {master}")
     macro_mw = sum(assumed[master] * count for master, count in macro_count.items())
+    spare_cells = sum(1 for name in masters if SPARE_CELL.match(name))
 
     period = design()["clocks"][0]["period_ns"]
     report.line(f"core_clk period {period} ns from {os.environ.get('OWN_DESIGN') or 'design.json'}")
@@ -174,10 +176,12 @@ def body(report):
 
         # POWER
         json_file = os.path.abspath(f"{args.work}/{name}_power.json")
-        if os.path.exists(json_file):
-            os.remove(json_file)
+        spare_file = os.path.abspath(f"{args.work}/{name}_spares.json")
+        for path in (json_file, spare_file):
+            if os.path.exists(path):
+                os.remove(path)
         env = dict(os.environ, OWN_DEF=args.layout, OWN_SPEF=args.spef, OWN_SAIF=pin_saif,
-                   OWN_SCOPE=BENCH_SCOPE.replace(".", "/"), OWN_JSON=json_file,
+                   OWN_SCOPE=BENCH_SCOPE.replace(".", "/"), OWN_JSON=json_file, OWN_SPARE_JSON=spare_file,
                    CORE_PERIOD_PS=f"{round(period * 1000)}")
         log = f"{args.work}/{name}_power.log"
         code, text = run(openroad() + ["scripts/power_report.tcl"], log, args.timeout, env=env)
@@ -206,6 +210,28 @@ def body(report):
                     f"{100 * share:.1f}% of pins annotated")
         if share < args.min_annotated:
             report.fail(f"{name}: activity on {100 * share:.1f}% of pins, {100 * args.min_annotated:.0f}% needed")
+
+        # SPARE CELLS
+        # Every spare cell of the netlist must be in the layout that the power tool reads, so that the leakage
+        # above holds theirs.
+        counted = re.search(r"^RESULT spare_cells (\d+)$", text, re.M)
+        if not counted:
+            raise CheckFailed(f"no spare cell count in {log}")
+        if int(counted.group(1)) != spare_cells:
+            report.fail(f"{name}: {spare_cells} spare cells in the netlist, {counted.group(1)} in the power report")
+        elif spare_cells:
+            instances = json.load(open(need_file(spare_file, "spare cells' power")))
+            if len(instances) != spare_cells:
+                raise CheckFailed(f"{len(instances)} spare cells in {spare_file}, {spare_cells} expected")
+            leakage = 1000 * sum(item["leakage"] for item in instances)
+            total = 1000 * sum(item["total"] for item in instances)
+            if leakage <= 0 or leakage > parts[name]["leakage"]:
+                report.fail(f"{name}: spare cells' leakage {leakage:.6f} mW against {parts[name]['leakage']:.6f} mW "
+                            f"of all standard cells")
+            else:
+                report.line(f"{name}: {spare_cells} spare cells, all in the report: leakage {leakage:.4f} mW, "
+                            f"{100 * leakage / parts[name]['leakage']:.2f}% of the standard cells' leakage; "
+                            f"{total:.4f} mW in all, {100 * total / cell_mw:.2f}% of their power")
 
     # TABLE
     # The parts add up to the standard-cell total. SRAM power is the Liberty's own plus the assumed figure.

@@ -16,6 +16,9 @@ args = parser.parse_args()
 CHAIN_LINE = re.compile(r"chain\s+(\d+)\s+(\S+)\s+(\d+)\s+flops\s+first\s+(\S+)\s+last\s+(\S+)$")
 RESULT_LINE = re.compile(r"SCAN CHAIN (\d+) (\S+) length (\d+) bits (\d+) mismatches (\d+)")
 SCAN_CELL = re.compile(r"\s*SDF\w+\s")
+# A spare flop stays off the chains, its scan input on its own cluster's tie net, until a metal change uses it.
+SPARE_FLOP = re.compile(r"^\s*SDF\w+\s+(spare_(\d+)_\w+)\s*\((.*?)\);", re.M | re.S)
+SPARE_REASON = "spare flops, scan input tied low until a metal change uses them"
 CHAINS = 8
 
 
@@ -44,10 +47,22 @@ def body(report):
         for line in handle:
             if SCAN_CELL.match(line):
                 scan_flops += 1
+    with open(args.netlist) as handle:
+        text = handle.read()
+    spares_off = []
+    for name, number, pins in SPARE_FLOP.findall(text):
+        scan_in = re.search(r"\.SI\((\w+)\)", pins)
+        if scan_in and scan_in.group(1) in (f"spare_{number}_lo", f"spare_{number}_hi"):
+            spares_off.append(name)
     on_chains = sum(length for _, length in chains.values())
-    report.line(f"{scan_flops} scan flops in the netlist, {on_chains} on {CHAINS} chains")
-    if scan_flops != on_chains:
-        report.fail(f"{scan_flops - on_chains} scan flops are on no chain")
+    line = f"{scan_flops} scan flops in the netlist, {on_chains} on {CHAINS} chains"
+    if spares_off:
+        line += f", {len(spares_off)} spare flops off them ({SPARE_REASON})"
+    report.line(line)
+    for start in range(0, len(spares_off), 8):
+        report.line("  off the chains: " + " ".join(spares_off[start:start + 8]))
+    if scan_flops - len(spares_off) != on_chains:
+        report.fail(f"{scan_flops - len(spares_off) - on_chains} scan flops are on no chain")
 
     plusargs = [f"+pattern={args.pattern}"]
     for index, (domain, length) in chains.items():
