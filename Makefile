@@ -13,6 +13,8 @@ TALL_DIR := build/tall
 TALL_FLOW_DIR := $(TALL_DIR)/flow
 PLAN_1.0 := flow/floorplans/1.0.plan
 PLAN_T1.0 := flow/floorplans/T1.0.plan
+PLAN_1.3 := flow/floorplans/1.3.plan
+PLAN_1.3.1 := flow/floorplans/1.3.1.plan
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 
@@ -160,28 +162,36 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 # only their abstracts. They are those of release 1.2 unless RELEASE names another, and each release's are timed at
 # its own core period with its own settings.
 RELEASE ?= 1.2
-RELEASES := 1.0 1.1 1.2 T1.0
+RELEASES := 1.0 1.1 1.2 T1.0 1.3 1.3.1
 ifneq ($(filter-out $(RELEASES),$(RELEASE))$(words $(RELEASE)),1)
 $(error RELEASE=$(RELEASE) is not a release of this block; give one of $(RELEASES))
 endif
 
 # RELEASES
 # Layout folder, sign-off folder, floorplan description and layout settings of each release. Releases 1.1 and 1.2
-# keep release 1.0's floorplan.
+# keep release 1.0's floorplan, and releases 1.3 and 1.3.1 keep it with rules on their spare cells.
 RELEASE_FLOW_1.0 := $(FLOW_DIR)
 RELEASE_FLOW_1.1 := $(R11_DIR)/flow
 RELEASE_FLOW_1.2 := build/r12/flow
 RELEASE_FLOW_T1.0 := $(TALL_FLOW_DIR)
+RELEASE_FLOW_1.3 := build/r13/flow
+RELEASE_FLOW_1.3.1 := build/r131/flow
 RELEASE_SIGNOFF_1.0 := bushtit_vmc
 RELEASE_SIGNOFF_1.1 := bushtit_vmc-r11
 RELEASE_SIGNOFF_1.2 := bushtit_vmc-r12
 RELEASE_SIGNOFF_T1.0 := bushtit_vmc_tall
+RELEASE_SIGNOFF_1.3 := bushtit_vmc-r13
+RELEASE_SIGNOFF_1.3.1 := bushtit_vmc-r131
 RELEASE_PLAN_1.0 := $(PLAN_1.0)
 RELEASE_PLAN_1.1 := $(PLAN_1.0)
 RELEASE_PLAN_1.2 := $(PLAN_1.0)
 RELEASE_PLAN_T1.0 := $(PLAN_T1.0)
+RELEASE_PLAN_1.3 := $(PLAN_1.3)
+RELEASE_PLAN_1.3.1 := $(PLAN_1.3.1)
 RELEASE_PNR_ENV_1.2 := CORE_PERIOD_PS=833 GRADE_SETTINGS=flow/r12_settings.tcl
 RELEASE_PNR_ENV_T1.0 := GRADE_SETTINGS=flow/tall_settings.tcl
+RELEASE_PNR_ENV_1.3 := GRADE_SETTINGS=flow/r13_settings.tcl
+RELEASE_PNR_ENV_1.3.1 := GRADE_SETTINGS=flow/r13_settings.tcl
 
 VIEWS_FLOW := $(RELEASE_FLOW_$(RELEASE))
 VIEWS_DIR := build/views_$(RELEASE)
@@ -231,8 +241,8 @@ VIEWS_CHECK = $(OWN_PYTHON) scripts/views_check.py --flow $(VIEWS_FLOW) --signof
               --floorplan $(RELEASE_PLAN_$(RELEASE))
 
 .PHONY: views-check views-check-fail
-# The grade is a drop-in, so its LEF must also equal release 1.0's in outline, pins and layers.
-REFERENCE_LEF := $(if $(filter 1.2,$(RELEASE)),build/views_1.0/bushtit_vmc.lef)
+# Releases 1.2, 1.3 and 1.3.1 are drop-ins, so their LEF must also equal release 1.0's in outline, pins and layers.
+REFERENCE_LEF := $(if $(filter 1.2 1.3 1.3.1,$(RELEASE)),build/views_1.0/bushtit_vmc.lef)
 VIEWS_CHECK += $(if $(REFERENCE_LEF),--reference-lef $(REFERENCE_LEF))
 
 views-check: views $(MODES:%=$(VIEWS_FLOW)/final_%.rpt)
@@ -240,9 +250,10 @@ views-check: views $(MODES:%=$(VIEWS_FLOW)/final_%.rpt)
 	$(VIEWS_ENV) $(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(VIEWS_CHECK_DIR)
 
 # Each copy links to the views but one file: the first has the raster output budget raised from 650 to 800 ps,
-# the second no fast Liberty model, the grade's third a LEF one row taller than release 1.0's, and the derivative's
-# fourth a LEF with in_prim[0] moved off every edge. The views are then checked against the other outline's pin plan.
-# The LEF cases stop after the LEF.
+# the second no fast Liberty model, the drop-ins' third a LEF one row taller than release 1.0's, the derivative's
+# fourth a LEF with in_prim[0] moved off every edge, and for releases 1.3 and 1.3.1 a netlist with a register's clock
+# pin on a spare tie net. The views are then checked against the other outline's pin plan. The LEF cases stop after
+# the LEF.
 comma := ,
 OTHER_PLAN := $(if $(filter T1.0,$(RELEASE)),$(PLAN_1.0),$(PLAN_T1.0))
 OTHER_PLAN_FAILURE := $(if $(filter T1.0,$(RELEASE)),on edge north$(comma) planned west,on edge west$(comma) planned north)
@@ -275,8 +286,23 @@ ifeq ($(RELEASE),T1.0)
 	$(VIEWS_ENV) scripts/expect_fail.sh "pin in_prim[0] on edge None, planned north" $(VIEWS_CHECK) --lef-only \
 	    --views $(VIEWS_CASES)/intake --work $(VIEWS_CASES)/intake_check
 endif
+ifneq ($(filter 1.3 1.3.1,$(RELEASE)),)
+	$(MAKE) --no-print-directory views-check-unclocked-fail
+endif
 	$(VIEWS_ENV) scripts/expect_fail.sh "pin in_prim[0] $(OTHER_PLAN_FAILURE)" $(VIEWS_CHECK) --floorplan $(OTHER_PLAN) \
 	    --lef-only --views $(VIEWS_DIR) --work $(VIEWS_CASES)/plan_check
+
+# The spare flops' clock pins are expected on their tie nets, and a register's is not.
+.PHONY: views-check-unclocked-fail
+views-check-unclocked-fail:
+	rm -rf $(VIEWS_CASES)/unclocked $(VIEWS_CASES)/unclocked_check
+	mkdir -p $(VIEWS_CASES)/unclocked
+	for file in $(VIEWS_DIR)/*; do ln -s "$$(realpath $$file)" $(VIEWS_CASES)/unclocked/; done
+	rm $(VIEWS_CASES)/unclocked/bushtit_vmc.v
+	$(OWN_PYTHON) tests/cases/flop_clock_tied.py --netlist $(VIEWS_DIR)/bushtit_vmc.v \
+	    --out $(VIEWS_CASES)/unclocked/bushtit_vmc.v
+	$(VIEWS_ENV) scripts/expect_fail.sh "unclocked register/latch pins (u_regs.addr" $(VIEWS_CHECK) \
+	    --views $(VIEWS_CASES)/unclocked --work $(VIEWS_CASES)/unclocked_check
 
 # An unknown release stops make before any rule runs.
 .PHONY: release-unknown-fail
@@ -345,6 +371,47 @@ tall-check-floorplan: $(TALL_FLOW_DIR)/2_1_floorplan.def
 tall-check-place: $(TALL_FLOW_DIR)/3_place.def
 	CHECK_DEF=$< CHECK_STAGE=place CHECK_PLAN=$(PLAN_T1.0) $(FLOORPLAN_CHECK)
 
+# Releases 1.3 and 1.3.1 keep release 1.0's rules and add those of their spare cells, which exist from the
+# placement on. The starting utilization comes from the release's floorplan DEF.
+R13_CHECK_DIR ?= build/r13/flow
+R131_CHECK_DIR ?= build/r131/flow
+
+.PHONY: r13-check-floorplan r13-check-place r13-check-final r13-check-place-fail
+.PHONY: r131-check-floorplan r131-check-place r131-check-final r131-check-place-fail
+
+r13-check-floorplan: $(R13_CHECK_DIR)/2_1_floorplan.def
+	CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_1.3) $(FLOORPLAN_CHECK)
+
+r13-check-place: $(R13_CHECK_DIR)/3_place.def $(R13_CHECK_DIR)/2_1_floorplan.def
+	CHECK_DEF=$< CHECK_STAGE=place CHECK_PLAN=$(PLAN_1.3) CHECK_START_DEF=$(word 2,$^) $(FLOORPLAN_CHECK)
+
+r13-check-final: $(R13_CHECK_DIR)/final.def $(R13_CHECK_DIR)/2_1_floorplan.def
+	CHECK_DEF=$< CHECK_STAGE=final CHECK_PLAN=$(PLAN_1.3) CHECK_START_DEF=$(word 2,$^) $(FLOORPLAN_CHECK)
+
+r131-check-floorplan: $(R131_CHECK_DIR)/2_1_floorplan.def
+	CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_1.3.1) $(FLOORPLAN_CHECK)
+
+r131-check-place: $(R131_CHECK_DIR)/3_place.def $(R131_CHECK_DIR)/2_1_floorplan.def
+	CHECK_DEF=$< CHECK_STAGE=place CHECK_PLAN=$(PLAN_1.3.1) CHECK_START_DEF=$(word 2,$^) $(FLOORPLAN_CHECK)
+
+r131-check-final: $(R131_CHECK_DIR)/final.def $(R131_CHECK_DIR)/2_1_floorplan.def
+	CHECK_DEF=$< CHECK_STAGE=final CHECK_PLAN=$(PLAN_1.3.1) CHECK_START_DEF=$(word 2,$^) $(FLOORPLAN_CHECK)
+
+# One spare cluster taken out of the placed DEF, with its tie nets, leaves the sites that only it reached.
+r13-check-place-fail: $(R13_CHECK_DIR)/3_place.def
+	@mkdir -p build/r13/cases
+	$(OWN_PYTHON) tests/cases/spare_cluster_removed.py --def $< --cluster spare_24 \
+	    --out build/r13/cases/spare_cluster_removed.def
+	CHECK_DEF=build/r13/cases/spare_cluster_removed.def CHECK_STAGE=place CHECK_PLAN=$(PLAN_1.3) \
+	    scripts/expect_fail.sh "FAIL  spare-reach" $(FLOORPLAN_CHECK)
+
+r131-check-place-fail: $(R131_CHECK_DIR)/3_place.def
+	@mkdir -p build/r131/cases
+	$(OWN_PYTHON) tests/cases/spare_cluster_removed.py --def $< --cluster spare_24 \
+	    --out build/r131/cases/spare_cluster_removed.def
+	CHECK_DEF=build/r131/cases/spare_cluster_removed.def CHECK_STAGE=place CHECK_PLAN=$(PLAN_1.3.1) \
+	    scripts/expect_fail.sh "FAIL  spare-reach" $(FLOORPLAN_CHECK)
+
 # The derivative's floorplan against release 1.0's description, with the view FIFO macro moved out of the stacked
 # column to the south-west corner, and with an intake pin moved onto a supply strap at the north edge.
 tall-check-floorplan-fail: $(TALL_FLOW_DIR)/2_1_floorplan.def
@@ -390,6 +457,18 @@ check-place-ci-fails: $(FLOW_DIR)/3_place.def
 	@mkdir -p build/selftest
 	cat $(FUNC_SDC) tests/cases/unmatched_constraint.sdc > build/selftest/unmatched.sdc
 	! CHECK_DEF=$< CHECK_SDC=build/selftest/unmatched.sdc $(OPENROAD) -no_splash -exit scripts/check_place_ci.tcl
+
+# Release 1.3's placement, whose spare flops have no clock. A register with its clock pin on a spare tie net must
+# fail.
+.PHONY: r13-check-place-ci r13-check-place-ci-fail
+r13-check-place-ci: $(R13_CHECK_DIR)/3_place.def
+	CHECK_DEF=$< CHECK_SDC=$(FUNC_SDC) $(OPENROAD) -no_splash -exit scripts/check_place_ci.tcl
+
+r13-check-place-ci-fail: $(R13_CHECK_DIR)/3_place.def
+	@mkdir -p build/r13/cases
+	$(OWN_PYTHON) tests/cases/flop_clock_tied.py --def $< --out build/r13/cases/flop_clock_tied_place.def
+	CHECK_DEF=build/r13/cases/flop_clock_tied_place.def CHECK_SDC=$(FUNC_SDC) scripts/expect_fail.sh \
+	    "unclocked register/latch pins. u_regs.addr" $(OPENROAD) -no_splash -exit scripts/check_place_ci.tcl
 
 # BENCH RUNS OUTSIDE SIGN-OFF
 # The sign-off runs of the bench start from X with synchronizers of nominal delay. These runs start the design from
@@ -512,6 +591,28 @@ own-clock-tree:
 	$(OWN_ENV) $(OWN_PYTHON) scripts/clock_tree.py --def $(OWN_TREE_DEF) $(if $(OWN_TREE_SPEF),--spef $(OWN_TREE_SPEF)) \
 	    --work $(OWN_DIR)/clock_tree
 
+# RELEASES 1.3 AND 1.3.1
+# The floorplan check with the spare rules on the final layout, then every check of release 1.0 on the release's
+# final files, from release 1.1's description (release 1.3.1's own for 1.3.1).
+.PHONY: r13-own-checks r131-own-checks
+r13-own-checks: $(R11_DIR)/design.json $(R13_CHECK_DIR)/final.def
+	@failed=""; \
+	$(MAKE) --no-print-directory r13-check-final || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory own-checks OWN_DESIGN=$(R11_DIR)/design.json OWN_DIR=build/r13/own OWN_STAGE=final \
+	    OWN_NETLIST=$(R13_CHECK_DIR)/final.v OWN_DEF=$(R13_CHECK_DIR)/final.def OWN_SPEF=$(R13_CHECK_DIR)/final.spef \
+	    OWN_TREE_DEF=$(R13_CHECK_DIR)/final.def OWN_TREE_SPEF=$(R13_CHECK_DIR)/final.spef \
+	    OWN_CHAINS=$(R13_CHECK_DIR)/scan_chains.txt || failed="$$failed own"; \
+	if [ -n "$$failed" ]; then echo "release 1.3 checks failed:$$failed"; exit 1; fi; echo "release 1.3 checks passed"
+
+r131-own-checks: build/r131/design.json $(R131_CHECK_DIR)/final.def
+	@failed=""; \
+	$(MAKE) --no-print-directory r131-check-final || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory own-checks OWN_DESIGN=build/r131/design.json OWN_DIR=build/r131/own OWN_STAGE=final \
+	    OWN_NETLIST=$(R131_CHECK_DIR)/final.v OWN_DEF=$(R131_CHECK_DIR)/final.def \
+	    OWN_SPEF=$(R131_CHECK_DIR)/final.spef OWN_TREE_DEF=$(R131_CHECK_DIR)/final.def \
+	    OWN_TREE_SPEF=$(R131_CHECK_DIR)/final.spef OWN_CHAINS=$(R131_CHECK_DIR)/scan_chains.txt || failed="$$failed own"; \
+	if [ -n "$$failed" ]; then echo "release 1.3.1 checks failed:$$failed"; exit 1; fi; echo "release 1.3.1 checks passed"
+
 # BAD INPUTS
 # Each check must fail on a copy of its input that holds a known fault, and for that fault.
 OWN_CASES := $(OWN_DIR)/cases
@@ -555,6 +656,16 @@ own-clock-tree-fail:
 	$(OWN_ENV) scripts/expect_fail.sh "u_macro/clk has clocks" $(OWN_PYTHON) scripts/clock_tree.py \
 	    --def $(OWN_CASES)/macro_clock_open.def $(if $(OWN_TREE_SPEF),--spef $(OWN_TREE_SPEF)) --corner slow \
 	    --work $(OWN_CASES)/clock_tree
+
+# Release 1.3's final layout with a register's clock pin moved onto a spare tie net: the spare flops are expected
+# without a clock, and that register is not.
+.PHONY: r13-clock-tree-fail
+r13-clock-tree-fail: $(R13_CHECK_DIR)/final.def
+	@mkdir -p build/r13/cases
+	$(OWN_PYTHON) tests/cases/flop_clock_tied.py --def $< --out build/r13/cases/flop_clock_tied_final.def
+	$(OWN_ENV) scripts/expect_fail.sh "u_regs.addr" $(OWN_PYTHON) scripts/clock_tree.py \
+	    --def build/r13/cases/flop_clock_tied_final.def --spef $(R13_CHECK_DIR)/final.spef --corner slow \
+	    --work build/r13/cases/clock_tree
 
 # RELEASE 1.1
 # Release 1.1 is release 1.0 with the patches in eco/ applied to a copy of its RTL and testbench under build/r11/src.
