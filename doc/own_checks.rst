@@ -152,21 +152,27 @@ Floorplan check
 ``flow/floorplans/T1.0.plan``. Each line holds a key and its words, separated by blanks, and a line that starts with
 ``#`` is a comment. Both checks stop on a missing file, an unknown key or a wrong number of words.
 
-================ =================================== ===============================================================
-key              words                               rule
-================ =================================== ===============================================================
-``utilization``  target and tolerance in %           cells and macros over the core, at the floorplan stage
-``aspect``       target and tolerance                core width over height
-``macro``        column, master, instance            columns west to east, macros north to south within a column;
-                                                     with no instance, any instance of the master
-``stack_gap``    um                                  greatest space between two macros of one column
-``pins``         edge, port patterns                 the edge of each port
-``pin_layers``   edge, layers                        the layers of the pins on that edge
-``clear_of_row`` edges                               no pin on these edges beside the macro row
-``over_row``     port patterns                       north pins allowed over the row
-``bridge_cells`` cell patterns                       the AHB bridge and register cells
-``bridge``       side, column, share in %, name      share of those cells in the band, placed DEF only
-================ =================================== ===============================================================
+================== =================================== =================================================================
+key                words                               rule
+================== =================================== =================================================================
+``utilization``    target and tolerance in %           cells and macros over the core, at the floorplan stage
+``aspect``         target and tolerance                core width over height
+``macro``          column, master, instance            columns west to east, macros north to south within a column;
+                                                       with no instance, any instance of the master
+``stack_gap``      um                                  greatest space between two macros of one column
+``pins``           edge, port patterns                 the edge of each port
+``pin_layers``     edge, layers                        the layers of the pins on that edge
+``clear_of_row``   edges                               no pin on these edges beside the macro row
+``over_row``       port patterns                       north pins allowed over the row
+``bridge_cells``   cell patterns                       the AHB bridge and register cells
+``bridge``         side, column, share in %, name      share of those cells in the band, placed DEF only
+``spare_cell``     role, master                        one cell of every spare cluster, named ``spare_NN_ROLE``
+``spare_clusters`` least and most                      number of spare clusters
+``spare_reach``    um                                  Manhattan distance from any logic site to a cluster's centre
+``spare_edge``     um                                  least distance of a cluster from the die's edges
+``spare_clear_of`` ``channels``                        no cluster overlaps a placement blockage
+``spare_tied``     none                                every spare input on its cluster's tie net, every output open
+================== =================================== =================================================================
 
 The check groups the DEF's macros into columns where their spans across the row overlap, and the columns must match
 the description in order, master and, where it is named, instance. Every column's top must lie on the north core
@@ -186,6 +192,91 @@ description gives the reasons for its aspect window and bridge band.
 
 ``make check-floorplan``, ``check-place`` and ``r12-check-floorplan`` read release 1.0's description, and ``make
 tall-check-floorplan`` and ``tall-check-place`` read derivative T's, on its DEFs in ``build/tall/flow``.
+
+Spare cells
+-----------
+
+Releases 1.3 and 1.3.1 are laid out in release 1.0's die, rows, macro places and pins with clusters of spare cells
+for later changes in metal alone (``flow/spares.tcl``). Each cluster is 16 cells in two rows, placed fixed, named
+``spare_NN_ROLE``, with its own tie nets ``spare_NN_lo`` and ``spare_NN_hi``. The descriptions
+``flow/floorplans/1.3.plan`` and ``1.3.1.plan`` hold release 1.0's rules and these:
+
+=================== =============================================================================================
+rule                release 1.3
+=================== =============================================================================================
+mix                 two ``SDFHx1``, two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI22x1``,
+                    ``OAI22x1``, ``XOR2x1``, ``BUFx2``, ``BUFx4``, ``HB1xp67``, ``TIELOx1`` and ``TIEHIx1``
+reach               every site of the logic region within 20 um of a cluster's centre
+count               45 to 50 clusters
+places              clear of the macro channels, at least 6 um from the die's edges
+ties                every spare input on its own cluster's tie net, every output open
+=================== =============================================================================================
+
+Release 1.3.1 connects some spares, so its description leaves out the tie rule, and the check says that it is not
+judged. The count window comes from the logic region's 17,670 um2 of sites. The flow's staggered lattice gives
+each cluster 578 um2, or 31 clusters, and the channels and edges that cut the clusters' reach take about half as
+many again. 50 clusters take 98 um2, 0.36 points of utilization.
+
+The spares are made after the first placement, so the floorplan DEF has none. At that stage the check says so and
+prints what the planned count would add. On a placed or final DEF it judges every rule:
+
+- The reach is measured from the centre of every site of every row, less the sites whose centre lies in a
+  channel (the DEF's placement blockages), to the middle of the box around each cluster's cells. Along a row the
+  distance to the nearest centre rises and falls in straight lines between centres, so the farthest site is found
+  exactly from the sites beside each peak and at the ends of each stretch.
+- The check prints the placed cells and the utilization with and without the spares (taps, fillers and decaps left
+  out). With ``CHECK_START_DEF`` naming the release's floorplan DEF it also judges the starting utilization, which
+  for the function's cells must stay in release 1.0's window of 54% plus or minus 1%, and prints it with the
+  spares added.
+- The scan chain and scan enable verdicts leave out the spare flops that are off the chains, and print how many.
+
+``make r13-check-floorplan``, ``r13-check-place`` and ``r13-check-final`` read release 1.3's DEFs with its
+description, and the ``r131-`` targets release 1.3.1's. ``R13_CHECK_DIR`` and ``R131_CHECK_DIR`` name the layout
+folders (``build/r13/flow`` and ``build/r131/flow`` by default). ``make r13-own-checks`` runs the final DEF's
+floorplan check and then every check of release 1.0 on release 1.3's final files, with release 1.1's description
+(``build/r11/design.json``). ``make r131-own-checks`` does the same for release 1.3.1 with its own description.
+
+The spare flops have their clock, scan input and scan enable tied low until a metal change uses them. The other
+checks expect that:
+
+====================== ==========================================================================================
+check                  spare flops
+====================== ==========================================================================================
+``own-clock-tree``,    a spare flop whose clock pin is on its own cluster's tie net is an expected unclocked sink,
+views check, CI        counted and printed with the reason. Any other register without a clock fails, and a
+placement check        spare flop with a clock is an ordinary sink.
+``own-scan``           the spare flops whose scan input is on their own tie net are listed as off the chains. Any
+                       other scan flop off the chains fails.
+``own-gating``         the spare flops count as flops that no gate drives in the judged share (at least 90%), and
+                       the share without them is printed beside it.
+``own-power``          every spare cell of the netlist must be in the layout that the power tool reads, so that
+                       the leakage includes theirs. Their leakage and its share are printed for each run.
+====================== ==========================================================================================
+
+The bad inputs of the spare rules are made from release 1.3's files in ``build/r13/cases``, and the views' in
+``build/views_1.3_check/cases``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - make target
+     - bad input
+     - expected failure
+   * - ``r13-check-place-fail``, ``r131-check-place-fail``
+     - ``tests/cases/spare_cluster_removed.py``: the placed DEF without cluster ``spare_24``, its cells, tie nets
+       and connections
+     - sites out of reach
+   * - ``r13-check-place-ci-fail``
+     - ``tests/cases/flop_clock_tied.py``: the placed DEF with the clock pin of ``u_regs.addr[0]`` on
+       ``spare_00_lo``
+     - that register unclocked
+   * - ``r13-clock-tree-fail``
+     - the same fault in the final DEF
+     - that register with no clock
+   * - ``views-check-unclocked-fail``, part of ``views-check-fail`` for releases 1.3 and 1.3.1
+     - the same fault in the view netlist
+     - that register unclocked
 
 Bench runs
 ----------
