@@ -1347,3 +1347,142 @@ $(R131_SYNTH_NETLIST): SYNTH_DIR := $(R131_SYNTH_DIR)
 $(R131_SYNTH_NETLIST): SYNTH_RTL = $(R131_RTL)
 $(R131_SYNTH_NETLIST): $(STAMP_DIR)/r131_syn.hash
 	$(SYNTH_RUN)
+
+# RELEASE 1.3.1 LAYOUT
+# A metal-only change on release 1.3's final database: the change's cells are spares, connected by
+# flow/r131_change.tcl, and only the nets whose pins changed are routed, with every other wire of release 1.3 held.
+R131_FLOW_DIR := $(R131_DIR)/flow
+R131_LOG_DIR := $(R131_FLOW_DIR)/logs
+R131_COMMON := $(LAYOUT_COMMON) flow/read_libraries.tcl flow/r13_settings.tcl
+R131_ENV = RESULTS_DIR=$(R131_FLOW_DIR) RELEASE_DIR=$(R13_FLOW_DIR) GRADE_SETTINGS=flow/r13_settings.tcl
+
+define r131_pnr
+@mkdir -p $(R131_LOG_DIR)
+rm -f $@
+$(R131_ENV) $(PNR_RUN) $(1) > $(R131_LOG_DIR)/$(2).log 2>&1 || { tail -n 40 $(R131_LOG_DIR)/$(2).log; exit 1; }
+endef
+
+.PHONY: r131-final r131-patch
+
+r131-patch: $(R131_FLOW_DIR)/8_1_patch.odb
+
+$(eval $(call stamp,r131_patch,$(R13_FLOW_DIR)/final.odb $(R13_FLOW_DIR)/scan_chains.txt $(R131_COMMON) \
+                                flow/r11_edit.tcl flow/r131_patch.tcl flow/r131_change.tcl))
+$(R131_FLOW_DIR)/8_1_patch.odb: $(STAMP_DIR)/r131_patch.hash
+	$(call r131_pnr,flow/r131_patch.tcl,8_1_patch)
+
+$(R131_FLOW_DIR)/8_1_patch.def $(R131_FLOW_DIR)/eco_spares.txt $(R131_FLOW_DIR)/eco_unwired.txt \
+$(R131_FLOW_DIR)/scan_chains.txt: $(R131_FLOW_DIR)/8_1_patch.odb
+
+# The router works on a copy of the design read from DEF, and its wiring of the listed nets is spliced into the
+# change's own DEF, which is then read back.
+$(eval $(call stamp,r131_route,$(R131_FLOW_DIR)/8_1_patch.def $(R131_COMMON) flow/r131_route.tcl flow/def_splice.py \
+                                flow/r131_routed.tcl))
+$(R131_FLOW_DIR)/8_2_route.odb: $(STAMP_DIR)/r131_route.hash
+	$(call r131_pnr,flow/r131_route.tcl,8_2_route)
+	python3 flow/def_splice.py --base $(R131_FLOW_DIR)/8_1_patch.def --routed $(R131_FLOW_DIR)/8_2_scratch.def \
+	    --nets $(R131_FLOW_DIR)/eco_nets.txt --out $(R131_FLOW_DIR)/8_2_route.def > $(R131_LOG_DIR)/8_2_splice.log 2>&1 || \
+	    { tail -n 5 $(R131_LOG_DIR)/8_2_splice.log; exit 1; }
+	$(call r131_pnr,flow/r131_routed.tcl,8_2_routed)
+
+$(R131_FLOW_DIR)/eco_nets.txt: $(R131_FLOW_DIR)/8_2_route.odb
+
+$(eval $(call stamp,r131_final,$(R131_FLOW_DIR)/8_2_route.odb $(FUNC_SDC) $(R131_COMMON) flow/r131_final.tcl))
+$(R131_FLOW_DIR)/final.odb: $(STAMP_DIR)/r131_final.hash
+	$(call r131_pnr,flow/r131_final.tcl,final)
+
+$(R131_FLOW_DIR)/final.def $(R131_FLOW_DIR)/final.v $(R131_FLOW_DIR)/final.spef: $(R131_FLOW_DIR)/final.odb
+
+r131-final: $(R131_FLOW_DIR)/final.odb $(MODES:%=$(R131_FLOW_DIR)/final_%.rpt) $(R131_FLOW_DIR)/final.gds
+
+$(R131_FLOW_DIR)/final_%.rpt: $(R131_FLOW_DIR)/final.odb constraints/bushtit_vmc_%.sdc $(R131_COMMON) \
+                              flow/final_timing.tcl
+	@mkdir -p $(R131_LOG_DIR)
+	rm -f $@
+	$(R131_ENV) MODE=$* $(PNR_RUN) flow/final_timing.tcl > $(R131_LOG_DIR)/final_$*.log 2>&1 || \
+	    { tail -n 40 $(R131_LOG_DIR)/final_$*.log; exit 1; }
+
+$(R131_FLOW_DIR)/final.gds: $(R131_FLOW_DIR)/final.def flow/gds.py
+	@mkdir -p $(R131_LOG_DIR)
+	$(call gds_run,$(R131_LOG_DIR))
+
+# TIMING BEFORE AND AFTER
+# Both databases timed alike: every sink of CURRENT_VERSION's gated clock net, the changed endpoints and the port
+# groups, with hold at FF and setup at SS.
+.PHONY: r131-timing
+r131-timing: $(R131_FLOW_DIR)/timing_compare.txt
+
+R131_TIMING_INPUTS := $(FUNC_SDC) $(R131_COMMON) flow/timing_report.tcl flow/routed_setup.tcl flow/r131_report.tcl \
+                      $(R131_FLOW_DIR)/eco_spares.txt
+$(R131_FLOW_DIR)/timing_before.txt: $(R13_FLOW_DIR)/final.odb $(R13_FLOW_DIR)/final.spef $(R131_TIMING_INPUTS)
+	$(call r131_pnr,flow/r131_report.tcl,timing_before)
+
+$(R131_FLOW_DIR)/timing_after.txt: $(R131_FLOW_DIR)/final.odb $(R131_FLOW_DIR)/final.spef $(R131_TIMING_INPUTS)
+	$(call r131_pnr,flow/r131_report.tcl,timing_after)
+
+$(R131_FLOW_DIR)/timing_before.txt: R131_ENV += REPORT_SIDE=before
+$(R131_FLOW_DIR)/timing_after.txt: R131_ENV += REPORT_SIDE=after
+
+$(R131_FLOW_DIR)/timing_compare.txt: $(R131_FLOW_DIR)/timing_before.txt $(R131_FLOW_DIR)/timing_after.txt
+	paste -d'|' $^ | awk -F'|' '{ printf "%s   %s\n", $$1, substr($$2, 71) }' > $@
+
+# EQUIVALENCE OF RELEASE 1.3.1
+# The changed layout's netlist against the patched RTL, in the functional mode, and release 1.3's placed netlist
+# against release 1.1's RTL.
+.PHONY: r131-equiv-final
+r131-equiv-final: SYNTH_DIR := $(R131_SYNTH_DIR)
+r131-equiv-final: SYNTH_RTL = $(R131_RTL)
+r131-equiv-final: $(R131_FLOW_DIR)/final.v
+	$(call equiv_run,$<,$(R131_DIR)/eq_final,-placed)
+
+# COMPARE AND CONNECTED SPARES
+# Every net that the change did not route or unwire is byte for byte as in release 1.3, no cell is added, and the
+# layers whose wiring changed are listed, from which the release notes take the changed masks. The connected spares
+# are held against the change's own list.
+R131_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: r131-spares r131-checks-fail r131-picture
+$(R131_FLOW_DIR)/compare.txt: $(R13_FLOW_DIR)/final.def $(R131_FLOW_DIR)/final.def $(R131_FLOW_DIR)/eco_nets.txt \
+                              $(R131_FLOW_DIR)/eco_unwired.txt flow/def_compare.py flow/metal_compare.py
+	: > $(R131_DIR)/no_cells.txt
+	python3 flow/def_compare.py --start $(R13_FLOW_DIR)/final.def --final $(R131_FLOW_DIR)/final.def \
+	    --cells $(R131_DIR)/no_cells.txt --nets $(R131_FLOW_DIR)/eco_nets.txt $(R131_FLOW_DIR)/eco_unwired.txt \
+	    > $@.new || { cat $@.new; exit 1; }
+	python3 flow/metal_compare.py --start $(R13_FLOW_DIR)/final.def --final $(R131_FLOW_DIR)/final.def \
+	    --nets $(R131_FLOW_DIR)/eco_nets.txt $(R131_FLOW_DIR)/eco_unwired.txt --tech-lef $(R131_TECH_LEF) \
+	    >> $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+r131-spares: $(R131_FLOW_DIR)/final.def $(R131_FLOW_DIR)/eco_spares.txt
+	python3 scripts/spare_connections.py --start $(R13_FLOW_DIR)/final.def --final $< \
+	    --list $(R131_FLOW_DIR)/eco_spares.txt
+
+# Bad inputs: the list of connected spares without its first entry, and the list of routed nets without its first
+# (every unwired net is also routed, so the list of unwired nets is left out).
+r131-checks-fail: $(R131_FLOW_DIR)/compare.txt
+	tail -n +2 $(R131_FLOW_DIR)/eco_spares.txt > $(R131_DIR)/eco_spares_short.txt
+	scripts/expect_fail.sh "connected spare $$(head -n 1 $(R131_FLOW_DIR)/eco_spares.txt | cut -d' ' -f1) is not in" \
+	    python3 scripts/spare_connections.py --start $(R13_FLOW_DIR)/final.def --final $(R131_FLOW_DIR)/final.def \
+	    --list $(R131_DIR)/eco_spares_short.txt
+	tail -n +2 $(R131_FLOW_DIR)/eco_nets.txt > $(R131_DIR)/eco_nets_short.txt
+	scripts/expect_fail.sh "nets not routed by the ECO differ, such as $$(head -n 1 $(R131_FLOW_DIR)/eco_nets.txt)" \
+	    python3 flow/def_compare.py --start $(R13_FLOW_DIR)/final.def --final $(R131_FLOW_DIR)/final.def \
+	    --cells $(R131_DIR)/no_cells.txt --nets $(R131_DIR)/eco_nets_short.txt
+
+# PICTURES
+# Release 1.3's spare clusters circled on its final layout, and release 1.3.1's connected spares and rerouted nets.
+$(R13_FLOW_DIR)/spare_markers.txt: $(R13_FLOW_DIR)/spares.txt
+	awk 'NR > 1 { print $$1 "_tielo" }' $< > $@
+
+$(R131_FLOW_DIR)/final.png: $(R131_FLOW_DIR)/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl \
+	    > $(R131_LOG_DIR)/final_image.log 2>&1
+
+r131-picture: $(R13_FLOW_DIR)/final.png $(R13_FLOW_DIR)/spare_markers.txt $(R131_FLOW_DIR)/final.png \
+              $(R131_FLOW_DIR)/compare.txt flow/eco_picture.py
+	: > $(R13_DIR)/no_nets.txt
+	python3 flow/eco_picture.py --def $(R13_FLOW_DIR)/final.def --image $(R13_FLOW_DIR)/final.png \
+	    --cells $(R13_FLOW_DIR)/spare_markers.txt --nets $(R13_DIR)/no_nets.txt --out runs/img/r13_spares.png
+	awk '{ print $$1 }' $(R131_FLOW_DIR)/eco_spares.txt > $(R131_DIR)/eco_spare_names.txt
+	python3 flow/eco_picture.py --def $(R131_FLOW_DIR)/final.def --image $(R131_FLOW_DIR)/final.png \
+	    --cells $(R131_DIR)/eco_spare_names.txt --nets $(R131_FLOW_DIR)/eco_nets.txt --out runs/img/r131_eco.png
