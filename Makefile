@@ -372,12 +372,13 @@ tall-check-place: $(TALL_FLOW_DIR)/3_place.def
 	CHECK_DEF=$< CHECK_STAGE=place CHECK_PLAN=$(PLAN_T1.0) $(FLOORPLAN_CHECK)
 
 # Releases 1.3 and 1.3.1 keep release 1.0's rules and add those of their spare cells, which exist from the
-# placement on. The starting utilization comes from the release's floorplan DEF.
+# placement on. The starting utilization comes from the floorplan DEF. Release 1.3.1 is a change in metal on release
+# 1.3's final layout, so its floorplan and placement are release 1.3's.
 R13_CHECK_DIR ?= build/r13/flow
 R131_CHECK_DIR ?= build/r131/flow
 
 .PHONY: r13-check-floorplan r13-check-place r13-check-final r13-check-place-fail
-.PHONY: r131-check-floorplan r131-check-place r131-check-final r131-check-place-fail
+.PHONY: r131-check-floorplan r131-check-place r131-check-final r131-check-final-fail
 
 r13-check-floorplan: $(R13_CHECK_DIR)/2_1_floorplan.def
 	CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_1.3) $(FLOORPLAN_CHECK)
@@ -388,16 +389,17 @@ r13-check-place: $(R13_CHECK_DIR)/3_place.def $(R13_CHECK_DIR)/2_1_floorplan.def
 r13-check-final: $(R13_CHECK_DIR)/final.def $(R13_CHECK_DIR)/2_1_floorplan.def
 	CHECK_DEF=$< CHECK_STAGE=final CHECK_PLAN=$(PLAN_1.3) CHECK_START_DEF=$(word 2,$^) $(FLOORPLAN_CHECK)
 
-r131-check-floorplan: $(R131_CHECK_DIR)/2_1_floorplan.def
+r131-check-floorplan: $(R13_CHECK_DIR)/2_1_floorplan.def
 	CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_1.3.1) $(FLOORPLAN_CHECK)
 
-r131-check-place: $(R131_CHECK_DIR)/3_place.def $(R131_CHECK_DIR)/2_1_floorplan.def
+r131-check-place: $(R13_CHECK_DIR)/3_place.def $(R13_CHECK_DIR)/2_1_floorplan.def
 	CHECK_DEF=$< CHECK_STAGE=place CHECK_PLAN=$(PLAN_1.3.1) CHECK_START_DEF=$(word 2,$^) $(FLOORPLAN_CHECK)
 
-r131-check-final: $(R131_CHECK_DIR)/final.def $(R131_CHECK_DIR)/2_1_floorplan.def
+r131-check-final: $(R131_CHECK_DIR)/final.def $(R13_CHECK_DIR)/2_1_floorplan.def
 	CHECK_DEF=$< CHECK_STAGE=final CHECK_PLAN=$(PLAN_1.3.1) CHECK_START_DEF=$(word 2,$^) $(FLOORPLAN_CHECK)
 
-# One spare cluster taken out of the placed DEF, with its tie nets, leaves the sites that only it reached.
+# One spare cluster taken out of the DEF, with its tie nets, leaves the sites that only it reached. Release 1.3.1's
+# change uses no cell of spare_24.
 r13-check-place-fail: $(R13_CHECK_DIR)/3_place.def
 	@mkdir -p build/r13/cases
 	$(OWN_PYTHON) tests/cases/spare_cluster_removed.py --def $< --cluster spare_24 \
@@ -405,11 +407,11 @@ r13-check-place-fail: $(R13_CHECK_DIR)/3_place.def
 	CHECK_DEF=build/r13/cases/spare_cluster_removed.def CHECK_STAGE=place CHECK_PLAN=$(PLAN_1.3) \
 	    scripts/expect_fail.sh "FAIL  spare-reach" $(FLOORPLAN_CHECK)
 
-r131-check-place-fail: $(R131_CHECK_DIR)/3_place.def
+r131-check-final-fail: $(R131_CHECK_DIR)/final.def
 	@mkdir -p build/r131/cases
 	$(OWN_PYTHON) tests/cases/spare_cluster_removed.py --def $< --cluster spare_24 \
 	    --out build/r131/cases/spare_cluster_removed.def
-	CHECK_DEF=build/r131/cases/spare_cluster_removed.def CHECK_STAGE=place CHECK_PLAN=$(PLAN_1.3.1) \
+	CHECK_DEF=build/r131/cases/spare_cluster_removed.def CHECK_STAGE=final CHECK_PLAN=$(PLAN_1.3.1) \
 	    scripts/expect_fail.sh "FAIL  spare-reach" $(FLOORPLAN_CHECK)
 
 # The derivative's floorplan against release 1.0's description, with the view FIFO macro moved out of the stacked
@@ -663,7 +665,7 @@ own-clock-tree-fail:
 r13-clock-tree-fail: $(R13_CHECK_DIR)/final.def
 	@mkdir -p build/r13/cases
 	$(OWN_PYTHON) tests/cases/flop_clock_tied.py --def $< --out build/r13/cases/flop_clock_tied_final.def
-	$(OWN_ENV) scripts/expect_fail.sh "u_regs.addr" $(OWN_PYTHON) scripts/clock_tree.py \
+	$(OWN_ENV) scripts/expect_fail.sh "FAIL slow: sink u_regs.addr[0]" $(OWN_PYTHON) scripts/clock_tree.py \
 	    --def build/r13/cases/flop_clock_tied_final.def --spef $(R13_CHECK_DIR)/final.spef --corner slow \
 	    --work build/r13/cases/clock_tree
 

@@ -231,7 +231,9 @@ prints what the planned count would add. On a placed or final DEF it judges ever
 - The scan chain and scan enable verdicts leave out the spare flops that are off the chains, and print how many.
 
 ``make r13-check-floorplan``, ``r13-check-place`` and ``r13-check-final`` read release 1.3's DEFs with its
-description, and the ``r131-`` targets release 1.3.1's. ``R13_CHECK_DIR`` and ``R131_CHECK_DIR`` name the layout
+description. Release 1.3.1 is made in metal on release 1.3's final layout, so ``r131-check-floorplan`` and
+``r131-check-place`` read release 1.3's floorplan and placement with release 1.3.1's description, and
+``r131-check-final`` reads release 1.3.1's final DEF. ``R13_CHECK_DIR`` and ``R131_CHECK_DIR`` name the layout
 folders (``build/r13/flow`` and ``build/r131/flow`` by default). ``make r13-own-checks`` runs the final DEF's
 floorplan check and then every check of release 1.0 on release 1.3's final files, with release 1.1's description
 (``build/r11/design.json``). ``make r131-own-checks`` does the same for release 1.3.1 with its own description.
@@ -253,8 +255,7 @@ placement check        spare flop with a clock is an ordinary sink.
                        the leakage includes theirs. Their leakage and its share are printed for each run.
 ====================== ==========================================================================================
 
-The bad inputs of the spare rules are made from release 1.3's files in ``build/r13/cases``, and the views' in
-``build/views_1.3_check/cases``:
+The bad inputs are made in ``build/r13/cases``, ``build/r131/cases`` and ``build/views_RELEASE_check/cases``:
 
 .. list-table::
    :header-rows: 1
@@ -263,9 +264,9 @@ The bad inputs of the spare rules are made from release 1.3's files in ``build/r
    * - make target
      - bad input
      - expected failure
-   * - ``r13-check-place-fail``, ``r131-check-place-fail``
-     - ``tests/cases/spare_cluster_removed.py``: the placed DEF without cluster ``spare_24``, its cells, tie nets
-       and connections
+   * - ``r13-check-place-fail``, ``r131-check-final-fail``
+     - ``tests/cases/spare_cluster_removed.py``: release 1.3's placed DEF, or release 1.3.1's final DEF, without
+       cluster ``spare_24``, its cells, tie nets and connections
      - sites out of reach
    * - ``r13-check-place-ci-fail``
      - ``tests/cases/flop_clock_tied.py``: the placed DEF with the clock pin of ``u_regs.addr[0]`` on

@@ -542,7 +542,9 @@ def body(report):
             if kind.startswith(UNCLOCKED):
                 spares = [name for name in names if name in tied_spares]
                 names = [name for name in names if name not in tied_spares]
-                report.line(f"{mode} {CORNERS[corner]}: {len(spares)} spare flops unclocked, as expected ({SPARE_REASON})")
+                if spares:
+                    report.line(f"{mode} {CORNERS[corner]}: {len(spares)} spare flops unclocked, as expected "
+                                f"({SPARE_REASON})")
                 if not names:
                     continue
             line = f"{mode} {CORNERS[corner]}: {len(names)} {kind} ({' '.join(names[:4])})"
