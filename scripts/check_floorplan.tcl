@@ -983,6 +983,7 @@ if {$spare_planned} {
         # nets reaching nothing outside their cluster.
         if {$spare_tied} {
             set inputs 0
+            set tied 0
             set open 0
             set ties 0
             set bad_ties {}
@@ -997,7 +998,9 @@ if {$spare_planned} {
                         set pin "[$inst getName]/[[$iterm getMTerm] getName]"
                         if {[$iterm isInputSignal]} {
                             incr inputs
-                            if {$net_name ni $own} {
+                            if {$net_name in $own} {
+                                incr tied
+                            } else {
                                 lappend bad_ties "$pin on [expr {$net_name eq "" ? "no net" : $net_name}]"
                             }
                         } elseif {$net_name eq ""} {
@@ -1030,7 +1033,7 @@ if {$spare_planned} {
                 }
             }
             verdict spare-ties [expr {$count > 0 && ![llength $bad_ties]}] \
-                "$inputs inputs on their own cluster's tie nets, $open outputs open, $ties tie outputs on their own nets, [llength $bad_ties] otherwise [lrange $bad_ties 0 4]"
+                "$tied of $inputs inputs on their own cluster's tie nets, $open outputs open, $ties tie outputs on their own nets, [llength $bad_ties] pins otherwise [lrange $bad_ties 0 4]"
         } else {
             puts "INFO  spare-ties     not judged, since the description has no spare_tied rule"
         }
