@@ -1492,6 +1492,24 @@ r131-picture: $(R13_FLOW_DIR)/final.png $(R13_FLOW_DIR)/spare_markers.txt $(R131
 	python3 flow/eco_picture.py --def $(R131_FLOW_DIR)/final.def --image $(R131_FLOW_DIR)/final.png \
 	    --cells $(R131_DIR)/eco_spare_names.txt --nets $(R131_FLOW_DIR)/eco_nets.txt --out runs/img/r131_eco.png
 
+# BENCH ON RELEASE 1.1'S RTL
+# The bench of release 1.3.1 on release 1.1's RTL, with release 1.1's patches and then the bench's own from eco/r131.
+# Release 1.1 ignores KEEP_ZERO and culls every zero-area copy, so the KEEP_ZERO run must fail on the first round
+# of kept copies.
+R131_FAIL_DIR := $(R131_DIR)/bench_on_1.1
+R131_BENCH_PATCHES := $(filter-out eco/r131/rtl.patch,$(R131_PATCHES))
+
+.PHONY: r131-bench-fail
+r131-bench-fail:
+	rm -rf $(R131_FAIL_DIR)
+	mkdir -p $(R131_FAIL_DIR)
+	cp -r rtl tb design.json $(R131_FAIL_DIR)/
+	for patch in $(R11_PATCHES) $(R131_BENCH_PATCHES); do \
+	    patch -d $(R131_FAIL_DIR) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(R131_FAIL_DIR) && $(BENCH_ENV) $(CURDIR)/scripts/expect_fail.sh \
+	    "on view 0, a zero-area copy kept by KEEP_ZERO, missing or changed" \
+	    $(OWN_PYTHON) $(CURDIR)/scripts/bench_runs.py --options '' --seeds 1 --run +test=keep_zero --work runs
+
 # SIGN-OFF OF RELEASES 1.3 AND 1.3.1
 .PHONY: signoff-r13 signoff-r131
 signoff-r13: r13-final
