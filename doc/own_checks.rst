@@ -197,9 +197,10 @@ Spare cells
 -----------
 
 Releases 1.3 and 1.3.1 are laid out in release 1.0's die, rows, macro places and pins with clusters of spare cells
-for later changes in metal alone (``flow/spares.tcl``). Each cluster is 16 cells in two rows, placed fixed, named
-``spare_NN_ROLE``, with its own tie nets ``spare_NN_lo`` and ``spare_NN_hi``. The descriptions
-``flow/floorplans/1.3.plan`` and ``1.3.1.plan`` hold release 1.0's rules and these:
+for later changes in metal alone (``flow/spares.tcl``, and specification, Releases 1.3 and 1.3.1). Each cluster is
+16 cells in two rows, placed fixed, named ``spare_NN_ROLE``, with its own tie nets ``spare_NN_lo`` and
+``spare_NN_hi``. The descriptions ``flow/floorplans/1.3.plan`` and ``1.3.1.plan`` hold release 1.0's rules and
+these:
 
 =================== =============================================================================================
 rule                release 1.3
