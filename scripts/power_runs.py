@@ -231,7 +231,7 @@ def body(report):
             else:
                 report.line(f"{name}: {spare_cells} spare cells, all in the report: leakage {leakage:.4f} mW, "
                             f"{100 * leakage / parts[name]['leakage']:.2f}% of the standard cells' leakage; "
-                            f"{total:.4f} mW in all, {100 * total / cell_mw:.2f}% of their power")
+                            f"{total:.4f} mW in all, {100 * total / cell_mw:.2f}% of the standard cells' power")
 
     # TABLE
     # The parts add up to the standard-cell total. SRAM power is the Liberty's own plus the assumed figure.
