@@ -101,6 +101,7 @@ step r11-patches-apply make r11-src
 # The derivative's synthesis and placement share no stage with the steps up to its own.
 start tall-place make tall-place
 step r11-bench-fails-on-release-1.0 make r11-bench-fail
+step r131-bench-fails-on-release-1.1 make r131-bench-fail
 step r11-function signoff run signoff/bushtit_vmc_r11.toml --only lock,design,bench -j 4 --out build/signoff/ci-r11-function
 wait_for tall-place
 
@@ -125,6 +126,8 @@ start r12-early signoff run signoff/bushtit_vmc_r12.toml --early build/r12/flow/
 wait_for r13-place
 step r13-floorplan-checks make r13-check-floorplan r13-check-place
 step r13-spare-reach-fails-on-bad-input make r13-check-place-fail
+step r13-placement-checks make r13-check-place-ci
+step r13-placement-checks-fail-on-unclocked-flop make r13-check-place-ci-fail
 start r13-equivalence make r13-equiv-place
 start r13-early signoff run signoff/bushtit_vmc_r13.toml --early build/r13/flow/3_place.def -j 4 --out build/signoff/ci-r13-early
 finish
