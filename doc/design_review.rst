@@ -324,15 +324,19 @@ or run is not yet in the project or has not yet run, its row says so.
      - high
      - In the RTL and the model, cull = (zero and not KEEP_ZERO) or (back and not zero and CULL_BACK bit v) or an
        empty box.
-     - Release 1.3.1's bench: degenerate copies in both vertex orders, with ``front_cw`` 0 and 1, CULL_BACK set and
-       clear, and KEEP_ZERO set and clear, compared with the model. Not yet in the project.
+     - Release 1.3.1's bench, run ``keep_zero`` (``eco/r131/tb.patch``): degenerate copies in both vertex orders,
+       with ``front_cw`` 0 and 1, CULL_BACK set and clear, and KEEP_ZERO set and clear, compared with the model.
+       ``make r131-bench-fail`` must see it fail on release 1.1's RTL.
    * - S2
      - A spare flop's clock pin is tied low, so the flop is a register pin with no clock. The clock-tree check, the
        views check and CI's placement check each fail on such a pin, and would fail release 1.3 and 1.3.1.
      - medium
      - The three checks take ``spare_*`` flops as expected unclocked sinks and print the reason. Each is seen to fail
        on an unclocked flop that is not a spare.
-     - The own checks and views checks of releases 1.3 and 1.3.1, and their bad-input runs. Not yet in the project.
+     - ``make r13-own-checks`` and ``r131-own-checks``, ``make views-check`` for both releases and
+       ``make r13-check-place-ci``. Bad inputs: ``make r13-clock-tree-fail``, ``views-check-unclocked-fail`` (part of
+       ``views-check-fail`` for both releases) and ``r13-check-place-ci-fail``, each with a register's clock pin
+       moved onto a spare tie net.
    * - S3
      - The frozen check's ``base_layers`` covers cells and fill alone. M8, M9, V7 and V8, which carry the supply mesh
        and pins, and the list of changed masks in the release notes would rest on no check.
@@ -352,8 +356,8 @@ or run is not yet in the project or has not yet run, its row says so.
        its own clock leaf (for KEEP_ZERO, between ``cur_version[1]`` and ``cur_version[0]`` on CURRENT_VERSION's
        gated clock), with its scan enable from the nearest ``scan_en`` buffer net. The change stops if a chain grows
        by more than one flop (chain 0: 1,770 to 1,771).
-     - Release 1.3.1's own scan shift simulation, not yet in the project, and shift-mode hold at FF in its sign-off,
-       not yet run. The flow's shift mode reads +5.7 ps of hold at FF.
+     - The scan shift simulation of ``make r131-own-checks``, and shift-mode hold at FF in release 1.3.1's
+       sign-off, not yet run. The flow's shift mode reads +5.7 ps of hold at FF.
    * - S5
      - The spare flop that a change uses adds about 4 fF to a clock net, which metal alone cannot rebuffer.
      - medium
@@ -369,5 +373,6 @@ or run is not yet in the project or has not yet run, its row says so.
      - The interface document and the integration notes show bit 8 and tell software to write 0 there unless it
        wants KEEP_ZERO. The bench keeps bit 8 clear in that test and adds cases for bit 8. A new address, one that
        release 1.1 answers with ERROR (0x820), was not taken, because its decode needs more gates.
-     - Release 1.3.1's bench, not yet in the project. The interface document (Register map) and the integration
-       notes (Release 1.3.1) show the field.
+     - Release 1.3.1's bench, run ``keep_zero`` (register read-back, and every bit written as ones), and release
+       1.1's cases with bit 8 written 0. The interface document (Register map) and the integration notes (Release
+       1.3.1) show the field.

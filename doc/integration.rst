@@ -11,9 +11,9 @@ Views
 
 ``make views`` builds every view of release 1.2 into ``build/views_1.2`` from the grade's final layout, and ``make
 views-check`` reads them back as described below. ``RELEASE=1.0`` and ``RELEASE=1.1`` build and check those releases'
-views in ``build/views_1.0`` and ``build/views_1.1``, and ``RELEASE=T1.0`` those of derivative T in
-``build/views_T1.0`` (see Release T1.0). The whole set is built from the committed sources by ``make views``, which
-lays out what it needs.
+views in ``build/views_1.0`` and ``build/views_1.1``, ``RELEASE=T1.0`` those of derivative T in ``build/views_T1.0``
+(see Release T1.0), and ``RELEASE=1.3`` and ``RELEASE=1.3.1`` those of releases 1.3 and 1.3.1. The whole set is built
+from the committed sources by ``make views``, which lays out what it needs.
 
 =============================== ==================================================================================
 file                            use
@@ -62,8 +62,9 @@ its run-time copies (run record 09).
 The Liberty models leave out path exceptions with ``-through`` or ``-to``, and the sign-off command does not judge
 the models. ``make views-check`` times the view netlist, parasitics and SDC in a fresh timer session for each mode
 and corner with the kit's Liberty files, and compares the slack with the sign-off run in ``SIGNOFF_DIR`` (by default
-``build/signoff/bushtit_vmc-r12``, ``bushtit_vmc-r11`` with ``RELEASE=1.1``, ``bushtit_vmc`` with ``RELEASE=1.0``, or
-``bushtit_vmc_tall`` with ``RELEASE=T1.0``). It also times the Liberty models in a wrapper against the flat netlist,
+``build/signoff/bushtit_vmc-r12``, ``bushtit_vmc-r11`` with ``RELEASE=1.1``, ``bushtit_vmc`` with ``RELEASE=1.0``,
+``bushtit_vmc_tall`` with ``RELEASE=T1.0``, or ``bushtit_vmc-r13`` and ``bushtit_vmc-r131`` with ``RELEASE=1.3`` and
+``1.3.1``). It also times the Liberty models in a wrapper against the flat netlist,
 and checks the LEF against the release's floorplan description and, for release 1.2, against release 1.0's LEF.
 ``make views-check-fail`` shows it failing on a changed budget, on a missing view, on the other outline's pin plan,
 for release 1.2 on a LEF one row taller than release 1.0's, and for release T1.0 on an intake pin moved off its edge.
@@ -340,8 +341,9 @@ SRAMs the block's M5 straps are at the grade's 2.16 um pitch, and M8 and M9 are 
 The clock trees are built again. The mean clock arrival that the port budgets count from is 225.0 ps on ``core_clk``
 and 77.4 ps on ``fab_clk`` at SS, and 132.6 and 44.6 ps at FF, and port skew is 11.6 ps (run r13try). The scan chains
 are stitched again on the new placement. Chain 0 holds 1,770 flops, chains 1 to 6 hold 1,771 each, and chain 7
-holds the 85 ``fab_clk`` flops (``build/r13/flow/scan_chains.txt``). Release 1.3 has no ``make views`` target yet,
-so its timing views and the budgets' reference pins are not given here.
+holds the 85 ``fab_clk`` flops (``build/r13/flow/scan_chains.txt``). ``make views RELEASE=1.3`` writes the
+release's views into ``build/views_1.3``. Their reference pins and insertion delays are not given here until a
+record run has read them back.
 
 Spare cells
 ~~~~~~~~~~~

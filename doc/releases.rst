@@ -130,17 +130,20 @@ Closed:
   in release 1.3 (DEF compare, flow run)
 - the flow's timing at SS and FF in both modes, and the before and after table of the changed clock net's sinks and
   endpoints, with the port groups unchanged
+- the own checks (``make r131-own-checks``) on the flow run's final layout: every chain shifts with no mismatch,
+  chain 0 with 1,771 flops, and 97 spare flops stay off the chains; the clock-tree check finds 97 of the 98 spare
+  flops unclocked as expected, and the used one an ordinary sink; 97.2% of flops are gated with the 97 free spare
+  flops counted ungated; power reads the figures of release 1.3, and isolation and reset pass
 
 Open, with the reason:
 
 - Sign-off has not run on release 1.3.1 (``make signoff-r131``), so its frozen figures (cells added, removed, resized
-  and moved, nets rerouted and the frozen layers), its timing and its drop are not yet known. - The equivalence of the
-  changed layout's netlist with the patched RTL (``make r131-equiv-final``) is not shown. Its first run ended without
-  an answer, when the search for a relation between the registers used up its budget. The equivalence targets of
-  releases 1.3 and 1.3.1 now let off registers that nothing reads, such as the tied spare flops (the equivalence job
-  in ``tools/``), and their result with that change was not known when these notes were written. - The bench for
-  KEEP_ZERO (design review S1 and S6), the own checks, among them the scan shift simulation with the new flop in chain
-  0 (design review S4), and the views of release 1.3.1 are not yet run.
+  and moved, nets rerouted and the frozen layers), its timing and its drop are not yet known.
+- ``make r131-equiv-final`` has not given an answer. Its first run used up its budget in the search for a relation
+  between the registers, and no later run had ended when these notes were written.
+- The bench for KEEP_ZERO (``eco/r131/tb.patch``, run ``keep_zero`` beside ``culls`` and ``winding``) and its
+  failure on release 1.1's RTL (``make r131-bench-fail``) are in the project, and their results are not yet given
+  here (design review S1 and S6). The floorplan check and the views of release 1.3.1 are in the same state.
 
 Release 1.3
 -----------
@@ -198,6 +201,9 @@ added for sites out of reach, and none was dropped as redundant.
 Figures with and without spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The project's own checks (``make r13-own-checks``) were run on the flow run's final layout. Their figures, and the
+flow run's own, with and without the spares:
+
 ======================================= ================ ================ =============================================
 figure                                  without spares   with spares      source
 ======================================= ================ ================ =============================================
@@ -206,15 +212,22 @@ placed cells                            57,891           58,675           flow r
 starting utilization                    53.9%            54.3%            flow run's floorplan stage; the spares' 95.7
                                                                           um2, from the cells' sizes, over the core's
                                                                           27,014 um2
+flops behind clock gates                97.9% (12,227    97.2% (12,227    own gating check, spare flops counted
+                                        of 12,487)       of 12,585)       ungated
+SLVT share                                               1.2% (715 of     own gating check
+                                                         58,675)
+leakage in the power runs: full,                         0.766, 0.827,    own power check, SS; the spares' own
+partial, idle (mW)                                       0.857            0.0083 mW is about 1% of it in each run
 ======================================= ================ ================ =============================================
 
 The spares add 0.35 points of utilization. Release 1.1's netlist on derivative T's layout placed 57,888 cells
-(run rec5), three fewer than release 1.3 without its spares.
-
-Sign-off's full-load power run, whose netlist holds the spares, reads 1.53 mW of leakage in its 54.0 mW (run
-r13try). The share of flops behind clock gates, with the 98 spare flops counted ungated, and the leakage of the
-project's three power runs with the spares included, come from the own checks on release 1.3's layout, which have
-not yet run.
+(run rec5), three fewer than release 1.3 without its spares. The power check gives standard-cell power of 21.96 mW
+at full load, 7.73 mW at partial load (35.2%) and 2.10 mW idle (9.5%), and 53.9 mW with the SRAMs (estimate).
+Sign-off's full-load power run, whose netlist also holds the spares, reads 1.53 mW of leakage in its 54.0 mW (run
+r13try). The two leakage figures differ as they did for release 1.0, whose power check read 0.77 mW at full load
+(run record 10) and sign-off 1.53 mW (run rel4). The scan check shifts all eight chains with no mismatch and lists
+the 98 spare flops off the chains. The clock-tree check takes the 98 spare flops as expected unclocked sinks, and
+the isolation and reset checks pass.
 
 Timing
 ~~~~~~
@@ -261,6 +274,10 @@ spare flops, whose clock pins are tied, pass sign-off as they are.
 Closed:
 
 - the layout with its spares, every sampled logic site within 20 um of a cluster's centre (flow run)
+- the own checks on that layout: scan, reset, power, gating and SLVT, isolation and clock tree, with the spare
+  flops off the chains and taken as expected unclocked sinks (design review S2)
+- equivalence of the placed netlist, with its spares, with release 1.1's RTL (``make r13-equiv-place`` on the flow
+  run's placement)
 - every sign-off check but the record, the drop-in against release 1.0's final DEF included, and the drop at 0.80%
   against the release's 1.5% (run r13try)
 
@@ -268,10 +285,9 @@ Open, with the reason:
 
 - Release 1.3 has no record or release run yet. Run rec6, its record run from a fresh clone of commit e716003, was
   under way when these notes were written. ``make signoff-r13`` judges the release alone.
-- The own checks, the floorplan check and the views of release 1.3 have no make targets yet, so its scan chains,
-  gating and SLVT shares and idle and partial power are not yet measured, and its LEF is not yet compared with
-  release 1.0's. The spare flops, whose clock pins are tied, must be taken by the clock-tree, views and placement
-  checks as expected unclocked sinks (design review S2).
+- The own checks above ran on the flow run's layout, not in a record run. The floorplan check with the spare rules
+  (``make r13-check-final``), the views check (``make views-check RELEASE=1.3``), with its LEF against release
+  1.0's, and the bad inputs of the spare rules have results that these notes do not give yet.
 - Setup at SS is 31 ps below release 1.1's. The worst path now runs through an edge magnitude in setup, where
   releases 1.0 and 1.1 had it in the viewport. It meets the target, and the cause has not been traced.
 

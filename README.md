@@ -21,14 +21,17 @@ are described in the release notes (doc/releases.rst, "BUSHTIT-VMC releases").
 
 Closed: releases 1.0, 1.1, 1.2 and T1.0 are signed off (run rel4, `SIGNOFF PASS` for all four from fresh clones of
 commit b7412b6), with every project check and views check passed on their layouts. Release 1.3 is laid out with its
-spare cells (`make r13-final`), and its layout passed every sign-off check but the record in run r13try. Release
+spare cells (`make r13-final`), and its layout passed every sign-off check but the record in run r13try and every
+project check (`make r13-own-checks`) in the flow run. Release
 1.3.1 is made on it in metal alone (`make r131-final`), with no cell added or removed.
 
 Open:
 
-- Release 1.3's record and release runs, its own checks and its views. Run rec6, its record run from a fresh clone,
-  was under way when these figures were written.
-- Release 1.3.1's sign-off, its bench for KEEP_ZERO, its own checks and its views.
+- Release 1.3's record and release runs. Run rec6, its record run from a fresh clone, was under way when these
+  figures were written. Its own checks passed on the flow run's layout, and its floorplan and views checks are not
+  yet reported.
+- Release 1.3.1's sign-off and equivalence, and the results of its bench for KEEP_ZERO and of its floorplan and
+  views checks.
 - For every release: SRAM timing and power are estimates from typical-only views and assumed power, DRC is sampled,
   and capture mode and ATPG are not done. The release notes list these with the weak points of the bench.
 
@@ -45,8 +48,8 @@ Release 1.3's figures are from run r13try, the sign-off command's whole run on r
 files of commit 5839df4. It passed 29 checks and failed only the record, which has no row for release 1.3 yet, so
 the figures are not yet recorded or released. Run rec6, release 1.3's record run from a fresh clone of commit
 e716003, was under way when this table was written. Where a 1.3 figure comes from the layout flow's own reports,
-the cell says so. A `-` marks a figure that no run has given yet: the project's own checks have not run on release
-1.3, and release 1.3.1 has not been signed off. The DEF compare of release 1.3.1's flow run finds no cell added or
+the cell says so, and the cells marked own checks come from `make r13-own-checks` on the flow run's layout, not
+from a record run. A `-` marks a figure that no run has given yet, and release 1.3.1 has not been signed off. The DEF compare of release 1.3.1's flow run finds no cell added or
 removed, 53 nets rerouted or new, and wiring changed on M1 to M7 and V1 to V6 alone (release notes, Release 1.3.1).
 SRAM timing and power rest on typical-only views and assumed macro power, so those figures are estimates.
 
@@ -57,7 +60,7 @@ SRAM timing and power rest on typical-only views and assumed macro power, so tho
 | hold at SS and FF, 8 ps uncertainty | no negative slack | +3.4 ps (FF), +15.0 ps (SS) | +3.3 ps (FF), +14.6 ps (SS) | +5.2 ps (FF), +9.6 ps (SS) | +5.5 ps (FF), +17.2 ps (SS) | +7.1 ps (FF), +22.2 ps (SS) | - | sign-off |
 | scan shift mode at 100 MHz | met | +710.9 ps setup, +3.4 ps hold | +710.9 ps setup, +3.3 ps hold | +817.0 ps setup, +5.2 ps hold | +797.5 ps setup, +5.5 ps hold | +785.8 ps setup, +7.1 ps hold | - | sign-off |
 | port budgets: intake 450, clip 500, raster 650, AHB 1000 ps each way | met from the mean clock arrival | met, port registers within 13.6 ps of the mean | met, within 13.8 ps | met, within 16.0 ps | met, within 11.8 ps | met, within 11.6 ps | - | sign-off |
-| full scan in eight chains | every chain shifts | 8 chains pass | 8 chains pass, chain 7 on `fab_clk` | 8 chains pass | 8 chains pass | - | - | own scan check |
+| full scan in eight chains | every chain shifts | 8 chains pass | 8 chains pass, chain 7 on `fab_clk` | 8 chains pass | 8 chains pass | 8 chains pass, 98 spare flops off them (own checks) | - | own scan check |
 | latency, intake to first record, pipe empty | at most 40 cycles | 33 | 33 | 33 | 33 | 33 | - | sign-off bench |
 | throughput with credit | one copy per 3 cycles | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | - | sign-off bench |
 | outline | 1.5:1 (1:1.5 for T1.0), 54% at floorplan | 201.3 x 134.2 um core, 53.9% | 201.3 x 134.2 um core, 53.9% | release 1.0's outline, 54.13% | 134.1 x 201.2 um core, 1:1.5, 54.0% | release 1.0's outline, 53.9% at the flow's floorplan | - | floorplan check |
@@ -65,12 +68,12 @@ SRAM timing and power rest on typical-only views and assumed macro power, so tho
 | drop-in (releases 1.2 and 1.3) | ports, pins, pin order and outline of release 1.0 | n/a | n/a | equal to release 1.0's final DEF; LEF equal to release 1.0's | n/a | ports, pins, pin order and outline equal to release 1.0's final DEF; LEF not yet compared | - | sign-off frozen check, views check |
 | pin edges, macro row, layers | as planned | met | met | met | met, against its own floorplan description | - | - | floorplan check, sign-off routing, views check |
 | static IR drop | at most 3% per rail; 1.5% for releases 1.2, T1.0, 1.3 and 1.3.1 | 1.48% (estimate) | 1.48% (estimate) | 0.90% (estimate) | 0.76% (estimate) | 0.80% (estimate) | - | sign-off |
-| SLVT share | at most 28% of cells | 1.1% | 1.1% | 14.2% | 1.7% | - | - | own gating check |
-| flops behind clock gates | at least 90% | 97.9% | 97.9% | 97.9% | 97.9% | - | - | own gating check |
-| idle standard-cell power | at most 15% of full load | 10.1% (2.27 of 22.33 mW) | 10.1% (2.27 of 22.34 mW) | 10.1% (2.80 of 27.76 mW) | 9.9% (2.21 of 22.22 mW) | - | - | own power check |
-| partial-load standard-cell power | at most 40% of full load | 35.5% (7.94 of 22.33 mW) | 35.5% (7.94 of 22.34 mW) | 35.4% (9.83 of 27.76 mW) | 35.5% (7.88 of 22.22 mW) | - | - | own power check |
-| power at full load, SS | reported | 22.33 mW standard cells, 54.3 mW with SRAMs (estimate) | 22.34 mW standard cells, 54.3 mW with SRAMs (estimate) | 27.76 mW standard cells, 63.0 mW with SRAMs, 66.0 mW with the assumed SRAM power times 1.2 (estimates) | 22.22 mW standard cells, 54.2 mW with SRAMs (estimate) | -; sign-off's own count 54.0 mW with SRAMs (estimate) | - | own power check |
-| multiplier inputs in the idle run | no toggle | none | none | none | none | - | - | own isolation check |
+| SLVT share | at most 28% of cells | 1.1% | 1.1% | 14.2% | 1.7% | 1.2% (own checks) | - | own gating check |
+| flops behind clock gates | at least 90% | 97.9% | 97.9% | 97.9% | 97.9% | 97.2% with the spare flops counted ungated, 97.9% without (own checks) | - | own gating check |
+| idle standard-cell power | at most 15% of full load | 10.1% (2.27 of 22.33 mW) | 10.1% (2.27 of 22.34 mW) | 10.1% (2.80 of 27.76 mW) | 9.9% (2.21 of 22.22 mW) | 9.5% (2.10 of 21.96 mW, own checks) | - | own power check |
+| partial-load standard-cell power | at most 40% of full load | 35.5% (7.94 of 22.33 mW) | 35.5% (7.94 of 22.34 mW) | 35.4% (9.83 of 27.76 mW) | 35.5% (7.88 of 22.22 mW) | 35.2% (7.73 of 21.96 mW, own checks) | - | own power check |
+| power at full load, SS | reported | 22.33 mW standard cells, 54.3 mW with SRAMs (estimate) | 22.34 mW standard cells, 54.3 mW with SRAMs (estimate) | 27.76 mW standard cells, 63.0 mW with SRAMs, 66.0 mW with the assumed SRAM power times 1.2 (estimates) | 22.22 mW standard cells, 54.2 mW with SRAMs (estimate) | 21.96 mW standard cells, 53.9 mW with SRAMs (own checks, estimate); sign-off 54.0 mW | - | own power check |
+| multiplier inputs in the idle run | no toggle | none | none | none | none | none (own checks) | - | own isolation check |
 | DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows, which hold every ECO cell; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean | - | sign-off |
 | coverage | 90% of lines and branches | 99.8% and 98.4% | 99.8% and 98.4% | 99.8% and 98.1% | 99.8% and 98.4% | 99.8% and 98.4% | - | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; 30 of 30 on the bench of run record 13 (rec4) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | - | sign-off |
@@ -132,8 +135,8 @@ made by hand.
     make signoff     # the whole sign-off run of releases 1.0, 1.1, 1.2, T1.0, 1.3 and 1.3.1 in turn (about 30
                      # minutes each), each followed by the project's own checks; signoff-r12, signoff-tall,
                      # signoff-r13 and signoff-r131 judge one alone
-    make views       # release 1.2's hand-off views in build/views_1.2; RELEASE=1.0, 1.1 or T1.0 builds those
-                     # in build/views_RELEASE, and any other RELEASE stops make
+    make views       # release 1.2's hand-off views in build/views_1.2; RELEASE=1.0, 1.1, T1.0, 1.3 or 1.3.1
+                     # builds those in build/views_RELEASE, and any other RELEASE stops make
     make views-check # the views read back as a chip team would, about 4 minutes on 4 threads
     make r12-classes # slack by path class at SS and FF on the grade's placement, tree and final layout
     make tall-classes tall-congestion  # the same for derivative T, and its congestion map at the first global route
