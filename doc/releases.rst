@@ -130,10 +130,10 @@ Closed:
   in release 1.3 (DEF compare, flow run)
 - the flow's timing at SS and FF in both modes, and the before and after table of the changed clock net's sinks and
   endpoints, with the port groups unchanged
-- the own checks (``make r131-own-checks``) on the flow run's final layout: every chain shifts with no mismatch,
-  chain 0 with 1,771 flops, and 97 spare flops stay off the chains; the clock-tree check finds 97 of the 98 spare
-  flops unclocked as expected, and the used one an ordinary sink; 97.2% of flops are gated with the 97 free spare
-  flops counted ungated; power reads the figures of release 1.3, and isolation and reset pass
+- the own checks (``make r131-own-checks``) on the flow run's final layout. Every chain shifts with no mismatch,
+  chain 0 with 1,771 flops, and 97 spare flops stay off the chains. The clock-tree check takes 97 of the 98 spare
+  flops as expected unclocked sinks and the used one as an ordinary sink. With the 97 free spare flops counted
+  ungated, 97.2% of flops are gated. Power reads the figures of release 1.3, and isolation and reset pass.
 
 Open, with the reason:
 
