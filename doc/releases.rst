@@ -241,8 +241,9 @@ Sign-off
 ~~~~~~~~
 
 Run r13try judged the layout built from the files of commit 5839df4 with the sign-off command's whole run on
-``signoff/bushtit_vmc_r13.toml``. It passed 29 checks and failed only the record, since ``runs/signoff.csv`` has no
-row for release 1.3 yet::
+``signoff/bushtit_vmc_r13.toml``. It passed 29 checks and failed only the record, since ``runs/signoff.csv`` had no
+row for release 1.3. Run rec6, the record run from a fresh clone of commit e716003, ended ``SIGNOFF PASS`` with 28
+checks and the same figures. The end of r13try's output::
 
     PASS  frozen       4 of 4 items passed, 482 s
     PASS  ir           2 of 2 items passed, 3873 s
@@ -251,7 +252,7 @@ row for release 1.3 yet::
     SIGNOFF FAIL bushtit_vmc-r13 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
 ============================== ======================================== =====================================
-figure                         release 1.3 (r13try)                     release 1.1 (rel2)
+figure                         release 1.3 (r13try, rec6)               release 1.1 (rel2)
 ============================== ======================================== =====================================
 setup, func, SS                +59.5 ps                                 +90.5 ps
 hold, func, FF / SS            +7.1 / +22.2 ps                          +3.3 / +14.6 ps
@@ -283,8 +284,9 @@ Closed:
 
 Open, with the reason:
 
-- Release 1.3 has no record or release run yet. Run rec6, its record run from a fresh clone of commit e716003, was
-  under way when these notes were written. ``make signoff-r13`` judges the release alone.
+- Release 1.3 has no release run yet. Run rec6, its record run (``--record``) from a fresh clone of commit e716003,
+  ended ``SIGNOFF PASS`` with 28 checks and every figure of r13try, and wrote the release's row of
+  ``runs/signoff.csv`` in its clone, which is not yet committed. ``make signoff-r13`` judges the release alone.
 - The own checks above ran on the flow run's layout, not in a record run. The floorplan check with the spare rules
   (``make r13-check-final``), the views check (``make views-check RELEASE=1.3``), with its LEF against release
   1.0's, and the bad inputs of the spare rules have results that these notes do not give yet.

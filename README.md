@@ -21,15 +21,15 @@ are described in the release notes (doc/releases.rst, "BUSHTIT-VMC releases").
 
 Closed: releases 1.0, 1.1, 1.2 and T1.0 are signed off (run rel4, `SIGNOFF PASS` for all four from fresh clones of
 commit b7412b6), with every project check and views check passed on their layouts. Release 1.3 is laid out with its
-spare cells (`make r13-final`), and its layout passed every sign-off check but the record in run r13try and every
-project check (`make r13-own-checks`) in the flow run. Release
-1.3.1 is made on it in metal alone (`make r131-final`), with no cell added or removed.
+spare cells (`make r13-final`). Its record run rec6 ended `SIGNOFF PASS`, after run r13try had passed every sign-off
+check but the record, and every project check (`make r13-own-checks`) passed on the flow run's layout. Release 1.3.1
+is made on it in metal alone (`make r131-final`), with no cell added or removed.
 
 Open:
 
-- Release 1.3's record and release runs. Run rec6, its record run from a fresh clone, was under way when these
-  figures were written. Its own checks passed on the flow run's layout, and its floorplan and views checks are not
-  yet reported.
+- Release 1.3's release run. Run rec6, its record run from a fresh clone, ended `SIGNOFF PASS` and wrote the
+  release's figures to `runs/signoff.csv` in its clone, which is not yet committed. Its own checks passed on the flow
+  run's layout, and its floorplan and views checks are not yet reported.
 - Release 1.3.1's sign-off and equivalence, and the results of its bench for KEEP_ZERO and of its floorplan and
   views checks.
 - For every release: SRAM timing and power are estimates from typical-only views and assumed power, DRC is sampled,
@@ -45,15 +45,16 @@ record 10 gives only the shift setup. The bench, coverage and mutant figures of 
 rec4 on the bench of run record 13.
 
 Release 1.3's figures are from run r13try, the sign-off command's whole run on release 1.3's layout built from the
-files of commit 5839df4. It passed 29 checks and failed only the record, which has no row for release 1.3 yet, so
-the figures are not yet recorded or released. Run rec6, release 1.3's record run from a fresh clone of commit
-e716003, was under way when this table was written. Where a 1.3 figure comes from the layout flow's own reports,
-the cell says so, and the cells marked own checks come from `make r13-own-checks` on the flow run's layout, not
-from a record run. A `-` marks a figure that no run has given yet, and release 1.3.1 has not been signed off. The DEF compare of release 1.3.1's flow run finds no cell added or
-removed, 53 nets rerouted or new, and wiring changed on M1 to M7 and V1 to V6 alone (release notes, Release 1.3.1).
-SRAM timing and power rest on typical-only views and assumed macro power, so those figures are estimates.
+files of commit 5839df4. It passed 29 checks and failed only the record, which had no row for release 1.3, so the
+figures were not yet recorded. Run rec6, release 1.3's record run with `--record` from a fresh clone of commit
+e716003, then ended `SIGNOFF PASS` with 28 checks and gave every figure of r13try again. Where a 1.3 figure comes from
+the layout flow's own reports, the cell says so, and the cells marked own checks come from `make r13-own-checks` on
+the flow run's layout, not from a record run. A `-` marks a figure that no run has given yet, and release 1.3.1 has
+not been signed off. The DEF compare of release 1.3.1's flow run finds no cell added or removed, 53 nets rerouted or
+new, and wiring changed on M1 to M7 and V1 to V6 alone (release notes, Release 1.3.1). SRAM timing and power rest on
+typical-only views and assumed macro power, so those figures are estimates.
 
-| target | required | 1.0 (rel1) | 1.1 (rel2) | 1.2 (rel3) | T1.0 (rec5) | 1.3 (r13try) | 1.3.1 | source |
+| target | required | 1.0 (rel1) | 1.1 (rel2) | 1.2 (rel3) | T1.0 (rec5) | 1.3 (r13try, rec6) | 1.3.1 | source |
 |---|---|---|---|---|---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz for release 1.2 | +90.5 ps at 1.0 GHz | +90.5 ps at 1.0 GHz | +1.7 ps at 833 ps | +76.7 ps at 1.0 GHz | +59.5 ps at 1.0 GHz | - | sign-off |
 | fabric clock | 400 MHz, asynchronous | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | - | sign-off |
@@ -90,7 +91,7 @@ SRAM timing and power rest on typical-only views and assumed macro power, so tho
 | 1.1 | a326184 | `front_cw` (view-state bit 207) selects clockwise front faces for a view and version, and the commit check leaves that bit out; made as a functional ECO on release 1.0's final database | run rel2, `SIGNOFF PASS` for releases 1.0 and 1.1 |
 | 1.2 | b0e30b6 | a 1.2 GHz speed grade of release 1.1 (`core_clk` at 833 ps), laid out again inside release 1.0's outline, rows, macro places and pins as a drop-in | run rel3, `SIGNOFF PASS` for releases 1.0, 1.1 and 1.2 |
 | T1.0 | b7412b6 | derivative T: release 1.1's function at 1.0 GHz in a tall outline (136.3 x 203.3 um) with intake pins north, raster port south, clip port east and AHB-Lite, clocks, resets and scan west; a part of its own | run rel4, `SIGNOFF PASS` for releases 1.0, 1.1, 1.2 and T1.0 |
-| 1.3 | not released (layout at 5839df4) | release 1.1's function at 1.0 GHz laid out again in release 1.0's die, rows, macro places and pins as a drop-in, with 49 clusters of 16 spare cells | run r13try at 5839df4, every check passed but the record; record run rec6 under way |
+| 1.3 | not released (layout at 5839df4) | release 1.1's function at 1.0 GHz laid out again in release 1.0's die, rows, macro places and pins as a drop-in, with 49 clusters of 16 spare cells | run r13try at 5839df4, every check passed but the record; record run rec6 at e716003, `SIGNOFF PASS` |
 | 1.3.1 | not released (change at e716003) | KEEP_ZERO (CURRENT_VERSION bit 8) on 23 of release 1.3's spares, in metal alone | not yet run |
 
 A plain clone holds no tags, so each release is named by its commit. A tag `v1.0` marks release 1.0 where tags are
