@@ -1517,7 +1517,7 @@ signoff-r13: r13-final
 	$(MAKE) r13-own-checks
 
 # The change's own checks come first: the DEF compare, the connected spares and the timing before and after.
-signoff-r131: r131-final $(R131_FLOW_DIR)/compare.txt r131-timing
+signoff-r131: $(R131_DIR)/design.json $(R131_SYNTH_NETLIST) r131-final $(R131_FLOW_DIR)/compare.txt r131-timing
 	$(MAKE) r131-spares
 	signoff run signoff/bushtit_vmc_r131.toml $(SIGNOFF_FLAGS)
 	$(MAKE) r131-own-checks
