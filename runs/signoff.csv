@@ -56,6 +56,25 @@ bushtit_vmc-r12,setup_slack_ns,0.001692
 bushtit_vmc-r12,synth_cells,53783
 bushtit_vmc-r12,timed_endpoints,52970
 bushtit_vmc-r12,wire_length_um,362646
+bushtit_vmc-r13,bench_cycles_per_copy,3
+bushtit_vmc-r13,bench_latency_cycles,33
+bushtit_vmc-r13,bench_multiplier_share,1
+bushtit_vmc-r13,bench_window_from_ns,3901
+bushtit_vmc-r13,cell_area_um2,9612.14
+bushtit_vmc-r13,core_area_um2,27014.1
+bushtit_vmc-r13,cycles_per_copy_per_share,3
+bushtit_vmc-r13,die_area_um2,27743.4
+bushtit_vmc-r13,die_aspect,1.49228
+bushtit_vmc-r13,excepted_endpoints,340
+bushtit_vmc-r13,exceptions,14
+bushtit_vmc-r13,hold_slack_ns,0.007069
+bushtit_vmc-r13,max_delays_ns,1
+bushtit_vmc-r13,period_ns,1
+bushtit_vmc-r13,power_mw,54.039
+bushtit_vmc-r13,setup_slack_ns,0.05953
+bushtit_vmc-r13,synth_cells,53215
+bushtit_vmc-r13,timed_endpoints,52970
+bushtit_vmc-r13,wire_length_um,353286
 bushtit_vmc_tall,bench_cycles_per_copy,3
 bushtit_vmc_tall,bench_latency_cycles,33
 bushtit_vmc_tall,bench_multiplier_share,1
