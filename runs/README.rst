@@ -38,6 +38,11 @@ ttry1    d1bfd5a [4]_   sign-off     +76.7      0          +5.5      0          
 rec4     3b26ef5 [5]_   function     n/a        n/a        n/a       n/a           n/a       n/a               13_bench_clock_phase.rst
 rec5     3b26ef5        sign-off     +76.7      0          +5.5      0             0         9,517             14_derivative_t_floorplan.rst
 rel4     b7412b6 [6]_   sign-off     +76.7      0          +5.5      0             0         9,517             14_derivative_t_floorplan.rst
+r13a     5839df4        flow, final  +53.3      0          +7.2      0             n/a       n/a               15_release_1_3_spares.rst
+r13try   5839df4        sign-off     +59.5      0          +7.1      0             0         9,612             15_release_1_3_spares.rst
+rec6     e716003        sign-off     +59.5      0          +7.1      0             0         9,612             15_release_1_3_spares.rst
+r131a    e716003        flow, final  +53.2      0          +5.7      0             n/a       n/a               16_release_1_3_1_metal_change.rst
+r131try  eaa5111 [7]_   sign-off     +59.5      0          +5.4      0             0         9,612             16_release_1_3_1_metal_change.rst
 ======== ============== ============ ========== ========== ========= ============= ========= ================= =============================
 
 .. [1] With the scan stitching and hold-repair changes of run record 07 applied to the flow scripts.
@@ -46,6 +51,7 @@ rel4     b7412b6 [6]_   sign-off     +76.7      0          +5.5      0          
 .. [4] With ``--only`` the layout, power, IR, decks, timing and goals checks, which failed on the bench goals alone.
 .. [5] With ``--only`` the bench, coverage and mutants checks of releases 1.0, 1.1 and 1.2.
 .. [6] Release T1.0's figures. Releases 1.0, 1.1 and 1.2 gave those of rel1, rel2 and rel3 again.
+.. [7] With ``--only`` every check but the function checks, power and drop, whose bench was not yet merged.
 
 Run review1 failed sign-off on a new crossing and a port without a buffer, both mended before full4 (run record 06).
 Runs hold0 and hold1 compare flow scripts on one netlist; their sign-off runs covered timing alone.
@@ -80,6 +86,14 @@ Run rec5 is derivative T's record run, ``make signoff-tall SIGNOFF_FLAGS='--reco
 Run rel4 is the release run of commit b7412b6 with ``--release``, followed by the own checks and views checks of
 all four releases, from three fresh clones side by side: ``SIGNOFF PASS`` for releases 1.0, 1.1, 1.2 and T1.0, each
 with its record matched 21 of 21, and every synthesized netlist and final DEF as released.
+Runs r13a to rec6 are release 1.3, the production base with 49 clusters of spare cells (run record 15). r13a is the
+flow's final layout (``make r13-final``). r13try judged it and passed every check but the record, which had no row
+for release 1.3 yet. rec6 is the record run from a fresh clone of e716003 (``make r13-final`` and sign-off with
+``--record``): ``SIGNOFF PASS`` with 28 checks, on the same final DEF (92ed0206), which the change of release 1.3.1
+starts from.
+Runs r131a and r131try are release 1.3.1, KEEP_ZERO made in metal alone on rec6's layout (run record 16). r131a is the
+change's final layout (``make r131-final``), and r131try judged it with every check that does not need the bench,
+all of which passed, with 0 cells added, removed, resized or moved and 53 nets rerouted.
 
 Surviving mutants
 -----------------
