@@ -42,7 +42,7 @@ r13a     5839df4        flow, final  +53.3      0          +7.2      0          
 r13try   5839df4        sign-off     +59.5      0          +7.1      0             0         9,612             15_release_1_3_spares.rst
 rec6     e716003        sign-off     +59.5      0          +7.1      0             0         9,612             15_release_1_3_spares.rst
 r131a    e716003        flow, final  +53.2      0          +5.7      0             n/a       n/a               16_release_1_3_1_metal_change.rst
-r131try  eaa5111 [7]_   sign-off     +59.5      0          +5.4      0             0         9,612             16_release_1_3_1_metal_change.rst
+r131try  e716003 [7]_   sign-off     +59.5      0          +5.4      0             0         9,612             16_release_1_3_1_metal_change.rst
 ======== ============== ============ ========== ========== ========= ============= ========= ================= =============================
 
 .. [1] With the scan stitching and hold-repair changes of run record 07 applied to the flow scripts.
