@@ -345,8 +345,9 @@ or run is not yet in the project or has not yet run, its row says so.
        resized and moved at 0, and nets rerouted at most the change's list of 53. The project's own check holds the
        connected spares against the change's list (``make r131-spares``, with a list short by one as its bad input
        in ``make r131-checks-fail``), and the DEF compare lists the layers whose wiring changed.
-     - Release 1.3.1's sign-off frozen check, not yet run. The DEF compare of the flow run, which lists M1 to M7 and
-       V1 to V6 and finds the supply grid unchanged.
+     - Release 1.3.1's sign-off frozen check (run r131try: 0 cells added, removed, resized or moved, 53 nets
+       rerouted, M8, M9, V7 and V8 unchanged). The DEF compare of run r131a, which lists M1 to M7 and V1 to V6 and
+       finds the supply grid unchanged.
    * - S4
      - Every spare input is tied, scan enable included. A spare flop rewired only at SI and QN would load D while the
        chain shifts. Joining the chain whose end lies nearest would link two clock branches, and the link would need
@@ -357,7 +358,7 @@ or run is not yet in the project or has not yet run, its row says so.
        gated clock), with its scan enable from the nearest ``scan_en`` buffer net. The change stops if a chain grows
        by more than one flop (chain 0: 1,770 to 1,771).
      - The scan shift simulation of ``make r131-own-checks``, and shift-mode hold at FF in release 1.3.1's
-       sign-off, not yet run. The flow's shift mode reads +5.7 ps of hold at FF.
+       sign-off. The flow's shift mode reads +5.7 ps of hold at FF (run r131a).
    * - S5
      - The spare flop that a change uses adds about 4 fF to a clock net, which metal alone cannot rebuffer.
      - medium
@@ -365,7 +366,7 @@ or run is not yet in the project or has not yet run, its row says so.
        clock net before and after the change, with the port registers unchanged. Each cluster holds a hold delay
        cell.
      - ``make r131-timing``: the sinks of CURRENT_VERSION's gated clock keep at least +5.7 ps of FF hold, and every
-       port group reads as before. Hold at FF in release 1.3.1's sign-off, not yet run.
+       port group reads as before (run r131a). Hold at FF in release 1.3.1's sign-off: +5.4 ps (run r131try).
    * - S6
      - Release 1.1's interface document says that unlisted bits read 0 and ignore writes, and its bench writes ones
        to CURRENT_VERSION. On release 1.3.1 that write sets KEEP_ZERO.

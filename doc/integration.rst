@@ -372,11 +372,11 @@ Masks
 ~~~~~
 
 The change connects 23 of release 1.3's spares and routes the 53 nets whose pins changed, with no cell added,
-removed, moved or resized. The layout's DEF compared with release 1.3's (flow run) changes wiring on M1 to M7 and on
+removed, moved or resized. The layout's DEF compared with release 1.3's (run r131a) changes wiring on M1 to M7 and on
 the vias V1 to V6, and leaves the supply grid as it was. The masks that change are therefore M1 to M7 and V1 to V6.
 M8, M9, V7 and V8 and the supply pins are those of release 1.3. The change's scripts move and resize no cell and
-touch no pin, outline or blockage, so the cells' own layers and the LEF stay release 1.3's. Release 1.3.1's sign-off,
-whose frozen check holds these, has not yet run.
+touch no pin, outline or blockage, so the cells' own layers and the LEF stay release 1.3's. Release 1.3.1's sign-off
+frozen check holds these, and found them unchanged in run r131try.
 
 The GDS, netlist and SPEF change, and the timing views are written again from the changed layout. The new register
 joins chain 0 between ``u_regs.cur_version[1]`` and ``u_regs.cur_version[0]``, so chain 0 holds 1,771 flops and the

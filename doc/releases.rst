@@ -22,7 +22,7 @@ Release 1.3.1 adds KEEP_ZERO, bit 8 of CURRENT_VERSION, to release 1.3 (specific
 1.3.1, and the interface document, Register map). It is made on release 1.3's final layout in metal alone: the
 change's cells are release 1.3's spares, and no cell is added, removed, moved or resized. ``eco/r131/rtl.patch``
 applies after release 1.1's patches to a copy under ``build/r131/src``, and ``make r131-syn`` synthesizes the patched
-RTL, against which the changed layout is proven (``make r131-equiv-final``). ``make r131-final`` builds the release in
+RTL, with which sign-off and ``make r131-equiv-final`` compare the changed layout. ``make r131-final`` builds the release in
 ``build/r131`` from ``build/r13/flow/final.odb``:
 
 - ``flow/r131_change.tcl`` maps the patched RTL onto spares by hand. The nets of release 1.3 are found by the
@@ -41,7 +41,7 @@ added, removed, resized and moved and at most 53 nets rerouted (design review S3
 Mapping
 ~~~~~~~
 
-23 spares of six clusters carry the change, as the flow run's ``eco_spares.txt`` lists them:
+23 spares of six clusters carry the change, as run r131a's ``eco_spares.txt`` lists them:
 
 =========================== ====================================== =================================================
 function                    spares                                 connection
@@ -66,12 +66,12 @@ bits 29 and 30. ``scripts/spare_connections.py`` (``make r131-spares``) holds th
 against that list, and ``make r131-checks-fail`` gives it, and the DEF compare, a list short by one entry.
 
 Chain 0 holds 1,771 flops, one more than in release 1.3, and every other chain is as long as before
-(``build/r131/flow/scan_chains.txt``, flow run).
+(``build/r131/flow/scan_chains.txt``, run r131a).
 
 Changed masks
 ~~~~~~~~~~~~~
 
-The DEF compare of the flow run (``build/r131/flow/compare.txt``) reads:
+The DEF compare of run r131a (``build/r131/flow/compare.txt``) reads:
 
 - cells: 143,759 at the start, none added or removed
 - nets: 63,183 at the start, 63,153 byte for byte the same, 30 changed and 23 new, the 53 of the change's list
@@ -90,14 +90,14 @@ M7          6
 =========== ======================== =========== ========================
 
 The masks that change are therefore M1 to M7 and V1 to V6. M8, M9, V7 and V8, which carry the supply mesh and pins,
-are unchanged. The DEF compare does not judge placement, so that no cell moved or changed its master rests on the
-change's scripts, which only reconnect pins, until release 1.3.1's sign-off frozen check has run.
+are unchanged. The DEF compare does not judge placement. That no cell moved or changed its master is shown by the sign-off
+frozen check of run r131try (see below).
 
 Timing before and after
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make r131-timing`` times release 1.3's and release 1.3.1's final layouts alike: every sink of CURRENT_VERSION's
-gated clock net, the changed endpoints and the port groups. From the flow run's ``timing_compare.txt``, in ps:
+gated clock net, the changed endpoints and the port groups. From run r131a's ``timing_compare.txt``, in ps:
 
 ================================= ============= ============= ============= =============
 endpoint                          1.3 FF hold   1.3 SS setup  1.3.1 FF hold 1.3.1 SS setup
@@ -124,23 +124,44 @@ flow. The flow's final timing of release 1.3.1 reads +53.2 ps of setup at SS and
 functional mode, and +783.3 and +5.7 ps in the shift mode (``build/r131/flow/final_func.rpt`` and
 ``final_shift.rpt``).
 
+Run r131try judged the change's final DEF with every check of ``signoff/bushtit_vmc_r131.toml`` but the function
+checks, and every check that it ran passed (run record 16):
+
+=============================== ================================================ ==============================
+figure                          release 1.3.1 (r131try)                          release 1.3 (r13try, rec6)
+=============================== ================================================ ==============================
+cells added, removed, resized,  0, 0, 0 and 0, against goals of 0
+moved
+nets rerouted                   53, against a goal of at most 53
+frozen                          ports, pins, pin order, outline, base layers,
+                                and M8, M9, V7 and V8 unchanged
+setup, func, SS                 +59.5 ps                                         +59.5 ps
+hold, func, FF / SS             +5.4 / +17.9 ps                                  +7.1 / +22.2 ps
+setup, shift, SS                +785.7 ps                                        +785.8 ps
+equivalence                     passed, with the patched synthesis
+DRC and LVS                     0 markers in 59 of 294 windows, LVS clean        the same
+=============================== ================================================ ==============================
+
 Closed:
 
+- the frozen figures of the metal-only change and its timing, equivalence, DRC and LVS at sign-off (run r131try)
 - the change in metal alone, with no cell added or removed and every net outside the change's list byte for byte as
-  in release 1.3 (DEF compare, flow run)
+  in release 1.3 (DEF compare, run r131a)
 - the flow's timing at SS and FF in both modes, and the before and after table of the changed clock net's sinks and
   endpoints, with the port groups unchanged
-- the own checks (``make r131-own-checks``) on the flow run's final layout. Every chain shifts with no mismatch,
+- the own checks (``make r131-own-checks``) on run r131a's final layout. Every chain shifts with no mismatch,
   chain 0 with 1,771 flops, and 97 spare flops stay off the chains. The clock-tree check takes 97 of the 98 spare
   flops as expected unclocked sinks and the used one as an ordinary sink. With the 97 free spare flops counted
   ungated, 97.2% of flops are gated. Power reads the figures of release 1.3, and isolation and reset pass.
 
 Open, with the reason:
 
-- Sign-off has not run on release 1.3.1 (``make signoff-r131``), so its frozen figures (cells added, removed, resized
-  and moved, nets rerouted and the frozen layers), its timing and its drop are not yet known.
-- ``make r131-equiv-final`` has not given an answer. Its first run used up its budget in the search for a relation
-  between the registers, and no later run had ended when these notes were written.
+- The function checks of sign-off (bench, coverage, mutants, gate simulation, power and drop) have not run on
+  release 1.3.1, since run r131try ran before the bench for KEEP_ZERO was in the project. ``make signoff-r131``
+  runs them all, and the record and release runs of release 1.3.1 are still to come.
+- The project's own equivalence run (``make r131-equiv-final``) has not given an answer. It used up its budget in
+  the search for a relation between the registers, since the KEEP_ZERO register is a spare flop with another name.
+  Sign-off's equivalence check, which pairs registers by function, stands for release 1.3.1 (run r131try).
 - The bench for KEEP_ZERO (``eco/r131/tb.patch``, run ``keep_zero`` beside ``culls`` and ``winding``) and its
   failure on release 1.1's RTL (``make r131-bench-fail``) are in the project, and their results are not yet given
   here (design review S1 and S6). The floorplan check and the views of release 1.3.1 are in the same state.
@@ -192,24 +213,24 @@ Cells are named ``spare_NN_ROLE`` (``spare_00_ff0`` to ``spare_48_tiehi``), and 
 in ``build/r13/flow/spares.txt``.
 
 Every placement site of the logic region, the rows less the macro channels, must lie within 20 um, Manhattan, of a
-cluster's centre. The flow judges this at sites sampled every 1.08 um along every second row, 30,332 sites in the
-flow run, and stops if one is out of reach. The clusters start from a staggered lattice of 34 by 17 um, each point
+cluster's centre. The flow judges this at sites sampled every 1.08 um along every second row, 30,332 sites in run
+r13a, and stops if one is out of reach. The clusters start from a staggered lattice of 34 by 17 um, each point
 moved to the nearest place on the rows clear of the channels, the taps, the other clusters and a band of 6 um along
-the die's edges, which carry the pins and their escapes. In the flow run 36 clusters came from the lattice, 13 were
+the die's edges, which carry the pins and their escapes. In run r13a 36 clusters came from the lattice, 13 were
 added for sites out of reach, and none was dropped as redundant.
 
 Figures with and without spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The project's own checks (``make r13-own-checks``) were run on the flow run's final layout. Their figures, and the
-flow run's own, with and without the spares:
+The project's own checks (``make r13-own-checks``) were run on run r13a's final layout, which rec6 rebuilt byte for byte.
+Their figures, and the flow's own, with and without the spares:
 
 ======================================= ================ ================ =============================================
 figure                                  without spares   with spares      source
 ======================================= ================ ================ =============================================
-placed cells                            57,891           58,675           flow run, ``build/r13/flow/final_func.rpt``
+placed cells                            57,891           58,675           run r13a, ``build/r13/flow/final_func.rpt``
                                                                           (the 784 spares taken off)
-starting utilization                    53.9%            54.3%            flow run's floorplan stage; the spares' 95.7
+starting utilization                    53.9%            54.3%            run r13a's floorplan stage; the spares' 95.7
                                                                           um2, from the cells' sizes, over the core's
                                                                           27,014 um2
 flops behind clock gates                97.9% (12,227    97.2% (12,227    own gating check, spare flops counted
@@ -232,7 +253,7 @@ the isolation and reset checks pass.
 Timing
 ~~~~~~
 
-The flow's final timing (``build/r13/flow/final_func.rpt`` and ``final_shift.rpt``) reads +53.3 ps of setup at SS
+The flow's final timing in run r13a (``build/r13/flow/final_func.rpt`` and ``final_shift.rpt``) reads +53.3 ps of setup at SS
 and +7.2 ps of hold at FF in the functional mode, and +783.3 and +7.2 ps in the shift mode. The scan chains are
 stitched again by location: chain 0 holds 1,770 flops, chains 1 to 6 hold 1,771 each, and chain 7 holds the 85
 ``fab_clk`` flops (``build/r13/flow/scan_chains.txt``).
@@ -274,20 +295,20 @@ spare flops, whose clock pins are tied, pass sign-off as they are.
 
 Closed:
 
-- the layout with its spares, every sampled logic site within 20 um of a cluster's centre (flow run)
+- the layout with its spares, every sampled logic site within 20 um of a cluster's centre (run r13a)
 - the own checks on that layout: scan, reset, power, gating and SLVT, isolation and clock tree, with the spare
   flops off the chains and taken as expected unclocked sinks (design review S2)
-- equivalence of the placed netlist, with its spares, with release 1.1's RTL (``make r13-equiv-place`` on the flow
-  run's placement)
+- equivalence of the placed netlist, with its spares, with release 1.1's RTL (``make r13-equiv-place`` on run r13a's
+  placement)
 - every sign-off check but the record, the drop-in against release 1.0's final DEF included, and the drop at 0.80%
   against the release's 1.5% (run r13try)
 
 Open, with the reason:
 
 - Release 1.3 has no release run yet. Run rec6, its record run (``--record``) from a fresh clone of commit e716003,
-  ended ``SIGNOFF PASS`` with 28 checks and every figure of r13try, and wrote the release's row of
-  ``runs/signoff.csv`` in its clone, which is not yet committed. ``make signoff-r13`` judges the release alone.
-- The own checks above ran on the flow run's layout, not in a record run. The floorplan check with the spare rules
+  ended ``SIGNOFF PASS`` with 28 checks and every figure of r13try, and its row of ``runs/signoff.csv`` is
+  committed. ``make signoff-r13`` judges the release alone.
+- The own checks above ran on run r13a's layout, not in a record run. The floorplan check with the spare rules
   (``make r13-check-final``), the views check (``make views-check RELEASE=1.3``), with its LEF against release
   1.0's, and the bad inputs of the spare rules have results that these notes do not give yet.
 - Setup at SS is 31 ps below release 1.1's. The worst path now runs through an edge magnitude in setup, where

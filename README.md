@@ -22,16 +22,15 @@ are described in the release notes (doc/releases.rst, "BUSHTIT-VMC releases").
 Closed: releases 1.0, 1.1, 1.2 and T1.0 are signed off (run rel4, `SIGNOFF PASS` for all four from fresh clones of
 commit b7412b6), with every project check and views check passed on their layouts. Release 1.3 is laid out with its
 spare cells (`make r13-final`). Its record run rec6 ended `SIGNOFF PASS`, after run r13try had passed every sign-off
-check but the record, and every project check (`make r13-own-checks`) passed on the flow run's layout. Release 1.3.1
-is made on it in metal alone (`make r131-final`), with no cell added or removed.
+check but the record, and every project check (`make r13-own-checks`) passed on the layout of run r13a. Release 1.3.1
+is made on it in metal alone (`make r131-final`), and run r131try passed every sign-off check but the function checks,
+with no cell added, removed, resized or moved.
 
 Open:
 
-- Release 1.3's release run. Run rec6, its record run from a fresh clone, ended `SIGNOFF PASS` and wrote the
-  release's figures to `runs/signoff.csv` in its clone, which is not yet committed. Its own checks passed on the flow
-  run's layout, and its floorplan and views checks are not yet reported.
-- Release 1.3.1's sign-off and equivalence, and the results of its bench for KEEP_ZERO and of its floorplan and
-  views checks.
+- Release 1.3's release run, and the results of its floorplan and views checks.
+- Release 1.3.1's function checks at sign-off, its record and release runs, the project's own equivalence run, and
+  the results of its bench for KEEP_ZERO and of its floorplan and views checks.
 - For every release: SRAM timing and power are estimates from typical-only views and assumed power, DRC is sampled,
   and capture mode and ATPG are not done. The release notes list these with the weak points of the bench.
 
@@ -49,17 +48,19 @@ files of commit 5839df4. It passed 29 checks and failed only the record, which h
 figures were not yet recorded. Run rec6, release 1.3's record run with `--record` from a fresh clone of commit
 e716003, then ended `SIGNOFF PASS` with 28 checks and gave every figure of r13try again. Where a 1.3 figure comes from
 the layout flow's own reports, the cell says so, and the cells marked own checks come from `make r13-own-checks` on
-the flow run's layout, not from a record run. A `-` marks a figure that no run has given yet, and release 1.3.1 has
-not been signed off. The DEF compare of release 1.3.1's flow run finds no cell added or removed, 53 nets rerouted or
-new, and wiring changed on M1 to M7 and V1 to V6 alone (release notes, Release 1.3.1). SRAM timing and power rest on
-typical-only views and assumed macro power, so those figures are estimates.
+the layout of run r13a, not from a record run. A `-` marks a figure that no run has given yet. Release 1.3.1's figures
+are from run r131try, which ran every sign-off check of the files of commit e716003 but the function checks, since the
+bench for KEEP_ZERO was not yet in the project, and all of them passed (run record 16). The DEF compare of run r131a,
+release 1.3.1's flow run, finds no cell added or removed, 53 nets rerouted or new, and wiring changed on M1 to M7 and
+V1 to V6 alone (release notes, Release 1.3.1). SRAM timing and power rest on typical-only views and assumed macro
+power, so those figures are estimates.
 
-| target | required | 1.0 (rel1) | 1.1 (rel2) | 1.2 (rel3) | T1.0 (rec5) | 1.3 (r13try, rec6) | 1.3.1 | source |
+| target | required | 1.0 (rel1) | 1.1 (rel2) | 1.2 (rel3) | T1.0 (rec5) | 1.3 (r13try, rec6) | 1.3.1 (r131try) | source |
 |---|---|---|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz for release 1.2 | +90.5 ps at 1.0 GHz | +90.5 ps at 1.0 GHz | +1.7 ps at 833 ps | +76.7 ps at 1.0 GHz | +59.5 ps at 1.0 GHz | - | sign-off |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz for release 1.2 | +90.5 ps at 1.0 GHz | +90.5 ps at 1.0 GHz | +1.7 ps at 833 ps | +76.7 ps at 1.0 GHz | +59.5 ps at 1.0 GHz | +59.5 ps at 1.0 GHz (r131try) | sign-off |
 | fabric clock | 400 MHz, asynchronous | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | - | sign-off |
-| hold at SS and FF, 8 ps uncertainty | no negative slack | +3.4 ps (FF), +15.0 ps (SS) | +3.3 ps (FF), +14.6 ps (SS) | +5.2 ps (FF), +9.6 ps (SS) | +5.5 ps (FF), +17.2 ps (SS) | +7.1 ps (FF), +22.2 ps (SS) | - | sign-off |
-| scan shift mode at 100 MHz | met | +710.9 ps setup, +3.4 ps hold | +710.9 ps setup, +3.3 ps hold | +817.0 ps setup, +5.2 ps hold | +797.5 ps setup, +5.5 ps hold | +785.8 ps setup, +7.1 ps hold | - | sign-off |
+| hold at SS and FF, 8 ps uncertainty | no negative slack | +3.4 ps (FF), +15.0 ps (SS) | +3.3 ps (FF), +14.6 ps (SS) | +5.2 ps (FF), +9.6 ps (SS) | +5.5 ps (FF), +17.2 ps (SS) | +7.1 ps (FF), +22.2 ps (SS) | +5.4 ps (FF), +17.9 ps (SS) (r131try) | sign-off |
+| scan shift mode at 100 MHz | met | +710.9 ps setup, +3.4 ps hold | +710.9 ps setup, +3.3 ps hold | +817.0 ps setup, +5.2 ps hold | +797.5 ps setup, +5.5 ps hold | +785.8 ps setup, +7.1 ps hold | +785.7 ps setup (r131try) | sign-off |
 | port budgets: intake 450, clip 500, raster 650, AHB 1000 ps each way | met from the mean clock arrival | met, port registers within 13.6 ps of the mean | met, within 13.8 ps | met, within 16.0 ps | met, within 11.8 ps | met, within 11.6 ps | - | sign-off |
 | full scan in eight chains | every chain shifts | 8 chains pass | 8 chains pass, chain 7 on `fab_clk` | 8 chains pass | 8 chains pass | 8 chains pass, 98 spare flops off them (own checks) | - | own scan check |
 | latency, intake to first record, pipe empty | at most 40 cycles | 33 | 33 | 33 | 33 | 33 | - | sign-off bench |
@@ -75,13 +76,13 @@ typical-only views and assumed macro power, so those figures are estimates.
 | partial-load standard-cell power | at most 40% of full load | 35.5% (7.94 of 22.33 mW) | 35.5% (7.94 of 22.34 mW) | 35.4% (9.83 of 27.76 mW) | 35.5% (7.88 of 22.22 mW) | 35.2% (7.73 of 21.96 mW, own checks) | - | own power check |
 | power at full load, SS | reported | 22.33 mW standard cells, 54.3 mW with SRAMs (estimate) | 22.34 mW standard cells, 54.3 mW with SRAMs (estimate) | 27.76 mW standard cells, 63.0 mW with SRAMs, 66.0 mW with the assumed SRAM power times 1.2 (estimates) | 22.22 mW standard cells, 54.2 mW with SRAMs (estimate) | 21.96 mW standard cells, 53.9 mW with SRAMs (own checks, estimate); sign-off 54.0 mW | - | own power check |
 | multiplier inputs in the idle run | no toggle | none | none | none | none | none (own checks) | - | own isolation check |
-| DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows, which hold every ECO cell; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean | - | sign-off |
+| DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows, which hold every ECO cell; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean (r131try) | sign-off |
 | coverage | 90% of lines and branches | 99.8% and 98.4% | 99.8% and 98.4% | 99.8% and 98.1% | 99.8% and 98.4% | 99.8% and 98.4% | - | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; 30 of 30 on the bench of run record 13 (rec4) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | - | sign-off |
 | size | first estimate about 50,000 placed cells, corrected plan 58,100 (specification, Cell budget) | 58,096 placed, 53,274 synthesized | 58,129 placed, 53,215 synthesized | 59,066 placed, 53,783 synthesized | 57,888 placed, 53,215 synthesized (release 1.1's netlist) | 58,675 placed, 784 of them spares; 53,215 synthesized (release 1.1's netlist) | - | sign-off, `make size` |
 | ECO of release 1.1 | no start cell moved or removed, only the listed nets rerouted | n/a | 33 cells added in fill, 0 moved, 0 removed, 101 nets rerouted, every other net as in release 1.0 | n/a | n/a | n/a | n/a | sign-off frozen check |
-| spare cells (release 1.3) | every placement site of the logic region within 20 um of a cluster's centre | n/a | n/a | n/a | n/a | 49 clusters of 16 cells, every sampled site within 20 um (flow run) | as release 1.3 | layout flow |
-| metal-only change (release 1.3.1) | no cell added, removed, moved or resized; only the change's nets rerouted; M8, M9, V7 and V8 unchanged | n/a | n/a | n/a | n/a | n/a | - | sign-off frozen check, DEF compare |
+| spare cells (release 1.3) | every placement site of the logic region within 20 um of a cluster's centre | n/a | n/a | n/a | n/a | 49 clusters of 16 cells, every sampled site within 20 um (r13a) | as release 1.3 | layout flow |
+| metal-only change (release 1.3.1) | no cell added, removed, moved or resized; only the change's nets rerouted; M8, M9, V7 and V8 unchanged | n/a | n/a | n/a | n/a | n/a | 0 cells added, removed, resized or moved, 53 nets rerouted; M8, M9, V7 and V8 unchanged (r131try) | sign-off frozen check, DEF compare |
 
 ## Releases
 
@@ -92,7 +93,7 @@ typical-only views and assumed macro power, so those figures are estimates.
 | 1.2 | b0e30b6 | a 1.2 GHz speed grade of release 1.1 (`core_clk` at 833 ps), laid out again inside release 1.0's outline, rows, macro places and pins as a drop-in | run rel3, `SIGNOFF PASS` for releases 1.0, 1.1 and 1.2 |
 | T1.0 | b7412b6 | derivative T: release 1.1's function at 1.0 GHz in a tall outline (136.3 x 203.3 um) with intake pins north, raster port south, clip port east and AHB-Lite, clocks, resets and scan west; a part of its own | run rel4, `SIGNOFF PASS` for releases 1.0, 1.1, 1.2 and T1.0 |
 | 1.3 | not released (layout at 5839df4) | release 1.1's function at 1.0 GHz laid out again in release 1.0's die, rows, macro places and pins as a drop-in, with 49 clusters of 16 spare cells | run r13try at 5839df4, every check passed but the record; record run rec6 at e716003, `SIGNOFF PASS` |
-| 1.3.1 | not released (change at e716003) | KEEP_ZERO (CURRENT_VERSION bit 8) on 23 of release 1.3's spares, in metal alone | not yet run |
+| 1.3.1 | not released (change at e716003) | KEEP_ZERO (CURRENT_VERSION bit 8) on 23 of release 1.3's spares, in metal alone | run r131try at e716003, every check but the function checks passed |
 
 A plain clone holds no tags, so each release is named by its commit. A tag `v1.0` marks release 1.0 where tags are
 fetched. Every run of the flow and of the sign-off command that decided something has a row in the run table,
