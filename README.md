@@ -125,8 +125,10 @@ made by hand.
 
     make ci          # the test command: function checks, bench runs, flow through placement, equivalence,
                      # early sign-off, release 1.1's patches, bench and its failure on release 1.0's RTL,
-                     # release 1.2's function checks, placement, floorplan check, equivalence and early sign-off,
-                     # and derivative T's placement, floorplan checks, equivalence and early sign-off
+                     # release 1.3.1's bench and its failure on release 1.1's RTL, release 1.2's function checks,
+                     # placement, floorplan check, equivalence and early sign-off, derivative T's placement,
+                     # floorplan checks, equivalence and early sign-off, and release 1.3's placement with spares,
+                     # floorplan and placement checks with their bad inputs, equivalence and early sign-off
     make final       # release 1.0: synthesis to routed GDS, about 4 minutes on 4 threads
     make r11-final   # release 1.1: patched synthesis, netlist patch and layout ECO on release 1.0's final database
     make r12-final   # release 1.2: synthesis at 833 ps and layout in release 1.0's outline, about 5 minutes
@@ -144,6 +146,13 @@ made by hand.
     make tall-classes tall-congestion  # the same for derivative T, and its congestion map at the first global route
     make size        # cells by unit from synthesis, and the cells that the layout adds
     make paths       # the worst paths of each class on release 1.0's final layout
+
+CI runs every release's steps up to placement, where a change to a shared script shows first, and leaves the
+routed stages and whole sign-off runs to the release runs, which take an hour or more each. Releases 1.1 and 1.3.1
+are changes on a routed database, so CI runs their patches and benches (each seen failing on the release before)
+but not their layout. Release 1.0's layout runs to the end, since releases 1.2 and 1.3 take their outline and pins
+from its final DEF. Run ci6 at commit eaa5111 (36 steps, all passed) took 35 minutes beside two sign-off runs; the run on an idle
+machine is in run record 16.
 
 A release is made in two runs, each from a fresh clone with an empty build folder. The first records the figures,
 which are committed. The second, on that commit, applies the release bars, which fail on any open item and compare
