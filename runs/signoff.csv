@@ -75,6 +75,25 @@ bushtit_vmc-r13,setup_slack_ns,0.05953
 bushtit_vmc-r13,synth_cells,53215
 bushtit_vmc-r13,timed_endpoints,52970
 bushtit_vmc-r13,wire_length_um,353286
+bushtit_vmc-r131,bench_cycles_per_copy,3
+bushtit_vmc-r131,bench_latency_cycles,33
+bushtit_vmc-r131,bench_multiplier_share,1
+bushtit_vmc-r131,bench_window_from_ns,3901
+bushtit_vmc-r131,cell_area_um2,9612.14
+bushtit_vmc-r131,core_area_um2,27014.1
+bushtit_vmc-r131,cycles_per_copy_per_share,3
+bushtit_vmc-r131,die_area_um2,27743.4
+bushtit_vmc-r131,die_aspect,1.49228
+bushtit_vmc-r131,excepted_endpoints,340
+bushtit_vmc-r131,exceptions,14
+bushtit_vmc-r131,hold_slack_ns,0.005362
+bushtit_vmc-r131,max_delays_ns,1
+bushtit_vmc-r131,period_ns,1
+bushtit_vmc-r131,power_mw,54.0394
+bushtit_vmc-r131,setup_slack_ns,0.059528
+bushtit_vmc-r131,synth_cells,53194
+bushtit_vmc-r131,timed_endpoints,52974
+bushtit_vmc-r131,wire_length_um,353723
 bushtit_vmc_tall,bench_cycles_per_copy,3
 bushtit_vmc_tall,bench_latency_cycles,33
 bushtit_vmc_tall,bench_multiplier_share,1
