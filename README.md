@@ -55,34 +55,34 @@ release 1.3.1's flow run, finds no cell added or removed, 53 nets rerouted or ne
 V1 to V6 alone (release notes, Release 1.3.1). SRAM timing and power rest on typical-only views and assumed macro
 power, so those figures are estimates.
 
-| target | required | 1.0 (rel1) | 1.1 (rel2) | 1.2 (rel3) | T1.0 (rec5) | 1.3 (r13try, rec6) | 1.3.1 (r131try) | source |
+| target | required | 1.0 (rel1) | 1.1 (rel2) | 1.2 (rel3) | T1.0 (rec5) | 1.3 (r13try, rec6) | 1.3.1 (rec7) | source |
 |---|---|---|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz for release 1.2 | +90.5 ps at 1.0 GHz | +90.5 ps at 1.0 GHz | +1.7 ps at 833 ps | +76.7 ps at 1.0 GHz | +59.5 ps at 1.0 GHz | +59.5 ps at 1.0 GHz (r131try) | sign-off |
-| fabric clock | 400 MHz, asynchronous | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | - | sign-off |
-| hold at SS and FF, 8 ps uncertainty | no negative slack | +3.4 ps (FF), +15.0 ps (SS) | +3.3 ps (FF), +14.6 ps (SS) | +5.2 ps (FF), +9.6 ps (SS) | +5.5 ps (FF), +17.2 ps (SS) | +7.1 ps (FF), +22.2 ps (SS) | +5.4 ps (FF), +17.9 ps (SS) (r131try) | sign-off |
-| scan shift mode at 100 MHz | met | +710.9 ps setup, +3.4 ps hold | +710.9 ps setup, +3.3 ps hold | +817.0 ps setup, +5.2 ps hold | +797.5 ps setup, +5.5 ps hold | +785.8 ps setup, +7.1 ps hold | +785.7 ps setup (r131try) | sign-off |
-| port budgets: intake 450, clip 500, raster 650, AHB 1000 ps each way | met from the mean clock arrival | met, port registers within 13.6 ps of the mean | met, within 13.8 ps | met, within 16.0 ps | met, within 11.8 ps | met, within 11.6 ps | - | sign-off |
-| full scan in eight chains | every chain shifts | 8 chains pass | 8 chains pass, chain 7 on `fab_clk` | 8 chains pass | 8 chains pass | 8 chains pass, 98 spare flops off them (own checks) | - | own scan check |
-| latency, intake to first record, pipe empty | at most 40 cycles | 33 | 33 | 33 | 33 | 33 | - | sign-off bench |
-| throughput with credit | one copy per 3 cycles | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | - | sign-off bench |
-| outline | 1.5:1 (1:1.5 for T1.0), 54% at floorplan | 201.3 x 134.2 um core, 53.9% | 201.3 x 134.2 um core, 53.9% | release 1.0's outline, 54.13% | 134.1 x 201.2 um core, 1:1.5, 54.0% | release 1.0's outline, 53.9% at the flow's floorplan | - | floorplan check |
-| outline goals of the locked limits | die 27,200 to 28,300 um2, width over height 1.47 to 1.53 (0.653 to 0.680 for T1.0) | 27,743 um2, 1.4923 | 27,743 um2, 1.4923 | 27,743 um2, 1.4923 | 27,710 um2, 0.6704 | 27,743 um2, 1.4923 | - | sign-off |
-| drop-in (releases 1.2 and 1.3) | ports, pins, pin order and outline of release 1.0 | n/a | n/a | equal to release 1.0's final DEF; LEF equal to release 1.0's | n/a | ports, pins, pin order and outline equal to release 1.0's final DEF; LEF not yet compared | - | sign-off frozen check, views check |
-| pin edges, macro row, layers | as planned | met | met | met | met, against its own floorplan description | - | - | floorplan check, sign-off routing, views check |
-| static IR drop | at most 3% per rail; 1.5% for releases 1.2, T1.0, 1.3 and 1.3.1 | 1.48% (estimate) | 1.48% (estimate) | 0.90% (estimate) | 0.76% (estimate) | 0.80% (estimate) | - | sign-off |
-| SLVT share | at most 28% of cells | 1.1% | 1.1% | 14.2% | 1.7% | 1.2% (own checks) | - | own gating check |
-| flops behind clock gates | at least 90% | 97.9% | 97.9% | 97.9% | 97.9% | 97.2% with the spare flops counted ungated, 97.9% without (own checks) | - | own gating check |
-| idle standard-cell power | at most 15% of full load | 10.1% (2.27 of 22.33 mW) | 10.1% (2.27 of 22.34 mW) | 10.1% (2.80 of 27.76 mW) | 9.9% (2.21 of 22.22 mW) | 9.5% (2.10 of 21.96 mW, own checks) | - | own power check |
-| partial-load standard-cell power | at most 40% of full load | 35.5% (7.94 of 22.33 mW) | 35.5% (7.94 of 22.34 mW) | 35.4% (9.83 of 27.76 mW) | 35.5% (7.88 of 22.22 mW) | 35.2% (7.73 of 21.96 mW, own checks) | - | own power check |
-| power at full load, SS | reported | 22.33 mW standard cells, 54.3 mW with SRAMs (estimate) | 22.34 mW standard cells, 54.3 mW with SRAMs (estimate) | 27.76 mW standard cells, 63.0 mW with SRAMs, 66.0 mW with the assumed SRAM power times 1.2 (estimates) | 22.22 mW standard cells, 54.2 mW with SRAMs (estimate) | 21.96 mW standard cells, 53.9 mW with SRAMs (own checks, estimate); sign-off 54.0 mW | - | own power check |
-| multiplier inputs in the idle run | no toggle | none | none | none | none | none (own checks) | - | own isolation check |
-| DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows, which hold every ECO cell; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean (r131try) | sign-off |
-| coverage | 90% of lines and branches | 99.8% and 98.4% | 99.8% and 98.4% | 99.8% and 98.1% | 99.8% and 98.4% | 99.8% and 98.4% | - | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; 30 of 30 on the bench of run record 13 (rec4) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | - | sign-off |
-| size | first estimate about 50,000 placed cells, corrected plan 58,100 (specification, Cell budget) | 58,096 placed, 53,274 synthesized | 58,129 placed, 53,215 synthesized | 59,066 placed, 53,783 synthesized | 57,888 placed, 53,215 synthesized (release 1.1's netlist) | 58,675 placed, 784 of them spares; 53,215 synthesized (release 1.1's netlist) | - | sign-off, `make size` |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz for release 1.2 | +90.5 ps at 1.0 GHz | +90.5 ps at 1.0 GHz | +1.7 ps at 833 ps | +76.7 ps at 1.0 GHz | +59.5 ps at 1.0 GHz | +59.5 ps at 1.0 GHz | sign-off |
+| fabric clock | 400 MHz, asynchronous | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | met, crossings bounded to 1 ns | sign-off |
+| hold at SS and FF, 8 ps uncertainty | no negative slack | +3.4 ps (FF), +15.0 ps (SS) | +3.3 ps (FF), +14.6 ps (SS) | +5.2 ps (FF), +9.6 ps (SS) | +5.5 ps (FF), +17.2 ps (SS) | +7.1 ps (FF), +22.2 ps (SS) | +5.4 ps (FF), +17.9 ps (SS) | sign-off |
+| scan shift mode at 100 MHz | met | +710.9 ps setup, +3.4 ps hold | +710.9 ps setup, +3.3 ps hold | +817.0 ps setup, +5.2 ps hold | +797.5 ps setup, +5.5 ps hold | +785.8 ps setup, +7.1 ps hold | +785.7 ps setup, +5.4 ps hold | sign-off |
+| port budgets: intake 450, clip 500, raster 650, AHB 1000 ps each way | met from the mean clock arrival | met, port registers within 13.6 ps of the mean | met, within 13.8 ps | met, within 16.0 ps | met, within 11.8 ps | met, within 11.6 ps | met, within 11.6 ps | sign-off |
+| full scan in eight chains | every chain shifts | 8 chains pass | 8 chains pass, chain 7 on `fab_clk` | 8 chains pass | 8 chains pass | 8 chains pass, 98 spare flops off them (own checks) | 8 chains pass, chain 0 with KEEP_ZERO's flop (1,771), 97 spare flops off them (own checks) | own scan check |
+| latency, intake to first record, pipe empty | at most 40 cycles | 33 | 33 | 33 | 33 | 33 | 33 | sign-off bench |
+| throughput with credit | one copy per 3 cycles | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | sign-off bench |
+| outline | 1.5:1 (1:1.5 for T1.0), 54% at floorplan | 201.3 x 134.2 um core, 53.9% | 201.3 x 134.2 um core, 53.9% | release 1.0's outline, 54.13% | 134.1 x 201.2 um core, 1:1.5, 54.0% | release 1.0's outline, 53.9% at the flow's floorplan | release 1.3's outline, unchanged | floorplan check |
+| outline goals of the locked limits | die 27,200 to 28,300 um2, width over height 1.47 to 1.53 (0.653 to 0.680 for T1.0) | 27,743 um2, 1.4923 | 27,743 um2, 1.4923 | 27,743 um2, 1.4923 | 27,710 um2, 0.6704 | 27,743 um2, 1.4923 | 27,743 um2, 1.4923 | sign-off |
+| drop-in (releases 1.2 and 1.3) | ports, pins, pin order and outline of release 1.0 | n/a | n/a | equal to release 1.0's final DEF; LEF equal to release 1.0's | n/a | ports, pins, pin order and outline equal to release 1.0's final DEF; LEF not yet compared | ports, pins, pin order, outline and base layers equal to release 1.3's final DEF | sign-off frozen check, views check |
+| pin edges, macro row, layers | as planned | met | met | met | met, against its own floorplan description | met, with the spare rules of its floorplan description (own checks) | met, as release 1.3 (own checks) | floorplan check, sign-off routing, views check |
+| static IR drop | at most 3% per rail; 1.5% for releases 1.2, T1.0, 1.3 and 1.3.1 | 1.48% (estimate) | 1.48% (estimate) | 0.90% (estimate) | 0.76% (estimate) | 0.80% (estimate) | 0.80% (estimate) | sign-off |
+| SLVT share | at most 28% of cells | 1.1% | 1.1% | 14.2% | 1.7% | 1.2% (own checks) | 1.2% (own checks) | own gating check |
+| flops behind clock gates | at least 90% | 97.9% | 97.9% | 97.9% | 97.9% | 97.2% with the spare flops counted ungated, 97.9% without (own checks) | 97.2% with the 97 free spare flops counted ungated, 97.9% without (own checks) | own gating check |
+| idle standard-cell power | at most 15% of full load | 10.1% (2.27 of 22.33 mW) | 10.1% (2.27 of 22.34 mW) | 10.1% (2.80 of 27.76 mW) | 9.9% (2.21 of 22.22 mW) | 9.5% (2.10 of 21.96 mW, own checks) | 9.5% (2.10 of 21.96 mW, own checks) | own power check |
+| partial-load standard-cell power | at most 40% of full load | 35.5% (7.94 of 22.33 mW) | 35.5% (7.94 of 22.34 mW) | 35.4% (9.83 of 27.76 mW) | 35.5% (7.88 of 22.22 mW) | 35.2% (7.73 of 21.96 mW, own checks) | 35.2% (7.73 of 21.96 mW, own checks) | own power check |
+| power at full load, SS | reported | 22.33 mW standard cells, 54.3 mW with SRAMs (estimate) | 22.34 mW standard cells, 54.3 mW with SRAMs (estimate) | 27.76 mW standard cells, 63.0 mW with SRAMs, 66.0 mW with the assumed SRAM power times 1.2 (estimates) | 22.22 mW standard cells, 54.2 mW with SRAMs (estimate) | 21.96 mW standard cells, 53.9 mW with SRAMs (own checks, estimate); sign-off 54.0 mW | 21.96 mW standard cells, 53.9 mW with SRAMs (own checks, estimate); sign-off 54.0 mW | own power check |
+| multiplier inputs in the idle run | no toggle | none | none | none | none | none (own checks) | none (own checks) | own isolation check |
+| DRC and LVS | no error class beyond a stock block's | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows, which hold every ECO cell; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean | 0 markers in 59 of 294 windows; LVS clean | sign-off |
+| coverage | 90% of lines and branches | 99.8% and 98.4% | 99.8% and 98.4% | 99.8% and 98.1% | 99.8% and 98.4% | 99.8% and 98.4% | 99.8% and 98.4% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; 30 of 30 on the bench of run record 13 (rec4) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
+| size | first estimate about 50,000 placed cells, corrected plan 58,100 (specification, Cell budget) | 58,096 placed, 53,274 synthesized | 58,129 placed, 53,215 synthesized | 59,066 placed, 53,783 synthesized | 57,888 placed, 53,215 synthesized (release 1.1's netlist) | 58,675 placed, 784 of them spares; 53,215 synthesized (release 1.1's netlist) | 58,675 placed, 784 of them spares and 23 spares connected; 53,194 synthesized | sign-off, `make size` |
 | ECO of release 1.1 | no start cell moved or removed, only the listed nets rerouted | n/a | 33 cells added in fill, 0 moved, 0 removed, 101 nets rerouted, every other net as in release 1.0 | n/a | n/a | n/a | n/a | sign-off frozen check |
 | spare cells (release 1.3) | every placement site of the logic region within 20 um of a cluster's centre | n/a | n/a | n/a | n/a | 49 clusters of 16 cells, every sampled site within 20 um (r13a) | as release 1.3 | layout flow |
-| metal-only change (release 1.3.1) | no cell added, removed, moved or resized; only the change's nets rerouted; M8, M9, V7 and V8 unchanged | n/a | n/a | n/a | n/a | n/a | 0 cells added, removed, resized or moved, 53 nets rerouted; M8, M9, V7 and V8 unchanged (r131try) | sign-off frozen check, DEF compare |
+| metal-only change (release 1.3.1) | no cell added, removed, moved or resized; only the change's nets rerouted; M8, M9, V7 and V8 unchanged | n/a | n/a | n/a | n/a | n/a | 0 cells added, removed, resized or moved, 53 nets rerouted; M8, M9, V7 and V8 unchanged | sign-off frozen check, DEF compare |
 
 ## Releases
 
