@@ -114,6 +114,25 @@ with another name, which sign-off's check pairs by function; the project's run d
 off unread registers was refused by the tool in this job's mode. Sign-off's equivalence check stands for release
 1.3.1, and the project's run is listed as open.
 
+Record run rec7
+---------------
+
+Run rec7 is release 1.3.1's record run, ``make signoff-r131 SIGNOFF_FLAGS='--record -j 5'`` from a fresh clone. The
+clone was made at eaa5111 and built every layout from an empty build folder, then stopped at sign-off, which read
+``build/r131/design.json`` before any step had made it. The sign-off target gained that prerequisite at f532a16 (the
+Makefile alone changed), the clone was moved to it and the run resumed on the layouts it had built. Its final DEF is
+77d67a83, as run r131a's, and its synthesis of the patched RTL 63308fbb::
+
+    SIGNOFF PASS bushtit_vmc-r131: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The function checks passed on the patched RTL with the bench of ``eco/r131/tb.patch``: 16 of 16 bench items, lines
+and branches 99.8% and 98.4%, 30 of 30 mutants and 20 of 20 in control, and gate simulation 24 of 24. Power is
+54.04 mW and the static drop 5.05 mV (0.80%), as release 1.3's. The own checks (``make r131-own-checks``) passed:
+the floorplan check with 1.3.1's description (49 clusters, reach 19.899 um, starting utilization 53.93% without the
+spares), the scan shift through all eight chains (chain 0 with 1,771 flops, 97 spare flops off the chains), the
+clock tree, power (partial 35.2%, idle 9.5%), gating (97.2% with the 97 free spare flops counted ungated, 1 spare
+flop gated) and isolation.
+
 The picture shows the connected spares circled and the rerouted wires drawn (``make r131-picture``):
 
 .. image:: img/r131_eco.png

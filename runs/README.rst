@@ -43,6 +43,7 @@ r13try   5839df4        sign-off     +59.5      0          +7.1      0          
 rec6     e716003        sign-off     +59.5      0          +7.1      0             0         9,612             15_release_1_3_spares.rst
 r131a    e716003        flow, final  +53.2      0          +5.7      0             n/a       n/a               16_release_1_3_1_metal_change.rst
 r131try  e716003 [7]_   sign-off     +59.5      0          +5.4      0             0         9,612             16_release_1_3_1_metal_change.rst
+rec7     f532a16 [8]_   sign-off     +59.5      0          +5.4      0             0         9,612             16_release_1_3_1_metal_change.rst
 ======== ============== ============ ========== ========== ========= ============= ========= ================= =============================
 
 .. [1] With the scan stitching and hold-repair changes of run record 07 applied to the flow scripts.
@@ -52,6 +53,8 @@ r131try  e716003 [7]_   sign-off     +59.5      0          +5.4      0          
 .. [5] With ``--only`` the bench, coverage and mutants checks of releases 1.0, 1.1 and 1.2.
 .. [6] Release T1.0's figures. Releases 1.0, 1.1 and 1.2 gave those of rel1, rel2 and rel3 again.
 .. [7] With ``--only`` every check but the function checks, power and drop, whose bench was not yet merged.
+.. [8] Layouts built in a fresh clone of eaa5111, whose sign-off target stopped for want of its sources; f532a16
+   changed only that target (run record 16).
 
 Run review1 failed sign-off on a new crossing and a port without a buffer, both mended before full4 (run record 06).
 Runs hold0 and hold1 compare flow scripts on one netlist; their sign-off runs covered timing alone.
@@ -93,7 +96,8 @@ for release 1.3 yet. rec6 is the record run from a fresh clone of e716003 (``mak
 starts from.
 Runs r131a and r131try are release 1.3.1, KEEP_ZERO made in metal alone on rec6's layout (run record 16). r131a is the
 change's final layout (``make r131-final``), and r131try judged it with every check that does not need the bench,
-all of which passed, with 0 cells added, removed, resized or moved and 53 nets rerouted.
+all of which passed, with 0 cells added, removed, resized or moved and 53 nets rerouted. rec7 is its record run
+from a fresh clone: ``SIGNOFF PASS`` with 28 checks, the bench for KEEP_ZERO included, and the own checks passed.
 
 Surviving mutants
 -----------------
