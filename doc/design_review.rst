@@ -326,7 +326,8 @@ or run is not yet in the project or has not yet run, its row says so.
        empty box.
      - Release 1.3.1's bench, run ``keep_zero`` (``eco/r131/tb.patch``): degenerate copies in both vertex orders,
        with ``front_cw`` 0 and 1, CULL_BACK set and clear, and KEEP_ZERO set and clear, compared with the model.
-       ``make r131-bench-fail`` must see it fail on release 1.1's RTL.
+       It passed in release 1.3.1's record run (rec7, bench 16 of 16), and ``make r131-bench-fail`` sees it fail on
+       release 1.1's RTL at the first kept zero-area record, which release 1.1 culls (in CI).
    * - S2
      - A spare flop's clock pin is tied low, so the flop is a register pin with no clock. The clock-tree check, the
        views check and CI's placement check each fail on such a pin, and would fail release 1.3 and 1.3.1.
@@ -357,8 +358,8 @@ or run is not yet in the project or has not yet run, its row says so.
        its own clock leaf (for KEEP_ZERO, between ``cur_version[1]`` and ``cur_version[0]`` on CURRENT_VERSION's
        gated clock), with its scan enable from the nearest ``scan_en`` buffer net. The change stops if a chain grows
        by more than one flop (chain 0: 1,770 to 1,771).
-     - The scan shift simulation of ``make r131-own-checks``, and shift-mode hold at FF in release 1.3.1's
-       sign-off. The flow's shift mode reads +5.7 ps of hold at FF (run r131a).
+     - The scan shift simulation of ``make r131-own-checks`` (run rec7: eight chains, chain 0 with 1,771 flops, no
+       mismatch), and shift-mode hold at FF in release 1.3.1's sign-off (+5.4 ps, runs r131try and rec7).
    * - S5
      - The spare flop that a change uses adds about 4 fF to a clock net, which metal alone cannot rebuffer.
      - medium
@@ -375,5 +376,5 @@ or run is not yet in the project or has not yet run, its row says so.
        wants KEEP_ZERO. The bench keeps bit 8 clear in that test and adds cases for bit 8. A new address, one that
        release 1.1 answers with ERROR (0x820), was not taken, because its decode needs more gates.
      - Release 1.3.1's bench, run ``keep_zero`` (register read-back, and every bit written as ones), and release
-       1.1's cases with bit 8 written 0. The interface document (Register map) and the integration notes (Release
+       1.1's cases with bit 8 written 0, which passed in run rec7. The interface document (Register map) and the integration notes (Release
        1.3.1) show the field.
