@@ -44,6 +44,7 @@ rec6     e716003        sign-off     +59.5      0          +7.1      0          
 r131a    e716003        flow, final  +53.2      0          +5.7      0             n/a       n/a               16_release_1_3_1_metal_change.rst
 r131try  e716003 [7]_   sign-off     +59.5      0          +5.4      0             0         9,612             16_release_1_3_1_metal_change.rst
 rec7     f532a16 [8]_   sign-off     +59.5      0          +5.4      0             0         9,612             16_release_1_3_1_metal_change.rst
+rel5     d066c5b [9]_   sign-off     +59.5      0          +5.4      0             0         9,612             16_release_1_3_1_metal_change.rst
 ======== ============== ============ ========== ========== ========= ============= ========= ================= =============================
 
 .. [1] With the scan stitching and hold-repair changes of run record 07 applied to the flow scripts.
@@ -55,6 +56,8 @@ rec7     f532a16 [8]_   sign-off     +59.5      0          +5.4      0          
 .. [7] With ``--only`` every check but the function checks, power and drop, whose bench was not yet merged.
 .. [8] Layouts built in a fresh clone of eaa5111, whose sign-off target stopped for want of its sources; f532a16
    changed only that target (run record 16).
+.. [9] Release 1.3.1's figures; release 1.3 gave rec6's. Releases 1.0, 1.1, 1.2 and T1.0 were judged at 779845d, with
+   the figures of rel1, rel2, rel3 and rec5.
 
 Run review1 failed sign-off on a new crossing and a port without a buffer, both mended before full4 (run record 06).
 Runs hold0 and hold1 compare flow scripts on one netlist; their sign-off runs covered timing alone.
@@ -98,6 +101,9 @@ Runs r131a and r131try are release 1.3.1, KEEP_ZERO made in metal alone on rec6'
 change's final layout (``make r131-final``), and r131try judged it with every check that does not need the bench,
 all of which passed, with 0 cells added, removed, resized or moved and 53 nets rerouted. rec7 is its record run
 from a fresh clone: ``SIGNOFF PASS`` with 28 checks, the bench for KEEP_ZERO included, and the own checks passed.
+Run rel5 is the release run of all six releases from five fresh clones side by side, at 779845d for releases 1.0 to
+T1.0 and at d066c5b (the same files with release 1.3.1's record) for releases 1.3 and 1.3.1. Each release ended
+``SIGNOFF PASS`` with its record matched 21 of 21, and every netlist and final DEF was rebuilt byte for byte.
 
 Surviving mutants
 -----------------

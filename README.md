@@ -19,18 +19,21 @@ are described in the release notes (doc/releases.rst, "BUSHTIT-VMC releases").
 
 ## Status
 
-Closed: releases 1.0, 1.1, 1.2 and T1.0 are signed off (run rel4, `SIGNOFF PASS` for all four from fresh clones of
-commit b7412b6), with every project check and views check passed on their layouts. Release 1.3 is laid out with its
-spare cells (`make r13-final`). Its record run rec6 ended `SIGNOFF PASS`, after run r13try had passed every sign-off
-check but the record, and every project check (`make r13-own-checks`) passed on the layout of run r13a. Release 1.3.1
-is made on it in metal alone (`make r131-final`), and run r131try passed every sign-off check but the function checks,
-with no cell added, removed, resized or moved.
+Closed: all six releases are signed off. Run rel5, the release run from fresh clones, ended `SIGNOFF PASS` with
+every record matched for releases 1.0, 1.2 and T1.0 (commit 779845d) and for releases 1.3 and 1.3.1 (commit
+d066c5b), and rebuilt every released netlist and final DEF byte for byte (run record 16). Release 1.3 is the
+production base with 49 clusters of spare cells; its record run is rec6. Release 1.3.1 makes KEEP_ZERO on 23 of
+those spares in metal alone, with no cell added, removed, moved or resized and 53 nets rerouted; its record run is
+rec7. The project's own checks passed on both.
 
 Open:
 
-- Release 1.3's release run, and the results of its floorplan and views checks.
-- Release 1.3.1's function checks at sign-off, its record and release runs, the project's own equivalence run, and
-  the results of its bench for KEEP_ZERO and of its floorplan and views checks.
+- REL5_OPEN
+- The project's own equivalence run on release 1.3.1 (`make r131-equiv-final`) gave no answer: it found no relation
+  between the registers within its hour, since KEEP_ZERO's register is a spare flop with another name. Sign-off's
+  equivalence check passed and stands.
+- Release 1.3.1 changes 13 masks (M1 to M7, V1 to V6), four of them only because rerouted nets had wiring there.
+- CI was timed only beside sign-off runs (35 minutes, run ci6), not on an idle machine.
 - For every release: SRAM timing and power are estimates from typical-only views and assumed power, DRC is sampled,
   and capture mode and ATPG are not done. The release notes list these with the weak points of the bench.
 
@@ -39,20 +42,17 @@ Open:
 The figures come from these runs, each named in the run table (`runs/README.rst`): release 1.0 from run rel1 at
 commit 473f430 (run record 10), release 1.1 from run rel2 at commit a326184 (run record 11), release 1.2 from run rel3
 at commit b0e30b6 (run record 12), and release T1.0 from run rec5 at commit 3b26ef5 (run record 14). Run rel4, the
-release run at commit b7412b6, gave the same figures for all four. Release 1.0's scan shift hold is rel4's, since run
+release run at commit b7412b6, gave the same figures for all four, and so did run rel5 at commit 779845d. Release 1.0's scan shift hold is rel4's, since run
 record 10 gives only the shift setup. The bench, coverage and mutant figures of releases 1.0 to 1.2 are from run
 rec4 on the bench of run record 13.
 
 Release 1.3's figures are from run r13try, the sign-off command's whole run on release 1.3's layout built from the
-files of commit 5839df4. It passed 29 checks and failed only the record, which had no row for release 1.3, so the
-figures were not yet recorded. Run rec6, release 1.3's record run with `--record` from a fresh clone of commit
-e716003, then ended `SIGNOFF PASS` with 28 checks and gave every figure of r13try again. Where a 1.3 figure comes from
-the layout flow's own reports, the cell says so, and the cells marked own checks come from `make r13-own-checks` on
-the layout of run r13a, not from a record run. A `-` marks a figure that no run has given yet. Release 1.3.1's figures
-are from run r131try, which ran every sign-off check of the files of commit e716003 but the function checks, since the
-bench for KEEP_ZERO was not yet in the project, and all of them passed (run record 16). The DEF compare of run r131a,
-release 1.3.1's flow run, finds no cell added or removed, 53 nets rerouted or new, and wiring changed on M1 to M7 and
-V1 to V6 alone (release notes, Release 1.3.1). SRAM timing and power rest on typical-only views and assumed macro
+files of commit 5839df4, and record run rec6 (fresh clone of e716003, `SIGNOFF PASS` with 28 checks) gave every one
+again. The cells marked own checks come from `make r13-own-checks` on the same final DEF (92ed0206). Release 1.3.1's
+figures are from its record run rec7 (fresh clone, commit f532a16, `SIGNOFF PASS` with 28 checks) and its own checks
+there. The DEF compare of release 1.3.1 finds no cell added or removed, 53 nets rerouted or new, and wiring changed on
+M1 to M7 and V1 to V6 alone (release notes, Release 1.3.1). Run rel5 judged both again at the release bars, with
+every figure within the record. SRAM timing and power rest on typical-only views and assumed macro
 power, so those figures are estimates.
 
 | target | required | 1.0 (rel1) | 1.1 (rel2) | 1.2 (rel3) | T1.0 (rec5) | 1.3 (r13try, rec6) | 1.3.1 (rec7) | source |
@@ -92,8 +92,8 @@ power, so those figures are estimates.
 | 1.1 | a326184 | `front_cw` (view-state bit 207) selects clockwise front faces for a view and version, and the commit check leaves that bit out; made as a functional ECO on release 1.0's final database | run rel2, `SIGNOFF PASS` for releases 1.0 and 1.1 |
 | 1.2 | b0e30b6 | a 1.2 GHz speed grade of release 1.1 (`core_clk` at 833 ps), laid out again inside release 1.0's outline, rows, macro places and pins as a drop-in | run rel3, `SIGNOFF PASS` for releases 1.0, 1.1 and 1.2 |
 | T1.0 | b7412b6 | derivative T: release 1.1's function at 1.0 GHz in a tall outline (136.3 x 203.3 um) with intake pins north, raster port south, clip port east and AHB-Lite, clocks, resets and scan west; a part of its own | run rel4, `SIGNOFF PASS` for releases 1.0, 1.1, 1.2 and T1.0 |
-| 1.3 | not released (layout at 5839df4) | release 1.1's function at 1.0 GHz laid out again in release 1.0's die, rows, macro places and pins as a drop-in, with 49 clusters of 16 spare cells | run r13try at 5839df4, every check passed but the record; record run rec6 at e716003, `SIGNOFF PASS` |
-| 1.3.1 | not released (change at e716003) | KEEP_ZERO (CURRENT_VERSION bit 8) on 23 of release 1.3's spares, in metal alone | run r131try at e716003, every check but the function checks passed |
+| 1.3 | d066c5b | release 1.1's function at 1.0 GHz laid out again in release 1.0's die, rows, macro places and pins as a drop-in, with 49 clusters of 16 spare cells | record run rec6 at e716003 and release run rel5 at d066c5b, `SIGNOFF PASS` |
+| 1.3.1 | d066c5b | KEEP_ZERO (CURRENT_VERSION bit 8) on 23 of release 1.3's spares, in metal alone | record run rec7 at f532a16 and release run rel5 at d066c5b, `SIGNOFF PASS` |
 
 A plain clone holds no tags, so each release is named by its commit. A tag `v1.0` marks release 1.0 where tags are
 fetched. Every run of the flow and of the sign-off command that decided something has a row in the run table,
@@ -160,7 +160,13 @@ the figures with the record:
 
     make signoff SIGNOFF_FLAGS=--record     # then commit runs/signoff.csv
     make signoff SIGNOFF_FLAGS=--release && make views-check && make views-check RELEASE=1.1 && \
-        make views-check RELEASE=1.0 && make views-check RELEASE=T1.0
+        make views-check RELEASE=1.0 && make views-check RELEASE=T1.0 && make views-check RELEASE=1.3 && \
+        make views-check RELEASE=1.3.1
+
+Releases 1.3 and 1.3.1 were recorded with `make r13-final`, then sign-off of `signoff/bushtit_vmc_r13.toml` with
+`--record` (run rec6), and `make signoff-r131 SIGNOFF_FLAGS=--record` (run rec7), since the other releases' records
+stood. Run rel5 split the release run over five fresh clones side by side: releases 1.0 and 1.1 in one, and 1.2,
+T1.0, 1.3 and 1.3.1 in one each (run record 16).
 
 The integration notes for the chip team are in `doc/integration.rst`, and the views and their checks are described
 there and in `doc/own_checks.rst`.
