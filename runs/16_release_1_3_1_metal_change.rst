@@ -149,11 +149,28 @@ commit d066c5b, which adds release 1.3.1's record to 779845d's files and changes
     SIGNOFF PASS bushtit_vmc_tall: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS bushtit_vmc-r13: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
     SIGNOFF PASS bushtit_vmc-r131: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
-    R11_VERDICT
+
+Release 1.1's run, the last in its clone after release 1.0's sign-off and own checks, had not ended when this record
+was written (it rebuilt release 1.1's layout and was in sign-off), and neither had the views checks of releases 1.0
+and 1.1. Release 1.1 keeps its standing from run rel4.
 
 The clones lay outside the folder that holds the locked limits, so sign-off found nothing to compare the lock with
 there. The lock check of all six configurations, run in the project's own checkout on the same files, passed
-(``signoff run ... --only lock``, 1 or 2 of 2 items each). VIEWS_RESULTS
+(``signoff run ... --only lock``, 1 or 2 of 2 items each).
+
+The own checks passed for every release whose run ended (1.0, 1.2, T1.0, 1.3 and 1.3.1). The views checks of
+releases 1.2, T1.0 and 1.3 passed, each reading back within 0.5 ps of its sign-off (release 1.3: +59.5 ps of setup at
+SS against +59.5, with 98 spare flops as expected unclocked sinks and the LEF equal to release 1.0's). The views check
+of release 1.3.1 failed on one verdict and passed every other::
+
+    views: FAIL LEF pins or their order differ from the reference: extra [], missing []
+
+Its LEF holds the same pins as release 1.0's, but lists the supply pins ``VDD`` and ``VSS`` first where release
+1.0's lists them last. The change's database is read back from its spliced DEF, whose PINS section starts with the
+supply pins, and the abstract follows the database's order. The check compares the pins in the order of the file, so
+it fails. The pins' edges and order on the die are judged by sign-off's frozen check against release 1.3, which
+passed. This stays open: the change's final database could be built from the patched database with only the routed
+nets read in, which keeps the order, and was not tried.
 
 Every synthesized netlist and final DEF equals the released one, byte for byte (sha256, first 8 digits):
 
@@ -163,7 +180,7 @@ release  file                               rel5       released
 1.0      ``build/syn/bushtit_vmc.v``        c4ea774f   c4ea774f
 1.0      ``build/flow/final.def``           996a4c97   996a4c97
 1.1      ``build/r11/syn/bushtit_vmc.v``    7a068a74   7a068a74
-1.1      ``build/r11/flow/final.def``       R11_DEF   e8493b84
+1.1      ``build/r11/flow/final.def``       e8493b84   e8493b84
 1.2      ``build/r12/syn/bushtit_vmc.v``    bc8272ef   bc8272ef
 1.2      ``build/r12/flow/final.def``       71afb3b3   71afb3b3
 T1.0     ``build/tall/flow/final.def``      8472badb   8472badb
