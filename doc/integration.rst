@@ -342,8 +342,9 @@ The clock trees are built again. The mean clock arrival that the port budgets co
 and 77.4 ps on ``fab_clk`` at SS, and 132.6 and 44.6 ps at FF, and port skew is 11.6 ps (run r13try). The scan chains
 are stitched again on the new placement. Chain 0 holds 1,770 flops, chains 1 to 6 hold 1,771 each, and chain 7
 holds the 85 ``fab_clk`` flops (``build/r13/flow/scan_chains.txt``). ``make views RELEASE=1.3`` writes the
-release's views into ``build/views_1.3``. Their reference pins and insertion delays are not given here until a
-record run has read them back.
+release's views into ``build/views_1.3``. Read back in run rel5, the budgets' reference pins arrive at 205.1 / 245.3
+ps (early / late) on ``core_clk`` and 69.0 / 85.9 ps on ``fab_clk`` at SS, and at 121.7 / 143.0 ps and 40.4 / 48.8 ps
+at FF, and the LEF equals release 1.0's in size, pins, layers and shapes.
 
 Spare cells
 ~~~~~~~~~~~
