@@ -155,8 +155,8 @@ CI runs every release's steps up to placement, where a change to a shared script
 routed stages and whole sign-off runs to the release runs, which take an hour or more each. Releases 1.1 and 1.3.1
 are changes on a routed database, so CI runs their patches and benches (each seen failing on the release before)
 but not their layout. Release 1.0's layout runs to the end, since releases 1.2 and 1.3 take their outline and pins
-from its final DEF. Run ci6 at commit eaa5111 (36 steps, all passed) took 35 minutes beside two sign-off runs; the run on an idle
-machine is in run record 16.
+from its final DEF. Run ci6 at commit eaa5111 (36 steps, all passed) took 35 minutes beside two sign-off runs; it was not
+timed on an idle machine (run record 16).
 
 A release is made in two runs, each from a fresh clone with an empty build folder. The first records the figures,
 which are committed. The second, on that commit, applies the release bars, which fail on any open item and compare
