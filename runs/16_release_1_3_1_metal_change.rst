@@ -149,10 +149,10 @@ commit d066c5b, which adds release 1.3.1's record to 779845d's files and changes
     SIGNOFF PASS bushtit_vmc_tall: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS bushtit_vmc-r13: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
     SIGNOFF PASS bushtit_vmc-r131: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bushtit_vmc-r11: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-Release 1.1's run, the last in its clone after release 1.0's sign-off and own checks, had not ended when this record
-was written (it rebuilt release 1.1's layout and was in sign-off), and neither had the views checks of releases 1.0
-and 1.1. Release 1.1 keeps its standing from run rel4.
+Release 1.1's run came last in its clone, after release 1.0's sign-off and own checks. Its own checks and the views
+checks of releases 1.0 and 1.1 had not ended when this record was written.
 
 The clones lay outside the folder that holds the locked limits, so sign-off found nothing to compare the lock with
 there. The lock check of all six configurations, run in the project's own checkout on the same files, passed

@@ -20,7 +20,7 @@ are described in the release notes (doc/releases.rst, "BUSHTIT-VMC releases").
 ## Status
 
 Closed: all six releases are signed off. Run rel5, the release run from fresh clones, ended `SIGNOFF PASS` with
-every record matched for releases 1.0, 1.2 and T1.0 (commit 779845d) and for releases 1.3 and 1.3.1 (commit
+every record matched for releases 1.0, 1.1, 1.2 and T1.0 (commit 779845d) and for releases 1.3 and 1.3.1 (commit
 d066c5b), and rebuilt every released netlist and final DEF byte for byte (run record 16). Release 1.3 is the
 production base with 49 clusters of spare cells; its record run is rec6. Release 1.3.1 makes KEEP_ZERO on 23 of
 those spares in metal alone, with no cell added, removed, moved or resized and 53 nets rerouted; its record run is
@@ -31,8 +31,8 @@ Open:
 - Release 1.3.1's views check failed on one verdict: its LEF lists the supply pins first, where release 1.0's lists
   them last, since the change's database is read back from DEF. Pins, shapes and edge order are as release 1.3's
   (sign-off frozen check). Every other verdict passed (run record 16).
-- In run rel5, release 1.1's sign-off and the views checks of releases 1.0 and 1.1 had not ended when this was
-  written; release 1.1 keeps its standing from run rel4.
+- In run rel5, release 1.1's own checks and the views checks of releases 1.0 and 1.1 had not ended when this was
+  written (they passed in run rel4).
 - The project's own equivalence run on release 1.3.1 (`make r131-equiv-final`) gave no answer: it found no relation
   between the registers within its hour, since KEEP_ZERO's register is a spare flop with another name. Sign-off's
   equivalence check passed and stands.
