@@ -151,14 +151,14 @@ commit d066c5b, which adds release 1.3.1's record to 779845d's files and changes
     SIGNOFF PASS bushtit_vmc-r131: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
     SIGNOFF PASS bushtit_vmc-r11: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-Release 1.1's run came last in its clone, after release 1.0's sign-off and own checks. Its own checks and the views
-checks of releases 1.0 and 1.1 had not ended when this record was written.
+Release 1.1's run came last in its clone, after release 1.0's sign-off and own checks, and its own checks passed.
+The views checks of releases 1.0 and 1.1, which came after it, had not ended when this record was written.
 
 The clones lay outside the folder that holds the locked limits, so sign-off found nothing to compare the lock with
 there. The lock check of all six configurations, run in the project's own checkout on the same files, passed
 (``signoff run ... --only lock``, 1 or 2 of 2 items each).
 
-The own checks passed for every release whose run ended (1.0, 1.2, T1.0, 1.3 and 1.3.1). The views checks of
+The own checks passed for every release. The views checks of
 releases 1.2, T1.0 and 1.3 passed, each reading back within 0.5 ps of its sign-off (release 1.3: +59.5 ps of setup at
 SS against +59.5, with 98 spare flops as expected unclocked sinks and the LEF equal to release 1.0's). The views check
 of release 1.3.1 failed on one verdict and passed every other::

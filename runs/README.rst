@@ -104,7 +104,7 @@ from a fresh clone: ``SIGNOFF PASS`` with 28 checks, the bench for KEEP_ZERO inc
 Run rel5 is the release run of all six releases from five fresh clones side by side, at 779845d for releases 1.0 to
 T1.0 and at d066c5b (the same files with release 1.3.1's record) for releases 1.3 and 1.3.1. Each release ended
 ``SIGNOFF PASS`` with its record matched 21 of 21, and every netlist and final DEF was rebuilt byte for byte.
-Release 1.1's own checks and the views checks of releases 1.0 and 1.1 had not ended when the run table was written.
+The views checks of releases 1.0 and 1.1 had not ended when the run table was written.
 
 Surviving mutants
 -----------------

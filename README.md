@@ -31,8 +31,8 @@ Open:
 - Release 1.3.1's views check failed on one verdict: its LEF lists the supply pins first, where release 1.0's lists
   them last, since the change's database is read back from DEF. Pins, shapes and edge order are as release 1.3's
   (sign-off frozen check). Every other verdict passed (run record 16).
-- In run rel5, release 1.1's own checks and the views checks of releases 1.0 and 1.1 had not ended when this was
-  written (they passed in run rel4).
+- In run rel5, the views checks of releases 1.0 and 1.1 had not ended when this was written (they passed in run
+  rel4).
 - The project's own equivalence run on release 1.3.1 (`make r131-equiv-final`) gave no answer: it found no relation
   between the registers within its hour, since KEEP_ZERO's register is a spare flop with another name. Sign-off's
   equivalence check passed and stands.
