@@ -1521,3 +1521,21 @@ signoff-r131: $(R131_DIR)/design.json $(R131_SYNTH_NETLIST) r131-final $(R131_FL
 	$(MAKE) r131-spares
 	signoff run signoff/bushtit_vmc_r131.toml $(SIGNOFF_FLAGS)
 	$(MAKE) r131-own-checks
+
+# RELEASE 1.4
+# Release 1.3.1's function with less power, laid out again on release 1.3's floorplan and spare rules. Its RTL is
+# release 1.3.1's patched RTL with the patches in eco/r14 on top, in a copy under build/r14/src.
+R14_DIR := build/r14
+R14_SRC := $(R14_DIR)/src
+R14_PATCHES := $(sort $(wildcard eco/r14/*.patch))
+$(eval $(call stamp,r14_src,$(R131_DIR)/design.json $(R14_PATCHES)))
+
+.PHONY: r14-src
+r14-src: $(R14_DIR)/design.json
+
+$(R14_DIR)/design.json: $(STAMP_DIR)/r14_src.hash
+	rm -rf $(R14_SRC)
+	mkdir -p $(R14_SRC)
+	cp -r $(R131_SRC)/rtl $(R131_SRC)/tb $(R131_SRC)/design.json $(R14_SRC)/
+	for patch in $(R14_PATCHES); do patch -d $(R14_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -e 's#$(R131_SRC)/#$(R14_SRC)/#g' $(R131_DIR)/design.json > $@
