@@ -112,7 +112,7 @@ foreach inst [$block getInsts] {
 puts "sram clock pins off the tree: [llength $sram_clock_pins]"
 
 # TREE
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # The clock pins sit at the north end of the macros, 50 to 140 um from the nearest ungated tree nets. Each pin gets a

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/read_corners.tcl
 
-read_db $results_dir/6_eco.odb
+read_db $results_dir/$final_start.odb
 
 # Written ahead of extraction, which drops the router's patches.
 write_db $results_dir/final.odb

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/read_corners.tcl
 source flow/timing_report.tcl
 
-read_db $results_dir/4_cts.odb
+read_db $results_dir/$route_start.odb
 source flow/routed_setup.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $route_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer

@@ -135,6 +135,7 @@ set port_buffer_cell BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_tree_options {}       ;# further options of the tree builder, for a release that needs them
 set scan_enable_free 1          ;# times shift paths in the functional SDC, so that hold repair covers them
 set setup_margin 10             ;# ps, at clock tree and global route
 set hold_margin 5
@@ -148,6 +149,7 @@ set sram_clock_delay 0.8        ;# ps per um along a chain, at the slow corner
 set sram_clock_span 40          ;# um of wire that one buffer of the chain drives, at most
 
 # ROUTING
+set route_start 4_cts           ;# the stage that routing starts from
 set global_route_adjustment 0.25
 set route_setup_limit -20       ;# ps at global route below which detailed routing is not started
 # Each flavor has its own filler, since implants must not change under a cell.
@@ -165,4 +167,5 @@ set eco_setup_margin 5
 set eco_hold_margin 6
 
 # FINAL
+set final_start 6_eco           ;# the last stage that changes the layout
 set mode_sdc [dict create func constraints/bushtit_vmc_func.sdc shift constraints/bushtit_vmc_shift.sdc]
