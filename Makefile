@@ -1539,3 +1539,118 @@ $(R14_DIR)/design.json: $(STAMP_DIR)/r14_src.hash
 	cp -r $(R131_SRC)/rtl $(R131_SRC)/tb $(R131_SRC)/design.json $(R14_SRC)/
 	for patch in $(R14_PATCHES); do patch -d $(R14_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -e 's#$(R131_SRC)/#$(R14_SRC)/#g' $(R131_DIR)/design.json > $@
+
+# RELEASE 1.4 LAYOUT
+# Release 1.3's floorplan and spare rules with release 1.3.1's synthesis, and two stages of power recovery: one after
+# the tree and one after the ECO on the routed layout.
+R14_FLOW_DIR := $(R14_DIR)/flow
+R14_LOG_DIR := $(R14_FLOW_DIR)/logs
+R14_COMMON := $(LAYOUT_COMMON) flow/read_libraries.tcl flow/r13_settings.tcl flow/r14_settings.tcl
+R14_ENV = RESULTS_DIR=$(R14_FLOW_DIR) GRADE_SETTINGS=flow/r14_settings.tcl NETLIST=$(R131_SYNTH_NETLIST)
+R14_GDS_CELLS := $(GDS_CELLS) $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+R14_GDS_LEFS := $(GDS_LEFS) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+.PHONY: r14-floorplan r14-place r14-cts r14-power r14-route r14-eco r14-final
+
+define r14_pnr
+@mkdir -p $(R14_LOG_DIR)
+rm -f $@
+$(R14_ENV) $(PNR_RUN) $(1) > $(R14_LOG_DIR)/$(2).log 2>&1 || { tail -n 40 $(R14_LOG_DIR)/$(2).log; exit 1; }
+endef
+
+$(eval $(call stamp,r14_reference,$(FLOW_DIR)/final.def $(R14_COMMON) flow/r12_reference.tcl))
+$(R14_FLOW_DIR)/reference.tcl: $(STAMP_DIR)/r14_reference.hash
+	$(call r14_pnr,flow/r12_reference.tcl,1_reference)
+
+$(R14_FLOW_DIR)/reference.tcl: R14_ENV += REFERENCE_DEF=$(FLOW_DIR)/final.def REFERENCE_TCL=$(R14_FLOW_DIR)/reference.tcl
+
+R14_FLOORPLAN_INPUTS := $(R131_SYNTH_NETLIST) $(R14_FLOW_DIR)/reference.tcl $(R14_COMMON) flow/r12_floorplan.tcl \
+                        flow/macros.tcl flow/taps.tcl flow/grid.tcl flow/scan_swap.tcl
+$(eval $(call stamp,r14_floorplan,$(R14_FLOORPLAN_INPUTS)))
+
+r14-floorplan: $(R14_FLOW_DIR)/2_floorplan.odb
+
+$(R14_FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/r14_floorplan.hash
+	$(call r14_pnr,flow/r12_floorplan.tcl,2_floorplan)
+
+$(R14_FLOW_DIR)/2_floorplan.odb: R14_ENV += REFERENCE_TCL=$(R14_FLOW_DIR)/reference.tcl
+$(R14_FLOW_DIR)/2_1_floorplan.def: $(R14_FLOW_DIR)/2_floorplan.odb
+
+$(eval $(call stamp,r14_place,$(R14_FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(R14_COMMON) flow/r13_place.tcl \
+                                flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl))
+
+r14-place: $(R14_FLOW_DIR)/3_place.odb
+
+$(R14_FLOW_DIR)/3_place.odb: $(STAMP_DIR)/r14_place.hash
+	$(call r14_pnr,flow/r13_place.tcl,3_place)
+
+$(R14_FLOW_DIR)/3_place.def $(R14_FLOW_DIR)/3_place.v $(R14_FLOW_DIR)/scan_chains.txt \
+$(R14_FLOW_DIR)/spares.txt: $(R14_FLOW_DIR)/3_place.odb
+
+$(eval $(call stamp,r14_cts,$(R14_FLOW_DIR)/3_place.odb $(FUNC_SDC) $(R14_COMMON) flow/cts.tcl))
+
+r14-cts: $(R14_FLOW_DIR)/4_cts.odb
+
+$(R14_FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/r14_cts.hash
+	$(call r14_pnr,flow/cts.tcl,4_cts)
+
+$(eval $(call stamp,r14_power,$(R14_FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(R14_COMMON) flow/r14_power.tcl \
+                                flow/vt_recovery.tcl flow/routed_setup.tcl))
+
+r14-power: $(R14_FLOW_DIR)/4_1_power.odb
+
+$(R14_FLOW_DIR)/4_1_power.odb: $(STAMP_DIR)/r14_power.hash
+	$(call r14_pnr,flow/r14_power.tcl,4_1_power)
+
+$(eval $(call stamp,r14_route,$(R14_FLOW_DIR)/4_1_power.odb $(FUNC_SDC) $(R14_COMMON) flow/route.tcl $(ROUTED_STEPS) \
+                                $(PNR_ROUTE_CHECKS)))
+
+r14-route: $(R14_FLOW_DIR)/5_route.odb
+
+$(R14_FLOW_DIR)/5_route.odb: $(STAMP_DIR)/r14_route.hash
+	$(call r14_pnr,flow/route.tcl,5_route)
+
+$(R14_FLOW_DIR)/5_route.def $(R14_FLOW_DIR)/5_route.spef: $(R14_FLOW_DIR)/5_route.odb
+
+$(eval $(call stamp,r14_eco,$(R14_FLOW_DIR)/5_route.odb $(R14_FLOW_DIR)/5_route.spef $(FUNC_SDC) $(R14_COMMON) \
+                              flow/eco.tcl $(ROUTED_STEPS) $(PNR_ROUTE_CHECKS)))
+
+r14-eco: $(R14_FLOW_DIR)/6_eco.odb
+
+$(R14_FLOW_DIR)/6_eco.odb: $(STAMP_DIR)/r14_eco.hash
+	$(call r14_pnr,flow/eco.tcl,6_eco)
+
+$(R14_FLOW_DIR)/6_eco.spef: $(R14_FLOW_DIR)/6_eco.odb
+
+$(eval $(call stamp,r14_eco_power,$(R14_FLOW_DIR)/6_eco.odb $(R14_FLOW_DIR)/6_eco.spef $(FUNC_SDC) $(R14_COMMON) \
+                                    flow/r14_eco_power.tcl flow/vt_recovery.tcl flow/routed_setup.tcl))
+
+$(R14_FLOW_DIR)/6_1_power.odb: $(STAMP_DIR)/r14_eco_power.hash
+	$(call r14_pnr,flow/r14_eco_power.tcl,6_1_power)
+
+$(eval $(call stamp,r14_final,$(R14_FLOW_DIR)/6_1_power.odb $(FUNC_SDC) $(R14_COMMON) flow/final.tcl))
+
+r14-final: $(R14_FLOW_DIR)/final.odb $(MODES:%=$(R14_FLOW_DIR)/final_%.rpt) $(R14_FLOW_DIR)/final.gds \
+           $(R14_FLOW_DIR)/final.png
+
+$(R14_FLOW_DIR)/final.odb: $(STAMP_DIR)/r14_final.hash
+	$(call r14_pnr,flow/final.tcl,final)
+
+$(R14_FLOW_DIR)/final.def $(R14_FLOW_DIR)/final.v $(R14_FLOW_DIR)/final.spef: $(R14_FLOW_DIR)/final.odb
+
+$(R14_FLOW_DIR)/final_%.rpt: $(R14_FLOW_DIR)/final.odb constraints/bushtit_vmc_%.sdc $(R14_COMMON) flow/final_timing.tcl
+	@mkdir -p $(R14_LOG_DIR)
+	rm -f $@
+	$(R14_ENV) MODE=$* $(PNR_RUN) flow/final_timing.tcl > $(R14_LOG_DIR)/final_$*.log 2>&1 || \
+	    { tail -n 40 $(R14_LOG_DIR)/final_$*.log; exit 1; }
+
+$(R14_FLOW_DIR)/final.gds: GDS_CELLS := $(R14_GDS_CELLS)
+$(R14_FLOW_DIR)/final.gds: GDS_LEFS := $(R14_GDS_LEFS)
+$(R14_FLOW_DIR)/final.gds: $(R14_FLOW_DIR)/final.def flow/gds.py
+	@mkdir -p $(R14_LOG_DIR)
+	$(call gds_run,$(R14_LOG_DIR))
+
+$(R14_FLOW_DIR)/%.png: $(R14_FLOW_DIR)/%.def flow/image.tcl
+	@mkdir -p $(R14_LOG_DIR)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl \
+	    > $(R14_LOG_DIR)/$*_image.log 2>&1

@@ -14,3 +14,23 @@ foreach corner {SS FF} list_name {slow_libs fast_libs} {
         $lib_dir/asap7sc7p5t_OA_RVT_${corner}_nldm_211120.lib.gz]
     lappend $list_name {*}$rvt_libs
 }
+
+# FILL
+# Every flavour has its own filler, so that the implants under a gap match a neighbour of either kind.
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_R
+}
+
+# STAGES
+# Power recovery runs after the tree, ahead of routing, and again after the ECO on the routed layout.
+set route_start 4_1_power
+set final_start 6_1_power
+
+# POWER RECOVERY
+# Setup slack kept at the slow corner on estimated wires; global routing and extraction have cost up to about 25 ps
+# against placement in this floorplan.
+set power_setup_margin 30
+set power_vt_thresholds {300 200 150 110 80 60 45 35 30}
+# On the routed layout, with extracted wires, the ECO's own setup margin and a little more.
+set eco_power_setup_margin 12
+set eco_power_vt_thresholds {150 100 70 50 35 25 18 12}
