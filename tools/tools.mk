@@ -64,6 +64,9 @@ SIM_TOP_FLAGS     := --top {top}
 SIM_SAIF_FLAGS    := --activity {file} --activity-scope {scope} --activity-from {from}
 SIM_VCD_FLAGS     := -vcd {file}
 
+# Trace compares run two simulations side by side, one for each RTL, so each takes two threads.
+SIM_TRACE_RUN  = $(SIM) sim --threads 2 --seed $(SIM_SEED)
+
 # Bench runs outside sign-off, filled in by scripts/bench_runs.py with {seed} and {design}, the design's top.
 # A random start runs the design in two states, so every flop, latch and memory word below the top takes a value
 # drawn from the seed instead of X. The bench keeps its four states.
