@@ -1539,3 +1539,16 @@ $(R14_DIR)/design.json: $(STAMP_DIR)/r14_src.hash
 	cp -r $(R131_SRC)/rtl $(R131_SRC)/tb $(R131_SRC)/design.json $(R14_SRC)/
 	for patch in $(R14_PATCHES); do patch -d $(R14_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -e 's#$(R131_SRC)/#$(R14_SRC)/#g' $(R131_DIR)/design.json > $@
+
+# TRACE COMPARE
+# Release 1.3.1's RTL and release 1.4's run the same stimulus side by side, each writing a trace of the top's ports,
+# and every port is compared just before and just after each edge of both clocks. The stimulus is every run that
+# release 1.3.1's description lists, on its bench.
+TRACE_DIR := $(R14_DIR)/trace
+TRACE_ENV = SIM_CMD='$(SIM_TRACE_RUN)' SIM_TOP_FLAGS='$(SIM_TOP_FLAGS)'
+TRACE_RUNS = $(OWN_PYTHON) scripts/trace_runs.py --reference $(R131_DIR)/design.json --candidate $(R14_DIR)/design.json
+
+.PHONY: r14-trace
+
+r14-trace: $(R131_DIR)/design.json $(R14_DIR)/design.json
+	$(TRACE_ENV) $(TRACE_RUNS) --bench --work $(TRACE_DIR)/runs
