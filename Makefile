@@ -1543,12 +1543,13 @@ $(R14_DIR)/design.json: $(STAMP_DIR)/r14_src.hash
 # TRACE COMPARE
 # Release 1.3.1's RTL and release 1.4's run the same stimulus side by side, each writing a trace of the top's ports,
 # and every port is compared just before and just after each edge of both clocks. The stimulus is every run that
-# release 1.3.1's description lists, on its bench.
+# release 1.3.1's description lists, on its bench, and the cases of design review row P4 in tests/trace.
 TRACE_DIR := $(R14_DIR)/trace
 TRACE_ENV = SIM_CMD='$(SIM_TRACE_RUN)' SIM_TOP_FLAGS='$(SIM_TOP_FLAGS)'
 TRACE_RUNS = $(OWN_PYTHON) scripts/trace_runs.py --reference $(R131_DIR)/design.json --candidate $(R14_DIR)/design.json
+TRACE_CASES := reset_alone version_switch
 
 .PHONY: r14-trace
 
 r14-trace: $(R131_DIR)/design.json $(R14_DIR)/design.json
-	$(TRACE_ENV) $(TRACE_RUNS) --bench --work $(TRACE_DIR)/runs
+	$(TRACE_ENV) $(TRACE_RUNS) --bench $(addprefix --case ,$(TRACE_CASES)) --work $(TRACE_DIR)/runs
