@@ -1549,7 +1549,40 @@ TRACE_ENV = SIM_CMD='$(SIM_TRACE_RUN)' SIM_TOP_FLAGS='$(SIM_TOP_FLAGS)'
 TRACE_RUNS = $(OWN_PYTHON) scripts/trace_runs.py --reference $(R131_DIR)/design.json --candidate $(R14_DIR)/design.json
 TRACE_CASES := reset_alone version_switch
 
-.PHONY: r14-trace
+.PHONY: r14-trace r14-trace-fail
 
 r14-trace: $(R131_DIR)/design.json $(R14_DIR)/design.json
 	$(TRACE_ENV) $(TRACE_RUNS) --bench $(addprefix --case ,$(TRACE_CASES)) --work $(TRACE_DIR)/runs
+
+# Bad inputs. The first two are patches on a copy of release 1.4's RTL: rast_valid one cycle late, which the bench
+# itself lets pass, and the view-state word loaded only when the read address changes, which each P4 case must
+# catch. A bench run of a test that does not exist must fail on its log. The rest are traces spoilt from a good
+# one: cut in half, without an edge, with a port renamed, or missing.
+TRACE_FAIL_DIR := $(TRACE_DIR)/fail
+TRACE_GOOD := $(TRACE_FAIL_DIR)/rast_valid_late/workload/reference.vcd
+TRACE_COMPARE = $(OWN_PYTHON) scripts/trace_compare.py --reference $(TRACE_GOOD) --top-rtl $(R14_SRC)/rtl/bushtit_vmc.sv
+
+r14-trace-fail: $(R131_DIR)/design.json $(R14_DIR)/design.json
+	$(TRACE_ENV) scripts/expect_fail.sh "first difference at rast_valid" $(TRACE_RUNS) --run +test=workload \
+	    --candidate-patch tests/cases/rast_valid_late.patch --work $(TRACE_FAIL_DIR)/rast_valid_late
+	$(TRACE_ENV) scripts/expect_fail.sh "reset_alone: view 5 record made from the replaced word" $(TRACE_RUNS) \
+	    --case reset_alone --candidate-patch tests/cases/vstate_held_address.patch \
+	    --work $(TRACE_FAIL_DIR)/held_address_reset_alone
+	$(TRACE_ENV) scripts/expect_fail.sh "version_switch: view 5 record made from the replaced word" $(TRACE_RUNS) \
+	    --case version_switch --candidate-patch tests/cases/vstate_held_address.patch \
+	    --work $(TRACE_FAIL_DIR)/held_address_version_switch
+	$(TRACE_ENV) scripts/expect_fail.sh "nonesuch on the reference: exit code 0, no BENCH PASS" $(TRACE_RUNS) \
+	    --run +test=nonesuch --work $(TRACE_FAIL_DIR)/no_test
+	head -n $$(( $$(wc -l < $(TRACE_GOOD)) / 2 )) $(TRACE_GOOD) > $(TRACE_FAIL_DIR)/cut.vcd
+	scripts/expect_fail.sh "short trace" $(TRACE_COMPARE) --candidate $(TRACE_FAIL_DIR)/cut.vcd \
+	    --work $(TRACE_FAIL_DIR)/cut
+	awk '/^#/ && ++times == 2 { exit } { print }' $(TRACE_GOOD) > $(TRACE_FAIL_DIR)/no_edges.vcd
+	echo '#5000000' >> $(TRACE_FAIL_DIR)/no_edges.vcd
+	scripts/expect_fail.sh "candidate trace has 0 rising edges of core_clk" $(TRACE_COMPARE) \
+	    --candidate $(TRACE_FAIL_DIR)/no_edges.vcd --work $(TRACE_FAIL_DIR)/no_edges
+	sed 's/ scan_out \[7:0\]/ scan_spare [7:0]/' $(TRACE_GOOD) > $(TRACE_FAIL_DIR)/port_renamed.vcd
+	scripts/expect_fail.sh "candidate trace lacks ports: scan_out" $(TRACE_COMPARE) \
+	    --candidate $(TRACE_FAIL_DIR)/port_renamed.vcd --work $(TRACE_FAIL_DIR)/port_renamed
+	rm -f $(TRACE_FAIL_DIR)/missing.vcd
+	scripts/expect_fail.sh "missing or empty: $(TRACE_FAIL_DIR)/missing.vcd" $(TRACE_COMPARE) \
+	    --candidate $(TRACE_FAIL_DIR)/missing.vcd --work $(TRACE_FAIL_DIR)/missing

@@ -130,6 +130,11 @@ step r13-placement-checks make r13-check-place-ci
 step r13-placement-checks-fail-on-unclocked-flop make r13-check-place-ci-fail
 start r13-equivalence make r13-equiv-place
 start r13-early signoff run signoff/bushtit_vmc_r13.toml --early build/r13/flow/3_place.def -j 4 --out build/signoff/ci-r13-early
+
+# RELEASE 1.4
+# The whole trace compare, every bench run and both P4 cases, takes about a minute, so CI runs all of it.
+step r14-trace make r14-trace
+step r14-trace-fails-on-bad-input make r14-trace-fail
 finish
 
 if [ -n "$failures" ]; then
