@@ -344,6 +344,133 @@ Besides the bench's monitors (no transfer in reset, the response owed after a fa
 The bridge's own synchronizer of the core reset is checked only through that ERROR window: a transfer taken on the
 fourth edge may get either answer, and which end of the window it met is not counted.
 
+Trace compare of release 1.4
+----------------------------
+
+Release 1.4 must match release 1.3.1 cycle for cycle at every port. ``make r14-trace`` runs release 1.3.1's RTL (the
+files of ``build/r131/design.json``) and release 1.4's (``build/r14/design.json``) on the same stimulus, two
+simulations side by side on two threads each, and compares the two traces. ``scripts/trace_runs.py`` runs the pairs
+and ``scripts/trace_compare.py`` compares one pair. The logs, traces and ``result.txt`` are kept in
+``build/r14/trace/runs``.
+
+- ``tests/trace/vmc_port_dump.sv`` is bound into ``bushtit_vmc``. With ``+trace_vcd=FILE`` it dumps the block's 30
+  ports (1,210 bits) and nothing else, and prints the run's end time on a ``TRACE END`` line.
+- The clocks are read from the traces. At each rising and falling edge of ``core_clk`` and ``fab_clk`` in either
+  trace, every port is sampled just before and just after the edge, and the two traces must agree on every bit,
+  X and Z included.
+- A difference fails with the first differing port, its time, the edge and both values, and with the number of
+  samples that differ, by port.
+- The ports are read from each RTL's top file. They must be the same in both RTLs and exactly those of each trace.
+- Both RTLs run release 1.3.1's bench, and the check stops if release 1.4's copy of the bench differs from it.
+
+A run also fails when the simulator exits non-zero, when its log lacks ``BENCH PASS`` (``CASE PASS`` for a case) or
+has a line with "fail", when a trace is missing or has a line that can't be parsed, when a trace has fewer than 100
+rising edges of either clock, when the two traces end at different times, and when a trace ends before its run.
+
+The runs are the twelve that release 1.3.1's design description lists, with the simulator's seed 1, and two cases of
+our own.
+
+Cases of design review row P4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A load enable for the view-state word (``state_q`` in ``vmc_sched``) that compares only the read address would keep
+the old word when the entry at that address is rewritten with no other read in between. A commit to the current
+version or to a busy one gets ERROR, so two sequences can do that: a core reset alone, which sets CURRENT_VERSION to
+0 and keeps the macro's words, and a switch to another version and back. The bench has neither aimed at the last
+address read, so ``tests/trace/vmc_trace_cases_tb.sv`` is a testbench of its own. It imports the bench's packages
+and drives the ports as the interface document describes them: an AHB-Lite master on ``fab_clk``, the intake
+handshake, a rasterizer that returns each credit on the next cycle, and ``clip_ready`` held high.
+
+- ``reset_alone``: entries (1, 5) and (1, 2) are committed and CURRENT_VERSION is set to 1. Nine primitives go to
+  views 2 and 5, the last to view 5 alone, so the last entry read is (1, 5). ``core_rst_n`` alone is held low for
+  30 ns. A new word is committed to (1, 5), CURRENT_VERSION is set to 1, and six primitives go to view 5.
+- ``version_switch``: the same traffic, then CURRENT_VERSION is set to 2 and STATUS is read until version 1 is free.
+  Entry (1, 5) is rewritten and CURRENT_VERSION is set back to 1 with no copy in between, and six primitives go to
+  view 5.
+
+Every record is checked against the bench's model (``model_copy``) under the entry as committed. For a rewritten
+entry the record that the replaced word would give is computed as well, and it must differ. The new word changes A,
+B, both scales, both offsets and the scissor, which clips the box of every record. Each record of a rewritten entry
+is logged, for example::
+
+    REWRITE 898.000 ns reset_alone: view 5 record from the rewritten entry (X0 115366, Y0 70483, box x 450 to 800,
+    y 350 to 616), the replaced word gives X0 122880, Y0 82944, box x 480 to 1536, y 324 to 918
+
+Bad inputs of the trace compare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make r14-trace-fail`` expects each of these to fail for its reason. The patches apply to a copy of release 1.4's
+RTL that the script makes, and the spoilt traces are made from the reference trace of the first one's run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - expected failure
+   * - ``tests/cases/rast_valid_late.patch``: ``rast_valid`` one cycle late, with the record as it was
+     - ``first difference at rast_valid``, after the rising edge of ``core_clk`` at 2,700.5 ns. The bench itself
+       passes on it, with a latency of 34 cycles against its limit of 40.
+   * - ``tests/cases/vstate_held_address.patch``: ``state_q`` loaded only when the read address differs from the
+       address held, neither flop reset
+     - each case: ``view 5 record made from the replaced word``. The compare also fails, first at ``clip_vertex``
+       (876.5 ns in ``reset_alone``, 1,174.5 ns in ``version_switch``), then at ``rast_record``.
+   * - a bench run of a test that does not exist (``+test=nonesuch``)
+     - no ``BENCH PASS`` in the log
+   * - the trace cut to the first half of its lines
+     - ``short trace``
+   * - the trace's first time alone, then a later time with no change
+     - ``0 rising edges of core_clk``
+   * - the trace with ``scan_out`` renamed in its header
+     - ``lacks ports: scan_out``
+   * - no trace
+     - ``missing or empty``
+
+Results
+~~~~~~~
+
+We ran both targets with ``eco/r14`` empty, so release 1.4's RTL was release 1.3.1's. ``make r14-trace`` passed with
+all 14 runs equal at every sample in 54 s, and ``make r14-trace-fail`` saw each bad input fail for its reason in 12 s,
+both on four threads. CI runs both targets whole.
+
+======================== ================ =============== ========== ==================
+run                      core_clk edges   fab_clk edges   samples    result
+======================== ================ =============== ========== ==================
+workload                 10,464           4,186           58,598     equal
+partial                  3,958            1,583           22,162     equal
+idle                     3,138            1,255           17,570     equal
+credits                  16,850           6,740           94,356     equal
+clip                     22,696           9,078           127,094    equal
+culls, winding,          68,474           27,390          383,454    equal
+keep_zero
+fpspecial                21,797           8,718           122,060    equal
+ahb                      13,447           5,379           75,300     equal
+reset                    22,552           9,021           126,288    equal
+version                  22,723           9,089           127,244    equal
+rates                    4,473            1,789           25,048     equal
+random, seed 7           19,783           7,913           110,780    equal
+case ``reset_alone``     934              373             5,226      equal
+case ``version_switch``  1,232            492             6,894      equal
+======================== ================ =============== ========== ==================
+
+Edges are rising edges in each trace. We also ran the twelve bench runs on the held-address patch
+(``scripts/trace_runs.py --bench --candidate-patch tests/cases/vstate_held_address.patch``). The bench's ``ahb`` and
+``reset`` runs failed on it, at records of views 6 and 4, and the other ten passed with equal traces, ``version``
+among them.
+
+These limits stay:
+
+- ``eco/r14`` holds no patch yet, so the pass shows only that the same RTL gives the same traces. A clock-enable or
+  load-enable patch will be compared the same way once it is there.
+- Ports are sampled at clock edges only. A change that comes and goes between two edges is not compared.
+- Each run uses one simulator seed, the bench's ``fab_clk`` sweep, and synchronizers of nominal delay. The random
+  start and the synchronizer delay of the bench runs outside sign-off are not compared, and the cases use one
+  fixed offset of ``fab_clk``.
+- The two patches are written against today's release 1.4 RTL. A patch in ``eco/r14`` to ``vmc_sched.sv`` or
+  ``vmc_rast_out.sv`` may need them rebased, and until then ``make r14-trace-fail`` fails on a patch that does not
+  apply.
+- Only RTL is compared. Netlists and layouts are left to the equivalence checks.
+
 Bad inputs
 ----------
 
