@@ -430,8 +430,8 @@ Results
 ~~~~~~~
 
 We ran both targets with ``eco/r14`` empty, so release 1.4's RTL was release 1.3.1's. ``make r14-trace`` passed with
-all 14 runs equal at every sample in 54 s, and ``make r14-trace-fail`` saw each bad input fail for its reason in 12 s,
-both on four threads. CI runs both targets whole.
+all 14 runs equal at every sample, in 54 s and in 66 s on a second run, and ``make r14-trace-fail`` saw each bad input
+fail for its reason in 12 s, both on four threads. CI runs both targets whole.
 
 ======================== ================ =============== ========== ==================
 run                      core_clk edges   fab_clk edges   samples    result
