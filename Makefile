@@ -325,6 +325,7 @@ signoff: final
 	$(MAKE) signoff-tall
 	$(MAKE) signoff-r13
 	$(MAKE) signoff-r131
+	$(MAKE) signoff-r14
 
 signoff-r11: r11-final
 	signoff run signoff/bushtit_vmc_r11.toml $(SIGNOFF_FLAGS)
@@ -1595,7 +1596,7 @@ $(R14_FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/r14_cts.hash
 	$(call r14_pnr,flow/cts.tcl,4_cts)
 
 $(eval $(call stamp,r14_power,$(R14_FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(R14_COMMON) flow/r14_power.tcl \
-                                flow/vt_recovery.tcl flow/routed_setup.tcl))
+                                flow/recovery.tcl flow/routed_setup.tcl))
 
 r14-power: $(R14_FLOW_DIR)/4_1_power.odb
 
@@ -1623,7 +1624,7 @@ $(R14_FLOW_DIR)/6_eco.odb: $(STAMP_DIR)/r14_eco.hash
 $(R14_FLOW_DIR)/6_eco.spef: $(R14_FLOW_DIR)/6_eco.odb
 
 $(eval $(call stamp,r14_eco_power,$(R14_FLOW_DIR)/6_eco.odb $(R14_FLOW_DIR)/6_eco.spef $(FUNC_SDC) $(R14_COMMON) \
-                                    flow/r14_eco_power.tcl flow/vt_recovery.tcl flow/routed_setup.tcl))
+                                    flow/r14_eco_power.tcl flow/recovery.tcl flow/routed_setup.tcl))
 
 $(R14_FLOW_DIR)/6_1_power.odb: $(STAMP_DIR)/r14_eco_power.hash
 	$(call r14_pnr,flow/r14_eco_power.tcl,6_1_power)
@@ -1701,3 +1702,26 @@ r14-trace-fail: $(R131_DIR)/design.json $(R14_DIR)/design.json
 	rm -f $(TRACE_FAIL_DIR)/missing.vcd
 	scripts/expect_fail.sh "missing or empty: $(TRACE_FAIL_DIR)/missing.vcd" $(TRACE_COMPARE) \
 	    --candidate $(TRACE_FAIL_DIR)/missing.vcd --work $(TRACE_FAIL_DIR)/missing
+
+# POWER BREAKDOWN
+# Standard-cell power by class, unit and threshold voltage in the three power runs, from the power check's activity.
+.PHONY: r131-breakdown r14-breakdown
+r131-breakdown:
+	$(MAKE) --no-print-directory own-power OWN_DESIGN=build/r131/design.json OWN_DIR=build/r131/own OWN_STAGE=final \
+	    OWN_NETLIST=$(R131_FLOW_DIR)/final.v OWN_DEF=$(R131_FLOW_DIR)/final.def OWN_SPEF=$(R131_FLOW_DIR)/final.spef
+	$(OWN_ENV) $(OWN_PYTHON) scripts/power_breakdown.py --netlist $(R131_FLOW_DIR)/final.v \
+	    --def $(R131_FLOW_DIR)/final.def --spef $(R131_FLOW_DIR)/final.spef --activity build/r131/own/power \
+	    --work build/r131/own/breakdown
+
+r14-breakdown: $(R14_DIR)/design.json $(R14_FLOW_DIR)/final.def
+	$(MAKE) --no-print-directory own-power OWN_DESIGN=$(R14_DIR)/design.json OWN_DIR=$(R14_DIR)/own OWN_STAGE=final \
+	    OWN_NETLIST=$(R14_FLOW_DIR)/final.v OWN_DEF=$(R14_FLOW_DIR)/final.def OWN_SPEF=$(R14_FLOW_DIR)/final.spef
+	GRADE_SETTINGS=flow/r14_settings.tcl $(OWN_ENV) $(OWN_PYTHON) scripts/power_breakdown.py \
+	    --netlist $(R14_FLOW_DIR)/final.v --def $(R14_FLOW_DIR)/final.def --spef $(R14_FLOW_DIR)/final.spef \
+	    --activity $(R14_DIR)/own/power --work $(R14_DIR)/own/breakdown
+
+# SIGN-OFF OF RELEASE 1.4
+.PHONY: signoff-r14
+signoff-r14: $(R14_DIR)/design.json r14-final
+	signoff run signoff/bushtit_vmc_r14.toml $(SIGNOFF_FLAGS)
+	$(MAKE) r14-own-checks

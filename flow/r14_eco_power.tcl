@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/read_corners.tcl
 source flow/timing_report.tcl
-source flow/vt_recovery.tcl
+source flow/recovery.tcl
 
 read_db $results_dir/6_eco.odb
 source flow/routed_setup.tcl
@@ -13,7 +13,7 @@ stage_report $results_dir/6_1_power_before.rpt "after the ECO, before threshold 
 
 # THRESHOLD VOLTAGE ON THE ROUTED LAYOUT
 # An RVT cell has the LVT cell's footprint and pins, so no wire changes and the parasitics stay valid.
-vt_recover $eco_power_setup_margin $eco_power_vt_thresholds
+recover vt $eco_power_setup_margin $eco_power_thresholds
 
 set stage 6_1_power
 set stage_title "after threshold recovery on the routed layout, extracted parasitics"

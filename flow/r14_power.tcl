@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/read_corners.tcl
 source flow/timing_report.tcl
-source flow/vt_recovery.tcl
+source flow/recovery.tcl
 
 read_db $results_dir/4_cts.odb
 source flow/routed_setup.tcl
@@ -36,14 +36,17 @@ foreach inst $held {
     $inst setDoNotTouch 1
 }
 
-# SIZING
-repair_timing -recover_power 100 -setup_margin $power_setup_margin -skip_vt_swap
-detailed_placement
-estimate_parasitics -placement
-puts [format "after sizing: worst setup %.1f ps" [vt_worst_setup]]
-
-# THRESHOLD VOLTAGE
-vt_recover $power_setup_margin $power_vt_thresholds
+# SIZING AND THRESHOLD VOLTAGE
+# In the order that the settings give. A smaller drive can break a slew limit, so slew and capacitance are repaired
+# after sizing. The router's own power recovery (repair_timing -recover_power) resized no cell on this layout.
+foreach kind $power_recovery {
+    recover $kind $power_setup_margin $power_thresholds
+    if {$kind eq "size"} {
+        repair_design
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
 
 # HOLD AT THE FAST CORNER
 unset_dont_use $hold_cells

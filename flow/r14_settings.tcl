@@ -21,6 +21,11 @@ foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_R
 }
 
+# CLOCK TREE
+# Release 1.3.1's tree drove its leaves with BUFx12f; its buffers drew 1.49 mW of internal power at full load. Smaller
+# leaf drivers, with more of them, keep the slew at the registers under 50 ps.
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
 # STAGES
 # Power recovery runs after the tree, ahead of routing, and again after the ECO on the routed layout.
 set route_start 4_1_power
@@ -30,7 +35,8 @@ set final_start 6_1_power
 # Setup slack kept at the slow corner on estimated wires; global routing and extraction have cost up to about 25 ps
 # against placement in this floorplan.
 set power_setup_margin 30
-set power_vt_thresholds {300 200 150 110 80 60 45 35 30}
+set power_thresholds {300 200 150 110 80 60 45 35 30}
+set power_recovery {vt size}   ;# recoveries after the tree, in this order
 # On the routed layout, with extracted wires, the ECO's own setup margin and a little more.
 set eco_power_setup_margin 12
-set eco_power_vt_thresholds {150 100 70 50 35 25 18 12}
+set eco_power_thresholds {150 100 70 50 35 25 18 12}
