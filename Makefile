@@ -1380,17 +1380,22 @@ $(R131_FLOW_DIR)/8_1_patch.def $(R131_FLOW_DIR)/eco_spares.txt $(R131_FLOW_DIR)/
 $(R131_FLOW_DIR)/scan_chains.txt: $(R131_FLOW_DIR)/8_1_patch.odb
 
 # The router works on a copy of the design read from DEF, and its wiring of the listed nets is spliced into the
-# change's own DEF, which is then read back.
-$(eval $(call stamp,r131_route,$(R131_FLOW_DIR)/8_1_patch.def $(R131_COMMON) flow/r131_route.tcl flow/def_splice.py \
-                                flow/r131_routed.tcl))
-$(R131_FLOW_DIR)/8_2_route.odb: $(STAMP_DIR)/r131_route.hash
+# change's own DEF.
+$(eval $(call stamp,r131_route,$(R131_FLOW_DIR)/8_1_patch.def $(R131_COMMON) flow/r131_route.tcl flow/def_splice.py))
+$(R131_FLOW_DIR)/8_2_route.def: $(STAMP_DIR)/r131_route.hash
 	$(call r131_pnr,flow/r131_route.tcl,8_2_route)
 	python3 flow/def_splice.py --base $(R131_FLOW_DIR)/8_1_patch.def --routed $(R131_FLOW_DIR)/8_2_scratch.def \
-	    --nets $(R131_FLOW_DIR)/eco_nets.txt --out $(R131_FLOW_DIR)/8_2_route.def > $(R131_LOG_DIR)/8_2_splice.log 2>&1 || \
+	    --nets $(R131_FLOW_DIR)/eco_nets.txt --out $@ > $(R131_LOG_DIR)/8_2_splice.log 2>&1 || \
 	    { tail -n 5 $(R131_LOG_DIR)/8_2_splice.log; exit 1; }
-	$(call r131_pnr,flow/r131_routed.tcl,8_2_routed)
 
-$(R131_FLOW_DIR)/eco_nets.txt: $(R131_FLOW_DIR)/8_2_route.odb
+$(R131_FLOW_DIR)/eco_nets.txt: $(R131_FLOW_DIR)/8_2_route.def
+
+# The routed database is the patched one with the listed nets' wiring read from the spliced DEF. Read back whole,
+# the DEF would put the supply pins first in the database, and so in the LEF abstract.
+$(eval $(call stamp,r131_routed,$(R131_FLOW_DIR)/8_1_patch.odb $(R131_FLOW_DIR)/8_2_route.def $(R131_COMMON) \
+                                 flow/r131_routed.tcl))
+$(R131_FLOW_DIR)/8_2_route.odb: $(STAMP_DIR)/r131_routed.hash
+	$(call r131_pnr,flow/r131_routed.tcl,8_2_routed)
 
 $(eval $(call stamp,r131_final,$(R131_FLOW_DIR)/8_2_route.odb $(FUNC_SDC) $(R131_COMMON) flow/r131_final.tcl))
 $(R131_FLOW_DIR)/final.odb: $(STAMP_DIR)/r131_final.hash
