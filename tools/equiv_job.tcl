@@ -2,6 +2,8 @@
 set top bushtit_vmc
 set stages ""
 set placed 0
+set registers ""
+set spares 0
 set rtl {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
     set word [lindex $argv $i]
@@ -11,6 +13,8 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
         -stages  { set stages [lindex $argv [incr i]] }
         -top     { set top [lindex $argv [incr i]] }
         -placed  { set placed 1 }
+        -registers { set registers [lindex $argv [incr i]] }
+        -spares  { set spares 1 }
         default  { lappend rtl $word }
     }
 }
@@ -55,6 +59,61 @@ if {$placed} {
     set text $header[string range $text $end+1 end]
     regsub {\moutput(\s*\[7:0\])?\s*scan_out\s*;} $text {wire\1 scan_out;} text
 }
+
+# CONNECTED SPARES
+# A spare flop that a metal change connects keeps its spare name, where the synthesized netlist has the RTL's
+# register name. Each instance listed in the file is renamed in the copy, so that the checker pairs the two by name.
+if {$registers ne ""} {
+    set in [open $registers]
+    set lines [split [read $in] "\n"]
+    close $in
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+(\S+)$} [string trim $line] -> instance register]} {
+            continue
+        }
+        set old " $instance ("
+        set at [string first $old $text]
+        if {$at < 0 || [string first $old $text [expr {$at + 1}]] >= 0} {
+            puts stderr "equiv_job.tcl: instance $instance is not in $netlist exactly once"
+            exit 2
+        }
+        set text [string replace $text $at [expr {$at + [string length $old] - 1}] " \\$register  ("]
+        puts "netlist copy: $instance renamed to $register"
+    }
+}
+
+# UNCONNECTED SPARES
+# A spare cell whose every pin is on its cluster's tie nets drives nothing, so it is dropped from the copy. The tie
+# cells stay, since connected spares may still take a constant from them.
+if {$spares} {
+    set kept {}
+    set start 0
+    set dropped 0
+    set pattern {\n\s*(\S+)\s+(spare_\w+)\s+\(([^;]*)\);}
+    while {[regexp -indices -start $start $pattern $text whole master_at name_at pins_at]} {
+        set master [string range $text {*}$master_at]
+        set nets {}
+        foreach {- net} [regexp -all -inline {\.\w+\(\s*([^)]*?)\s*\)} [string range $text {*}$pins_at]] {
+            lappend nets $net
+        }
+        set tied [expr {[llength $nets] > 0}]
+        foreach net $nets {
+            if {![regexp {^spare_\d+_(lo|hi)$} $net]} {
+                set tied 0
+            }
+        }
+        if {$tied && ![string match TIE* $master]} {
+            append kept [string range $text $start [lindex $whole 0]]
+            incr dropped
+        } else {
+            append kept [string range $text $start [lindex $whole 1]]
+        }
+        set start [expr {[lindex $whole 1] + 1}]
+    }
+    set text $kept[string range $text $start end]
+    puts "netlist copy: $dropped spare cells with every pin on a tie net dropped"
+}
+
 set copy [open $work/in/$top.v w]
 puts -nonewline $copy $text
 close $copy

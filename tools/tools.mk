@@ -39,6 +39,13 @@ EQUIV_PLACED_NETLIST ?= build/flow/3_place.v
 equiv_run = $(EQUIV_JOB) $(3) -netlist $(1) -stages $(SYNTH_DIR)/stages -work $(2) $(SYNTH_RTL) && \
             { (cd "$$(realpath $(2))" && $(EQUIV) --config job.yaml > run.log 2>&1) || \
               { tail -n 5 $(2)/run.log; exit 1; }; }
+
+# $(call equiv_fail,NETLIST,JOB_DIR,OPTIONS) runs the same job on a netlist with a known fault and passes only if the
+# checker finds a difference (exit 1). No answer (exit 2) or a refused job stops the build.
+equiv_fail = $(EQUIV_JOB) $(3) -netlist $(1) -stages $(SYNTH_DIR)/stages -work $(2) $(SYNTH_RTL) && \
+             { (cd "$$(realpath $(2))" && $(EQUIV) --config job.yaml > run.log 2>&1); status=$$?; tail -n 2 $(2)/run.log; \
+               if [ $$status -ne 1 ]; then echo "expected a difference (exit 1), the checker gave exit $$status"; exit 1; fi; \
+               echo "failed as expected: the checker found a difference"; }
 EQUIV_SYNTH_RUN  = $(call equiv_run,$(SYNTH_NETLIST),$(EQUIV_SYNTH_DIR))
 EQUIV_PLACED_RUN = $(call equiv_run,$(EQUIV_PLACED_NETLIST),$(EQUIV_PLACED_DIR),-placed)
 
