@@ -1437,13 +1437,27 @@ $(R131_FLOW_DIR)/timing_compare.txt: $(R131_FLOW_DIR)/timing_before.txt $(R131_F
 	paste -d'|' $^ | awk -F'|' '{ printf "%s   %s\n", $$1, substr($$2, 71) }' > $@
 
 # EQUIVALENCE OF RELEASE 1.3.1
-# The changed layout's netlist against the patched RTL, in the functional mode, and release 1.3's placed netlist
-# against release 1.1's RTL.
+# The changed layout's netlist against the patched RTL, in the functional mode. KEEP_ZERO's flop is renamed in the
+# checker's copy to the register of the patched synthesis that it stands for (eco/r131/registers.txt), and the
+# spares whose every pin is tied drive nothing and are left out of the copy.
+R131_EQUIV_OPTIONS := -placed -registers eco/r131/registers.txt -spares
+
 .PHONY: r131-equiv-final
 r131-equiv-final: SYNTH_DIR := $(R131_SYNTH_DIR)
 r131-equiv-final: SYNTH_RTL = $(R131_RTL)
-r131-equiv-final: $(R131_FLOW_DIR)/final.v
-	$(call equiv_run,$<,$(R131_DIR)/eq_final,-placed)
+r131-equiv-final: $(R131_FLOW_DIR)/final.v eco/r131/registers.txt
+	$(call equiv_run,$<,$(R131_DIR)/eq_final,$(R131_EQUIV_OPTIONS))
+
+# Bad input: a copy of the final netlist with the nets of two inputs of the read-back spare swapped, which the
+# same run must find not equal.
+.PHONY: r131-equiv-final-fail
+r131-equiv-final-fail: SYNTH_DIR := $(R131_SYNTH_DIR)
+r131-equiv-final-fail: SYNTH_RTL = $(R131_RTL)
+r131-equiv-final-fail: $(R131_FLOW_DIR)/final.v eco/r131/registers.txt tests/cases/spare_inputs_swapped.py
+	mkdir -p $(R131_DIR)/eq_fail_case
+	python3 tests/cases/spare_inputs_swapped.py --netlist $< --instance spare_43_oai --pins A1 B1 \
+	    --out $(R131_DIR)/eq_fail_case/final.v
+	$(call equiv_fail,$(R131_DIR)/eq_fail_case/final.v,$(R131_DIR)/eq_fail,$(R131_EQUIV_OPTIONS))
 
 # COMPARE AND CONNECTED SPARES
 # Every net that the change did not route or unwire is byte for byte as in release 1.3, no cell is added, and the
