@@ -280,6 +280,37 @@ The bad inputs are made in ``build/r13/cases``, ``build/r131/cases`` and ``build
      - the same fault in the view netlist
      - that register unclocked
 
+Equivalence of release 1.3.1
+----------------------------
+
+``make r131-equiv-final`` proves release 1.3.1's final netlist equal to the patched RTL in the functional mode, with
+the patched RTL's synthesis (``build/r131/syn``) guiding the search as for the other releases. The netlist comes
+from release 1.1's synthesis and the metal change, so the checker has to relate its registers to those of the
+patched RTL. Two facts of the change are given to it in its copy of the netlist:
+
+- KEEP_ZERO's register is the spare flop ``spare_47_ff0``, which keeps its spare name in the layout, where the
+  synthesis calls it ``u_regs.keep_zero$_SDFF_PP0_``. ``eco/r131/registers.txt`` lists each connected spare flop
+  with the register that it stands for, and the copy takes the register's name. The name only guides the search,
+  since the verdict still rests on the outputs with the registers free.
+- A spare cell with every pin on its cluster's tie nets drives nothing, so the 663 such cells are left out of the
+  copy. The tie cells stay, because connected spares may take a constant from them.
+
+Without the register's name the search found no relation between the registers and gave no answer:
+
+====================================== ========== ===========================
+netlist copy                           seconds    result
+====================================== ========== ===========================
+as written by the layout               3,165      no answer (run record 16)
+unconnected spares left out            591        no answer, budget 600 s
+KEEP_ZERO's flop renamed               36         equal
+both, as ``make r131-equiv-final``     35         equal
+====================================== ========== ===========================
+
+``make r131-equiv-final-fail`` runs the same job on a copy of the final netlist in which the nets on pins ``A1`` and
+``B1`` of ``spare_43_oai``, the gate that adds KEEP_ZERO to read data bit 8, are swapped
+(``tests/cases/spare_inputs_swapped.py``). The target passes only if the checker finds a difference, and no answer
+fails it. The checker found ``ahb_hrdata[8]`` differing after 680 s.
+
 Bench runs
 ----------
 
