@@ -7,12 +7,13 @@ import sys
 
 parser = argparse.ArgumentParser(description="simulation models of the kit's cells under the netlist's cell names")
 parser.add_argument("--out", required=True)
-parser.add_argument("--flavors", nargs="+", default=["L", "SL"])
+parser.add_argument("--flavors", nargs="+", default=["L", "SL", "R"])
 args = parser.parse_args()
 
 # KIT MODELS
 # The kit ships Verilog for its RVT cells only. Every Vt flavor has the same functions and pins, so the RVT
-# modules are written out again under the names of the flavors that the netlist uses.
+# modules are written out again under each flavor's names. All three are written for every release, so that a
+# netlist with any mix of LVT, SLVT and RVT cells finds its modules.
 model_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
 sources = sorted(glob.glob(os.path.join(model_dir, "asap7sc7p5t_*_RVT_*.v")))
 if not sources:

@@ -4,7 +4,7 @@ import os
 import re
 import statistics
 
-from own_common import CheckFailed, described, main, openroad, run
+from own_common import CheckFailed, cells_without_liberty, described, main, openroad, run, settings_named, tool_error
 
 parser = argparse.ArgumentParser(description="utilization, and clock skew and insertion delay over all sinks")
 parser.add_argument("--def", dest="layout", required=True)
@@ -26,7 +26,10 @@ def measure(corner):
     log = f"{args.work}/{corner}.log"
     code, text = run(openroad() + ["scripts/clock_tree.tcl"], log, args.timeout, env=env)
     if code != 0 or "RESULT done 1" not in text:
-        raise CheckFailed(f"{corner} corner did not finish (exit code {code}), see {log}")
+        raise CheckFailed(f"{corner} corner did not finish (exit code {code}){tool_error(text)}, see {log}")
+    missing = cells_without_liberty(text, log)
+    if missing:
+        raise CheckFailed(f"{corner}: {missing}")
     results = dict(re.findall(r"^RESULT (\w+) (\S+)$", text, re.M))
     sources = dict(re.findall(r"^RESULT source (\w+) (\S+)$", text, re.M))
     sinks = re.findall(r"^SINK (\S+) (\w+) (\S*) (\S+)$", text, re.M)
@@ -42,7 +45,7 @@ def tied_spare(pin, spares):
 def body(report):
     parasitics = described(args.spef, "parasitics") if args.spef else "estimated from placement"
     layout = described(args.layout, "layout")
-    report.line(f"layout {layout}, parasitics {parasitics}")
+    report.line(f"layout {layout}, parasitics {parasitics}, libraries of {settings_named()}")
 
     for corner in CORNERS:
         results, sources, sinks, spares = measure(corner)

@@ -1,7 +1,11 @@
 source flow/settings.tcl
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}
 
 # LIBRARIES OF ONE CORNER
-# One corner a session, so that no clock arrival mixes the corners.
+# One corner a session, so that no clock arrival mixes the corners. The release's own settings, where the make
+# target names them, add the libraries of its other flavors.
 set corner $::env(OWN_CORNER)
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -14,6 +18,8 @@ foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
     read_liberty $lib
 }
 read_def $::env(OWN_DEF)
+source scripts/own_libraries.tcl
+report_cells_without_liberty
 
 # CLOCKS AND PARASITICS
 # Derates are taken off, so that the figures are nominal delays of the corner.

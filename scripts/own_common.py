@@ -1,7 +1,9 @@
+import collections
 import glob
 import hashlib
 import json
 import os
+import re
 import shlex
 import shutil
 import signal
@@ -118,6 +120,54 @@ def simulator(top, files, plusargs=(), netlist=False, saif=None, vcd=None):
 
 def openroad():
     return shlex.split(os.environ.get("OPENROAD", "openroad")) + ["-no_splash", "-threads", "4", "-exit"]
+
+
+def tool_error(text):
+    # The first error that a tool printed, so that a failed run names its cause. OpenROAD prints an unknown DEF
+    # master as a warning that starts with "error:", ahead of the parser's own error.
+    for line in text.splitlines():
+        if line.startswith("[ERROR") or line.startswith("Error") or "] error:" in line:
+            return ": " + line.strip()
+    return ""
+
+
+# VT FLAVORS
+# The views of each flavor come from the release's settings, which the make target names in GRADE_SETTINGS.
+FLAVORS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
+KIT_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(\w+))\s+(?:\\\S+|\w+)\s*\(", re.M)
+
+
+def settings_named():
+    return os.environ.get("GRADE_SETTINGS") or "no release settings"
+
+
+def cells_without_liberty(text, log):
+    found = re.search(r"^RESULT no_liberty (\d+)$", text, re.M)
+    if not found:
+        raise CheckFailed(f"no count of cells without a Liberty model in {log}")
+    if not int(found.group(1)):
+        return ""
+    masters = re.findall(r"^NO_LIBERTY (\S+) (\d+)$", text, re.M)
+    listed = ", ".join(f"{name} ({count})" for name, count in masters[:6])
+    return (f"{found.group(1)} cells have no Liberty model among the libraries read with {settings_named()}: "
+            f"{listed}{' and more' if len(masters) > 6 else ''}")
+
+
+def netlist_flavors(netlist, models):
+    # Every kit cell of the netlist must have a module in the cell models, or the simulator would stop on it, and
+    # the check says which flavors it found.
+    text = open(need_file(netlist, "netlist")).read()
+    cells = collections.Counter(match.group(1) for match in KIT_CELL.finditer(text))
+    defined = set(re.findall(r"^module\s+(\w+)", open(need_file(models, "cell models")).read(), re.M))
+    missing = {master: count for master, count in cells.items() if master not in defined}
+    if missing:
+        listed = ", ".join(f"{master} ({count})" for master, count in sorted(missing.items())[:6])
+        raise CheckFailed(f"{sum(missing.values())} cells of the netlist have no simulation model in {models}: "
+                          f"{listed}{' and more' if len(missing) > 6 else ''}")
+    flavors = collections.Counter()
+    for master, count in cells.items():
+        flavors[FLAVORS.get(master.rsplit("_", 1)[1], master.rsplit("_", 1)[1])] += count
+    return ", ".join(f"{name} {count}" for name, count in sorted(flavors.items()))
 
 
 # RESULTS

@@ -2,6 +2,8 @@ source flow/settings.tcl
 source flow/read_libraries.tcl
 
 read_def $::env(OWN_DEF)
+source scripts/own_libraries.tcl
+report_cells_without_liberty
 
 # CLOCKS AND PARASITICS
 # With extracted parasitics the layout has its clock tree, which is then propagated. Before that the clocks

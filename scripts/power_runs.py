@@ -5,7 +5,8 @@ import json
 import os
 import re
 
-from own_common import CheckFailed, cell_models_of_rtl, described, design, macro_models, main, need_file, openroad, run, simulator
+from own_common import (CheckFailed, cell_models_of_rtl, cells_without_liberty, described, design, macro_models, main,
+                        need_file, netlist_flavors, openroad, run, settings_named, simulator, tool_error)
 
 parser = argparse.ArgumentParser(description="standard-cell power of the idle and partial runs against full load")
 parser.add_argument("--netlist", required=True)
@@ -128,6 +129,8 @@ def body(report):
     netlist = described(args.netlist, "netlist")
     layout = described(args.layout, "layout")
     report.line(f"netlist {netlist}, layout {layout}, parasitics {parasitics}")
+    report.line(f"kit cells of the netlist by Vt flavor: {netlist_flavors(args.netlist, args.cells)}; "
+                f"libraries of {settings_named()}")
     pins, aliases, masters = read_netlist(args.netlist)
     macro_count = collections.Counter(master for master in masters.values() if master in design()["macros"])
     for master in macro_count:
@@ -186,7 +189,10 @@ def body(report):
         log = f"{args.work}/{name}_power.log"
         code, text = run(openroad() + ["scripts/power_report.tcl"], log, args.timeout, env=env)
         if code != 0 or "RESULT done 1" not in text:
-            raise CheckFailed(f"power of {name} did not finish (exit code {code}), see {log}")
+            raise CheckFailed(f"power of {name} did not finish (exit code {code}){tool_error(text)}, see {log}")
+        missing = cells_without_liberty(text, log)
+        if missing:
+            raise CheckFailed(f"power of {name}: {missing}")
         annotated = re.search(r"Annotated (\d+) pin activities", text)
         total_pins = re.search(r"^RESULT pins (\d+)$", text, re.M)
         if not annotated or not total_pins:

@@ -2,7 +2,7 @@
 import argparse
 import re
 
-from own_common import CheckFailed, described, macro_models, main, need_file, run, simulator
+from own_common import CheckFailed, described, macro_models, main, need_file, netlist_flavors, run, simulator
 
 parser = argparse.ArgumentParser(description="scan shift through every chain of a netlist")
 parser.add_argument("--netlist", required=True)
@@ -26,6 +26,7 @@ def body(report):
     netlist = described(args.netlist, "netlist")
     chain_list = described(args.chains, "chain list")
     report.line(f"netlist {netlist}, chains {chain_list}")
+    report.line(f"kit cells of the netlist by Vt flavor: {netlist_flavors(args.netlist, args.cells)}")
 
     # CHAIN LENGTHS
     chains = {}
