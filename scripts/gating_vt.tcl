@@ -6,10 +6,14 @@ set block [ord::get_db_block]
 set gate_masters {ICG*}
 
 # CELLS AND VT
-# Taps, fillers and decaps have no function and are not counted.
+# Taps, fillers and decaps have no function and are not counted. A cell of no known flavor is listed, and the check
+# fails on it.
+source scripts/own_libraries.tcl
+report_cells_without_liberty
 set cells 0
-set slvt 0
 set macros 0
+set flavors [dict create L 0 SL 0 R 0]
+set unknown 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -20,12 +24,18 @@ foreach inst [$block getInsts] {
         continue
     }
     incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-        incr slvt
+    if {[regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> flavor]} {
+        dict incr flavors $flavor
+    } else {
+        puts "UNKNOWN_VT [$inst getName] [$master getName]"
+        incr unknown
     }
 }
 puts "RESULT cells $cells"
-puts "RESULT slvt $slvt"
+dict for {flavor count} $flavors {
+    puts "RESULT vt_$flavor $count"
+}
+puts "RESULT unknown_vt $unknown"
 puts "RESULT macros $macros"
 
 # CLOCK ROOTS OF THE FLOPS
