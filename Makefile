@@ -15,6 +15,7 @@ PLAN_1.0 := flow/floorplans/1.0.plan
 PLAN_T1.0 := flow/floorplans/T1.0.plan
 PLAN_1.3 := flow/floorplans/1.3.plan
 PLAN_1.3.1 := flow/floorplans/1.3.1.plan
+PLAN_1.4 := flow/floorplans/1.4.plan
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 
@@ -162,36 +163,41 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 # only their abstracts. They are those of release 1.2 unless RELEASE names another, and each release's are timed at
 # its own core period with its own settings.
 RELEASE ?= 1.2
-RELEASES := 1.0 1.1 1.2 T1.0 1.3 1.3.1
+RELEASES := 1.0 1.1 1.2 T1.0 1.3 1.3.1 1.4
 ifneq ($(filter-out $(RELEASES),$(RELEASE))$(words $(RELEASE)),1)
 $(error RELEASE=$(RELEASE) is not a release of this block; give one of $(RELEASES))
 endif
 
 # RELEASES
 # Layout folder, sign-off folder, floorplan description and layout settings of each release. Releases 1.1 and 1.2
-# keep release 1.0's floorplan, and releases 1.3 and 1.3.1 keep it with rules on their spare cells.
+# keep release 1.0's floorplan, and releases 1.3, 1.3.1 and 1.4 keep it with rules on their spare cells. Release
+# 1.4's settings add the RVT views, so every rule that reads its layout must pass them on.
 RELEASE_FLOW_1.0 := $(FLOW_DIR)
 RELEASE_FLOW_1.1 := $(R11_DIR)/flow
 RELEASE_FLOW_1.2 := build/r12/flow
 RELEASE_FLOW_T1.0 := $(TALL_FLOW_DIR)
 RELEASE_FLOW_1.3 := build/r13/flow
 RELEASE_FLOW_1.3.1 := build/r131/flow
+RELEASE_FLOW_1.4 := build/r14/flow
 RELEASE_SIGNOFF_1.0 := bushtit_vmc
 RELEASE_SIGNOFF_1.1 := bushtit_vmc-r11
 RELEASE_SIGNOFF_1.2 := bushtit_vmc-r12
 RELEASE_SIGNOFF_T1.0 := bushtit_vmc_tall
 RELEASE_SIGNOFF_1.3 := bushtit_vmc-r13
 RELEASE_SIGNOFF_1.3.1 := bushtit_vmc-r131
+RELEASE_SIGNOFF_1.4 := bushtit_vmc-r14
 RELEASE_PLAN_1.0 := $(PLAN_1.0)
 RELEASE_PLAN_1.1 := $(PLAN_1.0)
 RELEASE_PLAN_1.2 := $(PLAN_1.0)
 RELEASE_PLAN_T1.0 := $(PLAN_T1.0)
 RELEASE_PLAN_1.3 := $(PLAN_1.3)
 RELEASE_PLAN_1.3.1 := $(PLAN_1.3.1)
+RELEASE_PLAN_1.4 := $(PLAN_1.4)
 RELEASE_PNR_ENV_1.2 := CORE_PERIOD_PS=833 GRADE_SETTINGS=flow/r12_settings.tcl
 RELEASE_PNR_ENV_T1.0 := GRADE_SETTINGS=flow/tall_settings.tcl
 RELEASE_PNR_ENV_1.3 := GRADE_SETTINGS=flow/r13_settings.tcl
 RELEASE_PNR_ENV_1.3.1 := GRADE_SETTINGS=flow/r13_settings.tcl
+RELEASE_PNR_ENV_1.4 := GRADE_SETTINGS=flow/r14_settings.tcl
 
 VIEWS_FLOW := $(RELEASE_FLOW_$(RELEASE))
 VIEWS_DIR := build/views_$(RELEASE)
@@ -206,7 +212,7 @@ views: $(VIEWS_DIR)/bushtit_vmc.lef $(VIEWS_DIR)/bushtit_vmc_slow.lib $(VIEWS_DI
 # and hand-off SDC are timed on it.
 $(VIEWS_DIR)/bushtit_vmc.spef: $(VIEWS_FLOW)/final.def flow/views_spef.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_FLOW)/logs
-	VIEWS_DEF=$< VIEWS_SPEF=$@ $(OPENROAD) -no_splash -exit flow/views_spef.tcl > $(VIEWS_FLOW)/logs/views_spef.log 2>&1 || \
+	$(VIEWS_PNR_ENV) VIEWS_DEF=$< VIEWS_SPEF=$@ $(OPENROAD) -no_splash -exit flow/views_spef.tcl > $(VIEWS_FLOW)/logs/views_spef.log 2>&1 || \
 	    { rm -f $@; tail -n 20 $(VIEWS_FLOW)/logs/views_spef.log; exit 1; }
 
 $(VIEWS_DIR)/bushtit_vmc_%.lib: $(VIEWS_FLOW)/final.odb $(VIEWS_DIR)/bushtit_vmc.spef $(FUNC_SDC) flow/views.tcl
@@ -241,8 +247,9 @@ VIEWS_CHECK = $(OWN_PYTHON) scripts/views_check.py --flow $(VIEWS_FLOW) --signof
               --floorplan $(RELEASE_PLAN_$(RELEASE))
 
 .PHONY: views-check views-check-fail
-# Releases 1.2, 1.3 and 1.3.1 are drop-ins, so their LEF must also equal release 1.0's in outline, pins and layers.
-REFERENCE_LEF := $(if $(filter 1.2 1.3 1.3.1,$(RELEASE)),build/views_1.0/bushtit_vmc.lef)
+# Releases 1.2, 1.3, 1.3.1 and 1.4 are drop-ins, so their LEF must also equal release 1.0's in outline, pins and
+# layers.
+REFERENCE_LEF := $(if $(filter 1.2 1.3 1.3.1 1.4,$(RELEASE)),build/views_1.0/bushtit_vmc.lef)
 VIEWS_CHECK += $(if $(REFERENCE_LEF),--reference-lef $(REFERENCE_LEF))
 
 views-check: views $(MODES:%=$(VIEWS_FLOW)/final_%.rpt)
@@ -251,8 +258,8 @@ views-check: views $(MODES:%=$(VIEWS_FLOW)/final_%.rpt)
 
 # Each copy links to the views but one file: the first has the raster output budget raised from 650 to 800 ps,
 # the second no fast Liberty model, the drop-ins' third a LEF one row taller than release 1.0's, the derivative's
-# fourth a LEF with in_prim[0] moved off every edge, and for releases 1.3 and 1.3.1 a netlist with a register's clock
-# pin on a spare tie net. The views are then checked against the other outline's pin plan. The LEF cases stop after
+# fourth a LEF with in_prim[0] moved off every edge, and for releases 1.3, 1.3.1 and 1.4 a netlist with a register's
+# clock pin on a spare tie net. The views are then checked against the other outline's pin plan. The LEF cases stop after
 # the LEF.
 comma := ,
 OTHER_PLAN := $(if $(filter T1.0,$(RELEASE)),$(PLAN_1.0),$(PLAN_T1.0))
@@ -286,7 +293,7 @@ ifeq ($(RELEASE),T1.0)
 	$(VIEWS_ENV) scripts/expect_fail.sh "pin in_prim[0] on edge None, planned north" $(VIEWS_CHECK) --lef-only \
 	    --views $(VIEWS_CASES)/intake --work $(VIEWS_CASES)/intake_check
 endif
-ifneq ($(filter 1.3 1.3.1,$(RELEASE)),)
+ifneq ($(filter 1.3 1.3.1 1.4,$(RELEASE)),)
 	$(MAKE) --no-print-directory views-check-unclocked-fail
 endif
 	$(VIEWS_ENV) scripts/expect_fail.sh "pin in_prim[0] $(OTHER_PLAN_FAILURE)" $(VIEWS_CHECK) --floorplan $(OTHER_PLAN) \
@@ -417,6 +424,29 @@ r131-check-final-fail: $(R131_CHECK_DIR)/final.def
 	CHECK_DEF=build/r131/cases/spare_cluster_removed.def CHECK_STAGE=final CHECK_PLAN=$(PLAN_1.3.1) \
 	    scripts/expect_fail.sh "FAIL  spare-reach" $(FLOORPLAN_CHECK)
 
+# Release 1.4 is laid out again on release 1.3's floorplan and spare rules, and may hold RVT cells beside LVT and SLVT,
+# so its checks read the RVT LEF through its settings. Its spares stay LVT and unconnected.
+R14_CHECK_DIR ?= build/r14/flow
+R14_CHECK_ENV := $(RELEASE_PNR_ENV_1.4)
+
+.PHONY: r14-check-floorplan r14-check-place r14-check-final r14-check-place-fail
+
+r14-check-floorplan: $(R14_CHECK_DIR)/2_1_floorplan.def
+	$(R14_CHECK_ENV) CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_1.4) $(FLOORPLAN_CHECK)
+
+r14-check-place: $(R14_CHECK_DIR)/3_place.def $(R14_CHECK_DIR)/2_1_floorplan.def
+	$(R14_CHECK_ENV) CHECK_DEF=$< CHECK_STAGE=place CHECK_PLAN=$(PLAN_1.4) CHECK_START_DEF=$(word 2,$^) $(FLOORPLAN_CHECK)
+
+r14-check-final: $(R14_CHECK_DIR)/final.def $(R14_CHECK_DIR)/2_1_floorplan.def
+	$(R14_CHECK_ENV) CHECK_DEF=$< CHECK_STAGE=final CHECK_PLAN=$(PLAN_1.4) CHECK_START_DEF=$(word 2,$^) $(FLOORPLAN_CHECK)
+
+r14-check-place-fail: $(R14_CHECK_DIR)/3_place.def
+	@mkdir -p build/r14/cases
+	$(OWN_PYTHON) tests/cases/spare_cluster_removed.py --def $< --cluster spare_24 \
+	    --out build/r14/cases/spare_cluster_removed.def
+	$(R14_CHECK_ENV) CHECK_DEF=build/r14/cases/spare_cluster_removed.def CHECK_STAGE=place CHECK_PLAN=$(PLAN_1.4) \
+	    scripts/expect_fail.sh "FAIL  spare-reach" $(FLOORPLAN_CHECK)
+
 # The derivative's floorplan against release 1.0's description, with the view FIFO macro moved out of the stacked
 # column to the south-west corner, and with an intake pin moved onto a supply strap at the north edge.
 tall-check-floorplan-fail: $(TALL_FLOW_DIR)/2_1_floorplan.def
@@ -473,6 +503,17 @@ r13-check-place-ci-fail: $(R13_CHECK_DIR)/3_place.def
 	@mkdir -p build/r13/cases
 	$(OWN_PYTHON) tests/cases/flop_clock_tied.py --def $< --out build/r13/cases/flop_clock_tied_place.def
 	CHECK_DEF=build/r13/cases/flop_clock_tied_place.def CHECK_SDC=$(FUNC_SDC) scripts/expect_fail.sh \
+	    "unclocked register/latch pins. u_regs.addr" $(OPENROAD) -no_splash -exit scripts/check_place_ci.tcl
+
+# Release 1.4's placement, read with its RVT views, and the same fault of a register's clock pin on a spare tie net.
+.PHONY: r14-check-place-ci r14-check-place-ci-fail
+r14-check-place-ci: $(R14_CHECK_DIR)/3_place.def
+	$(R14_CHECK_ENV) CHECK_DEF=$< CHECK_SDC=$(FUNC_SDC) $(OPENROAD) -no_splash -exit scripts/check_place_ci.tcl
+
+r14-check-place-ci-fail: $(R14_CHECK_DIR)/3_place.def
+	@mkdir -p build/r14/cases
+	$(OWN_PYTHON) tests/cases/flop_clock_tied.py --def $< --out build/r14/cases/flop_clock_tied_place.def
+	$(R14_CHECK_ENV) CHECK_DEF=build/r14/cases/flop_clock_tied_place.def CHECK_SDC=$(FUNC_SDC) scripts/expect_fail.sh \
 	    "unclocked register/latch pins. u_regs.addr" $(OPENROAD) -no_splash -exit scripts/check_place_ci.tcl
 
 # BENCH RUNS OUTSIDE SIGN-OFF
@@ -617,6 +658,18 @@ r131-own-checks: build/r131/design.json $(R131_CHECK_DIR)/final.def
 	    OWN_SPEF=$(R131_CHECK_DIR)/final.spef OWN_TREE_DEF=$(R131_CHECK_DIR)/final.def \
 	    OWN_TREE_SPEF=$(R131_CHECK_DIR)/final.spef OWN_CHAINS=$(R131_CHECK_DIR)/scan_chains.txt || failed="$$failed own"; \
 	if [ -n "$$failed" ]; then echo "release 1.3.1 checks failed:$$failed"; exit 1; fi; echo "release 1.3.1 checks passed"
+
+# RELEASE 1.4
+# The same, with release 1.4's settings in the environment, so that every check reads the RVT LEF and Liberty.
+.PHONY: r14-own-checks
+r14-own-checks: build/r14/design.json $(R14_CHECK_DIR)/final.def
+	@failed=""; \
+	$(MAKE) --no-print-directory r14-check-final || failed="$$failed floorplan"; \
+	$(R14_CHECK_ENV) $(MAKE) --no-print-directory own-checks OWN_DESIGN=build/r14/design.json OWN_DIR=build/r14/own \
+	    OWN_STAGE=final OWN_NETLIST=$(R14_CHECK_DIR)/final.v OWN_DEF=$(R14_CHECK_DIR)/final.def \
+	    OWN_SPEF=$(R14_CHECK_DIR)/final.spef OWN_TREE_DEF=$(R14_CHECK_DIR)/final.def \
+	    OWN_TREE_SPEF=$(R14_CHECK_DIR)/final.spef OWN_CHAINS=$(R14_CHECK_DIR)/scan_chains.txt || failed="$$failed own"; \
+	if [ -n "$$failed" ]; then echo "release 1.4 checks failed:$$failed"; exit 1; fi; echo "release 1.4 checks passed"
 
 # BAD INPUTS
 # Each check must fail on a copy of its input that holds a known fault, and for that fault.

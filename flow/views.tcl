@@ -1,4 +1,7 @@
 source flow/settings.tcl
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}
 
 # ONE CORNER A SESSION
 # With both corners loaded, the fast view would take the slow clock-to-output and hide hold misses at the top.

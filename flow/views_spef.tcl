@@ -1,4 +1,7 @@
 source flow/settings.tcl
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}
 
 # HAND-OFF PARASITICS
 # The layout tool's own extraction reads about 13% more wire capacitance than the sign-off extraction from the same

@@ -165,9 +165,21 @@ if {$spare_planned} {
 }
 
 # LAYOUT
+# The cell LEFs are the flow's, with the release's own settings where GRADE_SETTINGS names them. The settings are
+# read in an interpreter of their own, since many of their names are also this check's.
+set settings [interp create]
+$settings eval {source flow/settings.tcl}
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    $settings eval [list source $::env(GRADE_SETTINGS)]
+}
+set cell_lefs [$settings eval {set cell_lefs}]
+interp delete $settings
+puts "INFO  libraries      [join [lmap lef $cell_lefs {file tail $lef}] {, }]"
+
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
 foreach macro $macro_masters {
     read_lef $platform_dir/lef/$macro.lef
 }

@@ -1,4 +1,7 @@
 source flow/settings.tcl
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}
 
 # LIBRARIES OF ONE CORNER
 # The kit's cells and the SRAMs' own views, and for a wrapper the block's model. A file of the same name in
