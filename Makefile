@@ -725,6 +725,68 @@ r13-clock-tree-fail: $(R13_CHECK_DIR)/final.def
 	    --def build/r13/cases/flop_clock_tied_final.def --spef $(R13_CHECK_DIR)/final.spef --corner slow \
 	    --work build/r13/cases/clock_tree
 
+# RVT CELLS
+# Release 1.3.1's final files with 400 logic cells off the clock nets and 32 SDFHx1 flops swapped to RVT in the
+# netlist, DEF and SPEF alike, and every spare cell left LVT. Every check reads them with release 1.4's settings.
+RVT_BASE ?= $(R131_CHECK_DIR)
+RVT_DIR := build/rvt
+RVT_CASES := $(RVT_DIR)/cases
+RVT_SWAP := --logic 400 --flops 32
+
+.PHONY: rvt-check-floorplan rvt-own-checks rvt-checks-fail
+
+$(RVT_DIR)/swapped.txt: $(RVT_BASE)/final.v $(RVT_BASE)/final.def $(RVT_BASE)/final.spef $(RVT_BASE)/scan_chains.txt \
+                        tests/cases/vt_swap.py
+	$(OWN_PYTHON) tests/cases/vt_swap.py --netlist $(RVT_BASE)/final.v --def $(RVT_BASE)/final.def \
+	    --spef $(RVT_BASE)/final.spef --chains $(RVT_BASE)/scan_chains.txt $(RVT_SWAP) --out $(RVT_DIR)
+
+$(RVT_DIR)/final.v $(RVT_DIR)/final.def $(RVT_DIR)/final.spef $(RVT_DIR)/scan_chains.txt: $(RVT_DIR)/swapped.txt
+
+# Release 1.3.1 connects 23 spares in metal, so this input is judged on release 1.4's description less the tie rule,
+# which release 1.3.1's own description also leaves out.
+$(RVT_DIR)/1.4_connected.plan: $(PLAN_1.4)
+	@mkdir -p $(@D)
+	grep -v '^spare_tied' $< > $@
+
+rvt-check-floorplan: $(RVT_DIR)/swapped.txt $(RVT_DIR)/1.4_connected.plan $(R13_CHECK_DIR)/2_1_floorplan.def
+	$(R14_CHECK_ENV) CHECK_DEF=$(RVT_DIR)/final.def CHECK_STAGE=final CHECK_PLAN=$(RVT_DIR)/1.4_connected.plan \
+	    CHECK_START_DEF=$(R13_CHECK_DIR)/2_1_floorplan.def $(FLOORPLAN_CHECK)
+
+rvt-own-checks: build/r131/design.json $(RVT_DIR)/swapped.txt
+	@failed=""; \
+	$(MAKE) --no-print-directory rvt-check-floorplan || failed="$$failed floorplan"; \
+	$(R14_CHECK_ENV) $(MAKE) --no-print-directory own-checks OWN_DESIGN=build/r131/design.json OWN_DIR=$(RVT_DIR)/own \
+	    OWN_STAGE=final OWN_NETLIST=$(RVT_DIR)/final.v OWN_DEF=$(RVT_DIR)/final.def OWN_SPEF=$(RVT_DIR)/final.spef \
+	    OWN_TREE_DEF=$(RVT_DIR)/final.def OWN_TREE_SPEF=$(RVT_DIR)/final.spef OWN_CHAINS=$(RVT_DIR)/scan_chains.txt \
+	    || failed="$$failed own"; \
+	if [ -n "$$failed" ]; then echo "RVT input checks failed:$$failed"; exit 1; fi; echo "RVT input checks passed"
+
+# Bad inputs: a spare flop of the input made RVT, which the spare mix refuses; the scan shift with cell models of LVT
+# and SLVT alone; the Vt check without release 1.4's settings, with the RVT LEF but no RVT Liberty, and with one cell
+# of the kit's SRAM flavor; and the clock tree with the RVT LEF but no RVT Liberty.
+rvt-checks-fail: $(RVT_DIR)/swapped.txt $(RVT_DIR)/1.4_connected.plan
+	@mkdir -p $(RVT_CASES)
+	$(OWN_PYTHON) tests/cases/vt_swap.py --def $(RVT_DIR)/final.def --logic 0 --flops 0 --spare spare_24_ff0 \
+	    --out $(RVT_CASES)/spare_flop
+	$(R14_CHECK_ENV) CHECK_DEF=$(RVT_CASES)/spare_flop/final.def CHECK_STAGE=final \
+	    CHECK_PLAN=$(RVT_DIR)/1.4_connected.plan scripts/expect_fail.sh "spare_24: ff0 is SDFHx1_ASAP7_75t_R" \
+	    $(FLOORPLAN_CHECK)
+	$(OWN_PYTHON) scripts/cell_models.py --flavors L SL --out $(RVT_CASES)/cells_lvt_slvt.v
+	$(OWN_ENV) scripts/expect_fail.sh "have no simulation model" $(OWN_PYTHON) scripts/scan_shift.py \
+	    --netlist $(RVT_DIR)/final.v --chains $(RVT_DIR)/scan_chains.txt --cells $(RVT_CASES)/cells_lvt_slvt.v \
+	    --work $(RVT_CASES)/scan
+	env -u GRADE_SETTINGS $(OWN_ENV) scripts/expect_fail.sh "unknown library cell referenced" $(OWN_PYTHON) \
+	    scripts/gating_vt.py --def $(RVT_DIR)/final.def --work $(RVT_CASES)/gating_no_settings
+	GRADE_SETTINGS=tests/cases/rvt_lef_only.tcl $(OWN_ENV) scripts/expect_fail.sh "have no Liberty model" \
+	    $(OWN_PYTHON) scripts/gating_vt.py --def $(RVT_DIR)/final.def --work $(RVT_CASES)/gating_lef_only
+	GRADE_SETTINGS=tests/cases/rvt_lef_only.tcl $(OWN_ENV) scripts/expect_fail.sh "have no Liberty model" \
+	    $(OWN_PYTHON) scripts/clock_tree.py --def $(RVT_DIR)/final.def --spef $(RVT_DIR)/final.spef --corner slow \
+	    --work $(RVT_CASES)/clock_tree_lef_only
+	$(OWN_PYTHON) tests/cases/vt_swap.py --def $(RVT_DIR)/final.def --flavor SRAM --logic 1 --flops 0 \
+	    --out $(RVT_CASES)/sram
+	GRADE_SETTINGS=tests/cases/sram_vt.tcl $(OWN_ENV) scripts/expect_fail.sh "1 cells of no known Vt flavor" \
+	    $(OWN_PYTHON) scripts/gating_vt.py --def $(RVT_CASES)/sram/final.def --work $(RVT_CASES)/gating_sram
+
 # RELEASE 1.1
 # Release 1.1 is release 1.0 with the patches in eco/ applied to a copy of its RTL and testbench under build/r11/src.
 # rtl/ and tb/ stay as released, so that every target above still builds release 1.0.
