@@ -53,8 +53,9 @@ the flow rewrites it. ``OWN_STAGE`` (and ``OWN_TREE_STAGE``) force a stage, and 
 ``OWN_SPEF`` and ``OWN_CHAINS`` name files directly.
 
 Netlists are simulated with the kit's cell models, which the kit ships for RVT only. ``scripts/cell_models.py``
-writes them under the LVT and SLVT names into ``build/own/cells``. Macros use our models in ``tb/models``. The
-simulator's command and options are make variables in ``tools/tools.mk``.
+writes them under the LVT, SLVT and RVT names into ``build/own/cells``, all three for every release. A kit cell of
+the netlist with no model stops the scan and power checks before the simulator runs. Macros use our models in
+``tb/models``. The simulator's command and options are make variables in ``tools/tools.mk``.
 
 Scan shift
 ----------
@@ -112,7 +113,7 @@ Clock gating and Vt
 ``scripts/gating_vt.tcl`` traces the clock pin of every flop back through buffers and inverters. A flop is behind a
 clock gate when the trace meets the output of an ICG cell, and at least 90% of flops must be. Flops that are not
 are counted by unit and by what the trace met. Of the standard cells, without taps, fillers and decaps, at most 28% may
-be SLVT.
+be SLVT. The check prints the share of LVT, SLVT and RVT cells, and fails on a cell of any other flavor.
 
 - The trace is structural. It does not show that a gate's enable ever falls.
 
@@ -279,6 +280,131 @@ The bad inputs are made in ``build/r13/cases``, ``build/r131/cases`` and ``build
    * - ``views-check-unclocked-fail``, part of ``views-check-fail`` for releases 1.3 and 1.3.1
      - the same fault in the view netlist
      - that register unclocked
+
+Release 1.4 and RVT cells
+-------------------------
+
+Release 1.4 may swap LVT cells, flops among them, to RVT (``*_ASAP7_75t_R``) on paths with slack. Only
+``flow/r14_settings.tcl`` adds the RVT LEF and the RVT Liberty at SS and FF, so releases 1.0 to 1.3.1 keep reading
+exactly the libraries that they were built with. A check reads the release's settings when ``GRADE_SETTINGS`` is in
+its environment, and the release 1.4 targets put ``RELEASE_PNR_ENV_1.4`` there. The checks of the other releases are
+given no settings, as before.
+
+======================= ============================== =================================================================
+check                   views                          how they are read
+======================= ============================== =================================================================
+``own-scan``,           kit cell models                ``scripts/cell_models.py`` writes the LVT, SLVT and RVT names for
+``own-power``                                          every release
+``own-power``,          LEF, Liberty at SS             ``flow/read_libraries.tcl``, which sources ``GRADE_SETTINGS``
+``own-gating``,
+``check_place_ci.tcl``
+``own-clock-tree``      LEF, Liberty of one corner     ``GRADE_SETTINGS`` sourced after ``flow/settings.tcl``
+floorplan check         cell LEFs                      ``cell_lefs`` of ``flow/settings.tcl`` and ``GRADE_SETTINGS``,
+                                                       evaluated in a Tcl interpreter of its own
+views, views check      LEF, Liberty at SS and FF      ``RELEASE_PNR_ENV_1.4`` for the SPEF, models, SDC and timer
+                                                       sessions
+``own-reset-x``,        none                           RTL only
+``own-isolation``
+======================= ============================== =================================================================
+
+A check must not pass on a cell whose views it did not read:
+
+- A kit cell of the netlist with no simulation model stops the scan and power checks, with the masters named. Both
+  print the netlist's cells by flavor (fillers and taps included).
+- A DEF master that no LEF defines stops OpenROAD's DEF reader, and the check quotes its first error.
+- A cell with a LEF but no Liberty cell would drop out of the power, the register list and the clock sinks without a
+  word. The power, gating and clock-tree checks count such cells by master (``scripts/own_libraries.tcl``) and fail
+  on any.
+- The timer sessions of the views check count the netlist's cells that the timer took as black boxes, fillers,
+  decaps and taps aside, and fail on any.
+- The Vt check prints the share of LVT, SLVT and RVT cells and fails on a cell of any other flavor. The SLVT limit
+  (28%) and the gating share are judged as before.
+
+``flow/floorplans/1.4.plan`` holds release 1.3's rules, the tie rule included, since the spares of release 1.4 stay
+LVT and unconnected. A spare flop that a swap made RVT fails the spare mix. ``make r14-check-floorplan``,
+``r14-check-place``, ``r14-check-final``, ``r14-check-place-fail`` (cluster ``spare_24`` removed),
+``r14-check-place-ci`` and ``r14-check-place-ci-fail`` are those of release 1.3 on the DEFs in ``R14_CHECK_DIR``
+(``build/r14/flow``). ``make r14-own-checks`` runs the floorplan check on the final DEF and then every check with
+``OWN_DESIGN=build/r14/design.json``. The views of release 1.4 are built and read with ``RELEASE_PNR_ENV_1.4``, and
+its LEF is held against release 1.0's. None of these has run, since release 1.4 has no layout yet.
+
+RVT input
+~~~~~~~~~
+
+``tests/cases/vt_swap.py`` writes a copy of a final netlist, DEF and SPEF with a stated set of cells on another
+flavor, and copies the chain list. It first confirms from the kit's LEFs that each swapped master has the same size,
+site, pins and obstructions in both flavors, apart from its implant layers. ``make rvt-own-checks`` swaps release
+1.3.1's final files (``RVT_BASE``, by default ``R131_CHECK_DIR``) into ``build/rvt``: 400 logic cells that no clock
+net touches, spread over the sorted names, and 32 ``SDFHx1`` flops, with every spare cell left LVT. It then runs the
+floorplan check and every check with release 1.4's settings and release 1.3.1's design description. Release 1.3.1
+connects 23 spares in metal, so this input is judged on ``1.4.plan`` less its tie rule, which the check reports as
+not judged.
+
+``make rvt-checks-fail`` shows the checks failing, not passing, where a view is missing or a spare is swapped:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - bad input
+     - check
+     - expected failure
+   * - the RVT input with ``spare_24_ff0`` made ``SDFHx1_ASAP7_75t_R``
+     - floorplan check, ``1.4.plan``
+     - ``spare_24: ff0 is SDFHx1_ASAP7_75t_R``
+   * - the RVT netlist with cell models of LVT and SLVT alone
+     - ``own-scan``
+     - 432 cells with no simulation model
+   * - the RVT DEF with no release settings
+     - ``own-gating``
+     - unknown library cell ``INVx1_ASAP7_75t_R``, quoted from the DEF reader
+   * - the RVT DEF with the RVT LEF but no RVT Liberty (``tests/cases/rvt_lef_only.tcl``)
+     - ``own-gating``, ``own-clock-tree`` (SS)
+     - 432 cells with no Liberty model
+   * - one logic cell on the kit's SRAM flavor, with its LEF and Liberty (``tests/cases/sram_vt.tcl``)
+     - ``own-gating``
+     - 1 cell of no known Vt flavor
+
+The power check reads the netlist and DEF as the scan and gating checks do, so it fails for the same causes and has
+no bad input of its own here.
+
+Runs on the RVT input
+~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``make rvt-own-checks`` and ``make rvt-checks-fail`` on release 1.3.1's final files from record run rec7
+(final DEF 77d67a83a2). The RVT input holds 432 RVT cells, of 43,716 logic cells and 12,292 ``SDFHx1`` flops that
+qualified, in all three files (netlist 6f7eefd25c, DEF 657073052f, SPEF 3e15fa273d). Every check passed, and every
+bad input failed for its cause.
+
+======================= =================================================================================
+check                   result on the RVT input
+======================= =================================================================================
+floorplan check         all passed: 49 of 49 clusters hold the planned LVT cells, reach 19.899 um, ties not
+                        judged, RVT LEF read
+``own-scan``            8 chains shift with 0 mismatches, 97 spare flops off them; 432 RVT kit cells
+``own-reset-x``         passed (RTL)
+``own-power``           21.942 mW at full load, partial 35.2%, idle 9.5%, 99.1% of pins annotated
+``own-gating``          97.2% of flops behind gates (97.9% without the spares); LVT 98.0%, SLVT 1.2%, RVT 0.7%
+                        of 58,675 cells
+``own-isolation``       passed, 11 multipliers (RTL)
+``own-clock-tree``      every sink clocked, ``core_clk`` skew 66.2 ps at SS and 35.0 ps at FF
+======================= =================================================================================
+
+The same checks on release 1.3.1's own final files gave the verdicts and figures that they gave before these
+changes. They add one line each, naming the libraries read or the cells by flavor (RVT 0).
+
+====================== ============================================ ============================================
+check on release 1.3.1 before                                       after
+====================== ============================================ ============================================
+``r131-check-final``   all passed                                   all passed, the same lines
+``own-gating``         97.2%, SLVT 715 of 58,675 (1.2%)             the same
+``own-clock-tree``     12,405 sinks, skew 66.2 ps SS, 35.0 ps FF    the same
+``own-scan``           8 chains pass (run rec7)                     8 chains pass, 0 mismatches
+``own-power``          21.956 mW, partial 35.2%, idle 9.5% (rec7)   not run again on the unswapped files
+====================== ============================================ ============================================
+
+The release 1.4 targets and the views of release 1.4 have not run, since its layout does not exist yet. Their
+rules were read with ``make -n``.
 
 Bench runs
 ----------

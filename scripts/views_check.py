@@ -9,7 +9,7 @@ import os
 import re
 import shlex
 
-from own_common import CheckFailed, described, main, need_file, run
+from own_common import CheckFailed, cells_without_liberty, described, main, need_file, run
 
 parser = argparse.ArgumentParser(description="read the hand-off views back as a chip team would")
 parser.add_argument("--views", default="build/views")
@@ -188,6 +188,9 @@ def session(name, corner, netlist, top, sdc, spef="", model="", references=(), p
     code, text = run(command, log, args.timeout, env=env)
     if code != 0 or "RESULT done 1" not in text:
         raise CheckFailed(f"timer session {name} did not finish (exit code {code}), see {log}")
+    missing = cells_without_liberty(text, log)
+    if missing:
+        raise CheckFailed(f"timer session {name}: {missing}")
     results = {key: float(value) for key, value in re.findall(r"^RESULT (setup|hold) (\S+)$", text, re.M)}
     if set(results) != {"setup", "hold"}:
         raise CheckFailed(f"timer session {name}: no worst slack in {log}")

@@ -21,6 +21,22 @@ if {$::env(VIEWS_SPEF) ne ""} {
 }
 read_sdc $::env(VIEWS_SDC)
 
+# CELLS WITHOUT A MODEL
+# The timer takes a netlist cell with no Liberty cell as a black box and times around it, so such cells are counted
+# by master. Fillers, decaps and taps have none.
+set masters [dict create]
+foreach cell [get_cells *] {
+    dict incr masters [get_property $cell ref_name]
+}
+set missing 0
+dict for {name count} $masters {
+    if {![regexp {^(FILLER|DECAP|TAPCELL)} $name] && ![llength [get_lib_cells -quiet $name]]} {
+        puts "NO_LIBERTY $name $count"
+        incr missing $count
+    }
+}
+puts "RESULT no_liberty $missing"
+
 # CONSTRAINTS
 if {$::env(VIEWS_SPEF) ne ""} {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -loops -generated_clocks
