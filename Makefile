@@ -15,6 +15,7 @@ PLAN_1.0 := flow/floorplans/1.0.plan
 PLAN_T1.0 := flow/floorplans/T1.0.plan
 PLAN_1.3 := flow/floorplans/1.3.plan
 PLAN_1.3.1 := flow/floorplans/1.3.1.plan
+PLAN_1.4 := flow/floorplans/1.4.plan
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 
@@ -162,36 +163,41 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 # only their abstracts. They are those of release 1.2 unless RELEASE names another, and each release's are timed at
 # its own core period with its own settings.
 RELEASE ?= 1.2
-RELEASES := 1.0 1.1 1.2 T1.0 1.3 1.3.1
+RELEASES := 1.0 1.1 1.2 T1.0 1.3 1.3.1 1.4
 ifneq ($(filter-out $(RELEASES),$(RELEASE))$(words $(RELEASE)),1)
 $(error RELEASE=$(RELEASE) is not a release of this block; give one of $(RELEASES))
 endif
 
 # RELEASES
 # Layout folder, sign-off folder, floorplan description and layout settings of each release. Releases 1.1 and 1.2
-# keep release 1.0's floorplan, and releases 1.3 and 1.3.1 keep it with rules on their spare cells.
+# keep release 1.0's floorplan, and releases 1.3, 1.3.1 and 1.4 keep it with rules on their spare cells. Release
+# 1.4's settings add the RVT views, so every rule that reads its layout must pass them on.
 RELEASE_FLOW_1.0 := $(FLOW_DIR)
 RELEASE_FLOW_1.1 := $(R11_DIR)/flow
 RELEASE_FLOW_1.2 := build/r12/flow
 RELEASE_FLOW_T1.0 := $(TALL_FLOW_DIR)
 RELEASE_FLOW_1.3 := build/r13/flow
 RELEASE_FLOW_1.3.1 := build/r131/flow
+RELEASE_FLOW_1.4 := build/r14/flow
 RELEASE_SIGNOFF_1.0 := bushtit_vmc
 RELEASE_SIGNOFF_1.1 := bushtit_vmc-r11
 RELEASE_SIGNOFF_1.2 := bushtit_vmc-r12
 RELEASE_SIGNOFF_T1.0 := bushtit_vmc_tall
 RELEASE_SIGNOFF_1.3 := bushtit_vmc-r13
 RELEASE_SIGNOFF_1.3.1 := bushtit_vmc-r131
+RELEASE_SIGNOFF_1.4 := bushtit_vmc-r14
 RELEASE_PLAN_1.0 := $(PLAN_1.0)
 RELEASE_PLAN_1.1 := $(PLAN_1.0)
 RELEASE_PLAN_1.2 := $(PLAN_1.0)
 RELEASE_PLAN_T1.0 := $(PLAN_T1.0)
 RELEASE_PLAN_1.3 := $(PLAN_1.3)
 RELEASE_PLAN_1.3.1 := $(PLAN_1.3.1)
+RELEASE_PLAN_1.4 := $(PLAN_1.4)
 RELEASE_PNR_ENV_1.2 := CORE_PERIOD_PS=833 GRADE_SETTINGS=flow/r12_settings.tcl
 RELEASE_PNR_ENV_T1.0 := GRADE_SETTINGS=flow/tall_settings.tcl
 RELEASE_PNR_ENV_1.3 := GRADE_SETTINGS=flow/r13_settings.tcl
 RELEASE_PNR_ENV_1.3.1 := GRADE_SETTINGS=flow/r13_settings.tcl
+RELEASE_PNR_ENV_1.4 := GRADE_SETTINGS=flow/r14_settings.tcl
 
 VIEWS_FLOW := $(RELEASE_FLOW_$(RELEASE))
 VIEWS_DIR := build/views_$(RELEASE)
@@ -206,7 +212,7 @@ views: $(VIEWS_DIR)/bushtit_vmc.lef $(VIEWS_DIR)/bushtit_vmc_slow.lib $(VIEWS_DI
 # and hand-off SDC are timed on it.
 $(VIEWS_DIR)/bushtit_vmc.spef: $(VIEWS_FLOW)/final.def flow/views_spef.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_FLOW)/logs
-	VIEWS_DEF=$< VIEWS_SPEF=$@ $(OPENROAD) -no_splash -exit flow/views_spef.tcl > $(VIEWS_FLOW)/logs/views_spef.log 2>&1 || \
+	$(VIEWS_PNR_ENV) VIEWS_DEF=$< VIEWS_SPEF=$@ $(OPENROAD) -no_splash -exit flow/views_spef.tcl > $(VIEWS_FLOW)/logs/views_spef.log 2>&1 || \
 	    { rm -f $@; tail -n 20 $(VIEWS_FLOW)/logs/views_spef.log; exit 1; }
 
 $(VIEWS_DIR)/bushtit_vmc_%.lib: $(VIEWS_FLOW)/final.odb $(VIEWS_DIR)/bushtit_vmc.spef $(FUNC_SDC) flow/views.tcl
@@ -241,8 +247,9 @@ VIEWS_CHECK = $(OWN_PYTHON) scripts/views_check.py --flow $(VIEWS_FLOW) --signof
               --floorplan $(RELEASE_PLAN_$(RELEASE))
 
 .PHONY: views-check views-check-fail
-# Releases 1.2, 1.3 and 1.3.1 are drop-ins, so their LEF must also equal release 1.0's in outline, pins and layers.
-REFERENCE_LEF := $(if $(filter 1.2 1.3 1.3.1,$(RELEASE)),build/views_1.0/bushtit_vmc.lef)
+# Releases 1.2, 1.3, 1.3.1 and 1.4 are drop-ins, so their LEF must also equal release 1.0's in outline, pins and
+# layers.
+REFERENCE_LEF := $(if $(filter 1.2 1.3 1.3.1 1.4,$(RELEASE)),build/views_1.0/bushtit_vmc.lef)
 VIEWS_CHECK += $(if $(REFERENCE_LEF),--reference-lef $(REFERENCE_LEF))
 
 views-check: views $(MODES:%=$(VIEWS_FLOW)/final_%.rpt)
@@ -251,8 +258,8 @@ views-check: views $(MODES:%=$(VIEWS_FLOW)/final_%.rpt)
 
 # Each copy links to the views but one file: the first has the raster output budget raised from 650 to 800 ps,
 # the second no fast Liberty model, the drop-ins' third a LEF one row taller than release 1.0's, the derivative's
-# fourth a LEF with in_prim[0] moved off every edge, and for releases 1.3 and 1.3.1 a netlist with a register's clock
-# pin on a spare tie net. The views are then checked against the other outline's pin plan. The LEF cases stop after
+# fourth a LEF with in_prim[0] moved off every edge, and for releases 1.3, 1.3.1 and 1.4 a netlist with a register's
+# clock pin on a spare tie net. The views are then checked against the other outline's pin plan. The LEF cases stop after
 # the LEF.
 comma := ,
 OTHER_PLAN := $(if $(filter T1.0,$(RELEASE)),$(PLAN_1.0),$(PLAN_T1.0))
@@ -286,7 +293,7 @@ ifeq ($(RELEASE),T1.0)
 	$(VIEWS_ENV) scripts/expect_fail.sh "pin in_prim[0] on edge None, planned north" $(VIEWS_CHECK) --lef-only \
 	    --views $(VIEWS_CASES)/intake --work $(VIEWS_CASES)/intake_check
 endif
-ifneq ($(filter 1.3 1.3.1,$(RELEASE)),)
+ifneq ($(filter 1.3 1.3.1 1.4,$(RELEASE)),)
 	$(MAKE) --no-print-directory views-check-unclocked-fail
 endif
 	$(VIEWS_ENV) scripts/expect_fail.sh "pin in_prim[0] $(OTHER_PLAN_FAILURE)" $(VIEWS_CHECK) --floorplan $(OTHER_PLAN) \
@@ -418,6 +425,29 @@ r131-check-final-fail: $(R131_CHECK_DIR)/final.def
 	CHECK_DEF=build/r131/cases/spare_cluster_removed.def CHECK_STAGE=final CHECK_PLAN=$(PLAN_1.3.1) \
 	    scripts/expect_fail.sh "FAIL  spare-reach" $(FLOORPLAN_CHECK)
 
+# Release 1.4 is laid out again on release 1.3's floorplan and spare rules, and may hold RVT cells beside LVT and SLVT,
+# so its checks read the RVT LEF through its settings. Its spares stay LVT and unconnected.
+R14_CHECK_DIR ?= build/r14/flow
+R14_CHECK_ENV := $(RELEASE_PNR_ENV_1.4)
+
+.PHONY: r14-check-floorplan r14-check-place r14-check-final r14-check-place-fail
+
+r14-check-floorplan: $(R14_CHECK_DIR)/2_1_floorplan.def
+	$(R14_CHECK_ENV) CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_PLAN=$(PLAN_1.4) $(FLOORPLAN_CHECK)
+
+r14-check-place: $(R14_CHECK_DIR)/3_place.def $(R14_CHECK_DIR)/2_1_floorplan.def
+	$(R14_CHECK_ENV) CHECK_DEF=$< CHECK_STAGE=place CHECK_PLAN=$(PLAN_1.4) CHECK_START_DEF=$(word 2,$^) $(FLOORPLAN_CHECK)
+
+r14-check-final: $(R14_CHECK_DIR)/final.def $(R14_CHECK_DIR)/2_1_floorplan.def
+	$(R14_CHECK_ENV) CHECK_DEF=$< CHECK_STAGE=final CHECK_PLAN=$(PLAN_1.4) CHECK_START_DEF=$(word 2,$^) $(FLOORPLAN_CHECK)
+
+r14-check-place-fail: $(R14_CHECK_DIR)/3_place.def
+	@mkdir -p build/r14/cases
+	$(OWN_PYTHON) tests/cases/spare_cluster_removed.py --def $< --cluster spare_24 \
+	    --out build/r14/cases/spare_cluster_removed.def
+	$(R14_CHECK_ENV) CHECK_DEF=build/r14/cases/spare_cluster_removed.def CHECK_STAGE=place CHECK_PLAN=$(PLAN_1.4) \
+	    scripts/expect_fail.sh "FAIL  spare-reach" $(FLOORPLAN_CHECK)
+
 # The derivative's floorplan against release 1.0's description, with the view FIFO macro moved out of the stacked
 # column to the south-west corner, and with an intake pin moved onto a supply strap at the north edge.
 tall-check-floorplan-fail: $(TALL_FLOW_DIR)/2_1_floorplan.def
@@ -474,6 +504,17 @@ r13-check-place-ci-fail: $(R13_CHECK_DIR)/3_place.def
 	@mkdir -p build/r13/cases
 	$(OWN_PYTHON) tests/cases/flop_clock_tied.py --def $< --out build/r13/cases/flop_clock_tied_place.def
 	CHECK_DEF=build/r13/cases/flop_clock_tied_place.def CHECK_SDC=$(FUNC_SDC) scripts/expect_fail.sh \
+	    "unclocked register/latch pins. u_regs.addr" $(OPENROAD) -no_splash -exit scripts/check_place_ci.tcl
+
+# Release 1.4's placement, read with its RVT views, and the same fault of a register's clock pin on a spare tie net.
+.PHONY: r14-check-place-ci r14-check-place-ci-fail
+r14-check-place-ci: $(R14_CHECK_DIR)/3_place.def
+	$(R14_CHECK_ENV) CHECK_DEF=$< CHECK_SDC=$(FUNC_SDC) $(OPENROAD) -no_splash -exit scripts/check_place_ci.tcl
+
+r14-check-place-ci-fail: $(R14_CHECK_DIR)/3_place.def
+	@mkdir -p build/r14/cases
+	$(OWN_PYTHON) tests/cases/flop_clock_tied.py --def $< --out build/r14/cases/flop_clock_tied_place.def
+	$(R14_CHECK_ENV) CHECK_DEF=build/r14/cases/flop_clock_tied_place.def CHECK_SDC=$(FUNC_SDC) scripts/expect_fail.sh \
 	    "unclocked register/latch pins. u_regs.addr" $(OPENROAD) -no_splash -exit scripts/check_place_ci.tcl
 
 # BENCH RUNS OUTSIDE SIGN-OFF
@@ -619,6 +660,18 @@ r131-own-checks: build/r131/design.json $(R131_CHECK_DIR)/final.def
 	    OWN_TREE_SPEF=$(R131_CHECK_DIR)/final.spef OWN_CHAINS=$(R131_CHECK_DIR)/scan_chains.txt || failed="$$failed own"; \
 	if [ -n "$$failed" ]; then echo "release 1.3.1 checks failed:$$failed"; exit 1; fi; echo "release 1.3.1 checks passed"
 
+# RELEASE 1.4
+# The same, with release 1.4's settings in the environment, so that every check reads the RVT LEF and Liberty.
+.PHONY: r14-own-checks
+r14-own-checks: build/r14/design.json $(R14_CHECK_DIR)/final.def
+	@failed=""; \
+	$(MAKE) --no-print-directory r14-check-final || failed="$$failed floorplan"; \
+	$(R14_CHECK_ENV) $(MAKE) --no-print-directory own-checks OWN_DESIGN=build/r14/design.json OWN_DIR=build/r14/own \
+	    OWN_STAGE=final OWN_NETLIST=$(R14_CHECK_DIR)/final.v OWN_DEF=$(R14_CHECK_DIR)/final.def \
+	    OWN_SPEF=$(R14_CHECK_DIR)/final.spef OWN_TREE_DEF=$(R14_CHECK_DIR)/final.def \
+	    OWN_TREE_SPEF=$(R14_CHECK_DIR)/final.spef OWN_CHAINS=$(R14_CHECK_DIR)/scan_chains.txt || failed="$$failed own"; \
+	if [ -n "$$failed" ]; then echo "release 1.4 checks failed:$$failed"; exit 1; fi; echo "release 1.4 checks passed"
+
 # BAD INPUTS
 # Each check must fail on a copy of its input that holds a known fault, and for that fault.
 OWN_CASES := $(OWN_DIR)/cases
@@ -672,6 +725,68 @@ r13-clock-tree-fail: $(R13_CHECK_DIR)/final.def
 	$(OWN_ENV) scripts/expect_fail.sh "FAIL slow: sink u_regs.addr[0]" $(OWN_PYTHON) scripts/clock_tree.py \
 	    --def build/r13/cases/flop_clock_tied_final.def --spef $(R13_CHECK_DIR)/final.spef --corner slow \
 	    --work build/r13/cases/clock_tree
+
+# RVT CELLS
+# Release 1.3.1's final files with 400 logic cells off the clock nets and 32 SDFHx1 flops swapped to RVT in the
+# netlist, DEF and SPEF alike, and every spare cell left LVT. Every check reads them with release 1.4's settings.
+RVT_BASE ?= $(R131_CHECK_DIR)
+RVT_DIR := build/rvt
+RVT_CASES := $(RVT_DIR)/cases
+RVT_SWAP := --logic 400 --flops 32
+
+.PHONY: rvt-check-floorplan rvt-own-checks rvt-checks-fail
+
+$(RVT_DIR)/swapped.txt: $(RVT_BASE)/final.v $(RVT_BASE)/final.def $(RVT_BASE)/final.spef $(RVT_BASE)/scan_chains.txt \
+                        tests/cases/vt_swap.py
+	$(OWN_PYTHON) tests/cases/vt_swap.py --netlist $(RVT_BASE)/final.v --def $(RVT_BASE)/final.def \
+	    --spef $(RVT_BASE)/final.spef --chains $(RVT_BASE)/scan_chains.txt $(RVT_SWAP) --out $(RVT_DIR)
+
+$(RVT_DIR)/final.v $(RVT_DIR)/final.def $(RVT_DIR)/final.spef $(RVT_DIR)/scan_chains.txt: $(RVT_DIR)/swapped.txt
+
+# Release 1.3.1 connects 23 spares in metal, so this input is judged on release 1.4's description less the tie rule,
+# which release 1.3.1's own description also leaves out.
+$(RVT_DIR)/1.4_connected.plan: $(PLAN_1.4)
+	@mkdir -p $(@D)
+	grep -v '^spare_tied' $< > $@
+
+rvt-check-floorplan: $(RVT_DIR)/swapped.txt $(RVT_DIR)/1.4_connected.plan $(R13_CHECK_DIR)/2_1_floorplan.def
+	$(R14_CHECK_ENV) CHECK_DEF=$(RVT_DIR)/final.def CHECK_STAGE=final CHECK_PLAN=$(RVT_DIR)/1.4_connected.plan \
+	    CHECK_START_DEF=$(R13_CHECK_DIR)/2_1_floorplan.def $(FLOORPLAN_CHECK)
+
+rvt-own-checks: build/r131/design.json $(RVT_DIR)/swapped.txt
+	@failed=""; \
+	$(MAKE) --no-print-directory rvt-check-floorplan || failed="$$failed floorplan"; \
+	$(R14_CHECK_ENV) $(MAKE) --no-print-directory own-checks OWN_DESIGN=build/r131/design.json OWN_DIR=$(RVT_DIR)/own \
+	    OWN_STAGE=final OWN_NETLIST=$(RVT_DIR)/final.v OWN_DEF=$(RVT_DIR)/final.def OWN_SPEF=$(RVT_DIR)/final.spef \
+	    OWN_TREE_DEF=$(RVT_DIR)/final.def OWN_TREE_SPEF=$(RVT_DIR)/final.spef OWN_CHAINS=$(RVT_DIR)/scan_chains.txt \
+	    || failed="$$failed own"; \
+	if [ -n "$$failed" ]; then echo "RVT input checks failed:$$failed"; exit 1; fi; echo "RVT input checks passed"
+
+# Bad inputs: a spare flop of the input made RVT, which the spare mix refuses; the scan shift with cell models of LVT
+# and SLVT alone; the Vt check without release 1.4's settings, with the RVT LEF but no RVT Liberty, and with one cell
+# of the kit's SRAM flavor; and the clock tree with the RVT LEF but no RVT Liberty.
+rvt-checks-fail: $(RVT_DIR)/swapped.txt $(RVT_DIR)/1.4_connected.plan
+	@mkdir -p $(RVT_CASES)
+	$(OWN_PYTHON) tests/cases/vt_swap.py --def $(RVT_DIR)/final.def --logic 0 --flops 0 --spare spare_24_ff0 \
+	    --out $(RVT_CASES)/spare_flop
+	$(R14_CHECK_ENV) CHECK_DEF=$(RVT_CASES)/spare_flop/final.def CHECK_STAGE=final \
+	    CHECK_PLAN=$(RVT_DIR)/1.4_connected.plan scripts/expect_fail.sh "spare_24: ff0 is SDFHx1_ASAP7_75t_R" \
+	    $(FLOORPLAN_CHECK)
+	$(OWN_PYTHON) scripts/cell_models.py --flavors L SL --out $(RVT_CASES)/cells_lvt_slvt.v
+	$(OWN_ENV) scripts/expect_fail.sh "have no simulation model" $(OWN_PYTHON) scripts/scan_shift.py \
+	    --netlist $(RVT_DIR)/final.v --chains $(RVT_DIR)/scan_chains.txt --cells $(RVT_CASES)/cells_lvt_slvt.v \
+	    --work $(RVT_CASES)/scan
+	env -u GRADE_SETTINGS $(OWN_ENV) scripts/expect_fail.sh "unknown library cell referenced" $(OWN_PYTHON) \
+	    scripts/gating_vt.py --def $(RVT_DIR)/final.def --work $(RVT_CASES)/gating_no_settings
+	GRADE_SETTINGS=tests/cases/rvt_lef_only.tcl $(OWN_ENV) scripts/expect_fail.sh "have no Liberty model" \
+	    $(OWN_PYTHON) scripts/gating_vt.py --def $(RVT_DIR)/final.def --work $(RVT_CASES)/gating_lef_only
+	GRADE_SETTINGS=tests/cases/rvt_lef_only.tcl $(OWN_ENV) scripts/expect_fail.sh "have no Liberty model" \
+	    $(OWN_PYTHON) scripts/clock_tree.py --def $(RVT_DIR)/final.def --spef $(RVT_DIR)/final.spef --corner slow \
+	    --work $(RVT_CASES)/clock_tree_lef_only
+	$(OWN_PYTHON) tests/cases/vt_swap.py --def $(RVT_DIR)/final.def --flavor SRAM --logic 1 --flops 0 \
+	    --out $(RVT_CASES)/sram
+	GRADE_SETTINGS=tests/cases/sram_vt.tcl $(OWN_ENV) scripts/expect_fail.sh "1 cells of no known Vt flavor" \
+	    $(OWN_PYTHON) scripts/gating_vt.py --def $(RVT_CASES)/sram/final.def --work $(RVT_CASES)/gating_sram
 
 # RELEASE 1.1
 # Release 1.1 is release 1.0 with the patches in eco/ applied to a copy of its RTL and testbench under build/r11/src.

@@ -1,4 +1,7 @@
 source flow/settings.tcl
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}
 
 # LIBRARIES OF ONE CORNER
 # The kit's cells and the SRAMs' own views, and for a wrapper the block's model. A file of the same name in
@@ -17,6 +20,22 @@ if {$::env(VIEWS_SPEF) ne ""} {
     read_spef $::env(VIEWS_SPEF)
 }
 read_sdc $::env(VIEWS_SDC)
+
+# CELLS WITHOUT A MODEL
+# The timer takes a netlist cell with no Liberty cell as a black box and times around it, so such cells are counted
+# by master. Fillers, decaps and taps have none.
+set masters [dict create]
+foreach cell [get_cells *] {
+    dict incr masters [get_property $cell ref_name]
+}
+set missing 0
+dict for {name count} $masters {
+    if {![regexp {^(FILLER|DECAP|TAPCELL)} $name] && ![llength [get_lib_cells -quiet $name]]} {
+        puts "NO_LIBERTY $name $count"
+        incr missing $count
+    }
+}
+puts "RESULT no_liberty $missing"
 
 # CONSTRAINTS
 if {$::env(VIEWS_SPEF) ne ""} {
