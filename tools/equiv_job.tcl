@@ -4,6 +4,7 @@ set stages ""
 set placed 0
 set registers ""
 set spares 0
+set rvt 0
 set rtl {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
     set word [lindex $argv $i]
@@ -15,6 +16,7 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
         -placed  { set placed 1 }
         -registers { set registers [lindex $argv [incr i]] }
         -spares  { set spares 1 }
+        -rvt     { set rvt 1 }
         default  { lappend rtl $word }
     }
 }
@@ -34,6 +36,19 @@ file delete -force $work/in
 file mkdir $work/in
 
 source [file join [file dirname [info script]] libs.tcl]
+
+# RVT CELLS
+# A netlist with RVT cells (release 1.4) needs their Liberty at SS as well, ahead of the SRAM views, which come last.
+if {$rvt} {
+    set macros [lsearch -all -inline -glob $liberty_files */fakeram*]
+    set liberty_files [lsearch -all -inline -not -glob $liberty_files */fakeram*]
+    lappend liberty_files $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+        $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz
+    lappend liberty_files {*}$macros
+}
 
 # REFERENCE
 set ref_command [list gatesyn ref --top $top --threads 4 -o $work/in/ref.v --findings $work/in/findings.txt]
