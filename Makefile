@@ -1837,6 +1837,36 @@ r14-trace-fail: $(R131_DIR)/design.json $(R14_DIR)/design.json
 	scripts/expect_fail.sh "missing or empty: $(TRACE_FAIL_DIR)/missing.vcd" $(TRACE_COMPARE) \
 	    --candidate $(TRACE_FAIL_DIR)/missing.vcd --work $(TRACE_FAIL_DIR)/missing
 
+# EQUIVALENCE OF RELEASE 1.4
+# The placed and final netlists against release 1.4's RTL (release 1.3.1's patched RTL, eco/r14 being empty), in the
+# functional mode, with release 1.3.1's synthesis guiding the search and the RVT Liberty read beside LVT and SLVT.
+# The spares of release 1.4 are all unconnected, so the final netlist's copy leaves out those whose every pin is tied.
+R14_RTL = $(subst rtl/,$(R14_SRC)/rtl/,$(filter rtl/%,$(SYN_INPUTS)))
+R14_EQUIV_OPTIONS := -placed -rvt -spares
+
+.PHONY: r14-equiv-place r14-equiv-final r14-equiv-final-fail
+r14-equiv-place: SYNTH_DIR := $(R131_SYNTH_DIR)
+r14-equiv-place: SYNTH_RTL = $(R14_RTL)
+r14-equiv-place: $(R14_FLOW_DIR)/3_place.v $(R14_DIR)/design.json
+	$(call equiv_run,$<,$(R14_DIR)/eq_place,$(R14_EQUIV_OPTIONS))
+
+r14-equiv-final: SYNTH_DIR := $(R131_SYNTH_DIR)
+r14-equiv-final: SYNTH_RTL = $(R14_RTL)
+r14-equiv-final: $(R14_FLOW_DIR)/final.v $(R14_DIR)/design.json
+	$(call equiv_run,$<,$(R14_DIR)/eq_final,$(R14_EQUIV_OPTIONS))
+
+# Bad input: a copy of the final netlist with the nets on two inputs of one RVT gate (A2 and B of an AO21) swapped,
+# which the same run must find not equal.
+R14_EQUIV_FAIL_CELL ?= _057801_
+R14_EQUIV_FAIL_PINS ?= A2 B
+r14-equiv-final-fail: SYNTH_DIR := $(R131_SYNTH_DIR)
+r14-equiv-final-fail: SYNTH_RTL = $(R14_RTL)
+r14-equiv-final-fail: $(R14_FLOW_DIR)/final.v $(R14_DIR)/design.json tests/cases/spare_inputs_swapped.py
+	mkdir -p $(R14_DIR)/eq_fail_case
+	python3 tests/cases/spare_inputs_swapped.py --netlist $< --instance $(R14_EQUIV_FAIL_CELL) \
+	    --pins $(R14_EQUIV_FAIL_PINS) --out $(R14_DIR)/eq_fail_case/final.v
+	$(call equiv_fail,$(R14_DIR)/eq_fail_case/final.v,$(R14_DIR)/eq_fail,$(R14_EQUIV_OPTIONS))
+
 # POWER BREAKDOWN
 # Standard-cell power by class, unit and threshold voltage in the three power runs, from the power check's activity.
 .PHONY: r131-breakdown r14-breakdown
@@ -1848,9 +1878,9 @@ r131-breakdown:
 	    --work build/r131/own/breakdown
 
 r14-breakdown: $(R14_DIR)/design.json $(R14_FLOW_DIR)/final.def
-	$(MAKE) --no-print-directory own-power OWN_DESIGN=$(R14_DIR)/design.json OWN_DIR=$(R14_DIR)/own OWN_STAGE=final \
+	$(R14_CHECK_ENV) $(MAKE) --no-print-directory own-power OWN_DESIGN=$(R14_DIR)/design.json OWN_DIR=$(R14_DIR)/own OWN_STAGE=final \
 	    OWN_NETLIST=$(R14_FLOW_DIR)/final.v OWN_DEF=$(R14_FLOW_DIR)/final.def OWN_SPEF=$(R14_FLOW_DIR)/final.spef
-	GRADE_SETTINGS=flow/r14_settings.tcl $(OWN_ENV) $(OWN_PYTHON) scripts/power_breakdown.py \
+	$(R14_CHECK_ENV) $(OWN_ENV) $(OWN_PYTHON) scripts/power_breakdown.py \
 	    --netlist $(R14_FLOW_DIR)/final.v --def $(R14_FLOW_DIR)/final.def --spef $(R14_FLOW_DIR)/final.spef \
 	    --activity $(R14_DIR)/own/power --work $(R14_DIR)/own/breakdown
 

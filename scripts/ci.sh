@@ -117,6 +117,7 @@ step r12-patches-apply make r12-src
 start r12-function signoff run signoff/bushtit_vmc_r12.toml --only lock,design,bench -j 4 --out build/signoff/ci-r12-function
 step r12-place make r12-place
 start r13-place make r13-place
+start r14-place make r14-place
 step r12-floorplan-checks make r12-check-floorplan
 start r12-equivalence make r12-equiv-place
 start r12-early signoff run signoff/bushtit_vmc_r12.toml --early build/r12/flow/3_place.def -j 4 --out build/signoff/ci-r12-early
@@ -132,7 +133,16 @@ start r13-equivalence make r13-equiv-place
 start r13-early signoff run signoff/bushtit_vmc_r13.toml --early build/r13/flow/3_place.def -j 4 --out build/signoff/ci-r13-early
 
 # RELEASE 1.4
-# The whole trace compare, every bench run and both P4 cases, takes about a minute, so CI runs all of it.
+# Its placement with spares, on release 1.3's floorplan with release 1.3.1's synthesis and the RVT views, started
+# beside release 1.3's and checked as release 1.3's is. The whole trace compare, every bench run and both P4 cases,
+# takes about a minute, so CI runs all of it.
+wait_for r14-place
+step r14-floorplan-checks make r14-check-floorplan r14-check-place
+step r14-spare-reach-fails-on-bad-input make r14-check-place-fail
+step r14-placement-checks make r14-check-place-ci
+step r14-placement-checks-fail-on-unclocked-flop make r14-check-place-ci-fail
+start r14-equivalence make r14-equiv-place
+start r14-early signoff run signoff/bushtit_vmc_r14.toml --early build/r14/flow/3_place.def -j 4 --out build/signoff/ci-r14-early
 step r14-trace make r14-trace
 step r14-trace-fails-on-bad-input make r14-trace-fail
 finish
