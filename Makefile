@@ -1884,6 +1884,16 @@ r14-breakdown: $(R14_DIR)/design.json $(R14_FLOW_DIR)/final.def
 	    --netlist $(R14_FLOW_DIR)/final.v --def $(R14_FLOW_DIR)/final.def --spef $(R14_FLOW_DIR)/final.spef \
 	    --activity $(R14_DIR)/own/power --work $(R14_DIR)/own/breakdown
 
+# VT SHARES
+# Standard cells by flavour in release 1.4's stage databases, before and after each power recovery stage, and in
+# release 1.3.1's final database.
+R14_VT_STAGES := 4_cts 4_1_power 6_eco 6_1_power final
+.PHONY: r14-vt-shares
+r14-vt-shares: $(R14_FLOW_DIR)/final.odb $(R131_FLOW_DIR)/final.odb
+	@for db in $(R131_FLOW_DIR)/final.odb $(R14_VT_STAGES:%=$(R14_FLOW_DIR)/%.odb); do \
+	    echo "$$db"; VT_DB=$$db $(PNR_RUN) scripts/vt_shares.tcl 2>&1 | grep "^vt shares" || exit 1; \
+	done
+
 # SIGN-OFF OF RELEASE 1.4
 .PHONY: signoff-r14
 signoff-r14: $(R14_DIR)/design.json r14-final
