@@ -1787,7 +1787,7 @@ $(R14_FLOW_DIR)/final.gds: $(R14_FLOW_DIR)/final.def flow/gds.py
 
 $(R14_FLOW_DIR)/%.png: $(R14_FLOW_DIR)/%.def flow/image.tcl
 	@mkdir -p $(R14_LOG_DIR)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl \
+	$(R14_CHECK_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl \
 	    > $(R14_LOG_DIR)/$*_image.log 2>&1
 
 # TRACE COMPARE
@@ -1855,9 +1855,9 @@ r14-equiv-final: SYNTH_RTL = $(R14_RTL)
 r14-equiv-final: $(R14_FLOW_DIR)/final.v $(R14_DIR)/design.json
 	$(call equiv_run,$<,$(R14_DIR)/eq_final,$(R14_EQUIV_OPTIONS))
 
-# Bad input: a copy of the final netlist with the nets on two inputs of one RVT gate (A2 and B of an AO21) swapped,
-# which the same run must find not equal.
-R14_EQUIV_FAIL_CELL ?= _057801_
+# Bad input: a copy of the final netlist with the nets on two inputs of one RVT gate swapped (A2 and B of the AOI21
+# that drives read data bit 4 into the bridge), which the same run must find not equal.
+R14_EQUIV_FAIL_CELL ?= _082790_
 R14_EQUIV_FAIL_PINS ?= A2 B
 r14-equiv-final-fail: SYNTH_DIR := $(R131_SYNTH_DIR)
 r14-equiv-final-fail: SYNTH_RTL = $(R14_RTL)
@@ -1883,6 +1883,11 @@ r14-breakdown: $(R14_DIR)/design.json $(R14_FLOW_DIR)/final.def
 	$(R14_CHECK_ENV) $(OWN_ENV) $(OWN_PYTHON) scripts/power_breakdown.py \
 	    --netlist $(R14_FLOW_DIR)/final.v --def $(R14_FLOW_DIR)/final.def --spef $(R14_FLOW_DIR)/final.spef \
 	    --activity $(R14_DIR)/own/power --work $(R14_DIR)/own/breakdown
+
+# The README's picture of release 1.4's final layout, 560 pixels wide in 128 colours to stay under 150 KB.
+.PHONY: r14-picture
+r14-picture: $(R14_FLOW_DIR)/final.png
+	convert $< -resize 560x -strip -colors 128 runs/img/r14_final.png
 
 # VT SHARES
 # Standard cells by flavour in release 1.4's stage databases, before and after each power recovery stage, and in

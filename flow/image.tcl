@@ -1,4 +1,7 @@
 source flow/settings.tcl
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
