@@ -34,6 +34,10 @@ Rows S1 to S6 come from the review of the plan for releases 1.3 and 1.3.1: relea
 of spare cells, and KEEP_ZERO made on those spares in metal alone (specification, Releases). Where a covering test
 or run is not yet in the project or has not yet run, its row says so.
 
+Rows P1 to P4 come from the review of the plan for release 1.4, release 1.3.1's function laid out again with less
+standard-cell power (specification, Release 1.4). Run record 17 (runs/17_release_1_4_power.rst) gives the breakdown,
+the attempts and the release's runs.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 30 25
@@ -378,3 +382,44 @@ or run is not yet in the project or has not yet run, its row says so.
      - Release 1.3.1's bench, run ``keep_zero`` (register read-back, and every bit written as ones), and release
        1.1's cases with bit 8 written 0, which passed in run rec7. The interface document (Register map) and the integration notes (Release
        1.3.1) show the field.
+   * - P1
+     - The plan's first lever was registers that load only on change. Every register that it named already loads
+       once per copy behind its stage's clock gate, and at full load (mask 0xFFFF) two copies in a row never have the
+       same view, so each load brings a new value. Only the clip port's raw vertex words repeat (288 of 12,585 flops,
+       at most about 0.2 mW). Glitch power can't be seen, since the power runs have no cell delays.
+     - medium
+     - The recovery is planned from sizing, Vt and the clock network. The glitch lever is dropped, and the target is
+       8% of release 1.3.1's standard-cell power.
+     - The breakdown of release 1.3.1 in all three runs (``make r131-breakdown``): the lane's stages are clocked in
+       98.5% of cycles behind their gates with new data in each, so ``eco/r14`` stays empty. Each attempt measured in
+       all three runs (run record 17, runs r14base to r14a).
+   * - P2
+     - Sign-off's ``power_mw`` holds the SRAMs (32.26 of 54.04 mW in run rec7), whose Liberty power is drawn at their
+       clock pins and is the same in every run. A goal on ``power_mw`` would need the cells to fall further than the
+       own check's target asks.
+     - medium
+     - Release 1.4's goal is ``cell_power_mw`` with value ``power_mw - macro_power_mw``, at most 0.92 times release
+       1.3.1's 21.785 mW from the same formula (rec7), so at most 20.04 mW.
+     - ``signoff/bushtit_vmc_r14.toml``, judged in release 1.4's record and release runs (run record 17).
+   * - P3
+     - One RVT cell broke the own checks: their cell models had only the LVT and SLVT flavours, no release settings
+       reached the library reader, and the gating, Vt and power scripts read the DEF without the RVT LEF. A
+       slack-driven swap also sees the tied spare flops as unconstrained, and an RVT spare flop fails the spare mix.
+     - medium
+     - Only release 1.4's settings add the RVT LEF and Liberty. The cell models gain the R flavour, every own check
+       reads the release's settings and fails on a cell without a model or Liberty cell, the Vt check counts RVT, and
+       the recovery stages skip every ``spare_*`` cell and the clock network.
+     - ``make rvt-own-checks`` and ``rvt-checks-fail`` on release 1.3.1's files with 432 cells made RVT, and
+       ``make r14-own-checks`` on release 1.4 (doc/own_checks.rst, Release 1.4 and RVT cells). The floorplan check's
+       spare mix on release 1.4, with an RVT spare flop as its bad input.
+   * - P4
+     - A registered load enable for ``state_q`` that compares only the read address misses a view-state word
+       rewritten under the same address: after a core reset alone, or after a version switch, a rewrite and a switch
+       back with no copy between, the lane would use the old word.
+     - high
+     - A load enable on a word read from a macro or the store compares the word itself, or its held address is
+       cleared by every committed view-state write and every reset. Release 1.4 adds no such enable (``eco/r14`` is
+       empty).
+     - The trace compare of release 1.3.1's RTL and release 1.4's (``make r14-trace``, in CI) with both cases in
+       ``tests/cases``, each record checked against the model under the rewritten word, and ``make r14-trace-fail``
+       with a held-address load enable failing both (doc/own_checks.rst).

@@ -312,6 +312,19 @@ both, as ``make r131-equiv-final``     35         equal
 (``tests/cases/spare_inputs_swapped.py``). The target passes only if the checker finds a difference, and no answer
 fails it. The checker found ``ahb_hrdata[8]`` differing after 680 s.
 
+Equivalence of release 1.4
+--------------------------
+
+``make r14-equiv-place`` and ``make r14-equiv-final`` prove release 1.4's placed and final netlists equal to its RTL
+(release 1.3.1's patched RTL, ``eco/r14`` being empty) in the functional mode, with release 1.3.1's synthesis guiding
+the search. The job reads the RVT Liberty at SS beside LVT and SLVT, and the copy of the netlist leaves out the
+spares whose every pin is tied (686 cells), as for release 1.3.1. At commit cf817ea both were equal, in 64 s and 52 s.
+
+``make r14-equiv-final-fail`` runs the same job on a copy of the final netlist in which the nets on pins ``A2`` and
+``B`` of ``_082790_`` are swapped, the AOI21 that drives read data bit 4 into the bridge's register. The checker
+found a difference (exit 1) after about 14 minutes. A first choice, an AO21 deep in the lane's datapath, had given no
+verdict after 32 minutes and was stopped.
+
 Release 1.4 and RVT cells
 -------------------------
 

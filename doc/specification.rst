@@ -29,12 +29,15 @@ T1.0    derivative T, the function of 1.1 at 1.0 GHz laid out for the tall slot 
         outline, rows, macro places and pins as a drop-in, with clusters of spare cells (see Releases 1.3 and 1.3.1).
 1.3.1   KEEP_ZERO, CURRENT_VERSION bit 8: zero-area copies may be sent to the rasterizer instead of culled. Made on
         1.3's final layout in metal alone, on its spare cells.
+1.4     the function of 1.3.1 with less standard-cell power, laid out again on 1.3's floorplan and spare rules as a
+        drop-in for 1.0 (see Release 1.4).
 ======= ========================================================================================================
 
 Where a rule differs between releases, the text names the release. Ports, register map, resets, and latency and
-throughput in cycles are the same in all six; release 1.3.1 adds one register field, KEEP_ZERO. An entry with
-``front_cw`` clear behaves alike in all six, releases 1.2, T1.0 and 1.3 behave exactly as release 1.1, and release
-1.3.1 behaves exactly as release 1.1 while KEEP_ZERO is 0.
+throughput in cycles are the same in all seven; release 1.3.1 adds one register field, KEEP_ZERO, which release 1.4
+keeps. An entry with ``front_cw`` clear behaves alike in all seven, releases 1.2, T1.0 and 1.3 behave exactly as
+release 1.1, release 1.3.1 behaves exactly as release 1.1 while KEEP_ZERO is 0, and release 1.4 behaves exactly as
+release 1.3.1 at every port.
 
 Number formats
 --------------
@@ -977,3 +980,41 @@ A new sink on a clock net that metal alone can't rebuffer delays that net. KEEP_
 gate, which clocks no port register, and ``make r131-timing`` tables FF hold on every sink of that net, the changed
 endpoints and the port groups before and after the change (design review S5). Timing is repaired only with spare
 buffers and delay cells and by rerouting. No repair was needed (run record 16).
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3.1's function at every port and on every edge of both clocks, and cuts the standard
+cells' power. Its targets are:
+
+- at most 20.20 mW of standard-cell power at full load in the project's power check (release 1.3.1: 21.96 mW)
+- in sign-off, ``cell_power_mw`` = ``power_mw - macro_power_mw`` at most 0.92 times release 1.3.1's figure from the
+  same formula (21.785 mW in record run rec7), so at most 20.04 mW. The SRAMs' Liberty power is drawn at their clock
+  pins and does not change with the standard cells, so the goal leaves it out (design review P2).
+- idle at most 15% and partial load at most 40% of release 1.4's own full load
+- every other bar of release 1.3: 1.0 GHz, hold at SS and FF, scan shift, port budgets, static drop 1.5%, SLVT at
+  most 28%, 90% of flops gated, multiplier isolation, latency 33 cycles, one copy per three cycles, coverage,
+  mutants, the spare rules, and ports, pins, pin order and outline of release 1.0
+
+The recovery comes from the layout, not the RTL. Every register already loads once per copy behind its stage's
+clock gate, and at full load its data are new in each load, so registers that load only on change would save at most
+the clip port's raw vertex words, about 0.2 mW (design review P1). The levers are:
+
+============================== ================================================================
+lever                          rule
+============================== ================================================================
+threshold voltage              LVT cells to RVT of the same footprint where setup slack at SS
+                               allows, after the tree and again on the routed layout
+drive strength                 one drive smaller where slack allows, after the threshold swap
+clock network                  smaller leaf buffers than release 1.3's BUFx12f
+============================== ================================================================
+
+Run record 17 gives what each lever saved in all three power runs.
+
+The recovery stages keep at least 30 ps of setup slack at SS on estimated wires and 12 ps on extracted wires, repair
+hold at FF after, and never touch a driver of a clock net or a ``spare_*`` cell. The spares stay LVT and tied as in
+release 1.3, so a later change in metal alone works on release 1.4 as release 1.3.1 did on release 1.3. RVT views are
+read only under release 1.4's settings, and every own check reads them there and fails on a cell that it has no
+model for (design review P3). A load enable on a word read from a macro or the store must compare the word itself,
+or clear its held address on every committed view-state write and every reset (design review P4). Release 1.4 adds
+no such enable.
