@@ -94,6 +94,26 @@ bushtit_vmc-r131,setup_slack_ns,0.059528
 bushtit_vmc-r131,synth_cells,53194
 bushtit_vmc-r131,timed_endpoints,52974
 bushtit_vmc-r131,wire_length_um,353723
+bushtit_vmc-r14,bench_cycles_per_copy,3
+bushtit_vmc-r14,bench_latency_cycles,33
+bushtit_vmc-r14,bench_multiplier_share,1
+bushtit_vmc-r14,bench_window_from_ns,3901
+bushtit_vmc-r14,cell_area_um2,9742.6
+bushtit_vmc-r14,cell_power_mw,19.5707
+bushtit_vmc-r14,core_area_um2,27014.1
+bushtit_vmc-r14,cycles_per_copy_per_share,3
+bushtit_vmc-r14,die_area_um2,27743.4
+bushtit_vmc-r14,die_aspect,1.49228
+bushtit_vmc-r14,excepted_endpoints,340
+bushtit_vmc-r14,exceptions,14
+bushtit_vmc-r14,hold_slack_ns,0.004892
+bushtit_vmc-r14,max_delays_ns,1
+bushtit_vmc-r14,period_ns,1
+bushtit_vmc-r14,power_mw,51.822
+bushtit_vmc-r14,setup_slack_ns,0.015004
+bushtit_vmc-r14,synth_cells,53194
+bushtit_vmc-r14,timed_endpoints,52974
+bushtit_vmc-r14,wire_length_um,363887
 bushtit_vmc_tall,bench_cycles_per_copy,3
 bushtit_vmc_tall,bench_latency_cycles,33
 bushtit_vmc_tall,bench_multiplier_share,1
