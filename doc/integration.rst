@@ -410,6 +410,52 @@ The driver must take up the following:
   write's OKAY under the new one (interface, Requests that meet).
 - Bit 8 reads back 1 after a write of 1 only in release 1.3.1, which tells it apart from the earlier releases.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3.1's function, register map and software rules, KEEP_ZERO included, laid out again on
+release 1.3's floorplan and spare rules with less standard-cell power. It is a drop-in for releases 1.0 to 1.3.1.
+The trace compare of release 1.3.1's RTL and release 1.4's finds every port equal on every edge of both clocks
+(``make r14-trace``), so software and the neighbours take up nothing.
+
+These stay as in release 1.0:
+
+- the outline, 203.5 x 136.4 um
+- pin names, shapes, positions and order, and their layers, and the LEF's size and pins
+- the supply pins, the 19 M9 straps of each rail, over the block's mesh on M8 and M9
+- the port budgets, with the same driving cell, load and minimum delay of 0, and the reset and scan ports
+
+These change:
+
+- **Cells.** About 85% of the standard cells are RVT (``*_ASAP7_75t_R``), 10% LVT and 5% SLVT. The top's tools need
+  the kit's RVT LEF and Liberty beside LVT and SLVT to read the netlist and SPEF, and the GDS holds RVT cells.
+- **LEF obstructions.** The abstract adds obstructions on the RVT implant layers (RVTN, RVTP) to those of release
+  1.0 (LVTN, LVTP, SLVTN, SLVTP and M1 to M9), since the block now holds RVT cells. Size, pins and their order are
+  release 1.0's.
+- **Timing models.** The block's Liberty views are written again. Setup slack at SS is +15.0 ps at 1.0 GHz
+  (release 1.3.1: +59.5 ps), and hold is +4.9 ps at FF and +7.2 ps at SS (runs rec8 and rel6). The mean clock arrival that the port budgets count from is
+  237.4 ps on ``core_clk`` and 92.4 ps on ``fab_clk`` at SS, and 134.6 and 53.4 ps at FF, and port skew is 11.4 ps.
+- **Power.** Standard-cell power at full load is 19.77 mW in the project's power check (release 1.3.1: 21.96 mW),
+  6.72 mW at partial load and 1.49 mW at idle, and 51.82 mW in sign-off with the SRAMs' assumed power (19.57 mW without them). Leakage
+  falls from 0.77 to 0.34 mW at full load. Static drop is 0.80% on VDD and 0.74% on VSS, as in release 1.3.
+- **Scan.** The chains are stitched again on the new placement. Chains 0 to 6 hold 1,771 flops each, and chain 7
+  holds the 85 ``fab_clk`` flops (``build/r14/flow/scan_chains.txt``). KEEP_ZERO's register is a flop of the
+  netlist, not a spare, and the 98 spare flops are again off the chains.
+- **Spares.** The 49 clusters are release 1.3's, all LVT, every pin tied as in release 1.3. A later change in metal
+  alone works on release 1.4's layout as release 1.3.1 did on release 1.3's.
+
+``make views RELEASE=1.4`` writes the release's views into ``build/views_1.4``. In run rel6 the views check failed on
+four verdicts and passed every other:
+
+- the LEF's obstruction layers, which add RVTN and RVTP to release 1.0's, as above
+- three port slacks at SS where the Liberty model and the flat timing differ by more than the check's 10 ps:
+  ``in_valid`` max slack (model 67.3 ps, flat 78.0 ps) and ``ahb_hready`` max and min slack (1051.5 against 1061.8
+  ps, 96.5 against 114.8 ps)
+
+In all three the model gives less slack than the flat timing, so it errs on the safe side, and at FF the same ports
+agree within 9.2 ps. The cause was not found. Until it is, the chip team should time ``in_valid`` and ``ahb_hready``
+flat, or take the model's figures as bounds.
+
 SRAM views
 ----------
 

@@ -4,7 +4,8 @@ BUSHTIT-VMC releases
 ``bushtit_vmc`` is released as one flat ASAP7 hard macro in two lines. The 1.x line keeps release 1.0's outline and
 pins: release 1.1 adds the per-view winding bit as a functional ECO on release 1.0's layout, release 1.2 is a 1.2 GHz
 speed grade of release 1.1 laid out again as a drop-in, and release 1.3 lays release 1.1 out again at 1.0 GHz with
-spare cells, on which release 1.3.1 adds KEEP_ZERO in metal alone. Derivative T (release T1.0) is release 1.1's
+spare cells, on which release 1.3.1 adds KEEP_ZERO in metal alone. Release 1.4 lays release 1.3.1 out again with
+less standard-cell power. Derivative T (release T1.0) is release 1.1's
 function in a tall outline, a part of its own. The function of each release is given in the specification
 (Releases), and the commit of each in the README's table of releases.
 
@@ -13,7 +14,69 @@ fetched. Releases 1.0, 1.1 and 1.2 build byte for byte as released at every late
 hashes of run rel4). Commits after b0e30b6 change records and documents, the testbench, its bench runs and release
 1.1's bench patch (run record 13), the hand-off SPEF of every release's views (run record 14), and add derivative T,
 with ``rtl/`` and the design descriptions unchanged. Commits after b7412b6 change records and documents, and CI's
-order of steps.
+order of steps. In release 1.4's release run (rel6) every release's synthesized netlist and final DEF was rebuilt
+byte for byte from fresh clones (run record 17).
+
+Release 1.4
+-----------
+
+.. image:: ../runs/img/r14_final.png
+   :alt: routed layout of release 1.4
+
+Release 1.4 is release 1.3.1's function with less standard-cell power (specification, Release 1.4). Its RTL is
+release 1.3.1's patched RTL with the patches in ``eco/r14``, of which there are none, since the breakdown of release
+1.3.1's power found no lever in the RTL (design review P1). It is laid out again from release 1.3.1's synthesis on
+release 1.3's floorplan and spare rules, as a drop-in for release 1.0. ``make r14-final`` builds it in ``build/r14``.
+
+``flow/r14_settings.tcl`` adds to release 1.3's settings the kit's RVT LEF and Liberty at SS and FF, RVT fill, a
+clock tree of BUFx4f, BUFx6f and BUFx8 (release 1.3 drove the leaves with BUFx12f), and two recovery stages. After
+the tree, ``flow/r14_power.tcl`` swaps LVT cells to RVT and then cuts drive strengths where setup slack at SS stays
+above 30 ps on estimated wires, and repairs hold at FF after. After the ECO, ``flow/r14_eco_power.tcl`` swaps more
+cells to RVT on the routed layout down to 12 ps. Both leave the clock network and every ``spare_*`` cell alone
+(``flow/recovery.tcl``). Run record 17 gives the breakdown, the attempts and the figures below.
+
+``signoff/bushtit_vmc_r14.toml`` includes release 1.3's locked limits, freezes ports, pins, pin order and outline
+against release 1.0's final DEF, and holds the goal ``cell_power_mw`` (``power_mw - macro_power_mw``) at most 20.04
+mW, 0.92 times release 1.3.1's 21.785 mW from record run rec7.
+
+=============================== ================================================ ==============================
+figure                          release 1.4 (rec8, own checks)                   release 1.3.1 (rec7)
+=============================== ================================================ ==============================
+standard-cell power, own check  19.770 mW full load, 6.720 partial (34.0%),      21.956, 7.734 (35.2%),
+                                1.485 idle (7.5%)                                2.095 (9.5%)
+``cell_power_mw``, sign-off     19.571 mW (goal at most 20.04)                   21.785
+``power_mw``, sign-off          51.822 mW                                        54.039
+setup at SS, func / shift       +15.0 / +634.0 ps                                +59.5 / +785.7 ps
+hold at FF / SS                 +4.9 / +7.2 ps                                   +5.4 / +17.9 ps
+port skew, ``core_clk``         11.4 ps                                          11.6 ps
+static drop                     0.80% VDD, 0.74% VSS                             0.80%, 0.74%
+Vt (LVT, SLVT, RVT)             10.3%, 5.0%, 84.6%                               98.8%, 1.2%, 0
+flops behind clock gates        97.2% with the spare flops, 97.9% without        the same
+cells placed, synthesized       61,192, 53,194                                   58,675, 53,194
+cell area                       9,743 um2                                        9,612 um2
+bench, coverage, mutants        16 of 16; 99.8%, 98.4%; 30 of 30, 20 of 20       the same
+DRC and LVS                     0 markers in 59 of 294 windows, LVS clean        the same
+=============================== ================================================ ==============================
+
+Closed:
+
+- every target of release 1.4 (specification, Release 1.4): power at full load, partial and idle, the sign-off goal,
+  and every bar of release 1.3, in record run rec8 (``SIGNOFF PASS`` with 29 checks) and its own checks
+- ports, pins, pin order and outline equal to release 1.0's final DEF (sign-off frozen check)
+- equivalence of the placed and final netlists with the RTL, with RVT Liberty read, and its bad input
+- the trace compare of release 1.3.1's RTL and release 1.4's, every port on every edge of both clocks, and its bad
+  inputs
+
+Open, with the reason:
+
+- The views check of release 1.4 (run rel6) failed on four verdicts. The LEF adds obstructions on the RVT implant
+  layers RVTN and RVTP to release 1.0's, since the block now holds RVT cells, so it is not equal to release 1.0's LEF.
+  Its size, pins and pin order are. At SS the Liberty model gives 10.7 ps less max slack than the flat timing at
+  ``in_valid``, and 10.3 and 18.3 ps less max and min slack at ``ahb_hready``, against the check's 10 ps. The model
+  errs on the safe side there, and the cause was not found (integration notes, Release 1.4).
+- The recovery raised the repair buffers by 629 and the SLVT cells by 2,368 over release 1.3.1, and the hold
+  buffers from 1,917 to 3,532. Together they cost about 0.35 mW, and their causes were not examined.
+- The trial layouts' timing figures were lost with the machine that ran them; their power is in run record 17.
 
 Release 1.3.1
 -------------
@@ -161,19 +224,26 @@ with 28 checks, the function checks on the bench for KEEP_ZERO included: 16 of 1
 
 Open, with the reason:
 
-- The project's own equivalence run (``make r131-equiv-final``) has not given an answer. It used up its budget in
-  the search for a relation between the registers, since the KEEP_ZERO register is a spare flop with another name.
-  Sign-off's equivalence check, which pairs registers by function, stands for release 1.3.1 (runs r131try and
-  rec7).
 - The change needs 13 new masks (M1 to M7, V1 to V6). M6, M7, V5 and V6 change only because three rerouted nets had
   wiring there in release 1.3. A change that keeps the old wiring of the nets it extends was not tried.
 - The estimate of 15 to 20 spare cells was exceeded: the change takes 23, since the nine AND gates of the area's sign
   and exponent take two spares each.
+
+Closed after release, in release 1.4's work:
+
+- The project's own equivalence run (``make r131-equiv-final``) gave no answer at release. It used up its budget in
+  the search for a relation between the registers, since the KEEP_ZERO register is a spare flop with another name.
+  Since commit 065666b the checker's copy of the netlist names that flop by its register and leaves out the tied
+  spares, and the run proves the final netlist equal in 35 s. ``make r131-equiv-final-fail`` finds a copy with two
+  inputs of the read-back spare swapped not equal (doc/own_checks.rst, Equivalence of release 1.3.1).
 - Run rel5 judged release 1.3.1 at the release bars at commit d066c5b: ``SIGNOFF PASS`` with 29 checks, its record
-  matched 21 of 21, and its own checks passed. Its views check failed on one verdict: the LEF lists the supply pins
-  ``VDD`` and ``VSS`` first, where release 1.0's lists them last, because the change's database is read back from
-  its spliced DEF. Pins, shapes and edge order are as release 1.3's (sign-off frozen check), and every other verdict
-  of the views check passed (run record 16).
+  matched 21 of 21, and its own checks passed. Its views check failed on one verdict: the LEF listed the supply pins
+  ``VDD`` and ``VSS`` first, where release 1.0's lists them last, because the change's database was read back whole
+  from its spliced DEF. Since commit eedc415 the routed database is release 1.3's patched database with only the 53
+  routed nets' wiring read from that DEF, so it keeps release 1.3's pin order, and the final DEF is the same byte for
+  byte (77d67a83). In run rel6 at cf817ea the views check passed, with the LEF equal to release 1.0's in size, pins,
+  layers, shapes and order, and release 1.3.1's sign-off ended ``SIGNOFF PASS`` with 30 checks and its record
+  matched 21 of 21 (run record 17).
 
 Release 1.3
 -----------
@@ -504,3 +574,268 @@ Each of these holds for every release, with the reason:
 - Not done: a copy of the reciprocal's stage-valid bit to shorten its fan-out, deduplicating the stage-valid
   pipeline in ``vmc_fdp``, ``vmc_recip`` and ``vmc_viewport``, and a larger clock lead at the view-state macro, which
   might save about 300 hold buffers. None is needed for a target.
+
+Figures of releases 1.0 to 1.3.1
+--------------------------------
+
+These figures stood in the README until release 1.4. Release 1.0's come from run rel1 at commit 473f430 (run record
+10), release 1.1's from run rel2 at commit a326184 (run record 11), release 1.2's from run rel3 at commit b0e30b6
+(run record 12), and release T1.0's from run rec5 at commit 3b26ef5 (run record 14). Run rel4, the release run at
+commit b7412b6, gave the same figures for all four, and so did run rel5 at commit 779845d. Release 1.0's scan shift
+hold is rel4's, since run record 10 gives only the shift setup. The bench, coverage and mutant figures of releases
+1.0 to 1.2 are from run rec4 on the bench of run record 13.
+
+Release 1.3's figures are from run r13try, the sign-off command's whole run on release 1.3's layout built from the
+files of commit 5839df4, and record run rec6 (fresh clone of e716003, ``SIGNOFF PASS`` with 28 checks) gave every one
+again. The cells marked own checks come from ``make r13-own-checks`` on the same final DEF (92ed0206). Release
+1.3.1's figures are from its record run rec7 (fresh clone, commit f532a16, ``SIGNOFF PASS`` with 28 checks) and its
+own checks there. Run rel5 judged both again at the release bars, with every figure within the record. SRAM timing
+and power rest on typical-only views and assumed macro power, so those figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 10 10 10 10 10 10
+
+   * - target
+     - required
+     - 1.0 (rel1)
+     - 1.1 (rel2)
+     - 1.2 (rel3)
+     - T1.0 (rec5)
+     - 1.3 (r13try, rec6)
+     - 1.3.1 (rec7)
+     - source
+   * - core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty
+     - 1.0 GHz; 1.2 GHz for release 1.2
+     - +90.5 ps at 1.0 GHz
+     - +90.5 ps at 1.0 GHz
+     - +1.7 ps at 833 ps
+     - +76.7 ps at 1.0 GHz
+     - +59.5 ps at 1.0 GHz
+     - +59.5 ps at 1.0 GHz
+     - sign-off
+   * - fabric clock
+     - 400 MHz, asynchronous
+     - met, crossings bounded to 1 ns
+     - met, crossings bounded to 1 ns
+     - met, crossings bounded to 1 ns
+     - met, crossings bounded to 1 ns
+     - met, crossings bounded to 1 ns
+     - met, crossings bounded to 1 ns
+     - sign-off
+   * - hold at SS and FF, 8 ps uncertainty
+     - no negative slack
+     - +3.4 ps (FF), +15.0 ps (SS)
+     - +3.3 ps (FF), +14.6 ps (SS)
+     - +5.2 ps (FF), +9.6 ps (SS)
+     - +5.5 ps (FF), +17.2 ps (SS)
+     - +7.1 ps (FF), +22.2 ps (SS)
+     - +5.4 ps (FF), +17.9 ps (SS)
+     - sign-off
+   * - scan shift mode at 100 MHz
+     - met
+     - +710.9 ps setup, +3.4 ps hold
+     - +710.9 ps setup, +3.3 ps hold
+     - +817.0 ps setup, +5.2 ps hold
+     - +797.5 ps setup, +5.5 ps hold
+     - +785.8 ps setup, +7.1 ps hold
+     - +785.7 ps setup, +5.4 ps hold
+     - sign-off
+   * - port budgets: intake 450, clip 500, raster 650, AHB 1000 ps each way
+     - met from the mean clock arrival
+     - met, port registers within 13.6 ps of the mean
+     - met, within 13.8 ps
+     - met, within 16.0 ps
+     - met, within 11.8 ps
+     - met, within 11.6 ps
+     - met, within 11.6 ps
+     - sign-off
+   * - full scan in eight chains
+     - every chain shifts
+     - 8 chains pass
+     - 8 chains pass, chain 7 on ``fab_clk``
+     - 8 chains pass
+     - 8 chains pass
+     - 8 chains pass, 98 spare flops off them (own checks)
+     - 8 chains pass, chain 0 with KEEP_ZERO's flop (1,771), 97 spare flops off them (own checks)
+     - own scan check
+   * - latency, intake to first record, pipe empty
+     - at most 40 cycles
+     - 33
+     - 33
+     - 33
+     - 33
+     - 33
+     - 33
+     - sign-off bench
+   * - throughput with credit
+     - one copy per 3 cycles
+     - 3.0
+     - 3.0
+     - 3.0
+     - 3.0
+     - 3.0
+     - 3.0
+     - sign-off bench
+   * - outline
+     - 1.5:1 (1:1.5 for T1.0), 54% at floorplan
+     - 201.3 x 134.2 um core, 53.9%
+     - 201.3 x 134.2 um core, 53.9%
+     - release 1.0's outline, 54.13%
+     - 134.1 x 201.2 um core, 1:1.5, 54.0%
+     - release 1.0's outline, 53.9% at the flow's floorplan
+     - release 1.3's outline, unchanged
+     - floorplan check
+   * - outline goals of the locked limits
+     - die 27,200 to 28,300 um2, width over height 1.47 to 1.53 (0.653 to 0.680 for T1.0)
+     - 27,743 um2, 1.4923
+     - 27,743 um2, 1.4923
+     - 27,743 um2, 1.4923
+     - 27,710 um2, 0.6704
+     - 27,743 um2, 1.4923
+     - 27,743 um2, 1.4923
+     - sign-off
+   * - drop-in (releases 1.2 and 1.3)
+     - ports, pins, pin order and outline of release 1.0
+     - n/a
+     - n/a
+     - equal to release 1.0's final DEF; LEF equal to release 1.0's
+     - n/a
+     - ports, pins, pin order and outline equal to release 1.0's final DEF; LEF not yet compared
+     - ports, pins, pin order, outline and base layers equal to release 1.3's final DEF
+     - sign-off frozen check, views check
+   * - pin edges, macro row, layers
+     - as planned
+     - met
+     - met
+     - met
+     - met, against its own floorplan description
+     - met, with the spare rules of its floorplan description (own checks)
+     - met, as release 1.3 (own checks)
+     - floorplan check, sign-off routing, views check
+   * - static IR drop
+     - at most 3% per rail; 1.5% for releases 1.2, T1.0, 1.3 and 1.3.1
+     - 1.48% (estimate)
+     - 1.48% (estimate)
+     - 0.90% (estimate)
+     - 0.76% (estimate)
+     - 0.80% (estimate)
+     - 0.80% (estimate)
+     - sign-off
+   * - SLVT share
+     - at most 28% of cells
+     - 1.1%
+     - 1.1%
+     - 14.2%
+     - 1.7%
+     - 1.2% (own checks)
+     - 1.2% (own checks)
+     - own gating check
+   * - flops behind clock gates
+     - at least 90%
+     - 97.9%
+     - 97.9%
+     - 97.9%
+     - 97.9%
+     - 97.2% with the spare flops counted ungated, 97.9% without (own checks)
+     - 97.2% with the 97 free spare flops counted ungated, 97.9% without (own checks)
+     - own gating check
+   * - idle standard-cell power
+     - at most 15% of full load
+     - 10.1% (2.27 of 22.33 mW)
+     - 10.1% (2.27 of 22.34 mW)
+     - 10.1% (2.80 of 27.76 mW)
+     - 9.9% (2.21 of 22.22 mW)
+     - 9.5% (2.10 of 21.96 mW, own checks)
+     - 9.5% (2.10 of 21.96 mW, own checks)
+     - own power check
+   * - partial-load standard-cell power
+     - at most 40% of full load
+     - 35.5% (7.94 of 22.33 mW)
+     - 35.5% (7.94 of 22.34 mW)
+     - 35.4% (9.83 of 27.76 mW)
+     - 35.5% (7.88 of 22.22 mW)
+     - 35.2% (7.73 of 21.96 mW, own checks)
+     - 35.2% (7.73 of 21.96 mW, own checks)
+     - own power check
+   * - power at full load, SS
+     - reported
+     - 22.33 mW standard cells, 54.3 mW with SRAMs (estimate)
+     - 22.34 mW standard cells, 54.3 mW with SRAMs (estimate)
+     - 27.76 mW standard cells, 63.0 mW with SRAMs, 66.0 mW with the assumed SRAM power times 1.2 (estimates)
+     - 22.22 mW standard cells, 54.2 mW with SRAMs (estimate)
+     - 21.96 mW standard cells, 53.9 mW with SRAMs (own checks, estimate); sign-off 54.0 mW
+     - 21.96 mW standard cells, 53.9 mW with SRAMs (own checks, estimate); sign-off 54.0 mW
+     - own power check
+   * - multiplier inputs in the idle run
+     - no toggle
+     - none
+     - none
+     - none
+     - none
+     - none (own checks)
+     - none (own checks)
+     - own isolation check
+   * - DRC and LVS
+     - no error class beyond a stock block's
+     - 0 markers in 59 of 294 windows; LVS clean
+     - 0 markers in 59 of 294 windows, which hold every ECO cell; LVS clean
+     - 0 markers in 59 of 294 windows; LVS clean
+     - 0 markers in 59 of 294 windows; LVS clean
+     - 0 markers in 59 of 294 windows; LVS clean
+     - 0 markers in 59 of 294 windows; LVS clean
+     - sign-off
+   * - coverage
+     - 90% of lines and branches
+     - 99.8% and 98.4%
+     - 99.8% and 98.4%
+     - 99.8% and 98.1%
+     - 99.8% and 98.4%
+     - 99.8% and 98.4%
+     - 99.8% and 98.4%
+     - sign-off
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20; 30 of 30 on the bench of run record 13 (rec4)
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - sign-off
+   * - size
+     - first estimate about 50,000 placed cells, corrected plan 58,100 (specification, Cell budget)
+     - 58,096 placed, 53,274 synthesized
+     - 58,129 placed, 53,215 synthesized
+     - 59,066 placed, 53,783 synthesized
+     - 57,888 placed, 53,215 synthesized (release 1.1's netlist)
+     - 58,675 placed, 784 of them spares; 53,215 synthesized (release 1.1's netlist)
+     - 58,675 placed, 784 of them spares and 23 spares connected; 53,194 synthesized
+     - sign-off, ``make size``
+   * - ECO of release 1.1
+     - no start cell moved or removed, only the listed nets rerouted
+     - n/a
+     - 33 cells added in fill, 0 moved, 0 removed, 101 nets rerouted, every other net as in release 1.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - sign-off frozen check
+   * - spare cells (release 1.3)
+     - every placement site of the logic region within 20 um of a cluster's centre
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 49 clusters of 16 cells, every sampled site within 20 um (r13a)
+     - as release 1.3
+     - layout flow
+   * - metal-only change (release 1.3.1)
+     - no cell added, removed, moved or resized; only the change's nets rerouted; M8, M9, V7 and V8 unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 cells added, removed, resized or moved, 53 nets rerouted; M8, M9, V7 and V8 unchanged
+     - sign-off frozen check, DEF compare

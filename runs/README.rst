@@ -45,6 +45,20 @@ r131a    e716003        flow, final  +53.2      0          +5.7      0          
 r131try  e716003 [7]_   sign-off     +59.5      0          +5.4      0             0         9,612             16_release_1_3_1_metal_change.rst
 rec7     f532a16 [8]_   sign-off     +59.5      0          +5.4      0             0         9,612             16_release_1_3_1_metal_change.rst
 rel5     d066c5b [9]_   sign-off     +59.5      0          +5.4      0             0         9,612             16_release_1_3_1_metal_change.rst
+r14base  n/a [10]_      flow, final  n/a        n/a        n/a       n/a           n/a       n/a               17_release_1_4_power.rst
+r14t1    n/a [10]_      flow, final  n/a        n/a        n/a       n/a           n/a       n/a               17_release_1_4_power.rst
+r14t2    n/a [10]_      flow, final  n/a        n/a        n/a       n/a           n/a       n/a               17_release_1_4_power.rst
+r14t3    n/a [10]_      flow, final  n/a        n/a        n/a       n/a           n/a       n/a               17_release_1_4_power.rst
+r14t1n   n/a [10]_      flow, final  n/a        n/a        n/a       n/a           n/a       n/a               17_release_1_4_power.rst
+r14t1s   n/a [10]_      flow, final  n/a        n/a        n/a       n/a           n/a       n/a               17_release_1_4_power.rst
+r14t1z   n/a [10]_      flow, final  n/a        n/a        n/a       n/a           n/a       n/a               17_release_1_4_power.rst
+r14t1y   n/a [10]_      flow, final  n/a        n/a        n/a       n/a           n/a       n/a               17_release_1_4_power.rst
+r14t1v   n/a [10]_      flow, final  n/a        n/a        n/a       n/a           n/a       n/a               17_release_1_4_power.rst
+r14t1w   n/a [10]_      flow, final  n/a        n/a        n/a       n/a           n/a       n/a               17_release_1_4_power.rst
+r14a     cf817ea        flow, final  +6.1       0          +6.7      n/a           n/a       n/a               17_release_1_4_power.rst
+r14try   cf817ea [11]_  sign-off     +15.0      0          +4.9      n/a           n/a       n/a               17_release_1_4_power.rst
+rec8     d373fbf        sign-off     +15.0      0          +4.9      0             0         9,743             17_release_1_4_power.rst
+rel6     67459cc [12]_  sign-off     +15.0      0          +4.9      0             0         9,743             17_release_1_4_power.rst
 ======== ============== ============ ========== ========== ========= ============= ========= ================= =============================
 
 .. [1] With the scan stitching and hold-repair changes of run record 07 applied to the flow scripts.
@@ -58,6 +72,10 @@ rel5     d066c5b [9]_   sign-off     +59.5      0          +5.4      0          
    changed only that target (run record 16).
 .. [9] Release 1.3.1's figures; release 1.3 gave rec6's. Releases 1.0, 1.1, 1.2 and T1.0 were judged at 779845d, with
    the figures of rel1, rel2, rel3 and rec5.
+.. [10] The files of commits a363b42 to 5a6e3a8 with trial settings that were not committed. Their timing figures
+   were lost with the machine that ran them; their power is in run record 17.
+.. [11] With ``--only`` the slack, electrical, clocks, power and goals checks.
+.. [12] Release 1.4's figures. Releases 1.0, 1.1, 1.2, T1.0, 1.3 and 1.3.1 were judged at cf817ea.
 
 Run review1 failed sign-off on a new crossing and a port without a buffer, both mended before full4 (run record 06).
 Runs hold0 and hold1 compare flow scripts on one netlist; their sign-off runs covered timing alone.
@@ -105,6 +123,14 @@ Run rel5 is the release run of all six releases from five fresh clones side by s
 T1.0 and at d066c5b (the same files with release 1.3.1's record) for releases 1.3 and 1.3.1. Each release ended
 ``SIGNOFF PASS`` with its record matched 21 of 21, and every netlist and final DEF was rebuilt byte for byte.
 The views checks of releases 1.0 and 1.1 had not ended when the run table was written.
+
+Runs r14base to rel6 are release 1.4, release 1.3.1's function laid out again with less power (run record 17).
+r14base to r14t1w are trial layouts from the same synthesis, each judged by the project's power check in all three
+runs. r14a is the flow's final layout with the chosen settings (``make r14-final``), and r14try judged it with the
+slack, electrical, clocks, power and goals checks. rec8 is the record run from a fresh clone of d373fbf: ``SIGNOFF
+PASS`` with 29 checks, on the same final DEF (dd05b2be). Run rel6 is the release run of all seven releases from
+fresh clones under the project's parent folder, so the lock check ran: release 1.4 at 67459cc (rec8's record) and
+the others at cf817ea. @@REL6PARA@@
 
 Surviving mutants
 -----------------
