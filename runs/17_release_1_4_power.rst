@@ -214,10 +214,10 @@ sign-off below is the whole run that ended.
 release  commit      sign-off with ``--release``                       own checks    views check
 ======== =========== ================================================ ============= ==============================
 1.0      cf817ea     ``SIGNOFF PASS``, 29 checks, record 21 of 21      passed        passed
-1.1      cf817ea     ``SIGNOFF PASS``, 30 checks, record 21 of 21      running       not yet run
+1.1      cf817ea     ``SIGNOFF PASS``, 30 checks, record 21 of 21      passed        passed
 1.2      cf817ea     third attempt running                             not yet run   not yet run
 T1.0     cf817ea     ``SIGNOFF PASS``, 29 checks, record 21 of 21      passed        passed
-1.3      cf817ea     second attempt running                            not yet run   not yet run
+1.3      cf817ea     ``SIGNOFF PASS``, 30 checks, record 21 of 21      passed        passed
 1.3.1    cf817ea     ``SIGNOFF PASS``, 30 checks, record 21 of 21      passed        passed, LEF equal to 1.0's
 1.4      67459cc     ``SIGNOFF PASS``, 30 checks, record 22 of 22      passed        failed on 4 verdicts (below)
 ======== =========== ================================================ ============= ==============================
