@@ -61,7 +61,8 @@ DRC and LVS                     0 markers in 59 of 294 windows, LVS clean       
 Closed:
 
 - every target of release 1.4 (specification, Release 1.4): power at full load, partial and idle, the sign-off goal,
-  and every bar of release 1.3, in record run rec8 (``SIGNOFF PASS`` with 29 checks) and its own checks
+  and every bar of release 1.3, in record run rec8 (``SIGNOFF PASS`` with 29 checks) and its own checks, and again
+  in release run rel6 at 67459cc (``SIGNOFF PASS`` with 30 checks, record 22 of 22)
 - ports, pins, pin order and outline equal to release 1.0's final DEF (sign-off frozen check)
 - equivalence of the placed and final netlists with the RTL, with RVT Liberty read, and its bad input
 - the trace compare of release 1.3.1's RTL and release 1.4's, every port on every edge of both clocks, and its bad

@@ -204,18 +204,18 @@ own-checks``, ``make signoff-r11`` and both views checks), and releases 1.2, T1.
 (``make signoff-r12``, ``signoff-tall``, ``signoff-r13`` or ``signoff-r131`` with ``--release``, then the views
 check).
 
-Up to five sign-off runs went side by side, and the machine ran out of memory three times. The kernel stopped
-release 1.1's sign-off (python, 6.5 GB), and two routing tiles (openroad, 6.5 GB each) whose checks then failed
-with ``openroad exited with -9`` in the runs of releases 1.2 and 1.3. Those three were run again in their clones,
-three or four at a time, and release 1.2's second attempt was stopped the same way and run a third time. Each
-sign-off below is the whole run that ended.
+Up to five sign-off runs went side by side, and the machine ran out of memory four times. The kernel stopped two
+routing tiles (openroad, 6.5 GB each), whose checks then failed with ``openroad exited with -9`` in the runs of
+releases 1.2 and 1.3, and later the whole sign-off of release 1.1 (python, 6.5 GB) and a second whole run of release
+1.2. Those runs were started again in their clones, three or four at a time, and a run of release 1.2 that was held
+for memory was stopped by hand and started again. Each sign-off below is the whole run that ended.
 
 ======== =========== ================================================ ============= ==============================
 release  commit      sign-off with ``--release``                       own checks    views check
 ======== =========== ================================================ ============= ==============================
 1.0      cf817ea     ``SIGNOFF PASS``, 29 checks, record 21 of 21      passed        passed
 1.1      cf817ea     ``SIGNOFF PASS``, 30 checks, record 21 of 21      passed        passed
-1.2      cf817ea     third attempt running                             not yet run   not yet run
+1.2      cf817ea     ``SIGNOFF PASS``, 30 checks, record 21 of 21      passed        passed
 T1.0     cf817ea     ``SIGNOFF PASS``, 29 checks, record 21 of 21      passed        passed
 1.3      cf817ea     ``SIGNOFF PASS``, 30 checks, record 21 of 21      passed        passed
 1.3.1    cf817ea     ``SIGNOFF PASS``, 30 checks, record 21 of 21      passed        passed, LEF equal to 1.0's

@@ -130,7 +130,10 @@ runs. r14a is the flow's final layout with the chosen settings (``make r14-final
 slack, electrical, clocks, power and goals checks. rec8 is the record run from a fresh clone of d373fbf: ``SIGNOFF
 PASS`` with 29 checks, on the same final DEF (dd05b2be). Run rel6 is the release run of all seven releases from
 fresh clones under the project's parent folder, so the lock check ran: release 1.4 at 67459cc (rec8's record) and
-the others at cf817ea. @@REL6PARA@@
+the others at cf817ea. Every release ended ``SIGNOFF PASS`` with its record matched, its own checks passed, and
+every netlist and final DEF was rebuilt byte for byte. The machine ran out of memory with five sign-off runs side by
+side, and the sign-offs of releases 1.1, 1.2 and 1.3 were run again whole. Release 1.4's views check failed on four
+verdicts (run record 17); every other release's passed.
 
 Surviving mutants
 -----------------

@@ -19,8 +19,9 @@ release notes (`doc/releases.rst`).
 Closed: release 1.4 is signed off. Record run rec8 (fresh clone of d373fbf) ended `SIGNOFF PASS` with 29 checks,
 the `cell_power_mw` goal at 19.57 mW against 20.04, and release 1.4's own checks passed, the power check at 19.77 mW
 against 20.20 at full load, partial load at 34.0% and idle at 7.5%. Run rel6, the release run from fresh clones,
-gave `SIGNOFF PASS` at the release bars for releases 1.4 (at 67459cc), 1.0, 1.1, T1.0, 1.3 and 1.3.1 (at cf817ea), and
-rebuilt every released netlist and final DEF byte for byte (run record 17). Release 1.3.1's views check now passes
+gave `SIGNOFF PASS` at the release bars for all seven releases, 1.4 at 67459cc and the others at cf817ea, with
+every record matched and every own check passed, and rebuilt every released netlist and final DEF byte for byte
+(run record 17). Release 1.3.1's views check now passes
 with its LEF equal to release 1.0's, and its own equivalence run proves the final netlist equal (release notes,
 Release 1.3.1).
 
@@ -31,8 +32,6 @@ Open:
   18.3 ps less slack than the flat timing at `in_valid` and `ahb_hready`, against the check's 10 ps. The cause of
   the second was not found (integration notes, Release 1.4).
 - The recovery added repair buffers, SLVT cells and hold buffers (about 0.35 mW), whose causes were not examined.
-- In run rel6 the machine ran out of memory with five sign-off runs side by side, and release 1.2 was being judged
-  again when this was written.
 - CI with release 1.4's steps had not yet run when this was written; it is to be timed on an idle machine.
 - For every release: SRAM timing and power are estimates from typical-only views and assumed power, DRC is sampled,
   and capture mode and ATPG are not done. The release notes list these with the weak points of the bench.
