@@ -261,7 +261,11 @@ the model is pessimistic. Their cause was not found in this run and the item sta
 CI
 --
 
-CI with release 1.4's steps runs after the release run, on an idle machine, and had not run when this was written.
+Run ci7, ``.ci/run`` from a fresh clone of 4ead541 with an empty HOME, on the machine with nothing else running
+once run rel6 had ended, passed 45 steps with none failed in 1,808 s (30.1 minutes). Release 1.4's steps are its
+placement with spares (started beside release 1.3's), the floorplan and placement checks with their two bad inputs,
+equivalence at placement and early sign-off, and the trace compare with its bad inputs. Before them, CI took 21
+minutes idle (run record 14).
 
 Not run or not met
 ------------------

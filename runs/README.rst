@@ -133,7 +133,8 @@ fresh clones under the project's parent folder, so the lock check ran: release 1
 the others at cf817ea. Every release ended ``SIGNOFF PASS`` with its record matched, its own checks passed, and
 every netlist and final DEF was rebuilt byte for byte. The machine ran out of memory with five sign-off runs side by
 side, and the sign-offs of releases 1.1, 1.2 and 1.3 were run again whole. Release 1.4's views check failed on four
-verdicts (run record 17); every other release's passed.
+verdicts (run record 17); every other release's passed. Run ci7 is CI from a fresh clone of 4ead541 on an idle
+machine: 45 steps passed in 1,808 s.
 
 Surviving mutants
 -----------------

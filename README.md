@@ -32,7 +32,6 @@ Open:
   18.3 ps less slack than the flat timing at `in_valid` and `ahb_hready`, against the check's 10 ps. The cause of
   the second was not found (integration notes, Release 1.4).
 - The recovery added repair buffers, SLVT cells and hold buffers (about 0.35 mW), whose causes were not examined.
-- CI with release 1.4's steps had not yet run when this was written; it is to be timed on an idle machine.
 - For every release: SRAM timing and power are estimates from typical-only views and assumed power, DRC is sampled,
   and capture mode and ATPG are not done. The release notes list these with the weak points of the bench.
 
@@ -117,7 +116,7 @@ hand.
     make views RELEASE=1.4 && make views-check RELEASE=1.4   # hand-off views and their read-back
 
 CI runs each release's steps up to placement and leaves routed layouts and whole sign-off runs to the record and
-release runs. CI was last timed at 35 minutes beside two sign-off runs (run ci6, before release 1.4's steps).
+release runs. Run ci7 at commit 4ead541 passed 45 steps in 30 minutes on an idle machine (run record 17).
 
 A release is made in two runs, each from a fresh clone with an empty build folder: one with `--record`, whose figures
 (`runs/signoff.csv`) are committed, then one with `--release`, which fails on any open item and compares the figures
