@@ -159,7 +159,9 @@ the rasterizers' credit queues must be reset together with ``core_rst_n``.
 While the bridge is in a fabric reset it drives ``ahb_hreadyout`` low, unlike the usual AHB-Lite slave, because the
 fabric reset can come without the master's. After the reset the bridge answers a data phase that the reset cut with a
 two-cycle ERROR. The interconnect must not select the block for the data phase of transfers that follow its own reset,
-which the usual default slave does. With both resets low the whole bus is taken as reset and nothing is owed.
+which the usual default slave does. A fabric reset during which ``core_rst_n`` is low at any time is one of the whole
+bus: nothing is owed, and the master offers the block no address phase until the bridge has left reset (the fourth or
+fifth rising edge of ``fab_clk`` after ``fab_rst_n`` rises).
 
 Scan
 ----
@@ -187,7 +189,8 @@ are these:
   they read.
 - A write can take effect and still get ERROR when a reset cuts it. After a core or fabric reset, software writes
   again the entry or register that it was writing.
-- The bus sees a variable number of wait states (5 to 7 in simulation), and a bus model must accept any number.
+- The bus sees a variable number of wait states (5 to 7 in simulation with ``core_clk`` at 1.0 GHz, 4 to 6 at release
+  1.2's 1.2 GHz), and a bus model must accept any number.
 
 Release 1.1
 -----------

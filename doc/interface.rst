@@ -23,7 +23,7 @@ port                    dir width edge  meaning
 ``rast_valid``          out 1     east  a record is sent on this edge
 ``rast_view``           out 4     east  view of the record
 ``rast_record``         out 256   east  the record
-``rast_credit``         in  16    east  a one-cycle pulse on bit v returns one credit of view v
+``rast_credit``         in  16    east  each cycle with bit v high returns one credit of view v
 ``clip_valid``          out 1     south a copy is offered
 ``clip_ready``          in  1     south the copy is taken on this edge if ``clip_valid``
 ``clip_view``           out 4     south view of the copy
@@ -51,7 +51,8 @@ A primitive is transferred on a rising edge of ``core_clk`` where ``in_valid`` a
 The intake holds two primitives. ``in_ready`` is low while the core is in reset (see Resets) and while both intake
 entries are full. A primitive waits in the intake until the store has a free entry and every FIFO of its mask has room for one more
 entry (sixteen queued per view), so up to two primitives beyond the sixteen queued for a view can be taken while that
-view is stalled. A primitive with an empty mask is taken and dropped. It produces nothing and changes no count.
+view is stalled. A primitive with an empty mask is dropped in its turn, so it holds an intake entry while a primitive
+ahead of it waits. It produces nothing and changes no count.
 
 A primitive takes the value of CURRENT_VERSION at its handshake. A write to CURRENT_VERSION that completes in the same
 cycle as a handshake does not apply to that primitive.
@@ -60,9 +61,10 @@ Raster port
 -----------
 
 A record is sent on each edge where ``rast_valid`` is high. There is no ready. The block sends a record of view v only
-when it holds a credit of view v, and each view starts with 16 credits after a core reset. The rasterizer returns a
-credit with a one-cycle pulse on ``rast_credit[v]``. Pulses of several views can come in one cycle. A return in the same
-cycle as an issue of that view is counted, so the view holds the same number of credits after that cycle.
+when it holds a credit of view v, and each view starts with 16 credits after a core reset. Each ``core_clk`` cycle with
+``rast_credit[v]`` high returns one credit of view v, so credits returned back to back hold the bit high. Credits of
+several views can come in one cycle. A return in the same cycle as an issue of that view is counted, so the view holds
+the same number of credits after that cycle.
 
 Records of one view leave in the order their primitives were taken. Records of different views interleave in an order
 set by a round robin over the views that have work and credit.
@@ -126,10 +128,11 @@ depends on the transfer:
 ERROR takes two cycles, the first with ``ahb_hreadyout`` low and the second with it high, both with ``ahb_hresp``
 high. A transfer that gets ERROR changes nothing in the block, except where a reset says otherwise (see Resets).
 
-A single transfer takes 5 wait states in simulation, and 5 to 7 when transfers come back to back, because a new
-transfer waits until the acknowledge of the previous one has fallen. In silicon a synchronizer can add a cycle when
-it samples a changing input, and a view-state commit waits for a cycle in which the scheduler does not read the
-macro. The count is therefore not fixed, and a bus model should accept any number of wait states.
+With ``core_clk`` at 1.0 GHz a single transfer takes 5 wait states in simulation (4 or 5 at release 1.2's 1.2 GHz),
+and 5 to 7 when transfers come back to back (5 or 6 at 1.2 GHz), because a new transfer waits until the acknowledge
+of the previous one has fallen. In silicon a synchronizer can add a cycle when it samples a changing input, and a
+view-state commit waits for a cycle in which the scheduler does not read the macro. The count is therefore not fixed,
+and a bus model should accept any number of wait states.
 
 Register map
 ------------
@@ -279,9 +282,11 @@ Fabric reset alone
   master's reset. Software rewrites such a register, or such an entry from word 0, after a fabric reset.
 - The first transfer after the reset waits until the acknowledge of that earlier transfer has fallen, so it never
   takes the earlier answer.
-- While ``core_rst_n`` is low as well, the bridge takes the reset as one of the whole bus, as at power-up, and owes no
-  response: the master must then be reset too, or hold no transfer to the block. This also fixes the bridge's state
-  after power-up.
+- A fabric reset during which ``core_rst_n`` is low at any time is one of the whole bus until the bridge leaves reset,
+  as at power-up, and the bridge owes no response: the master must then be reset too, or hold no transfer to the
+  block. The master then offers the block no address phase until the bridge has left reset (the fourth or fifth rising
+  edge of ``fab_clk`` after ``fab_rst_n`` rises), so its first transfer starts on the next edge or later. This also
+  fixes the bridge's state after power-up.
 
 AHB-Lite asks a slave to drive HREADYOUT high during reset, which assumes that the slave and its master are reset
 together. Here the fabric reset can come alone, so ``ahb_hreadyout`` is low in reset instead. An interconnect must not

@@ -283,8 +283,11 @@ macro holds the view mask [15:0] and handle [31:16]. An entry is allocated in or
 tail entry retires when every view in its mask has popped it and its last store read is done. The tail's mask is read
 once from the macro and held in flops, because that macro has no spare access slot at full rate.
 
-A primitive with an empty mask is accepted and dropped without taking an entry. While the store and the FIFOs have
-room, the intake takes at least one primitive every two cycles, whether or not copies are being issued.
+A primitive with an empty mask is dropped in its turn without taking a store entry, so it holds an intake entry while a
+primitive ahead of it waits. The intake writes and pushes one primitive at a time. Its store writes take one cycle, or
+up to two while copies are issued, and then each view of its mask whose FIFO is not empty takes one push cycle outside
+pop cycles. While the store and the FIFOs have room and no copies are issued, a primitive of one view is therefore taken
+at least every two cycles, and one of n views at least every 1 + n cycles.
 
 Per-view FIFOs
 ~~~~~~~~~~~~~~
@@ -317,7 +320,8 @@ Scheduler and credits
 - A view is eligible when its FIFO is not empty and it holds at least one raster credit. The scheduler picks among
   eligible views by round robin, starting after the last view issued, at most one copy every ``3*MUL_SHARE`` cycles.
 - A credit is taken at issue. A copy that is culled, trivially rejected or sent to the clip port returns its credit
-  inside the block. A pulse on ``rast_credit[v]`` returns one credit of view v.
+  inside the block. Each ``core_clk`` cycle with ``rast_credit[v]`` high returns one credit of view v, so credits
+  returned back to back hold the bit high.
 - Each view has 16 credits in a 5-bit counter, reset to 16. In one cycle a counter can take one issue, one outside return
   and two inside returns. A count that would pass 16 stays at 16 and sets the view's sticky bit in CREDIT_ERROR.
 - The scheduler issues only while the clip buffer's occupancy plus the copies still undecided is below its depth.
@@ -375,8 +379,9 @@ ignored while the core is in reset. The rasterizers' queues must be reset with `
 Fabric reset alone holds ``ahb_hreadyout`` low, so the bus takes no transfer to completion while the bridge is in
 reset. A data phase that the reset interrupted, or that began while the bridge was in reset, is answered with ERROR
 when the bridge leaves reset. A transfer already seen by the core may still complete in the core. The first transfer
-after the reset waits until the acknowledge of the earlier one has fallen. With both resets low together, as at
-power-up, the bridge owes no response.
+after the reset waits until the acknowledge of the earlier one has fallen. A fabric reset during which ``core_rst_n`` is
+low at any time is one of the whole bus until the bridge leaves reset, as at power-up: the bridge owes no response, and
+the master offers the block no address phase until the bridge has left reset.
 
 Minimum reset widths: ``core_rst_n`` and ``fab_rst_n`` must each stay low for at least 8 cycles of ``fab_clk`` (20 ns)
 and 8 cycles of ``core_clk``. Within that time the bridge sees the core reset through its own synchronizer, answers the
