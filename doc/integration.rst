@@ -189,7 +189,7 @@ are these:
   they read.
 - A write can take effect and still get ERROR when a reset cuts it. After a core or fabric reset, software writes
   again the entry or register that it was writing.
-- The bus sees a variable number of wait states (5 to 7 in simulation with ``core_clk`` at 1.0 GHz, 4 to 6 at release
+- The bus sees a variable number of wait states (5 to 7 in simulation with ``core_clk`` at 1.0 GHz, 4 to 7 at release
   1.2's 1.2 GHz), and a bus model must accept any number.
 
 Release 1.1

@@ -129,8 +129,8 @@ ERROR takes two cycles, the first with ``ahb_hreadyout`` low and the second with
 high. A transfer that gets ERROR changes nothing in the block, except where a reset says otherwise (see Resets).
 
 With ``core_clk`` at 1.0 GHz a single transfer takes 5 wait states in simulation (4 or 5 at release 1.2's 1.2 GHz),
-and 5 to 7 when transfers come back to back (5 or 6 at 1.2 GHz), because a new transfer waits until the acknowledge
-of the previous one has fallen. In silicon a synchronizer can add a cycle when it samples a changing input, and a
+and 5 to 7 when transfers come back to back, at either clock, because a new transfer waits until the acknowledge of
+the previous one has fallen. In silicon a synchronizer can add a cycle when it samples a changing input, and a
 view-state commit waits for a cycle in which the scheduler does not read the macro. The count is therefore not fixed,
 and a bus model should accept any number of wait states.
 
