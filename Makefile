@@ -1634,7 +1634,7 @@ r131-picture: $(R13_FLOW_DIR)/final.png $(R13_FLOW_DIR)/spare_markers.txt $(R131
 R131_FAIL_DIR := $(R131_DIR)/bench_on_1.1
 R131_BENCH_PATCHES := $(filter-out eco/r131/rtl.patch,$(R131_PATCHES))
 
-.PHONY: r131-bench-fail
+.PHONY: r131-bench-fail sim-zero-product sim-zero-product-fail sim-zero-product-stimulus-fail
 r131-bench-fail:
 	rm -rf $(R131_FAIL_DIR)
 	mkdir -p $(R131_FAIL_DIR)
@@ -1644,6 +1644,47 @@ r131-bench-fail:
 	cd $(R131_FAIL_DIR) && $(BENCH_ENV) $(CURDIR)/scripts/expect_fail.sh \
 	    "on view 0, a zero-area copy kept by KEEP_ZERO, missing or changed" \
 	    $(OWN_PYTHON) $(CURDIR)/scripts/bench_runs.py --options '' --seeds 1 --run +test=keep_zero --work runs
+
+# ZERO PRODUCTS ON A ROUNDING TIE
+# tests/bench/vmc_zero_product_tb.sv sends vertices with x and y at +0 and -0 into views whose offsets lie on a
+# rounding tie of the snap, and compares every record with the model. It is an extra bench of the sign-off
+# configuration, since the locked bench sends no such copy. These targets run it in the simulator on release 1.0's
+# RTL and on release 1.3.1's (the function of release 1.4), at 1.0 ns and 833 ps, always with release 1.0's packages
+# of the model and stimulus.
+ZERO_PRODUCT_BENCH := --bench-top vmc_zero_product_tb \
+                      --bench-files $(CURDIR)/tb/vmc_model_pkg.sv $(CURDIR)/tb/vmc_tb_stim_pkg.sv \
+                                    $(CURDIR)/tests/bench/vmc_zero_product_tb.sv
+ZERO_PRODUCT_RUNS := --seeds 1 --run +period_ns=1.0 --run +period_ns=0.833
+ZERO_PRODUCT_DIR := $(BENCH_DIR)/zero_product
+
+sim-zero-product: $(R131_DIR)/design.json
+	$(BENCH_ENV) $(OWN_PYTHON) scripts/bench_runs.py --options '' $(ZERO_PRODUCT_RUNS) $(ZERO_PRODUCT_BENCH) \
+	    --work $(ZERO_PRODUCT_DIR)/r10
+	cd $(R131_SRC) && $(BENCH_ENV) $(OWN_PYTHON) $(CURDIR)/scripts/bench_runs.py --options '' $(ZERO_PRODUCT_RUNS) \
+	    $(ZERO_PRODUCT_BENCH) --work $(CURDIR)/$(ZERO_PRODUCT_DIR)/r131
+
+# The viewport's zero product set to all ones in place of all zeros adds -1 or +1 in the frame's lowest bit, which
+# the snap shows only where the offset lies on a rounding tie. The bench must fail on its first primitive, on both
+# RTLs.
+ZERO_PRODUCT_PATCH := $(CURDIR)/tests/cases/zero_product_ones.patch
+ZERO_PRODUCT_FAIL := record of handle 0400 on view 0
+
+sim-zero-product-fail: $(R131_DIR)/design.json
+	$(BENCH_ENV) scripts/expect_fail.sh "$(ZERO_PRODUCT_FAIL)" $(OWN_PYTHON) scripts/bench_runs.py --options '' \
+	    $(ZERO_PRODUCT_RUNS) $(ZERO_PRODUCT_BENCH) --patch $(ZERO_PRODUCT_PATCH) --work $(OWN_CASES)/zero_product/r10
+	cd $(R131_SRC) && $(BENCH_ENV) $(CURDIR)/scripts/expect_fail.sh "$(ZERO_PRODUCT_FAIL)" $(OWN_PYTHON) \
+	    $(CURDIR)/scripts/bench_runs.py --options '' $(ZERO_PRODUCT_RUNS) $(ZERO_PRODUCT_BENCH) \
+	    --patch $(ZERO_PRODUCT_PATCH) --work $(CURDIR)/$(OWN_CASES)/zero_product/r131
+
+# The bench's own stimulus check: view 0's x offset moved a quarter step, off the tie, must stop the run.
+sim-zero-product-stimulus-fail:
+	mkdir -p $(OWN_CASES)/zero_product
+	sed -f tests/cases/zero_product_off_tie.sed tests/bench/vmc_zero_product_tb.sv \
+	    > $(OWN_CASES)/zero_product/off_tie_tb.sv
+	$(BENCH_ENV) scripts/expect_fail.sh "stimulus: view 0 x offset 44700080 is not half a step" $(OWN_PYTHON) \
+	    scripts/bench_runs.py --options '' --seeds 1 --run +period_ns=1.0 --bench-top vmc_zero_product_tb \
+	    --bench-files tb/vmc_model_pkg.sv tb/vmc_tb_stim_pkg.sv $(OWN_CASES)/zero_product/off_tie_tb.sv \
+	    --work $(OWN_CASES)/zero_product/off_tie
 
 # SIGN-OFF OF RELEASES 1.3 AND 1.3.1
 .PHONY: signoff-r13 signoff-r131

@@ -514,6 +514,36 @@ Besides the bench's monitors (no transfer in reset, the response owed after a fa
 The bridge's own synchronizer of the core reset is checked only through that ERROR window: a transfer taken on the
 fourth edge may get either answer, and which end of the window it met is not counted.
 
+Zero products on a rounding tie
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench sends no vertex whose x or y is zero into a view whose offset lies on a rounding tie of the snap, so
+a fault that adds one unit in the lowest bit of the viewport's frame when its product is zero passes all twelve of
+its runs. ``tests/bench/vmc_zero_product_tb.sv`` is a second bench of ``bushtit_vmc`` for that case alone. It writes
+four views of version 1 whose offsets lie half a step of 1/256 pixel above an odd or an even number of steps (x odd
+and y even, the reverse with y down, both negative, and both scales negative), and sends 16 triangles to all four:
+a corner at (+0, +0), (-0, +0), (+0, -0) or (-0, -0), the other two vertices with the opposite zeros, w of 1 and 2,
+in both vertex orders. Every record is compared bit for bit with the model's, and the run fails unless all 64 arrive.
+The bench also checks its own stimulus: an offset that is not on a tie stops the run. It compiles release 1.0's
+packages of the model and stimulus on every release, and its copies use none of the later releases' fields.
+
+Every sign-off configuration names it as an extra bench, so the sign-off command runs it in its coverage and mutant
+checks, but not in its bench check, and at a release it does not count.
+
+======================================= ============================================================================
+make target                             runs
+======================================= ============================================================================
+``sim-zero-product``                    the bench at 1.0 ns and 833 ps on release 1.0's RTL and on release 1.3.1's
+                                        (the function of release 1.4); every run must pass
+``sim-zero-product-fail``               the same runs on both RTLs patched with
+                                        ``tests/cases/zero_product_ones.patch``, the zero product set to all ones in
+                                        ``vmc_viewport.sv``; passes only if each fails at the record of its first
+                                        primitive on view 0
+``sim-zero-product-stimulus-fail``      the bench with view 0's x offset moved a quarter step off the tie
+                                        (``tests/cases/zero_product_off_tie.sed``); passes only if the stimulus
+                                        check stops it
+======================================= ============================================================================
+
 Trace compare of release 1.4
 ----------------------------
 

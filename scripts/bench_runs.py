@@ -18,7 +18,11 @@ parser.add_argument("--phases", action="store_true",
                     help="in each run, the bridge's address phases must meet every eighth of the core cycle")
 parser.add_argument("--patch", help="a change from tests/cases, applied to a copy of the RTL")
 parser.add_argument("--timeout", type=int, default=300)
+parser.add_argument("--bench-top", help="another bench of the design's top, in place of the design description's")
+parser.add_argument("--bench-files", nargs="+", help="the files of --bench-top, packages first")
 args = parser.parse_args()
+if bool(args.bench_top) != bool(args.bench_files):
+    parser.error("--bench-top and --bench-files go together")
 
 # "WINDOW core_entry 2:5 3:4 open:1" counts the resets that ended at each edge of the window, and those that the
 # ports could not place.
@@ -29,18 +33,21 @@ WINDOWS = ["core_entry", "core_leave", "fab_entry", "fab_leave"]
 PHASES_LINE = re.compile(r"^PHASES((?: \d+){8})$", re.M)
 
 
+def bench_top():
+    return args.bench_top or design()["bench"]["top"]
+
+
 def bench_files(rtl_dir):
-    bench = design()["bench"]
+    files = args.bench_files or design()["bench"]["files"]
     return (cell_models_of_rtl() + macro_models() + rtl_files(rtl_dir) +
-            [need_file(path, "testbench") for path in bench["files"]])
+            [need_file(path, "testbench") for path in files])
 
 
 def command(seed, plusargs, rtl_dir):
-    bench = design()["bench"]
     words = shlex.split(need_env("SIM_CMD"))
     words += [word.format(seed=seed, design=design()["top"]) for word in shlex.split(args.options)]
     words += bench_files(rtl_dir)
-    words += [word.format(top=bench["top"]) for word in shlex.split(need_env("SIM_TOP_FLAGS"))]
+    words += [word.format(top=bench_top()) for word in shlex.split(need_env("SIM_TOP_FLAGS"))]
     return words + shlex.split(plusargs)
 
 

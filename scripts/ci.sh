@@ -102,6 +102,9 @@ step r11-patches-apply make r11-src
 start tall-place make tall-place
 step r11-bench-fails-on-release-1.0 make r11-bench-fail
 step r131-bench-fails-on-release-1.1 make r131-bench-fail
+step zero-product-bench make sim-zero-product
+step zero-product-fault-fails make sim-zero-product-fail
+step zero-product-stimulus-fails-off-tie make sim-zero-product-stimulus-fail
 step r11-function signoff run signoff/bushtit_vmc_r11.toml --only lock,design,bench -j 4 --out build/signoff/ci-r11-function
 wait_for tall-place
 

@@ -28,6 +28,16 @@ name = "fakeram7_256x32"
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
+# EXTRA BENCH
+# Zero products on offsets that lie on a rounding tie, which the locked bench does not send. It compiles release
+# 1.0's packages of the model and stimulus, whose reference of the viewport and snap this release keeps; its copies
+# use none of the later releases' fields.
+[[extra_bench]]
+top = "vmc_zero_product_tb"
+files = ["tb/vmc_model_pkg.sv", "tb/vmc_tb_stim_pkg.sv", "tests/bench/vmc_zero_product_tb.sv"]
+plusargs = ["+case=ties"]
+timescale = "1ns/1ps"
+
 # POWER
 # Sustained load only: the workload run prints where it starts, after the view state is programmed.
 [power]
