@@ -528,7 +528,8 @@ The bench also checks its own stimulus: an offset that is not on a tie stops the
 packages of the model and stimulus on every release, and its copies use none of the later releases' fields.
 
 Every sign-off configuration names it as an extra bench, so the sign-off command runs it in its coverage and mutant
-checks, but not in its bench check, and at a release it does not count.
+checks, but not in its bench check, and at a release it does not count. Run record 18 gives the runs of these
+targets (zp1), the coverage and mutant checks of all seven configurations with it (zp2) and CI (ci8).
 
 ======================================= ============================================================================
 make target                             runs

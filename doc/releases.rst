@@ -14,7 +14,8 @@ fetched. Releases 1.0, 1.1 and 1.2 build byte for byte as released at every late
 hashes of run rel4). Commits after b0e30b6 change records and documents, the testbench, its bench runs and release
 1.1's bench patch (run record 13), the hand-off SPEF of every release's views (run record 14), and add derivative T,
 with ``rtl/`` and the design descriptions unchanged. Commits after b7412b6 change records and documents, and CI's
-order of steps. In release 1.4's release run (rel6) every release's synthesized netlist and final DEF was rebuilt
+order of steps. Commit 2030a0c adds an extra bench to every sign-off configuration and three steps to CI, with
+``rtl/``, the locked bench and the design descriptions unchanged (run record 18). In release 1.4's release run (rel6) every release's synthesized netlist and final DEF was rebuilt
 byte for byte from fresh clones (run record 17).
 
 Release 1.4
@@ -571,6 +572,11 @@ Each of these holds for every release, with the reason:
     functional mode only (run record 09)
   - the winding test accepts either outcome for every copy of a view whose CULL_BACK bit changes until the write's
     OKAY, and checks no order between such copies (run record 11)
+  - the bench sends no zero coordinate into a view whose offset lies on a rounding tie of the snap, so a fault of
+    one unit in the viewport's frame for a zero product passes it. The extra bench
+    ``tests/bench/vmc_zero_product_tb.sv`` sends such copies and catches that fault; CI runs it, and so do the
+    coverage and mutant checks of every sign-off run without ``--release``, but a release run does not judge it,
+    and it has not run on a gate netlist. The releases were signed off before it existed (run record 18).
 
 - Not done: a copy of the reciprocal's stage-valid bit to shorten its fan-out, deduplicating the stage-valid
   pipeline in ``vmc_fdp``, ``vmc_recip`` and ``vmc_viewport``, and a larger clock lead at the view-state macro, which

@@ -59,6 +59,7 @@ r14a     cf817ea        flow, final  +6.1       0          +6.7      n/a        
 r14try   cf817ea [11]_  sign-off     +15.0      0          +4.9      n/a           n/a       n/a               17_release_1_4_power.rst
 rec8     d373fbf        sign-off     +15.0      0          +4.9      0             0         9,743             17_release_1_4_power.rst
 rel6     67459cc [12]_  sign-off     +15.0      0          +4.9      0             0         9,743             17_release_1_4_power.rst
+zp2      2030a0c [13]_  function     n/a        n/a        n/a       n/a           n/a       n/a               18_zero_product_tie.rst
 ======== ============== ============ ========== ========== ========= ============= ========= ================= =============================
 
 .. [1] With the scan stitching and hold-repair changes of run record 07 applied to the flow scripts.
@@ -76,6 +77,7 @@ rel6     67459cc [12]_  sign-off     +15.0      0          +4.9      0          
    were lost with the machine that ran them; their power is in run record 17.
 .. [11] With ``--only`` the slack, electrical, clocks, power and goals checks.
 .. [12] Release 1.4's figures. Releases 1.0, 1.1, 1.2, T1.0, 1.3 and 1.3.1 were judged at cf817ea.
+.. [13] With ``--only`` the design, coverage and mutants checks of all seven configurations, with the extra bench.
 
 Run review1 failed sign-off on a new crossing and a port without a buffer, both mended before full4 (run record 06).
 Runs hold0 and hold1 compare flow scripts on one netlist; their sign-off runs covered timing alone.
@@ -136,6 +138,10 @@ side, and the sign-offs of releases 1.1, 1.2 and 1.3 were run again whole. Relea
 verdicts (run record 17); every other release's passed. Run ci7 is CI from a fresh clone of 4ead541 on an idle
 machine: 45 steps passed in 1,808 s.
 
+Run zp2 ran the coverage and mutant checks of all seven configurations with the extra bench for zero products on a
+rounding tie (``tests/bench/vmc_zero_product_tb.sv``): every check passed, with 30 of 30 and 20 of 20 mutants each
+(run record 18). Run ci8 is CI from a fresh clone of 2030a0c on an idle machine: 48 steps passed in 1,538 s.
+
 Surviving mutants
 -----------------
 
@@ -163,3 +169,9 @@ Release 1.2's draw at 833 ps left the same mutant alive (run rel3), since the co
 cycles after the bridge does, before the next ``fab_clk`` edge at any phase. The bench after release 1.2 moves the
 phase of ``fab_clk`` over the whole core cycle and adds steps with that cycle cut to 1.5 core cycles, and the
 function checks of the three releases caught 30 of 30 and 20 of 20 (run record 13).
+
+A fault outside the draw, the viewport's zero product set to all ones in place of all zeros, passed every step of
+CI at 8f93e2c: it moves the sum by one unit of 2^-61 pixel, which the snap shows only for an offset on a rounding tie,
+and the bench sends no zero coordinate into such a view. The bench files are locked, so an extra bench of the
+sign-off configurations sends those copies, and ``make sim-zero-product-fail`` sees all its runs fail on the fault
+(run record 18).

@@ -23,7 +23,10 @@ gave `SIGNOFF PASS` at the release bars for all seven releases, 1.4 at 67459cc a
 every record matched and every own check passed, and rebuilt every released netlist and final DEF byte for byte
 (run record 17). Release 1.3.1's views check now passes
 with its LEF equal to release 1.0's, and its own equivalence run proves the final netlist equal (release notes,
-Release 1.3.1).
+Release 1.3.1). An extra bench (`tests/bench/vmc_zero_product_tb.sv`) sends zero coordinates into views whose
+offsets lie on a rounding tie, which the locked bench does not. It catches the viewport's zero product set to all
+ones, which passed every step of CI before it, and it passed beside the bench in the coverage and mutant checks of
+all seven configurations (run zp2, run record 18).
 
 Open:
 
@@ -32,6 +35,8 @@ Open:
   18.3 ps less slack than the flat timing at `in_valid` and `ahb_hready`, against the check's 10 ps. The cause of
   the second was not found (integration notes, Release 1.4).
 - The recovery added repair buffers, SLVT cells and hold buffers (about 0.35 mW), whose causes were not examined.
+- The extra bench is not judged by a release run (the sign-off command counts only the design's own bench there) and
+  has not run on a gate netlist; the releases were signed off before it existed (run record 18).
 - For every release: SRAM timing and power are estimates from typical-only views and assumed power, DRC is sampled,
   and capture mode and ATPG are not done. The release notes list these with the weak points of the bench.
 
@@ -93,7 +98,7 @@ and T1.0 give their released netlists and final DEFs byte for byte (run rel6).
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, power recovery, routing, ECO and stream-out scripts, each release's settings and floorplan description |
 | `tools/` | the make include, synthesis and equivalence scripts, and which tool runs each step |
-| `scripts/`, `tests/` | the project's own checks, CI's steps and their bad inputs |
+| `scripts/`, `tests/` | the project's own checks, CI's steps and their bad inputs, and an extra bench |
 | `signoff/` | each release's sign-off configuration, the locked limits and the open items (empty) |
 | `doc/` | specification, interface, integration notes, release notes, design review, own checks |
 | `runs/` | the run table and a record of each run that decided something |
@@ -116,7 +121,7 @@ hand.
     make views RELEASE=1.4 && make views-check RELEASE=1.4   # hand-off views and their read-back
 
 CI runs each release's steps up to placement and leaves routed layouts and whole sign-off runs to the record and
-release runs. Run ci7 at commit 4ead541 passed 45 steps in 30 minutes on an idle machine (run record 17).
+release runs. Run ci8 at commit 2030a0c passed 48 steps in 1,538 s (26 minutes) on an idle machine (run record 18).
 
 A release is made in two runs, each from a fresh clone with an empty build folder: one with `--record`, whose figures
 (`runs/signoff.csv`) are committed, then one with `--release`, which fails on any open item and compares the figures
